@@ -1,0 +1,563 @@
+=====================
+pec_cluster interface
+=====================
+
+``pec_cluster`` connects to the chip through a memory port toward the packet
+memory controller, a configuration stream from the host bridge and the scan
+ports. It has one clock, ``clk``, and one reset, ``rst_n``. It has no register
+that can be addressed from outside. Firmware is loaded and threads are started
+and parked through configuration packets, and the work of the firmware is seen
+in the memory requests it makes. All transfers happen on the rising edge of
+``clk``.
+
+
+1. Cluster ports
+================
+
+The ports are listed below in their order of declaration.
+
+==================  ===  =====  ===============================================================
+Port                Dir  Width  Description
+==================  ===  =====  ===============================================================
+``clk``             in   1      clock, 7.5 ns in operation
+``rst_n``           in   1      reset, active low, asynchronous input (section 9)
+``mem_req_valid``   out  1      request valid, from a register
+``mem_req_ready``   in   1      request ready, used without a register
+``mem_req_addr``    out  32     byte address
+``mem_req_wdata``   out  32     store data, replicated into every lane (section 3.2)
+``mem_req_size``    out  2      0 byte, 1 half, 2 word, 3 never sent
+``mem_req_write``   out  1      1 store, 0 load
+``mem_req_tag``     out  5      [4:3] engine, [2:0] thread
+``mem_rsp_valid``   in   1      response strobe, no back-pressure
+``mem_rsp_rdata``   in   32     aligned word that holds the load address, ignored for stores
+``mem_rsp_tag``     in   5      the tag of the request answered
+``mem_rsp_status``  in   3      0 ok, any other value an error (section 3.4)
+``cfg_valid``       in   1      configuration beat valid
+``cfg_ready``       out  1      configuration ready, from a register
+``cfg_data``        in   34     [33] first-beat flag, [32] last-beat flag, [31:0] word
+``scan_en``         in   1      scan shift enable, low in operation
+``scan_in``         in   8      scan chain inputs
+``scan_out``        out  8      scan chain outputs
+==================  ===  =====  ===============================================================
+
+A request carries 72 bits (32 address, 32 data, 2 size, 1 write, 5 tag) and a
+response 40 bits (32 data, 5 tag, 3 status).
+
+
+2. Handshakes
+=============
+
+2.1 Request and configuration streams
+-------------------------------------
+
+The request stream (``mem_req_*``) and the configuration stream (``cfg_*``)
+use valid and ready. A request or beat transfers on the rising edge at which
+valid and ready are both high. Any number of transfers can follow one another
+on consecutive edges.
+
+The cluster uses ``mem_req_ready`` without a register. It drives the load
+enable of the cluster's request output register in the same cycle. Once
+``mem_req_valid`` is high, it and the request fields hold until the transfer.
+The one exception is reset entry, where ``mem_req_valid`` drops without a
+transfer (section 9). The fields carry no meaning while ``mem_req_valid`` is
+low.
+
+``cfg_ready`` leaves a register. It is high in all cycles outside reset and
+the drain window, so the cluster takes one beat per cycle. ``cfg_data`` is
+sampled only at a transfer.
+
+2.2 Response strobe
+-------------------
+
+A response is presented for one cycle with ``mem_rsp_valid`` high and is
+sampled on the next rising edge. There is no back-pressure, and the memory
+controller can present one response in each cycle. ``mem_rsp_rdata``,
+``mem_rsp_tag`` and ``mem_rsp_status`` are sampled only with
+``mem_rsp_valid`` high.
+
+
+3. Memory requests and responses
+================================
+
+3.1 Requests
+------------
+
+Each external load or store of a thread becomes one request. The tag names the
+engine and thread. A thread has at most one request outstanding, so a tag is
+not presented again until the response to its previous request has been
+sampled. Every request, load or store, receives exactly one response.
+
+3.2 Store data
+--------------
+
+``mem_req_addr`` holds the byte address as computed (``rs1`` + immediate).
+The store data is replicated into every lane, as listed below, and the memory
+writes the lanes selected by the address and the size. For a load,
+``mem_req_wdata`` carries no meaning and is not compared by the testbench.
+
+=========  ================  ========================================
+Store      ``mem_req_size``  ``mem_req_wdata``
+=========  ================  ========================================
+SB         0                 ``{4{rs2[7:0]}}``
+SH         1                 ``{2{rs2[15:0]}}``
+SW         2                 ``rs2``
+=========  ================  ========================================
+
+3.3 Load data
+-------------
+
+The memory returns the whole aligned word that holds the address, with its
+lanes as in memory (byte *k* of the word in bits [8k+7:8k]). The engine
+extracts and extends the value as listed below, with the address bits [1:0] of
+the request.
+
+=========  ================  ===============================================
+Load       ``mem_req_size``  Value written to ``rd``
+=========  ================  ===============================================
+LB         0                 byte at ``addr[1:0]``, sign-extended
+LBU        0                 byte at ``addr[1:0]``, zero-extended
+LH         1                 half at ``addr[1]``, sign-extended
+LHU        1                 half at ``addr[1]``, zero-extended
+LW         2                 the whole word, ``addr[1:0]`` ignored
+=========  ================  ===============================================
+
+A load to ``x0`` is sent and answered as usual, and its data is dropped.
+
+3.4 Status
+----------
+
+A status of 0 means the access was done. Any other value is an error. For a
+load the data is extracted and written as usual, and the thread then parks. For
+a store the thread parks. ``mem_rsp_rdata`` is ignored for stores.
+
+Responses can return in any order across threads. A response whose tag has no
+request outstanding is dropped.
+
+3.5 Misaligned external accesses
+--------------------------------
+
+A half at an odd address or a word at an address that is not a multiple of 4
+is sent as computed, with the unaligned address and its size. The memory
+answers as it chooses, and the testbench answers with a nonzero status. The
+lane is selected as in section 3.3, so ``addr[0]`` is ignored for halves and
+``addr[1:0]`` for words.
+
+
+4. Address map
+==============
+
+4.1 Spaces
+----------
+
+A thread sees the three spaces listed below.
+
+==============  ==================  ===================  ===============================================
+Space           Size                Addresses            Reached by
+==============  ==================  ===================  ===============================================
+Control store   8 KB, 2048 words    0x0000 to 0x1FFF     instruction fetch, written only by load packets
+Local memory    1 KB per engine     0x000 to 0x3FF       loads and stores with base ``x0`` (section 4.3)
+External        4 GB                any byte address     every other load and store, on ``mem_req_*``
+==============  ==================  ===================  ===============================================
+
+Loads and stores cannot reach the control store.
+
+4.2 Control store
+-----------------
+
+The control store is addressed by an 11-bit word address *w*. Instructions are
+fetched in aligned pairs, and the pair index, bank, row and half follow from
+*w* as listed below.
+
+===========  ===============  ====================================================
+Field        Bits             Use
+===========  ===============  ====================================================
+pair *p*     *w*\[10:1]       ``fill_req_addr`` of the refill
+bank         *w*\[2:1]        *p*\[1:0], consecutive pairs in different banks
+row          *w*\[10:3]       *p*\[9:2], row of the 256x64 bank
+half         *w*\[0]          0 bank bits [31:0], 1 bank bits [63:32]
+===========  ===============  ====================================================
+
+For example, word 0x005 is pair 2, held in bank 2, row 0, bits [63:32]. Word
+0x7FF is pair 0x3FF, held in bank 3, row 0xFF, bits [63:32].
+
+The instruction byte address has 13 bits. The value of ``pc`` seen by AUIPC
+and by link registers is the 32-bit number ``{19'b0, w, 2'b00}``. Sequential
+fetch after word 2047 continues at word 0.
+
+4.3 Local memory and aliasing
+-----------------------------
+
+A load or store is local when its ``rs1`` field is ``x0`` and its
+sign-extended immediate lies in 0x000 to 0x3FF. Any other load or store is
+external, even when its computed address is below 0x400. The rule reads the
+instruction only, as the examples below show.
+
+==========================  ============================  ==========================
+Instruction                 Register state                Access
+==========================  ============================  ==========================
+``lw x5, 0x10(x0)``         any                           local word 4
+``lw x5, 0x400(x0)``        any                           external, 0x00000400
+``lw x5, -4(x0)``           any                           external, 0xFFFFFFFC
+``lw x5, 0x10(x6)``         ``x6`` = 0                    external, 0x00000010
+==========================  ============================  ==========================
+
+The local word index is ``imm[9:2]``. A byte uses lane ``imm[1:0]``, a half
+uses ``imm[1]`` and ignores ``imm[0]``, and a word ignores ``imm[1:0]``. A
+misaligned local access is therefore aligned down and does not park the
+thread. Stores write only their lanes. Loads extend as in section 3.3. Each
+engine has a separate local memory, shared by its eight threads.
+
+
+5. Instruction set
+==================
+
+The engines execute RV32I as listed below. All other encodings are illegal,
+including the all-zero word, opcodes outside the table, SYSTEM with a nonzero
+``funct3`` and any ``funct3`` or ``funct7`` that encodes none of the
+instructions in the table.
+
+================  ==================================================  ===================================
+Group             Instructions                                        Notes
+================  ==================================================  ===================================
+Upper immediate   LUI, AUIPC                                          AUIPC adds to ``pc`` (section 4.2)
+Jumps             JAL, JALR                                           link ``pc`` + 4 in 32 bits
+Branches          BEQ, BNE, BLT, BGE, BLTU, BGEU                      target rules below
+Loads             LB, LH, LW, LBU, LHU                                local or external (section 4.3)
+Stores            SB, SH, SW                                          local or external (section 4.3)
+Immediate ALU     ADDI, SLTI, SLTIU, XORI, ORI, ANDI, SLLI, SRLI,     result in ``rd``
+                  SRAI
+Register ALU      ADD, SUB, SLL, SLT, SLTU, XOR, SRL, SRA, OR, AND    result in ``rd``
+MISC-MEM          FENCE and any other ``funct3``                      no operation
+SYSTEM            ECALL, EBREAK                                       parks the thread
+================  ==================================================  ===================================
+
+``x0`` reads as zero and writes to it are dropped. Registers are not cleared by
+reset or by a start, and their contents after power-up are unknown, so programs
+initialise what they use.
+
+The link value is ``pc`` + 4 computed in 32 bits, so a jump at word 2047
+(``pc`` 0x1FFC) links 0x2000. Jump and branch targets are computed in 32 bits,
+JALR then clears bit 0, and the result is taken modulo 0x2000. A taken target
+with bit 1 set parks the thread, and ``rd`` is not written.
+
+A thread parks for any of the causes listed below.
+
+=====================================  ============================================
+Cause                                  Effect on registers
+=====================================  ============================================
+park command                           none
+ECALL or EBREAK                        none
+illegal instruction                    none
+taken target with bit 1 set            ``rd`` not written
+nonzero response status                load data written first
+=====================================  ============================================
+
+No instruction after the parking instruction issues. The park takes effect
+once the thread's outstanding external reference and refills are complete.
+
+
+6. Threads
+==========
+
+6.1 States
+----------
+
+A thread is in one of the four states listed below.
+
+=========================  ==========================================================
+State                      Meaning
+=========================  ==========================================================
+parked                     issues nothing and holds no pending start
+running                    started, issuing or waiting for a response, a branch or a
+                           refill
+park pending               issues nothing, waits for its outstanding reference and
+                           refills
+park pending, held start   as park pending, with one start and its address held
+=========================  ==========================================================
+
+6.2 Start and park rules
+------------------------
+
+The rules below apply in this order.
+
+1. After reset all threads are parked.
+2. Commands to one thread take effect in their order of arrival. Commands to
+   different threads do not interact.
+3. A start to a parked thread sets its program counter to the start word
+   address, flushes its prefetch buffer, discards refill pairs still in flight
+   for it and makes it running. The thread becomes ready when its first pair
+   lands. For an odd start word, the even word of the first pair is dropped.
+4. A start to a thread that is running or park pending acts as a park and is
+   held. The held start is applied, as in rule 3, when the park completes.
+5. A later start replaces an earlier held start, with its address.
+6. A park clears a held start.
+7. A park of any cause completes once the thread's outstanding external
+   reference and refills are complete. A load that is outstanding writes its
+   data before the park completes.
+8. A park to a parked thread has no effect.
+
+The table below gives the same rules as transitions.
+
+=========================  =========================  =========================  ==========================
+State                      Start to address *a*       Park                       Park completes
+=========================  =========================  =========================  ==========================
+parked                     running from *a*           parked                     not applicable
+running                    park pending, held *a*     park pending               not applicable
+park pending               park pending, held *a*     park pending               parked
+park pending, held *b*     park pending, held *a*     park pending               running from *b*
+=========================  =========================  =========================  ==========================
+
+ECALL, EBREAK, an illegal instruction, a misaligned taken target and an error
+status move a running thread to park pending.
+
+A commanded park stops issue in the cycle after the engine receives it.
+Instructions issued before that complete, so which instruction of the thread is
+the last to issue depends on timing. The testbench must not depend on it.
+
+
+7. Configuration packets
+========================
+
+7.1 Formats
+-----------
+
+A beat is one transfer of ``cfg_data``, made of the fields listed below.
+
+=========  ===============================================
+Bits       Field
+=========  ===============================================
+[33]       first-beat flag
+[32]       last-beat flag
+[31:0]     word
+=========  ===============================================
+
+A packet starts with a header beat (first-beat flag set). The header word
+gives the type in bits [31:28], as listed below. Bits that the table does not
+name are ignored.
+
+======  =========  =======================================================================
+Type    Packet     Header fields
+======  =========  =======================================================================
+0x1     load       [27:16] count (0 to 4095), [10:0] start word address
+0x2     start      [25:24] engine, [18:16] thread, [10:0] start word address
+0x3     park       [25:24] engine, [18:16] thread
+other   unknown    none
+======  =========  =======================================================================
+
+7.2 Normal packets
+------------------
+
+A load packet is a header followed by *count* data beats, the last of which
+has the last-beat flag. Data beat *i* (from 0) is written to word address
+(start + *i*) modulo 2048 as it arrives.
+
+A start or park packet is a single beat with both flags set. It sends the
+command to the thread named by engine and thread. A start carries the start
+word address.
+
+The decoder takes one beat per cycle. A control-store write wins its bank for
+one cycle. Every control-store write of a packet is complete before a thread
+command of a later packet reaches an engine, so a thread started after a load
+packet fetches the loaded words. Control-store writes do not update prefetch
+buffers, so firmware parks the threads that run from a region before it
+reloads that region.
+
+7.3 Malformed packets
+---------------------
+
+The decoder handles the other sequences of beats as listed below.
+
+==========================================================  ============================================================
+Case                                                        Outcome
+==========================================================  ============================================================
+beat without first-beat flag while the decoder is idle      dropped
+first-beat flag inside a packet, while loading or dropping  that packet ends, the beat is taken as a new header
+load header with its last-beat flag set                     the packet ends at once, nothing is written
+load packet with fewer than *count* data beats              the words received are written and kept
+load packet with more than *count* data beats               beats past the count are dropped up to the last beat
+load with *count* 0 followed by data beats                  the beats are dropped up to the last beat
+load with *count* above 2048                                the address wraps and later words overwrite earlier ones
+start or park header without its last-beat flag             no command, dropped up to the last beat
+header of unknown type                                      dropped up to its last beat
+reset in mid-packet                                         the decoder is idle after reset, the rest of the packet is
+                                                            dropped and the words written before reset are kept
+==========================================================  ============================================================
+
+
+8. Ordering and shared resources
+================================
+
+The table below gives the outcome, or states that the order is free, wherever
+requests meet on one address or resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Local load and local store of one engine, any threads, one address
+     - Issue order. A local load is held while a local store is in RF or EX,
+       so it sees every local store issued before it and none issued after
+       it.
+   * - Local accesses of different engines
+     - Separate memories, no interaction.
+   * - Local and external access to one numeric address
+     - Separate spaces, no interaction (section 4.3).
+   * - External references of different threads
+     - The merge takes engines by round robin. The order on the memory port
+       is free across engines and threads.
+   * - External references of one thread
+     - Program order, at most one outstanding.
+   * - Responses
+     - Any order across threads, matched by tag. A response with no request
+       outstanding on its tag is dropped.
+   * - Two or more engines refilling from one bank in one cycle
+     - Round robin among the engines, order between engines free. Each
+       engine's pairs return in its request order.
+   * - Control-store write and refill of the same bank or pair in one cycle
+     - The write wins the bank for that cycle. A refill waiting in that cycle
+       is granted one cycle later at the earliest and reads the new data. A
+       refill granted earlier returns the old data. Prefetch buffers are not
+       updated.
+   * - Refill granted between the writes of the two words of one pair
+     - Returns one new and one old word.
+   * - Returned load and write-back on register-file port A in one cycle
+     - The load takes the port and the write-back result waits in the write
+       buffer, from which it is forwarded. For each thread and register the
+       write later in program order remains, and a returning load cancels any
+       buffered write to the same thread and register.
+   * - Register read and write of one register in one cycle
+     - Forwarded, the read sees the latest write in program order.
+   * - Refill pairs in flight at a taken transfer or a start
+     - Discarded when they return, no stale pair enters the buffer.
+   * - Thread commands, own parks and responses of one thread
+     - The rules of section 6.2, in order of arrival.
+   * - Ready threads of one engine
+     - Picked by round robin after the current thread, order free at the
+       ports.
+
+9. Reset and drain window
+=========================
+
+The cluster has one clock domain and one reset, so the engines are reset only
+together with the top. ``rst_n`` is an asynchronous input that the cluster
+synchronizes for assertion and release. It must be sampled low on at least four
+consecutive rising edges with the clock running. Shorter pulses are outside
+this specification.
+
+Edge *A* is the first rising edge at which the cluster samples ``rst_n`` low.
+Because the input is asynchronous, a change close to an edge can be sampled
+one edge later. The cycles around reset entry are listed below.
+
+=====  ==========================================================================
+Edge   Event
+=====  ==========================================================================
+A      first synchronizer stage low
+A+1    second synchronizer stage low
+A+2    last edge at which a request or a beat can transfer. After it
+       ``mem_req_valid`` and ``cfg_ready`` are low
+A+3    the core reset is asserted after this edge and resets the top
+A+4    the engine resets are asserted after this edge, all threads are parked
+=====  ==========================================================================
+
+Edge *B* is the first rising edge at which the cluster samples ``rst_n`` high.
+The cycles around reset exit are listed below, with ``RESPONSE_DRAIN`` at its
+default of 64.
+
+===========  ==========================================================================
+Edge         Event
+===========  ==========================================================================
+B            first synchronizer stage high
+B+1          second synchronizer stage high
+B+2          ``mem_req_valid`` and ``cfg_ready`` leave reset and stay low
+B+3          the core reset is released, the drain window starts
+B+4          the engine resets are released
+B+67         last edge of the drain window. ``cfg_ready`` rises after it
+B+68         first edge at which a beat can transfer and a response is taken
+===========  ==========================================================================
+
+For another value of ``RESPONSE_DRAIN``, B+67 is B+3+``RESPONSE_DRAIN``. The
+behaviour of each port around reset is listed below.
+
+==================  =====================================================================
+Port                Behaviour
+==================  =====================================================================
+``mem_req_*``       A request presented before edge A+2 transfers at A+2 if
+                    ``mem_req_ready`` is high. After A+2 ``mem_req_valid`` is low,
+                    without a transfer, until a thread started after reset makes an
+                    external reference. ``mem_req_ready`` is ignored while it is low
+``mem_rsp_*``       A response sampled at edge A or later reaches no thread that runs
+                    after reset. Responses sampled up to and including B+67 are dropped,
+                    and from B+68 on they are taken
+``cfg_*``           A beat transferred at A+2 or earlier has been accepted. Whether the
+                    last beats before A+2 write the control store or send a command is
+                    free. ``cfg_ready`` is low from A+2 to B+67
+``scan_*``          not used in operation, ``scan_en`` low
+==================  =====================================================================
+
+After reset every thread is parked with no held start, the prefetch buffers are
+empty, no response is owed and the decoder is idle. The control store, the
+register files and the local memories are not cleared and keep their contents,
+except that a write in the last cycles before A+4 may or may not be done.
+
+Every response owed for a request that transferred at or before A+2 must be
+presented no later than edge B+67, or the memory controller must be reset
+together with the cluster.
+
+
+10. Engine ports
+================
+
+The engine ports face the top and are listed below in their order of
+declaration. The top adds the engine number to the tag and routes responses and
+commands to the engine that they name.
+
+===================  ===  =====  =================================================================
+Port                 Dir  Width  Description
+===================  ===  =====  =================================================================
+``clk``              in   1      clock
+``rst_n``            in   1      registered reset from the top, straight to asynchronous resets
+``fill_req_valid``   out  1      refill request valid, from a register
+``fill_req_ready``   in   1      grant, same cycle, drives the load enable of the request register
+``fill_req_addr``    out  10     pair index *p*, word address ``{p, 1'b0}``
+``fill_req_thread``  out  3      thread
+``fill_rsp_valid``   in   1      refill return strobe, opens the root gate
+``fill_rsp_thread``  in   3      thread of the return
+``fill_rsp_data``    in   64     [31:0] even word, [63:32] odd word
+``mem_req_valid``    out  1      request valid, from a register
+``mem_req_ready``    in   1      grant, same cycle
+``mem_req_addr``     out  32     byte address
+``mem_req_wdata``    out  32     store data, replicated into every lane
+``mem_req_size``     out  2      as at the cluster port
+``mem_req_write``    out  1      1 store, 0 load
+``mem_req_thread``   out  3      thread
+``mem_rsp_valid``    in   1      response strobe, opens the root gate
+``mem_rsp_thread``   in   3      thread of the response
+``mem_rsp_rdata``    in   32     aligned word, as at the cluster port
+``mem_rsp_status``   in   3      as at the cluster port
+``thr_cmd_valid``    in   1      command strobe, opens the root gate
+``thr_cmd_thread``   in   3      thread
+``thr_cmd_start``    in   1      1 start, 0 park
+``thr_cmd_pc``       in   11     start word address, ignored for a park
+``scan_en``          in   1      scan shift enable, also the test enable of all clock gates
+``scan_in``          in   8      scan chain inputs
+``scan_out``         out  8      scan chain outputs, each behind a lockup latch
+===================  ===  =====  =================================================================
+
+``fill_req_*`` and ``mem_req_*`` transfer on the edge where valid and grant are
+both high. The grant is computed by the top in the same cycle from the engine's
+request registers. A refill request that transfers at edge *k* returns with
+``fill_rsp_valid`` high in the cycle from edge *k*\+1 to edge *k*\+2, and the
+engine captures it at edge *k*\+2. Returns therefore come back in request
+order, one per cycle at most.
+
+``mem_rsp_*`` and ``thr_cmd_*`` are strobes without back-pressure, one per
+cycle at most. A response that the cluster samples at edge *k* is presented to
+its engine in the cycle from *k* to *k*\+1. The engine takes a strobe on the
+edge that ends the cycle in which it is high, whether its root gate was open or
+not.
+
+While its ``rst_n`` is low, an engine holds ``fill_req_valid`` and
+``mem_req_valid`` low. Its root gate is open during reset and for two cycles
+after release.

@@ -1,0 +1,690 @@
+=========================
+pec_cluster specification
+=========================
+
+1. Design
+=========
+
+``pec_cluster`` is the packet-engine cluster of a four-port industrial
+Ethernet communications processor. It runs the frame-processing firmware
+(redundancy, time-sync and filtering handlers) on four identical engines,
+``pec_engine``, placed around a shared top. Each engine executes RV32I for
+eight hardware threads and issues one instruction per cycle from one thread at
+a time. It changes thread on an external load or store without losing a cycle.
+
+The top holds the 8 KB control store as four interleaved banks and a 4x4
+crossbar that refills the engines' prefetch buffers two instructions at a time.
+It also merges the engines' external references onto the chip's memory port,
+returns the responses by tag, and decodes the in-band configuration packets
+that load the control store and start and park threads.
+
+The cluster is built in IHP SG13G2 for one clock of 133.33 MHz (7.5 ns). It
+contains about 80,000 cells and 16 SRAMs, listed below.
+
+=================  ===================================  ================  =====
+Use                Macro                                Size (um)         Count
+=================  ===================================  ================  =====
+Register file      ``RM_IHPSG13_2P_256x32_c2_bm_bist``  702.83 x 136.97   8
+Local memory       ``RM_IHPSG13_1P_256x32_c2_bm_bist``  416.64 x 118.78   4
+Control store      ``RM_IHPSG13_1P_256x64_c2_bm_bist``  784.48 x 118.78   4
+=================  ===================================  ================  =====
+
+SRAMs, clock gates and synchronizers are instantiated through their wrappers
+(``pec_sram_rf``, ``pec_sram_local``, ``pec_sram_bank``, ``pec_clock_gate``,
+``pec_sync``).
+
+
+2. Levels, clock and modes
+==========================
+
+The design has two levels. Their names are fixed because the limits, the flow
+and sign-off use them. The table gives the size estimates from the customer
+requirement.
+
+=========  ===============  ===========================================  ==============================
+Level      Module           Instances                                    Estimate
+=========  ===============  ===========================================  ==============================
+Partition  ``pec_engine``   ``u_engine_0`` to ``u_engine_3``             17,000 cells each
+Top        ``pec_cluster``  one                                          12,000 own cells, 29,000 unique
+=========  ===============  ===========================================  ==============================
+
+There is one clock, ``clk``, created on port ``clk`` under that name in all
+constraint files. It is taken from the packet SDRAM clock, so the memory
+controller needs no crossing. There are no other clocks and no generated
+clocks. The two modes are listed below.
+
+======  ==========  ===========================================
+Mode    Period      Use
+======  ==========  ===========================================
+func    7.5 ns      operation at 133.33 MHz
+shift   40 ns       scan shift at 25 MHz, ``rst_n`` held high
+======  ==========  ===========================================
+
+Both modes are closed for setup and hold at the slow corner (1.08 V, 125 C)
+with 5% OCV, and for hold at the fast corner (1.32 V) as well. The clock
+uncertainty is 225 ps for setup and 50 ps for hold.
+
+Each engine's clock passes one root gate beside its ports, and finer gates
+below it serve the prefetch buffers, the request slots and the pipeline
+registers. In the top, the datapath registers of the spine are gated, and the
+control registers and the clock trunk run freely. The root gates add insertion
+delay that the ungated spine does not see. The top's clock tree is therefore
+balanced against the engine's clock-pin latency taken from the engine's timing
+views, and hold between spine and engines is closed at both corners.
+
+
+3. Reset
+========
+
+``rst_n`` is the only reset. It is active low and enters the cluster as an
+asynchronous input. The cluster synchronizes it in both directions with two
+flops without reset (``pec_sync``), so both assertion and release act on clock
+edges. From the second synchronizer stage the reset proceeds in three steps.
+
+1. At the next edge the handshake registers that face outside
+   (``cfg_ready`` and ``mem_req_valid``) drop by synchronous reset, together
+   with the register ``rst_hold``.
+2. One edge later the core reset register drops. It resets the spine logic
+   asynchronously and feeds one reset register per engine, placed beside that
+   engine's ports.
+3. One edge later each engine's ``rst_n`` drops and resets the engine.
+
+A port therefore stops accepting before the logic behind it is reset. On
+release the same registers rise in the same order. The drain window then keeps
+``cfg_ready`` low and drops responses for ``RESPONSE_DRAIN`` cycles, so that a
+response owed to a request from before the reset cannot reach a restarted
+thread. The port behaviour in each cycle around reset is given in
+*pec_cluster interface*, section 9.
+
+Inside the engine, ``rst_n`` goes straight to the asynchronous reset pins and
+is never captured by a register, so an engine resets even while its root gate
+is closed. The root gate is forced open while reset is low and for two cycles
+after release, counted by a two-bit counter reset by ``rst_n``.
+
+The synchronizer flops, ``rst_hold``, the core reset register and the
+per-engine reset registers are not scan flops. ``rst_n`` must be low for at
+least four cycles with the clock running.
+
+
+4. Scan
+=======
+
+The cluster has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
+with ``scan_en`` as the shift enable. Both levels declare these ports, and the
+RTL ties the outputs low until scan insertion. Chain *i* runs through a top
+segment and then through chain *i* of each engine in the order ``u_engine_0``,
+``u_engine_1``, ``u_engine_3``, ``u_engine_2``, which starts and ends at the
+west edge where the scan ports are placed. Each engine ends its chain *i* with
+a lockup latch before ``scan_out[i]``. The latch sits inside the engine so that
+one engine view serves all four instances.
+
+The flops of each level are spread evenly over its eight chains. ``scan_en``
+reaches the scan flops and the test enables of all clock gates without passing
+a register, so an idle engine shifts although its root-gate enable is low. Shift runs at
+25 MHz with ``rst_n`` held high. The chain lengths come from scan insertion and
+are recorded with the run that inserts them in ``runs/``.
+
+
+5. Interfaces
+=============
+
+The cluster has three interfaces and the scan ports, summarized below. Ports,
+fields, formats and ordering rules are given in *pec_cluster interface*.
+
+==================  ===============================  =====================================
+Interface           Ports                            Partner
+==================  ===============================  =====================================
+Memory request      ``mem_req_*``, 72 bits           packet memory controller, alongside
+Memory response     ``mem_rsp_*``, 40 bits           packet memory controller
+Configuration       ``cfg_*``, 34 bits               host bridge, across the die
+Scan                ``scan_en``, ``scan_in``,        test access
+                    ``scan_out``
+==================  ===============================  =====================================
+
+Valid and data outputs of a level leave registers. The only exception
+is the top's ``fill_rsp_data``, which leaves the return multiplexer behind the
+read-data registers. A ``ready`` input is never registered by its receiver. It
+drives the load enable of the sender's output register in the same cycle, so a
+transfer happens on the edge where valid and ready are both high.
+
+
+6. Engine
+=========
+
+6.1 Pipeline
+------------
+
+Each engine is a four-stage in-order pipeline of issue (IS), register read
+(RF), execute (EX) and write-back (WB). One instruction issues per cycle, from
+one of eight threads. Each thread has a program counter, prefetch
+buffer, request slot and 32 registers.
+
+6.2 Pipeline cycle table
+------------------------
+
+The cycle-level table of the engine pipeline is added to this section from the
+RTL description. Until then the section holds only what the architecture fixes,
+listed below.
+
+=====  ================================================================================
+Stage  Fixed by the architecture
+=====  ================================================================================
+IS     decodes the swap condition of the head instruction, selects one of two prepared
+       candidates and drives the register-file read addresses and the local-memory
+       address
+RF     register-file and local-memory SRAMs are read, their outputs captured at the
+       end of RF by registers along the SRAM pin edges
+EX     results and branches are resolved, external references enter the request slot,
+       a local store writes the local memory at the end of EX
+WB     the result takes register-file port A, unless a returning load takes it
+=====  ================================================================================
+
+Readiness is taken one cycle ahead. A thread whose response is written, whose
+refill pair lands or whose branch resolves not taken in one cycle counts as
+ready in the next. Each cycle prepares two candidates from registered state,
+the thread that issues next if no swap happens and the next ready thread after
+it, excluding the current one, if it swaps.
+
+6.3 Register file and forwarding
+--------------------------------
+
+The 256 registers (eight threads of 32) are held in two
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs addressed by thread and register
+number. Port A of both is written together and port B of each gives one read
+port, ``rs1`` from the first and ``rs2`` from the second. Register ``x0`` reads
+as zero in logic.
+
+The SRAMs do not resolve a read and a write of one address in one cycle.
+Results are therefore forwarded from EX and WB, from the write buffer and from
+two retire registers until the register file returns them. Forwarding
+compares use both thread and register number.
+
+6.4 Write buffer
+----------------
+
+A returning load takes port A in the cycle after it reaches the engine. A
+write-back result displaced by it waits in the write buffer, which is forwarded
+like the retire registers and drains when port A is free, so returns cost no
+issue slot. The buffer has eight entries, because each displacement belongs to
+a returning load and each thread has at most one load outstanding.
+
+A returning load cancels any buffered write to the same thread and register.
+Such a write is always older in program order, because the thread issues
+nothing while it waits for the load. The write that is later in program order
+therefore remains in the register file.
+
+6.5 Local memory
+----------------
+
+The local memory is one ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (1 KB) shared by
+the engine's eight threads. A load or store is local when its base register is
+``x0`` and its sign-extended immediate lies in 0x000 to 0x3FF. Any other load
+or store is external, even when its computed address falls in that window. The
+rule uses instruction bits only, so IS can decide a swap without waiting for an
+address.
+
+A local load presents its address from IS, and its data is captured on the
+local memory's pin edge at the end of RF. A local store writes at the end of EX
+with byte masks. IS holds a local load while a local store is in RF or EX, so
+local accesses take effect in issue order.
+
+6.6 Thread swap and pick
+------------------------
+
+A swap costs no cycle. It happens when the issuing instruction is an external
+load or store, a JAL, JALR or branch, an ECALL, EBREAK or illegal instruction,
+or the last buffered instruction of its thread. After an external reference the
+thread waits for its response. After a control transfer it waits for
+resolution in EX, and after a taken transfer also for its first refill.
+
+The next thread is picked by round robin after the current thread among the
+ready threads. A thread is ready when it is started, not waiting and holds at
+least one buffered instruction. The swap decode of the current head selects
+between the two prepared candidates, so the issue cycle only decodes, selects
+and drives the SRAM addresses. This swap path must keep 0.5 ns of setup slack
+at the slow corner after routing, because the thread-0 priority ECO adds a
+third candidate to it (section 8.2).
+
+6.7 Prefetch and refill
+-----------------------
+
+Each thread has a prefetch buffer of ``PREFETCH_DEPTH`` entries. It requests an
+aligned pair in the same cycle in which an issue leaves two entries free,
+counting pairs in flight. The engine sends at most one refill request per
+cycle, and a thread waiting for the refill of a taken transfer goes first.
+Refill pairs return in request order per engine and are written straight into
+the prefetch buffer, which is the engine's input register for ``fill_rsp_data``.
+
+A taken transfer, a park and a start flush the thread's buffer. Pairs still in
+flight for the thread at a flush are discarded when they return.
+
+6.8 Request slots
+-----------------
+
+External requests wait in one request slot per thread. A slot cannot overflow
+because a thread has at most one reference outstanding, so back-pressure on the
+memory port never stalls the pipeline. The slot keeps the address bits [1:0]
+and the load type, from which the engine extracts and extends the returned
+lane. The engine keeps one owed bit per thread and drops a response that no
+thread is owed.
+
+6.9 Thread control
+------------------
+
+Thread commands arrive as strobes on ``thr_cmd_*``. Each thread has one pending
+start with its address, which holds a start that arrives while the thread is
+not yet parked. A park of any kind completes once the thread's outstanding
+reference and refills are complete. The rules, in the order in which they
+apply, are given in *pec_cluster interface*, section 6.
+
+6.10 Clock gates
+----------------
+
+The engine clock passes one root gate (``pec_clock_gate``, test enable from
+``scan_en``). Its enable is the OR of reset, an internal busy register and the
+three input strobes (``mem_rsp_valid``, ``fill_rsp_valid``,
+``thr_cmd_valid``). The busy register resets to zero and is set by any captured
+strobe. With all threads parked and nothing in flight the whole engine stops.
+The kit marks its clock-gate cells as not for synthesis, so all gates,
+including the finer ones on the prefetch buffers, the request slots and the
+pipeline registers, are instantiated through the wrapper in the RTL.
+
+
+7. Top
+======
+
+7.1 Control store
+-----------------
+
+The control store holds 2048 words of 32 bits in four
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` banks. Instruction pair *p* lies in bank
+*p*\[1:0], row *p*\[9:2], so consecutive pairs fall in different banks. The
+layout is tabulated in *pec_cluster interface*, section 4.2.
+
+7.2 Refill crossbar and arbiters
+--------------------------------
+
+Each bank has one arbiter over the four engines' refill output registers and
+the configuration writer. It grants straight from those registers through
+``fill_req_ready``. A configuration write wins its bank for one cycle, and the
+engines rotate by round robin.
+
+Without contention the refill loop is three cycles, within the six that the
+customer requirement allows. The first cycle arbitrates and loads the bank
+address, the second reads the bank into a read-data register beside it, and
+the third passes the return multiplexer into the engine's prefetch buffer. A
+pair therefore returns two cycles after the cycle of its grant, and a request
+issues its first instruction four cycles after the cycle in which it is
+decided. Under contention a request waits behind up to three engines and one
+configuration write, which makes the loop up to eight cycles.
+
+7.3 Memory merge and response routing
+-------------------------------------
+
+The merge selects by round robin among the four engines' request output
+registers into the cluster's request output register beside the pins. It uses
+``mem_req_ready`` in the same cycle and adds the engine number to the tag. The
+response is captured beside its pins and delivered in the next cycle to the
+engine that its tag names.
+
+7.4 Configuration decoder
+-------------------------
+
+The decoder accepts one beat per cycle, so ``cfg_ready`` is low only in reset
+and in the drain window. The beat is captured beside the west-edge pins. The
+decoder writes each control-store word into half a bank row with byte masks and
+sends thread commands to the engines. Control-store writes do not update
+prefetch buffers, so firmware parks the threads that run from a region before
+it reloads that region.
+
+7.5 Drain window
+----------------
+
+After the core reset is released, a counter holds ``cfg_ready`` low and drops
+all responses for ``RESPONSE_DRAIN`` cycles. The 5-bit tag cannot tell a
+response owed to a request from before the reset from one owed to a restarted
+thread, so the window covers the responses owed at reset entry. The memory
+controller must answer within the window or be reset with the cluster.
+
+
+8. Timing budgets
+=================
+
+8.1 SRAM paths
+--------------
+
+The SRAMs have a clock-to-output of 5.06 to 5.57 ns at the slow corner. With
+5% OCV the worst output arrives at 1.05 x 5.57 = 5.85 ns. The period less the
+0.225 ns uncertainty leaves 7.275 - 5.85 = 1.43 ns, and about 1.3 ns after the
+capture flop's setup. Each SRAM output is therefore captured by a register
+placed along the SRAM's pin edge, with no logic in between.
+
+The address setup of the SRAMs is negative (down to -0.78 ns), while the enable
+setup is 0.32 ns. SRAM enables therefore come from registers or are tied.
+Address, data and mask hold is 0.85 to 1.05 ns at the slow corner and 0.34 to
+0.41 ns at the fast corner, so the SRAM inputs need delay cells, which the
+flow adds by hold repair. ``A_DLY`` and ``B_DLY`` are tied high, the BIST
+inputs are tied inactive and the register-file write masks are tied high.
+
+8.2 Swap path
+-------------
+
+The swap path starts at registered state, decodes the swap condition of the
+head instruction, selects one of the two prepared candidates and drives the
+addresses of both register-file SRAMs and of the local memory. It must fit in
+one cycle including the SRAM address setup and keep 0.5 ns of slack for the
+ECO. That leaves 7.5 - 0.225 - 0.5 = 6.775 ns from the clock to the SRAM
+address pins, plus the negative address setup of the SRAM. With 5% OCV on the
+data path about 6.45 ns remain for cell and wire delay. The path crosses from
+the issue logic to three SRAM pin edges, so issue sits between the two
+register-file pin edges (section 9.2). The slack of this path is recorded in
+every placed run's record in ``runs/``.
+
+8.3 Cluster ports
+-----------------
+
+The memory ports have 3.0 ns of outside delay each way, because the controller
+sits alongside. The configuration stream has 3.75 ns, because the host bridge
+is across the die. The time left inside the cluster at the slow corner,
+after the 0.225 ns uncertainty, is listed below.
+
+==============================  =============  ===========  ============================================
+Port                            Outside delay  Left inside  Path inside the cluster
+==============================  =============  ===========  ============================================
+``mem_req_*`` out               3.0 ns         4.275 ns     output register beside the east pins
+``mem_rsp_*`` in                3.0 ns         4.275 ns     capture register beside the east pins
+``mem_req_ready`` in            3.0 ns         4.275 ns     merge and load enable of the output register
+``cfg_ready`` out               3.75 ns        3.525 ns     register beside the west pins
+``cfg_valid``, ``cfg_data`` in  3.75 ns        3.525 ns     capture register beside the west pins
+==============================  =============  ===========  ============================================
+
+``mem_req_ready`` also reaches the granted engine in the same cycle. The
+4.275 ns are split between top and engine in section 8.4.
+
+8.4 Engine boundary
+-------------------
+
+On each registered boundary path the engine takes at most 35% of the period
+(2.625 ns) and the top the remaining 4.875 ns. The grants, the strobes and the
+engine reset cross the boundary and then pass logic in the same cycle, so they
+are split from the top side instead. The split is listed below. Each level's
+check includes the clock uncertainty, and the engine delay is the input or
+output delay that the engine's constraints and sign-off configuration use.
+
+=================  ===========  ========  ============  ===========================================
+Path               Engine side  Top side  Engine delay  Engine ports
+=================  ===========  ========  ============  ===========================================
+registered output  2.625 ns     4.875 ns  4.875 ns out  ``fill_req_*`` and ``mem_req_*`` outputs
+registered input   2.625 ns     4.875 ns  4.875 ns in   ``fill_rsp_*``, ``mem_rsp_*`` and
+                                                        ``thr_cmd_*`` except the strobes
+grant              3.0 ns       4.5 ns    4.5 ns in     ``fill_req_ready``, ``mem_req_ready``
+strobe             4.5 ns       3.0 ns    3.0 ns in     ``mem_rsp_valid``, ``fill_rsp_valid``,
+                                                        ``thr_cmd_valid``
+reset              6.0 ns       1.5 ns    1.5 ns in     ``rst_n``
+=================  ===========  ========  ============  ===========================================
+
+The grant budgets are derived as follows.
+
+- ``mem_req_ready`` arrives at the cluster port at 3.0 ns. The top takes
+  1.5 ns for the port buffer, about 1 mm to the merge and the grant, so the
+  grant reaches the engine pin at 4.5 ns. The engine keeps 2.775 ns after the
+  uncertainty for the load enable of its request register.
+- ``fill_req_ready`` is computed from the engines' request registers. The
+  engine's 35% to its port and 25% for bank select, round robin and the wires
+  back give the same 4.5 ns.
+
+The strobes reach the root gate, whose clock arrives earlier than the engine's
+flops by the latency of the engine's tree. The top needs at most 1.6 ns for
+them (a register and the refill return wires of about 2.1 mm). An arrival at
+3.0 ns leaves the engine 4.275 ns after the uncertainty, or about 3.3 ns after
+the gate's early clock, for the OR in front of the gate and its enable setup.
+``fill_rsp_data`` leaves the return multiplexer after about 1.6 ns, within the
+4.875 ns of a registered input. ``rst_n`` leaves the reset register beside the
+engine's ports and spreads to the asynchronous reset pins inside the engine.
+
+The lockup latch at ``scan_out`` opens on the falling edge, so the engine
+takes half a period for ``scan_out`` and the top keeps 25%. These budgets are
+written into the engine's sign-off configuration and handed over.
+
+8.5 Placement gate
+------------------
+
+Placed timing at the slow corner, with scan flops, clock gates, OCV and
+uncertainty in, must be within 5% of the period (WNS of -0.375 ns or better)
+before detailed routing starts.
+
+
+9. Floorplan
+============
+
+9.1 Macro area and engine core
+------------------------------
+
+Each engine holds two register-file SRAMs and one local memory, so its macro
+area is 2 x (702.83 x 136.97) + 416.64 x 118.78 = 2 x 96,266.6 + 49,488.5 =
+242,022 um2. The engine core is sized at 52% starting utilization, defined as
+the synthesized standard-cell area with scan flops plus the macro area over the
+core area. This is the quantity that OpenROAD's ``initialize_floorplan
+-utilization`` uses. With the estimate of 300,000 um2 of standard cells, the
+core area is (300,000 + 242,022) / 0.52 = 1,042,350 um2. As a 1.5:1 rectangle
+with the wide side horizontal this is about 1,250 by 835 um. The final size
+follows from the synthesized area in the same way.
+
+9.2 Engine macros and pins
+--------------------------
+
+In the engine's orientation the port edge is the south edge. The macros
+are placed as listed below.
+
+========================  =============  ===========  ===================  ==================
+Macro                     Edge           Orientation  Pins face            x range (um)
+========================  =============  ===========  ===================  ==================
+register file, ``rs1``    north, west    R0           south, into rows     0 to 702.83
+local memory              north, east    R0           south, into rows     742.83 to 1,159.47
+register file, ``rs2``    south, west    MX           north, into rows     0 to 702.83
+========================  =============  ===========  ===================  ==================
+
+The north edge holds 702.83 + 40 + 416.64 = 1,159.47 um of macros, which fits
+the 1,250 um width. If the measured width leaves less than 1,200 um, the local
+memory moves inside the core at the east side with its pins facing south. The
+band between the two register-file pin edges is 835 - 2 x 136.97 = 561 um tall.
+Issue and execute sit in it, between the two register-file pin edges. The
+prefetch buffers, the fetch logic and the root gate sit beside the ports.
+
+The engine has 229 signal pins (93 outputs and 136 inputs). They stand on the
+south edge from about 760 um to the east corner, east of the second
+register-file SRAM, which gives about 490 um of edge on the vertical layers
+Metal2 and Metal4. Placement density beside the thread-pick logic is kept low
+enough for the cells of the thread-0 ECO.
+
+9.3 Cluster
+-----------
+
+The engines are placed 2x2 around a horizontal spine, as listed below. All four
+port regions face the middle of the spine.
+
+================  ==========  ===========
+Instance          Position    Orientation
+================  ==========  ===========
+``u_engine_0``    north-west  R0
+``u_engine_1``    north-east  MY
+``u_engine_2``    south-west  MX
+``u_engine_3``    south-east  R180
+================  ==========  ===========
+
+The spine holds banks 0 and 2 at its west end and banks 1 and 3 at its east
+end. The upper bank of each pair is placed in R0 and the lower in MX, so their
+pin edges face each other across the band that holds the read-data registers.
+The crossbar arbiters and return multiplexers, the merge and the configuration
+decoder fill the middle of the spine, between the banks.
+
+The main sizes of the cluster are derived as follows.
+
+- Width. Two engines and the 40 um channel between them take
+  2 x 1,250 + 40 = 2,540 um, and a 10 um margin at each side gives 2,560 um.
+- Spine. Two stacked banks take 2 x 118.78 = 238 um, and a band of about
+  192 um between them holds the read-data registers and the routing between
+  their pin edges, so the spine is 430 um tall. The middle of the spine is
+  2,540 - 2 x 784.48 = 971 um wide, or about 418,000 um2. At the engine's cell
+  density (300,000 um2 for 17,000 cells) the top's 12,000 cells take about
+  212,000 um2, which is about 51% of the middle.
+- Height. Two engines and the spine take 2 x 835 + 430 = 2,100 um, and the
+  margins give 2,120 um.
+
+The die is therefore about 2,560 by 2,120 um. The channel between west and east
+engines is the only plain channel and is 40 um at most. The memory ports and
+``clk`` (116 pins) leave on the east edge in the band between banks 1 and 3.
+The configuration, scan and reset ports (54 pins) leave on the west edge in the
+band between banks 0 and 2. Both bands are about 192 um tall, and the pins use
+the horizontal layers Metal3 and Metal5. The outline joins the limits as a goal
+on die area at RTL freeze.
+
+9.4 Layers
+----------
+
+The layer use of each level is listed below.
+
+===========  =================  ==========================================================
+Level        Signals            Power grid
+===========  =================  ==========================================================
+Engine       Metal1 to Metal5   Metal1 rails, Metal5 straps over the SRAMs' Metal4 power
+                                pins, TopMetal1 straps, which are the engine's supply pins
+Top          Metal1 to Metal5   the same in the spine, and TopMetal2 straps that join the
+                                engines' TopMetal1 pins and are the cluster's supply pins
+===========  =================  ==========================================================
+
+
+10. Power
+=========
+
+The supplies are ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and ``VDDARRAY!``
+pins both connect to ``VDD`` and ``VSS!`` to ``VSS``. The grid of each level
+uses the layers of section 9.4, with strap widths and pitches set in the
+power-grid script of the level.
+
+The static IR-drop limit of 3% per rail is shared out as 1.5% inside the engine
+and 1.5% in the top grid, because the drops of the two levels add. Each level
+is checked against its share at sign-off.
+
+Standard-cell idle power, with all threads parked and no traffic, must be at
+most 15% of sustained full-load power, because the enclosure is fanless. At
+idle the engine root gates are closed, so idle power is the spine's clock tree
+and registers plus the four root gates. The top holds about 12,000 of the
+80,000 cells (15%), and the clock power of an ungated register does not fall at
+idle. An ungated spine would therefore spend most of the allowance by itself,
+so the spine's datapath registers (read-data registers, merge and response
+registers, decoder registers) are gated too. Only the control registers, the
+reset registers and the clock trunk toggle at idle.
+
+
+11. Throughput
+==============
+
+480 MIPS at 133.33 MHz is 0.9 instructions per cycle per engine. In the bench
+workload each thread makes one external reference at every eighth instruction
+and one taken branch at every 32nd, and memory answers 40 cycles after it
+accepts a request.
+
+The round trip from the issue of an external reference to the next issue of
+its thread is 46 cycles, made up as listed below.
+
+=======  ===============================================
+Cycles   Step
+=======  ===============================================
+2        leaving the pipeline
+2        engine and cluster request registers
+40       memory
+1        response register to the engine
+1        register-file write and wake-up
+46       total
+=======  ===============================================
+
+A taken transfer keeps its thread waiting six cycles. With a depth of 4, and
+pairs requested in the issue cycle that frees them, a buffer runs dry for
+about one cycle in each run of eight instructions. Eight instructions of one
+thread then take 7 issue cycles, the 46-cycle round trip, a quarter of a
+taken-transfer wait (1.5 cycles) and the empty buffer (1 cycle), which is 55.5
+cycles. Eight threads therefore offer 8 x 8 / 55.5 = 1.15 issues per cycle.
+A scheduling estimate with these latencies gives 0.92 to 0.93 instructions per cycle at a depth of 4 and about 0.97 at 6.
+The first plan's registered handshakes and return bubbles gave 0.85 in the same
+estimate. The reference model, with bank, merge and port contention, must show
+at least 0.92 per engine (490 MIPS). Its results are given in *pec_cluster
+reference model*.
+
+The customer requirement also asks for four instructions per cycle from the
+cluster with one ready thread per engine. A lone thread in straight-line code
+requests a pair in the issue cycle that frees two entries, and the first
+instruction of that pair can issue four cycles later. With a depth of *D* the
+thread holds *D* - 2 instructions for the three cycles in between, so it issues
+every cycle only if *D* - 2 >= 3. The smallest even depth is 6, which sets
+``PREFETCH_DEPTH`` (section 13).
+
+
+12. Verification
+================
+
+The specification and the reference model come before the RTL. The
+self-checking testbench is written from this specification and from
+*pec_cluster interface* by someone other than the RTL author. It drives the
+cluster ports only, compares every memory request and the final state reported
+through memory against the model, and tests each engine where it stands. Its
+runs are listed below.
+
+================  ==========================================================================
+Run               Covers
+================  ==========================================================================
+``isa``           every instruction, illegal encodings, lane extraction, target wrap and
+                  misaligned targets
+``workload``      the sustained workload, prints ``FIGURE mips`` and gives the activity for
+                  full-load power
+``idle``          all threads parked and no traffic, gives the activity for idle power
+``swap``          back-to-back swaps with two and one ready threads, a thread waking in the
+                  swap cycle, loads returning into registers with buffered writes
+``backpressure``  random and long ``mem_req_ready`` stalls and four engines on one bank, one
+                  response per request, no repeated or missing instruction
+``reset``         reset alone, in mid-traffic with responses owed, in mid-packet, and an
+                  access in the first cycle allowed after reset
+``commands``      park, reload and start with a reference outstanding, start to a running
+                  thread, park after a held start, also under long back-pressure
+``config``        short, long, unknown and interrupted packets, a write against a refill of
+                  the same pair
+``errors``        error status on loads and stores, misaligned external accesses, responses
+                  that no thread is owed
+``local``         local loads and stores across threads, aliasing with external accesses
+``lone``          one ready thread per engine in straight-line code, four instructions per
+                  cycle
+================  ==========================================================================
+
+Scripts of the project cover what sign-off does not measure, as listed
+below.
+
+=====================  ==================================================================
+Check                  Method
+=====================  ==================================================================
+Scan shift             ``make scan-sim`` shifts a pattern through every chain, engines idle
+Four-state run         ``make xcheck`` (no control output unknown after reset)
+Flat timing            ``make flat-timing``, both levels with extracted parasitics
+Idle power             idle activity against the workload's full-load power, 15% at most
+Floorplan check        placed design and flow settings against utilization, keep-outs, pin
+                       sides, macro orientation, chains and routing layers
+=====================  ==================================================================
+
+
+13. Parameters
+==============
+
+The parameters of the RTL are listed below.
+
+==================  ==========  =======  ============================================
+Parameter           Level       Default  Range and use
+==================  ==========  =======  ============================================
+``PREFETCH_DEPTH``  engine      6        even values 2 to 6, entries per thread buffer
+``RESPONSE_DRAIN``  cluster     64       cycles of the drain window after reset
+==================  ==========  =======  ============================================
+
+``PREFETCH_DEPTH`` is 6 because a lone ready thread must issue every cycle
+(section 11). At 6 the prefetch buffers hold 8 x 6 x 32 = 1,536 bits per
+engine, against 1,024 at a depth of 4. The reference model still reports
+depths 2, 4 and 6, and synthesis counts cells at depths 4 and 6. If the engine
+then lies far from its estimate of 17,000 cells, the throughput holds and the
+planned size is corrected.
