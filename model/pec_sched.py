@@ -1,0 +1,522 @@
+# ------------------------------------------------------------------
+# pec_sched.py  cycle-approximate issue scheduler of the cluster
+# ------------------------------------------------------------------
+
+import os
+import random
+import sys
+from collections import deque
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import pec_asm
+import pec_model
+from pec_model import (KIND_ALU, KIND_EXTERNAL, KIND_ILLEGAL, KIND_LOCAL_LOAD,
+                       KIND_LOCAL_STORE, KIND_SYSTEM, KIND_TRANSFER, Outcome)
+
+# ------------------------------------------------------------------
+# Sizes and latencies in cycles
+# ------------------------------------------------------------------
+
+CLOCK_MHZ          = 133.33
+ENGINES            = 4
+THREADS            = 8
+BANKS              = 4
+STORE_WORDS        = 2048
+
+SLOT_DELAY         = 2     # issue to request slot (RF, EX)
+RESOLVE_DELAY      = 2     # issue to branch resolution in EX
+GRANT_TO_LAND      = 2     # bank read, return multiplexer
+MEMORY_LATENCY     = 40    # acceptance to response
+RESPONSE_TO_READY  = 2     # response to the engine, then write and wake
+
+SWAP_KINDS = (KIND_EXTERNAL, KIND_TRANSFER, KIND_SYSTEM, KIND_ILLEGAL)
+
+
+# ------------------------------------------------------------------
+# Workloads
+# ------------------------------------------------------------------
+
+# Loop with an external load every eighth word and a jump at its end
+class SyntheticLoop:
+    def __init__(self, length=32, reference_period=8, reference_position=3, threads=None):
+        self.length = length
+        self.reference_period = reference_period
+        self.reference_position = reference_position
+        self.threads = threads if threads is not None else THREADS
+
+    def start_word(self, engine, thread):
+        if thread >= self.threads:
+            return None
+        return (4 * thread) % self.length
+
+    def kind(self, engine, thread, word):
+        offset = word % self.length
+        if offset == self.length - 1:
+            return KIND_TRANSFER
+        if offset % self.reference_period == self.reference_position:
+            return KIND_EXTERNAL
+        return KIND_ALU
+
+    def issue(self, engine, thread, word):
+        kind = self.kind(engine, thread, word)
+        if kind == KIND_TRANSFER:
+            return Outcome(kind, True, word - (self.length - 1), None, False)
+        return Outcome(kind, False, None, None, False)
+
+
+# One thread per engine, ALU instructions only
+class StraightLine:
+    def start_word(self, engine, thread):
+        return 0 if thread == 0 else None
+
+    def kind(self, engine, thread, word):
+        return KIND_ALU
+
+    def issue(self, engine, thread, word):
+        return Outcome(KIND_ALU, False, None, None, False)
+
+
+# Real code, executed by the architectural model at issue
+class Program:
+    def __init__(self, cluster):
+        self.cluster = cluster
+
+    def start_word(self, engine, thread):
+        key = (engine, thread)
+        return None if self.cluster.parked[key] else self.cluster.pc[key]
+
+    def kind(self, engine, thread, word):
+        return pec_model.classify(self.cluster.control_store[word])
+
+    def issue(self, engine, thread, word):
+        expected = self.cluster.pc[(engine, thread)]
+        if word != expected:
+            raise RuntimeError(f"thread {(engine, thread)} issued word {word}, model pc is {expected}")
+        return self.cluster.step(engine, thread)
+
+
+# ------------------------------------------------------------------
+# State
+# ------------------------------------------------------------------
+
+class Thread:
+    def __init__(self, number):
+        self.number = number
+        self.parked = True
+        self.buffer = deque()
+        self.pending = 0
+        self.generation = 0
+        self.next_fetch = 0
+        self.redirect = False
+        self.waiting = None
+        self.ready_cycle = 0
+        self.park_on_response = False
+        self.issued = 0
+
+    def flush(self, word):
+        self.buffer.clear()
+        self.pending = 0
+        self.generation += 1
+        self.next_fetch = word
+        self.redirect = True
+
+    def ready(self, cycle):
+        return (not self.parked and self.waiting is None and cycle >= self.ready_cycle
+                and len(self.buffer) > 0)
+
+
+class Engine:
+    def __init__(self, number, depth):
+        self.number = number
+        self.depth = depth
+        self.threads = [Thread(index) for index in range(THREADS)]
+        self.current = 0
+        self.swapped = True
+        self.issued_last = False
+        self.fill_register = None
+        self.fill_pointer = 0
+        self.request_register = None
+        self.slots = {}
+        self.slot_pointer = 0
+        self.local_store_cycles = deque(maxlen=2)
+        self.issued = 0
+        self.held = 0
+
+
+# ------------------------------------------------------------------
+# Scheduler
+# ------------------------------------------------------------------
+
+class Scheduler:
+    def __init__(self, workload, depth=6, memory_ready=None, start_cycle=None, trace=False):
+        if depth < 2 or depth % 2:
+            raise ValueError("PREFETCH_DEPTH must be even and at least 2")
+        self.workload = workload
+        self.depth = depth
+        self.memory_ready = memory_ready if memory_ready is not None else (lambda cycle: True)
+        self.engines = [Engine(number, depth) for number in range(ENGINES)]
+        self.cycle = 0
+        self.port_register = None
+        self.merge_pointer = 0
+        self.bank_pointers = [0] * BANKS
+        self.responses = {}
+        self.landings = {}
+        self.resolutions = {}
+        self.accepted = 0
+        self.bank_conflicts = 0
+        self.merge_waits = 0
+        self.trace = [] if trace else None
+        self.starts = {}
+        for engine in self.engines:
+            for thread in engine.threads:
+                word = workload.start_word(engine.number, thread.number)
+                if word is not None:
+                    when = start_cycle(engine.number, thread.number) if start_cycle else 0
+                    self.starts.setdefault(when, []).append((engine.number, thread.number, word))
+
+    # --------------------------------------------------------------
+    # Memory port and merge
+    # --------------------------------------------------------------
+
+    def port(self, cycle):
+        if self.port_register is not None and self.memory_ready(cycle):
+            engine, thread = self.port_register
+            self.responses.setdefault(cycle + MEMORY_LATENCY, []).append((engine, thread))
+            self.port_register = None
+            self.accepted += 1
+
+    def deliver(self, cycle):
+        for engine, thread in self.responses.pop(cycle, []):
+            state = self.engines[engine].threads[thread]
+            state.waiting = None
+            state.ready_cycle = cycle + RESPONSE_TO_READY
+            if state.park_on_response:
+                self.park(self.engines[engine], state)
+
+    def merge(self, cycle):
+        waiting = [engine for engine in self.engines if engine.request_register is not None
+                   and engine.request_register[1] <= cycle]
+        if self.port_register is not None:
+            self.merge_waits += len(waiting)
+            return
+        if not waiting:
+            return
+        for offset in range(ENGINES):
+            engine = self.engines[(self.merge_pointer + offset) % ENGINES]
+            if engine in waiting:
+                self.port_register = (engine.number, engine.request_register[0])
+                engine.request_register = None
+                self.merge_pointer = (engine.number + 1) % ENGINES
+                self.merge_waits += len(waiting) - 1
+                return
+
+    def load_request_register(self, engine, cycle):
+        if engine.request_register is not None:
+            return
+        for offset in range(THREADS):
+            thread = (engine.slot_pointer + offset) % THREADS
+            if thread in engine.slots and engine.slots[thread] <= cycle:
+                del engine.slots[thread]
+                engine.request_register = (thread, cycle + 1)
+                engine.slot_pointer = (thread + 1) % THREADS
+                return
+
+    # --------------------------------------------------------------
+    # Control store banks
+    # --------------------------------------------------------------
+
+    def arbitrate_banks(self, cycle):
+        requests = {}
+        for engine in self.engines:
+            register = engine.fill_register
+            if register is not None and register["valid"] <= cycle:
+                requests.setdefault(register["pair"] % BANKS, []).append(engine.number)
+        for bank, numbers in requests.items():
+            for offset in range(ENGINES):
+                number = (self.bank_pointers[bank] + offset) % ENGINES
+                if number in numbers:
+                    engine = self.engines[number]
+                    self.landings.setdefault(cycle + GRANT_TO_LAND, []).append(
+                        (number, engine.fill_register))
+                    engine.fill_register = None
+                    self.bank_pointers[bank] = (number + 1) % ENGINES
+                    self.bank_conflicts += len(numbers) - 1
+                    break
+
+    def land(self, cycle):
+        for number, register in self.landings.pop(cycle, []):
+            thread = self.engines[number].threads[register["thread"]]
+            if register["generation"] != thread.generation or thread.parked:
+                continue
+            thread.pending -= len(register["words"])
+            thread.buffer.extend(register["words"])
+
+    # A request stays in the engine's register until granted, even after its thread has
+    # flushed, because a presented request is never withdrawn. Its pair is dropped on landing.
+    def select_refill(self, engine, cycle):
+        if engine.fill_register is not None:
+            return
+        chosen = None
+        for offset in range(THREADS):
+            thread = engine.threads[(engine.fill_pointer + offset) % THREADS]
+            if not thread.parked and thread.redirect:
+                chosen = thread
+                break
+        if chosen is None:
+            for offset in range(THREADS):
+                thread = engine.threads[(engine.fill_pointer + offset) % THREADS]
+                if not thread.parked and len(thread.buffer) + thread.pending + 2 <= engine.depth:
+                    chosen = thread
+                    break
+        if chosen is None:
+            return
+        word = chosen.next_fetch
+        pair = word >> 1
+        words = [word] if word & 1 else [word, (word + 1) % STORE_WORDS]
+        chosen.pending += len(words)
+        chosen.next_fetch = (2 * pair + 2) % STORE_WORDS
+        chosen.redirect = False
+        engine.fill_register = {"thread": chosen.number, "pair": pair, "words": words,
+                                "generation": chosen.generation, "valid": cycle + 1}
+        engine.fill_pointer = (chosen.number + 1) % THREADS
+
+    # --------------------------------------------------------------
+    # Issue
+    # --------------------------------------------------------------
+
+    # The cycle after a swap excludes the swapping thread even if it is ready again.
+    def pick(self, engine, cycle):
+        current = engine.threads[engine.current]
+        if not engine.swapped and current.ready(cycle):
+            return current
+        for offset in range(1, THREADS + 1):
+            thread = engine.threads[(engine.current + offset) % THREADS]
+            if offset == THREADS and engine.issued_last:
+                break
+            if thread.ready(cycle):
+                return thread
+        return None
+
+    def park(self, engine, thread):
+        thread.parked = True
+        thread.waiting = None
+        thread.buffer.clear()
+        thread.pending = 0
+        thread.generation += 1
+        thread.redirect = False
+        engine.slots.pop(thread.number, None)
+
+    def issue(self, engine, cycle):
+        thread = self.pick(engine, cycle)
+        if thread is None:
+            engine.issued_last = False
+            return
+        word = thread.buffer[0]
+        kind = self.workload.kind(engine.number, thread.number, word)
+        if kind == KIND_LOCAL_LOAD and any(cycle - when <= 2 for when in engine.local_store_cycles):
+            engine.current = thread.number
+            engine.swapped = False
+            engine.issued_last = False
+            engine.held += 1
+            return
+
+        thread.buffer.popleft()
+        outcome = self.workload.issue(engine.number, thread.number, word)
+        engine.issued += 1
+        thread.issued += 1
+        if self.trace is not None:
+            self.trace.append((cycle, engine.number, thread.number, word, outcome.kind))
+        engine.current = thread.number
+        engine.issued_last = True
+        engine.swapped = outcome.kind in SWAP_KINDS or not thread.buffer
+
+        if outcome.kind == KIND_LOCAL_STORE:
+            engine.local_store_cycles.append(cycle)
+        elif outcome.kind == KIND_EXTERNAL:
+            thread.waiting = "memory"
+            thread.park_on_response = outcome.parked
+            engine.slots[thread.number] = cycle + SLOT_DELAY
+        elif outcome.kind == KIND_TRANSFER:
+            thread.waiting = "resolve"
+            self.resolutions.setdefault(cycle + RESOLVE_DELAY, []).append(
+                (engine.number, thread.number, outcome))
+        elif outcome.kind in (KIND_SYSTEM, KIND_ILLEGAL):
+            self.park(engine, thread)
+
+    def resolve(self, cycle):
+        for number, index, outcome in self.resolutions.pop(cycle, []):
+            engine = self.engines[number]
+            thread = engine.threads[index]
+            if thread.parked:
+                continue
+            thread.waiting = None
+            if outcome.parked:
+                self.park(engine, thread)
+            elif outcome.taken:
+                thread.flush(outcome.target)
+
+    # --------------------------------------------------------------
+    # Cycle loop
+    # --------------------------------------------------------------
+
+    def start(self, engine, thread, word):
+        state = self.engines[engine].threads[thread]
+        state.parked = False
+        state.waiting = None
+        state.flush(word)
+
+    def step(self):
+        cycle = self.cycle
+        for engine, thread, word in self.starts.pop(cycle, []):
+            self.start(engine, thread, word)
+        self.port(cycle)
+        self.deliver(cycle)
+        self.merge(cycle)
+        self.arbitrate_banks(cycle)
+        for engine in self.engines:
+            self.issue(engine, cycle)
+        self.resolve(cycle)
+        self.land(cycle)
+        for engine in self.engines:
+            self.load_request_register(engine, cycle)
+            self.select_refill(engine, cycle)
+        self.cycle += 1
+
+    def busy(self):
+        if self.responses or self.landings or self.resolutions or self.port_register or self.starts:
+            return True
+        return any(not thread.parked for engine in self.engines for thread in engine.threads)
+
+    def run(self, cycles):
+        for _ in range(cycles):
+            self.step()
+
+    def run_to_end(self, limit=10**6):
+        while self.busy() and self.cycle < limit:
+            self.step()
+        return self.cycle
+
+    def issued(self):
+        return [engine.issued for engine in self.engines]
+
+
+# ------------------------------------------------------------------
+# Measurement
+# ------------------------------------------------------------------
+
+WARMUP   = 2000
+GATE_IPC = 0.92
+
+
+def measure(workload, depth, warmup=WARMUP, cycles=20000, start_cycle=None):
+    scheduler = Scheduler(workload, depth, start_cycle=start_cycle)
+    scheduler.run(warmup)
+    before = scheduler.issued()
+    scheduler.run(cycles)
+    after = scheduler.issued()
+    rates = [(late - early) / cycles for early, late in zip(before, after)]
+    return rates, scheduler
+
+
+BENCH_LOOP = """
+loop:
+    addi t1, t1, 1
+    addi t2, t2, 1
+    addi t3, t3, 1
+    lw   t0, 0(s0)
+    addi t1, t1, 1
+    addi t2, t2, 1
+    addi t3, t3, 1
+    addi t4, t4, 1
+    addi t1, t1, 1
+    addi t2, t2, 1
+    addi t3, t3, 1
+    lw   t0, 4(s0)
+    addi t1, t1, 1
+    addi t2, t2, 1
+    addi t3, t3, 1
+    addi t4, t4, 1
+    addi t1, t1, 1
+    addi t2, t2, 1
+    addi t3, t3, 1
+    lw   t0, 8(s0)
+    addi t1, t1, 1
+    addi t2, t2, 1
+    addi t3, t3, 1
+    addi t4, t4, 1
+    addi t1, t1, 1
+    addi t2, t2, 1
+    addi t3, t3, 1
+    lw   t0, 12(s0)
+    addi t1, t1, 1
+    addi t2, t2, 1
+    addi t3, t3, 1
+    j    loop
+"""
+
+
+def bench_program():
+    cluster = pec_model.Cluster()
+    cluster.load(0, pec_asm.assemble(BENCH_LOOP, 0))
+    entry = 64
+    for engine in range(ENGINES):
+        for thread in range(THREADS):
+            base = 0x10000 + 0x100 * (engine * THREADS + thread)
+            start = (4 * thread) % 32
+            prologue = pec_asm.assemble(f"li s0, {base}\nj {start * 4}", entry)
+            cluster.load(entry, prologue)
+            cluster.start(engine, thread, entry)
+            entry += len(prologue) + 1
+    return Program(cluster)
+
+
+def engine_order(engine, thread):
+    return THREADS * engine + thread
+
+
+def thread_order(engine, thread):
+    return ENGINES * thread + engine
+
+
+def random_phases(seed, spread=300):
+    generator = random.Random(seed)
+    phases = {(engine, thread): generator.randrange(spread)
+              for engine in range(ENGINES) for thread in range(THREADS)}
+    return lambda engine, thread: phases[(engine, thread)]
+
+
+def table_rows(cycles, seeds):
+    rows = []
+    for depth in (2, 4, 6):
+        rates, _ = measure(SyntheticLoop(), depth, cycles=cycles, start_cycle=engine_order)
+        rows.append(("bench, engine-order start", depth, rates, min(rates)))
+        runs = [measure(SyntheticLoop(), depth, cycles=cycles, start_cycle=random_phases(seed))[0]
+                for seed in range(seeds)]
+        means = [sum(run[engine] for run in runs) / seeds for engine in range(ENGINES)]
+        rows.append((f"bench, {seeds} random phases", depth, means, min(min(run) for run in runs)))
+        rates, _ = measure(SyntheticLoop(), depth, cycles=cycles, start_cycle=thread_order)
+        rows.append(("bench, thread-order start", depth, rates, min(rates)))
+    rates, _ = measure(bench_program(), 6, cycles=cycles, start_cycle=engine_order)
+    rows.append(("bench as RV32I code", 6, rates, min(rates)))
+    for depth in (2, 4, 6):
+        rates, _ = measure(StraightLine(), depth, cycles=cycles)
+        rows.append(("one thread, straight line", depth, rates, min(rates)))
+    return rows
+
+
+def main():
+    cycles = int(sys.argv[1]) if len(sys.argv) > 1 else 20000
+    seeds = int(sys.argv[2]) if len(sys.argv) > 2 else 8
+    print(f"{'case':<28} {'depth':>5}  {'IPC engine 0 to 3':<27} {'mean':>6} {'worst':>6} {'MIPS':>6}")
+    for name, depth, rates, worst in table_rows(cycles, seeds):
+        mean = sum(rates) / len(rates)
+        engines = " ".join(f"{rate:.3f}" for rate in rates)
+        print(f"{name:<28} {depth:>5}  {engines:<27} {mean:>6.3f} {worst:>6.3f} "
+              f"{mean * ENGINES * CLOCK_MHZ:>6.0f}")
+    print(f"gate {GATE_IPC} per engine ({GATE_IPC * ENGINES * CLOCK_MHZ:.0f} MIPS), "
+          f"{cycles} cycles measured after {WARMUP} cycles of warm-up")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,757 @@
+# ------------------------------------------------------------------
+# test_model.py  unit tests of assembler, model and scheduler
+# ------------------------------------------------------------------
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import pec_asm
+import pec_model
+import pec_sched
+from pec_model import Cluster, Request, beats_load, beats_park, beats_start
+
+MASK32 = 0xFFFFFFFF
+
+
+def run(text, engine=0, thread=0, origin=0, memory=None, status=None, setup=None):
+    cluster = Cluster(memory=memory, status=status)
+    cluster.config(beats_load(origin, pec_asm.assemble(text, origin)))
+    if setup:
+        setup(cluster)
+    cluster.config(beats_start(engine, thread, origin))
+    cluster.run(10000)
+    return cluster
+
+
+def regs(cluster, engine=0, thread=0):
+    return cluster.registers[(engine, thread)]
+
+
+def expect_error(text, fragment):
+    try:
+        pec_asm.assemble(text)
+    except pec_asm.AssemblyError as error:
+        assert fragment in str(error), str(error)
+        return
+    raise AssertionError(f"no error for {text!r}")
+
+
+# ------------------------------------------------------------------
+# Assembler
+# ------------------------------------------------------------------
+
+def test_asm_encodings():
+    words = pec_asm.assemble("""
+        addi a0, a1, -5
+        lw   a0, 8(a1)
+        sb   t0, -1(sp)
+        srai t1, t2, 31
+        lui  a0, 0xfffff
+        fence
+        ecall
+        ebreak
+        sub  a0, a1, a2
+        jalr a0, 12(a1)
+        nop
+        ret
+    """)
+    assert words == [0xFFB58513, 0x0085A503, 0xFE510FA3, 0x41F3D313, 0xFFFFF537, 0x0FF0000F,
+                     0x00000073, 0x00100073, 0x40C58533, 0x00C58567, 0x00000013, 0x00008067]
+
+
+def test_asm_labels_and_origin():
+    text = """
+    start:
+        beq  a0, a1, done
+        jal  ra, start
+        j    start
+        bnez a0, start
+        beqz a0, done
+    done:
+        .word done, 0x12345678, -1
+    """
+    words = pec_asm.assemble(text, origin_word=100)
+    assert words[0] == 0x00B50A63
+    assert words[1] == 0xFFDFF0EF
+    assert words[2] == 0xFF9FF06F
+    assert words[3] == 0xFE051AE3
+    assert words[4] == 0x00050263
+    assert words[5] == 105 * 4
+    assert words[6:] == [0x12345678, 0xFFFFFFFF]
+
+
+def test_asm_li_is_two_words():
+    for value in (0, 1, -1, 0x7FF, 0x800, -2048, -2049, 0x12345678, 0x80000000, 0xFFFFF800):
+        words = pec_asm.assemble(f"li a0, {value}\necall")
+        assert len(words) == 3
+        cluster = run(f"li a0, {value}\necall")
+        assert regs(cluster)[10] == value & MASK32
+
+
+def test_asm_errors():
+    expect_error("addi a0, a1, 2048", "out of range")
+    expect_error("slli a0, a1, 32", "out of range")
+    expect_error("lw a0, 0(q7)", "not a register")
+    expect_error("frob a0", "unknown instruction")
+    expect_error("j nowhere", "undefined label")
+    expect_error("add a0, a1", "takes 3 operands")
+    expect_error("x: nop\nx: nop", "defined twice")
+    expect_error("beq a0, a1, . + 4096", "out of range")
+    expect_error("lw a0, a1", "offset(register)")
+
+
+# ------------------------------------------------------------------
+# Integer instructions
+# ------------------------------------------------------------------
+
+def test_lui_auipc():
+    cluster = run("""
+        nop
+        lui   a0, 0x80001
+        auipc a1, 0x1
+        auipc a2, 0
+        ecall
+    """, origin=2000)
+    r = regs(cluster)
+    assert r[10] == 0x80001000
+    assert r[11] == (2002 * 4 + 0x1000)
+    assert r[12] == 2003 * 4
+
+
+def test_immediate_alu():
+    cluster = run("""
+        li    t0, -16
+        addi  a0, t0, -1
+        slti  a1, t0, 0
+        sltiu a2, t0, -1
+        sltiu a3, t0, 5
+        xori  a4, t0, -1
+        ori   a5, t0, 0x7FF
+        andi  a6, t0, 0x7F0
+        addi  a7, zero, -2048
+        slti  s2, t0, -17
+        ecall
+    """)
+    r = regs(cluster)
+    assert r[10] == (-17) & MASK32
+    assert r[11] == 1
+    assert r[12] == 1
+    assert r[13] == 0
+    assert r[14] == 15
+    assert r[15] == 0xFFFFFFFF
+    assert r[16] == 0x7F0
+    assert r[17] == 0xFFFFF800
+    assert r[18] == 0
+
+
+def test_shifts():
+    cluster = run("""
+        li   t0, 0x80000010
+        slli a0, t0, 1
+        srli a1, t0, 4
+        srai a2, t0, 4
+        srai a3, t0, 31
+        li   t1, 33
+        sll  a4, t0, t1
+        srl  a5, t0, t1
+        sra  a6, t0, t1
+        slli a7, t0, 0
+        ecall
+    """)
+    r = regs(cluster)
+    assert r[10] == 0x00000020
+    assert r[11] == 0x08000001
+    assert r[12] == 0xF8000001
+    assert r[13] == 0xFFFFFFFF
+    assert r[14] == 0x00000020
+    assert r[15] == 0x40000008
+    assert r[16] == 0xC0000008
+    assert r[17] == 0x80000010
+
+
+def test_register_alu():
+    cluster = run("""
+        li   t0, 0x7FFFFFFF
+        li   t1, -1
+        add  a0, t0, t0
+        sub  a1, zero, t0
+        slt  a2, t1, t0
+        sltu a3, t1, t0
+        xor  a4, t0, t1
+        or   a5, t0, t1
+        and  a6, t0, t1
+        add  a7, t1, t1
+        sub  s2, t1, t0
+        ecall
+    """)
+    r = regs(cluster)
+    assert r[10] == 0xFFFFFFFE
+    assert r[11] == 0x80000001
+    assert r[12] == 1
+    assert r[13] == 0
+    assert r[14] == 0x80000000
+    assert r[15] == 0xFFFFFFFF
+    assert r[16] == 0x7FFFFFFF
+    assert r[17] == 0xFFFFFFFE
+    assert r[18] == 0x80000000
+
+
+def test_x0_reads_zero_and_ignores_writes():
+    cluster = run("""
+        addi zero, zero, 5
+        lui  x0, 0x12345
+        li   s0, 0x4000
+        lw   zero, 0(s0)
+        jal  zero, next
+    next:
+        add  a0, zero, zero
+        addi a1, x0, 7
+        ecall
+    """, memory={0x1000: 0xDEADBEEF})
+    r = regs(cluster)
+    assert r[0] == 0
+    assert r[10] == 0
+    assert r[11] == 7
+    assert cluster.requests[(0, 0)] == [Request(0, 2, 0x4000, 0)]
+
+
+def test_branches_taken_and_not():
+    cases = [
+        ("beq", 5, 5, True), ("beq", 5, 6, False),
+        ("bne", 5, 6, True), ("bne", 5, 5, False),
+        ("blt", -1, 1, True), ("blt", 1, -1, False),
+        ("bge", 1, -1, True), ("bge", -1, 1, False), ("bge", 3, 3, True),
+        ("bltu", 1, -1, True), ("bltu", -1, 1, False),
+        ("bgeu", -1, 1, True), ("bgeu", 1, -1, False), ("bgeu", 3, 3, True),
+    ]
+    for mnemonic, left, right, taken in cases:
+        cluster = run(f"""
+            li   t0, {left}
+            li   t1, {right}
+            li   a0, 0
+            {mnemonic} t0, t1, yes
+            li   a0, 1
+            ecall
+        yes:
+            li   a0, 2
+            ecall
+        """)
+        assert regs(cluster)[10] == (2 if taken else 1), mnemonic
+
+
+def test_jal_link_and_wrap():
+    cluster = run("""
+        jal  ra, .+8
+        ecall
+        li   a0, 1
+        ecall
+    """, origin=2047)
+    r = regs(cluster)
+    assert r[1] == 0x2000
+    assert r[10] == 1
+    assert cluster.pc[(0, 0)] == 3
+
+    cluster = run("""
+        jal  ra, .-4
+    """, origin=0, setup=lambda c: c.load(2047, pec_asm.assemble("ecall")))
+    assert regs(cluster)[1] == 4
+    assert cluster.pc[(0, 0)] == 2047
+
+
+def test_jalr_target_wrap_and_bit0():
+    cluster = run("""
+        li   t0, 0x2021
+        jalr ra, 0(t0)
+        ecall
+        nop
+        nop
+        nop
+        nop
+        nop
+        li   a0, 3
+        ecall
+    """)
+    r = regs(cluster)
+    assert r[1] == 12
+    assert r[10] == 3
+
+    cluster = run("""
+        li   ra, 20
+        jalr ra, 0(ra)
+        ecall
+        ecall
+        ecall
+        ecall
+    """)
+    assert regs(cluster)[1] == 12
+    assert cluster.pc[(0, 0)] == 5
+
+
+def test_misaligned_target_parks_without_link():
+    for text in ("jal ra, .+6", "li t0, 10\njalr ra, 0(t0)", "beq zero, zero, .+6"):
+        cluster = run("li ra, 99\n" + text + "\nli a0, 1\necall")
+        r = regs(cluster)
+        assert cluster.parked[(0, 0)]
+        assert cluster.park_cause[(0, 0)] == "misaligned"
+        assert r[1] == 99
+        assert r[10] == 0
+    cluster = run("li ra, 99\nbne zero, zero, .+6\nli a0, 1\necall")
+    assert regs(cluster)[10] == 1
+
+
+def test_illegal_and_system_park_without_effect():
+    illegal = [0x00000000, 0xFFFFFFFF, 0x34011573, 0x02B50533, 0x40B51513, 0x02B55513,
+               0x0005B503, 0x0005B023, 0x00B52063, 0x00051567, 0x0000000B]
+    for word in illegal + [0x00000073, 0x00100073]:
+        cluster = Cluster()
+        cluster.load(0, pec_asm.assemble("li a0, 5\nli a1, 7") + [word]
+                     + pec_asm.assemble("li a0, 9\necall"))
+        cluster.start(0, 0, 0)
+        cluster.run(100)
+        r = regs(cluster)
+        assert cluster.parked[(0, 0)], hex(word)
+        assert cluster.pc[(0, 0)] == 4, hex(word)
+        assert r[10] == 5 and r[11] == 7, hex(word)
+        assert cluster.requests[(0, 0)] == []
+        expected = "system" if word in (0x00000073, 0x00100073) else "illegal"
+        assert cluster.park_cause[(0, 0)] == expected, hex(word)
+
+
+def test_fence_is_noop():
+    cluster = Cluster()
+    cluster.load(0, pec_asm.assemble("li a0, 5\nfence\nfence.i\nfence rw, w")
+                 + [0xFFFFF58F] + pec_asm.assemble("addi a0, a0, 1\necall"))
+    cluster.start(0, 0, 0)
+    cluster.run(100)
+    assert regs(cluster)[10] == 6
+    assert regs(cluster)[11] == 0
+    assert cluster.park_cause[(0, 0)] == "system"
+
+
+def test_straight_line_wraps_at_store_end():
+    cluster = Cluster()
+    cluster.load(2046, pec_asm.assemble("addi a0, a0, 1\naddi a0, a0, 1", 2046))
+    cluster.load(0, pec_asm.assemble("addi a0, a0, 1\necall"))
+    cluster.start(0, 0, 2046)
+    cluster.run(10)
+    assert regs(cluster)[10] == 3
+    assert cluster.retired[(0, 0)] == 4
+
+
+def test_classify_matches_execution():
+    generator = random.Random(7)
+    opcodes = [0x37, 0x17, 0x6F, 0x67, 0x63, 0x03, 0x23, 0x13, 0x33, 0x0F, 0x73, 0x7F, 0x00]
+    for _ in range(3000):
+        word = (generator.getrandbits(25) << 7) | generator.choice(opcodes)
+        cluster = Cluster()
+        cluster.control_store[0] = word
+        cluster.start(0, 0, 0)
+        outcome = cluster.step(0, 0)
+        assert pec_model.classify(word) == outcome.kind, hex(word)
+
+
+# ------------------------------------------------------------------
+# Local memory
+# ------------------------------------------------------------------
+
+def test_local_memory_lanes_and_extension():
+    cluster = run("""
+        li   t0, 0x80F1F2F3
+        sw   t0, 0x10(zero)
+        lw   a0, 0x13(zero)
+        lb   a1, 0x13(zero)
+        lbu  a2, 0x13(zero)
+        lh   a3, 0x12(zero)
+        lhu  a4, 0x13(zero)
+        lh   a5, 0x11(zero)
+        li   t1, 0x5A
+        sb   t1, 0x15(zero)
+        li   t1, 0xBEEF
+        sh   t1, 0x1B(zero)
+        sw   t0, 0x3FF(zero)
+        lw   a6, 0x3FC(zero)
+        ecall
+    """)
+    r = regs(cluster)
+    local = cluster.local[0]
+    assert r[10] == 0x80F1F2F3
+    assert r[11] == 0xFFFFFF80
+    assert r[12] == 0x80
+    assert r[13] == 0xFFFF80F1
+    assert r[14] == 0x80F1
+    assert r[15] == 0xFFFFF2F3
+    assert local[5] == 0x00005A00
+    assert local[6] == 0xBEEF0000
+    assert r[16] == 0x80F1F2F3
+    assert local[255] == 0x80F1F2F3
+    assert cluster.requests[(0, 0)] == []
+
+
+def test_local_memory_per_engine_shared_by_threads():
+    cluster = Cluster()
+    cluster.load(0, pec_asm.assemble("li t0, 77\nsw t0, 0x20(zero)\necall"))
+    cluster.load(10, pec_asm.assemble("lw a0, 0x20(zero)\necall"))
+    cluster.start(1, 0, 0)
+    cluster.run()
+    cluster.start(1, 5, 10)
+    cluster.start(2, 5, 10)
+    cluster.run()
+    assert cluster.local[1][8] == 77
+    assert regs(cluster, 1, 5)[10] == 77
+    assert regs(cluster, 2, 5)[10] == 0
+
+
+def test_local_window_rule_and_aliasing():
+    cluster = run("""
+        li   s0, 0
+        lw   a0, 0x3FC(zero)
+        lw   a1, 0x400(zero)
+        lw   a2, -4(zero)
+        lw   a3, 0x10(s0)
+        sw   a3, 0x10(s0)
+        ecall
+    """)
+    assert cluster.requests[(0, 0)] == [
+        Request(0, 2, 0x400, 0), Request(0, 2, 0xFFFFFFFC, 0),
+        Request(0, 2, 0x10, 0), Request(1, 2, 0x10, 0)]
+
+
+# ------------------------------------------------------------------
+# External references
+# ------------------------------------------------------------------
+
+def test_external_store_replication_and_lanes():
+    cluster = run("""
+        li  s0, 0x20000
+        li  t0, 0x11223344
+        sb  t0, 1(s0)
+        sh  t0, 6(s0)
+        sw  t0, 8(s0)
+        sh  t0, 13(s0)
+        sw  t0, 19(s0)
+        ecall
+    """)
+    assert cluster.requests[(0, 0)] == [
+        Request(1, 0, 0x20001, 0x44444444),
+        Request(1, 1, 0x20006, 0x33443344),
+        Request(1, 2, 0x20008, 0x11223344),
+        Request(1, 1, 0x2000D, 0x33443344),
+        Request(1, 2, 0x20013, 0x11223344),
+    ]
+    memory = cluster.memory
+    assert memory[0x8000] == 0x00004400
+    assert memory[0x8001] == 0x33440000
+    assert memory[0x8002] == 0x11223344
+    assert memory[0x8003] == 0x00003344
+    assert memory[0x8004] == 0x11223344
+
+
+def test_external_load_lanes_and_extension():
+    memory = {0x8000: 0x8091A2B3, 0x8001: 0x7F0180FF}
+    cluster = run("""
+        li  s0, 0x20000
+        lb  a0, 0(s0)
+        lb  a1, 3(s0)
+        lbu a2, 3(s0)
+        lh  a3, 2(s0)
+        lhu a4, 2(s0)
+        lh  a5, 4(s0)
+        lh  a6, 3(s0)
+        lw  a7, 6(s0)
+        lb  s2, 7(s0)
+        ecall
+    """, memory=memory)
+    r = regs(cluster)
+    assert r[10] == 0xFFFFFFB3
+    assert r[11] == 0xFFFFFF80
+    assert r[12] == 0x80
+    assert r[13] == 0xFFFF8091
+    assert r[14] == 0x8091
+    assert r[15] == 0xFFFF80FF
+    assert r[16] == 0xFFFF8091
+    assert r[17] == 0x7F0180FF
+    assert r[18] == 0x7F
+    sizes = [request.size for request in cluster.requests[(0, 0)]]
+    assert sizes == [0, 0, 0, 1, 1, 1, 1, 2, 0]
+
+
+def test_error_status_writes_load_then_parks():
+    memory = {0x100: 0xCAFEF00D}
+    status = lambda request: 3 if request.addr & (1 << request.size) - 1 else 0
+    cluster = run("""
+        li  s0, 0x400
+        lw  a0, 0(s0)
+        lw  a1, 2(s0)
+        li  a2, 1
+        ecall
+    """, memory=memory, status=status)
+    r = regs(cluster)
+    assert r[10] == 0xCAFEF00D
+    assert r[11] == 0xCAFEF00D
+    assert r[12] == 0
+    assert cluster.parked[(0, 0)]
+    assert cluster.park_cause[(0, 0)] == "status"
+    assert cluster.pc[(0, 0)] == 4
+
+    cluster = run("""
+        li  s0, 0x400
+        li  t0, 5
+        sw  t0, 1(s0)
+        li  a2, 1
+        ecall
+    """, memory={}, status=status)
+    assert cluster.memory == {}
+    assert cluster.park_cause[(0, 0)] == "status"
+    assert regs(cluster)[12] == 0
+
+
+def test_requests_in_program_order_per_thread():
+    program = "li s0, {base}\nsw s0, 0(s0)\nlw a0, 0(s0)\nsb s0, 3(s0)\necall"
+    cluster = Cluster()
+    for thread in range(3):
+        origin = 10 * thread
+        cluster.load(origin, pec_asm.assemble(program.format(base=0x1000 * (thread + 1)), origin))
+        cluster.start(2, thread, origin)
+    cluster.run()
+    for thread in range(3):
+        base = 0x1000 * (thread + 1)
+        assert cluster.requests[(2, thread)] == [
+            Request(1, 2, base, base), Request(0, 2, base, 0), Request(1, 0, base + 3, 0)]
+        assert regs(cluster, 2, thread)[10] == base
+        assert cluster.retired[(2, thread)] == 6
+
+
+# ------------------------------------------------------------------
+# Configuration packets
+# ------------------------------------------------------------------
+
+def test_load_packet_and_wrap():
+    cluster = Cluster()
+    cluster.config(beats_load(2046, [1, 2, 3, 4]))
+    assert cluster.control_store[2046:] == [1, 2]
+    assert cluster.control_store[:2] == [3, 4]
+
+
+def test_short_packet_keeps_written_words():
+    cluster = Cluster()
+    header = (1 << 28) | (5 << 16) | 100
+    cluster.config([(1, 0, header), (0, 0, 11), (0, 1, 12), (0, 0, 13)])
+    assert cluster.control_store[100:103] == [11, 12, 0]
+
+
+def test_long_packet_drops_extra_words():
+    cluster = Cluster()
+    header = (1 << 28) | (2 << 16) | 100
+    cluster.config([(1, 0, header), (0, 0, 11), (0, 0, 12), (0, 0, 13), (0, 1, 14), (0, 0, 15)])
+    assert cluster.control_store[100:105] == [11, 12, 0, 0, 0]
+
+
+def test_header_with_last_flag_ends_packet():
+    cluster = Cluster()
+    header = (1 << 28) | (2 << 16) | 100
+    cluster.config([(1, 1, header), (0, 0, 11), (0, 1, 12)])
+    assert cluster.control_store[100:102] == [0, 0]
+    cluster.config([(1, 0, header & ~(0xFFF << 16)), (0, 0, 11), (0, 1, 12)])
+    assert cluster.control_store[100:102] == [0, 0]
+
+
+def test_unknown_type_dropped_to_last_beat():
+    cluster = Cluster()
+    start = beats_start(0, 1, 0)[0][2]
+    for kind in (0x0, 0x4, 0xF):
+        cluster.config([(1, 0, (kind << 28) | 100), (0, 0, start), (0, 1, start)])
+        assert all(cluster.parked.values())
+    cluster.config(beats_start(0, 1, 7))
+    assert not cluster.parked[(0, 1)]
+
+
+def test_first_flag_inside_packet_starts_new_packet():
+    cluster = Cluster()
+    header = (1 << 28) | (4 << 16) | 200
+    cluster.config([(1, 0, header), (0, 0, 21)] + beats_start(3, 6, 200) + [(0, 0, 22), (0, 1, 23)])
+    assert cluster.control_store[200:203] == [21, 0, 0]
+    assert not cluster.parked[(3, 6)]
+    assert cluster.pc[(3, 6)] == 200
+    cluster.config([(1, 0, header), (0, 0, 31), (1, 0, (1 << 28) | (1 << 16) | 300), (0, 1, 32)])
+    assert cluster.control_store[200:202] == [31, 0]
+    assert cluster.control_store[300] == 32
+
+
+def test_start_and_park_need_single_beat():
+    cluster = Cluster()
+    start = beats_start(1, 2, 50)[0][2]
+    cluster.config([(1, 0, start), (0, 1, start)])
+    assert cluster.parked[(1, 2)]
+    cluster.config([(1, 0, start), (0, 0, 0), (0, 1, 0)])
+    assert cluster.parked[(1, 2)]
+    cluster.config(beats_start(1, 2, 50))
+    assert not cluster.parked[(1, 2)]
+    park = beats_park(1, 2)[0][2]
+    cluster.config([(1, 0, park), (0, 1, park)])
+    assert not cluster.parked[(1, 2)]
+    cluster.config(beats_park(1, 2))
+    assert cluster.parked[(1, 2)]
+    assert cluster.commands == [("start", 1, 2, 50), ("park", 1, 2)]
+
+
+def test_idle_beats_without_first_flag_dropped():
+    cluster = Cluster()
+    start = beats_start(0, 0, 9)[0][2]
+    cluster.config([(0, 0, start), (0, 1, start), (0, 0, (1 << 28) | (1 << 16))])
+    assert cluster.parked[(0, 0)]
+    assert cluster.control_store[:2] == [0, 0]
+
+
+def test_unused_header_bits_and_integer_beats():
+    cluster = Cluster()
+    noisy_start = (2 << 28) | 0x0C000000 | (3 << 24) | 0x00F80000 | (5 << 16) | 0xF800 | 0x123
+    cluster.config([(3 << 32) | noisy_start])
+    assert not cluster.parked[(3, 5)]
+    assert cluster.pc[(3, 5)] == 0x123
+    header = (1 << 28) | (1 << 16) | 0xF800 | 0x7FF
+    cluster.config([(2 << 32) | header, (1 << 32) | 0xABCD])
+    assert cluster.control_store[0x7FF] == 0xABCD
+
+
+# ------------------------------------------------------------------
+# Thread commands
+# ------------------------------------------------------------------
+
+def test_park_start_park_leaves_thread_parked():
+    cluster = Cluster()
+    cluster.load(0, pec_asm.assemble("loop: j loop"))
+    cluster.start(0, 3, 0)
+    cluster.config(beats_park(0, 3) + beats_start(0, 3, 0) + beats_park(0, 3))
+    assert cluster.parked[(0, 3)]
+    cluster.run(100)
+    assert cluster.retired[(0, 3)] == 0
+
+
+def test_later_start_replaces_earlier():
+    cluster = Cluster()
+    cluster.load(0, pec_asm.assemble("li a0, 1\necall\nli a0, 2\necall"))
+    cluster.config(beats_start(0, 0, 0) + beats_start(0, 0, 3))
+    cluster.run()
+    assert regs(cluster)[10] == 2
+
+
+def test_start_running_thread_restarts_it():
+    cluster = Cluster()
+    cluster.load(0, pec_asm.assemble("li a0, 1\nloop: addi a1, a1, 1\nj loop\nli a0, 2\necall"))
+    cluster.start(0, 0, 0)
+    cluster.run(10)
+    assert not cluster.parked[(0, 0)]
+    cluster.start(0, 0, 4)
+    cluster.run()
+    assert regs(cluster)[10] == 2
+    assert cluster.parked[(0, 0)]
+
+
+def test_park_after_outstanding_reference():
+    cluster = Cluster(memory={0x400: 42})
+    cluster.load(0, pec_asm.assemble("li s0, 0x1000\nlw a0, 0(s0)\nli a1, 1\necall"))
+    cluster.start(0, 0, 0)
+    for _ in range(3):
+        cluster.step(0, 0)
+    cluster.park(0, 0)
+    cluster.start(0, 0, 3)
+    cluster.park(0, 0)
+    assert cluster.parked[(0, 0)]
+    assert regs(cluster)[10] == 42
+    assert regs(cluster)[11] == 0
+    assert cluster.requests[(0, 0)] == [Request(0, 2, 0x1000, 0)]
+
+
+def test_registers_survive_start_and_reset():
+    cluster = run("li a0, 1234\necall")
+    cluster.config(beats_load(50, [0]))
+    cluster.start(0, 0, 0)
+    cluster.reset()
+    assert all(cluster.parked.values())
+    assert regs(cluster)[10] == 1234
+    assert cluster.control_store[50] == 0
+    assert cluster.control_store[0] != 0
+
+
+# ------------------------------------------------------------------
+# Scheduler
+# ------------------------------------------------------------------
+
+def scheduled(text, depth=6):
+    cluster = Cluster()
+    cluster.load(0, pec_asm.assemble(text))
+    cluster.start(0, 0, 0)
+    scheduler = pec_sched.Scheduler(pec_sched.Program(cluster), depth, trace=True)
+    scheduler.run_to_end(20000)
+    return [entry[0] for entry in scheduler.trace], cluster
+
+
+def test_sched_latencies():
+    cycles, _ = scheduled("""
+        li  s0, 0x1000
+        lw  t0, 0(s0)
+        j   next
+        nop
+    next:
+        beq zero, zero, last
+        nop
+    last:
+        bne zero, zero, last
+        ecall
+    """)
+    assert cycles[0] == 4
+    assert cycles[3] - cycles[2] == 46
+    assert cycles[4] - cycles[3] == 6
+    assert cycles[5] - cycles[4] == 6
+    assert cycles[6] - cycles[5] == 3
+
+
+def test_sched_lone_thread_rate():
+    for depth, expected in ((2, 0.4), (4, 2 / 3), (6, 1.0)):
+        rates, _ = pec_sched.measure(pec_sched.StraightLine(), depth, warmup=200, cycles=3000)
+        assert all(abs(rate - expected) < 0.01 for rate in rates), (depth, rates)
+
+
+def test_sched_program_matches_model():
+    text = """
+        li   s0, 0x3000
+        li   t0, 20
+    loop:
+        sw   t0, 0(s0)
+        lw   t1, 0(s0)
+        addi s0, s0, 4
+        addi t0, t0, -1
+        bnez t0, loop
+        ecall
+    """
+    _, scheduled_cluster = scheduled(text)
+    reference = run(text)
+    assert scheduled_cluster.requests == reference.requests
+    assert scheduled_cluster.memory == reference.memory
+    assert scheduled_cluster.registers == reference.registers
+
+
+def test_sched_bench_gate_at_chosen_depth():
+    runs = [pec_sched.measure(pec_sched.SyntheticLoop(), 6, warmup=1000, cycles=8000,
+                              start_cycle=pec_sched.engine_order)[0]]
+    assert min(runs[0]) >= pec_sched.GATE_IPC, runs
+
+
+# ------------------------------------------------------------------
+# Runner without pytest
+# ------------------------------------------------------------------
+
+if __name__ == "__main__":
+    names = [name for name in sorted(globals()) if name.startswith("test_")]
+    failures = 0
+    for name in names:
+        try:
+            globals()[name]()
+        except Exception as error:
+            failures += 1
+            print(f"FAIL {name}: {type(error).__name__}: {error}")
+    print(f"{len(names) - failures} passed, {failures} failed")
+    sys.exit(1 if failures else 0)
