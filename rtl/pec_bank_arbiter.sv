@@ -1,0 +1,96 @@
+// ------------------------------------------------------------------
+// pec_bank_arbiter.sv  refill arbiter and address select of one bank
+// ------------------------------------------------------------------
+
+module pec_bank_arbiter #(
+  parameter logic [1:0] BANK = 2'd0
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic [3:0]      fill_req_valid,
+  input  logic [3:0][9:0] fill_req_addr,
+  input  logic [3:0][2:0] fill_req_thread,
+  input  logic            store_write,
+  input  logic [7:0]      store_row,
+  output logic [3:0]      grant,
+  output logic            bank_access,
+  output logic [7:0]      bank_addr,
+  output logic            read_valid,
+  output logic [1:0]      read_engine,
+  output logic [2:0]      read_thread
+);
+
+  logic [3:0] request;
+  logic [1:0] last_engine;
+  logic [3:0] engine_grant;
+  logic [1:0] winner;
+  logic [2:0] winner_thread;
+  logic [7:0] winner_row;
+
+  // ------------------------------------------------------------------
+  // Round robin
+  // ------------------------------------------------------------------
+
+  always_comb begin
+    for (int engine = 0; engine < 4; engine++) begin
+      request[engine] = fill_req_valid[engine] & (fill_req_addr[engine][1:0] == BANK);
+    end
+  end
+
+  // Walk from the lowest priority up, so the engine just after the last
+  // granted one is assigned last and wins.
+  always_comb begin
+    engine_grant = '0;
+    for (int offset = 4; offset >= 1; offset--) begin
+      if (request[2'(last_engine + 2'(offset))]) begin
+        engine_grant = 4'b0001 << (2'(last_engine + 2'(offset)));
+      end
+    end
+  end
+
+  // A configuration write takes the bank for its cycle.
+  assign grant  = engine_grant & {4{~store_write}};
+  assign winner = {engine_grant[3] | engine_grant[2], engine_grant[3] | engine_grant[1]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_engine <= '0;
+    end else if (|grant) begin
+      last_engine <= winner;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Bank address
+  // ------------------------------------------------------------------
+
+  always_comb begin
+    winner_row    = '0;
+    winner_thread = '0;
+    for (int engine = 0; engine < 4; engine++) begin
+      winner_row    |= fill_req_addr[engine][9:2] & {8{engine_grant[engine]}};
+      winner_thread |= fill_req_thread[engine] & {3{engine_grant[engine]}};
+    end
+  end
+
+  assign bank_addr   = store_write ? store_row : winner_row;
+  assign bank_access = (|request) | store_write;
+
+  // ------------------------------------------------------------------
+  // Read in flight
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= |grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_engine <= winner;
+    read_thread <= winner_thread;
+  end
+
+endmodule

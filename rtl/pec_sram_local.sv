@@ -1,0 +1,37 @@
+// ------------------------------------------------------------------
+// pec_sram_local.sv  local data memory SRAM, 256 x 32
+// ------------------------------------------------------------------
+
+module pec_sram_local (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [31:0] write_data,
+  input  logic [31:0] write_mask,
+  output logic [31:0] read_data
+);
+
+  // Read enable is tied high: a write then reads its own data through,
+  // which no caller uses, and the enable pin needs no logic.
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (1'b1),
+    .A_ADDR      (addr),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        (write_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0)
+  );
+
+endmodule
