@@ -1,0 +1,4 @@
+// ------------------------------------------------------------------
+// files.f  testbench sources, after the design's
+// ------------------------------------------------------------------
+tb/pec_cluster_tb.sv

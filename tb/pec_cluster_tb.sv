@@ -1,0 +1,779 @@
+// ------------------------------------------------------------------
+// pec_cluster_tb.sv  self-checking cluster testbench
+// ------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module pec_cluster_tb;
+
+  // ----------------------------------------------------------------
+  // Sizes and record codes
+  // ----------------------------------------------------------------
+
+  localparam int          THREADS           = 32;
+  localparam int          CASE_RECORDS      = 65536;
+  localparam int          RESPONSE_DRAIN    = 64;
+  localparam int          ERROR_LIMIT       = 20;
+
+  localparam logic [7:0]  RECORD_END        = 8'h00;
+  localparam logic [7:0]  RECORD_SCRIPT     = 8'h01;
+  localparam logic [7:0]  RECORD_MEMORY     = 8'h02;
+  localparam logic [7:0]  RECORD_REQUEST    = 8'h03;
+  localparam logic [7:0]  RECORD_FINAL      = 8'h04;
+  localparam logic [7:0]  RECORD_SETTING    = 8'h05;
+
+  localparam logic [7:0]  ENTRY_REQUEST     = 8'h01;
+  localparam logic [7:0]  ENTRY_SYNC        = 8'h02;
+  localparam logic [7:0]  ENTRY_CUT         = 8'h03;
+
+  localparam logic [7:0]  OP_END            = 8'h00;
+  localparam logic [7:0]  OP_BEAT           = 8'h01;
+  localparam logic [7:0]  OP_WAIT_CYCLES    = 8'h02;
+  localparam logic [7:0]  OP_WAIT_CONFIG    = 8'h03;
+  localparam logic [7:0]  OP_WAIT_SYNC      = 8'h04;
+  localparam logic [7:0]  OP_WAIT_OWED      = 8'h05;
+  localparam logic [7:0]  OP_WAIT_REQUESTS  = 8'h06;
+  localparam logic [7:0]  OP_HOLD           = 8'h07;
+  localparam logic [7:0]  OP_LATENCY        = 8'h08;
+  localparam logic [7:0]  OP_READY          = 8'h09;
+  localparam logic [7:0]  OP_RESET          = 8'h0A;
+  localparam logic [7:0]  OP_WAIT_BEATS     = 8'h0B;
+  localparam logic [7:0]  OP_BEAT_BASE      = 8'h0C;
+  localparam logic [7:0]  OP_QUIET          = 8'h0D;
+  localparam logic [7:0]  OP_WINDOW_START   = 8'h0E;
+  localparam logic [7:0]  OP_WINDOW_END     = 8'h0F;
+  localparam logic [7:0]  OP_LONE_IPC       = 8'h10;
+  localparam logic [7:0]  OP_EXPECT_IDLE    = 8'h11;
+
+  // One record a line, its type in bits 127:120. Script steps hold the code in 119:112
+  // and arguments a, b, c in 111:96, 95:64 and 63:0. Expected requests hold the entry
+  // kind, variant, tag, write, size, address and data in 119:112, 111:104, 100:96, 91,
+  // 89:88, 63:32 and 31:0. Memory words hold the word address in 63:32.
+  typedef logic [127:0] record_t;
+
+  typedef struct packed {
+    logic        stale;
+    logic        held;
+    logic [63:0] due;
+    logic [4:0]  tag;
+    logic [2:0]  status;
+    logic [31:0] data;
+  } response_t;
+
+  // ----------------------------------------------------------------
+  // Cluster ports
+  // ----------------------------------------------------------------
+
+  logic        clk            = 1'b0;
+  logic        rst_n          = 1'b0;
+  logic        mem_req_valid;
+  logic        mem_req_ready  = 1'b0;
+  logic [31:0] mem_req_addr;
+  logic [31:0] mem_req_wdata;
+  logic [1:0]  mem_req_size;
+  logic        mem_req_write;
+  logic [4:0]  mem_req_tag;
+  logic        mem_rsp_valid  = 1'b0;
+  logic [31:0] mem_rsp_rdata  = 32'd0;
+  logic [4:0]  mem_rsp_tag    = 5'd0;
+  logic [2:0]  mem_rsp_status = 3'd0;
+  logic        cfg_valid      = 1'b0;
+  logic        cfg_ready;
+  logic [33:0] cfg_data       = 34'd0;
+  logic        scan_en        = 1'b0;
+  logic [7:0]  scan_in        = 8'd0;
+  logic [7:0]  scan_out;
+
+  pec_cluster dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .mem_req_valid  (mem_req_valid),
+    .mem_req_ready  (mem_req_ready),
+    .mem_req_addr   (mem_req_addr),
+    .mem_req_wdata  (mem_req_wdata),
+    .mem_req_size   (mem_req_size),
+    .mem_req_write  (mem_req_write),
+    .mem_req_tag    (mem_req_tag),
+    .mem_rsp_valid  (mem_rsp_valid),
+    .mem_rsp_rdata  (mem_rsp_rdata),
+    .mem_rsp_tag    (mem_rsp_tag),
+    .mem_rsp_status (mem_rsp_status),
+    .cfg_valid      (cfg_valid),
+    .cfg_ready      (cfg_ready),
+    .cfg_data       (cfg_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ----------------------------------------------------------------
+  // Bench state
+  // ----------------------------------------------------------------
+
+  real         period_ns               = 7.5;
+  string       test_name               = "isa";
+  longint      cycle                   = 0;
+  longint      watchdog_limit          = 200000;
+  int          errors                  = 0;
+  bit          finished                = 1'b0;
+  string       phase                   = "start";
+
+  record_t     case_records            [CASE_RECORDS];
+  record_t     script                  [$];
+  record_t     finals                  [$];
+  record_t     stream                  [THREADS][$];
+  int          stream_position         [THREADS];
+  int          sync_passed             [THREADS];
+  bit          thread_broken           [THREADS];
+  int          variant                 = -1;
+
+  logic [31:0] memory                  [logic [29:0]];
+
+  // Port traffic
+  bit          owed                    [THREADS];
+  longint      requests_seen           [THREADS];
+  longint      accept_cycle            [THREADS][$];
+  longint      requests_total          = 0;
+  longint      last_request_cycle      = 0;
+  response_t   pending                 [$];
+  int          latency_low             = 40;
+  int          latency_high            = 40;
+  bit          hold                    [THREADS];
+
+  // Ready pattern
+  int          ready_mode              = 0;
+  int          ready_percent           = 100;
+  int          stall_chance            = 0;
+  int          stall_min               = 0;
+  int          stall_max               = 0;
+  int          stall_left              = 0;
+
+  // Configuration stream
+  logic [33:0] config_queue            [$];
+  longint      beats_accepted          = 0;
+  longint      beat_base               = 0;
+
+  // Reset tracking
+  bit          reset_done              = 1'b0;
+  longint      fall_cycle              = 0;
+  longint      rise_cycle              = 0;
+  bit          quiet_after_reset       = 1'b0;
+  bit          ready_seen_after_reset  = 1'b1;
+  longint      first_ready_cycle       = 0;
+  bit          first_beat_pending      = 1'b0;
+  bit          idle_expected           = 1'b0;
+
+  // Throughput window
+  longint      window_cycle            = 0;
+  longint      window_requests         = 0;
+  real         window_time             = 0.0;
+
+  // ----------------------------------------------------------------
+  // Reporting
+  // ----------------------------------------------------------------
+
+  function automatic string thread_name(int tag);
+    return $sformatf("engine %0d thread %0d", tag >> 3, tag & 7);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR [%s, cycle %0d, %0t] %s", phase, cycle, $realtime, message);
+    if (errors >= ERROR_LIMIT && !finished) begin
+      $display("ERROR error limit reached, run stopped");
+      finished = 1'b1;
+      $finish;
+    end
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Expected request streams
+  // ----------------------------------------------------------------
+
+  function automatic bit entry_skipped(record_t entry);
+    int entry_variant;
+    entry_variant = int'(entry[111:104]);
+    return entry_variant != 0 && variant >= 0 && entry_variant != variant + 1;
+  endfunction
+
+  // Step over sync markers and entries of other variants
+  function automatic void advance(int tag);
+    record_t entry;
+    while (stream_position[tag] < stream[tag].size()) begin
+      entry = stream[tag][stream_position[tag]];
+      if (entry[119:112] == ENTRY_SYNC && entry[111:104] == 8'd0) begin
+        sync_passed[tag]++;
+        stream_position[tag]++;
+      end else if (entry_skipped(entry)) begin
+        stream_position[tag]++;
+      end else begin
+        break;
+      end
+    end
+  endfunction
+
+  function automatic string describe(logic write, logic [1:0] size, logic [31:0] address,
+                                     logic [31:0] data);
+    if (write)
+      return $sformatf("store size %0d addr %08h data %08h", size, address, data);
+    return $sformatf("load size %0d addr %08h", size, address);
+  endfunction
+
+  function automatic void check_request(int tag, logic write, logic [1:0] size,
+                                        logic [31:0] address, logic [31:0] data);
+    record_t entry;
+    int      index;
+    advance(tag);
+    index = stream_position[tag];
+    if (thread_broken[tag])
+      return;
+    if (index >= stream[tag].size()) begin
+      fail($sformatf("%s request %0d: unexpected %s (stream has %0d)", thread_name(tag),
+                     requests_seen[tag], describe(write, size, address, data), index));
+      thread_broken[tag] = 1'b1;
+      return;
+    end
+    entry = stream[tag][index];
+    if (entry[119:112] == ENTRY_CUT) begin
+      fail($sformatf("%s request %0d: unexpected %s before the reset", thread_name(tag),
+                     requests_seen[tag], describe(write, size, address, data)));
+      thread_broken[tag] = 1'b1;
+      return;
+    end
+    if (entry[111:104] != 8'd0 && variant < 0) begin
+      fail($sformatf("%s request %0d: variant not decided", thread_name(tag), requests_seen[tag]));
+      thread_broken[tag] = 1'b1;
+      return;
+    end
+    if (entry[91] !== write || entry[89:88] !== size || entry[63:32] !== address
+        || (write && entry[31:0] !== data)) begin
+      fail($sformatf("%s request %0d: expected %s, got %s", thread_name(tag), requests_seen[tag],
+                     describe(entry[91], entry[89:88], entry[63:32], entry[31:0]),
+                     describe(write, size, address, data)));
+      thread_broken[tag] = 1'b1;
+      return;
+    end
+    stream_position[tag]++;
+    advance(tag);
+  endfunction
+
+  // After a reset each thread resumes behind its next cut marker
+  function automatic void apply_cut();
+    record_t entry;
+    for (int tag = 0; tag < THREADS; tag++) begin
+      for (int index = stream_position[tag]; index < stream[tag].size(); index++) begin
+        entry = stream[tag][index];
+        if (entry[119:112] == ENTRY_CUT) begin
+          for (int skipped = stream_position[tag]; skipped < index; skipped++)
+            if (stream[tag][skipped][119:112] == ENTRY_SYNC)
+              sync_passed[tag]++;
+          stream_position[tag] = index + 1;
+          break;
+        end
+      end
+      advance(tag);
+    end
+  endfunction
+
+  function automatic bit streams_reached(int count);
+    for (int tag = 0; tag < THREADS; tag++) begin
+      advance(tag);
+      if (sync_passed[tag] < count && !thread_broken[tag])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit nothing_owed();
+    for (int tag = 0; tag < THREADS; tag++)
+      if (owed[tag])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Memory model
+  // ----------------------------------------------------------------
+
+  // Misaligned accesses and the error window answer with nonzero status
+  function automatic logic [2:0] status_for(logic [31:0] address, logic [1:0] size);
+    if ((size == 2'd1 && address[0]) || (size == 2'd2 && address[1:0] != 2'd0) || size == 2'd3)
+      return 3'd2;
+    if (address[31:16] == 16'h7F00)
+      return 3'd1;
+    return 3'd0;
+  endfunction
+
+  function automatic logic [31:0] memory_read(logic [29:0] word);
+    if (memory.exists(word))
+      return memory[word];
+    return 32'd0;
+  endfunction
+
+  function automatic void memory_write(logic [31:0] address, logic [1:0] size, logic [31:0] data);
+    logic [31:0] mask;
+    logic [31:0] old;
+    case (size)
+      2'd0:    mask = 32'h0000_00FF << (8 * address[1:0]);
+      2'd1:    mask = 32'h0000_FFFF << (16 * address[1]);
+      default: mask = 32'hFFFF_FFFF;
+    endcase
+    old = memory_read(address[31:2]);
+    memory[address[31:2]] = (old & ~mask) | (data & mask);
+  endfunction
+
+  function automatic longint draw_latency();
+    if (latency_high <= latency_low)
+      return longint'(latency_low);
+    return longint'(latency_low + int'($urandom_range(latency_high - latency_low)));
+  endfunction
+
+  function automatic void accept_request();
+    int          tag;
+    logic [2:0]  status;
+    response_t   response;
+    tag = int'(mem_req_tag);
+    if ($isunknown({mem_req_tag, mem_req_addr, mem_req_size, mem_req_write})
+        || (mem_req_write && $isunknown(mem_req_wdata))) begin
+      fail($sformatf("unknown bits in an accepted request: tag %b addr %h size %b write %b data %h",
+                     mem_req_tag, mem_req_addr, mem_req_size, mem_req_write, mem_req_wdata));
+      return;
+    end
+    if (mem_req_size == 2'd3)
+      fail($sformatf("%s: request with size 3", thread_name(tag)));
+    if (owed[tag])
+      fail($sformatf("%s request %0d: sent while its previous response is still owed",
+                     thread_name(tag), requests_seen[tag]));
+    check_request(tag, mem_req_write, mem_req_size, mem_req_addr, mem_req_wdata);
+    requests_seen[tag]++;
+    requests_total++;
+    last_request_cycle = cycle;
+    accept_cycle[tag].push_back(cycle);
+    owed[tag] = 1'b1;
+
+    status = status_for(mem_req_addr, mem_req_size);
+    response.stale  = 1'b0;
+    response.held   = hold[tag];
+    response.due    = 64'(cycle + draw_latency());
+    response.tag    = mem_req_tag;
+    response.status = status;
+    response.data   = memory_read(mem_req_addr[31:2]);
+    if (mem_req_write && status == 3'd0)
+      memory_write(mem_req_addr, mem_req_size, mem_req_wdata);
+    pending.push_back(response);
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Port process
+  // ----------------------------------------------------------------
+
+  always @(posedge clk) begin
+    int        chosen;
+    response_t response;
+    cycle++;
+
+    // Unknown outputs
+    if (reset_done && $isunknown({mem_req_valid, cfg_ready, scan_out}))
+      fail($sformatf("unknown control output: mem_req_valid %b cfg_ready %b scan_out %b",
+                     mem_req_valid, cfg_ready, scan_out));
+    if (reset_done && $isunknown({mem_req_addr, mem_req_wdata, mem_req_size, mem_req_write, mem_req_tag}))
+      fail($sformatf("unknown request output: addr %h data %h size %b write %b tag %b",
+                     mem_req_addr, mem_req_wdata, mem_req_size, mem_req_write, mem_req_tag));
+
+    // Handshakes stay closed while the logic behind them is reset
+    if (!rst_n && cycle - fall_cycle >= 4) begin
+      if (cfg_ready !== 1'b0)
+        fail("cfg_ready is not low in reset");
+      if (mem_req_valid !== 1'b0)
+        fail("mem_req_valid is not low in reset");
+    end
+    if (rst_n && quiet_after_reset) begin
+      if (cycle - rise_cycle <= RESPONSE_DRAIN && cfg_ready !== 1'b0)
+        fail($sformatf("cfg_ready high %0d cycles after reset release, inside the drain window",
+                       cycle - rise_cycle));
+      if (mem_req_valid !== 1'b0)
+        fail("mem_req_valid high after reset before any thread was started");
+      if (cycle - rise_cycle > RESPONSE_DRAIN + 8 && cfg_ready !== 1'b1)
+        fail($sformatf("cfg_ready still low %0d cycles after reset release", cycle - rise_cycle));
+    end
+    if (rst_n && !ready_seen_after_reset && cfg_ready === 1'b1) begin
+      ready_seen_after_reset = 1'b1;
+      first_ready_cycle = cycle;
+    end
+    if (idle_expected && mem_req_valid !== 1'b0)
+      fail("memory request in an idle cluster");
+
+    // Request handshake
+    if (mem_req_valid === 1'b1 && mem_req_ready === 1'b1)
+      accept_request();
+
+    // Configuration handshake
+    if (cfg_valid && cfg_ready === 1'b1) begin
+      if (config_queue.size() == 0) begin
+        fail("bench presented a beat that it did not hold");
+      end else begin
+        void'(config_queue.pop_front());
+        beats_accepted++;
+        if (first_beat_pending) begin
+          first_beat_pending = 1'b0;
+          quiet_after_reset = 1'b0;
+          if (cycle == first_ready_cycle)
+            $display("NOTE first beat after reset taken in the first ready cycle, %0d cycles after release",
+                     cycle - rise_cycle);
+        end
+      end
+    end
+    if (config_queue.size() > 0) begin
+      cfg_valid <= 1'b1;
+      cfg_data  <= config_queue[0];
+    end else begin
+      cfg_valid <= 1'b0;
+      cfg_data  <= {$urandom, $urandom} & 34'h3_FFFF_FFFF;
+    end
+
+    // Response, oldest due first
+    chosen = -1;
+    for (int index = 0; index < pending.size(); index++) begin
+      if (!pending[index].held && pending[index].due <= 64'(cycle + 1)) begin
+        chosen = index;
+        break;
+      end
+    end
+    if (chosen >= 0) begin
+      response = pending[chosen];
+      pending.delete(chosen);
+      mem_rsp_valid  <= 1'b1;
+      mem_rsp_rdata  <= response.data;
+      mem_rsp_tag    <= response.tag;
+      mem_rsp_status <= response.status;
+      if (!response.stale)
+        owed[response.tag] = 1'b0;
+    end else begin
+      mem_rsp_valid  <= 1'b0;
+      mem_rsp_rdata  <= $urandom;
+      mem_rsp_tag    <= 5'($urandom);
+      mem_rsp_status <= 3'($urandom);
+    end
+
+    // Request ready pattern
+    if (ready_mode == 0) begin
+      mem_req_ready <= 1'b1;
+    end else if (ready_mode == 2) begin
+      mem_req_ready <= 1'b0;
+    end else if (stall_left > 0) begin
+      stall_left--;
+      mem_req_ready <= 1'b0;
+    end else if (stall_chance > 0 && int'($urandom_range(65535)) < stall_chance) begin
+      stall_left = stall_min + int'($urandom_range(stall_max - stall_min));
+      mem_req_ready <= 1'b0;
+    end else begin
+      mem_req_ready <= int'($urandom_range(99)) < ready_percent;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Reset sequence
+  // ----------------------------------------------------------------
+
+  task automatic do_reset(int low_cycles, int fall_permille, bit flush, bit pick_variant,
+                          bit need_handshake, int variant_low, int variant_high);
+    longint count;
+    @(posedge clk);
+    #(period_ns * fall_permille / 1000.0);
+    if (need_handshake) begin
+      if (cfg_valid === 1'b1 && cfg_ready === 1'b1)
+        $display("NOTE reset asserted with cfg_valid and cfg_ready high, %0d beats of the packet accepted",
+                 beats_accepted - beat_base);
+      else
+        fail("reset case not reached: cfg_valid and cfg_ready were not both high at the reset");
+    end
+    rst_n = 1'b0;
+    fall_cycle = cycle;
+    repeat (low_cycles) @(posedge clk);
+    #(period_ns * fall_permille / 1000.0);
+    rst_n = 1'b1;
+    rise_cycle = cycle;
+    quiet_after_reset = 1'b1;
+    ready_seen_after_reset = 1'b0;
+    first_beat_pending = 1'b1;
+
+    // Responses owed across the reset are still sent, but no thread waits for them
+    $display("NOTE reset released with %0d responses owed", pending.size());
+    for (int index = 0; index < pending.size(); index++) begin
+      pending[index].stale = 1'b1;
+      pending[index].held = 1'b0;
+    end
+    for (int tag = 0; tag < THREADS; tag++) begin
+      owed[tag] = 1'b0;
+      hold[tag] = 1'b0;
+    end
+    if (flush)
+      config_queue.delete();
+    if (pick_variant) begin
+      count = beats_accepted - beat_base;
+      if (count < variant_low || count > variant_high)
+        fail($sformatf("%0d beats accepted before the reset, outside the generated range %0d..%0d",
+                       count, variant_low, variant_high));
+      variant = int'(count);
+      $display("NOTE %0d beats of the interrupted packet accepted", count);
+    end
+    apply_cut();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Script
+  // ----------------------------------------------------------------
+
+  task automatic run_script();
+    record_t     op;
+    logic [7:0]  code;
+    logic [15:0] a;
+    logic [31:0] b;
+    logic [63:0] c;
+    longint      start;
+    for (int step = 0; step < script.size() && !finished; step++) begin
+      op   = script[step];
+      code = op[119:112];
+      a    = op[111:96];
+      b    = op[95:64];
+      c    = op[63:0];
+      case (code)
+        OP_END: break;
+        OP_BEAT: config_queue.push_back(c[33:0]);
+        OP_WAIT_CYCLES: repeat (b) @(negedge clk);
+        OP_WAIT_CONFIG: while (config_queue.size() > 0 || cfg_valid) @(negedge clk);
+        OP_WAIT_SYNC: begin
+          while (!streams_reached(int'(b)) || !nothing_owed()) @(negedge clk);
+        end
+        OP_WAIT_OWED: while (!owed[a[4:0]]) @(negedge clk);
+        OP_WAIT_REQUESTS: while (requests_seen[a[4:0]] < longint'(b)) @(negedge clk);
+        OP_HOLD: begin
+          hold[a[4:0]] = b[0];
+          if (!b[0]) begin
+            for (int index = 0; index < pending.size(); index++) begin
+              if (pending[index].tag == a[4:0] && pending[index].held) begin
+                pending[index].held = 1'b0;
+                pending[index].due = 64'(cycle + longint'(c));
+              end
+            end
+          end
+        end
+        OP_LATENCY: begin
+          latency_low = int'(b);
+          latency_high = int'(c);
+        end
+        OP_READY: begin
+          ready_mode = int'(a);
+          ready_percent = int'(b);
+          stall_chance = int'(c[15:0]);
+          stall_min = int'(c[31:16]);
+          stall_max = int'(c[47:32]);
+        end
+        OP_RESET: do_reset(int'(a[7:0]), int'(b), a[8], a[9], a[10], int'(c[31:16]), int'(c[15:0]));
+        OP_WAIT_BEATS: while (beats_accepted - beat_base < longint'(b)) @(negedge clk);
+        OP_BEAT_BASE: beat_base = beats_accepted;
+        OP_QUIET: begin
+          start = cycle;
+          while (cycle - last_request_cycle < longint'(b) || cycle - start < longint'(b)
+                 || pending.size() > 0)
+            @(negedge clk);
+        end
+        OP_WINDOW_START: begin
+          window_cycle = cycle;
+          window_requests = requests_total;
+          window_time = $realtime;
+        end
+        OP_WINDOW_END: report_window(int'(b));
+        OP_LONE_IPC: report_lone(int'(a[4:0]), int'(b), int'(c[63:32]), int'(c[31:0]));
+        OP_EXPECT_IDLE: idle_expected = b[0];
+        default: fail($sformatf("unknown script code %h at step %0d", code, step));
+      endcase
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Figures
+  // ----------------------------------------------------------------
+
+  task automatic report_window(int instructions_per_request);
+    longint requests;
+    longint cycles;
+    real    instructions;
+    real    microseconds;
+    if (instructions_per_request == 0) begin
+      $display("FIGURE idle_start_ns %0.1f", window_time);
+      $display("FIGURE idle_end_ns %0.1f", $realtime);
+      return;
+    end
+
+    // the window must end while every thread still runs
+    for (int tag = 0; tag < THREADS; tag++) begin
+      advance(tag);
+      if (stream_position[tag] >= stream[tag].size())
+        fail($sformatf("%s finished inside the measuring window", thread_name(tag)));
+    end
+    requests = requests_total - window_requests;
+    cycles = cycle - window_cycle;
+    instructions = real'(requests) * real'(instructions_per_request);
+    microseconds = ($realtime - window_time) / 1000.0;
+    $display("NOTE window of %0d cycles, %0d requests, %0.3f instructions per cycle",
+             cycles, requests, instructions / real'(cycles));
+    $display("FIGURE mips %0.1f", instructions / microseconds);
+    $display("FIGURE workload_start_ns %0.1f", window_time);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+  endtask
+
+  // Two runs of straight-line code between three stores: their difference removes the
+  // store's own round trip, so only issue cycles remain.
+  task automatic report_lone(int tag, int index, int short_run, int long_run);
+    longint first;
+    longint second;
+    real    ipc;
+    if (accept_cycle[tag].size() < index + 3) begin
+      fail($sformatf("%s: too few requests to measure issue rate", thread_name(tag)));
+      return;
+    end
+    first = accept_cycle[tag][index + 1] - accept_cycle[tag][index];
+    second = accept_cycle[tag][index + 2] - accept_cycle[tag][index + 1];
+    ipc = real'(long_run - short_run) / real'(second - first);
+    $display("FIGURE lone_ipc_engine%0d %0.3f", tag >> 3, ipc);
+    $display("FIGURE lone_ipc %0.3f", ipc);
+    if (ipc < 0.98)
+      fail($sformatf("%s alone issues %0.3f instructions per cycle, below 0.98", thread_name(tag), ipc));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Final checks
+  // ----------------------------------------------------------------
+
+  task automatic final_checks();
+    record_t entry;
+    int      entry_variant;
+    for (int tag = 0; tag < THREADS; tag++) begin
+      advance(tag);
+      if (!thread_broken[tag] && stream_position[tag] < stream[tag].size()) begin
+        entry = stream[tag][stream_position[tag]];
+        fail($sformatf("%s: %0d requests seen, missing request %0d: %s", thread_name(tag),
+                       requests_seen[tag], stream_position[tag],
+                       entry[119:112] == ENTRY_CUT ? "reset cut"
+                         : describe(entry[91], entry[89:88], entry[63:32], entry[31:0])));
+      end
+    end
+    for (int index = 0; index < finals.size(); index++) begin
+      entry = finals[index];
+      entry_variant = int'(entry[111:104]);
+      if (entry_variant != 0 && entry_variant != variant + 1)
+        continue;
+      if (memory_read(entry[61:32]) !== entry[31:0])
+        fail($sformatf("memory word %08h: expected %08h, got %08h", {entry[61:32], 2'b00},
+                       entry[31:0], memory_read(entry[61:32])));
+    end
+    if (pending.size() > 0)
+      fail($sformatf("%0d responses still pending at the end", pending.size()));
+    $display("NOTE %0d requests checked, %0d memory words compared, %0d beats taken, %0d cycles",
+             requests_total, finals.size(), beats_accepted, cycle);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Main sequence
+  // ----------------------------------------------------------------
+
+  initial begin
+    string   file_name;
+    int      handle;
+    record_t entry;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.5;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "isa";
+    for (int tag = 0; tag < THREADS; tag++) begin
+      stream_position[tag] = 0;
+      sync_passed[tag] = 0;
+      thread_broken[tag] = 1'b0;
+      owed[tag] = 1'b0;
+      hold[tag] = 1'b0;
+      requests_seen[tag] = 0;
+    end
+    $display("NOTE test %s, clock period %0.3f ns", test_name, period_ns);
+
+    // Case file
+    file_name = {"tests/cases/", test_name, ".hex"};
+    handle = $fopen(file_name, "r");
+    if (handle == 0) begin
+      fail($sformatf("case file %s not found", file_name));
+    end else begin
+      $fclose(handle);
+      for (int index = 0; index < CASE_RECORDS; index++)
+        case_records[index] = '0;
+      $readmemh(file_name, case_records);
+    end
+    for (int index = 0; index < CASE_RECORDS; index++) begin
+      entry = case_records[index];
+      if ($isunknown(entry) || entry[127:120] == RECORD_END)
+        break;
+      case (entry[127:120])
+        RECORD_SCRIPT:  script.push_back(entry);
+        RECORD_MEMORY:  memory[entry[61:32]] = entry[31:0];
+        RECORD_REQUEST: stream[int'(entry[100:96])].push_back(entry);
+        RECORD_FINAL:   finals.push_back(entry);
+        RECORD_SETTING: watchdog_limit = longint'(entry[63:0]);
+        default:        fail($sformatf("unknown record %h at line %0d", entry[127:120], index));
+      endcase
+    end
+    if (script.size() == 0)
+      fail("case file holds no script");
+
+    // Power-up reset, released mid-cycle
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+    join_none
+    repeat (10) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    rise_cycle = cycle;
+    reset_done = 1'b1;
+    quiet_after_reset = 1'b1;
+    ready_seen_after_reset = 1'b0;
+    first_beat_pending = 1'b1;
+
+    phase = "script";
+    if (errors == 0)
+      run_script();
+    phase = "end";
+    if (!finished) begin
+      final_checks();
+      finished = 1'b1;
+      $finish;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Watchdog
+  // ----------------------------------------------------------------
+
+  initial begin
+    wait (reset_done);
+    while (cycle < watchdog_limit && !finished)
+      @(posedge clk);
+    if (!finished) begin
+      fail($sformatf("watchdog: run not finished after %0d cycles", watchdog_limit));
+      for (int tag = 0; tag < THREADS; tag++)
+        if (owed[tag] || stream_position[tag] < stream[tag].size())
+          $display("NOTE %s: %0d requests seen, position %0d of %0d, owed %0d, synced %0d",
+                   thread_name(tag), requests_seen[tag], stream_position[tag],
+                   stream[tag].size(), owed[tag], sync_passed[tag]);
+      finished = 1'b1;
+      $finish;
+    end
+  end
+
+  final begin
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("%0d errors in run %s", errors, test_name);
+      $display("BENCH FAIL");
+    end
+  end
+
+endmodule
