@@ -457,8 +457,9 @@ A      first synchronizer stage low
 A+1    second synchronizer stage low
 A+2    last edge at which a request or a beat can transfer. After it
        ``mem_req_valid`` and ``cfg_ready`` are low
-A+3    the core reset is asserted after this edge and resets the top
-A+4    the engine resets are asserted after this edge, all threads are parked
+A+3    the beat accepted at A+2 is written or sent as a command
+A+4    the core reset is asserted after this edge and resets the top
+A+5    the engine resets are asserted after this edge, all threads are parked
 =====  ==========================================================================
 
 Edge *B* is the first rising edge at which the cluster samples ``rst_n`` high.
@@ -471,13 +472,13 @@ Edge         Event
 B            first synchronizer stage high
 B+1          second synchronizer stage high
 B+2          ``mem_req_valid`` and ``cfg_ready`` leave reset and stay low
-B+3          the core reset is released, the drain window starts
-B+4          the engine resets are released
-B+67         last edge of the drain window. ``cfg_ready`` rises after it
-B+68         first edge at which a beat can transfer and a response is taken
+B+4          the core reset is released, the drain window starts
+B+5          the engine resets are released
+B+68         last edge of the drain window. ``cfg_ready`` rises after it
+B+69         first edge at which a beat can transfer and a response is taken
 ===========  ==========================================================================
 
-For another value of ``RESPONSE_DRAIN``, B+67 is B+3+``RESPONSE_DRAIN``. The
+For another value of ``RESPONSE_DRAIN``, B+68 is B+4+``RESPONSE_DRAIN``. The
 behaviour of each port around reset is listed below.
 
 ==================  =====================================================================
@@ -488,21 +489,22 @@ Port                Behaviour
                     without a transfer, until a thread started after reset makes an
                     external reference. ``mem_req_ready`` is ignored while it is low
 ``mem_rsp_*``       A response sampled at edge A or later reaches no thread that runs
-                    after reset. Responses sampled up to and including B+67 are dropped,
-                    and from B+68 on they are taken
-``cfg_*``           A beat transferred at A+2 or earlier has been accepted. Whether the
-                    last beats before A+2 write the control store or send a command is
-                    free. ``cfg_ready`` is low from A+2 to B+67
+                    after reset. Responses sampled up to and including B+68 are dropped,
+                    and from B+69 on they are taken
+``cfg_*``           Every beat transferred at A+2 or earlier takes effect: its word is
+                    written to the control store, or its command reaches the engine
+                    before the engine reset parks the thread. ``cfg_ready`` is low
+                    from A+2 to B+68
 ``scan_*``          not used in operation, ``scan_en`` low
 ==================  =====================================================================
 
 After reset every thread is parked with no held start, the prefetch buffers are
 empty, no response is owed and the decoder is idle. The control store, the
 register files and the local memories are not cleared and keep their contents,
-except that a write in the last cycles before A+4 may or may not be done.
+including every word accepted up to edge A+2.
 
 Every response owed for a request that transferred at or before A+2 must be
-presented no later than edge B+67, or the memory controller must be reset
+presented no later than edge B+68, or the memory controller must be reset
 together with the cluster.
 
 

@@ -84,9 +84,11 @@ edges. From the second synchronizer stage the reset proceeds in three steps.
 1. At the next edge the handshake registers that face outside
    (``cfg_ready`` and ``mem_req_valid``) drop by synchronous reset, together
    with the register ``rst_hold``.
-2. One edge later the core reset register drops. It resets the spine logic
-   asynchronously and feeds one reset register per engine, placed beside that
-   engine's ports.
+2. Two edges later the core reset register drops, after ``rst_settle``. It
+   resets the spine logic asynchronously and feeds one reset register per
+   engine, placed beside that engine's ports. The extra edge lets a beat that
+   was accepted on the last open edge reach the control store or its engine
+   before the decoder is cleared.
 3. One edge later each engine's ``rst_n`` drops and resets the engine.
 
 A port therefore stops accepting before the logic behind it is reset. On
