@@ -1,0 +1,36 @@
+# ------------------------------------------------------------------
+# tools.mk  tool names, commands and options
+# ------------------------------------------------------------------
+
+THREADS ?= 4
+
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+EQCHECK ?= eqcheck
+POPPY   ?= poppy
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+# settings reach the script through SYNTH_* variables of the environment
+SYNTH_RUN     = $(GATESYN) tools/synth.tcl
+SYNTH_EFFORT ?= high
+
+# ------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------
+
+# a stage script runs in one session, and the session ends with it
+PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
+
+# ------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------
+
+# writes the RTL reference and the job, and runs the job from the real
+# build folder with its inputs one level below
+EQUIV_RUN    = tools/equiv.sh
+EQUIV_BUDGET = 3600
+
+export GATESYN LAYPNR EQCHECK POPPY THREADS SYNTH_EFFORT EQUIV_BUDGET
