@@ -1,0 +1,132 @@
+# ------------------------------------------------------------------
+# setup.tcl  engine partition settings
+# ------------------------------------------------------------------
+
+set flow_common [file join [file dirname [file normalize [info script]]] .. common]
+source [file join $flow_common kit.tcl]
+source [file join $flow_common stage.tcl]
+source [file join $flow_common scan.tcl]
+source [file join $flow_common checks.tcl]
+
+set design pec_engine
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# cell area with scan twins, plus macros, over the core
+set start_utilization 0.52
+set core_aspect       1.5
+set core_margin_x     4.80
+set core_margin_y     3.78
+set site_name         CoreSite
+
+set rf_master         RM_IHPSG13_2P_256x32_c2_bm_bist
+set local_master      RM_IHPSG13_1P_256x32_c2_bm_bist
+set macro_halo        10.0
+set macro_gap         40.0
+
+# Below this core width the local memory leaves the north edge.
+set north_row_width   1200.0
+
+# Ports start east of the south register file and its halo.
+set port_west         760.0
+set port_corner_gap   10.0
+set pin_hor_layers    {Metal3}
+set pin_ver_layers    {Metal2 Metal4}
+set clock_port        clk
+
+# root gate two rows in from the clock port
+set root_gate_rows    2
+
+set signal_layers     Metal2-Metal5
+set track_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x     0.48
+set track_pitch_y     0.42
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+set scan_enable_port  scan_en
+
+# Every engine flop is a scan flop; the flops that stay out of the
+# chains (reset synchronizers, per-engine reset copies) are in the top.
+set scan_exclude      {}
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+# Metal1 rails as wide as the cells' own; TopMetal1 straps alternate
+# VDD and VSS every 30 um
+set rail_width        0.44
+set strap_width       4.0
+set strap_pitch       60.0
+set strap_offset      20.0
+# Metal5 pairs every 20 um cross the SRAM supply pins
+set sram_strap_width  2.0
+set sram_strap_pitch  20.0
+set sram_strap_space  8.0
+set sram_strap_offset 4.0
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+set place_density     0.62
+
+# Global-route capacity held back by layer, so that detailed routing
+# finds room; the placer's routability estimate routes with it too.
+set route_adjustments {
+  Metal2         0.65
+  Metal3         0.50
+  Metal4-Metal5  0.15
+}
+
+# DR-18: the thread-pick ECO adds its cells beside the pick logic, so
+# that logic (the candidate registers, what feeds them, and the select
+# in front of the register-file and local-memory addresses) keeps free
+# sites on both sides.
+set pick_registers    {u_issue.keep_* u_issue.swap_*}
+set pick_levels       3
+set pick_padding      2
+
+# swap path ends: register-file read addresses, local-memory address
+set swap_path_pins    [list $rf_master B_ADDR* $local_master A_ADDR*]
+
+set supply_nets       {VDD VSS}
+
+# ------------------------------------------------------------------
+# Queries
+# ------------------------------------------------------------------
+
+proc swap_path_ends {} {
+  set pins {}
+  foreach { master pattern } $::swap_path_pins {
+    foreach cell [get_cells -filter "ref_name == $master"] {
+      lappend pins {*}[get_pins [get_full_name $cell]/$pattern]
+    }
+  }
+  return $pins
+}
+
+# Padding lives in the session, not in the database, so every stage
+# that places cells sets it again.
+proc pad_pick_logic {} {
+  set candidates [get_cells $::pick_registers]
+  set inputs     [get_pins -of_objects $candidates -filter "direction == input"]
+  set cells [concat $candidates \
+                    [get_fanin -to $inputs         -only_cells -levels $::pick_levels] \
+                    [get_fanin -to [swap_path_ends] -only_cells -levels $::pick_levels]]
+  set padded {}
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if { $name ne "" && [get_property $cell ref_name] ni [list $::rf_master $::local_master] } {
+      lappend padded $name
+    }
+  }
+  set padded [lsort -unique $padded]
+  set_placement_padding -instances [get_cells $padded] -left $::pick_padding -right $::pick_padding
+  puts "pick logic: [llength $padded] cells padded by $::pick_padding sites"
+}

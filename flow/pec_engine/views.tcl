@@ -1,0 +1,54 @@
+# ------------------------------------------------------------------
+# views.tcl  engine abstract and timing view of one corner
+# ------------------------------------------------------------------
+
+# One session writes one corner's Liberty view. With several corners
+# loaded, every view would take the slow corner's clock-to-output and
+# hide hold misses at the top. The abstract is written by the session
+# of the slow corner.
+
+set flow_common [file join [file dirname [file normalize [info script]]] .. common]
+source [file join $flow_common kit.tcl]
+
+set design     pec_engine
+set corner     [kit_files VIEW_CORNER]
+set stage      [kit_files VIEW_STAGE]
+set views_dir  [kit_files VIEW_DIR]
+file mkdir $views_dir
+
+# ------------------------------------------------------------------
+# Database and corner
+# ------------------------------------------------------------------
+
+read_kit_lefs
+foreach lib [kit_files VIEW_LIBS] {
+  read_liberty $lib
+}
+read_db [file join $::env(FLOW_BUILD) $stage $design.odb]
+
+# TIMING_VIEW drops the port drivers from the constraints, since the
+# driving cell's delay would be counted into every arc of the view.
+set ::env(TIMING_VIEW) 1
+foreach sdc [kit_files FLOW_SDC] {
+  read_sdc $sdc
+}
+source [kit_files FLOW_RC]
+
+if { $stage in { floorplan global place cts } } {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+                   [file join $views_dir ${design}_$corner.lib]
+
+# Metal1 to Metal5 and TopMetal1 are closed over the whole outline, so
+# the top routes around the engine, whatever the engine has routed yet.
+if { [info exists ::env(VIEW_ABSTRACT)] && $::env(VIEW_ABSTRACT) } {
+  write_abstract_lef -bloat_occupied_layers [file join $views_dir $design.lef]
+}
