@@ -1,0 +1,127 @@
+# ------------------------------------------------------------------
+# pec_cluster.toml  cluster top sign-off
+# ------------------------------------------------------------------
+
+include  = "signoff/pec_cluster.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/pec_cluster/synth/pec_cluster.v"
+def   = "build/pec_cluster/final/pec_cluster.def"
+gds   = "build/pec_cluster/final/pec_cluster.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+# one SDC, which takes its mode from SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc  = ["constraints/pec_cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pec_cluster.sdc"]
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name   = ["clk"]
+driver = "sg13g2_buf_8"
+
+# outside delays are fixed times, so shift keeps the func figures
+[[timing.port]]
+name      = ["mem_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["cfg_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name      = ["scan_en", "scan_in"]
+input_pct = [0.0, 50.0]
+
+# a chain may leave through an engine's lockup latch
+[[timing.port]]
+name       = ["scan_out"]
+output_pct = [0.0, 25.0]
+
+# repeater at the start of the route across the die
+[[timing.port]]
+name    = ["cfg_ready"]
+load_ff = 20.0
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 10.0
+
+# ------------------------------------------------------------------
+# Reset
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pin, synchronized in both directions by two flops without reset"
+
+[[crossing]]
+scheme = "static"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "case analysis holds rst_n released while the chains shift"
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The GDS is the file that the engine's own sign-off judged, so that the
+# check levels finds that run. Each Liberty view comes from a session
+# with one corner loaded.
+[[macro]]
+name = "pec_engine"
+lef  = "build/pec_engine/views/pec_engine.lef"
+gds  = "build/pec_engine/final/pec_engine.gds"
+lib  = { slow = "build/pec_engine/views/pec_engine_slow.lib", typical = "build/pec_engine/views/pec_engine_typ.lib", fast = "build/pec_engine/views/pec_engine_fast.lib" }
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------
+# Power and decks
+# ------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# The extra rules run on one core, past an hour on a die of about 5 mm2,
+# and a release leaves them out above 10,000 cells as well.
+[decks]
+extra_rules = false
