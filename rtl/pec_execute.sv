@@ -265,7 +265,7 @@ module pec_execute (
     endcase
   end
 
-  // Targets wrap at 0x2000; JALR clears bit 0 and bit 1 set parks
+  // Targets wrap at 0x2000. JALR clears bit 0, and bit 1 set parks.
   assign taken      = jal_q || jalr_q || (branch_q && condition);
   assign target     = jalr_q ? sum[12:1] : target_q;
   assign misaligned = target[1];

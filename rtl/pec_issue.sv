@@ -67,8 +67,6 @@ module pec_issue (
   // ------------------------------------------------------------------
 
   logic        keep_valid_q;
-  logic [7:0]  keep_mask_q;
-  logic [7:0]  swap_mask_q;
   logic [2:0]  keep_thread_q;
   logic        swap_valid_q;
   logic [2:0]  swap_thread_q;
@@ -187,8 +185,8 @@ module pec_issue (
   // are offered and the registered swap decode selects.
   always_comb begin
     for (int t = 0; t < 8; t++) begin
-      free_keep[t] = keep_mask_q[t] && !store_in_flight;
-      free_swap[t] = swap_mask_q[t] && !store_in_flight;
+      free_keep[t] = keep_valid_q && keep_thread_q == 3'(t) && !store_in_flight;
+      free_swap[t] = swap_valid_q && swap_thread_q == 3'(t) && !store_in_flight;
     end
   end
 
@@ -285,8 +283,6 @@ module pec_issue (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       keep_valid_q     <= 1'b0;
-      keep_mask_q      <= 8'd0;
-      swap_mask_q      <= 8'd0;
       keep_thread_q    <= 3'd0;
       swap_valid_q     <= 1'b0;
       swap_thread_q    <= 3'd0;
@@ -297,8 +293,6 @@ module pec_issue (
       rf_local_store_q <= 1'b0;
     end else begin
       keep_valid_q     <= keep_valid_next;
-      keep_mask_q      <= keep_valid_next ? 8'd1 << keep_thread_next : 8'd0;
-      swap_mask_q      <= swap_valid_next ? 8'd1 << swap_thread_next : 8'd0;
       keep_thread_q    <= keep_thread_next;
       swap_valid_q     <= swap_valid_next;
       swap_thread_q    <= swap_thread_next;
