@@ -34,3 +34,15 @@ EQUIV_RUN    = tools/equiv.sh
 EQUIV_BUDGET = 3600
 
 export GATESYN LAYPNR EQCHECK POPPY THREADS SYNTH_EFFORT EQUIV_BUDGET
+
+# ------------------------------------------------------------------
+# Presence
+# ------------------------------------------------------------------
+
+# every tool the flow and the checks call must be on the path
+.PHONY: tools-check
+tools-check:
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY); do \
+	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
+	  echo "tools-check: $$($$tool --version 2>&1 | head -1)"; \
+	done
