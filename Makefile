@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 -include tools/sim.mk
+-include checks/project.mk
 
 SHELL := /bin/bash
 
@@ -21,8 +22,13 @@ CELL_DIR  = $(KIT)/sg13g2_stdcell
 SRAM_DIR  = $(KIT)/sg13g2_sram
 ENGINE_SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
-TECH_LEF  = $(CELL_DIR)/lef/sg13g2_tech.lef
-KIT_LEFS  = $(TECH_LEF) $(CELL_DIR)/lef/sg13g2_stdcell.lef \
+# Sign-off reads the reference flow's technology and cell LEF, whose
+# generated via rules are named differently from the kit's, so the layout
+# is built on those files; the SRAM LEFs are the kit's.
+PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+TECH_LEF  = $(PLATFORM_LEF_DIR)/sg13g2_tech.lef
+CELL_LEF  = $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef
+KIT_LEFS  = $(TECH_LEF) $(CELL_LEF) \
             $(ENGINE_SRAMS:%=$(SRAM_DIR)/lef/%.lef)
 
 # standard cells first, since the first library sets the units
