@@ -34,10 +34,18 @@ foreach sdc [kit_files FLOW_SDC] {
 }
 source [kit_files FLOW_RC]
 
-if { $stage in { floorplan global place cts } } {
-  estimate_parasitics -placement
+# Wires of a routed stage are extracted; before routing they are estimated.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] ni { POWER GROUND } && [$net getWire] ne "NULL" } {
+    set routed 1
+    break
+  }
+}
+if { $routed } {
+  extract_parasitics -ext_model_file [kit_files VIEW_RCX]
 } else {
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
 }
 
 # ------------------------------------------------------------------
