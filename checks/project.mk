@@ -4,7 +4,7 @@
 
 PYTHON ?= python3
 
-DOCUMENTS = $(wildcard doc/*.rst) tools/README.rst $(wildcard checks/README.rst)
+DOCUMENTS = $(wildcard doc/*.rst) $(wildcard runs/*.rst) tools/README.rst $(wildcard checks/README.rst)
 
 # every document must build without a warning
 .PHONY: docs

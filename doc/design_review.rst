@@ -53,7 +53,8 @@ below.
        the thread stayed parked with no status to tell the host
      - serious
      - One held start per thread, applied when the park completes. Every park
-       completes after the outstanding reference and refills
+       completes when the thread has no response, unresolved transfer or
+       refill outstanding
      - ``commands``
    * - DR-5
      - With threads 0 and 1 ready, thread 0 swapped on a load and the prepared
@@ -61,8 +62,8 @@ below.
        resolved. A thread that became ready in the swap cycle lost its pick
      - serious
      - Two candidates prepared from registered state with readiness one cycle
-       ahead, selected by the swap decode, with 0.5 ns of slack kept for the
-       ECO
+       ahead, selected by the registered swap decode of the previous issue,
+       with 0.5 ns of slack kept for the ECO
      - ``swap``, swap-path slack in every placed run's record in ``runs/``
    * - DR-6
      - A load accepted before a mid-traffic reset returned after the restarted
@@ -90,14 +91,17 @@ below.
      - The top dropped responses without thread state, and a duplicate could
        land in a full return slot
      - minor
-     - One owed bit per thread in the engine decides the drop
+     - The top passes each response outside the drain window to the engine
+       named by its tag. The engine captures it in one register, without a
+       slot that can fill, and drops it unless the thread's owed bit is set
      - ``errors``
    * - DR-10
      - Stale refill pairs after a taken branch, a park or a start could enter
        the buffer, because returns carry only the thread
      - minor
-     - Returns in request order per engine, pairs in flight at a flush
-       discarded
+     - Returns in request order per engine, at most four pairs outstanding.
+       A four-entry return queue names the thread of each pair and marks the
+       pairs in flight at a flush, which are discarded when they land
      - ``commands``, ``swap``
    * - DR-11
      - The second register-file SRAM (0 to 703 um) overlapped the port span
@@ -153,14 +157,17 @@ below.
        in the write buffer while T's load to ``x5`` returned and was written.
        The older buffered write then drained and overwrote the load data
      - serious
-     - A returning load cancels any buffered write to the same thread and
-       register. The write buffer has eight entries, bounded by the eight
-       threads
+     - The write buffer has eight entries and holds at most one entry per
+       thread and register. A returning load and every direct port-A write
+       cancel the matching entries, and a displaced result overwrites an older
+       entry of its register. An entry is created only when a return takes
+       the port and ends one outstanding load, so buffered results and loads
+       past write-back stay at eight or fewer
      - ``swap``, ``workload``
    * - R2-2
-     - With a depth of 4, a lone thread in straight-line code issued four
-       instructions in every five cycles, so one ready thread per engine gave
-       3.2 instructions per cycle instead of 4
+     - With a depth of 4, a lone thread in straight-line code issued 96
+       instructions in 142 cycles, so one ready thread per engine gave about
+       2.7 instructions per cycle instead of 4
      - serious
      - ``PREFETCH_DEPTH`` is 6
      - ``lone``
@@ -170,8 +177,9 @@ below.
        transfer, so the host bridge saw a beat accepted that was never captured.
        The same fall reached the handshake registers unsynchronized
      - serious
-     - Assertion is synchronized as well. The handshake registers drop first and
-       the logic behind them one cycle later
+     - Assertion is synchronized as well. The handshake registers drop first,
+       the logic behind them two edges later and the engines one edge after
+       that
      - ``reset``, ``make xcheck``
    * - R2-4
      - A start to a running thread was held with a park, and a park command

@@ -415,18 +415,18 @@ requests meet on one address or resource.
    * - Two or more engines refilling from one bank in one cycle
      - Round robin among the engines, order between engines free. Each
        engine's pairs return in its request order.
-   * - Control-store write and refill of the same bank or pair in one cycle
-     - The write wins the bank for that cycle. A refill waiting in that cycle
-       is granted one cycle later at the earliest and reads the new data. A
-       refill granted earlier returns the old data. Prefetch buffers are not
-       updated.
+   * - Control-store write and refill of the same bank
+     - A beat accepted at edge *k* writes its word at edge *k*\+2 and holds the
+       bank in the cycle before. Refills of that bank transferred at edges up
+       to *k*\+1 read the old word, and later ones (edge *k*\+3 or later) the
+       new word. Prefetch buffers are not updated.
    * - Refill granted between the writes of the two words of one pair
      - Returns one new and one old word.
    * - Returned load and write-back on register-file port A in one cycle
      - The load takes the port and the write-back result waits in the write
        buffer, from which it is forwarded. For each thread and register the
-       write later in program order remains, and a returning load cancels any
-       buffered write to the same thread and register.
+       write later in program order remains, because a returning load cancels
+       any buffered write to the same thread and register.
    * - Register read and write of one register in one cycle
      - Forwarded, the read sees the latest write in program order.
    * - Refill pairs in flight at a taken transfer or a start
@@ -457,8 +457,10 @@ A      first synchronizer stage low
 A+1    second synchronizer stage low
 A+2    last edge at which a request or a beat can transfer. After it
        ``mem_req_valid`` and ``cfg_ready`` are low
-A+3    the beat accepted at A+2 is written or sent as a command
-A+4    the core reset is asserted after this edge and resets the top
+A+3    the beat accepted at A+2 is decoded
+A+4    its word is written to the control store, or its command is taken by
+       the engine. The core reset is asserted after this edge and resets the
+       top
 A+5    the engine resets are asserted after this edge, all threads are parked
 =====  ==========================================================================
 
@@ -485,9 +487,11 @@ behaviour of each port around reset is listed below.
 Port                Behaviour
 ==================  =====================================================================
 ``mem_req_*``       A request presented before edge A+2 transfers at A+2 if
-                    ``mem_req_ready`` is high. After A+2 ``mem_req_valid`` is low,
-                    without a transfer, until a thread started after reset makes an
-                    external reference. ``mem_req_ready`` is ignored while it is low
+                    ``mem_req_ready`` is high. A request still waiting for
+                    ``mem_req_ready`` at A+2 is withdrawn without a transfer and is
+                    never presented again. ``mem_req_valid`` then stays low until a
+                    thread started after reset makes an external reference.
+                    ``mem_req_ready`` is ignored while ``mem_req_valid`` is low
 ``mem_rsp_*``       A response sampled at edge A or later reaches no thread that runs
                     after reset. Responses sampled up to and including B+68 are dropped,
                     and from B+69 on they are taken
@@ -558,7 +562,14 @@ order, one per cycle at most.
 cycle at most. A response that the cluster samples at edge *k* is presented to
 its engine in the cycle from *k* to *k*\+1. The engine takes a strobe on the
 edge that ends the cycle in which it is high, whether its root gate was open or
-not.
+not. A command beat accepted at edge *k* reaches its engine at edge *k*\+2.
+
+``mem_rsp_thread``, ``mem_rsp_rdata`` and ``mem_rsp_status`` go to all four
+engines, and ``thr_cmd_thread``, ``thr_cmd_start`` and ``thr_cmd_pc`` also
+change with every control-store write. An engine uses these fields only in a
+cycle in which its own ``mem_rsp_valid`` or ``thr_cmd_valid`` is high. Refill
+pairs return in request order, so the engine takes the thread of a pair from
+its own record and does not read ``fill_rsp_thread``.
 
 While its ``rst_n`` is low, an engine holds ``fill_req_valid`` and
 ``mem_req_valid`` low. Its root gate is open during reset and for two cycles

@@ -18,8 +18,8 @@ It also merges the engines' external references onto the chip's memory port,
 returns the responses by tag, and decodes the in-band configuration packets
 that load the control store and start and park threads.
 
-The cluster is built in IHP SG13G2 for one clock of 133.33 MHz (7.5 ns). It
-contains about 80,000 cells and 16 SRAMs, listed below.
+The cluster is built in IHP SG13G2 for one clock of 133.33 MHz (7.5 ns). At
+first synthesis it contains about 55,000 cells and 16 SRAMs, listed below.
 
 =================  ===================================  ================  =====
 Use                Macro                                Size (um)         Count
@@ -38,15 +38,15 @@ SRAMs, clock gates and synchronizers are instantiated through their wrappers
 ==========================
 
 The design has two levels. Their names are fixed because the limits, the flow
-and sign-off use them. The table gives the size estimates from the customer
-requirement.
+and sign-off use them. The table gives their sizes at first synthesis, which
+replace the estimates of the customer requirement (section 13).
 
-=========  ===============  ===========================================  ==============================
-Level      Module           Instances                                    Estimate
-=========  ===============  ===========================================  ==============================
-Partition  ``pec_engine``   ``u_engine_0`` to ``u_engine_3``             17,000 cells each
-Top        ``pec_cluster``  one                                          12,000 own cells, 29,000 unique
-=========  ===============  ===========================================  ==============================
+=========  ===============  ================================  ===============================
+Level      Module           Instances                         Size
+=========  ===============  ================================  ===============================
+Partition  ``pec_engine``   ``u_engine_0`` to ``u_engine_3``  13,123 cells each
+Top        ``pec_cluster``  one                               2,413 own cells, 15,536 unique
+=========  ===============  ================================  ===============================
 
 There is one clock, ``clk``, created on port ``clk`` under that name in all
 constraint files. It is taken from the packet SDRAM clock, so the memory
@@ -161,31 +161,69 @@ Each engine is a four-stage in-order pipeline of issue (IS), register read
 one of eight threads. Each thread has a program counter, prefetch
 buffer, request slot and 32 registers.
 
-6.2 Pipeline cycle table
-------------------------
+6.2 Pipeline cycles
+-------------------
 
-The cycle-level table of the engine pipeline is added to this section from the
-RTL description. Until then the section holds only what the architecture fixes,
-listed below.
+Cycle *k* runs from rising edge *k* to edge *k*\+1, and a register loaded at
+edge *k* holds its value in cycle *k*. An instruction that issues in cycle *k*
+passes the stages listed below.
 
-=====  ================================================================================
-Stage  Fixed by the architecture
-=====  ================================================================================
-IS     decodes the swap condition of the head instruction, selects one of two prepared
-       candidates and drives the register-file read addresses and the local-memory
-       address
-RF     register-file and local-memory SRAMs are read, their outputs captured at the
-       end of RF by registers along the SRAM pin edges
-EX     results and branches are resolved, external references enter the request slot,
-       a local store writes the local memory at the end of EX
-WB     the result takes register-file port A, unless a returning load takes it
-=====  ================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
 
-Readiness is taken one cycle ahead. A thread whose response is written, whose
-refill pair lands or whose branch resolves not taken in one cycle counts as
-ready in the next. Each cycle prepares two candidates from registered state,
-the thread that issues next if no swap happens and the next ready thread after
-it, excluding the current one, if it swaps.
+   * - Cycle
+     - Stage
+     - Work
+   * - *k*
+     - IS
+     - The registered swap bit of the previous issue selects the thread from
+       the two candidate registers. The head multiplexer follows and drives
+       the register-file read addresses and the local-memory address
+       (``imm[9:2]``). The head is decoded for a swap and for the local-load
+       hold. The buffer entry is popped, the wait and park flags are set and
+       the candidates for the next cycle are prepared. A refill request can
+       be loaded in the same cycle.
+   * - *k*\+1
+     - RF
+     - Both register-file outputs and the local-memory output are captured
+       straight into registers. The instruction is decoded into the execute
+       controls, the immediate, the AUIPC, LUI or link value and the target
+       bits of a branch or JAL. The forwarding compares run, and a
+       pre-forwarded value and a late-select bit are registered.
+   * - *k*\+2
+     - EX
+     - The operand multiplexer, the ALU and branch resolution. A taken
+       transfer flushes the thread's buffer and discards its pairs in flight,
+       and a misaligned target parks the thread. An external request goes to
+       the request output register if it is free, otherwise to the thread's
+       request slot. A local store writes at the end of EX.
+   * - *k*\+3
+     - WB
+     - The result is written through register-file port A, or into the write
+       buffer if a returning load takes the port.
+
+The latencies that follow for one thread are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Event
+     - Timing
+   * - Branch issued in cycle *k*, not taken
+     - next issue in cycle *k*\+3
+   * - Taken transfer issued in cycle *k*
+     - next issue in cycle *k*\+7, after six waiting cycles
+   * - Start command, ``thr_cmd_valid`` high in cycle *a*
+     - first issue in cycle *a*\+6
+   * - Park command, ``thr_cmd_valid`` high in cycle *a*
+     - last possible issue in cycle *a*\+1
+   * - External load issued in cycle *k*
+     - ``mem_req_valid`` at the engine port from cycle *k*\+3 at the earliest
+   * - Response at the engine port in cycle *r*
+     - written through port A in cycle *r*\+1, also with an error status.
+       The thread can issue in cycle *r*\+2, or parks on an error
 
 6.3 Register file and forwarding
 --------------------------------
@@ -196,24 +234,53 @@ number. Port A of both is written together and port B of each gives one read
 port, ``rs1`` from the first and ``rs2`` from the second. Register ``x0`` reads
 as zero in logic.
 
-The SRAMs do not resolve a read and a write of one address in one cycle.
-Results are therefore forwarded from EX and WB, from the write buffer and from
-two retire registers until the register file returns them. Forwarding
-compares use both thread and register number.
+Port A takes a returning load first, then the write-back result, then a write
+drained from the write buffer. The SRAM write enable must come from a
+register, so it is set for every cycle in which a write may happen. A cycle
+without a write writes ``x0`` of thread 0, which is never read.
+
+The SRAMs do not resolve a read and a write of one address in one cycle. The
+forwarding compares therefore run in RF on thread and register number, and
+take the first match among the sources listed below.
+
+========  =====================  ==========================================================
+Priority  Source                 Content
+========  =====================  ==========================================================
+1         zero                   ``x0``
+2         write-back register    the youngest result
+3         write buffer           displaced results, at most one entry per thread and register
+4         retire register        the port-A write of the read cycle
+5         SRAM output            the register file
+========  =====================  ==========================================================
+
+The instruction that is in EX during the compare has no result yet. Its match
+is registered, and its result is taken one cycle later from the write-back
+register. Because the compares sit in RF, one retire register is enough. It
+holds the port-A write of cycle *k*, which lands on the same edge as the read
+of an instruction issued in cycle *k* and is missed by that read.
 
 6.4 Write buffer
 ----------------
 
 A returning load takes port A in the cycle after it reaches the engine. A
 write-back result displaced by it waits in the write buffer, which is forwarded
-like the retire registers and drains when port A is free, so returns cost no
-issue slot. The buffer has eight entries, because each displacement belongs to
-a returning load and each thread has at most one load outstanding.
+in RF and drains when port A is free, so returns cost no issue slot. The
+buffer has eight entries and never holds two writes to one thread and
+register, by the rules below.
 
-A returning load cancels any buffered write to the same thread and register.
-Such a write is always older in program order, because the thread issues
-nothing while it waits for the load. The write that is later in program order
-therefore remains in the register file.
+- A returning load cancels any buffered write to the same thread and register,
+  so the load data remains. Such a write is always older in program order,
+  because the thread issues nothing while it waits for the load.
+- Every direct port-A write cancels the buffered entries of its thread and
+  register.
+- A displaced result overwrites an older entry of its own thread and register
+  instead of taking a new one.
+
+Eight entries are enough. An entry is created only when a returning load takes
+the port, and that return ends one outstanding load. A load also leaves
+write-back without writing, which lets one entry drain. The buffered results
+and the loads past write-back therefore stay at eight or fewer, because each
+thread has at most one load outstanding.
 
 6.5 Local memory
 ----------------
@@ -227,47 +294,85 @@ address.
 
 A local load presents its address from IS, and its data is captured on the
 local memory's pin edge at the end of RF. A local store writes at the end of EX
-with byte masks. IS holds a local load while a local store is in RF or EX, so
-local accesses take effect in issue order.
+with byte masks. A local load waits in IS while a local store is in RF or EX,
+and its thread stays current, so local accesses take effect in issue order.
 
 6.6 Thread swap and pick
 ------------------------
 
 A swap costs no cycle. It happens when the issuing instruction is an external
 load or store, a JAL, JALR or branch, an ECALL, EBREAK or illegal instruction,
-or the last buffered instruction of its thread. After an external reference the
-thread waits for its response. After a control transfer it waits for
-resolution in EX, and after a taken transfer also for its first refill.
+or the last buffered instruction of its thread (registered count of 1). After
+an external reference the thread waits for its response. After a control
+transfer it waits for resolution in EX, and after a taken transfer also for
+its first refill.
 
-The next thread is picked by round robin after the current thread among the
-ready threads. A thread is ready when it is started, not waiting and holds at
-least one buffered instruction. The swap decode of the current head selects
-between the two prepared candidates, so the issue cycle only decodes, selects
-and drives the SRAM addresses. This swap path must keep 0.5 ns of setup slack
-at the slow corner after routing, because the thread-0 priority ECO adds a
-third candidate to it (section 8.2).
+Readiness is taken one cycle ahead. A thread is ready in the next cycle when
+all of the conditions below hold.
+
+- It is running, not park pending, and no command for it arrives in this
+  cycle.
+- It waits for no response, or its response with status 0 is processed in
+  this cycle.
+- It waits for no branch, or that branch resolves not taken in this cycle.
+- It holds at least one buffered instruction, or a pair for it that is not
+  stale lands in this cycle.
+
+Each cycle prepares the two candidates listed below. The swap decode of the
+instruction issued in this cycle is registered and selects between them in the
+next cycle.
+
+=========  ===================================================================
+Candidate  Thread
+=========  ===================================================================
+keep       the current thread while it stays ready, otherwise the next ready
+           thread in round robin after it, and the current thread only if no
+           other is ready
+swap       the next ready thread after the current one, excluding it
+=========  ===================================================================
+
+A thread that swaps therefore cannot issue in the following cycle. A lone
+thread that issues its last buffered instruction while a pair for it lands
+loses one cycle.
+
+The issue cycle only selects the candidate, passes the head multiplexer and
+drives the SRAM addresses. This swap path must keep 0.5 ns of setup slack at
+the slow corner after routing, because the thread-0 priority ECO adds a third
+candidate to it (section 8.2).
 
 6.7 Prefetch and refill
 -----------------------
 
-Each thread has a prefetch buffer of ``PREFETCH_DEPTH`` entries. It requests an
-aligned pair in the same cycle in which an issue leaves two entries free,
-counting pairs in flight. The engine sends at most one refill request per
-cycle, and a thread waiting for the refill of a taken transfer goes first.
-Refill pairs return in request order per engine and are written straight into
-the prefetch buffer, which is the engine's input register for ``fill_rsp_data``.
+Each thread has a prefetch buffer of ``PREFETCH_DEPTH`` entries, held as
+pairs. It requests the next aligned pair while a pair of its buffer is free,
+counting pairs in flight, so a running thread requests in the same cycle in
+which an issue frees the second entry of a pair. The engine sends at most one
+refill request per cycle from its refill request register. Threads that wait
+for their first pair after a flush go first, then the lowest thread number.
 
-A taken transfer, a park and a start flush the thread's buffer. Pairs still in
-flight for the thread at a flush are discarded when they return.
+At most four pairs are outstanding per engine, counting the request register.
+Refill pairs return in request order, so a four-entry return queue in the
+engine names the thread of each returning pair, and ``fill_rsp_thread`` is not
+used. The pairs are written straight into the prefetch buffer, which is the
+engine's input register for ``fill_rsp_data``.
+
+A taken transfer, a park and a start flush the thread's buffer. A request
+already in the refill request register is not withdrawn. Pairs still in
+flight for the thread at a flush are marked in the return queue and discarded
+when they land.
 
 6.8 Request slots
 -----------------
 
 External requests wait in one request slot per thread. A slot cannot overflow
 because a thread has at most one reference outstanding, so back-pressure on the
-memory port never stalls the pipeline. The slot keeps the address bits [1:0]
-and the load type, from which the engine extracts and extends the returned
-lane. The engine keeps one owed bit per thread and drops a response that no
+memory port never stalls the pipeline. A request from EX goes straight to the
+request output register when that register is free and no slot waits.
+Otherwise waiting slots go out lowest thread first.
+
+The slot keeps the address bits [1:0] and the load type, from which the engine
+extracts and extends the returned lane. The engine keeps one owed bit per
+thread, set when the request leaves the engine, and drops a response that no
 thread is owed.
 
 6.9 Thread control
@@ -275,9 +380,10 @@ thread is owed.
 
 Thread commands arrive as strobes on ``thr_cmd_*``. Each thread has one pending
 start with its address, which holds a start that arrives while the thread is
-not yet parked. A park of any kind completes once the thread's outstanding
-reference and refills are complete. The rules, in the order in which they
-apply, are given in *pec_cluster interface*, section 6.
+not yet parked. A park of any kind completes when the thread has no response,
+no unresolved control transfer and no refill outstanding, and a held start is
+applied in the same cycle. The rules, in the order in which they apply, are
+given in *pec_cluster interface*, section 6.
 
 6.10 Clock gates
 ----------------
@@ -285,11 +391,12 @@ apply, are given in *pec_cluster interface*, section 6.
 The engine clock passes one root gate (``pec_clock_gate``, test enable from
 ``scan_en``). Its enable is the OR of reset, an internal busy register and the
 three input strobes (``mem_rsp_valid``, ``fill_rsp_valid``,
-``thr_cmd_valid``). The busy register resets to zero and is set by any captured
-strobe. With all threads parked and nothing in flight the whole engine stops.
-The kit marks its clock-gate cells as not for synthesis, so all gates,
-including the finer ones on the prefetch buffers, the request slots and the
-pipeline registers, are instantiated through the wrapper in the RTL.
+``thr_cmd_valid``). The busy register resets to zero, is set by any captured
+strobe and stays set while a thread runs or anything is in flight. With all
+threads parked and nothing in flight the whole engine stops. The kit marks its
+clock-gate cells as not for synthesis, so all gates, including the finer ones
+on the prefetch buffers, the request slots and the pipeline registers, are
+instantiated through the wrapper in the RTL.
 
 
 7. Top
@@ -303,31 +410,59 @@ The control store holds 2048 words of 32 bits in four
 *p*\[1:0], row *p*\[9:2], so consecutive pairs fall in different banks. The
 layout is tabulated in *pec_cluster interface*, section 4.2.
 
+The memory enable of each bank is tied high, and the bank's clock passes a
+clock gate that opens for any refill request to the bank or a configuration
+write. An enable decoded from the arbiter cannot come from a register without
+adding a cycle to the refill loop. A bank left enabled would read on every
+edge, at about 50 pJ per read or roughly 26 mW for four idle banks.
+
 7.2 Refill crossbar and arbiters
 --------------------------------
 
-Each bank has one arbiter over the four engines' refill output registers and
+Each bank has one arbiter over the four engines' refill request registers and
 the configuration writer. It grants straight from those registers through
 ``fill_req_ready``. A configuration write wins its bank for one cycle, and the
 engines rotate by round robin.
 
 Without contention the refill loop is three cycles, within the six that the
-customer requirement allows. The first cycle arbitrates and loads the bank
-address, the second reads the bank into a read-data register beside it, and
-the third passes the return multiplexer into the engine's prefetch buffer. A
-pair therefore returns two cycles after the cycle of its grant, and a request
-issues its first instruction four cycles after the cycle in which it is
-decided. Under contention a request waits behind up to three engines and one
-configuration write, which makes the loop up to eight cycles.
+customer requirement allows. The cycles for a request register loaded at edge
+*k* are listed below.
+
+==============  ===================================================================
+Cycle or edge   Event
+==============  ===================================================================
+cycle *k*       arbitration, ``fill_req_ready`` from the grant, bank address
+                multiplexer to the SRAM address, bank clock enabled
+edge *k*\+1     request transferred, bank read, read-valid, engine and thread
+                registers of the bank loaded
+edge *k*\+2     read-data register loaded, return select, ``fill_rsp_valid`` and
+                ``fill_rsp_thread`` registers loaded
+cycle *k*\+2    ``fill_rsp_data`` leaves the return multiplexer
+edge *k*\+3     pair written into the engine's prefetch buffer
+==============  ===================================================================
+
+A request therefore issues its first instruction four cycles after the cycle
+in which it is decided. Each engine ahead of it in the rotation of its bank
+adds one cycle, and a configuration write on the bank adds one, which makes
+the loop up to eight cycles under contention.
 
 7.3 Memory merge and response routing
 -------------------------------------
 
 The merge selects by round robin among the four engines' request output
 registers into the cluster's request output register beside the pins. It uses
-``mem_req_ready`` in the same cycle and adds the engine number to the tag. The
-response is captured beside its pins and delivered in the next cycle to the
-engine that its tag names.
+``mem_req_ready`` in the same cycle and adds the engine number to the tag. An
+engine request register loaded at edge *k* is granted in cycle *k* if the
+output register is empty or ``mem_req_ready`` is high. The output register
+loads at edge *k*\+1, so the earliest transfer at the port is at edge *k*\+2.
+The merge passes one request per cycle while ``mem_req_ready`` stays high.
+
+A response sampled at the pins at edge *t* sets the valid register of the
+engine named by its tag, which is high in cycle *t*, and the engine captures it
+at edge *t*\+1. The thread, data and status of the response go to all four
+engines, and only the engine with its valid high uses them. Responses sampled
+from edge A+4 through the end of the drain window are dropped (edges as in
+*pec_cluster interface*, section 9).
 
 7.4 Configuration decoder
 -------------------------
@@ -335,9 +470,23 @@ engine that its tag names.
 The decoder accepts one beat per cycle, so ``cfg_ready`` is low only in reset
 and in the drain window. The beat is captured beside the west-edge pins. The
 decoder writes each control-store word into half a bank row with byte masks and
-sends thread commands to the engines. Control-store writes do not update
-prefetch buffers, so firmware parks the threads that run from a region before
-it reloads that region.
+sends thread commands to the engines. The command fields ``thr_cmd_thread``
+and ``thr_cmd_pc`` are bit fields of the decoder's store-word register, and the
+engines use them only while ``thr_cmd_valid`` is high. The timing of a beat
+accepted at edge *k* is listed below.
+
+==============  ===================================================================
+Edge            Event
+==============  ===================================================================
+*k*\+1          store write or ``thr_cmd_valid`` registered at the decoder output
+*k*\+2          word written into the bank, or command captured by its engine
+==============  ===================================================================
+
+Refills of that bank transferred at edges up to *k*\+1 read the old word. The
+write holds the bank in the cycle before edge *k*\+2, so the next refill
+transfers at edge *k*\+3 or later and reads the new word. Control-store writes
+do not update prefetch buffers, so firmware parks the threads that run from a
+region before it reloads that region.
 
 7.5 Drain window
 ----------------
@@ -347,6 +496,23 @@ all responses for ``RESPONSE_DRAIN`` cycles. The 5-bit tag cannot tell a
 response owed to a request from before the reset from one owed to a restarted
 thread, so the window covers the responses owed at reset entry. The memory
 controller must answer within the window or be reset with the cluster.
+
+7.6 Clock gates
+---------------
+
+The top has twelve clock gates, listed below. They gate 442 of its 562 flops,
+and the other 120 are control and reset registers that run freely.
+
+========================  =====  ===============================================
+Register                  Gates  Enable
+========================  =====  ===============================================
+bank clock                4      refill request to the bank or configuration write
+read-data register        4      the bank's read-valid register
+merge output data         1      merge load
+response data             1      ``mem_rsp_valid`` after the drain window
+configuration beat        1      beat accepted
+decoder output            1      store write or command
+========================  =====  ===============================================
 
 
 8. Timing budgets
@@ -371,11 +537,12 @@ inputs are tied inactive and the register-file write masks are tied high.
 8.2 Swap path
 -------------
 
-The swap path starts at registered state, decodes the swap condition of the
-head instruction, selects one of the two prepared candidates and drives the
-addresses of both register-file SRAMs and of the local memory. It must fit in
-one cycle including the SRAM address setup and keep 0.5 ns of slack for the
-ECO. That leaves 7.5 - 0.225 - 0.5 = 6.775 ns from the clock to the SRAM
+The swap path starts at the registered swap bit and the two candidate
+registers, selects the current thread, passes the head multiplexer and drives
+the addresses of both register-file SRAMs and of the local memory. The swap
+decode of the head ends in a register and is not part of it. The path must
+fit in one cycle including the SRAM address setup and keep 0.5 ns of slack
+for the ECO. That leaves 7.5 - 0.225 - 0.5 = 6.775 ns from the clock to the SRAM
 address pins, plus the negative address setup of the SRAM. With 5% OCV on the
 data path about 6.45 ns remain for cell and wire delay. The path crosses from
 the issue logic to three SRAM pin edges, so issue sits between the two
@@ -470,7 +637,9 @@ core area. This is the quantity that OpenROAD's ``initialize_floorplan
 -utilization`` uses. With the estimate of 300,000 um2 of standard cells, the
 core area is (300,000 + 242,022) / 0.52 = 1,042,350 um2. As a 1.5:1 rectangle
 with the wide side horizontal this is about 1,250 by 835 um. The final size
-follows from the synthesized area in the same way.
+follows from the synthesized area in the same way. The first synthesis at the
+default depth gives 260,607 um2 of standard cells before scan insertion,
+below the estimate.
 
 9.2 Engine macros and pins
 --------------------------
@@ -527,9 +696,9 @@ The main sizes of the cluster are derived as follows.
 - Spine. Two stacked banks take 2 x 118.78 = 238 um, and a band of about
   192 um between them holds the read-data registers and the routing between
   their pin edges, so the spine is 430 um tall. The middle of the spine is
-  2,540 - 2 x 784.48 = 971 um wide, or about 418,000 um2. At the engine's cell
-  density (300,000 um2 for 17,000 cells) the top's 12,000 cells take about
-  212,000 um2, which is about 51% of the middle.
+  2,540 - 2 x 784.48 = 971 um wide, or about 418,000 um2. At the engine's
+  measured density (260,607 um2 for 13,123 cells) the top's 2,413 cells take
+  about 48,000 um2, which is about 11% of the middle.
 - Height. Two engines and the spine take 2 x 835 + 430 = 2,100 um, and the
   margins give 2,120 um.
 
@@ -571,12 +740,11 @@ is checked against its share at sign-off.
 Standard-cell idle power, with all threads parked and no traffic, must be at
 most 15% of sustained full-load power, because the enclosure is fanless. At
 idle the engine root gates are closed, so idle power is the spine's clock tree
-and registers plus the four root gates. The top holds about 12,000 of the
-80,000 cells (15%), and the clock power of an ungated register does not fall at
-idle. An ungated spine would therefore spend most of the allowance by itself,
-so the spine's datapath registers (read-data registers, merge and response
-registers, decoder registers) are gated too. Only the control registers, the
-reset registers and the clock trunk toggle at idle.
+and registers plus the four root gates. The clock power of an ungated
+register does not fall at idle, so the spine's datapath registers (read-data
+registers, merge and response registers, decoder registers) are gated too, and
+the bank clocks are gated as well (section 7.6). Only the 120 control and reset
+registers and the clock trunk toggle at idle.
 
 
 11. Throughput
@@ -681,12 +849,28 @@ The parameters of the RTL are listed below.
 Parameter           Level       Default  Range and use
 ==================  ==========  =======  ============================================
 ``PREFETCH_DEPTH``  engine      6        even values 2 to 6, entries per thread buffer
-``RESPONSE_DRAIN``  cluster     64       cycles of the drain window after reset
+``RESPONSE_DRAIN``  cluster     64       2 or more, cycles of the drain window
 ==================  ==========  =======  ============================================
 
-``PREFETCH_DEPTH`` is 6 because a lone ready thread must issue every cycle
-(section 11). At 6 the prefetch buffers hold 8 x 6 x 32 = 1,536 bits per
-engine, against 1,024 at a depth of 4. The reference model still reports
-depths 2, 4 and 6, and synthesis counts cells at depths 4 and 6. If the engine
-then lies far from its estimate of 17,000 cells, the throughput holds and the
-planned size is corrected.
+``PREFETCH_DEPTH`` is 6 because it is the only even depth at which a lone
+ready thread issues every cycle (section 11). The RTL issues 96 instructions
+of a lone thread in 96 cycles at a depth of 6, against 142 cycles at 4 and 237
+at 2. At 6 the prefetch buffers hold 8 x 6 x 32 = 1,536 bits per engine,
+against 1,024 at a depth of 4. The reference model still reports depths 2, 4
+and 6.
+
+The first synthesis was area-driven and counted the engine at both depths, as
+listed below. The cell counts and areas include the three SRAMs.
+
+=====  ======  =========  ===========  ===========
+Depth  Cells   Registers  Clock gates  Area (um2)
+=====  ======  =========  ===========  ===========
+4      11,996  2,907      41           470,719
+6      13,123  3,435      49           502,629
+=====  ======  =========  ===========  ===========
+
+Both areas include 242,022 um2 of macros. The engine at depth 6 lies below the
+17,000 cells estimated in the customer requirement. The top, synthesized with
+the engine as a black box, has 2,413 cells and 562 registers against its
+estimate of 12,000 cells. The top holds all of its specified function, so
+the planned sizes of section 2 are corrected to these figures.
