@@ -44,6 +44,7 @@ module pec_cluster_tb;
   localparam logic [7:0]  OP_WINDOW_END     = 8'h0F;
   localparam logic [7:0]  OP_LONE_IPC       = 8'h10;
   localparam logic [7:0]  OP_EXPECT_IDLE    = 8'h11;
+  localparam logic [7:0]  OP_STRAY          = 8'h12;
 
   // One record a line, its type in bits 127:120. Script steps hold the code in 119:112
   // and arguments a, b, c in 111:96, 95:64 and 63:0. Expected requests hold the entry
@@ -52,6 +53,7 @@ module pec_cluster_tb;
   typedef logic [127:0] record_t;
 
   typedef struct packed {
+    logic        stray;
     logic        stale;
     logic        held;
     logic [63:0] due;
@@ -352,6 +354,7 @@ module pec_cluster_tb;
     owed[tag] = 1'b1;
 
     status = status_for(mem_req_addr, mem_req_size);
+    response.stray  = 1'b0;
     response.stale  = 1'b0;
     response.held   = hold[tag];
     response.due    = 64'(cycle + draw_latency());
@@ -360,6 +363,19 @@ module pec_cluster_tb;
     response.data   = memory_read(mem_req_addr[31:2]);
     if (mem_req_write && status == 3'd0)
       memory_write(mem_req_addr, mem_req_size, mem_req_wdata);
+    pending.push_back(response);
+  endfunction
+
+  // A response on a tag with nothing outstanding, which the cluster must drop
+  function automatic void queue_stray(logic [4:0] tag, logic [2:0] status, logic [31:0] data);
+    response_t response;
+    response.stray  = 1'b1;
+    response.stale  = 1'b1;
+    response.held   = 1'b0;
+    response.due    = 64'(cycle + 1);
+    response.tag    = tag;
+    response.status = status;
+    response.data   = data;
     pending.push_back(response);
   endfunction
 
@@ -442,6 +458,9 @@ module pec_cluster_tb;
     if (chosen >= 0) begin
       response = pending[chosen];
       pending.delete(chosen);
+      if (response.stray && owed[response.tag])
+        fail($sformatf("%s: stray response due while a request of the thread is owed",
+                       thread_name(response.tag)));
       mem_rsp_valid  <= 1'b1;
       mem_rsp_rdata  <= response.data;
       mem_rsp_tag    <= response.tag;
@@ -586,6 +605,7 @@ module pec_cluster_tb;
         OP_WINDOW_END: report_window(int'(b));
         OP_LONE_IPC: report_lone(int'(a[4:0]), int'(b), int'(c[63:32]), int'(c[31:0]));
         OP_EXPECT_IDLE: idle_expected = b[0];
+        OP_STRAY: queue_stray(a[4:0], b[2:0], c[31:0]);
         default: fail($sformatf("unknown script code %h at step %0d", code, step));
       endcase
     end

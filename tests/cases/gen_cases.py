@@ -48,6 +48,7 @@ OP_WINDOW_START   = 0x0E
 OP_WINDOW_END     = 0x0F
 OP_LONE_IPC       = 0x10
 OP_EXPECT_IDLE    = 0x11
+OP_STRAY          = 0x12
 
 MASK32 = 0xFFFFFFFF
 KEYS = [(engine, thread) for engine in range(4) for thread in range(8)]
@@ -204,6 +205,9 @@ class Case:
 
     def wait(self, cycles):
         self.op(OP_WAIT_CYCLES, b=cycles)
+
+    def stray(self, tag, status, data):
+        self.op(OP_STRAY, a=tag, b=status, c=data)
 
     # Expectations
     def expect(self, fresh, variant=0):
@@ -1079,9 +1083,62 @@ def gen_commands():
     machine.run()
     case.expect(machine.take())
     case.wait_sync()
+    held_starts(case, machine, send)
     case.quiet(100)
     case.expect_memory(machine.stored_words())
     case.write()
+
+
+def held_starts(case, machine, send):
+    """On every thread of every engine: a start held behind a load, then either replaced by
+    a second start with another address or cleared by a park. The roles swap in the
+    second round, and the cleared threads are started afterwards."""
+    word = 1000
+    bodies = {}
+    for name, text in (("first", "    lw   a1, 0(s0)\n    sw   a1, 4(s0)\n    ecall\n"),
+                       ("second", "    sw   s0, 8(s0)\n    ecall\n"),
+                       ("third", "    li   a2, 0x3C3\n    sw   s0, 12(s0)\n    sw   a2, 16(s0)\n    ecall\n")):
+        _, size = case.load(word, text, machine)
+        bodies[name] = word
+        word += size
+    entries = {name: {} for name in bodies}
+    for tag in range(32):
+        for area, name in enumerate(bodies, start=5):
+            _, size = case.load(word, f"    li   s0, {data_base(tag, area)}\n    j    {bodies[name] * 4}\n",
+                                machine)
+            entries[name][tag] = word
+            word += size
+    if word > 1400:
+        raise RuntimeError("held-start programs too long")
+
+    for round_index in range(2):
+        for tag in range(32):
+            case.hold(tag, True)
+        start_all(case, machine, entries["first"])
+        for tag in range(32):
+            machine.run_until(key_of(tag), machine.request_count(key_of(tag)) + 1)
+        for tag in range(32):
+            case.op(OP_WAIT_OWED, a=tag)
+        cleared = [tag for tag in range(32) if (tag + round_index) % 2]
+        beats = []
+        for tag in range(32):
+            beats += beats_start(*key_of(tag), entries["second"][tag])
+            if tag in cleared:
+                beats += beats_park(*key_of(tag))
+            else:
+                beats += beats_start(*key_of(tag), entries["third"][tag])
+        send(beats)
+        case.op(OP_WAIT_CONFIG)
+        case.wait(20)
+        for tag in range(32):
+            case.hold(tag, False)
+        machine.run()
+        case.expect(machine.take())
+        case.wait_sync()
+        start_all(case, machine, {tag: entries["third"][tag] for tag in cleared})
+        machine.run()
+        case.expect(machine.take())
+        case.wait_sync()
 
 
 # ------------------------------------------------------------------
@@ -1296,9 +1353,106 @@ after:
     machine.run()
     case.expect(machine.take())
     case.wait_sync()
+    stray_responses(case, machine, rng)
     case.quiet(60)
     case.expect_memory(machine.stored_words())
     case.write()
+
+
+# The refill request goes to the lowest waiting thread, so four short spin loops on low
+# threads would starve the traffic threads above them; the long loop body avoids that.
+STRAY_VICTIM = """
+    li   s3, 0x5A5A
+    lw   s3, 0(s0)
+    li   a0, 0
+stray_spin:
+""" + "    addi a0, a0, 1\n    andi a0, a0, 0xFF\n" * 12 + """
+    lw   t0, {flag}(x0)
+    beqz t0, stray_spin
+    sw   s3, 4(s0)
+    ecall
+"""
+
+STRAY_TRAFFIC = """
+    li   s1, {count}
+    mv   s2, s0
+    li   a0, 0
+traffic:
+    lw   t0, 0x100(s2)
+    add  a0, a0, t0
+    sw   a0, 0x200(s2)
+    addi s2, s2, 4
+    addi s1, s1, -1
+    bnez s1, traffic
+    sw   a0, 0x3FC(s0)
+    {finish}
+    ecall
+"""
+
+
+def stray_responses(case, machine, rng):
+    """Responses on the tag of a running thread with nothing outstanding, while the other
+    threads of its engine make requests. Each must be dropped: the thread's last load
+    register keeps its value and the thread does not park. Every thread is a victim in
+    one of the two halves."""
+    area = 3
+    for tag in range(32):
+        case.image[data_base(tag, area) >> 2] = rng.getrandbits(32)
+        for index in range(0x40, 0x80):
+            case.image[(data_base(tag, area) >> 2) + index] = rng.getrandbits(32)
+    for cluster in machine.both():
+        cluster.memory.update(case.image)
+
+    word = 1200
+    clear = word
+    _, size = case.load(word, f"    sw   x0, {FLAG}(x0)\n    ecall\n", machine)
+    word += size
+    victim_body = word
+    _, size = case.load(word, STRAY_VICTIM.format(flag=FLAG), machine)
+    word += size
+    traffic_bodies = {}
+    for last in (False, True):
+        finish = f"li   t1, 1\n    sw   t1, {FLAG}(x0)" if last else "nop"
+        traffic_bodies[last] = word
+        _, size = case.load(word, STRAY_TRAFFIC.format(count=48, finish=finish), machine)
+        word += size
+
+    for half in range(2):
+        victim_threads = range(4 * half, 4 * half + 4)
+        traffic_threads = range(4 - 4 * half, 8 - 4 * half)
+        start_all(case, machine, {tag_of(engine, 0): clear for engine in range(4)})
+        machine.run()
+        case.expect(machine.take())
+        case.wait_sync()
+        entries = {}
+        victims = []
+        for engine in range(4):
+            for thread in list(victim_threads) + list(traffic_threads):
+                tag = tag_of(engine, thread)
+                if thread in victim_threads:
+                    body = victim_body
+                    victims.append(tag)
+                else:
+                    body = traffic_bodies[thread == traffic_threads[-1]]
+                _, size = case.load(word, f"    li   s0, {data_base(tag, area)}\n    j    {body * 4}\n", machine)
+                entries[tag] = word
+                word += size
+        if word > 1900:
+            raise RuntimeError("stray programs overlap the parking routine")
+
+        # strays with status 0 would overwrite the loaded register, others would park
+        case.latency(6)
+        start_all(case, machine, entries)
+        for tag in victims:
+            case.op(OP_WAIT_REQUESTS, a=tag, b=machine.request_count(key_of(tag)) + 1)
+        case.wait(40)
+        for status in (0, 0, 3, 1, 7):
+            for tag in victims:
+                case.stray(tag, status, rng.getrandbits(32))
+            case.wait(5)
+        machine.run()
+        case.expect(machine.take())
+        case.wait_sync()
 
 
 # ------------------------------------------------------------------
@@ -1361,6 +1515,44 @@ loads_{tag}:
     bnez s3, loads_{tag}
     sw   a0, 0x300(s0)
     sw   a1, 0x304(s0)
+    ecall
+"""
+
+
+BUFFER_REGISTERS = ["a0", "a1", "a2", "a3", "a4", "a5", "a6", "a7",
+                    "s1", "s2", "s3", "s4", "s5", "s6", "s7", "s8"]
+
+
+def buffer_pressure(values):
+    """Sixteen registers raised by one, then lowered by one in the same order, until the
+    engine's flag is set. Bit 14 is set in every value that the registers take, so a
+    forwarded value that loses a bit leaves a residue in the stored registers."""
+    lines = [f"    li   {register}, {value}" for register, value in zip(BUFFER_REGISTERS, values)]
+    lines.append("pressure:")
+    lines += [f"    addi {register}, {register}, 1" for register in BUFFER_REGISTERS]
+    lines += [f"    addi {register}, {register}, -1" for register in BUFFER_REGISTERS]
+    lines += [f"    lw   t0, {FLAG}(x0)", "    beqz t0, pressure"]
+    lines += [f"    sw   {register}, {4 * index}(s0)" for index, register in enumerate(BUFFER_REGISTERS)]
+    lines.append("    ecall")
+    return "\n".join(lines) + "\n"
+
+
+def shared_loads(count, finish):
+    return f"""
+    addi s1, s0, 0x100
+    li   s3, {count}
+    li   a0, 0
+    li   a1, 0
+shared_loads:
+    lw   t0, 0(s1)
+    add  a0, a0, t0
+    xor  a1, a1, a0
+    addi s1, s1, 4
+    addi s3, s3, -1
+    bnez s3, shared_loads
+    sw   a0, 0x308(s0)
+    sw   a1, 0x30C(s0)
+    {finish}
     ecall
 """
 
@@ -1556,6 +1748,45 @@ wait_{consumer}:
     machine.run()
     case.expect(machine.take())
     case.wait_sync()
+
+    # phase three, each engine alone: seven returns back to back displace results of
+    # sixteen registers, which the ALU thread reads back from the write buffer
+    clear = place(f"    sw   x0, {FLAG}(x0)\n    ecall\n")
+    send(sum((beats_start(engine, 0, clear) for engine in range(4)), []))
+    machine.run()
+    case.expect(machine.take())
+    case.wait_sync()
+    rounds = 40
+    values = [(rng.getrandbits(32) & ~0x3FFF) | 0x4000 | rng.randrange(0x3000)
+              for _ in BUFFER_REGISTERS]
+    alu_body = place(buffer_pressure(values))
+    loader_body = place(shared_loads(rounds, ""))
+    last_body = place(shared_loads(rounds, f"li   t1, 1\n    sw   t1, {FLAG}(x0)"))
+    for engine in range(4):
+        alu = tag_of(engine, 0)
+        entries = {alu: place(f"    li   s0, {data_base(alu, 1)}\n    j    {alu_body * 4}\n")}
+        loaders = [tag_of(engine, thread) for thread in range(1, 8)]
+        for tag in loaders:
+            body = last_body if tag == loaders[-1] else loader_body
+            entries[tag] = place(f"    li   s0, {data_base(tag)}\n    j    {body * 4}\n")
+        for tag in loaders:
+            case.hold(tag, True)
+        start_all(case, machine, entries)
+
+        # the pause sweeps the burst over the phases of the ALU loop
+        for round_index in range(rounds):
+            order = loaders if round_index % 2 == 0 else loaders[::-1]
+            for tag in loaders:
+                case.op(OP_WAIT_OWED, a=tag)
+            case.wait(round_index)
+            for position, tag in enumerate(order):
+                case.hold(tag, False, 1 + position)
+                case.hold(tag, True)
+        for tag in loaders:
+            case.hold(tag, False)
+        machine.run()
+        case.expect(machine.take())
+        case.wait_sync()
     case.quiet(60)
     case.expect_memory(machine.stored_words())
     if word > 2048:
