@@ -348,7 +348,11 @@ pairs. It requests the next aligned pair while a pair of its buffer is free,
 counting pairs in flight, so a running thread requests in the same cycle in
 which an issue frees the second entry of a pair. The engine sends at most one
 refill request per cycle from its refill request register. Threads that wait
-for their first pair after a flush go first, then the lowest thread number.
+for their first pair after a flush go first, but never twice in a row while
+another thread wants a pair. Within each group the threads take turns,
+starting after the thread served last. Threads that keep branching therefore
+cannot starve straight-line code of refills, which a fixed order did when four
+threads spun on a local flag that a fifth thread was to set.
 
 At most four pairs are outstanding per engine, counting the request register.
 Refill pairs return in request order, so a four-entry return queue in the

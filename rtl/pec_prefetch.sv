@@ -94,8 +94,14 @@ module pec_prefetch #(
   logic [7:0][10:0]            flush_word;
   logic [1:0][7:0]             want;
   logic [1:0][7:0]             urgent;
+  logic [1:0][7:0]             plain_only;
+  logic [1:0][7:0]             urgent_pool;
+  logic [1:0][7:0]             plain_pool;
+  logic [1:0]                  urgent_wins;
   logic [1:0][7:0]             urgent_first;
   logic [1:0][7:0]             plain_first;
+  logic [7:0]                  after_last_q;
+  logic                        urgent_last_q;
   logic [1:0][7:0]             chosen_each;
   logic [7:0]                  chosen;
   logic                        any_want;
@@ -196,23 +202,38 @@ module pec_prefetch #(
     end
   end
 
-  // Threads waiting for the first pair after a flush go first, then
-  // the lowest thread number
+  // Threads waiting for the first pair after a flush go first, but not
+  // twice in a row while another thread waits, so threads that keep
+  // branching cannot starve straight-line code of refills. Within each
+  // group the threads take turns from the one after the thread served
+  // last.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
+      plain_only[c] = want[c] & ~urgent[c];
+      if (|(urgent[c] & after_last_q)) begin
+        urgent_pool[c] = urgent[c] & after_last_q;
+      end else begin
+        urgent_pool[c] = urgent[c];
+      end
+      if (|(plain_only[c] & after_last_q)) begin
+        plain_pool[c] = plain_only[c] & after_last_q;
+      end else begin
+        plain_pool[c] = plain_only[c];
+      end
       for (int t = 0; t < 8; t++) begin
-        urgent_first[c][t] = urgent[c][t];
-        plain_first[c][t]  = want[c][t];
+        urgent_first[c][t] = urgent_pool[c][t];
+        plain_first[c][t]  = plain_pool[c][t];
         for (int u = 0; u < t; u++) begin
-          if (urgent[c][u]) begin
+          if (urgent_pool[c][u]) begin
             urgent_first[c][t] = 1'b0;
           end
-          if (want[c][u]) begin
+          if (plain_pool[c][u]) begin
             plain_first[c][t] = 1'b0;
           end
         end
       end
-      chosen_each[c] = (|urgent[c]) ? urgent_first[c] : plain_first[c];
+      urgent_wins[c] = (|urgent[c]) && !(urgent_last_q && (|plain_only[c]));
+      chosen_each[c] = urgent_wins[c] ? urgent_first[c] : plain_first[c];
     end
   end
 
@@ -242,9 +263,15 @@ module pec_prefetch #(
       request_pair_q    <= 10'd0;
       request_drop_q    <= 1'b0;
       request_discard_q <= 1'b0;
+      after_last_q      <= '0;
+      urgent_last_q     <= 1'b0;
     end else if (load_enable) begin
       request_valid_q <= credit_ok && any_want;
       if (credit_ok && any_want) begin
+        for (int t = 0; t < 8; t++) begin
+          after_last_q[t] <= 3'(t) > pick;
+        end
+        urgent_last_q     <= |(chosen & waiter);
         request_thread_q  <= pick;
         request_pair_q    <= chosen_pair;
         request_drop_q    <= |(chosen & first_drop);

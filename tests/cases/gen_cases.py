@@ -1359,8 +1359,8 @@ after:
     case.write()
 
 
-# The refill request goes to the lowest waiting thread, so four short spin loops on low
-# threads would starve the traffic threads above them; the long loop body avoids that.
+# Refills for the first pair after a taken branch go ahead of all others, so four short
+# spin loops could starve the traffic threads of refills. The long loop body avoids that.
 STRAY_VICTIM = """
     li   s3, 0x5A5A
     lw   s3, 0(s0)
@@ -1537,6 +1537,48 @@ def buffer_pressure(values):
     return "\n".join(lines) + "\n"
 
 
+SPIN_FLAG = 0x3E0
+SPIN_RESULT = 0x3E4
+SPIN_THREADS = (0, 1, 2, 3)
+SPIN_SETTER = 6
+SPIN_ROUNDS = 24
+
+# A taken branch every second instruction, so each pass flushes the buffer and asks
+# for a first pair again
+SPIN_BODY = f"""
+flag_spin:
+    lw   t0, {SPIN_FLAG}(x0)
+    beqz t0, flag_spin
+    lw   t1, {SPIN_RESULT}(x0)
+    add  t1, t1, t0
+    sw   t1, 0(s0)
+    sw   t0, 4(s0)
+    ecall
+"""
+
+
+def flag_setter(tag):
+    return f"""
+    li   s0, {data_base(tag, 2)}
+    addi s1, s0, 0x100
+    li   s3, {SPIN_ROUNDS}
+    li   a0, {tag}
+setter_{tag}:
+    lw   t0, 0(s1)
+    add  a0, a0, t0
+    slli t1, a0, 1
+    xor  a0, a0, t1
+    addi s1, s1, 4
+    addi s3, s3, -1
+    bnez s3, setter_{tag}
+    sw   a0, 8(s0)
+    sw   a0, {SPIN_RESULT}(x0)
+    li   t0, {tag + 1}
+    sw   t0, {SPIN_FLAG}(x0)
+    ecall
+"""
+
+
 def shared_loads(count, finish):
     return f"""
     addi s1, s0, 0x100
@@ -1570,6 +1612,11 @@ def gen_local():
     for thread in range(8):
         case.image[(0x200 + thread * 8) >> 2] = rng.getrandbits(32)
         case.image[(0x100000000 - 4 * (thread + 1)) >> 2] = rng.getrandbits(32)
+    spin_rng = random.Random(93)
+    for engine in range(4):
+        setter = tag_of(engine, SPIN_SETTER)
+        for index in range(SPIN_ROUNDS):
+            case.image[((data_base(setter, 2) + 0x100) >> 2) + index] = spin_rng.getrandbits(32)
     machine = Machine(case.image)
     word = 40
 
@@ -1787,6 +1834,35 @@ wait_{consumer}:
         machine.run()
         case.expect(machine.take())
         case.wait_sync()
+
+    # phase four, every engine: threads 0 to 3 spin on a flag until thread 6 sets it
+    # after its loads, so refills of the spinning threads must leave turns to thread 6
+    clear = place(f"    sw   x0, {SPIN_FLAG}(x0)\n    sw   x0, {SPIN_RESULT}(x0)\n    ecall\n")
+    send(sum((beats_start(engine, 0, clear) for engine in range(4)), []))
+    machine.run()
+    case.expect(machine.take())
+    case.wait_sync()
+
+    # Every engine's loop sits in bank 0, so each engine is granted about one cycle in
+    # four and some spinning thread waits for its first pair in nearly every cycle.
+    # The setter's straight code must still get its refills.
+    entries = {}
+    for engine in range(4):
+        while word % 2 or (word >> 1) % 4 != 0:
+            word += 1
+        spin_body = place(SPIN_BODY)
+        for thread in SPIN_THREADS:
+            tag = tag_of(engine, thread)
+            entries[tag] = place(f"    li   s0, {data_base(tag, 2)}\n    j    {spin_body * 4}\n")
+
+    # setters start after every spinning thread
+    for engine in range(4):
+        setter = tag_of(engine, SPIN_SETTER)
+        entries[setter] = place(flag_setter(setter))
+    start_all(case, machine, entries)
+    machine.run()
+    case.expect(machine.take())
+    case.wait_sync()
     case.quiet(60)
     case.expect_memory(machine.stored_words())
     if word > 2048:
