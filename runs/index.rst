@@ -31,5 +31,6 @@ Record     Subject
 E1         *Engine placement on the planned floorplan*
 C1         *Cluster placement around the spine*
 B1         *Bench: beat lost at reset entry*
+B2         *Bench: refill starvation by spinning threads*
 M1         *First mutant run*
 =========  ======================================================
