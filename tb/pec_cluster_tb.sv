@@ -156,6 +156,7 @@ module pec_cluster_tb;
   longint      beat_base               = 0;
 
   // Reset tracking
+  bit          reset_acted             = 1'b0;
   bit          reset_done              = 1'b0;
   longint      fall_cycle              = 0;
   longint      rise_cycle              = 0;
@@ -388,6 +389,11 @@ module pec_cluster_tb;
     response_t response;
     cycle++;
 
+    // Requests are random from power-up until the engine resets are asserted after edge
+    // A+5, so mem_req_ready stays low and no request is taken before edge A+6.
+    if (!rst_n && cycle - fall_cycle >= 7)
+      reset_acted = 1'b1;
+
     // Unknown outputs
     if (reset_done && $isunknown({mem_req_valid, cfg_ready, scan_out}))
       fail($sformatf("unknown control output: mem_req_valid %b cfg_ready %b scan_out %b",
@@ -420,7 +426,7 @@ module pec_cluster_tb;
       fail("memory request in an idle cluster");
 
     // Request handshake
-    if (mem_req_valid === 1'b1 && mem_req_ready === 1'b1)
+    if (reset_acted && mem_req_valid === 1'b1 && mem_req_ready === 1'b1)
       accept_request();
 
     // Configuration handshake
@@ -475,7 +481,9 @@ module pec_cluster_tb;
     end
 
     // Request ready pattern
-    if (ready_mode == 0) begin
+    if (!reset_acted) begin
+      mem_req_ready <= 1'b0;
+    end else if (ready_mode == 0) begin
       mem_req_ready <= 1'b1;
     end else if (ready_mode == 2) begin
       mem_req_ready <= 1'b0;

@@ -1541,6 +1541,7 @@ SPIN_FLAG = 0x3E0
 SPIN_RESULT = 0x3E4
 SPIN_THREADS = (0, 1, 2, 3)
 SPIN_SETTER = 6
+SPIN_RELEASE = 7
 SPIN_ROUNDS = 24
 
 # A taken branch every second instruction, so each pass flushes the buffer and asks
@@ -1835,34 +1836,54 @@ wait_{consumer}:
         case.expect(machine.take())
         case.wait_sync()
 
-    # phase four, every engine: threads 0 to 3 spin on a flag until thread 6 sets it
-    # after its loads, so refills of the spinning threads must leave turns to thread 6
-    clear = place(f"    sw   x0, {SPIN_FLAG}(x0)\n    sw   x0, {SPIN_RESULT}(x0)\n    ecall\n")
-    send(sum((beats_start(engine, 0, clear) for engine in range(4)), []))
-    machine.run()
-    case.expect(machine.take())
-    case.wait_sync()
+    # phase four, one engine at a time: threads 0 to 3 spin on a flag until thread 6
+    # sets it after its loads, so refills of the spinning threads must leave turns to
+    # thread 6
 
-    # Every engine's loop sits in bank 0, so each engine is granted about one cycle in
-    # four and some spinning thread waits for its first pair in nearly every cycle.
-    # The setter's straight code must still get its refills.
-    entries = {}
+    # The clear ends with a store to memory, so the sync waits until it has run and no
+    # later start can replace it first.
+    clear_body = place(f"    sw   x0, {SPIN_FLAG}(x0)\n    sw   x0, {SPIN_RESULT}(x0)\n"
+                       "    sw   x0, 12(s0)\n    ecall\n")
+    clear = {}
+    for engine in range(4):
+        tag = tag_of(engine, SPIN_RELEASE)
+        clear[engine] = place(f"    li   s0, {data_base(tag, 2)}\n    j    {clear_body * 4}\n")
+    release = place(f"    li   t0, 1\n    sw   t0, {SPIN_FLAG}(x0)\n    ecall\n")
+    spin_entries = {}
     for engine in range(4):
         while word % 2 or (word >> 1) % 4 != 0:
             word += 1
         spin_body = place(SPIN_BODY)
         for thread in SPIN_THREADS:
             tag = tag_of(engine, thread)
-            entries[tag] = place(f"    li   s0, {data_base(tag, 2)}\n    j    {spin_body * 4}\n")
+            spin_entries[tag] = place(f"    li   s0, {data_base(tag, 2)}\n    j    {spin_body * 4}\n")
+    setter_entry = {engine: place(flag_setter(tag_of(engine, SPIN_SETTER))) for engine in range(4)}
 
-    # setters start after every spinning thread
-    for engine in range(4):
-        setter = tag_of(engine, SPIN_SETTER)
-        entries[setter] = place(flag_setter(setter))
-    start_all(case, machine, entries)
-    machine.run()
-    case.expect(machine.take())
-    case.wait_sync()
+    # Every engine's loop sits in bank 0, and the other engines keep spinning until the
+    # setter under test is done. The engine is then granted about one cycle in four and
+    # some spinning thread waits for its first pair in nearly every cycle, so the setter
+    # gets refills only from the turns that the spinning threads must leave. Without
+    # them the run hangs even when only this engine breaks the rule.
+    for target in range(4):
+        send(sum((beats_start(engine, SPIN_RELEASE, clear[engine]) for engine in range(4)), []))
+        machine.run()
+        case.expect(machine.take())
+        case.wait_sync()
+
+        # setter starts after every spinning thread
+        setter = tag_of(target, SPIN_SETTER)
+        entries = dict(spin_entries)
+        entries[setter] = setter_entry[target]
+        start_all(case, machine, entries)
+        machine.run(keys=[key_of(setter)] + [(target, thread) for thread in SPIN_THREADS])
+
+        # other engines released after the setter's last store
+        case.op(OP_WAIT_REQUESTS, a=setter, b=machine.request_count(key_of(setter)))
+        others = [engine for engine in range(4) if engine != target]
+        send(sum((beats_start(engine, SPIN_RELEASE, release) for engine in others), []))
+        machine.run()
+        case.expect(machine.take())
+        case.wait_sync()
     case.quiet(60)
     case.expect_memory(machine.stored_words())
     if word > 2048:
