@@ -1543,6 +1543,9 @@ SPIN_THREADS = (0, 1, 2, 3)
 SPIN_SETTER = 6
 SPIN_RELEASE = 7
 SPIN_ROUNDS = 24
+JUMP_THREADS = (0, 1, 2, 3, 4, 5, 7)
+STRAIGHT_THREAD = 6
+STRAIGHT_BRANCHES = 60
 
 # A taken branch every second instruction, so each pass flushes the buffer and asks
 # for a first pair again
@@ -1598,6 +1601,14 @@ shared_loads:
     {finish}
     ecall
 """
+
+
+def never_taken(count):
+    """Straight-line branches whose conditions never hold, each one a swap."""
+    conditions = ["bne  x0, x0", "beq  s0, x0", "blt  s0, x0", "bltu s0, x0", "bge  x0, s0"]
+    lines = [f"    {conditions[index % len(conditions)]}, taken" for index in range(count)]
+    lines += ["    sw   s0, 0(s0)", "    ecall", "taken:", "    sw   x0, 4(s0)", "    ecall"]
+    return "\n".join(lines) + "\n"
 
 
 def gen_local():
@@ -1884,6 +1895,32 @@ wait_{consumer}:
         machine.run()
         case.expect(machine.take())
         case.wait_sync()
+
+    # phase five, every engine at once: seven threads jump to themselves until the bench
+    # parks them, while thread 6 runs straight-line branches that are never taken
+
+    # The jumps and branches all swap, so nearly every refill pick follows a swap issue.
+    # The loop sits in bank 0, where the engines take turns, so some jumping thread
+    # waits for its first pair at every pick. Thread 6 then gets refills only from the
+    # turns that the jumping threads must leave, and without them the run hangs.
+    while word % 8:
+        word += 1
+    jump_loop = place("jump:\n    j    jump\n")
+    straight_body = place(never_taken(STRAIGHT_BRANCHES))
+    straight_entry = {}
+    for engine in range(4):
+        tag = tag_of(engine, STRAIGHT_THREAD)
+        straight_entry[tag] = place(f"    li   s0, {data_base(tag, 3)}\n    j    {straight_body * 4}\n")
+    send(sum((beats_start(engine, thread, jump_loop)
+              for engine in range(4) for thread in JUMP_THREADS), []))
+    start_all(case, machine, straight_entry)
+    machine.run(keys=[key_of(tag) for tag in straight_entry])
+    for tag in straight_entry:
+        case.op(OP_WAIT_REQUESTS, a=tag, b=machine.request_count(key_of(tag)))
+    send(sum((beats_park(engine, thread) for engine in range(4) for thread in JUMP_THREADS), []))
+    machine.run()
+    case.expect(machine.take())
+    case.wait_sync()
     case.quiet(60)
     case.expect_memory(machine.stored_words())
     if word > 2048:
