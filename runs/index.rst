@@ -33,4 +33,5 @@ C1         *Cluster placement around the spine*
 B1         *Bench: beat lost at reset entry*
 B2         *Bench: refill starvation by spinning threads*
 M1         *First mutant run*
+M2         *Mutant runs after the directed phases*
 =========  ======================================================
