@@ -3,7 +3,7 @@
 # equiv.sh  eqcheck of a stage netlist against the RTL
 # ------------------------------------------------------------------
 #
-# usage: equiv.sh TOP BUILD STAGE "RTL FILES" "LIBERTY FILES"
+# usage: equiv.sh TOP BUILD STAGE "RTL FILES" "LIBERTY FILES" ["REMOVED PORTS"]
 
 set -euo pipefail
 
@@ -12,22 +12,39 @@ build=$2
 stage=$3
 rtl=$4
 libs=$5
+removed=${6:-}
 
 # eqcheck refuses paths through a link and inputs in its own folder:
 # it runs in the real build folder, with every input one folder below.
 root=$(realpath "$build")
 work=$root/eqcheck
 mkdir -p "$work"
-rm -f "$work"/ref.v* "$work"/job.yaml "$work"/report.json
+rm -f "$work"/ref.v* "$work"/job.yaml "$work"/report.json "$work"/netlist.v
 
 lib_args=()
 for lib in $libs; do
   lib_args+=(--lib "$lib")
 done
 
-# Reference of the RTL, with the SRAMs as boxes. The scan outputs stay,
-# since the RTL ties them low until the chains are stitched.
-$GATESYN ref --top "$top" "${lib_args[@]}" -o "$work/ref.v" --findings "$work/ref.findings" $rtl \
+# Reference of the RTL, with the SRAMs as boxes. Outputs that the scan
+# chains drive once stitched (the RTL ties them low) leave the reference,
+# and become inner wires of a copy of the netlist.
+remove_args=()
+netlist=$stage/$top.v
+if [ -n "$removed" ]; then
+  netlist=eqcheck/netlist.v
+  cp "$root/$stage/$top.v" "$root/$netlist"
+  for port in $removed; do
+    remove_args+=(--remove-port "$port")
+    sed -i -E -e "s/^(\s*)$port,\s*$//" -e "s/^(\s*)output(\s*\[[0-9]+:[0-9]+\])?\s+$port;/\1wire\2 $port;/" \
+      "$root/$netlist"
+    if grep -qE "^\s*output.*\b$port\b|^\s*$port\)" "$root/$netlist"; then
+      echo "eqcheck: could not take port $port off the netlist copy"
+      exit 1
+    fi
+  done
+fi
+$GATESYN ref --top "$top" "${lib_args[@]}" "${remove_args[@]}" -o "$work/ref.v" --findings "$work/ref.findings" $rtl \
   > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
 # An open value in the RTL (x, undriven nets, full_case or
@@ -44,7 +61,7 @@ lib_list=$(printf "'%s', " $libs)
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['eqcheck/ref.v', 'eqcheck/ref.v.boxes']
-  - ['$stage/$top.v', 'eqcheck/ref.v.boxes']
+  - ['$netlist', 'eqcheck/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]

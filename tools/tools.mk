@@ -24,6 +24,11 @@ SYNTH_EFFORT ?= high
 # a stage script runs in one session, and the session ends with it
 PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
 
+# Options that only laypnr's tree builder has. Unbounded, it spends up to
+# half a nanosecond of skew on slack (473 ps on the engine), which the
+# top's tree then has to meet; bounded, the engine's tree kept 105 ps.
+PNR_CTS_OPTIONS = -max_skew 0.15
+
 # ------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------
@@ -33,7 +38,7 @@ PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
 EQUIV_RUN    = tools/equiv.sh
 EQUIV_BUDGET = 3600
 
-export GATESYN LAYPNR EQCHECK POPPY THREADS SYNTH_EFFORT EQUIV_BUDGET
+export GATESYN LAYPNR EQCHECK POPPY THREADS SYNTH_EFFORT EQUIV_BUDGET PNR_CTS_OPTIONS
 
 # ------------------------------------------------------------------
 # Presence
