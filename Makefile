@@ -1,9 +1,10 @@
 # ------------------------------------------------------------------
-# Makefile  engine flow from RTL to placement
+# Makefile  engine flow from RTL to GDS
 # ------------------------------------------------------------------
 
 include tools/tools.mk
 -include tools/sim.mk
+-include tools/checks.mk
 -include checks/project.mk
 
 SHELL := /bin/bash
@@ -108,9 +109,13 @@ synth: $(BUILD)/synth/$(DESIGN).v
 # floorplan synthesized netlist              floorplan.tcl, pdn.tcl
 # global    floorplan database               global.tcl
 # place     global placement database        place.tcl
+# cts       placed database                  cts.tcl
+# groute    clock tree database              groute.tcl
+# route     global route database            route.tcl
+# final     routed database                  final.tcl
 define layout_stage
 $(BUILD)/$(1)/inputs.sum: $(2) FORCE
-	$$(call stamp,$(2) $(ENGINE_SDC) $(FLOW_COMMON) $(FLOW_DIR)/setup.tcl $(3) $(SLOW_LIBS) $(FAST_LIBS) $(KIT_LEFS) $(RC_FILE),)
+	$$(call stamp,$(2) $(ENGINE_SDC) $(FLOW_COMMON) $(FLOW_DIR)/setup.tcl $(3) $(SLOW_LIBS) $(FAST_LIBS) $(KIT_LEFS) $(RC_FILE),$(4))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sum
 	FLOW_NETLIST=$(BUILD)/synth/$(DESIGN).v \
@@ -124,22 +129,54 @@ endef
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(DESIGN).v,$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl))
 $(eval $(call layout_stage,global,$(BUILD)/floorplan/$(DESIGN).odb,$(FLOW_DIR)/global.tcl))
 $(eval $(call layout_stage,place,$(BUILD)/global/$(DESIGN).odb,$(FLOW_DIR)/place.tcl))
+$(eval $(call layout_stage,cts,$(BUILD)/place/$(DESIGN).odb,$(FLOW_DIR)/cts.tcl,$(PNR_CTS_OPTIONS)))
+$(eval $(call layout_stage,groute,$(BUILD)/cts/$(DESIGN).odb,$(FLOW_DIR)/groute.tcl))
+$(eval $(call layout_stage,route,$(BUILD)/groute/$(DESIGN).odb,$(FLOW_DIR)/route.tcl))
+
+# hand-off files from the last routed stage
+FINAL_SOURCE ?= route
+export FLOW_FINAL_SOURCE = $(FINAL_SOURCE)
+$(eval $(call layout_stage,final,$(BUILD)/$(FINAL_SOURCE)/$(DESIGN).odb,$(FLOW_DIR)/final.tcl))
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+
+PYTHON   ?= $(or $(PYTHON_EXE),python3)
+LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+KIT_GDS   = $(CELL_DIR)/gds/sg13g2_stdcell.gds $(ENGINE_SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/common/gds.py
+	$(PYTHON) flow/common/gds.py --def $(BUILD)/final/$(DESIGN).def --lef $(KIT_LEFS) --gds $(KIT_GDS) \
+	  --map $(LAYER_MAP) --top $(DESIGN) --out $@ > $(BUILD)/final/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	@tail -1 $(BUILD)/final/gds.log
+
+.PHONY: gds
+gds: $(BUILD)/final/$(DESIGN).gds
 
 # ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
 
 # the last netlist that the flow wrote, unless a stage is named
-EQUIV_STAGE ?= $(lastword $(foreach stage,synth floorplan global place,$(if $(wildcard $(BUILD)/$(stage)/$(DESIGN).v),$(stage))))
+EQUIV_STAGE ?= $(lastword $(foreach stage,synth floorplan global place cts groute route final,$(if $(wildcard $(BUILD)/$(stage)/$(DESIGN).v),$(stage))))
+
+# The chains drive the scan outputs from global placement on, where the
+# RTL ties them low, so those outputs are left out of the comparison.
+EQUIV_REMOVED = $(if $(filter synth floorplan,$(EQUIV_STAGE)),,scan_out)
 
 .PHONY: equivalence
 equivalence:
 	@test -n "$(EQUIV_STAGE)" || { echo "equivalence: no netlist in $(BUILD)"; exit 1; }
-	$(EQUIV_RUN) $(DESIGN) $(BUILD) $(EQUIV_STAGE) "$(ENGINE_RTL)" "$(SLOW_LIBS)"
+	$(EQUIV_RUN) $(DESIGN) $(BUILD) $(EQUIV_STAGE) "$(ENGINE_RTL)" "$(SLOW_LIBS)" "$(EQUIV_REMOVED)"
+
+# the routed hand-off database too, once it exists
+CHECK_STAGES = floorplan place $(if $(wildcard $(BUILD)/final/$(DESIGN).odb),final)
 
 .PHONY: check-floorplan
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
-	@for stage in floorplan place; do \
+	@for stage in $(CHECK_STAGES); do \
 	  CHECK_STAGE=$$stage $(PNR_RUN) -log $(BUILD)/check_floorplan.$$stage.log checks/check_floorplan.tcl \
 	    > /dev/null 2>&1; status=$$?; \
 	  grep -E '^(check|PASS|FAIL|Error)' $(BUILD)/check_floorplan.$$stage.log; \

@@ -314,6 +314,132 @@ result scan_flops [expr { $plain == 0 && $scan > 0 && $loose == 0 }] \
        "$scan scan flops, $plain plain flops, $loose without scan data or enable from $scan_enable_port"
 
 # ------------------------------------------------------------------
+# Scan chains (from global placement on)
+# ------------------------------------------------------------------
+
+# Loads reached from a net through buffers, delay cells and inverters,
+# which placement, timing and hold repair put on the chains, each with
+# the number of inversions on its way.
+proc chain_loads { net depth inversions } {
+  set loads {}
+  if { $net eq "NULL" || $depth > 32 } {
+    return $loads
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] } {
+      lappend loads {*}[chain_loads [[$inst findITerm X] getNet] [expr { $depth + 1 }] $inversions]
+    } elseif { [string match sg13g2_inv_* $master] } {
+      lappend loads {*}[chain_loads [[$inst findITerm Y] getNet] [expr { $depth + 1 }] [expr { $inversions + 1 }]]
+    } else {
+      lappend loads [list $iterm $inversions]
+    }
+  }
+  return $loads
+}
+
+proc chain_port_reached { net port } {
+  foreach term [$net getBTerms] {
+    if { [$term getName] eq $port } {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if { [$iterm isInputSignal] && [string match sg13g2_buf_* $master] } {
+      if { [chain_port_reached [[[$iterm getInst] findITerm X] getNet] $port] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Each chain runs from its scan input through scan flops alone to a
+# lockup latch, whose reset is tied high, and on to its scan output.
+proc trace_chain { chain } {
+  global block scan_in_port scan_out_port lockup_master
+  set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+  set flops {}
+  while { 1 } {
+    set next {}
+    foreach load [chain_loads $net 0 0] {
+      lassign $load iterm inversions
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if { ([string match sg13g2_sdf* $master] && $pin eq "SCD") || ($master eq $lockup_master && $pin eq "D") } {
+        lappend next $inst
+        if { $inversions % 2 } {
+          return [list $flops "inverted scan data into [$inst getName]"]
+        }
+      }
+    }
+    if { [llength $next] != 1 } {
+      return [list $flops "[llength $next] scan loads after [llength $flops] flops"]
+    }
+    set inst [lindex $next 0]
+    if { [[$inst getMaster] getName] eq $lockup_master } {
+      set reset [[$inst findITerm RESET_B] getNet]
+      set tied 0
+      if { $reset ne "NULL" } {
+        foreach iterm [$reset getITerms] {
+          if { [$iterm isOutputSignal] && [string match sg13g2_tiehi* [[[$iterm getInst] getMaster] getName]] } {
+            set tied 1
+          }
+        }
+      }
+      if { !$tied } {
+        return [list $flops "lockup latch [$inst getName] has no tie-high reset"]
+      }
+      if { [[$inst findITerm GATE_N] getNet] eq "NULL" } {
+        return [list $flops "lockup latch [$inst getName] has no clock"]
+      }
+      if { ![chain_port_reached [[$inst findITerm Q] getNet] "$scan_out_port\[$chain\]"] } {
+        return [list $flops "lockup latch [$inst getName] does not drive $scan_out_port\[$chain\]"]
+      }
+      return [list $flops ""]
+    }
+    if { [llength $flops] > 100000 } {
+      return [list $flops "no end"]
+    }
+    lappend flops $inst
+    set net [[$inst findITerm Q] getNet]
+  }
+}
+
+if { $stage ne "floorplan" } {
+  set faults  {}
+  set lengths {}
+  set seen    [dict create]
+  for { set chain 0 } { $chain < $scan_chain_count } { incr chain } {
+    lassign [trace_chain $chain] flops fault
+    if { $fault ne "" } {
+      lappend faults "chain $chain: $fault"
+    }
+    lappend lengths [llength $flops]
+    foreach inst $flops {
+      dict incr seen [$inst getName]
+    }
+  }
+  set repeated 0
+  dict for { name count } $seen {
+    if { $count > 1 } {
+      incr repeated
+    }
+  }
+  set chained [dict size $seen]
+  result scan_chains [expr { [llength $faults] == 0 && $chained == $scan && $repeated == 0 }] \
+         "$chained of $scan scan flops in $scan_chain_count chains, $repeated twice [join $faults {; }]"
+  set spread [expr { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] }]
+  result chain_lengths [expr { $spread <= 1 }] "lengths [join $lengths { }], spread $spread"
+}
+
+# ------------------------------------------------------------------
 # Root gate beside the clock port (placed stage)
 # ------------------------------------------------------------------
 

@@ -68,6 +68,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# the control-store bank, which the cluster bench around the engine holds
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
@@ -77,6 +81,25 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# One latch at the end of each chain, open while the clock is low, holds
+# the chain's last bit through the high phase, so the segment outside may
+# be clocked later without a hold race.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches between the engine's chains and the next segment outside"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+# Refill returns come back in request order, so the prefetch unit takes
+# the thread from its own order of requests and leaves this input unread.
+[[allow]]
+what   = "unread_input"
+names  = ["fill_rsp_thread"]
+reason = "returns arrive in request order and the engine keeps the thread of each request itself"
 
 # ------------------------------------------------------------------
 # Power

@@ -23,3 +23,12 @@ proc save_stage { stage } {
   write_def     [file join $dir $::design.def]
   write_verilog [file join $dir $::design.v]
 }
+
+# Options of one tool's own, which the tool layer passes in the
+# environment; none where another tool runs the script.
+proc tool_options { name } {
+  if { [info exists ::env($name)] } {
+    return [string trim $::env($name)]
+  }
+  return {}
+}

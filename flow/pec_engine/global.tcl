@@ -18,7 +18,24 @@ foreach { layers share } $route_adjustments {
 
 global_placement -timing_driven -routability_driven -density $place_density
 
-# buffers of the timing-driven repair join the supplies
+# ------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------
+
+set chains [stitch_scan_chains $scan_chain_count $scan_in_port $scan_out_port \
+                               $lockup_master $tie_high_master $scan_band_rows]
+file mkdir [stage_dir global]
+set chain_report [open [file join [stage_dir global] scan_chains.rpt] w]
+puts $chain_report [format "%-6s %6s %12s  %-40s %s" chain flops "length um" first last]
+foreach chain $chains {
+  lassign $chain index flops length first last
+  puts $chain_report [format "%-6d %6d %12.0f  %-40s %s" $index $flops $length $first $last]
+  puts [format "scan: chain %d, %d flops, %.0f um" $index $flops $length]
+}
+close $chain_report
+
+# buffers of the timing-driven repair, the lockup latches and their ties
+# join the supplies
 global_connect
 
 save_stage global

@@ -7,6 +7,7 @@ source [file join $flow_common kit.tcl]
 source [file join $flow_common stage.tcl]
 source [file join $flow_common scan.tcl]
 source [file join $flow_common checks.tcl]
+source [file join $flow_common report.tcl]
 
 set design pec_engine
 
@@ -49,6 +50,12 @@ set track_pitch_y     0.42
 # ------------------------------------------------------------------
 
 set scan_enable_port  scan_en
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+set scan_chain_count  8
+set scan_band_rows    4
+set lockup_master     sg13g2_dllrq_1
+set tie_high_master   sg13g2_tiehi
 
 # Every engine flop is a scan flop; the flops that stay out of the
 # chains (reset synchronizers, per-engine reset copies) are in the top.
@@ -92,8 +99,41 @@ set pick_registers    {u_issue.keep_* u_issue.swap_*}
 set pick_levels       3
 set pick_padding      2
 
+# ------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------
+
+# leaves of 8 at most, as Liberty's fanout limit
+set cts_cluster_size     8
+set cts_cluster_diameter 100
+set cts_max_skew         0.15
+set small_clock_sinks    10
+set clock_buffer_master  sg13g2_buf_4
+
+# SRAM address, data and mask hold is up to 1.05 ns at the slow corner;
+# the margin covers the step from estimated to extracted wires.
+set setup_margin         0.05
+set hold_margin          0.10
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+set diode_master      sg13g2_antennanp
+set antenna_margin    20
+set filler_masters    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules  [file join $::env(FLOW_HOME) platforms ihp-sg13g2 rcx_patterns.rules]
+
 # swap path ends: register-file read addresses, local-memory address
 set swap_path_pins    [list $rf_master B_ADDR* $local_master A_ADDR*]
+
+# DR-5: the swap path keeps 0.5 ns of setup slack for the thread-0 ECO.
+# The layout steps see it as extra setup uncertainty at the clock pins of
+# the register-file read ports and of the local memory, on top of the
+# constraints' 0.225 ns.
+set swap_reserve      0.5
+set swap_uncertainty  0.725
+set swap_clock_pins   [list $rf_master B_CLK $local_master A_CLK]
 
 set supply_nets       {VDD VSS}
 
@@ -109,6 +149,16 @@ proc swap_path_ends {} {
     }
   }
   return $pins
+}
+
+proc keep_swap_reserve {} {
+  set pins {}
+  foreach { master pattern } $::swap_clock_pins {
+    foreach cell [get_cells -filter "ref_name == $master"] {
+      lappend pins {*}[get_pins [get_full_name $cell]/$pattern]
+    }
+  }
+  set_clock_uncertainty -setup $::swap_uncertainty $pins
 }
 
 # Padding lives in the session, not in the database, so every stage
@@ -129,4 +179,35 @@ proc pad_pick_logic {} {
   set padded [lsort -unique $padded]
   set_placement_padding -instances [get_cells $padded] -left $::pick_padding -right $::pick_padding
   puts "pick logic: [llength $padded] cells padded by $::pick_padding sites"
+}
+
+# A gated clock net that drives a few sinks straight from its gate gets
+# one buffer, so that every sink hangs below a tree.
+proc mend_small_clock_nets {} {
+  set mended 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" } {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set sinks 0
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr sinks
+        if { [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] } {
+          set buffered 1
+        }
+      }
+    }
+    if { !$buffered && $sinks > 0 && $sinks <= $::small_clock_sinks } {
+      insert_buffer -net [$net getName] -buffer_cell $::clock_buffer_master \
+                    -buffer_name [$inst getName]_leaf -net_name [$net getName]_leaf
+      incr mended
+    }
+  }
+  puts "clock tree: $mended small gated nets buffered"
 }

@@ -28,9 +28,17 @@ read_db [file join $::env(FLOW_BUILD) $stage $design.odb]
 
 # TIMING_VIEW drops the port drivers from the constraints, since the
 # driving cell's delay would be counted into every arc of the view.
+# From the clock tree on, clocks are propagated, so that the view holds
+# the engine's clock latency behind its root gate; the top's tree is
+# balanced against it. A view of an ideal clock would hold pulse-width
+# checks on clk that no tree can meet.
 set ::env(TIMING_VIEW) 1
+set ::clock_tree_built [kit_files VIEW_CLOCK_TREE]
 foreach sdc [kit_files FLOW_SDC] {
   read_sdc $sdc
+}
+if { $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
 }
 source [kit_files FLOW_RC]
 
@@ -58,5 +66,20 @@ write_timing_model -library_name ${design}_$corner -cell_name $design \
 # Metal1 to Metal5 and TopMetal1 are closed over the whole outline, so
 # the top routes around the engine, whatever the engine has routed yet.
 if { [info exists ::env(VIEW_ABSTRACT)] && $::env(VIEW_ABSTRACT) } {
-  write_abstract_lef -bloat_occupied_layers [file join $views_dir $design.lef]
+  set abstract [file join $views_dir $design.lef]
+  write_abstract_lef -bloat_occupied_layers $abstract
+
+  # An input's gate area names the layer on which the engine's own wire
+  # first reaches the gate. Sign-off's antenna check ignores that layer
+  # and takes the gate as joined to the top's wires on every layer, so
+  # the layer is dropped here and the top's router protects such pins
+  # to the same rule.
+  set channel [open $abstract]
+  set text [read $channel]
+  close $channel
+  set dropped [regsub -all {(ANTENNAGATEAREA\s+[0-9.eE+-]+)\s+LAYER\s+\S+\s*;} $text {\1 ;} text]
+  set channel [open $abstract w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "views: layer dropped from $dropped gate areas of the abstract"
 }
