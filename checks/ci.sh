@@ -52,9 +52,9 @@ step cases        make check-cases
 # ------------------------------------------------------------------
 
 step cluster-function signoff_step "$OUT/cluster-function" signoff/pec_cluster.toml \
-  --only "${CI_CLUSTER_CHECKS:-lock,design,bench,mutants}" --out "$OUT/signoff-cluster-function" -j 8
+  --only "${CI_CLUSTER_CHECKS:-lock,design,bench,coverage,mutants}" --out "$OUT/signoff-cluster-function" -j 8
 step engine-function signoff_step "$OUT/engine-function" signoff/pec_engine.toml \
-  --only lock,design --out "$OUT/signoff-engine-function" -j 8
+  --only lock,design,bench --out "$OUT/signoff-engine-function" -j 8
 
 # ------------------------------------------------------------------
 # Engine flow through global placement

@@ -28,7 +28,8 @@ below.
      - Unregistered ready, a 46-cycle round trip, a three-cycle refill loop into
        the prefetch buffer, returns through a write buffer, readiness one cycle
        ahead and a model gate of 0.92 per engine
-     - reference model contention run, ``workload`` (``FIGURE mips``)
+     - reference model contention run (0.936 per engine at depth 6),
+       ``workload``: passes at 496.1 MIPS on the RTL and on both netlists
    * - DR-2
      - With registered ready, a request accepted at one edge was presented
        again at the next, giving two responses for one tag and a store done
@@ -38,7 +39,7 @@ below.
      - Ready drives the sender's output-register load enable in the same cycle,
        one request slot per thread, refills granted from the engine's output
        register
-     - ``backpressure``
+     - ``backpressure``: passes on the RTL and on both netlists
    * - DR-3
      - Engine reset and scan enable passed the closed root gate. At power-up no
        engine flop was reset and ``mem_req_valid`` was unknown, and an idle
@@ -47,7 +48,9 @@ below.
      - The engine's ``rst_n`` goes straight to the asynchronous resets and holds
        the gate open during reset and two cycles after, busy resets to zero,
        ``scan_en`` drives the test enables, reset lasts at least four cycles
-     - ``make xcheck``, ``make scan-sim`` with idle engines, ``reset``
+     - ``make xcheck``: passes on the RTL and the synthesized netlists.
+       ``make scan-sim`` with idle engines: all eight chains pass on the
+       routed netlists. ``reset``: passes
    * - DR-4
      - A start sent while a park waited for an outstanding load was ignored, and
        the thread stayed parked with no status to tell the host
@@ -55,7 +58,8 @@ below.
      - One held start per thread, applied when the park completes. Every park
        completes when the thread has no response, unresolved transfer or
        refill outstanding
-     - ``commands``
+     - ``commands``: passes, with park, reload and start under long
+       back-pressure
    * - DR-5
      - With threads 0 and 1 ready, thread 0 swapped on a load and the prepared
        pick was thread 1 itself, so a fall-through issued before its branch
@@ -64,14 +68,15 @@ below.
      - Two candidates prepared from registered state with readiness one cycle
        ahead, selected by the registered swap decode of the previous issue,
        with 0.5 ns of slack kept for the ECO
-     - ``swap``, swap-path slack in every placed run's record in ``runs/``
+     - ``swap``: passes. Swap-path slack in the run records: +1.44 ns
+       after routing of the engine, above the 0.5 ns kept for the ECO
    * - DR-6
      - A load accepted before a mid-traffic reset returned after the restarted
        thread had issued a new load and was taken as its data
      - serious
      - Drain window of ``RESPONSE_DRAIN`` cycles and a rule for the memory
        controller in *pec_cluster integration notes*
-     - ``reset``
+     - ``reset``: passes with responses still owed when reset ends
    * - DR-7
      - A load packet two words short had written two words before its fault
        showed, and a reset in mid-packet left the decoder reading instruction
@@ -80,7 +85,8 @@ below.
      - Words written as they arrive up to the count, commands only as
        single-beat packets, an idle decoder drops beats without the first-beat
        flag, a first-beat flag starts a new packet
-     - ``config``, ``reset``
+     - ``config``, ``reset``: both pass, after the fix recorded in
+       *B1: Bench: beat lost at reset entry*
    * - DR-8
      - Four engines and a configuration write on one bank make the refill loop
        eight cycles, against the six stated

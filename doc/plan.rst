@@ -878,3 +878,28 @@ Both areas include 242,022 um2 of macros. The engine at depth 6 lies below the
 the engine as a black box, has 2,413 cells and 562 registers against its
 estimate of 12,000 cells. The top holds all of its specified function, so
 the planned sizes of section 2 are corrected to these figures.
+
+
+14. RTL freeze
+==============
+
+The RTL is frozen from commit ``8d58e7f``, the last change of its function
+(fair refill order). After the freeze an RTL change needs a reason from a
+report, a review or a failing test, given in its commit and in ``runs/``. The
+outlines derived from the measured areas are listed below, so that they can
+join the limits.
+
+===========  ======================  ======================  ==============  ===============
+Level        Die (um)                Core (um)               Die area (um2)  Core area (um2)
+===========  ======================  ======================  ==============  ===============
+pec_engine   1270.56 x 846.72        1260.96 x 839.16        1,075,808.6     1,058,147.2
+pec_cluster  2570.88 x 2131.92       2561.28 x 2124.36       5,480,900.5     5,441,080.8
+===========  ======================  ======================  ==============  ===============
+
+The engine's core follows from its synthesized cell area with scan flops
+(309,382 um2) and the macro area (242,022 um2), 551,404 um2 in all, at 52%
+starting utilization (52.11% after the core is snapped to the site and row
+grid) and a 1.503:1 aspect ratio. The core is 1,260.96 um wide, so the local
+memory stays on the north edge. The cluster's core holds two engine outlines
+side by side with a 20.16 um channel, and two engine outlines above and below
+the 430.92 um spine, with a margin of 4.80 um and 3.78 um to the die edge.

@@ -5,17 +5,43 @@ pec_cluster runs
 1. Run table
 ============
 
-Every layout run that reached a stage is listed below, with the commit it
-was made from. Timing is at the slow corner with 5% OCV and 225 ps of
-uncertainty, and hold at the fast corner. Before the clock tree the clocks are
-ideal, and hold has not been repaired.
+Every layout run that reached a stage is listed below. E1 and C1 were made
+from the commits named in their records. The later runs were made from the
+working tree while the flow scripts were written, and the flow that made E5
+and C10 is the one committed with this table. Timing is at the slow corner with
+5% OCV and 225 ps of uncertainty, and hold at the fast corner. Before the clock
+tree the clocks are ideal, and hold has not been repaired.
 
 ==========  ===========  =========  ========  ========  =========  ========  =====  ==========
 Run         Level        Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)
 ==========  ===========  =========  ========  ========  =========  ========  =====  ==========
 E1          pec_engine   place      +0.303    0.000     -0.068     not run   --     332,396
+E2          pec_engine   place      +0.438    0.000     -0.089     not run   --     336,216
+E3          pec_engine   cts        +0.038    0.000     +0.100     not run   --     350,012
+E4          pec_engine   route      +0.191    0.000     +0.083     2 edges   0      353,120
+E5          pec_engine   route      +0.309    0.000     +0.082     1 edge    0      350,353
+E5-S        pec_engine   sign-off   +0.398    0.000     +0.078     --        0      350,353
 C1          pec_cluster  place      +0.441    0.000     -0.196     not run   --     70,480
+C2          pec_cluster  place      -0.237    -0.514    -0.164     not run   --     68,976
+C3          pec_cluster  cts        +0.018    0.000     +0.102     not run   --     73,253
+C4          pec_cluster  groute     --        --        --         5,937     --     --
+C5          pec_cluster  groute     -0.235    -0.783    +0.110     150       --     81,724
+C6          pec_cluster  groute     +0.246    0.000     +0.099     137       --     81,686
+C7          pec_cluster  route      +0.120    0.000     +0.084     24        0      83,548
+C8          pec_cluster  final      +0.178    0.000     +0.065     24        0      85,211
+C9          pec_cluster  final      +0.512    0.000     +0.108     26        0      78,943
+C10         pec_cluster  final      +0.439    0.000     +0.042     26        0      79,384
+C10-S       pec_cluster  sign-off   +0.534    0.000     +0.109     --        0      79,384
 ==========  ===========  =========  ========  ========  =========  ========  =====  ==========
+
+Runs up to detailed routing give the flow's own timing (estimated parasitics
+at placement and global route, extracted at nominal RC after routing). The
+rows marked S are whole sign-off runs of the row above, which extract their
+own parasitics and time each corner. The overflow of C7 to C10 is counted
+against the reduced capacity of the global router's layer adjustments, and
+every edge in it still had free tracks. The cluster's slack is timed with the
+engine's timing views, so it leaves out paths inside the engines. The flat
+timing of both levels together is in record F1.
 
 Area is the placed standard-cell area of the level's own logic, without
 macros. The cluster's area leaves out the four engines.
@@ -29,7 +55,10 @@ The runs that decided something have a record of their own.
 Record     Subject
 =========  ======================================================
 E1         *Engine placement on the planned floorplan*
+E5         *Engine to routed GDS and sign-off*
 C1         *Cluster placement around the spine*
+C10        *Cluster routing and sign-off*
+F1         *Flat timing across both levels*
 B1         *Bench: beat lost at reset entry*
 B2         *Bench: refill starvation by spinning threads*
 M1         *First mutant run*
