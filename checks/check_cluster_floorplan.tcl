@@ -35,6 +35,14 @@ set register_reach  30.0
 set port_reach      120.0
 set edge_tolerance  1.0
 
+set band_reserved_rows 10
+set port_region_reach  100.0
+
+# scan: chains through the engines in this order, then a top segment
+set chain_count     8
+set engine_order    {u_engine_0 u_engine_1 u_engine_2 u_engine_3}
+set non_scan        {u_reset_control.u_sync.* u_reset_control.rst_hold* u_reset_control.rst_settle* u_reset_control.core_rst_n* u_reset_control.engine_rst_n*}
+
 set east_ports      {clk mem_*}
 set west_ports      {rst_n cfg_* scan_*}
 set middle_modules  {u_refill_crossbar u_memory_merge u_config_decoder}
@@ -272,19 +280,45 @@ result read_registers [expr { $missing == 0 && $far == 0 }] \
 # ------------------------------------------------------------------
 
 # A port register is a flop on the net of a cluster port other than the
-# clock and the scan enable. It stands beside its pin's edge; the other
-# registers of the crossbar, merge and decoder stand in the middle.
+# clock and the scan ports, or behind the buffer of such a port. It
+# stands beside its pin's edge; the other registers of the crossbar,
+# merge and decoder stand in the middle. The last flop of a chain drives
+# scan_out but stands where its function puts it.
+proc port_on_net { net } {
+  foreach term [$net getBTerms] {
+    if { ![matches [$term getName] { clk scan_* }] } {
+      return [$term getName]
+    }
+  }
+  return ""
+}
+
 proc port_of { inst } {
   if { [[$inst getMaster] findMTerm CLK] eq "NULL" } {
     return ""
   }
   foreach iterm [$inst getITerms] {
-    if { [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in { POWER GROUND } } {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in { POWER GROUND } } {
       continue
     }
-    foreach term [[$iterm getNet] getBTerms] {
-      if { [$term getName] ni { clk scan_en } } {
-        return [$term getName]
+    set port [port_on_net $net]
+    if { $port ne "" } {
+      return $port
+    }
+    foreach other [$net getITerms] {
+      set buffer [$other getInst]
+      if { ![string match sg13g2_buf_* [[$buffer getMaster] getName]] } {
+        continue
+      }
+      foreach side [$buffer getITerms] {
+        set far [$side getNet]
+        if { $far ne "NULL" && $far ne $net && [$far getSigType] ni { POWER GROUND } } {
+          set port [port_on_net $far]
+          if { $port ne "" } {
+            return $port
+          }
+        }
       }
     }
   }
@@ -402,13 +436,208 @@ foreach net [$block getNets] {
   if { [$net getSigType] in { POWER GROUND } || [$net getWire] eq "NULL" } {
     continue
   }
-  foreach shape [odb::getWireShapes [$net getWire]] {
-    if { [[$shape getTechLayer] getRoutingLevel] > $highest } {
+  set shapes [odb::dbWireShapeItr]
+  set shape  [odb::dbShape]
+  $shapes begin [$net getWire]
+  while { [$shapes next $shape] } {
+    if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $highest } {
       incr high_wires
     }
   }
 }
 result signal_wires [expr { $high_wires == 0 }] "$high_wires signal wire shapes above Metal5"
+
+# ------------------------------------------------------------------
+# Bands
+# ------------------------------------------------------------------
+
+# The middle of each band, between the rows kept beside the bank pins,
+# holds no cell outside the port regions.
+set reserved   [expr { $band_reserved_rows * 3.78 }]
+set west_inner $core_llx
+set east_inner $core_urx
+dict for { index inst } $banks {
+  lassign [box_of [$inst getBBox]] llx lly urx ury
+  if { $llx < $middle_x } {
+    set west_inner [expr { max($west_inner, $urx) }]
+  } else {
+    set east_inner [expr { min($east_inner, $llx) }]
+  }
+}
+set band_cells 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] || ![$inst isPlaced] } {
+    continue
+  }
+  lassign [box_of [$inst getBBox]] llx lly urx ury
+  set west [expr { $urx > $core_llx + $port_region_reach && $llx < $west_inner }]
+  set east [expr { $llx < $core_urx - $port_region_reach && $urx > $east_inner }]
+  if { $lly < $band_ury - $reserved && $ury > $band_lly + $reserved && ($west || $east) } {
+    incr band_cells
+  }
+}
+result band_clear [expr { $band_cells == 0 }] \
+       [format "%d cells between %.2f and %.2f um in the bands beside the banks" \
+               $band_cells [expr { $band_lly + $reserved }] [expr { $band_ury - $reserved }]]
+
+# ------------------------------------------------------------------
+# Scan (placed stages)
+# ------------------------------------------------------------------
+
+# Loads reached from a net through buffers, delay cells and inverters,
+# each with the number of inversions on its way.
+proc chain_loads { net depth inversions } {
+  set loads {}
+  if { $net eq "NULL" || $depth > 32 } {
+    return $loads
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] } {
+      lappend loads {*}[chain_loads [[$inst findITerm X] getNet] [expr { $depth + 1 }] $inversions]
+    } elseif { [string match sg13g2_inv_* $master] } {
+      lappend loads {*}[chain_loads [[$inst findITerm Y] getNet] [expr { $depth + 1 }] [expr { $inversions + 1 }]]
+    } elseif { ![string match sg13g2_antenna* $master] } {
+      lappend loads [list $iterm $inversions]
+    }
+  }
+  foreach term [$net getBTerms] {
+    lappend loads [list $term $inversions]
+  }
+  return $loads
+}
+
+# Chain i runs from scan_in[i] through chain i of the engines in their
+# order, then through top scan flops alone, to scan_out[i].
+proc trace_cluster_chain { chain } {
+  global block engine_order
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  set engines {}
+  while { 1 } {
+    set loads [chain_loads $net 0 0]
+    set next {}
+    foreach load $loads {
+      lassign $load pin inversions
+      if { [string match *dbBTerm* $pin] } {
+        if { [$pin getName] eq "scan_out\[$chain\]" } {
+          lappend next [list port $pin $inversions]
+        }
+        continue
+      }
+      set inst   [$pin getInst]
+      set name   [[$pin getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if { ([string match sg13g2_sdf* $master] && $name eq "SCD") || ([[$inst getMaster] isBlock] && [string match scan_in* $name]) } {
+        lappend next [list $name $inst $inversions]
+      }
+    }
+    if { [llength $next] != 1 } {
+      return [list $engines $flops "[llength $next] scan loads after [llength $engines] engines and [llength $flops] flops"]
+    }
+    lassign [lindex $next 0] kind inst inversions
+    if { $inversions % 2 } {
+      return [list $engines $flops "inverted scan data after [llength $engines] engines and [llength $flops] flops"]
+    }
+    if { $kind eq "port" } {
+      if { $engines ne $engine_order } {
+        return [list $engines $flops "engines in the order $engines"]
+      }
+      return [list $engines $flops ""]
+    }
+    if { $kind eq "SCD" } {
+      if { [llength $engines] != [llength $engine_order] } {
+        return [list $engines $flops "top flop [$inst getName] before the last engine"]
+      }
+      lappend flops $inst
+      set net [[$inst findITerm Q] getNet]
+    } else {
+      if { $kind ne "scan_in\[$chain\]" } {
+        return [list $engines $flops "chain enters [$inst getName]/$kind"]
+      }
+      lappend engines [$inst getName]
+      set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+    }
+    if { [llength $flops] > 10000 } {
+      return [list $engines $flops "no end"]
+    }
+  }
+}
+
+# The scan enable of each top scan flop and engine comes from scan_en
+# through buffers, hold delay cells and an even number of inverters.
+proc enable_from_port { net depth inversions } {
+  if { $net eq "NULL" || $depth > 64 } {
+    return 0
+  }
+  foreach term [$net getBTerms] {
+    if { [$term getName] eq "scan_en" } {
+      return [expr { $inversions % 2 == 0 }]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] } {
+        return [enable_from_port [[$inst findITerm A] getNet] [expr { $depth + 1 }] $inversions]
+      }
+      if { [string match sg13g2_inv_* $master] } {
+        return [enable_from_port [[$inst findITerm A] getNet] [expr { $depth + 1 }] [expr { $inversions + 1 }]]
+      }
+      return 0
+    }
+  }
+  return 0
+}
+
+if { $stage ne "floorplan" } {
+  set scan_flops {}
+  set plain {}
+  set loose 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_sdf* $master] } {
+      lappend scan_flops $inst
+      if { ![enable_from_port [[$inst findITerm SCE] getNet] 0 0] } {
+        incr loose
+      }
+    } elseif { [string match sg13g2_df* $master] } {
+      lappend plain [$inst getName]
+    } elseif { $master eq $engine_master } {
+      if { ![enable_from_port [[$inst findITerm scan_en] getNet] 0 0] } {
+        incr loose
+      }
+    }
+  }
+  set stray [lsearch -all -inline -not [lmap name $plain { matches $name $non_scan }] 1]
+  result scan_flops [expr { [llength $scan_flops] > 0 && $loose == 0 && [llength $stray] == 0 }] \
+         [format "%d top scan flops, %d plain flops (reset synchronizer and copies), %d off the kept list, %d without scan_en" \
+                 [llength $scan_flops] [llength $plain] [llength $stray] $loose]
+
+  set faults  {}
+  set lengths {}
+  set seen    [dict create]
+  for { set chain 0 } { $chain < $chain_count } { incr chain } {
+    lassign [trace_cluster_chain $chain] engines flops fault
+    if { $fault ne "" } {
+      lappend faults "chain $chain: $fault"
+    }
+    lappend lengths [llength $flops]
+    foreach inst $flops {
+      dict incr seen [$inst getName]
+    }
+  }
+  set repeated [llength [lsearch -all -not [dict values $seen] 1]]
+  result scan_chains [expr { [llength $faults] == 0 && [dict size $seen] == [llength $scan_flops] && $repeated == 0 }] \
+         "[dict size $seen] of [llength $scan_flops] top scan flops in $chain_count chains after the engines, $repeated twice [join $faults {; }]"
+  set spread [expr { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] }]
+  result chain_lengths [expr { $spread <= 1 }] "top segments [join $lengths { }], spread $spread"
+}
 
 # ------------------------------------------------------------------
 # Verdict

@@ -93,24 +93,30 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# The GDS is the file that the engine's own sign-off judged, so that the
-# check levels finds that run. Each Liberty view comes from a session
-# with one corner loaded.
+# The GDS is the file that the engine's own sign-off judged, and report
+# is that run, which the check levels reads. Each Liberty view comes
+# from a session with one corner loaded, on the routed engine.
 [[macro]]
-name = "pec_engine"
-lef  = "build/pec_engine/views/pec_engine.lef"
-gds  = "build/pec_engine/final/pec_engine.gds"
-lib  = { slow = "build/pec_engine/views/pec_engine_slow.lib", typical = "build/pec_engine/views/pec_engine_typ.lib", fast = "build/pec_engine/views/pec_engine_fast.lib" }
+name   = "pec_engine"
+lef    = "build/pec_engine/views/pec_engine.lef"
+gds    = "build/pec_engine/final/pec_engine.gds"
+lib    = { slow = "build/pec_engine/views/pec_engine_slow.lib", typical = "build/pec_engine/views/pec_engine_typ.lib", fast = "build/pec_engine/views/pec_engine_fast.lib" }
+report = "build/signoff/pec_engine/report.json"
 
 # ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 
+# Each cluster chain runs through chain i of the four engines, as the
+# RTL wires them, and then through a segment of top scan flops to
+# scan_out. The segment follows the last engine, whose lockup latch
+# holds its output through the high phase, and ends at the port, so the
+# top adds no latch.
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan; after global placement the top's flops are cut into eight segments by place and each is stitched between the last engine and scan_out"
 
 # ------------------------------------------------------------------
 # Power and decks

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# cluster.mk  engine views and the cluster flow to placement
+# cluster.mk  engine views and the cluster flow to GDS
 # ------------------------------------------------------------------
 
 CLUSTER        = pec_cluster
@@ -11,9 +11,13 @@ VIEWS_DIR      = $(ENGINE_BUILD)/views
 # Engine views
 # ------------------------------------------------------------------
 
-# the latest engine stage that the views are taken from
-ENGINE_VIEW_STAGE ?= place
+# Views come from the latest engine stage that has a database, unless a
+# stage is named. Only views from the clock tree on hold the engine's
+# clock latency, which the top's tree is balanced against.
+ENGINE_STAGES      = global place cts groute route final
+ENGINE_VIEW_STAGE ?= $(lastword $(foreach stage,$(ENGINE_STAGES),$(if $(wildcard $(ENGINE_BUILD)/$(stage)/pec_engine.odb),$(stage))))
 ENGINE_VIEW_DB     = $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE)/pec_engine.odb
+ENGINE_VIEW_TREE   = $(if $(filter floorplan global place,$(ENGINE_VIEW_STAGE)),0,1)
 ENGINE_VIEW_SDC    = constraints/pec_engine.sdc
 
 # extraction rules of the reference flow, for views of a routed engine
@@ -40,7 +44,8 @@ $(VIEWS_DIR)/inputs.sum: FORCE
 define engine_view
 $(VIEWS_DIR)/pec_engine_$(1).lib $(2) &: $(VIEWS_DIR)/inputs.sum
 	FLOW_BUILD=$(ENGINE_BUILD) FLOW_LEFS="$(KIT_LEFS)" FLOW_SDC="$(ENGINE_VIEW_SDC)" FLOW_RC="$(RC_FILE)" \
-	VIEW_STAGE=$(ENGINE_VIEW_STAGE) VIEW_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) VIEW_LIBS="$(VIEW_LIBS_$(1))" \
+	VIEW_STAGE=$(ENGINE_VIEW_STAGE) VIEW_CLOCK_TREE=$(ENGINE_VIEW_TREE) VIEW_DIR=$(VIEWS_DIR) \
+	VIEW_CORNER=$(1) VIEW_LIBS="$(VIEW_LIBS_$(1))" \
 	VIEW_RCX=$(RCX_RULES) VIEW_ABSTRACT=$(if $(2),1,0) \
 	$$(PNR_RUN) -log $(VIEWS_DIR)/views_$(1).log flow/pec_engine/views.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(VIEWS_DIR)/views_$(1).log; exit 1; }
@@ -111,8 +116,13 @@ cluster-synth: $(CLUSTER_BUILD)/synth/$(CLUSTER).v
 
 # stage     reads                   script
 # floorplan synthesized netlist     floorplan.tcl, pdn.tcl
-# place     floorplan database      place.tcl
-CLUSTER_LAYOUT_INPUTS = $(CLUSTER_SDC) $(FLOW_COMMON) $(CLUSTER_FLOW_DIR)/setup.tcl \
+# place     floorplan database      place.tcl, scan chains
+# cts       placed database         cts.tcl
+# groute    clock tree database     groute.tcl
+# route     global route database   route.tcl
+# final     routed database         final.tcl, then the GDS
+CLUSTER_LAYOUT_INPUTS = $(CLUSTER_SDC) $(FLOW_COMMON) $(CLUSTER_FLOW_DIR)/setup.tcl $(CLUSTER_FLOW_DIR)/scan.tcl \
+                        $(CLUSTER_FLOW_DIR)/report.tcl \
                         $(CLUSTER_SLOW_LIBS) $(CLUSTER_FAST_LIBS) $(CLUSTER_LEFS) $(RC_FILE)
 
 define cluster_stage
@@ -130,6 +140,35 @@ endef
 
 $(eval $(call cluster_stage,floorplan,$(CLUSTER_BUILD)/synth/$(CLUSTER).v,$(CLUSTER_FLOW_DIR)/floorplan.tcl $(CLUSTER_FLOW_DIR)/pdn.tcl))
 $(eval $(call cluster_stage,place,$(CLUSTER_BUILD)/floorplan/$(CLUSTER).odb,$(CLUSTER_FLOW_DIR)/place.tcl))
+$(eval $(call cluster_stage,cts,$(CLUSTER_BUILD)/place/$(CLUSTER).odb,$(CLUSTER_FLOW_DIR)/cts.tcl))
+$(eval $(call cluster_stage,groute,$(CLUSTER_BUILD)/cts/$(CLUSTER).odb,$(CLUSTER_FLOW_DIR)/groute.tcl))
+$(eval $(call cluster_stage,route,$(CLUSTER_BUILD)/groute/$(CLUSTER).odb,$(CLUSTER_FLOW_DIR)/route.tcl))
+$(eval $(call cluster_stage,final,$(CLUSTER_BUILD)/route/$(CLUSTER).odb,$(CLUSTER_FLOW_DIR)/final.tcl))
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+
+# The engines' layout is the GDS that the engine's own sign-off judges.
+ENGINE_GDS  = $(ENGINE_BUILD)/final/pec_engine.gds
+LAYER_MAP  ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+CLUSTER_GDS = $(CELL_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(BANK_SRAM).gds
+
+# The engine's GDS is made by the engine's own targets, which this file
+# leaves alone: the merge only follows its content.
+$(CLUSTER_BUILD)/final/engine_gds.sum: FORCE
+	@test -f $(ENGINE_GDS) || { echo "cluster-gds: no $(ENGINE_GDS), run the engine flow first"; exit 1; }
+	$(call stamp,$(ENGINE_GDS),)
+
+$(CLUSTER_BUILD)/final/$(CLUSTER).gds: $(CLUSTER_BUILD)/final/$(CLUSTER).odb $(CLUSTER_BUILD)/final/engine_gds.sum \
+                                       $(CLUSTER_FLOW_DIR)/gds.py
+	$(PYTHON) $(CLUSTER_FLOW_DIR)/gds.py --def $(CLUSTER_BUILD)/final/$(CLUSTER).def --lef $(CLUSTER_LEFS) \
+	  --gds $(CLUSTER_GDS) --block $(ENGINE_GDS) --map $(LAYER_MAP) --top $(CLUSTER) --out $@ \
+	  > $(CLUSTER_BUILD)/final/gds.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/final/gds.log; exit 1; }
+	@tail -1 $(CLUSTER_BUILD)/final/gds.log
+
+.PHONY: cluster-gds
+cluster-gds: $(CLUSTER_BUILD)/final/$(CLUSTER).gds
 
 # ------------------------------------------------------------------
 # Picture
@@ -151,7 +190,7 @@ cluster-image: $(CLUSTER_BUILD)/$(CLUSTER_IMAGE_STAGE)/$(CLUSTER).odb
 
 .PHONY: cluster-check-floorplan
 cluster-check-floorplan: $(CLUSTER_BUILD)/place/$(CLUSTER).odb
-	@for stage in floorplan place; do \
+	@for stage in floorplan place $(if $(wildcard $(CLUSTER_BUILD)/final/$(CLUSTER).odb),final); do \
 	  FLOW_BUILD=$(CLUSTER_BUILD) CHECK_STAGE=$$stage \
 	  $(PNR_RUN) -log $(CLUSTER_BUILD)/check_floorplan.$$stage.log checks/check_cluster_floorplan.tcl \
 	    > /dev/null 2>&1; status=$$?; \

@@ -298,24 +298,27 @@ set middle_cells {}
 set east_cells   {}
 set west_cells   {}
 foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$inst isFixed] || [string match $tie_masters [$master getName]] } {
+    continue
+  }
   set side [port_side $inst]
   if { $side eq "east" } {
     lappend east_cells $inst
   } elseif { $side eq "west" } {
     lappend west_cells $inst
   } else {
-    foreach module $middle_modules {
-      if { [string match $module.* [$inst getName]] } {
-        lappend middle_cells $inst
-      }
-    }
+    lappend middle_cells $inst
   }
 }
 
 # The crossbar, the merge and the configuration decoder serve all four
 # banks and engines, but left free the placer draws each toward its own
-# pins or banks. A region holds their registers between the inner ends
-# of the banks.
+# pins or banks, and their logic then fills the bands. A region holds
+# the spine's logic between the inner ends of the banks. The placer
+# keeps cells outside a region off it, so every cell but the port and
+# read-data registers and the ties of the bank pins is held there; the
+# cells that repairs add later stay free.
 set region_lly [expr { $band_lly + $macro_halo }]
 set region_ury [expr { $band_ury - $macro_halo }]
 hold_in_region middle_of_spine [list [expr { $core_llx + $bank_width + $macro_halo }] [expr { $spine_lly + $macro_halo }] \
@@ -325,6 +328,22 @@ hold_in_region middle_of_spine [list [expr { $core_llx + $bank_width + $macro_ha
 # The port registers stand beside their pins, within the band.
 hold_in_region east_port_registers [list [expr { $core_urx - $port_region_width }] $region_lly $core_urx $region_ury] $east_cells
 hold_in_region west_port_registers [list $core_llx $region_lly [expr { $core_llx + $port_region_width }] $region_ury] $west_cells
+
+# Every wire between a bank pair and the rest of the spine runs through
+# the band at the pair's inner end, and logic placed along the band
+# doubles them: a return multiplexer beside the read-data registers
+# sends one wire out per engine instead of one per bit. The middle of
+# each band is therefore closed to cells. The rows along the pin edges
+# keep the read-data registers, the ties and the hold delay cells of the
+# bank inputs, and the port regions stay open.
+set reserved [expr { $band_reserved_rows * $row_height }]
+foreach { llx urx } [list [expr { $core_llx + $port_region_width }] [expr { $core_llx + $bank_width + $macro_halo }] \
+                          [expr { $core_urx - $bank_width - $macro_halo }] [expr { $core_urx - $port_region_width }]] {
+  odb::dbBlockage_create $block [expr { round($llx * $dbu) }] [expr { round(($band_lly + $reserved) * $dbu) }] \
+                                [expr { round($urx * $dbu) }] [expr { round(($band_ury - $reserved) * $dbu) }]
+}
+puts [format "floorplan: band closed to cells between %.2f and %.2f um" \
+        [expr { $band_lly + $reserved }] [expr { $band_ury - $reserved }]]
 
 # ------------------------------------------------------------------
 # Power grid

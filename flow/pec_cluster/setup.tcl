@@ -7,6 +7,8 @@ source [file join $flow_common kit.tcl]
 source [file join $flow_common stage.tcl]
 source [file join $flow_common scan.tcl]
 source [file join $flow_common checks.tcl]
+source [file join [file dirname [file normalize [info script]]] scan.tcl]
+source [file join [file dirname [file normalize [info script]]] report.tcl]
 
 set design pec_cluster
 
@@ -55,10 +57,15 @@ set band_height       170.0
 
 set macro_halo        10.0
 
-# modules held between the inner ends of the banks, and the depth of
-# the port registers' regions along the east and west edges
-set middle_modules    {u_refill_crossbar u_memory_merge u_config_decoder}
+# Rows beside each bank's pin edge, counted from the bank, that stay
+# open to cells in the band: three under the halo, two of read-data
+# registers, and five for the ties and hold delay cells of the bank pins.
+set band_reserved_rows 10
+
+# depth of the port registers' regions along the east and west edges,
+# and the ties, which stay beside the bank pins that they hold
 set port_region_width 100.0
+set tie_masters       sg13g2_tie*
 
 set pin_hor_layers    {Metal3 Metal5}
 set pin_ver_layers    {Metal2 Metal4}
@@ -74,17 +81,50 @@ set track_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x     0.48
 set track_pitch_y     0.42
 
+# Cells that repairs and the clock tree add join no region, and the
+# legalizer keeps such cells off every region. Those that stand in the
+# middle of the spine join its region before each legalization, and so
+# do those in front of the engine pins over the inner ends of the banks
+# (within join_reach of the region), which would else be legalized into
+# the bands.
+set join_reach 40.0
+
+proc join_middle_region {} {
+  set block  [ord::get_db_block]
+  set group  [$block findGroup middle_of_spine]
+  set box    [lindex [[$group getRegion] getBoundaries] 0]
+  set reach  [expr { round($::join_reach * [$block getDbUnitsPerMicron]) }]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if { [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if { $x >= [$box xMin] - $reach && $x < [$box xMax] + $reach && $y >= [$box yMin] && $y < [$box yMax] } {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  puts "floorplan: $joined new cells joined middle_of_spine"
+}
+
 # ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 
 set scan_enable_port  scan_en
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+set scan_chain_count  8
+set scan_last_engine  u_engine_3
+set scan_column       20.0
 
-# Reset synchronizer, rst_hold, the core reset and the per-engine reset
-# copies stay out of the chains.
+# Reset synchronizer, rst_hold, rst_settle, the core reset and the
+# per-engine reset copies stay out of the chains.
 set scan_exclude {
   u_reset_control.u_sync.*
   u_reset_control.rst_hold*
+  u_reset_control.rst_settle*
   u_reset_control.core_rst_n*
   u_reset_control.engine_rst_n*
 }
@@ -124,12 +164,56 @@ set supply_nets       {VDD VSS}
 
 set place_density     0.60
 
-# Endpoints that check_setup may list at placement:
-#   scan_out*     the engines' scan outputs are tied low until their
-#                 chains are stitched, so their views have no arcs there
-#   stage1/D      rst_n is bounded by set_max_delay alone, and its hold
-#                 check is cut, which check_setup counts as unconstrained
+# Endpoints that check_setup may list: rst_n is bounded by
+# set_max_delay alone, and its hold check is cut, which check_setup
+# counts as an unconstrained endpoint at the synchronizer's first stage.
 set unconstrained_waived {
-  scan_out*
   {u_reset_control.u_sync.stage1*/D}
 }
+
+# ------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------
+
+# Leaves of 8 at most, as Liberty's fanout limit. The engines' views give
+# their clock latency behind the root gate (about 1.5 ns slow, 0.7 ns
+# fast), and the tree taps the engines that much earlier than the top's
+# own registers.
+set cts_cluster_size     8
+set cts_cluster_diameter 100
+set cts_max_skew         0.15
+set small_clock_sinks    10
+set clock_buffer_master  sg13g2_buf_4
+
+# SRAM address, data and mask hold is up to 1.05 ns at the slow corner
+# and 0.41 ns at the fast one; the margins cover the step from
+# estimated to extracted wires, and the setup margin also the step to
+# sign-off's maximum RC.
+set setup_margin         0.25
+set hold_margin          0.10
+
+# share of the slew and capacitance limits, in percent, that repairs on
+# global routes keep in hand for extraction
+set electrical_margin    10
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+# Global-route capacity held back by layer, so that detailed routing
+# finds room. The spine holds few cells, but the engine pins over the
+# inner ends of the banks are reached only through the 11 um gaps
+# between bank and engine, which need Metal2 and Metal3 at 0.3.
+set route_adjustments {
+  Metal2         0.30
+  Metal3         0.30
+  Metal4-Metal5  0.10
+}
+
+# The engines' abstracts have no antenna areas, so the nets that cross
+# their edges get a diode beside each engine input and beside each gate
+# that an engine output drives.
+set diode_master      sg13g2_antennanp
+set antenna_margin    20
+set filler_masters    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules  [file join $::env(FLOW_HOME) platforms ihp-sg13g2 rcx_patterns.rules]
