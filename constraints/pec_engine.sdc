@@ -45,14 +45,17 @@ if {$mode eq "shift"} {
 # Drivers and loads
 # ------------------------------------------------------------------
 
-# The top places a repeater beside every engine port, modelled by buf_4,
-# and its clock tree ends in a strong buffer. Each output sees one such
-# repeater and a short stub (10 fF).
+# Inputs come from the top's registers and return multiplexers, modelled
+# by buf_4, and the clock from a strong tree buffer. The refill and
+# request outputs drive the top's wire into the spine and the arbiters
+# there, which the placed cluster measured at 0.17 to 0.24 pF, so they
+# carry 0.25 pF. The scan outputs reach the next chain segment nearby.
 if {!$timing_view} {
     set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 }
 set_load 0.010 [all_outputs]
+set_load 0.250 [get_ports {fill_req_* mem_req_*}]
 
 # ------------------------------------------------------------------
 # Port budgets
