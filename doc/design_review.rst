@@ -68,8 +68,9 @@ below.
      - Two candidates prepared from registered state with readiness one cycle
        ahead, selected by the registered swap decode of the previous issue,
        with 0.5 ns of slack kept for the ECO
-     - ``swap``: passes. Swap-path slack in the run records: +1.44 ns
-       after routing of the engine, above the 0.5 ns kept for the ECO
+     - ``swap``: passes. Swap-path slack in the run records: +2.29 ns
+       after routing of the engine (run E6), above the 0.5 ns kept for the
+       ECO
    * - DR-6
      - A load accepted before a mid-traffic reset returned after the restarted
        thread had issued a new load and was taken as its data

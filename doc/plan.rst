@@ -886,20 +886,21 @@ the planned sizes of section 2 are corrected to these figures.
 The RTL is frozen from commit ``8d58e7f``, the last change of its function
 (fair refill order). After the freeze an RTL change needs a reason from a
 report, a review or a failing test, given in its commit and in ``runs/``. The
-outlines derived from the measured areas are listed below, so that they can
-join the limits.
+outlines of the signed-off layouts, derived from the measured areas, are
+listed below, so that they can join the limits.
 
 ===========  ======================  ======================  ==============  ===============
 Level        Die (um)                Core (um)               Die area (um2)  Core area (um2)
 ===========  ======================  ======================  ==============  ===============
-pec_engine   1270.56 x 846.72        1260.96 x 839.16        1,075,808.6     1,058,147.2
-pec_cluster  2570.88 x 2131.92       2561.28 x 2124.36       5,480,900.5     5,441,080.8
+pec_engine   1271.04 x 846.72        1261.44 x 839.16        1,076,215.0     1,058,550.0
+pec_cluster  2571.84 x 2131.92       2562.24 x 2124.36       5,482,957.1     5,443,120.2
 ===========  ======================  ======================  ==============  ===============
 
 The engine's core follows from its synthesized cell area with scan flops
-(309,382 um2) and the macro area (242,022 um2), 551,404 um2 in all, at 52%
+(309,560 um2) and the macro area (242,022 um2), 551,582 um2 in all, at 52%
 starting utilization (52.11% after the core is snapped to the site and row
-grid) and a 1.503:1 aspect ratio. The core is 1,260.96 um wide, so the local
+grid) and a 1.503:1 aspect ratio. The core is 1,261.44 um wide, so the local
 memory stays on the north edge. The cluster's core holds two engine outlines
 side by side with a 20.16 um channel, and two engine outlines above and below
 the 430.92 um spine, with a margin of 4.80 um and 3.78 um to the die edge.
+The cluster's rows cover the spine alone (2562.24 x 408.24 um).

@@ -21,6 +21,8 @@ E3          pec_engine   cts        +0.038    0.000     +0.100     not run   -- 
 E4          pec_engine   route      +0.191    0.000     +0.083     2 edges   0      353,120
 E5          pec_engine   route      +0.309    0.000     +0.082     1 edge    0      350,353
 E5-S        pec_engine   sign-off   +0.398    0.000     +0.078     --        0      350,353
+E6          pec_engine   route      +0.311    0.000     +0.085     1 edge    0      352,752
+E6-S        pec_engine   sign-off   +0.346    0.000     +0.073     --        0      352,752
 C1          pec_cluster  place      +0.441    0.000     -0.196     not run   --     70,480
 C2          pec_cluster  place      -0.237    -0.514    -0.164     not run   --     68,976
 C3          pec_cluster  cts        +0.018    0.000     +0.102     not run   --     73,253
@@ -32,6 +34,8 @@ C8          pec_cluster  final      +0.178    0.000     +0.065     24        0  
 C9          pec_cluster  final      +0.512    0.000     +0.108     26        0      78,943
 C10         pec_cluster  final      +0.439    0.000     +0.042     26        0      79,384
 C10-S       pec_cluster  sign-off   +0.534    0.000     +0.109     --        0      79,384
+C11         pec_cluster  route      +0.549    0.000     +0.085     26        0      75,628
+C11-S       pec_cluster  sign-off   +0.514    0.000     +0.049     --        0      75,628
 ==========  ===========  =========  ========  ========  =========  ========  =====  ==========
 
 Runs up to detailed routing give the flow's own timing (estimated parasitics
@@ -59,6 +63,7 @@ E5         *Engine to routed GDS and sign-off*
 C1         *Cluster placement around the spine*
 C10        *Cluster routing and sign-off*
 F1         *Flat timing across both levels*
+S1         *Sign-off of both levels*
 B1         *Bench: beat lost at reset entry*
 B2         *Bench: refill starvation by spinning threads*
 M1         *First mutant run*
