@@ -109,17 +109,17 @@ recorded in ``runs/``.
 5. Hand-off views
 =================
 
-``make views`` builds the views listed below for both levels, ``pec_engine``
-and ``pec_cluster``, from the routed databases.
+``make views`` collects the views listed below for both levels, ``pec_engine``
+and ``pec_cluster``, from the routed databases into ``build/views``.
 
 =========  ======================================================================
 View       Content
 =========  ======================================================================
 GDS        routed layout
 LEF        abstract with outline, pins, obstructions and supply pins
-Liberty    timing model at the slow and fast corners, with the clock-pin latency
+Liberty    timing model at the slow, typical and fast corners, with the clock latency
 netlist    Verilog netlist after scan insertion and routing
-SPEF       extracted parasitics at the slow and fast corners
+SPEF       parasitics of sign-off's extraction at each corner
 SDC        constraints per mode, ``func`` and ``shift``
 =========  ======================================================================
 

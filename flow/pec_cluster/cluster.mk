@@ -197,3 +197,52 @@ cluster-check-floorplan: $(CLUSTER_BUILD)/place/$(CLUSTER).odb
 	  grep -E '^(check|PASS|FAIL|Error)' $(CLUSTER_BUILD)/check_floorplan.$$stage.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# GDS, LEF, Liberty per corner, netlist, SPEF per corner and the SDC of
+# both levels, from the routed databases. The parasitics are sign-off's
+# extraction where a sign-off run has written it, else the flow's.
+HANDOFF_DIR = build/views
+CLUSTER_VIEW_DIR = $(CLUSTER_BUILD)/views
+
+CLUSTER_TYP_LIBS = $(CELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                   $(SRAM_DIR)/lib/$(BANK_SRAM)_typ_1p20V_25C.lib \
+                   $(VIEWS_DIR)/pec_engine_typ.lib
+CLUSTER_VIEW_LIBS_slow = $(CLUSTER_SLOW_LIBS)
+CLUSTER_VIEW_LIBS_typ  = $(CLUSTER_TYP_LIBS)
+CLUSTER_VIEW_LIBS_fast = $(CLUSTER_FAST_LIBS)
+
+define cluster_view
+$(CLUSTER_VIEW_DIR)/$(CLUSTER)_$(1).lib: $(CLUSTER_BUILD)/final/$(CLUSTER).odb flow/pec_cluster/views.tcl
+	@mkdir -p $(CLUSTER_VIEW_DIR)
+	$(CLUSTER_ENV) VIEW_DIR=$(CLUSTER_VIEW_DIR) VIEW_CORNER=$(1) VIEW_LIBS="$(CLUSTER_VIEW_LIBS_$(1))" \
+	VIEW_RCX=$(RCX_RULES) VIEW_ABSTRACT=$(if $(filter slow,$(1)),1,0) \
+	$$(PNR_RUN) -log $(CLUSTER_VIEW_DIR)/views_$(1).log flow/pec_cluster/views.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(CLUSTER_VIEW_DIR)/views_$(1).log; exit 1; }
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call cluster_view,$(corner))))
+
+# corner names of the parasitics files
+SPEF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+handoff_spef = $(if $(wildcard build/signoff/$(1)/parasitics/$(2).spef),build/signoff/$(1)/parasitics/$(2).spef,build/$(1)/final/$(1).spef)
+
+.PHONY: views
+views: $(ENGINE_VIEWS) $(VIEW_CORNERS:%=$(CLUSTER_VIEW_DIR)/$(CLUSTER)_%.lib)
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/pec_engine $(HANDOFF_DIR)/$(CLUSTER)
+	cp build/pec_engine/final/pec_engine.gds build/pec_engine/final/pec_engine.v $(VIEWS_DIR)/pec_engine.lef \
+	   $(VIEW_CORNERS:%=$(VIEWS_DIR)/pec_engine_%.lib) constraints/pec_engine.sdc $(HANDOFF_DIR)/pec_engine/
+	cp $(CLUSTER_BUILD)/final/$(CLUSTER).gds $(CLUSTER_BUILD)/final/$(CLUSTER).v $(CLUSTER_VIEW_DIR)/$(CLUSTER).lef \
+	   $(VIEW_CORNERS:%=$(CLUSTER_VIEW_DIR)/$(CLUSTER)_%.lib) constraints/$(CLUSTER).sdc $(HANDOFF_DIR)/$(CLUSTER)/
+	@for level in pec_engine $(CLUSTER); do \
+	  for corner in $(SPEF_CORNERS); do \
+	    source=$$(if [ -f build/signoff/$$level/parasitics/$$corner.spef ]; then \
+	      echo build/signoff/$$level/parasitics/$$corner.spef; else echo build/$$level/final/$$level.spef; fi); \
+	    cp $$source $(HANDOFF_DIR)/$$level/$$level.$$corner.spef; \
+	  done; \
+	done
+	@ls $(HANDOFF_DIR)/*
