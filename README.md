@@ -30,7 +30,21 @@ recorded in `runs/signoff.csv`:
   netlists and parasitics.
 
 The figures below come from those runs (record S1 in `runs/`) unless a row
-names another source. The thread-0 priority ECO has not been started.
+names another source.
+
+Open items, besides the cluster's antenna row:
+
+- The engine's Liberty views are written after an extraction that the timer
+  does not read (the layout runner takes extracted wires into timing only when
+  asked), so they hold no wire delay inside the engine. The cluster's own
+  sign-off, which times the engines by these views, is therefore optimistic at
+  the boundary. The flat timing of both levels, which reads every wire, passes
+  with +0.248 ns. The fix belongs in `flow/pec_engine/views.tcl` with a
+  rebuild of the top and has not been made.
+- The mutant check catches 26 of 30 mutants over all modules, exactly at its
+  bar, so another draw can fail it. The five survivors change no value at the
+  ports (record M2).
+- The thread-0 priority ECO has not been started.
 
 ## Targets and results
 
