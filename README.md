@@ -39,8 +39,9 @@ Open items, besides the cluster's antenna row:
   asked), so they hold no wire delay inside the engine. The cluster's own
   sign-off, which times the engines by these views, is therefore optimistic at
   the boundary. The flat timing of both levels, which reads every wire, passes
-  with +0.248 ns. The fix belongs in `flow/pec_engine/views.tcl` with a
-  rebuild of the top and has not been made.
+  with +0.248 ns. A rebuild with wire-aware views was tried and not kept
+  (record V1), because it moved flat hold on the configuration ports to
+  -0.141 ns; the fix of the views and the port balance remain open.
 - The mutant check catches 26 of 30 mutants over all modules, exactly at its
   bar, so another draw can fail it. The five survivors change no value at the
   ports (record M2).
