@@ -24,7 +24,12 @@ hold a diode beside them, and the router's own repair leaves them. Two
 scripted attempts on the routed top were tried and not kept: three more rounds
 of the router's repair with bridges, which left seven nets in the flow's own
 check, and a diode beside every failing engine input, which left four because
-the diodes were legalized away from the pins. The item stands in
+the diodes were legalized away from the pins. A third attempt moved the
+engine's ports to start at 800 um, east of the bank's inner end, so that
+diodes could stand beside the pins. The engine still met timing (+0.353 ns in
+the flow), but the refill data pins then lay farther from the read-data
+registers, and 47 nets broke the ratio in the flow's check, 44 of them
+``fill_rsp_data`` inputs, so the change was not kept. The item stands in
 ``signoff/pending`` with its figures, and the cluster is not signed off.
 
 The figures of the two runs and the project's own checks are listed below.
