@@ -60,3 +60,13 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_mips"
 min    = 480
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# four engine outlines, 2x2 around the spine, fixed at RTL freeze
+# (2571.84 x 2131.92 um die)
+[[goal]]
+figure = "die_area_um2"
+max    = 5483500

@@ -33,3 +33,13 @@ ir_drop_pct = 1.5
 [routing]
 top_layer        = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# 1.5:1 at 52% starting utilization, fixed at RTL freeze
+# (1271.04 x 846.72 um die)
+[[goal]]
+figure = "die_area_um2"
+max    = 1076300
