@@ -45,6 +45,9 @@ module pec_cluster_tb;
   localparam logic [7:0]  OP_LONE_IPC       = 8'h10;
   localparam logic [7:0]  OP_EXPECT_IDLE    = 8'h11;
   localparam logic [7:0]  OP_STRAY          = 8'h12;
+  localparam logic [7:0]  OP_THROUGHPUT     = 8'h13;
+
+  localparam int          ORDERS            = 3;
 
   // One record a line, its type in bits 127:120. Script steps hold the code in 119:112
   // and arguments a, b, c in 111:96, 95:64 and 63:0. Expected requests hold the entry
@@ -170,6 +173,8 @@ module pec_cluster_tb;
   longint      window_cycle            = 0;
   longint      window_requests         = 0;
   real         window_time             = 0.0;
+  real         order_mips              [ORDERS];
+  bit          order_measured          [ORDERS];
 
   // ----------------------------------------------------------------
   // Reporting
@@ -610,10 +615,11 @@ module pec_cluster_tb;
           window_requests = requests_total;
           window_time = $realtime;
         end
-        OP_WINDOW_END: report_window(int'(b));
+        OP_WINDOW_END: report_window(int'(b), int'(a));
         OP_LONE_IPC: report_lone(int'(a[4:0]), int'(b), int'(c[63:32]), int'(c[31:0]));
         OP_EXPECT_IDLE: idle_expected = b[0];
         OP_STRAY: queue_stray(a[4:0], b[2:0], c[31:0]);
+        OP_THROUGHPUT: report_throughput();
         default: fail($sformatf("unknown script code %h at step %0d", code, step));
       endcase
     end
@@ -623,11 +629,21 @@ module pec_cluster_tb;
   // Figures
   // ----------------------------------------------------------------
 
-  task automatic report_window(int instructions_per_request);
+  function automatic string order_name(int order);
+    case (order)
+      0:       return "engine_order";
+      1:       return "thread_order";
+      2:       return "random_phase";
+      default: return $sformatf("order%0d", order);
+    endcase
+  endfunction
+
+  task automatic report_window(int instructions_per_request, int order);
     longint requests;
     longint cycles;
     real    instructions;
     real    microseconds;
+    real    mips;
     if (instructions_per_request == 0) begin
       $display("FIGURE idle_start_ns %0.1f", window_time);
       $display("FIGURE idle_end_ns %0.1f", $realtime);
@@ -640,15 +656,46 @@ module pec_cluster_tb;
       if (stream_position[tag] >= stream[tag].size())
         fail($sformatf("%s finished inside the measuring window", thread_name(tag)));
     end
+    if (order < 0 || order >= ORDERS) begin
+      fail($sformatf("unknown start order %0d", order));
+      return;
+    end
     requests = requests_total - window_requests;
     cycles = cycle - window_cycle;
     instructions = real'(requests) * real'(instructions_per_request);
     microseconds = ($realtime - window_time) / 1000.0;
-    $display("NOTE window of %0d cycles, %0d requests, %0.3f instructions per cycle",
-             cycles, requests, instructions / real'(cycles));
-    $display("FIGURE mips %0.1f", instructions / microseconds);
-    $display("FIGURE workload_start_ns %0.1f", window_time);
-    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    mips = instructions / microseconds;
+    $display("NOTE %s window of %0d cycles, %0d requests, %0.3f instructions per cycle",
+             order_name(order), cycles, requests, instructions / real'(cycles));
+    $display("FIGURE mips_%s %0.1f", order_name(order), mips);
+    order_mips[order] = mips;
+    order_measured[order] = 1'b1;
+
+    // the power window is the engine-order measurement, a steady full load
+    if (order == 0) begin
+      $display("FIGURE workload_start_ns %0.1f", window_time);
+      $display("FIGURE workload_end_ns %0.1f", $realtime);
+    end
+  endtask
+
+  // The throughput figure is the lowest over the start orders. It is reported,
+  // not judged here, in every order alike.
+  task automatic report_throughput();
+    real lowest;
+    int  lowest_order;
+    lowest_order = -1;
+    for (int order = 0; order < ORDERS; order++) begin
+      if (!order_measured[order]) begin
+        fail($sformatf("no throughput measured for the %s start", order_name(order)));
+      end else if (lowest_order < 0 || order_mips[order] < lowest) begin
+        lowest = order_mips[order];
+        lowest_order = order;
+      end
+    end
+    if (lowest_order >= 0) begin
+      $display("NOTE lowest throughput with the %s start", order_name(lowest_order));
+      $display("FIGURE mips %0.1f", lowest);
+    end
   endtask
 
   // Two runs of straight-line code between three stores: their difference removes the
@@ -721,6 +768,10 @@ module pec_cluster_tb;
       owed[tag] = 1'b0;
       hold[tag] = 1'b0;
       requests_seen[tag] = 0;
+    end
+    for (int order = 0; order < ORDERS; order++) begin
+      order_mips[order] = 0.0;
+      order_measured[order] = 1'b0;
     end
     $display("NOTE test %s, clock period %0.3f ns", test_name, period_ns);
 

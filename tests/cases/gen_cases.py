@@ -49,6 +49,7 @@ OP_WINDOW_END     = 0x0F
 OP_LONE_IPC       = 0x10
 OP_EXPECT_IDLE    = 0x11
 OP_STRAY          = 0x12
+OP_THROUGHPUT     = 0x13
 
 MASK32 = 0xFFFFFFFF
 KEYS = [(engine, thread) for engine in range(4) for thread in range(8)]
@@ -589,8 +590,15 @@ loop:
 """
 
 
+# Start orders of the workload, as the testbench names them in its figures
+ORDER_ENGINE = 0
+ORDER_THREAD = 1
+ORDER_RANDOM = 2
+PHASE_SPREAD = 300
+
+
 def gen_workload():
-    case = Case("workload", watchdog=30000)
+    case = Case("workload", watchdog=60000)
     rng = random.Random(21)
     for tag in range(32):
         case.image[data_base(tag) >> 2] = rng.getrandbits(32)
@@ -599,16 +607,45 @@ def gen_workload():
     case.load(200, WORKLOAD_BODY.format(iterations=40), machine)
     entries, _ = stubs(case, 0, 800, range(32), machine)
     case.latency(40)
-    start_all(case, machine, entries)
-    machine.run()
-    case.expect(machine.take())
-    for tag in range(32):
-        case.op(OP_WAIT_REQUESTS, a=tag, b=4)
-    case.wait(300)
-    case.op(OP_WINDOW_START)
-    case.wait(8000)
-    case.op(OP_WINDOW_END, b=8)
-    case.wait_sync()
+
+    # The power window lies in the engine-order measurement, which runs first.
+    # Thread order starts thread 0 of engines 0 to 3 first, one start per cycle,
+    # and random phase starts each thread at its own cycle within 300 cycles.
+    # Both run a shorter loop, loaded after the first measurement.
+    phases = {tag: rng.randrange(PHASE_SPREAD) for tag in range(32)}
+    orders = [
+        (ORDER_ENGINE, None, 8000),
+        (ORDER_THREAD, None, 4000),
+        (ORDER_RANDOM, phases, 4000),
+    ]
+    program = entries
+    for order, offsets, window in orders:
+        if order == ORDER_THREAD:
+            short_body = 300
+            case.load(short_body, WORKLOAD_BODY.format(iterations=24), machine)
+            program, _ = stubs(case, 100, short_body * 4, range(32), machine)
+            tags = [tag_of(engine, thread) for thread in range(8) for engine in range(4)]
+        else:
+            tags = sorted(range(32), key=lambda tag: (offsets[tag] if offsets else 0, tag))
+        seen = {tag: machine.request_count(key_of(tag)) for tag in range(32)}
+        elapsed = 0
+        for tag in tags:
+            if offsets and offsets[tag] > elapsed:
+                case.wait(offsets[tag] - elapsed)
+                elapsed = offsets[tag]
+            beats = beats_start(*key_of(tag), program[tag])
+            case.beats(beats)
+            machine.config(beats)
+        machine.run()
+        case.expect(machine.take())
+        for tag in range(32):
+            case.op(OP_WAIT_REQUESTS, a=tag, b=seen[tag] + 4)
+        case.wait(300)
+        case.op(OP_WINDOW_START)
+        case.wait(window)
+        case.op(OP_WINDOW_END, a=order, b=8)
+        case.wait_sync()
+    case.op(OP_THROUGHPUT)
     case.quiet(60)
     case.expect_memory(machine.stored_words())
     case.write()
