@@ -68,3 +68,44 @@ pictures: build/pec_engine/final/pec_engine.gds build/pec_cluster/final/pec_clus
 	  --layers $(LAYER_PROPERTIES) --out doc/images/pec_cluster.png --width 900
 	$(or $(PYTHON_EXE),python3) flow/common/picture.py --gds build/pec_engine/final/pec_engine.gds \
 	  --layers $(LAYER_PROPERTIES) --out doc/images/pec_engine.png --width 700
+
+# ------------------------------------------------------------------
+# Engine timing views against the engine's own timing
+# ------------------------------------------------------------------
+
+# For each corner, one run of the layout tool times the routed engine on
+# wires that it extracts with the flow's rules (VIEW_CHECK_WIRES=signoff
+# reads the engine sign-off's parasitics instead), with the constraints
+# as the views' script reads them, and checks/view_check.py holds the
+# view of that corner against it, port by port. checks/README.rst,
+# section 5, gives the figures and the tolerance.
+VIEW_CHECK_VIEWS   ?= build/pec_engine/views
+VIEW_CHECK_ENGINE  ?= build/pec_engine/final
+VIEW_CHECK_CORNERS ?= slow fast
+VIEW_CHECK_WIRES   ?= extract
+VIEW_CHECK_SIGNOFF ?= build/signoff/pec_engine
+VIEW_CHECK_DIR      = build/view-check
+
+view_check_wires = $(if $(filter signoff,$(VIEW_CHECK_WIRES)),$(VIEW_CHECK_SIGNOFF)/parasitics/$(CHECK_CORNER_$(1)).spef,extract)
+
+.PHONY: view-check
+view-check:
+	@case "$(VIEW_CHECK_WIRES)" in extract|signoff) ;; \
+	  *) echo "view-check: FAIL, VIEW_CHECK_WIRES is extract or signoff, not '$(VIEW_CHECK_WIRES)'"; exit 1 ;; esac
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@rm -f $(foreach corner,$(VIEW_CHECK_CORNERS),$(addprefix $(VIEW_CHECK_DIR)/$(corner),.engine .compare .spef .log)) \
+	  $(VIEW_CHECK_DIR)/view-check.txt
+	@status=0; \
+	$(foreach corner,$(VIEW_CHECK_CORNERS),\
+	  env -u SIGNOFF_MODE VIEW_CHECK_CORNER=$(corner) VIEW_CHECK_LIBS="$(VIEW_LIBS_$(corner))" \
+	  VIEW_CHECK_LEFS="$(KIT_LEFS)" VIEW_CHECK_DB=$(VIEW_CHECK_ENGINE)/pec_engine.odb \
+	  VIEW_CHECK_SDC=$(ENGINE_VIEW_SDC) VIEW_CHECK_RC=$(RC_FILE) VIEW_CHECK_RCX=$(RCX_RULES) \
+	  VIEW_CHECK_PARASITICS=$(call view_check_wires,$(corner)) VIEW_CHECK_SPEF=$(VIEW_CHECK_DIR)/$(corner).spef \
+	  VIEW_CHECK_RESULT=$(VIEW_CHECK_DIR)/$(corner).engine \
+	  $(PNR_RUN) -log $(VIEW_CHECK_DIR)/$(corner).log checks/view_check.tcl > /dev/null 2>&1 \
+	    || { grep -E '^(Error|view-check)' $(VIEW_CHECK_DIR)/$(corner).log | head -5; \
+	         echo "view-check $(corner): FAIL, the timing run stopped (log $(VIEW_CHECK_DIR)/$(corner).log)"; status=1; }; \
+	) \
+	$(PYTHON) checks/view_check.py --dir $(VIEW_CHECK_DIR) --views $(VIEW_CHECK_VIEWS) \
+	  --corners $(VIEW_CHECK_CORNERS) | tee $(VIEW_CHECK_DIR)/view-check.txt; \
+	[ $${PIPESTATUS[0]} -eq 0 ] && [ $$status -eq 0 ]
