@@ -25,6 +25,7 @@ module pec_cluster_tb;
   localparam logic [7:0]  ENTRY_REQUEST     = 8'h01;
   localparam logic [7:0]  ENTRY_SYNC        = 8'h02;
   localparam logic [7:0]  ENTRY_CUT         = 8'h03;
+  localparam logic [7:0]  ENTRY_CHOICE      = 8'h04;
 
   localparam logic [7:0]  OP_END            = 8'h00;
   localparam logic [7:0]  OP_BEAT           = 8'h01;
@@ -46,13 +47,32 @@ module pec_cluster_tb;
   localparam logic [7:0]  OP_EXPECT_IDLE    = 8'h11;
   localparam logic [7:0]  OP_STRAY          = 8'h12;
   localparam logic [7:0]  OP_THROUGHPUT     = 8'h13;
+  localparam logic [7:0]  OP_PROBE_ANCHOR   = 8'h14;
+  localparam logic [7:0]  OP_REFILL_SAMPLE  = 8'h15;
+  localparam logic [7:0]  OP_START_SAMPLE   = 8'h16;
+  localparam logic [7:0]  OP_REFILL_LOOP    = 8'h17;
+  localparam logic [7:0]  OP_WAIT_PROBE     = 8'h18;
+  localparam logic [7:0]  OP_HELD_SAMPLE    = 8'h19;
+  localparam logic [7:0]  OP_REFILL_FIGURE  = 8'h1A;
 
   localparam int          ORDERS            = 3;
+  localparam int          REFILL_LOOP_LIMIT = 6;
+
+  // Cycles from the issue of an external reference to its transfer at the port
+  // with mem_req_ready high: RF, EX, the engine's and the cluster's request registers
+  localparam int          ISSUE_TO_PORT     = 5;
+
+  // A thread can issue two cycles after its response is sampled, and a taken transfer
+  // resolves in EX, so its first refill request is valid three cycles after its issue
+  // at the earliest
+  localparam int          RESPONSE_TO_ISSUE = 2;
+  localparam int          TAKEN_TO_REFILL   = 3;
 
   // One record a line, its type in bits 127:120. Script steps hold the code in 119:112
   // and arguments a, b, c in 111:96, 95:64 and 63:0. Expected requests hold the entry
   // kind, variant, tag, write, size, address and data in 119:112, 111:104, 100:96, 91,
-  // 89:88, 63:32 and 31:0. Memory words hold the word address in 63:32.
+  // 89:88, 63:32 and 31:0. A choice entry is a store of zero to either of two
+  // addresses, the second in 31:0. Memory words hold the word address in 63:32.
   typedef logic [127:0] record_t;
 
   typedef struct packed {
@@ -63,6 +83,7 @@ module pec_cluster_tb;
     logic [4:0]  tag;
     logic [2:0]  status;
     logic [31:0] data;
+    logic [31:0] number;
   } response_t;
 
   // ----------------------------------------------------------------
@@ -169,6 +190,21 @@ module pec_cluster_tb;
   bit          first_beat_pending      = 1'b0;
   bit          idle_expected           = 1'b0;
 
+  // Refill probes: cycles relative to the release of the probe's held load
+  longint      beat_cycle              [$];
+  longint      response_edge           [THREADS][longint];
+  int          choice_result           [THREADS][longint];
+  longint      probe_anchor            = 0;
+  longint      sample_beat             [THREADS][$];
+  longint      sample_store            [THREADS][$];
+  longint      sample_response         [THREADS][$];
+  int          sample_outcome          [THREADS][$];
+  longint      probe_transfer          [THREADS];
+  longint      probe_store             [THREADS];
+  longint      start_latency           [THREADS];
+  bit          probe_measured          [THREADS];
+  int          refill_loop_worst       = -1;
+
   // Throughput window
   longint      window_cycle            = 0;
   longint      window_requests         = 0;
@@ -251,6 +287,20 @@ module pec_cluster_tb;
     if (entry[111:104] != 8'd0 && variant < 0) begin
       fail($sformatf("%s request %0d: variant not decided", thread_name(tag), requests_seen[tag]));
       thread_broken[tag] = 1'b1;
+      return;
+    end
+    if (entry[119:112] == ENTRY_CHOICE) begin
+      if (entry[91] !== write || entry[89:88] !== size || (write && data !== 32'd0)
+          || (address !== entry[63:32] && address !== entry[31:0])) begin
+        fail($sformatf("%s request %0d: expected a store of zero to %08h or %08h, got %s",
+                       thread_name(tag), requests_seen[tag], entry[63:32], entry[31:0],
+                       describe(write, size, address, data)));
+        thread_broken[tag] = 1'b1;
+        return;
+      end
+      choice_result[tag][requests_seen[tag]] = (address === entry[31:0]) ? 1 : 0;
+      stream_position[tag]++;
+      advance(tag);
       return;
     end
     if (entry[91] !== write || entry[89:88] !== size || entry[63:32] !== address
@@ -367,6 +417,7 @@ module pec_cluster_tb;
     response.tag    = mem_req_tag;
     response.status = status;
     response.data   = memory_read(mem_req_addr[31:2]);
+    response.number = 32'(requests_seen[tag] - 1);
     if (mem_req_write && status == 3'd0)
       memory_write(mem_req_addr, mem_req_size, mem_req_wdata);
     pending.push_back(response);
@@ -382,6 +433,7 @@ module pec_cluster_tb;
     response.tag    = tag;
     response.status = status;
     response.data   = data;
+    response.number = '1;
     pending.push_back(response);
   endfunction
 
@@ -441,6 +493,7 @@ module pec_cluster_tb;
       end else begin
         void'(config_queue.pop_front());
         beats_accepted++;
+        beat_cycle.push_back(cycle);
         if (first_beat_pending) begin
           first_beat_pending = 1'b0;
           quiet_after_reset = 1'b0;
@@ -476,8 +529,10 @@ module pec_cluster_tb;
       mem_rsp_rdata  <= response.data;
       mem_rsp_tag    <= response.tag;
       mem_rsp_status <= response.status;
-      if (!response.stale)
+      if (!response.stale) begin
         owed[response.tag] = 1'b0;
+        response_edge[response.tag][longint'(response.number)] = cycle + 1;
+      end
     end else begin
       mem_rsp_valid  <= 1'b0;
       mem_rsp_rdata  <= $urandom;
@@ -620,6 +675,18 @@ module pec_cluster_tb;
         OP_EXPECT_IDLE: idle_expected = b[0];
         OP_STRAY: queue_stray(a[4:0], b[2:0], c[31:0]);
         OP_THROUGHPUT: report_throughput();
+        OP_PROBE_ANCHOR: probe_anchor = cycle;
+        OP_REFILL_SAMPLE: refill_sample(int'(a[4:0]), longint'(b), longint'(c));
+        OP_START_SAMPLE: start_sample(int'(a[4:0]), longint'(b), longint'(c));
+        OP_REFILL_LOOP: refill_loop(int'(a[4:0]));
+        OP_WAIT_PROBE: wait_probe(int'(a[4:0]), int'(signed'(b)));
+        OP_HELD_SAMPLE: held_sample(int'(a[4:0]), int'(signed'(b)), longint'(c[63:32]), longint'(c[31:0]));
+        OP_REFILL_FIGURE: begin
+          if (refill_loop_worst < 0)
+            fail("refill loop not measured");
+          else
+            $display("FIGURE refill_loop_cycles %0d", refill_loop_worst);
+        end
         default: fail($sformatf("unknown script code %h at step %0d", code, step));
       endcase
     end
@@ -718,6 +785,144 @@ module pec_cluster_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Refill loop and held start
+  // ----------------------------------------------------------------
+
+  // The bench sees only the cluster ports, so the refill loop is inferred from two
+  // port events. The probe's control-store write, accepted at edge k, is read by a
+  // refill transferred at edge k+1 or earlier and not by a later one. The last write
+  // whose old word is still fetched was accepted one edge before the refill
+  // transferred, so fill_req_valid, granted at once without contention, was high
+  // in the cycle from edge k. The fetched store issued ISSUE_TO_PORT cycles before
+  // it transferred at the port at the earliest, so the loop found here is an upper
+  // bound, and exact when the request path has its specified latency.
+  //
+  // A grant held back without contention would hide from this figure, so the loop is
+  // also bounded from the jump: the load before it was answered at a known edge, and
+  // the jump's first refill request cannot be valid before TAKEN_TO_REFILL cycles
+  // after the jump issued.
+  task automatic refill_sample(int tag, longint data_beat, longint request);
+    if (data_beat >= beat_cycle.size() || request >= accept_cycle[tag].size()
+        || !choice_result[tag].exists(request) || !response_edge[tag].exists(request - 1)) begin
+      fail($sformatf("%s: refill probe beat %0d or request %0d not seen", thread_name(tag),
+                     data_beat, request));
+      return;
+    end
+    sample_beat[tag].push_back(beat_cycle[data_beat] - probe_anchor);
+    sample_store[tag].push_back(accept_cycle[tag][request] - probe_anchor);
+    sample_response[tag].push_back(response_edge[tag][request - 1] - probe_anchor);
+    sample_outcome[tag].push_back(choice_result[tag][request]);
+  endtask
+
+  // A start issues its first instruction this many cycles after the edge at which
+  // its command reaches the engine, two edges after the beat.
+  task automatic start_sample(int tag, longint start_beat, longint request);
+    longint latency;
+    if (start_beat >= beat_cycle.size() || request >= accept_cycle[tag].size()) begin
+      fail($sformatf("%s: start beat %0d or request %0d not seen", thread_name(tag), start_beat,
+                     request));
+      return;
+    end
+    latency = accept_cycle[tag][request] - ISSUE_TO_PORT - (beat_cycle[start_beat] + 2);
+    if (start_latency[tag] < 0 || latency < start_latency[tag])
+      start_latency[tag] = latency;
+  endtask
+
+  task automatic refill_loop(int tag);
+    int     boundary;
+    bit     bracketed;
+    longint loop_cycles;
+    longint loop_bound;
+    boundary = -1;
+    bracketed = 1'b0;
+    for (int index = 0; index < sample_beat[tag].size(); index++) begin
+      if (sample_outcome[tag][index] == 0
+          && (boundary < 0 || sample_beat[tag][index] < sample_beat[tag][boundary]))
+        boundary = index;
+    end
+    if (boundary < 0) begin
+      fail($sformatf("%s: every probe write reached the refill, loop not bracketed", thread_name(tag)));
+      return;
+    end
+
+    // earlier writes reach the refill, later ones do not, and one edge earlier it must
+    // already be so
+    for (int index = 0; index < sample_beat[tag].size(); index++) begin
+      if (sample_beat[tag][index] < sample_beat[tag][boundary] && sample_outcome[tag][index] != 1)
+        fail($sformatf("%s: refill read the old word after a write %0d edges before the boundary",
+                       thread_name(tag), sample_beat[tag][boundary] - sample_beat[tag][index]));
+      if (sample_beat[tag][index] > sample_beat[tag][boundary] && sample_outcome[tag][index] != 0)
+        fail($sformatf("%s: refill read the new word of a write after the boundary", thread_name(tag)));
+      if (sample_beat[tag][index] == sample_beat[tag][boundary] - 1)
+        bracketed = 1'b1;
+    end
+    if (!bracketed) begin
+      fail($sformatf("%s: no probe write one edge before the refill boundary", thread_name(tag)));
+      return;
+    end
+    if (start_latency[tag] < 0) begin
+      fail($sformatf("%s: start latency not measured", thread_name(tag)));
+      return;
+    end
+
+    probe_transfer[tag] = sample_beat[tag][boundary] + 1;
+    probe_store[tag] = sample_store[tag][boundary];
+    probe_measured[tag] = 1'b1;
+    loop_cycles = probe_store[tag] - ISSUE_TO_PORT - sample_beat[tag][boundary];
+    loop_bound = probe_store[tag] - ISSUE_TO_PORT
+                 - (sample_response[tag][boundary] + RESPONSE_TO_ISSUE + TAKEN_TO_REFILL);
+    $display("NOTE %s: refill transferred at edge %0d after the release, fetched store at the port at %0d, loop %0d cycles (%0d at most from the jump), start %0d cycles",
+             thread_name(tag), probe_transfer[tag], probe_store[tag], loop_cycles, loop_bound,
+             start_latency[tag]);
+    if (loop_cycles > REFILL_LOOP_LIMIT || loop_bound > REFILL_LOOP_LIMIT)
+      fail($sformatf("%s: refill loop of %0d cycles without contention (%0d at most from the jump), more than %0d",
+                     thread_name(tag), loop_cycles, loop_bound, REFILL_LOOP_LIMIT));
+    if (int'(loop_cycles) > refill_loop_worst)
+      refill_loop_worst = int'(loop_cycles);
+  endtask
+
+  task automatic wait_probe(int tag, int offset);
+    longint target;
+    if (!probe_measured[tag]) begin
+      fail($sformatf("%s: held-start probe without a measured refill", thread_name(tag)));
+      return;
+    end
+
+    // a beat queued now is accepted two edges later and reaches the engine two after that
+    target = probe_anchor + probe_transfer[tag] + longint'(offset) - 4;
+    if (cycle > target)
+      fail($sformatf("%s: held-start probe point passed by %0d cycles", thread_name(tag), cycle - target));
+    while (cycle < target) @(negedge clk);
+  endtask
+
+  // A start that arrives while a refill pair of the thread is in flight acts as a park,
+  // which completes only once that pair has landed. The pair's first instruction
+  // would have issued as it landed, at the probe's store issue, and from there the
+  // held start needs at least the latency of a start.
+  task automatic held_sample(int tag, int offset, longint held_beat, longint request);
+    longint earliest;
+    longint seen;
+    if (held_beat >= beat_cycle.size() || request >= accept_cycle[tag].size()) begin
+      fail($sformatf("%s: held start beat %0d or request %0d not seen", thread_name(tag), held_beat,
+                     request));
+      return;
+    end
+    if (beat_cycle[held_beat] + 2 != probe_anchor + probe_transfer[tag] + offset) begin
+      fail($sformatf("%s: held start reached the engine at edge %0d after the release, not %0d",
+                     thread_name(tag), beat_cycle[held_beat] + 2 - probe_anchor,
+                     probe_transfer[tag] + offset));
+      return;
+    end
+    earliest = probe_store[tag] + start_latency[tag];
+    seen = accept_cycle[tag][request] - probe_anchor;
+    $display("NOTE %s: start at edge %0d of the refill, first store at the port at %0d, earliest %0d",
+             thread_name(tag), offset, seen, earliest);
+    if (seen < earliest)
+      fail($sformatf("%s: held start took effect %0d cycles before the refill pair in flight had landed",
+                     thread_name(tag), earliest - seen));
+  endtask
+
+  // ----------------------------------------------------------------
   // Final checks
   // ----------------------------------------------------------------
 
@@ -772,6 +977,12 @@ module pec_cluster_tb;
     for (int order = 0; order < ORDERS; order++) begin
       order_mips[order] = 0.0;
       order_measured[order] = 1'b0;
+    end
+    for (int tag = 0; tag < THREADS; tag++) begin
+      probe_transfer[tag] = 0;
+      probe_store[tag] = 0;
+      start_latency[tag] = -1;
+      probe_measured[tag] = 1'b0;
     end
     $display("NOTE test %s, clock period %0.3f ns", test_name, period_ns);
 

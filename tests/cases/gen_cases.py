@@ -13,8 +13,8 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from pec_asm import assemble, labels                                  # noqa: E402
-from pec_model import (Cluster, beats_load, beats_start, beats_park,  # noqa: E402
-                       beat_value)
+from pec_model import (Cluster, Request, beats_load, beats_start,    # noqa: E402
+                       beats_park, beat_value)
 
 # ------------------------------------------------------------------
 # Record codes, as the testbench reads them
@@ -29,6 +29,7 @@ RECORD_SETTING  = 0x05
 ENTRY_REQUEST   = 0x01
 ENTRY_SYNC      = 0x02
 ENTRY_CUT       = 0x03
+ENTRY_CHOICE    = 0x04
 
 OP_END            = 0x00
 OP_BEAT           = 0x01
@@ -50,6 +51,13 @@ OP_LONE_IPC       = 0x10
 OP_EXPECT_IDLE    = 0x11
 OP_STRAY          = 0x12
 OP_THROUGHPUT     = 0x13
+OP_PROBE_ANCHOR   = 0x14
+OP_REFILL_SAMPLE  = 0x15
+OP_START_SAMPLE   = 0x16
+OP_REFILL_LOOP    = 0x17
+OP_WAIT_PROBE     = 0x18
+OP_HELD_SAMPLE    = 0x19
+OP_REFILL_FIGURE  = 0x1A
 
 MASK32 = 0xFFFFFFFF
 KEYS = [(engine, thread) for engine in range(4) for thread in range(8)]
@@ -679,8 +687,86 @@ def straight_line(rng, count, registers):
     return "\n".join(lines)
 
 
+# Each probe releases a held load and the thread then jumps to a pair that its buffer
+# does not hold. A control-store write of the jump target, swept across the refill,
+# shows at which edge the refill read the bank: a refill transferred at edge k+1 or
+# earlier reads the old word of a write accepted at edge k, a later one the new word.
+PROBE_RELEASE = 1
+PROBE_SWEEP = range(14)
+PROBE_HELD_OFFSETS = (-1, 0)
+PROBE_LOAD = 0x10C
+PROBE_OLD = 0x100
+PROBE_NEW = 0x104
+PROBE_HELD = 0x108
+
+
+def beats_sent(case):
+    return sum(1 for op in case.ops if op[0] == OP_BEAT)
+
+
+def refill_probes(case, machine, origin):
+    """Refill loop of a lone thread on every engine, then a start that arrives while the
+    thread's refill pair is in flight: the held start must wait for that pair. The model
+    has no timing, so the requests of the probes are listed here directly."""
+    for index, tag in enumerate(LONE_TAGS):
+        key = key_of(tag)
+        base = data_base(tag)
+        probe = origin + 16 * index
+        target = probe + 8
+        held = probe + 12
+        case.load(probe, f"    lw   t0, {PROBE_LOAD}(s0)\n    j    {target * 4}\n", machine)
+        case.load(target, f"    sw   x0, {PROBE_OLD}(s0)\n    ecall\n", machine)
+        case.load(held, f"    sw   x0, {PROBE_HELD}(s0)\n    ecall\n", machine)
+        old_word = beats_load(target, assemble(f"    sw   x0, {PROBE_OLD}(s0)\n", target))
+        new_word = beats_load(target, assemble(f"    sw   x0, {PROBE_NEW}(s0)\n", target))
+        requests = machine.request_count(key)
+        load = Request(0, 2, base + PROBE_LOAD, 0)
+
+        def release():
+            nonlocal requests
+            case.hold(tag, True)
+            start = beats_sent(case)
+            case.beats(beats_start(*key, probe))
+            case.op(OP_WAIT_OWED, a=tag)
+            case.wait(20)
+            case.hold(tag, False, PROBE_RELEASE)
+            case.op(OP_PROBE_ANCHOR, a=tag)
+            case.streams[tag].append((ENTRY_REQUEST, 0, load))
+            requests += 1
+            return start, requests - 1
+
+        case.op(OP_WAIT_CONFIG)
+        for delay in PROBE_SWEEP:
+            start, first = release()
+            if delay:
+                case.wait(delay)
+            data_beat = beats_sent(case) + 1
+            case.beats(new_word)
+            case.streams[tag].append((ENTRY_CHOICE, 0, Request(1, 2, base + PROBE_OLD, base + PROBE_NEW)))
+            requests += 1
+            case.wait_sync()
+            case.op(OP_REFILL_SAMPLE, a=tag, b=data_beat, c=requests - 1)
+            case.op(OP_START_SAMPLE, a=tag, b=start, c=first)
+            case.beats(old_word)
+            case.op(OP_WAIT_CONFIG)
+        case.op(OP_REFILL_LOOP, a=tag)
+
+        # the start reaches the engine at the edge that loads the first refill request
+        # after the jump, or at the edge at which that request transfers
+        for offset in PROBE_HELD_OFFSETS:
+            release()
+            case.op(OP_WAIT_PROBE, a=tag, b=offset & 0xFFFFFFFF)
+            held_beat = beats_sent(case)
+            case.beats(beats_start(*key, held))
+            case.streams[tag].append((ENTRY_REQUEST, 0, Request(1, 2, base + PROBE_HELD, 0)))
+            requests += 1
+            case.wait_sync()
+            case.op(OP_HELD_SAMPLE, a=tag, b=offset & 0xFFFFFFFF, c=(held_beat << 32) | (requests - 1))
+    case.op(OP_REFILL_FIGURE)
+
+
 def gen_lone():
-    case = Case("lone", watchdog=20000)
+    case = Case("lone", watchdog=40000)
     rng = random.Random(31)
     machine = Machine(case.image)
     registers = ["a0", "a1", "a2", "a3", "a4", "a5"]
@@ -708,6 +794,7 @@ def gen_lone():
     case.wait_sync()
     for tag in LONE_TAGS:
         case.op(OP_LONE_IPC, a=tag, b=0, c=(LONE_SHORT << 32) | LONE_LONG)
+    refill_probes(case, machine, 1760)
     case.quiet(40)
     case.expect_memory(machine.stored_words())
     case.write()
