@@ -996,6 +996,17 @@ def traffic_image(case, rng, area):
             case.image[((data_base(tag) + area) >> 2) + index] = rng.getrandbits(32)
 
 
+IDLE_RESET_ORIGIN = 1700
+IDLE_RESET_TAGS = [tag_of(0, 2), tag_of(1, 6), tag_of(2, 1), tag_of(3, 4)]
+IDLE_RESET_BODY = """
+    sw   s0, 0x3F0(s0)
+    lw   t0, 0x3F0(s0)
+    addi t0, t0, 1
+    sw   t0, 0x3F4(s0)
+    ecall
+"""
+
+
 def gen_reset():
     case = Case("reset", watchdog=40000)
     rng = random.Random(61)
@@ -1060,6 +1071,26 @@ def gen_reset():
         fresh = variant.take()
         case.expect({victim: fresh[victim]}, variant=count + 1)
         case.expect_memory(variant.stored_words(), variant=count + 1)
+    case.wait_sync()
+    case.quiet(100)
+
+    # reset with every thread parked and no traffic, so the engines' root gates are
+    # closed when it arrives; the starts, queued from release, are taken in the first
+    # ready cycle, and the stores use s0 as written before the reset
+    case.load(IDLE_RESET_ORIGIN, IDLE_RESET_BODY, after)
+    case.op(OP_WAIT_CONFIG)
+    case.wait(100)
+    case.cut()
+    case.op(OP_RESET, a=6, b=370)
+    beats = []
+    for tag in IDLE_RESET_TAGS:
+        beats += beats_start(*key_of(tag), IDLE_RESET_ORIGIN)
+    case.beats(beats)
+    after.reset()
+    after.config(beats)
+    after.run()
+    case.expect(after.take())
+    case.expect_memory(after.stored_words())
     case.wait_sync()
     case.quiet(100)
     case.write()
