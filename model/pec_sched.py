@@ -32,6 +32,29 @@ RESPONSE_TO_READY  = 2     # response to the engine, then write and wake
 
 SWAP_KINDS = (KIND_EXTERNAL, KIND_TRANSFER, KIND_SYSTEM, KIND_ILLEGAL)
 
+# ------------------------------------------------------------------
+# Bank policies
+# ------------------------------------------------------------------
+
+# policy              grants of one bank in one cycle
+# round robin         one engine, rotating after the engine granted last
+# shared              the round-robin winner and every engine that asks for its pair
+# reuse               round robin, and one engine that asks for the pair read in the
+#                     previous cycle, served from that read without a bank access
+# shared and reuse    both of the above
+# random priority     one engine, the rotation starts where an LFSR points
+# The RTL shares reads. The other policies are kept for comparison.
+BANK_POLICIES = ("round robin", "shared", "reuse", "shared and reuse", "random priority")
+BANK_POLICY   = "shared"
+
+LFSR_SEED = 0x01
+
+
+# Eight-bit LFSR, x^8 + x^6 + x^5 + x^4 + 1, two bits a bank
+def lfsr_step(value):
+    feedback = ((value >> 7) ^ (value >> 5) ^ (value >> 4) ^ (value >> 3)) & 1
+    return ((value << 1) | feedback) & 0xFF
+
 
 # ------------------------------------------------------------------
 # Workloads
@@ -149,9 +172,13 @@ class Engine:
 # ------------------------------------------------------------------
 
 class Scheduler:
-    def __init__(self, workload, depth=6, memory_ready=None, start_cycle=None, trace=False):
+    def __init__(self, workload, depth=6, memory_ready=None, start_cycle=None, trace=False,
+                 bank_policy=BANK_POLICY):
         if depth < 2 or depth % 2:
             raise ValueError("PREFETCH_DEPTH must be even and at least 2")
+        if bank_policy not in BANK_POLICIES:
+            raise ValueError(f"unknown bank policy {bank_policy!r}")
+        self.bank_policy = bank_policy
         self.workload = workload
         self.depth = depth
         self.memory_ready = memory_ready if memory_ready is not None else (lambda cycle: True)
@@ -160,6 +187,8 @@ class Scheduler:
         self.port_register = None
         self.merge_pointer = 0
         self.bank_pointers = [0] * BANKS
+        self.bank_reads = [None] * BANKS
+        self.lfsr = LFSR_SEED
         self.responses = {}
         self.landings = {}
         self.resolutions = {}
@@ -233,16 +262,42 @@ class Scheduler:
             if register is not None and register["valid"] <= cycle:
                 requests.setdefault(register["pair"] % BANKS, []).append(engine.number)
         for bank, numbers in requests.items():
-            for offset in range(ENGINES):
-                number = (self.bank_pointers[bank] + offset) % ENGINES
-                if number in numbers:
-                    engine = self.engines[number]
-                    self.landings.setdefault(cycle + GRANT_TO_LAND, []).append(
-                        (number, engine.fill_register))
-                    engine.fill_register = None
-                    self.bank_pointers[bank] = (number + 1) % ENGINES
-                    self.bank_conflicts += len(numbers) - 1
+            served = self.serve_bank(bank, numbers, cycle)
+            for number in served:
+                engine = self.engines[number]
+                self.landings.setdefault(cycle + GRANT_TO_LAND, []).append(
+                    (number, engine.fill_register))
+                engine.fill_register = None
+            self.bank_conflicts += len(numbers) - len(served)
+        self.lfsr = lfsr_step(self.lfsr)
+
+    # Engines granted by one bank in this cycle, by the bank policy of the table above.
+    # The read of the previous cycle can serve one engine besides the bank's own grant.
+    def serve_bank(self, bank, numbers, cycle):
+        pair_of = {number: self.engines[number].fill_register["pair"] for number in numbers}
+        if self.bank_policy == "random priority":
+            first = (self.lfsr >> (2 * bank)) & 3
+        else:
+            first = self.bank_pointers[bank]
+        order = [(first + offset) % ENGINES for offset in range(ENGINES)]
+        served = []
+        held = self.bank_reads[bank]
+        if self.bank_policy in ("reuse", "shared and reuse") and held and held[1] == cycle - 1:
+            for number in order:
+                if number in numbers and pair_of[number] == held[0]:
+                    served.append(number)
                     break
+        others = [number for number in order if number in numbers and number not in served]
+        if not others:
+            return served
+        winner = others[0]
+        if self.bank_policy in ("shared", "shared and reuse"):
+            served += [number for number in others if pair_of[number] == pair_of[winner]]
+        else:
+            served.append(winner)
+        self.bank_pointers[bank] = (winner + 1) % ENGINES
+        self.bank_reads[bank] = (pair_of[winner], cycle)
+        return served
 
     def land(self, cycle):
         for number, register in self.landings.pop(cycle, []):
@@ -409,8 +464,8 @@ WARMUP   = 2000
 GATE_IPC = 0.92
 
 
-def measure(workload, depth, warmup=WARMUP, cycles=20000, start_cycle=None):
-    scheduler = Scheduler(workload, depth, start_cycle=start_cycle)
+def measure(workload, depth, warmup=WARMUP, cycles=20000, start_cycle=None, bank_policy=BANK_POLICY):
+    scheduler = Scheduler(workload, depth, start_cycle=start_cycle, bank_policy=bank_policy)
     scheduler.run(warmup)
     before = scheduler.issued()
     scheduler.run(cycles)
@@ -489,14 +544,7 @@ def random_phases(seed, spread=300):
 def table_rows(cycles, seeds):
     rows = []
     for depth in (2, 4, 6):
-        rates, _ = measure(SyntheticLoop(), depth, cycles=cycles, start_cycle=engine_order)
-        rows.append(("bench, engine-order start", depth, rates, min(rates)))
-        runs = [measure(SyntheticLoop(), depth, cycles=cycles, start_cycle=random_phases(seed))[0]
-                for seed in range(seeds)]
-        means = [sum(run[engine] for run in runs) / seeds for engine in range(ENGINES)]
-        rows.append((f"bench, {seeds} random phases", depth, means, min(min(run) for run in runs)))
-        rates, _ = measure(SyntheticLoop(), depth, cycles=cycles, start_cycle=thread_order)
-        rows.append(("bench, thread-order start", depth, rates, min(rates)))
+        rows += start_order_rows(depth, cycles, seeds)
     rates, _ = measure(bench_program(), 6, cycles=cycles, start_cycle=engine_order)
     rows.append(("bench as RV32I code", 6, rates, min(rates)))
     for depth in (2, 4, 6):
@@ -505,14 +553,43 @@ def table_rows(cycles, seeds):
     return rows
 
 
+def start_order_rows(depth, cycles, seeds, bank_policy=BANK_POLICY, label="bench"):
+    rows = []
+    rates, _ = measure(SyntheticLoop(), depth, cycles=cycles, start_cycle=engine_order,
+                       bank_policy=bank_policy)
+    rows.append((f"{label}, engine-order start", depth, rates, min(rates)))
+    runs = [measure(SyntheticLoop(), depth, cycles=cycles, start_cycle=random_phases(seed),
+                    bank_policy=bank_policy)[0]
+            for seed in range(seeds)]
+    means = [sum(run[engine] for run in runs) / seeds for engine in range(ENGINES)]
+    rows.append((f"{label}, {seeds} random phases", depth, means, min(min(run) for run in runs)))
+    rates, _ = measure(SyntheticLoop(), depth, cycles=cycles, start_cycle=thread_order,
+                       bank_policy=bank_policy)
+    rows.append((f"{label}, thread-order start", depth, rates, min(rates)))
+    return rows
+
+
+# Every bank policy on the bench workload at the chosen depth
+def policy_rows(cycles, seeds):
+    rows = []
+    for bank_policy in BANK_POLICIES:
+        rows += start_order_rows(6, cycles, seeds, bank_policy, label=bank_policy)
+    return rows
+
+
 def main():
-    cycles = int(sys.argv[1]) if len(sys.argv) > 1 else 20000
-    seeds = int(sys.argv[2]) if len(sys.argv) > 2 else 8
-    print(f"{'case':<28} {'depth':>5}  {'IPC engine 0 to 3':<27} {'mean':>6} {'worst':>6} {'MIPS':>6}")
-    for name, depth, rates, worst in table_rows(cycles, seeds):
+    arguments = sys.argv[1:]
+    rows = table_rows
+    if arguments and arguments[0] == "policies":
+        rows = policy_rows
+        arguments = arguments[1:]
+    cycles = int(arguments[0]) if len(arguments) > 0 else 20000
+    seeds = int(arguments[1]) if len(arguments) > 1 else 8
+    print(f"{'case':<40} {'depth':>5}  {'IPC engine 0 to 3':<27} {'mean':>6} {'worst':>6} {'MIPS':>6}")
+    for name, depth, rates, worst in rows(cycles, seeds):
         mean = sum(rates) / len(rates)
         engines = " ".join(f"{rate:.3f}" for rate in rates)
-        print(f"{name:<28} {depth:>5}  {engines:<27} {mean:>6.3f} {worst:>6.3f} "
+        print(f"{name:<40} {depth:>5}  {engines:<27} {mean:>6.3f} {worst:>6.3f} "
               f"{mean * ENGINES * CLOCK_MHZ:>6.0f}")
     print(f"gate {GATE_IPC} per engine ({GATE_IPC * ENGINES * CLOCK_MHZ:.0f} MIPS), "
           f"{cycles} cycles measured after {WARMUP} cycles of warm-up")

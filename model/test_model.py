@@ -740,6 +740,65 @@ def test_sched_bench_gate_at_chosen_depth():
     assert min(runs[0]) >= pec_sched.GATE_IPC, runs
 
 
+# In thread order the engines run the same code one cycle apart. Under round robin they
+# queue for the same pairs and stay locked: each engine repeats the issue of the engine
+# before it one cycle later.
+def test_sched_thread_order_locks_without_shared_reads():
+    scheduler = pec_sched.Scheduler(pec_sched.SyntheticLoop(), 6, start_cycle=pec_sched.thread_order,
+                                    trace=True, bank_policy="round robin")
+    scheduler.run(3000)
+    streams = [{(cycle, thread, word) for cycle, engine, thread, word, _ in scheduler.trace
+                if engine == number and cycle < 2990} for number in range(4)]
+    for number in range(1, 4):
+        assert streams[number] == {(cycle + 1, thread, word) for cycle, thread, word in streams[number - 1]
+                                   if cycle < 2989}
+    rates, _ = pec_sched.measure(pec_sched.SyntheticLoop(), 6, warmup=1000, cycles=8000,
+                                 start_cycle=pec_sched.thread_order, bank_policy="round robin")
+    assert max(rates) < pec_sched.GATE_IPC, rates
+    rates, _ = pec_sched.measure(pec_sched.SyntheticLoop(), 6, warmup=1000, cycles=8000,
+                                 start_cycle=pec_sched.thread_order, bank_policy="shared")
+    assert min(rates) >= pec_sched.GATE_IPC, rates
+
+
+def test_sched_bench_gate_every_start_order():
+    starts = [pec_sched.engine_order, pec_sched.thread_order]
+    starts += [pec_sched.random_phases(seed) for seed in range(8)]
+    for start in starts:
+        rates, _ = pec_sched.measure(pec_sched.SyntheticLoop(), 6, start_cycle=start)
+        assert min(rates) >= pec_sched.GATE_IPC, rates
+
+
+def fill(scheduler, engine, pair, cycle=0):
+    scheduler.engines[engine].fill_register = {"thread": 0, "pair": pair, "words": [2 * pair],
+                                               "generation": 0, "valid": cycle}
+
+
+def granted(scheduler, cycle=0):
+    return sorted(number for number, _ in scheduler.landings.get(cycle + pec_sched.GRANT_TO_LAND, []))
+
+
+def test_sched_shared_read_grants_every_engine_of_the_pair():
+    scheduler = pec_sched.Scheduler(pec_sched.StraightLine(), 6, bank_policy="shared")
+    scheduler.bank_pointers[1] = 2
+    for engine, pair in ((0, 5), (1, 9), (2, 5), (3, 5)):
+        fill(scheduler, engine, pair)
+    scheduler.arbitrate_banks(0)
+    assert granted(scheduler) == [0, 2, 3]
+    assert scheduler.engines[1].fill_register is not None
+    assert scheduler.bank_pointers[1] == 3
+    scheduler.arbitrate_banks(1)
+    assert granted(scheduler, 1) == [1]
+
+
+def test_sched_round_robin_grants_one_engine_a_bank():
+    scheduler = pec_sched.Scheduler(pec_sched.StraightLine(), 6, bank_policy="round robin")
+    for engine in range(4):
+        fill(scheduler, engine, 5)
+    for cycle in range(4):
+        scheduler.arbitrate_banks(cycle)
+        assert granted(scheduler, cycle) == [cycle]
+
+
 # ------------------------------------------------------------------
 # Runner without pytest
 # ------------------------------------------------------------------
