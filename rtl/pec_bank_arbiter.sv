@@ -9,22 +9,18 @@ module pec_bank_arbiter #(
   input  logic            rst_n,
   input  logic [3:0]      fill_req_valid,
   input  logic [3:0][9:0] fill_req_addr,
-  input  logic [3:0][2:0] fill_req_thread,
   input  logic            store_write,
   input  logic [7:0]      store_row,
   output logic [3:0]      grant,
   output logic            bank_access,
   output logic [7:0]      bank_addr,
-  output logic            read_valid,
-  output logic [1:0]      read_engine,
-  output logic [2:0]      read_thread
+  output logic            read_valid
 );
 
   logic [3:0] request;
   logic [1:0] last_engine;
   logic [3:0] engine_grant;
   logic [1:0] winner;
-  logic [2:0] winner_thread;
   logic [7:0] winner_row;
 
   // ------------------------------------------------------------------
@@ -65,11 +61,9 @@ module pec_bank_arbiter #(
   // ------------------------------------------------------------------
 
   always_comb begin
-    winner_row    = '0;
-    winner_thread = '0;
+    winner_row = '0;
     for (int engine = 0; engine < 4; engine++) begin
-      winner_row    |= fill_req_addr[engine][9:2] & {8{engine_grant[engine]}};
-      winner_thread |= fill_req_thread[engine] & {3{engine_grant[engine]}};
+      winner_row |= fill_req_addr[engine][9:2] & {8{engine_grant[engine]}};
     end
   end
 
@@ -86,11 +80,6 @@ module pec_bank_arbiter #(
     end else begin
       read_valid <= |grant;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    read_engine <= winner;
-    read_thread <= winner_thread;
   end
 
 endmodule

@@ -21,11 +21,12 @@ module pec_refill_crossbar (
 );
 
   logic [3:0][3:0] bank_grant;
-  logic [3:0][1:0] read_engine;
-  logic [3:0][2:0] read_thread;
-  logic [3:0][3:0] return_next;
+  logic [3:0]      winner_ready;
+  logic [3:0][3:0] same_pair;
+  logic [3:0]      granted;
+  logic [3:0][1:0] granted_bank;
+  logic [3:0][2:0] granted_thread;
   logic [3:0][3:0] return_select;
-  logic [3:0][2:0] return_thread_next;
 
   // ------------------------------------------------------------------
   // Bank arbiters
@@ -35,26 +36,44 @@ module pec_refill_crossbar (
     pec_bank_arbiter #(
       .BANK (2'(bank))
     ) u_arbiter (
-      .clk             (clk),
-      .rst_n           (rst_n),
-      .fill_req_valid  (fill_req_valid),
-      .fill_req_addr   (fill_req_addr),
-      .fill_req_thread (fill_req_thread),
-      .store_write     (store_write[bank]),
-      .store_row       (store_row),
-      .grant           (bank_grant[bank]),
-      .bank_access     (bank_access[bank]),
-      .bank_addr       (bank_addr[bank]),
-      .read_valid      (read_valid[bank]),
-      .read_engine     (read_engine[bank]),
-      .read_thread     (read_thread[bank])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .fill_req_valid (fill_req_valid),
+      .fill_req_addr  (fill_req_addr),
+      .store_write    (store_write[bank]),
+      .store_row      (store_row),
+      .grant          (bank_grant[bank]),
+      .bank_access    (bank_access[bank]),
+      .bank_addr      (bank_addr[bank]),
+      .read_valid     (read_valid[bank])
     );
   end
 
   // A request names one bank, so at most one arbiter grants an engine.
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
-      fill_req_ready[engine] = bank_grant[0][engine] | bank_grant[1][engine] | bank_grant[2][engine] | bank_grant[3][engine];
+      winner_ready[engine] = bank_grant[0][engine] | bank_grant[1][engine] | bank_grant[2][engine] | bank_grant[3][engine];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Shared reads
+  // ------------------------------------------------------------------
+
+  // An engine that asks for the pair of a granted engine takes the same
+  // read. Engines that run the same code one cycle apart otherwise queue
+  // for every pair, and round robin keeps them in that order.
+  always_comb begin
+    for (int engine = 0; engine < 4; engine++) begin
+      for (int other = 0; other < 4; other++) begin
+        same_pair[engine][other] = fill_req_valid[engine] & (fill_req_addr[engine] == fill_req_addr[other]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int engine = 0; engine < 4; engine++) begin
+      fill_req_ready[engine] = winner_ready[engine] | (|(winner_ready & same_pair[engine]));
     end
   end
 
@@ -62,30 +81,27 @@ module pec_refill_crossbar (
   // Return select
   // ------------------------------------------------------------------
 
-  always_comb begin
-    for (int engine = 0; engine < 4; engine++) begin
-      return_thread_next[engine] = '0;
-      for (int bank = 0; bank < 4; bank++) begin
-        return_next[engine][bank] = read_valid[bank] & (read_engine[bank] == 2'(engine));
-        return_thread_next[engine] |= read_thread[bank] & {3{return_next[engine][bank]}};
-      end
-    end
-  end
-
+  // A grant returns two edges later from the bank that its pair names.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      granted        <= '0;
       return_select  <= '0;
       fill_rsp_valid <= '0;
     end else begin
+      granted <= fill_req_ready;
       for (int engine = 0; engine < 4; engine++) begin
-        return_select[engine]  <= return_next[engine];
-        fill_rsp_valid[engine] <= |return_next[engine];
+        return_select[engine]  <= {4{granted[engine]}} & (4'b0001 << granted_bank[engine]);
+        fill_rsp_valid[engine] <= granted[engine];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    fill_rsp_thread <= return_thread_next;
+    for (int engine = 0; engine < 4; engine++) begin
+      granted_bank[engine] <= fill_req_addr[engine][1:0];
+    end
+    granted_thread  <= fill_req_thread;
+    fill_rsp_thread <= granted_thread;
   end
 
   // ------------------------------------------------------------------
