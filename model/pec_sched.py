@@ -194,6 +194,7 @@ class Scheduler:
         self.resolutions = {}
         self.accepted = 0
         self.bank_conflicts = 0
+        self.same_pair_waits = 0
         self.merge_waits = 0
         self.trace = [] if trace else None
         self.starts = {}
@@ -295,6 +296,8 @@ class Scheduler:
             served += [number for number in others if pair_of[number] == pair_of[winner]]
         else:
             served.append(winner)
+        self.same_pair_waits += sum(1 for number in others
+                                    if number not in served and pair_of[number] == pair_of[winner])
         self.bank_pointers[bank] = (winner + 1) % ENGINES
         self.bank_reads[bank] = (pair_of[winner], cycle)
         return served
@@ -577,8 +580,47 @@ def policy_rows(cycles, seeds):
     return rows
 
 
+# Refill requests of the four engines on the bench workload, one line a cycle. A request is
+# thread and pair, and a star marks a grant.
+def bank_trace(bank_policy, start_cycle, first, count, cycles=20000):
+    scheduler = Scheduler(SyntheticLoop(), 6, start_cycle=start_cycle, bank_policy=bank_policy)
+    scheduler.run(first)
+    for _ in range(count):
+        registers = [engine.fill_register if engine.fill_register is not None
+                     and engine.fill_register["valid"] <= scheduler.cycle else None
+                     for engine in scheduler.engines]
+        cycle = scheduler.cycle
+        scheduler.step()
+        cells = []
+        for engine, register in zip(scheduler.engines, registers):
+            if register is None:
+                cells.append(" " * 16)
+                continue
+            mark = "*" if engine.fill_register is not register else " "
+            pair = register["pair"]
+            cells.append(f"t{register['thread']} p{pair:<4} b{pair % BANKS}{mark}".ljust(16))
+        print(f"{cycle:>6}  " + "  ".join(cells))
+    scheduler = Scheduler(SyntheticLoop(), 6, start_cycle=start_cycle, bank_policy=bank_policy)
+    scheduler.run(WARMUP)
+    issued = sum(scheduler.issued())
+    conflicts, same_pair = scheduler.bank_conflicts, scheduler.same_pair_waits
+    scheduler.run(cycles)
+    print(f"per cycle over {cycles} cycles after {WARMUP}: "
+          f"{(sum(scheduler.issued()) - issued) / cycles:.3f} issues, "
+          f"{(scheduler.bank_conflicts - conflicts) / cycles:.3f} requests waiting, "
+          f"{(scheduler.same_pair_waits - same_pair) / cycles:.3f} of them for the pair just granted")
+
+
 def main():
     arguments = sys.argv[1:]
+    if arguments and arguments[0] == "trace":
+        bank_policy = arguments[1] if len(arguments) > 1 else BANK_POLICY
+        order = arguments[2] if len(arguments) > 2 else "thread"
+        start_cycle = {"engine": engine_order, "thread": thread_order}[order]
+        first = int(arguments[3]) if len(arguments) > 3 else 3000
+        count = int(arguments[4]) if len(arguments) > 4 else 16
+        bank_trace(bank_policy, start_cycle, first, count)
+        return
     rows = table_rows
     if arguments and arguments[0] == "policies":
         rows = policy_rows
