@@ -680,7 +680,8 @@ module pec_cluster_tb;
         OP_START_SAMPLE: start_sample(int'(a[4:0]), longint'(b), longint'(c));
         OP_REFILL_LOOP: refill_loop(int'(a[4:0]));
         OP_WAIT_PROBE: wait_probe(int'(a[4:0]), int'(signed'(b)));
-        OP_HELD_SAMPLE: held_sample(int'(a[4:0]), int'(signed'(b)), longint'(c[63:32]), longint'(c[31:0]));
+        OP_HELD_SAMPLE: held_sample(int'(a[4:0]), int'(a[12:8]), int'(signed'(b)), longint'(c[63:32]),
+                                    longint'(c[31:0]));
         OP_REFILL_FIGURE: begin
           if (refill_loop_worst < 0)
             fail("refill loop not measured");
@@ -895,11 +896,13 @@ module pec_cluster_tb;
     while (cycle < target) @(negedge clk);
   endtask
 
-  // A start that arrives while a refill pair of the thread is in flight acts as a park,
-  // which completes only once that pair has landed. The pair's first instruction
-  // would have issued as it landed, at the probe's store issue, and from there the
-  // held start needs at least the latency of a start.
-  task automatic held_sample(int tag, int offset, longint held_beat, longint request);
+  // A start to a running thread acts as a park, which completes only once the
+  // thread's refill pairs have landed. The thread still runs in the cycle in which
+  // the start arrives, so a pair requested in that cycle counts. The first pair after
+  // the jump would have issued as it landed, at the probe's store issue, and from
+  // there the held start needs at least the latency of a start. The timing comes
+  // from the probe of a calibration thread of the same engine.
+  task automatic held_sample(int tag, int calibration, int offset, longint held_beat, longint request);
     longint earliest;
     longint seen;
     if (held_beat >= beat_cycle.size() || request >= accept_cycle[tag].size()) begin
@@ -907,13 +910,17 @@ module pec_cluster_tb;
                      request));
       return;
     end
-    if (beat_cycle[held_beat] + 2 != probe_anchor + probe_transfer[tag] + offset) begin
-      fail($sformatf("%s: held start reached the engine at edge %0d after the release, not %0d",
-                     thread_name(tag), beat_cycle[held_beat] + 2 - probe_anchor,
-                     probe_transfer[tag] + offset));
+    if (!probe_measured[calibration] || (calibration >> 3) != (tag >> 3)) begin
+      fail($sformatf("%s: no refill probe of its engine", thread_name(tag)));
       return;
     end
-    earliest = probe_store[tag] + start_latency[tag];
+    if (beat_cycle[held_beat] + 2 != probe_anchor + probe_transfer[calibration] + offset) begin
+      fail($sformatf("%s: held start reached the engine at edge %0d after the release, not %0d",
+                     thread_name(tag), beat_cycle[held_beat] + 2 - probe_anchor,
+                     probe_transfer[calibration] + offset));
+      return;
+    end
+    earliest = probe_store[calibration] + start_latency[calibration];
     seen = accept_cycle[tag][request] - probe_anchor;
     $display("NOTE %s: start at edge %0d of the refill, first store at the port at %0d, earliest %0d",
              thread_name(tag), offset, seen, earliest);

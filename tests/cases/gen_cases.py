@@ -693,7 +693,8 @@ def straight_line(rng, count, registers):
 # earlier reads the old word of a write accepted at edge k, a later one the new word.
 PROBE_RELEASE = 1
 PROBE_SWEEP = range(14)
-PROBE_HELD_OFFSETS = (-1, 0)
+PROBE_HELD_OFFSETS = (-2, -1, 0)
+PROBE_LEAD = 3
 PROBE_LOAD = 0x10C
 PROBE_OLD = 0x100
 PROBE_NEW = 0x104
@@ -708,61 +709,86 @@ def refill_probes(case, machine, origin):
     """Refill loop of a lone thread on every engine, then a start that arrives while the
     thread's refill pair is in flight: the held start must wait for that pair. The model
     has no timing, so the requests of the probes are listed here directly."""
+    blocks = {}
     for index, tag in enumerate(LONE_TAGS):
+        block = origin + 24 * index
+        lead = "    nop\n" * (2 * PROBE_LEAD)
+        case.load(block, f"{lead}    lw   t0, {PROBE_LOAD}(s0)\n    j    {(block + 16) * 4}\n", machine)
+        case.load(block + 16, f"    sw   x0, {PROBE_OLD}(s0)\n    ecall\n", machine)
+        case.load(block + 20, f"    sw   x0, {PROBE_HELD}(s0)\n    ecall\n", machine)
+        blocks[tag >> 3] = block
+    requests = {tag: machine.request_count(key_of(tag)) for tag in range(32)}
+
+    def expect(tag, request):
+        case.streams[tag].append(request)
+        requests[tag] += 1
+        return requests[tag] - 1
+
+    # The probe starts after the given number of pairs of no-operations, each of
+    # which moves its refills one entry along the engine's return queue.
+    def release(tag, lead=0):
         key = key_of(tag)
-        base = data_base(tag)
-        probe = origin + 16 * index
-        target = probe + 8
-        held = probe + 12
-        case.load(probe, f"    lw   t0, {PROBE_LOAD}(s0)\n    j    {target * 4}\n", machine)
-        case.load(target, f"    sw   x0, {PROBE_OLD}(s0)\n    ecall\n", machine)
-        case.load(held, f"    sw   x0, {PROBE_HELD}(s0)\n    ecall\n", machine)
-        old_word = beats_load(target, assemble(f"    sw   x0, {PROBE_OLD}(s0)\n", target))
-        new_word = beats_load(target, assemble(f"    sw   x0, {PROBE_NEW}(s0)\n", target))
-        requests = machine.request_count(key)
-        load = Request(0, 2, base + PROBE_LOAD, 0)
+        case.hold(tag, True)
+        start = beats_sent(case)
+        case.beats(beats_start(*key, blocks[key[0]] + 2 * (PROBE_LEAD - lead)))
+        case.op(OP_WAIT_OWED, a=tag)
+        case.wait(20)
+        case.hold(tag, False, PROBE_RELEASE)
+        case.op(OP_PROBE_ANCHOR, a=tag)
+        first = expect(tag, (ENTRY_REQUEST, 0, Request(0, 2, data_base(tag) + PROBE_LOAD, 0)))
+        return start, first
 
-        def release():
-            nonlocal requests
-            case.hold(tag, True)
-            start = beats_sent(case)
-            case.beats(beats_start(*key, probe))
-            case.op(OP_WAIT_OWED, a=tag)
-            case.wait(20)
-            case.hold(tag, False, PROBE_RELEASE)
-            case.op(OP_PROBE_ANCHOR, a=tag)
-            case.streams[tag].append((ENTRY_REQUEST, 0, load))
-            requests += 1
-            return start, requests - 1
+    # The start reaches the engine one edge before the first refill request after the
+    # jump is loaded, at that edge, or at the edge at which the request transfers. At
+    # the first offset that request is the only pair in flight when the park could
+    # complete.
+    def held_start(tag, calibration, offset, lead=0):
+        release(tag, lead)
+        case.op(OP_WAIT_PROBE, a=calibration, b=offset & 0xFFFFFFFF)
+        held_beat = beats_sent(case)
+        case.beats(beats_start(*key_of(tag), blocks[tag >> 3] + 20))
+        request = expect(tag, (ENTRY_REQUEST, 0, Request(1, 2, data_base(tag) + PROBE_HELD, 0)))
+        case.wait_sync()
+        case.op(OP_HELD_SAMPLE, a=tag | (calibration << 8), b=offset & 0xFFFFFFFF,
+                c=(held_beat << 32) | request)
 
-        case.op(OP_WAIT_CONFIG)
+    case.op(OP_WAIT_CONFIG)
+    for tag in LONE_TAGS:
+        block = blocks[tag >> 3]
+        old_word = beats_load(block + 16, assemble(f"    sw   x0, {PROBE_OLD}(s0)\n", block + 16))
+        new_word = beats_load(block + 16, assemble(f"    sw   x0, {PROBE_NEW}(s0)\n", block + 16))
         for delay in PROBE_SWEEP:
-            start, first = release()
+            start, first = release(tag)
             if delay:
                 case.wait(delay)
             data_beat = beats_sent(case) + 1
             case.beats(new_word)
-            case.streams[tag].append((ENTRY_CHOICE, 0, Request(1, 2, base + PROBE_OLD, base + PROBE_NEW)))
-            requests += 1
+            choice = Request(1, 2, data_base(tag) + PROBE_OLD, data_base(tag) + PROBE_NEW)
+            request = expect(tag, (ENTRY_CHOICE, 0, choice))
             case.wait_sync()
-            case.op(OP_REFILL_SAMPLE, a=tag, b=data_beat, c=requests - 1)
+            case.op(OP_REFILL_SAMPLE, a=tag, b=data_beat, c=request)
             case.op(OP_START_SAMPLE, a=tag, b=start, c=first)
             case.beats(old_word)
             case.op(OP_WAIT_CONFIG)
         case.op(OP_REFILL_LOOP, a=tag)
-
-        # the start reaches the engine at the edge that loads the first refill request
-        # after the jump, or at the edge at which that request transfers
         for offset in PROBE_HELD_OFFSETS:
-            release()
-            case.op(OP_WAIT_PROBE, a=tag, b=offset & 0xFFFFFFFF)
-            held_beat = beats_sent(case)
-            case.beats(beats_start(*key, held))
-            case.streams[tag].append((ENTRY_REQUEST, 0, Request(1, 2, base + PROBE_HELD, 0)))
-            requests += 1
-            case.wait_sync()
-            case.op(OP_HELD_SAMPLE, a=tag, b=offset & 0xFFFFFFFF, c=(held_beat << 32) | (requests - 1))
+            held_start(tag, tag, offset)
     case.op(OP_REFILL_FIGURE)
+
+    # A park may complete only when the thread's last pair has left whichever entry
+    # of the return queue it took. A reset empties the queues, so after it the
+    # lead alone sets the entry, and every thread meets every entry.
+    entries, _ = stubs(case, origin + 24 * len(LONE_TAGS), (blocks[0] + 21) * 4, range(32), machine)
+    start_all(case, machine, entries)
+    machine.run()
+    case.expect(machine.take())
+    case.wait_sync()
+    for lead in range(PROBE_LEAD + 1):
+        for thread in range(8):
+            case.cut()
+            case.op(OP_RESET, a=6, b=370)
+            for engine, calibration in enumerate(LONE_TAGS):
+                held_start(tag_of(engine, thread), calibration, PROBE_HELD_OFFSETS[0], lead)
 
 
 def gen_lone():
