@@ -314,6 +314,111 @@ A commanded park stops issue in the cycle after the engine receives it.
 Instructions issued before that complete, so which instruction of the thread is
 the last to issue depends on timing. The testbench must not depend on it.
 
+6.3 Thread pick
+---------------
+
+Each engine issues at most one instruction per cycle. A thread is ready in a
+cycle when it is running, has no response outstanding, waits for no branch to
+resolve and holds at least one instruction in its prefetch buffer. The engine
+prepares readiness one cycle ahead, from the responses, branch resolutions and
+refill pairs of the cycle before.
+
+The current thread issues in every cycle in which it is ready until it reaches
+a swap point, which is an external load or store, a JAL, JALR or branch, an
+instruction that parks the thread, or the last instruction in the thread's
+prefetch buffer. In the next cycle the first ready thread in round robin after
+it issues. The thread that swapped is not picked in that cycle, even when it is
+ready again. A local load that waits for a local store (section 8) keeps its
+thread current, and no thread issues in that cycle.
+
+The engine ECO for thread 0, the link-event handler, changes the pick by the
+rules below. The ECO is applied to the routed engine from a patch to a copy of
+the RTL (*pec_cluster integration notes*, section 8). The frozen RTL
+(*pec_cluster specification*, section 14) picks by round robin alone.
+
+1. Thread 0 issues in every cycle in which it is ready, ahead of the current
+   thread and of the round robin.
+2. In the cycle after thread 0 issues a swap point it is not picked, as any
+   thread that swaps.
+3. Threads 1 to 7 issue only in cycles in which thread 0 does not. Among them
+   the round robin goes on unchanged. A thread that thread 0 displaced before
+   its swap point issues again as soon as thread 0 leaves, and the rotation
+   continues after it.
+4. A local load of thread 0 that waits for a local store keeps thread 0
+   picked, and no thread issues in that cycle.
+
+Rule 2 matters only when thread 0 is ready again in the cycle right after its
+own swap. That happens when it issues the last instruction in its buffer in the
+cycle in which its next pair lands, and thread 0 then issues one cycle later.
+The readiness that the engine prepares in the swap cycle does not yet reflect
+the swapping instruction, and the swap decode arrives too late in that cycle to
+correct it, so the ECO keeps the rule of the frozen RTL here.
+
+Because readiness is prepared one cycle ahead, thread 0 issues in the first
+cycle in which it is ready. The table below gives that cycle for each event
+that makes thread 0 ready, without refill contention. Cycles are counted as in
+*pec_cluster specification*, section 6.2, and edges *t* and *k* are rising
+edges of ``clk`` at the cluster ports.
+
+=========================================================  ================================
+Event of thread 0                                          Next issue of thread 0
+=========================================================  ================================
+response with status 0 sampled by the cluster at edge *t*  cycle *t*\+2
+start packet to parked thread 0 accepted at edge *k*       cycle *k*\+7
+taken transfer issued in cycle *c*                         cycle *c*\+7
+branch not taken issued in cycle *c*                       cycle *c*\+3
+last buffered instruction issued in cycle *c*              cycle *c*\+2 at the earliest
+=========================================================  ================================
+
+Refills of other threads can delay the first pair after a start or a taken
+transfer, and with it the cycle in which thread 0 becomes ready, but not its
+pick once it is ready.
+
+At the ports, an external load or store that thread 0 issues in cycle *i* is
+transferred at edge *i*\+5 at the earliest. It transfers at exactly that edge
+when ``mem_req_ready`` is high, no other thread of its engine has an external
+request waiting and no other engine presents one. Under these conditions a load
+of thread 0 that directly follows the response to its previous load is
+transferred at edge *t*\+7, and a load that is the first instruction of a start
+at edge *k*\+12, whatever else threads 1 to 7 of the engine execute. Without
+the ECO the same load waits until the current thread reaches a swap point.
+
+Thread 0 leaves the pick only at a swap point. The table below gives the cycles
+that each swap point leaves to threads 1 to 7 before thread 0 is ready again,
+without contention.
+
+==========================================  ===============================================
+Swap point of thread 0                      Cycles left to threads 1 to 7
+==========================================  ===============================================
+external load or store                      the round trip less one, 45 with the 46-cycle
+                                            round trip (*pec_cluster specification*,
+                                            section 11)
+taken transfer                              6
+branch not taken                            2
+last instruction in the buffer              1, or more until its next pair lands
+ECALL, EBREAK, illegal instruction, park    all, until thread 0 is started again
+==========================================  ===============================================
+
+A thread 0 that issues *n* instructions between swap points that each leave *r*
+cycles therefore takes at most *n* of every *n* + *r* cycles. With the mix of
+the bench workload, an external reference every eight instructions, that is 8
+of every 53 cycles. In a loop of *n* instructions closed by a taken branch and
+without external references it is *n* of every *n* + 6. A thread 0 that reaches
+no swap point takes every cycle, and threads 1 to 7 do not issue until it does.
+The frozen RTL treats any thread in such code the same way, because the current
+thread keeps the pick while it is ready. Firmware must therefore keep the runs
+of thread 0 between swap points short, and thread 0 must not wait in a loop for
+work that threads 1 to 7 are to do. A ready thread among 1 to 7 waits for the
+turns of the ready threads ahead of it in the rotation, as in the frozen RTL,
+and in addition for the cycles that thread 0 takes in between.
+
+The swap still costs no cycle, and a cycle stays unused only when no thread
+that may issue is ready, as in the frozen RTL. The ECO changes which thread
+issues, and changes throughput only through the changed interleaving of the
+threads' references and refills. The throughput and the waits measured on the
+reference model, with and without the ECO, are given in *pec_cluster reference
+model*, section 5.
+
 
 7. Configuration packets
 ========================
@@ -435,7 +540,8 @@ requests meet on one address or resource.
      - The rules of section 6.2, in order of arrival.
    * - Ready threads of one engine
      - Picked by round robin after the current thread, order free at the
-       ports.
+       ports. With the thread-0 ECO, thread 0 is picked first in every cycle
+       in which it is ready, with the timing of section 6.3.
 
 9. Reset and drain window
 =========================
