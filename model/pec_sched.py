@@ -173,7 +173,7 @@ class Engine:
 
 class Scheduler:
     def __init__(self, workload, depth=6, memory_ready=None, start_cycle=None, trace=False,
-                 bank_policy=BANK_POLICY):
+                 bank_policy=BANK_POLICY, thread0_priority=False):
         if depth < 2 or depth % 2:
             raise ValueError("PREFETCH_DEPTH must be even and at least 2")
         if bank_policy not in BANK_POLICIES:
@@ -181,6 +181,7 @@ class Scheduler:
         self.bank_policy = bank_policy
         self.workload = workload
         self.depth = depth
+        self.thread0_priority = thread0_priority
         self.memory_ready = memory_ready if memory_ready is not None else (lambda cycle: True)
         self.engines = [Engine(number, depth) for number in range(ENGINES)]
         self.cycle = 0
@@ -343,17 +344,31 @@ class Scheduler:
     # Issue
     # --------------------------------------------------------------
 
-    # The cycle after a swap excludes the swapping thread even if it is ready again.
+    # The cycle after a swap excludes the swapping thread even if it is ready again. With
+    # thread-0 priority, thread 0 wins every other pick in which it is ready, and the round
+    # robin turns over threads 1 to 7 from the place where thread 0 interrupted it.
     def pick(self, engine, cycle):
-        current = engine.threads[engine.current]
-        if not engine.swapped and current.ready(cycle):
-            return current
+        current, swapped, issued_last = engine.current, engine.swapped, engine.issued_last
+        if self.thread0_priority:
+            own_swap = current == 0 and swapped and issued_last
+            if current == 0:
+                current, swapped = getattr(engine, "rotation", (0, True))
+                issued_last = False
+            else:
+                engine.rotation = (current, swapped)
+            if engine.threads[0].ready(cycle) and not own_swap:
+                return engine.threads[0]
+        thread = engine.threads[current]
+        if not swapped and thread.ready(cycle) and not (self.thread0_priority and current == 0):
+            return thread
         for offset in range(1, THREADS + 1):
-            thread = engine.threads[(engine.current + offset) % THREADS]
-            if offset == THREADS and engine.issued_last:
+            number = (current + offset) % THREADS
+            if offset == THREADS and issued_last:
                 break
-            if thread.ready(cycle):
-                return thread
+            if self.thread0_priority and number == 0:
+                continue
+            if engine.threads[number].ready(cycle):
+                return engine.threads[number]
         return None
 
     def park(self, engine, thread):

@@ -800,6 +800,83 @@ def test_sched_round_robin_grants_one_engine_a_bank():
 
 
 # ------------------------------------------------------------------
+# Thread-0 priority
+# ------------------------------------------------------------------
+
+THREAD0_EVENTS = """
+    li   s0, 0x1000
+    lw   t0, 0(s0)
+    addi t1, t1, 1
+    lw   t0, 4(s0)
+    j    next
+    nop
+next:
+    beq  zero, zero, last
+    nop
+last:
+    bne  zero, zero, last
+    lw   t0, 8(s0)
+    addi t1, t1, 1
+    ecall
+"""
+
+THREAD0_LOOP = """
+    li   s0, 0x1000
+loop:
+    lw   t0, 0(s0)
+    addi t1, t1, 1
+    addi t2, t2, 1
+    j    loop
+"""
+
+
+def thread0_trace(text, priority, others=True, first_start=0, cycles=3000):
+    """Thread 0 runs the text. Threads 1 to 7 run ALU loops of different lengths, which
+    keep them ready apart from their own jumps."""
+    cluster = Cluster()
+    cluster.load(0, pec_asm.assemble(text))
+    cluster.start(0, 0, 0)
+    for thread in range(1, 8) if others else ():
+        origin = 256 * thread
+        body = "\n".join(["    addi a0, a0, 1"] * (3 * thread + 5))
+        cluster.load(origin, pec_asm.assemble(f"spin:\n{body}\n    j    spin\n", origin))
+        cluster.start(0, thread, origin)
+    scheduler = pec_sched.Scheduler(pec_sched.Program(cluster), 6, trace=True,
+                                    thread0_priority=priority,
+                                    start_cycle=lambda engine, thread: first_start if thread == 0 else 0)
+    scheduler.run(cycles)
+    return scheduler.trace
+
+
+def gaps(cycles):
+    return [later - earlier for earlier, later in zip(cycles, cycles[1:])]
+
+
+def test_sched_thread0_picked_when_ready():
+    def issues(priority, others):
+        trace = thread0_trace(THREAD0_EVENTS, priority, others, first_start=200)
+        return [entry[0] for entry in trace if entry[2] == 0]
+
+    alone = issues(False, others=False)
+    ruled = issues(True, others=True)
+    plain = issues(False, others=True)
+    assert len(alone) == len(ruled) == len(plain) == 11
+    # start, load return, taken jump, taken branch, branch not taken, load return
+    assert ruled[0] == alone[0] == 204
+    assert gaps(ruled)[2:] == gaps(alone)[2:] == [46, 1, 46, 6, 6, 3, 46, 1]
+    assert gaps(plain)[2:] != gaps(alone)[2:]
+
+
+def test_sched_thread0_others_keep_round_robin():
+    trace = thread0_trace(THREAD0_LOOP, True)
+    assert sum(1 for entry in trace if entry[2] == 0) > 40
+    others = [entry[2] for entry in trace if entry[2] != 0]
+    turns = [thread for index, thread in enumerate(others) if index == 0 or others[index - 1] != thread]
+    assert len(turns) > 200
+    assert all(later == earlier % 7 + 1 for earlier, later in zip(turns, turns[1:])), turns
+
+
+# ------------------------------------------------------------------
 # Runner without pytest
 # ------------------------------------------------------------------
 
