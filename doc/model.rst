@@ -12,8 +12,9 @@ instruction at a time and records every external request of every thread in prog
 testbench compares the cluster's memory requests and the final memory contents against it. The
 scheduler (``model/pec_sched.py``) adds the timing of one engine and of the shared top at cycle
 level, and gives the instructions per cycle that the throughput target is checked against. A small
-RV32I assembler (``model/pec_asm.py``) builds test programs for both. All three use the Python 3.11
-standard library only.
+RV32I assembler (``model/pec_asm.py``) builds test programs for both, and ``model/pec_thread0.py``
+measures the pick of the thread-0 ECO (section 5). All of them use the Python 3.11 standard library
+only.
 
 2. Architectural model
 ----------------------
@@ -164,7 +165,51 @@ that pattern under round-robin arbitration. The testbench must therefore start i
 threads in engine order, and a throughput figure from another order is not comparable with this
 table.
 
-5. Assumptions and omissions
+5. Thread-0 priority
+--------------------
+
+``Scheduler(..., thread0_priority=True)`` applies the pick of the thread-0 ECO
+(*pec_cluster interface*, section 6.3). Thread 0 is picked in every cycle in which it is ready,
+except in the cycle after its own swap, and the round robin over threads 1 to 7 resumes from the
+thread that thread 0 displaced. The option is off by default, which is the frozen RTL.
+
+The table below was produced by ``python3 model/pec_thread0.py`` (depth 6, shared bank reads,
+20,000 cycles after 2,000 cycles of warm-up). Thread 0 is the share of thread 0 in the
+instructions issued. The waits are the longest runs of cycles in which a thread was ready and not
+picked, the largest over the four engines (and over the eight phase sets), for threads 1 to 7 and
+for thread 0. In the last two cases thread 0 runs its own code and threads 1 to 7 the bench loop.
+Its code is a 32-word loop that ends in a taken jump and makes no external reference, or
+straight-line ALU code.
+
+=========================== ==== ============================= ===== ==== ======== ====== ======
+Case                        Rule IPC of engines 0 to 3         Mean  MIPS Thread 0 Wait   Wait
+                                                                                   1 to 7 0
+=========================== ==== ============================= ===== ==== ======== ====== ======
+Bench, engine-order start   off  0.945 0.948 0.948 0.947       0.947 505  0.125    56     56
+Bench, engine-order start   on   0.948 0.956 0.958 0.954       0.954 509  0.152    64     1
+Bench, thread-order start   off  0.948 0.945 0.951 0.953       0.949 506  0.125    52     54
+Bench, thread-order start   on   0.948 0.950 0.949 0.955       0.950 507  0.153    58     1
+Bench, 8 random phases      off  0.947 0.946 0.945 0.944       0.946 504  0.125    56     56
+Bench, 8 random phases      on   0.951 0.954 0.952 0.953       0.952 508  0.152    63     1
+Bench as RV32I code         off  0.953 0.940 0.943 0.945       0.945 504  0.124    56     56
+Bench as RV32I code         on   0.953 0.952 0.951 0.951       0.952 508  0.153    59     1
+Thread 0 loop, no loads     off  0.994 0.994 0.995 0.995       0.994 530  0.364    80     56
+Thread 0 loop, no loads     on   1.000 1.000 1.000 1.000       1.000 533  0.770    272    1
+Thread 0 straight line      off  1.000 1.000 1.000 1.000       1.000 533  1.000    21,724 0
+Thread 0 straight line      on   1.000 1.000 1.000 1.000       1.000 533  1.000    21,975 0
+=========================== ==== ============================= ===== ==== ======== ====== ======
+
+On the bench workload the rule raises the throughput slightly in every start order and keeps it
+above the gate. Thread 0 takes about 15% of the issue slots instead of 12.5%, because it no
+longer waits for a pick, and its longest wait falls to the one cycle after its own swap. The
+longest wait of threads 1 to 7 grows from 56 to at most 64 cycles. A thread 0 that loops without
+external references takes 77% of the issue slots, and threads 1 to 7 then wait up to 272 cycles.
+A thread 0 in straight-line code keeps the pick with or without the rule, because it never
+reaches a swap point, and threads 1 to 7 wait for the whole run. The bounds in terms of thread
+0's own code are derived in *pec_cluster interface*, section 6.3.
+
+
+6. Assumptions and omissions
 ----------------------------
 
 The model leaves out the following:
@@ -182,7 +227,7 @@ The split of the 46-cycle round trip into four cycles before acceptance and two 
 is the model's own. The throughput depends only on the total, apart from where merge contention
 falls.
 
-6. Tests
+7. Tests
 --------
 
 ``python3 model/test_model.py`` runs the unit tests, and ``python3 -m pytest model -q`` runs the
@@ -190,3 +235,10 @@ same tests where pytest is installed. They cover every RV32I instruction, sign e
 ``x0``, target wrap, misaligned and illegal parks, the local-memory window, error status, the
 configuration packet cases of the specification, command ordering, the scheduler's latencies,
 the lone-thread rates and the gate at depth 6 with engine-order start.
+
+Two tests cover the thread-0 option. With seven threads running ALU loops, thread 0 issues after
+a start, a load return, a taken jump and a taken and a not-taken branch at the same latencies as
+when it runs alone, which it does not without the option. With thread 0 interrupting them,
+threads 1 to 7 take their turns strictly in rotation. Each was seen to fail once on a copy of the
+scheduler, the first with the option ignored and the second with a pick that restarts the
+rotation at thread 1 after thread 0.
