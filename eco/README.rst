@@ -1,0 +1,157 @@
+.. ------------------------------------------------------------------
+.. README.rst  RTL patches of the engine ECO
+..
+.. Applied to a copy of rtl/ under build/, never to rtl/ itself:
+..   rm -rf build/eco && mkdir -p build/eco && cp -r rtl build/eco/rtl
+..   patch -p1 -d build/eco < eco/engine_thread0.patch
+.. ------------------------------------------------------------------
+
+==================
+Engine ECO patches
+==================
+
+1. Design
+=========
+
+The engine (``pec_engine``) is signed off and its RTL is frozen, so ``make``
+rebuilds the closed engine database from ``rtl/`` as it stands. The thread-0
+priority ECO (*pec_cluster integration notes*, section 8) changes the engine's
+function. Its RTL change is kept here as a patch, which the build applies to a
+copy of ``rtl/`` under ``build/``, never to ``rtl/``. The patched copy is the
+reference of the ECO on the routed engine.
+
+The patch is listed below.
+
+========================  ====================  ==============================================
+Patch                     File changed          Change
+========================  ====================  ==============================================
+``engine_thread0.patch``  ``rtl/pec_issue.sv``  thread 0 wins the thread pick whenever it is
+                                                ready
+========================  ====================  ==============================================
+
+The patch is a unified diff with the paths ``a/rtl/pec_issue.sv`` and
+``b/rtl/pec_issue.sv``. It applies with ``patch -p1`` in the folder that holds
+the copy of ``rtl/``, by the commands in the banner of this file. It was made
+with ``diff -u`` of an edited copy against ``rtl/`` of commit ``0f45adc``,
+whose engine files are those of the frozen RTL.
+
+
+2. Thread-0 priority
+====================
+
+The rule is specified in *pec_cluster interface*, section 6.3. Thread 0 issues
+in every cycle in which it is ready, except in the cycle after its own swap, and
+threads 1 to 7 keep their round-robin order among themselves. The frozen engine
+prepares two candidates, keep and swap, one cycle ahead, and the registered
+swap decode of the previous issue selects between them (*pec_cluster
+specification*, section 6.6). The patch adds thread 0 as a third candidate ahead
+of both, for which that section keeps 0.5 ns of the swap path. The changes are
+listed below.
+
+==================================  ==========================================================
+Logic                               Change
+==================================  ==========================================================
+``thread0_q``                       new register, set when thread 0 is ready in the next
+                                    cycle, except after an issue of a swap point by thread 0
+current thread and valid            ``thread0_q`` selects thread 0 ahead of the keep and swap
+                                    candidates, one gate more on the swap path
+round-robin readiness               bit 0 cleared in the four readiness vectors, so both
+                                    candidates turn over threads 1 to 7 only
+candidate update                    follows the round-robin candidate, which does not issue
+                                    while thread 0 is selected and so keeps its place
+registered swap bit                 not set by an issue of thread 0, so the keep candidate
+                                    resumes when thread 0 leaves
+pop offered to the refill           the bit of thread 0 while it is selected and no bit of a
+(``free_keep``, ``free_swap``)      candidate, because a pop counted for a candidate that does
+                                    not issue would let a full buffer request one pair too many
+read enable                         also set when thread 0 is selected
+==================================  ==========================================================
+
+``pec_thread_pick`` is not changed. With request bit 0 cleared in front of it,
+it makes the same round-robin pick over threads 1 to 7.
+
+A smaller change gives thread 0 priority inside ``pec_thread_pick`` and lets it
+displace the current thread, with no new register. The rotation then restarts
+at thread 1 each time thread 0 leaves, so threads 1 to 7 lose their order and
+the low-numbered ones can starve the others. It was simulated in the
+``workload``, ``swap`` and ``local`` runs and not kept.
+
+
+3. Checks
+=========
+
+The checks below were run on an export of commit ``f30a4d3``, with the patch
+applied by the commands in the banner to a copy of its ``rtl/`` in a folder
+under ``build/``, called ``COPY`` in the table. Synthesis was run at commit
+``0f45adc``, which has the same engine files.
+
+=================================  ==========================================  ===========================
+Check                              Command                                     Result
+=================================  ==========================================  ===========================
+patch on a clean copy              ``patch -p1 -d COPY``, then ``-R``          applies and reverses
+                                   ``--dry-run`` on the result
+lint of the engine                 ``verilator --lint-only -Wall -Wno-fatal``  no error, the same
+                                   ``--top-module pec_engine``, the engine's   warnings as the frozen
+                                   files from ``COPY/rtl``, the kit's models   RTL
+testbench                          ``make sim SIM_RTL_FILES="COPY/rtl/*.sv"``  10 of 11 runs pass,
+                                                                               ``local`` fails (section 4)
+testbench, four-state simulator    the four-state target of ``tools/sim.mk``,  the same results
+                                   same files
+four-state run after reset         ``make xcheck XCHECK_LEVELS=rtl``           PASS
+                                   ``CHECK_RTL="COPY/rtl/*.sv"``
+model tests                        ``python3 model/test_model.py``             48 passed
+synthesis of the engine            ``make synth ENGINE_RTL=...`` with the      12,876 cells and 3,447
+                                   engine's files from ``COPY/rtl``            registers, against 12,864
+                                                                               and 3,446 frozen
+=================================  ==========================================  ===========================
+
+The ``FIGURE`` lines of the testbench runs are listed below, from ``make sim``
+on the frozen RTL and on the patched copy. The ``workload`` run measures three
+start orders and reports the lowest as ``FIGURE mips``.
+
+=============================  ==========  =======
+FIGURE                         Frozen RTL  Patched
+=============================  ==========  =======
+``mips_engine_order``          511.6       514.7
+``mips_thread_order``          517.9       515.2
+``mips_random_phase``          512.0       513.1
+``mips``                       511.6       513.1
+``workload_start_ns``          7327.5      7672.5
+``workload_end_ns``            67327.5     67672.5
+``idle_start_ns``              1567.5      1567.5
+``idle_end_ns``                24067.5     24067.5
+``lone_ipc`` of each engine    1.000       1.000
+``refill_loop_cycles``         3           3
+=============================  ==========  =======
+
+A directed run written for this check and not kept started thread 0 of engine
+0 with twelve external loads in a row while threads 1 to 7 ran ALU loops, with
+memory answering after 40 cycles. With the patch the loads were transferred 47
+cycles apart, at edge *t*\+7 after each response, against 108 to 138 cycles
+with the frozen RTL. A load as the first instruction of a start was transferred
+at edge *k*\+12 after the start packet. Both agree with *pec_cluster
+interface*, section 6.3.
+
+The synthesis estimate of the patched engine has a worst slack of -0.429 ns,
+from ``fill_rsp_valid`` to the keep candidate register, against -0.410 ns on a
+request-slot path for the frozen RTL. Synthesis rebuilt the fan-out of
+``fill_rsp_valid`` as a chain of six inverters there. The logic behind the
+strobe grew by about one gate. The swap path to the register-file addresses
+kept its slack in a timing run of both netlists without wires (4.28 ns patched,
+4.26 ns frozen). The timing that decides is that of the routed engine after
+the ECO, which has not been run.
+
+
+4. Open items
+=============
+
+- The ``local`` run stops at its watchdog of 60,000 cycles. In its third phase
+  thread 0 of each engine loops in 34 instructions of ALU code per taken jump
+  while threads 1 to 7 wait for returns. Under the rule thread 0 takes about 34
+  of every 40 cycles, and the run needs 64,525 cycles instead of 28,789. With
+  the watchdog raised to 400,000 in a copy of the case file that is not kept,
+  the run passes with 1,951 requests and 355 memory words compared. The case
+  file belongs to the testbench and is not changed here.
+- Not done: the testbench's directed thread-0 run, the ECO on the routed
+  engine, equivalence of its netlist with the patched copy, scan stitching of
+  ``thread0_q``, timing, and the sign-off of the ECO.
