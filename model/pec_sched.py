@@ -38,13 +38,16 @@ SWAP_KINDS = (KIND_EXTERNAL, KIND_TRANSFER, KIND_SYSTEM, KIND_ILLEGAL)
 
 # policy              grants of one bank in one cycle
 # round robin         one engine, rotating after the engine granted last
-# shared              the round-robin winner and every engine that asks for its pair
+# shared              the round-robin winner and the engines after it in the rotation that
+#                     ask for its pair, up to the first engine that asks for another pair
+# shared by all       the round-robin winner and every engine that asks for its pair
 # reuse               round robin, and one engine that asks for the pair read in the
 #                     previous cycle, served from that read without a bank access
-# shared and reuse    both of the above
+# shared and reuse    shared by all, and reuse
 # random priority     one engine, the rotation starts where an LFSR points
 # The RTL shares reads. The other policies are kept for comparison.
-BANK_POLICIES = ("round robin", "shared", "reuse", "shared and reuse", "random priority")
+BANK_POLICIES = ("round robin", "shared", "shared by all", "reuse", "shared and reuse",
+                 "random priority")
 BANK_POLICY   = "shared"
 
 LFSR_SEED = 0x01
@@ -293,7 +296,12 @@ class Scheduler:
         if not others:
             return served
         winner = others[0]
-        if self.bank_policy in ("shared", "shared and reuse"):
+        if self.bank_policy == "shared":
+            for number in others:
+                if pair_of[number] != pair_of[winner]:
+                    break
+                served.append(number)
+        elif self.bank_policy in ("shared by all", "shared and reuse"):
             served += [number for number in others if pair_of[number] == pair_of[winner]]
         else:
             served.append(winner)

@@ -777,7 +777,9 @@ def granted(scheduler, cycle=0):
     return sorted(number for number, _ in scheduler.landings.get(cycle + pec_sched.GRANT_TO_LAND, []))
 
 
-def test_sched_shared_read_grants_every_engine_of_the_pair():
+# Pairs 5 and 9 lie in bank 1. A shared read serves the winner and the engines after it in
+# the rotation up to the first that asks for another pair.
+def test_sched_shared_read_grants_the_engines_behind_the_winner():
     scheduler = pec_sched.Scheduler(pec_sched.StraightLine(), 6, bank_policy="shared")
     scheduler.bank_pointers[1] = 2
     for engine, pair in ((0, 5), (1, 9), (2, 5), (3, 5)):
@@ -788,6 +790,21 @@ def test_sched_shared_read_grants_every_engine_of_the_pair():
     assert scheduler.bank_pointers[1] == 3
     scheduler.arbitrate_banks(1)
     assert granted(scheduler, 1) == [1]
+
+    scheduler = pec_sched.Scheduler(pec_sched.StraightLine(), 6, bank_policy="shared")
+    for engine, pair in ((0, 5), (1, 9), (2, 5), (3, 5)):
+        fill(scheduler, engine, pair)
+    for cycle, expected in ((0, [0]), (1, [1]), (2, [2, 3])):
+        scheduler.arbitrate_banks(cycle)
+        assert granted(scheduler, cycle) == expected
+
+
+def test_sched_shared_by_all_grants_every_engine_of_the_pair():
+    scheduler = pec_sched.Scheduler(pec_sched.StraightLine(), 6, bank_policy="shared by all")
+    for engine, pair in ((0, 5), (1, 9), (2, 5), (3, 5)):
+        fill(scheduler, engine, pair)
+    scheduler.arbitrate_banks(0)
+    assert granted(scheduler) == [0, 2, 3]
 
 
 def test_sched_round_robin_grants_one_engine_a_bank():
