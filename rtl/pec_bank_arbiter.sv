@@ -9,6 +9,7 @@ module pec_bank_arbiter #(
   input  logic            rst_n,
   input  logic [3:0]      fill_req_valid,
   input  logic [3:0][9:0] fill_req_addr,
+  input  logic [3:0][3:0] same_row,
   input  logic            store_write,
   input  logic [7:0]      store_row,
   output logic [3:0]      grant,
@@ -17,11 +18,13 @@ module pec_bank_arbiter #(
   output logic            read_valid
 );
 
-  logic [3:0] request;
-  logic [1:0] last_engine;
-  logic [3:0] engine_grant;
-  logic [1:0] winner;
-  logic [7:0] winner_row;
+  logic [3:0]      request;
+  logic [1:0]      last_engine;
+  logic [3:0]      engine_grant;
+  logic [3:0][1:0] position;
+  logic [3:0]      shared_grant;
+  logic [1:0]      winner;
+  logic [7:0]      winner_row;
 
   // ------------------------------------------------------------------
   // Round robin
@@ -44,8 +47,34 @@ module pec_bank_arbiter #(
     end
   end
 
+  // ------------------------------------------------------------------
+  // Shared reads
+  // ------------------------------------------------------------------
+
+  // Rotation position, 0 for the engine just after the last granted one
+  always_comb begin
+    for (int engine = 0; engine < 4; engine++) begin
+      position[engine] = 2'(engine) - last_engine - 2'd1;
+    end
+  end
+
+  // An engine is granted when no engine ahead of it in the rotation asks
+  // for another row, so the winner and the engines behind it that ask for
+  // its pair share one read. Engines that run the same code one cycle
+  // apart would otherwise queue for every pair and stay in that order.
+  always_comb begin
+    for (int engine = 0; engine < 4; engine++) begin
+      shared_grant[engine] = request[engine];
+      for (int other = 0; other < 4; other++) begin
+        if ((position[other] < position[engine]) && request[other] && !same_row[engine][other]) begin
+          shared_grant[engine] = 1'b0;
+        end
+      end
+    end
+  end
+
   // A configuration write takes the bank for its cycle.
-  assign grant  = engine_grant & {4{~store_write}};
+  assign grant  = shared_grant & {4{~store_write}};
   assign winner = {engine_grant[3] | engine_grant[2], engine_grant[3] | engine_grant[1]};
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -20,9 +20,8 @@ module pec_refill_crossbar (
   input  logic [3:0][63:0] read_data
 );
 
+  logic [3:0][3:0] same_row;
   logic [3:0][3:0] bank_grant;
-  logic [3:0]      winner_ready;
-  logic [3:0][3:0] same_pair;
   logic [3:0]      granted;
   logic [3:0][1:0] granted_bank;
   logic [3:0][2:0] granted_thread;
@@ -32,6 +31,15 @@ module pec_refill_crossbar (
   // Bank arbiters
   // ------------------------------------------------------------------
 
+  // Row compares of every two engines, for all four arbiters
+  always_comb begin
+    for (int engine = 0; engine < 4; engine++) begin
+      for (int other = 0; other < 4; other++) begin
+        same_row[engine][other] = (fill_req_addr[engine][9:2] == fill_req_addr[other][9:2]);
+      end
+    end
+  end
+
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     pec_bank_arbiter #(
       .BANK (2'(bank))
@@ -40,6 +48,7 @@ module pec_refill_crossbar (
       .rst_n          (rst_n),
       .fill_req_valid (fill_req_valid),
       .fill_req_addr  (fill_req_addr),
+      .same_row       (same_row),
       .store_write    (store_write[bank]),
       .store_row      (store_row),
       .grant          (bank_grant[bank]),
@@ -52,28 +61,7 @@ module pec_refill_crossbar (
   // A request names one bank, so at most one arbiter grants an engine.
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
-      winner_ready[engine] = bank_grant[0][engine] | bank_grant[1][engine] | bank_grant[2][engine] | bank_grant[3][engine];
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // Shared reads
-  // ------------------------------------------------------------------
-
-  // An engine that asks for the pair of a granted engine takes the same
-  // read. Engines that run the same code one cycle apart otherwise queue
-  // for every pair, and round robin keeps them in that order.
-  always_comb begin
-    for (int engine = 0; engine < 4; engine++) begin
-      for (int other = 0; other < 4; other++) begin
-        same_pair[engine][other] = fill_req_valid[engine] & (fill_req_addr[engine] == fill_req_addr[other]);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int engine = 0; engine < 4; engine++) begin
-      fill_req_ready[engine] = winner_ready[engine] | (|(winner_ready & same_pair[engine]));
+      fill_req_ready[engine] = bank_grant[0][engine] | bank_grant[1][engine] | bank_grant[2][engine] | bank_grant[3][engine];
     end
   end
 
