@@ -782,9 +782,12 @@ def refill_probes(case, machine, origin):
     start_all(case, machine, entries)
     machine.run()
     case.expect(machine.take())
+    case.op(OP_WAIT_CONFIG)
+    case.wait(100)
     case.wait_sync()
     for lead in range(PROBE_LEAD + 1):
         for thread in range(8):
+            case.op(OP_WAIT_CONFIG)
             case.cut()
             case.op(OP_RESET, a=6, b=370)
             for engine, calibration in enumerate(LONE_TAGS):
