@@ -518,13 +518,17 @@ requests meet on one address or resource.
      - Any order across threads, matched by tag. A response with no request
        outstanding on its tag is dropped.
    * - Two or more engines refilling from one bank in one cycle
-     - Round robin among the engines, order between engines free. Each
+     - Round robin among the engines, order between engines free. The engines
+       that follow the winner in the rotation and ask for its pair are
+       granted with it, up to the first engine that asks the bank for another
+       pair, and all of them receive the words of one bank read. Each
        engine's pairs return in its request order.
    * - Control-store write and refill of the same bank
      - A beat accepted at edge *k* writes its word at edge *k*\+2 and holds the
        bank in the cycle before. Refills of that bank transferred at edges up
        to *k*\+1 read the old word, and later ones (edge *k*\+3 or later) the
-       new word. Prefetch buffers are not updated.
+       new word. Every engine granted with a shared read gets the words of
+       that one read. Prefetch buffers are not updated.
    * - Refill granted between the writes of the two words of one pair
      - Returns one new and one old word.
    * - Returned load and write-back on register-file port A in one cycle

@@ -103,7 +103,8 @@ Slot to engine request register              1        round robin over the eight
 Engine register to cluster request register  1        merge, round robin over engines, one per cycle
 Acceptance to response                       40       memory accepts one request per cycle
 Response to next issue of the thread         2        delivery to the engine, write and wake
-Refill request register to bank grant        1        one request per engine, round robin per bank
+Refill request register to bank grant        1        one request per engine, round robin per bank,
+                                                      shared reads (section 3.2)
 Grant to pair in the prefetch buffer         2        bank read, return multiplexer
 Issue of a transfer to its resolution        2        not taken: thread ready in the next cycle
 ============================================ ======== ==================================================
@@ -120,6 +121,12 @@ waits for its first pair is served first. A taken transfer flushes the buffer at
 pairs still in flight for it are dropped when they land. A request in the engine's refill register
 is not withdrawn. A local load is held while a local store is in RF or EX.
 
+Each bank grants the first requesting engine in round robin after the engine it granted last. The
+engines that follow it in the rotation and ask for the same pair are granted with it and take the
+one read, up to the first engine that asks the bank for another pair. The scheduler's
+``bank_policy`` selects this rule (``"shared"``, the RTL) or one of the rules compared in
+section 4.2.
+
 3.3 Workloads
 ~~~~~~~~~~~~~
 
@@ -135,35 +142,117 @@ architectural model. The lone-thread case runs thread 0 of every engine through 
 ----------
 
 The table below was produced by ``python3 model/pec_sched.py`` (20,000 cycles after 2,000 cycles
-of warm-up). MIPS is the mean over engines times four engines at 133.33 MHz. The gate is 0.92
-instructions per cycle per engine (491 MIPS), the requirement 480 MIPS.
+of warm-up) with shared bank reads. MIPS is the mean over engines times four engines at 133.33
+MHz. The gate is 0.92 instructions per cycle per engine (491 MIPS), the requirement 480 MIPS.
 
 =========================== ===== ============================= ===== ===== ====
 Case                        Depth IPC of engines 0 to 3         Mean  Worst MIPS
 =========================== ===== ============================= ===== ===== ====
-Bench, engine-order start   2     0.921 0.916 0.924 0.924       0.921 0.916 491
-Bench, 8 random phases      2     0.919 0.916 0.918 0.918       0.918 0.910 489
-Bench, thread-order start   2     0.873 0.873 0.873 0.873       0.873 0.873 466
-Bench, engine-order start   4     0.958 0.952 0.966 0.956       0.958 0.952 511
-Bench, 8 random phases      4     0.965 0.965 0.963 0.963       0.964 0.940 514
-Bench, thread-order start   4     0.806 0.806 0.806 0.806       0.806 0.806 430
-Bench, engine-order start   6     0.930 0.945 0.931 0.937       0.936 0.930 499
-Bench, 8 random phases      6     0.935 0.937 0.937 0.939       0.937 0.926 500
-Bench, thread-order start   6     0.822 0.822 0.822 0.822       0.822 0.822 438
-Bench as RV32I code         6     0.940 0.934 0.947 0.936       0.939 0.934 501
+Bench, engine-order start   2     0.932 0.938 0.932 0.929       0.933 0.929 497
+Bench, 8 random phases      2     0.924 0.924 0.923 0.923       0.923 0.919 492
+Bench, thread-order start   2     0.924 0.928 0.937 0.928       0.929 0.924 495
+Bench, engine-order start   4     0.980 0.964 0.977 0.975       0.974 0.964 519
+Bench, 8 random phases      4     0.973 0.976 0.976 0.976       0.975 0.952 520
+Bench, thread-order start   4     0.979 0.977 0.975 0.976       0.977 0.975 521
+Bench, engine-order start   6     0.948 0.939 0.944 0.943       0.944 0.939 503
+Bench, 8 random phases      6     0.946 0.947 0.945 0.947       0.946 0.936 505
+Bench, thread-order start   6     0.941 0.946 0.938 0.949       0.944 0.938 503
+Bench as RV32I code         6     0.943 0.949 0.946 0.948       0.946 0.943 505
 One thread, straight line   2     0.400 0.400 0.400 0.400       0.400 0.400 213
 One thread, straight line   4     0.667 0.667 0.667 0.667       0.667 0.667 356
 One thread, straight line   6     1.000 1.000 1.000 1.000       1.000 1.000 533
 =========================== ===== ============================= ===== ===== ====
 
-At the chosen depth of 6 the bench workload passes the gate with engine-order and random starts,
-and a lone ready thread per engine issues every cycle, which depth 4 cannot do. Depth 4 gives more
-on the bench workload, because depth 6 prefetches up to three pairs past each taken jump and
-loads the banks more. Thread-order start fails the requirement at every depth. In that order the
-four engines run the same code one cycle apart, request the same bank sequence and stay locked in
-that pattern under round-robin arbitration. The testbench must therefore start its workload
-threads in engine order, and a throughput figure from another order is not comparable with this
-table.
+At the chosen depth of 6 the bench workload passes the gate in every start order, and a lone ready
+thread per engine issues every cycle, which depth 4 cannot do. Depth 4 gives more on the bench
+workload, because depth 6 prefetches up to three pairs past each taken jump and loads the banks
+more. At depth 2 one engine of the random phase sets falls to 0.919.
+
+4.1 Start-order lock-in
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With round-robin grants alone, thread-order start gave 0.822 instructions per cycle on every
+engine at depth 6 (438 MIPS), and 0.873 and 0.806 at depths 2 and 4. In that order the start
+packets reach engine *e* thread *t* in cycle 4\ *t* + *e*, so every engine runs the same threads
+through the same loop words one cycle after the engine before it. The excerpt below comes from
+``python3 model/pec_sched.py trace "round robin" thread 3001 8``. Each entry is the engine's refill
+request (thread, pair, bank), and a star marks a grant.
+
+====== ================ ================ ================ ================
+Cycle  Engine 0         Engine 1         Engine 2         Engine 3
+====== ================ ================ ================ ================
+3001   t1 p14 b2        t0 p6 b2 \*      t7 p4 b0 \*      t6 p15 b3 \*
+3002   t1 p14 b2        t1 p14 b2        t0 p6 b2 \*      t7 p4 b0 \*
+3003   t1 p14 b2        t1 p14 b2        t1 p14 b2        t0 p6 b2 \*
+3004   t1 p14 b2 \*     t1 p14 b2        t1 p14 b2        t1 p14 b2
+3005   t2 p14 b2        t1 p14 b2 \*     t1 p14 b2        t1 p14 b2
+3006   t2 p14 b2        t2 p14 b2        t1 p14 b2 \*     t1 p14 b2
+3007   t2 p14 b2        t2 p14 b2        t2 p14 b2        t1 p14 b2 \*
+3008   t2 p14 b2 \*     t2 p14 b2        t2 p14 b2        t2 p14 b2
+====== ================ ================ ================ ================
+
+All four engines ask bank 2 for pair 14 at once, the bank grants one engine a cycle, and the
+round robin serves them in the order 0, 1, 2, 3. Each engine is therefore served one cycle after
+the engine before it, which restores the one-cycle spacing that caused the collision, and its
+next request, for the next thread at the same pair, meets the same queue. Threads of one engine
+that wait behind the queue reach the same loop word and request the same pairs as well, so the
+four banks are used in turn rather than together. The pattern does not break. Over the first
+3,000 cycles the scheduler's test finds every engine issuing exactly what the engine before it
+issued one cycle earlier, and the four engines read the same 0.822. The trace command also
+counts the requests that wait in each cycle, as listed below (means per cycle).
+
+=================  ================  ==================  ===========================
+Start order        Policy            Requests waiting    Of them for the granted pair
+=================  ================  ==================  ===========================
+engine order       round robin       0.605               0.125
+thread order       round robin       2.027               1.433
+engine order       shared            0.450               0.009
+thread order       shared            0.428               0.009
+=================  ================  ==================  ===========================
+
+Engine-order and random starts place the engines at different loop words, so their requests
+spread over the banks and meet on one pair only rarely. With shared reads a request waits for the
+granted pair only when an engine that asks for another row of the bank lies between it and the
+winner in the rotation.
+
+4.2 Bank policies
+~~~~~~~~~~~~~~~~~
+
+The policies below were compared at depth 6 by ``python3 model/pec_sched.py policies`` (eight
+random phase sets) and ``python3 model/pec_sched.py policies 20000 32`` (the worst engine over 32
+sets), both 20,000 cycles after 2,000 of warm-up. The figures are the mean and the worst engine.
+
+================  ==============  ==============  ===============  ===========  ==========================
+Policy            Engine order    Thread order    8 random sets    32 sets,     Logic in the top
+                                                                   worst
+================  ==============  ==============  ===============  ===========  ==========================
+round robin       0.936 / 0.930   0.822 / 0.822   0.937 / 0.926    0.926        as before the change
+shared            0.944 / 0.939   0.944 / 0.938   0.946 / 0.936    0.933        row compares, shared
+                                                                                grants beside the round
+                                                                                robin, per-engine return
+shared by all     0.947 / 0.945   0.949 / 0.945   0.946 / 0.923    0.923        as shared, with a stage
+                                                                                after the round robin
+reuse             0.940 / 0.935   0.965 / 0.960   0.946 / 0.932    0.932        a second 64-bit register
+                                                                                per bank, eight-way return
+                                                                                select, write invalidation
+shared and reuse  0.949 / 0.943   0.951 / 0.948   0.951 / 0.940    0.940        shared by all, and reuse
+random priority   0.937 / 0.932   0.938 / 0.935   0.938 / 0.927    0.915        an LFSR in place of the
+                                                                                round-robin pointers
+================  ==============  ==============  ===============  ===========  ==========================
+
+Reuse grants, besides the bank's own winner, one engine that asks for the pair the bank read in
+the previous cycle. Returns have a fixed latency, so that engine needs the read a cycle longer
+than the read-data register holds it, hence the second register, and a control-store write must
+clear it. Random priority starts each bank's rotation where an eight-bit LFSR points. It breaks
+the lock with almost no logic, but it serves engines less evenly than round robin, and its worst
+engine over the 32 random sets falls below the gate. Shared reads are the simplest policy that
+holds the gate in every start order measured. Sharing with every engine that asks for the
+winner's pair needs the winner first and adds a stage to the grant path, which takes the top's
+part of that path over its share (*pec_cluster specification*, section 8.4). Sharing only with
+the engines right behind the winner is decided beside the round robin, gives the same throughput
+within the spread of the random sets, and is the rule of the RTL (*pec_cluster specification*,
+section 7.2). Shared reads and reuse together give the most margin, at the cost of a 64-bit
+register per bank.
 
 5. Thread-0 priority
 --------------------
@@ -234,7 +323,14 @@ falls.
 same tests where pytest is installed. They cover every RV32I instruction, sign extension, lanes,
 ``x0``, target wrap, misaligned and illegal parks, the local-memory window, error status, the
 configuration packet cases of the specification, command ordering, the scheduler's latencies,
-the lone-thread rates and the gate at depth 6 with engine-order start.
+the lone-thread rates and the gate at depth 6 in every start order of section 4.
+
+Four tests cover the bank policies. Under round robin the thread-order start locks as section 4.1
+describes and stays below the gate, and with shared reads it passes. Under shared reads a bank
+grants the winner and the engines behind it up to one that asks for another pair, under shared by
+all every engine that asks for the winner's pair, and under round robin one engine a cycle. On
+copies of the scheduler, the gate test of every start order and the lock test failed with round
+robin in place of shared reads, and the shared-read test failed with the rule of shared by all.
 
 Two tests cover the thread-0 option. With seven threads running ALU loops, thread 0 issues after
 a start, a load return, a taken jump and a taken and a not-taken branch at the same latencies as

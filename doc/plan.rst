@@ -426,7 +426,21 @@ edge, at about 50 pJ per read or roughly 26 mW for four idle banks.
 Each bank has one arbiter over the four engines' refill request registers and
 the configuration writer. It grants straight from those registers through
 ``fill_req_ready``. A configuration write wins its bank for one cycle, and the
-engines rotate by round robin.
+engines rotate by round robin. An engine is granted when no engine ahead of it
+in the rotation asks the bank for another row. The winner and the engines
+behind it that ask for its pair are therefore granted together and take the
+same read, so one bank read can serve up to four engines. The crossbar
+compares the rows of every two engines for the arbiters, and each arbiter
+decides the shared grants beside its round robin, not after it, which keeps
+the top's part of the grant path within its share before wires (section 8.4,
+record T1 in ``runs/``).
+
+Shared reads prevent a lock between engines that run the same code a few
+cycles apart. In a thread-order start the four engines begin the same threads
+one cycle apart and request the same pairs. Under round robin alone each
+engine waits for the other three on every such pair, and the grants keep the
+one-cycle spacing, so the pattern repeats for as long as the threads run
+(*pec_cluster reference model*, section 4.1).
 
 Without contention the refill loop is three cycles, within the six that the
 customer requirement allows. The cycles for a request register loaded at edge
@@ -435,10 +449,10 @@ customer requirement allows. The cycles for a request register loaded at edge
 ==============  ===================================================================
 Cycle or edge   Event
 ==============  ===================================================================
-cycle *k*       arbitration, ``fill_req_ready`` from the grant, bank address
-                multiplexer to the SRAM address, bank clock enabled
-edge *k*\+1     request transferred, bank read, read-valid, engine and thread
-                registers of the bank loaded
+cycle *k*       arbitration and shared grants, ``fill_req_ready`` from the grant,
+                bank address multiplexer to the SRAM address, bank clock enabled
+edge *k*\+1     request transferred, bank read, read-valid of the bank, grant,
+                bank and thread registers of each granted engine loaded
 edge *k*\+2     read-data register loaded, return select, ``fill_rsp_valid`` and
                 ``fill_rsp_thread`` registers loaded
 cycle *k*\+2    ``fill_rsp_data`` leaves the return multiplexer
@@ -447,8 +461,10 @@ edge *k*\+3     pair written into the engine's prefetch buffer
 
 A request therefore issues its first instruction four cycles after the cycle
 in which it is decided. Each engine ahead of it in the rotation of its bank
-adds one cycle, and a configuration write on the bank adds one, which makes
-the loop up to eight cycles under contention.
+that asks for another pair adds at most one cycle, and a configuration write on
+the bank adds one, which makes the loop up to eight cycles under contention.
+Every engine receives its returns two edges after its grants, so they stay in
+request order.
 
 7.3 Memory merge and response routing
 -------------------------------------
@@ -504,8 +520,8 @@ controller must answer within the window or be reset with the cluster.
 7.6 Clock gates
 ---------------
 
-The top has twelve clock gates, listed below. They gate 442 of its 562 flops,
-and the other 120 are control and reset registers that run freely.
+The top has twelve clock gates, listed below. They gate 442 of its 567 flops,
+and the other 125 are control and reset registers that run freely.
 
 ========================  =====  ===============================================
 Register                  Gates  Enable
@@ -603,8 +619,8 @@ The grant budgets are derived as follows.
   grant reaches the engine pin at 4.5 ns. The engine keeps 2.775 ns after the
   uncertainty for the load enable of its request register.
 - ``fill_req_ready`` is computed from the engines' request registers. The
-  engine's 35% to its port and 25% for bank select, round robin and the wires
-  back give the same 4.5 ns.
+  engine's 35% to its port and 25% for bank select, row compare, round robin
+  and the wires back give the same 4.5 ns.
 
 The strobes reach the root gate, whose clock arrives earlier than the engine's
 flops by the latency of the engine's tree. The top needs at most 1.6 ns for
@@ -747,7 +763,7 @@ idle the engine root gates are closed, so idle power is the spine's clock tree
 and registers plus the four root gates. The clock power of an ungated
 register does not fall at idle, so the spine's datapath registers (read-data
 registers, merge and response registers, decoder registers) are gated too, and
-the bank clocks are gated as well (section 7.6). Only the 120 control and reset
+the bank clocks are gated as well (section 7.6). Only the 125 control and reset
 registers and the clock trunk toggle at idle.
 
 
@@ -904,3 +920,20 @@ memory stays on the north edge. The cluster's core holds two engine outlines
 side by side with a 20.16 um channel, and two engine outlines above and below
 the 430.92 um spine, with a margin of 4.80 um and 3.78 um to the die edge.
 The cluster's rows cover the spine alone (2562.24 x 408.24 um).
+
+The changes made after the freeze are listed below.
+
+===========  ===========  ===================================  ========================================  ======
+Commit       Level        Change                               Reason                                    Record
+===========  ===========  ===================================  ========================================  ======
+``98b4a38``  pec_cluster  shared bank reads in the refill      thread-order start at 0.822 instructions  T1
+                          crossbar                             per cycle per engine in the reference
+                                                               model, below the 0.92 gate
+``eb0ecff``  pec_cluster  shared grants decided beside the     the first form took the top's part of     T1
+                          round robin (section 7.2)            the grant path over its share
+===========  ===========  ===================================  ========================================  ======
+
+The engine is not changed, so its database and views stand. The top's layout
+and sign-off runs listed in ``runs/`` up to this change were made from the RTL
+before it, and the top is to be synthesized and laid out again from the
+changed RTL.

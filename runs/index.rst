@@ -69,4 +69,5 @@ B1         *Bench: beat lost at reset entry*
 B2         *Bench: refill starvation by spinning threads*
 M1         *First mutant run*
 M2         *Mutant runs after the directed phases*
+T1         *Start-order lock-in of the refill banks*
 =========  ======================================================
