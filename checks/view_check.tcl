@@ -104,6 +104,11 @@ if { $parasitics eq "extract" } {
   }
   set spef [setting VIEW_CHECK_SPEF]
   file delete -force $spef
+  # cut resistances of the technology LEF, as the views' and the sign-off's
+  # extractions take them
+  set ::env(FLOW_LEFS) [setting VIEW_CHECK_LEFS]
+  source [file join [file dirname [file normalize [info script]]] .. flow common kit.tcl]
+  restore_cut_resistance
   extract_parasitics -ext_model_file [need_file [setting VIEW_CHECK_RCX]]
   write_spef $spef
   set source "extracted with [setting VIEW_CHECK_RCX], written to $spef"

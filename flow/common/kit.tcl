@@ -69,3 +69,35 @@ proc read_constraints {} {
   # layer values of the kit's reference flow, correlated with its extraction
   source [kit_files FLOW_RC]
 }
+
+# The reference flow's layer values, sourced for estimates, also set the
+# cut layers' resistance in the database (2 ohms for the technology LEF's
+# 20 on Via1 to Via4). Before an extraction each cut takes its resistance
+# from the technology LEF again, as the sign-off's extraction does.
+proc restore_cut_resistance {} {
+  set channel [open [lindex [kit_files FLOW_LEFS] 0]]
+  set text [read $channel]
+  close $channel
+  set layer ""
+  set cut 0
+  set restored 0
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name] } {
+      set layer $name
+      set cut 0
+    } elseif { [regexp {^\s*TYPE\s+CUT\s*;} $line] } {
+      set cut 1
+    } elseif { $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms] } {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      incr restored
+      set cut 0
+    } elseif { [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer } {
+      set layer ""
+      set cut 0
+    }
+  }
+  if { $restored == 0 } {
+    error "restore_cut_resistance: no cut resistance in [lindex [kit_files FLOW_LEFS] 0]"
+  }
+  puts "cut resistance: $restored cut layers from the technology LEF"
+}

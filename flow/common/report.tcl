@@ -39,6 +39,7 @@ proc swap_path_slack {} {
 # every corner reads.
 proc read_extracted_parasitics { stage rules } {
   set spef [file join [stage_dir $stage] $::design.spef]
+  restore_cut_resistance
   extract_parasitics -ext_model_file $rules
   write_spef $spef
   read_spef $spef

@@ -25,6 +25,7 @@ save_stage final
 # ------------------------------------------------------------------
 
 set spef [file join [stage_dir final] $design.spef]
+restore_cut_resistance
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $spef
 read_spef $spef

@@ -50,6 +50,7 @@ save_stage route
 # The database and DEF are written first, since extraction drops the
 # router's patches.
 set spef [file join $reports $design.spef]
+restore_cut_resistance
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $spef
 read_spef $spef

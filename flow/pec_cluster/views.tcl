@@ -29,6 +29,7 @@ foreach sdc [kit_files FLOW_SDC] {
 }
 set_propagated_clock [all_clocks]
 source [kit_files FLOW_RC]
+restore_cut_resistance
 extract_parasitics -ext_model_file [kit_files VIEW_RCX] -for_timing
 
 # ------------------------------------------------------------------

@@ -50,8 +50,11 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+# The extraction goes to the timer at once, so that every arc of the view
+# holds the engine's own wires (record V1: without it the views held none).
 if { $routed } {
-  extract_parasitics -ext_model_file [kit_files VIEW_RCX]
+  restore_cut_resistance
+  extract_parasitics -ext_model_file [kit_files VIEW_RCX] -for_timing
 } else {
   estimate_parasitics -placement
 }
@@ -82,4 +85,31 @@ if { [info exists ::env(VIEW_ABSTRACT)] && $::env(VIEW_ABSTRACT) } {
   puts -nonewline $channel $text
   close $channel
   puts "views: layer dropped from $dropped gate areas of the abstract"
+
+  # Every input of a routed engine has a diode at its pin (place.tcl), and
+  # the abstract must say so, or the top's checks see bare gates.
+  if { $routed } {
+    set bare {}
+    set pin ""
+    foreach line [split $text "\n"] {
+      if { [regexp {^  PIN (\S+)} $line -> name] } {
+        set pin $name
+        set input 0
+        set diffusion 0
+      } elseif { $pin ne "" && [string match "*DIRECTION INPUT*" $line] } {
+        set input 1
+      } elseif { $pin ne "" && [string match "*ANTENNADIFFAREA*" $line] } {
+        set diffusion 1
+      } elseif { $pin ne "" && $line eq "  END $pin" } {
+        if { $input && !$diffusion } {
+          lappend bare $pin
+        }
+        set pin ""
+      }
+    }
+    if { [llength $bare] > 0 } {
+      error "views: [llength $bare] inputs without diffusion area in the abstract: [lrange $bare 0 9]"
+    }
+    puts "views: every input of the abstract has a diffusion area"
+  }
 }
