@@ -120,6 +120,13 @@ set hold_margin          0.10
 # ------------------------------------------------------------------
 
 set diode_master      sg13g2_antennanp
+
+# Outputs that the constraints load with 0.25 pF (the top's route to the
+# spine) leave through a buffer of this size at least, so that the few
+# tens of microns between a crowded bus's buffers and their pins change
+# the output delay by little (make view-check).
+set heavy_output_ports  {fill_req_* mem_req_*}
+set heavy_output_buffer sg13g2_buf_4
 set antenna_margin    20
 set filler_masters    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules  [file join $::env(FLOW_HOME) platforms ihp-sg13g2 rcx_patterns.rules]
