@@ -40,20 +40,20 @@ $(VIEWS_DIR)/inputs.sum: FORCE
 	$(call stamp,$(ENGINE_VIEW_DB) $(ENGINE_VIEW_SDC) flow/pec_engine/views.tcl flow/common/kit.tcl \
 	  $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(KIT_LEFS) $(RC_FILE) $(RCX_RULES),$(ENGINE_VIEW_STAGE))
 
-# One session a corner. The slow session also writes the abstract.
-define engine_view
-$(VIEWS_DIR)/pec_engine_$(1).lib $(2) &: $(VIEWS_DIR)/inputs.sum
-	FLOW_BUILD=$(ENGINE_BUILD) FLOW_LEFS="$(KIT_LEFS)" FLOW_SDC="$(ENGINE_VIEW_SDC)" FLOW_RC="$(RC_FILE)" \
-	VIEW_STAGE=$(ENGINE_VIEW_STAGE) VIEW_CLOCK_TREE=$(ENGINE_VIEW_TREE) VIEW_DIR=$(VIEWS_DIR) \
-	VIEW_CORNER=$(1) VIEW_LIBS="$(VIEW_LIBS_$(1))" \
-	VIEW_RCX=$(RCX_RULES) VIEW_ABSTRACT=$(if $(2),1,0) \
-	$$(PNR_RUN) -log $(VIEWS_DIR)/views_$(1).log flow/pec_engine/views.tcl > /dev/null 2>&1 \
-	  || { tail -30 $(VIEWS_DIR)/views_$(1).log; exit 1; }
-endef
-
-$(eval $(call engine_view,fast,))
-$(eval $(call engine_view,typ,))
-$(eval $(call engine_view,slow,$(VIEWS_DIR)/pec_engine.lef))
+# One session a corner, the fast one first; the slow session also writes
+# the abstract. One rule makes them all, so that a change of the database
+# remakes every corner in the same call.
+$(ENGINE_VIEWS) &: $(VIEWS_DIR)/inputs.sum
+	@for corner in $(VIEW_CORNERS); do \
+	  case $$corner in fast) libs="$(VIEW_LIBS_fast)";; typ) libs="$(VIEW_LIBS_typ)";; slow) libs="$(VIEW_LIBS_slow)";; esac; \
+	  echo "engine-views: $$corner"; \
+	  FLOW_BUILD=$(ENGINE_BUILD) FLOW_LEFS="$(KIT_LEFS)" FLOW_SDC="$(ENGINE_VIEW_SDC)" FLOW_RC="$(RC_FILE)" \
+	  VIEW_STAGE=$(ENGINE_VIEW_STAGE) VIEW_CLOCK_TREE=$(ENGINE_VIEW_TREE) VIEW_DIR=$(VIEWS_DIR) \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" \
+	  VIEW_RCX=$(RCX_RULES) VIEW_ABSTRACT=$$([ $$corner = slow ] && echo 1 || echo 0) \
+	  $(PNR_RUN) -log $(VIEWS_DIR)/views_$$corner.log flow/pec_engine/views.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
 
 .PHONY: engine-views
 engine-views: $(ENGINE_VIEWS)
