@@ -31,7 +31,8 @@ VIEW_LIBS_slow = $(SLOW_LIBS)
 VIEW_LIBS_typ  = $(TYP_LIBS)
 VIEW_LIBS_fast = $(FAST_LIBS)
 
-ENGINE_VIEWS = $(VIEWS_DIR)/pec_engine.lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/pec_engine_%.lib)
+ENGINE_LATENCY = $(VIEW_CORNERS:%=$(VIEWS_DIR)/pec_engine_%.latency)
+ENGINE_VIEWS = $(VIEWS_DIR)/pec_engine.lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/pec_engine_%.lib) $(ENGINE_LATENCY)
 
 # The engine's database is made by the engine's own targets, which this
 # file leaves alone: the views only follow its content.
@@ -88,7 +89,8 @@ CLUSTER_FLOW_DIR   = flow/$(CLUSTER)
 # every session of the cluster gets its own files, whatever DESIGN says
 CLUSTER_ENV = FLOW_DESIGN=$(CLUSTER) FLOW_BUILD=$(CLUSTER_BUILD) \
               FLOW_LEFS="$(CLUSTER_LEFS)" FLOW_SLOW_LIBS="$(CLUSTER_SLOW_LIBS)" \
-              FLOW_FAST_LIBS="$(CLUSTER_FAST_LIBS)" FLOW_SDC="$(CLUSTER_SDC)" FLOW_RC="$(RC_FILE)"
+              FLOW_FAST_LIBS="$(CLUSTER_FAST_LIBS)" FLOW_SDC="$(CLUSTER_SDC)" FLOW_RC="$(RC_FILE)" \
+              FLOW_ENGINE_LATENCY=$(VIEWS_DIR)/pec_engine_slow.latency
 
 # ------------------------------------------------------------------
 # Cluster synthesis
@@ -123,7 +125,7 @@ cluster-synth: $(CLUSTER_BUILD)/synth/$(CLUSTER).v
 # final     routed database         final.tcl, then the GDS
 CLUSTER_LAYOUT_INPUTS = $(CLUSTER_SDC) $(FLOW_COMMON) $(CLUSTER_FLOW_DIR)/setup.tcl $(CLUSTER_FLOW_DIR)/scan.tcl \
                         $(CLUSTER_FLOW_DIR)/report.tcl \
-                        $(CLUSTER_SLOW_LIBS) $(CLUSTER_FAST_LIBS) $(CLUSTER_LEFS) $(RC_FILE)
+                        $(CLUSTER_SLOW_LIBS) $(CLUSTER_FAST_LIBS) $(CLUSTER_LEFS) $(RC_FILE) $(ENGINE_LATENCY)
 
 define cluster_stage
 $(CLUSTER_BUILD)/$(1)/inputs.sum: $(2) FORCE

@@ -53,6 +53,69 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock tree: $mended small gated nets buffered"
 
+# ------------------------------------------------------------------
+# Engines balanced to their registers' mean latency
+# ------------------------------------------------------------------
+
+# The tree builder balances an engine's clock pin to the latest clock
+# tree path of its view, so that the engine's registers arrive earlier
+# on the mean than the spine's (record V1: 0.2 to 0.3 ns at the slow
+# corner, against which flat hold at the configuration ports fell). Each
+# engine's clock pin is delayed by clock buffers beside it until the
+# mean arrival of its registers (the pin's arrival plus the engine's own
+# mean latency, which its view session measures) lies within half a
+# buffer's delay of the mean arrival of the top's registers. Timed at the
+# slow corner with placement estimates.
+proc mean_top_arrival {} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if { [string match u_engine_* [get_full_name $pin]] } {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+}
+
+proc balance_engine_clocks { latency_file buffer_master } {
+  set channel [open $latency_file]
+  set line [gets $channel]
+  close $channel
+  if { ![regexp {^mean ([0-9.]+)} $line -> engine_mean] } {
+    error "clock balance: no mean latency in $latency_file"
+  }
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [lsort [get_full_name [get_cells -filter "ref_name == $::engine_master"]]] {
+    set pin  [get_pins $inst/clk]
+    set step 0.0
+    for { set round 1 } { $round <= 8 } { incr round } {
+      estimate_parasitics -placement
+      set top   [mean_top_arrival]
+      set early [expr { $top - ([get_property $pin arrival_max_rise] + $engine_mean) }]
+      if { $round == 1 } {
+        set before $early
+      }
+      if { $early <= 0.0 || ($step > 0.0 && $early < $step / 2) || ($step == 0.0 && $early < 0.05) } {
+        break
+      }
+      set box [[[$block findInst $inst] findITerm clk] getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron] }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron] }]
+      set arrival [get_property $pin arrival_max_rise]
+      insert_buffer -load_pins $pin -buffer_cell $buffer_master -location [list $x $y] \
+                    -buffer_name ${inst}_clock_delay -net_name ${inst}_clock_delay
+      incr added
+      estimate_parasitics -placement
+      set step [expr { [get_property $pin arrival_max_rise] - $arrival }]
+    }
+    puts [format "clock balance: %s registers %.3f ns before the top's mean, %.3f ns after %d rounds" \
+          $inst $before $early [expr { $round - 1 }]]
+  }
+  puts "clock balance: $added buffers at the engines' clock pins"
+}
+balance_engine_clocks [kit_files FLOW_ENGINE_LATENCY] $clock_buffer_master
+
 # Port budgets count from the registers' mean clock arrival, which the
 # constraints take from the built tree.
 set ::clock_tree_built 1

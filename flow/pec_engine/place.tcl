@@ -122,6 +122,12 @@ proc place_port_cells { diode_name } {
     }
   }
 
+  # The ports' own nets (pin, buffer, diode) are left alone by the later
+  # repairs too, which had rebuffered scan_en's and left its diode behind.
+  foreach request $requests {
+    [[lindex $request 0] getNet] setDoNotTouch 1
+  }
+
   set placed {}
   set far 0.0
   foreach request $requests {

@@ -63,6 +63,23 @@ if { $routed } {
 # Views
 # ------------------------------------------------------------------
 
+# The mean clock arrival of the engine's registers behind its clock pin, at
+# this corner, which the top's tree is balanced to (the view holds only the
+# earliest and the latest as clock tree paths).
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+if { [llength $arrivals] == 0 } {
+  error "views: no register clock pin to measure the clock latency at"
+}
+set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+set channel [open [file join $views_dir ${design}_$corner.latency] w]
+puts $channel [format "mean %.4f min %.4f max %.4f registers %d" $mean \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+close $channel
+puts [format "views: mean register clock latency %.3f ns over %d registers" $mean [llength $arrivals]]
+
 write_timing_model -library_name ${design}_$corner -cell_name $design \
                    [file join $views_dir ${design}_$corner.lib]
 
