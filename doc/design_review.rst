@@ -9,7 +9,8 @@ the floorplan, timing budgets across boundaries and corners, the clock and
 power plans and the design's own hazards. The plan was then fixed. A second
 review of the fixed plan found four more cases (R2-1 to R2-4), which are fixed
 as well. The findings, their fixes and the runs that cover them are listed
-below.
+below. A third review, of the shared refill reads added after the RTL freeze,
+follows in its own section (R3-1 to R3-7).
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +197,283 @@ below.
      - Commands to one thread take effect in order, and a park clears a held
        start
      - ``commands``
+
+
+Review of the shared refill reads
+=================================
+
+The refill crossbar was changed after the RTL freeze so that engines asking
+one bank for one pair share a read (*pec_cluster specification*, sections 7.2
+and 14, record T1 in ``runs/``). It was reviewed as a change of the
+architecture, apart from the work that made it. The review read the arbiter
+and crossbar RTL of commits ``98b4a38`` and ``eb0ecff``, the scheduler and its
+tests of commits ``f8e6878`` and ``e43e20c``, the documents of commit
+``001f255`` with record T1, *pec_cluster specification*, sections 7.2, 7.4,
+7.6, 8.4, 10 and 14, *pec_cluster interface*, sections 8 and 10, *pec_cluster
+integration notes*, section 4.2, *pec_cluster reference model*, sections 3 and
+4, the constraints of both levels and the engine's prefetch unit. The runs
+were made on the working tree at commit ``36942ea``, whose RTL is that of
+``eb0ecff``. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 47 35
+
+   * - Run
+     - Method
+     - Result
+   * - Testbench
+     - ``make sim SIM_DIR=build/d_bench``
+     - All eleven runs pass. ``mips_engine_order`` 511.1,
+       ``mips_thread_order`` 514.7, ``mips_random_phase`` 512.3, ``lone_ipc``
+       1.000 on every engine, ``refill_loop_cycles`` 3 (4 at most from the
+       jump, on every engine)
+   * - Scheduler tests
+     - The five bank-policy tests of the reference model
+       (``test_sched_thread_order_locks_without_shared_reads``,
+       ``test_sched_bench_gate_every_start_order``,
+       ``test_sched_shared_read_grants_the_engines_behind_the_winner``,
+       ``test_sched_shared_by_all_grants_every_engine_of_the_pair``,
+       ``test_sched_round_robin_grants_one_engine_a_bank``)
+     - All five pass
+   * - Start orders
+     - The scheduler's ``measure`` at depth 6, 20,000 cycles after 2,000 of
+       warm-up, for the nine start orders of R3-5 and the round robin, from a
+       script that is not kept
+     - Worst engine 0.935 or more with shared reads in every order
+   * - Testbench, crossbar before the change
+     - ``make sim SIM_DIR=build/d_bench_before`` with ``SIM_RTL_FILES`` naming
+       the arbiter and crossbar of the parent of ``98b4a38``
+     - All eleven runs pass. ``mips_thread_order`` 380.5,
+       ``mips_engine_order`` 496.1
+   * - Testbench, shared by all
+     - The same with the arbiter and crossbar of ``98b4a38``, in
+       ``build/d_bench_byall``
+     - All eleven runs pass. ``mips_thread_order`` 517.9,
+       ``mips_engine_order`` 511.6
+   * - Top synthesis
+     - ``make -o build/pec_engine/views/inputs.sum cluster-synth
+       CLUSTER_BUILD=build/d_top``, with the engine views rebuilt after record
+       T1
+     - 2,489 cells, 567 registers, worst slack +0.612 ns at ``scan_out[1]``, a
+       path that the change does not touch and that the synthesis estimate of
+       the layout puts 0.029 ns short
+   * - Top synthesis before the change
+     - The same with the arbiter and crossbar of the parent of ``98b4a38``, in
+       ``build/d_top_before``
+     - 2,424 cells, 563 registers, worst slack +0.718 ns
+   * - Grant timing
+     - A static timing run of both netlists with the slow libraries, the top's
+       constraints and ideal wires, from every engine's ``fill_req_valid`` and
+       ``fill_req_addr`` pins to every ``fill_req_ready`` pin and to the bank
+       address pins. The script is not kept
+     - R3-4
+   * - Four-state check
+     - ``make xcheck CHECK_DIR=build/d_checks
+       XCHECK_CLUSTER_NETLIST=build/d_top/synth/pec_cluster.v``
+     - Passes on the RTL and on the netlist, no control output unknown
+   * - Crossbar check
+     - A testbench outside the project with the crossbar, the control store
+       and the kit's SRAM models. Each engine holds its request until it is
+       granted. Every ``fill_req_ready`` is compared with the rule of
+       *pec_cluster interface*, section 8, and every return with its due cycle
+       and with a copy of the banks. The case of R3-1 and the write cases
+       listed below come first, then 200,000 cycles of random requests to two
+       rows of each bank with a write in one cycle of eight. Not kept
+     - 518,614 grants, 75,466 of them served by another engine's read, no
+       mismatch. It failed on a copy whose arbiter ignores the row compare
+       (72,452 mismatches) and on one that compares rows on bits [9:3]
+       (141,171)
+
+The review did not run placement, routing, flat timing or sign-off of the
+changed top, equivalence of its netlist, scan insertion, ``make scan-sim``,
+the idle-power check or the mutant runs.
+
+The cases below were worked through the RTL and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 58 22
+
+   * - Case
+     - Outcome in the RTL
+     - Shown by
+   * - Refill loop without contention
+     - For a request register loaded at edge *k*, cycle *k* holds the bank
+       decode, the row compares, the shared grant, ``fill_req_ready``, the
+       bank address and the bank clock enable. Edge *k*\+1 transfers the
+       request, reads the bank and loads ``read_valid``, ``granted``,
+       ``granted_bank`` and ``granted_thread``. Edge *k*\+2 loads the
+       read-data register, ``return_select`` and ``fill_rsp_valid``. In cycle
+       *k*\+2 ``fill_rsp_data`` leaves the return multiplexer and the landing
+       makes the thread ready for the next cycle. Edge *k*\+3 writes the pair
+       into the prefetch buffer, and the instruction issues in cycle *k*\+3.
+       The loop is three cycles from ``fill_req_valid`` to issue, and from the
+       engine's output register to its input register, against six
+     - ``lone``: ``refill_loop_cycles`` 3
+   * - Returns out of order or two in one cycle
+     - An engine has one request register and a request names one bank, so at
+       most one arbiter grants it in a cycle. Each grant sets the engine's own
+       ``granted`` register and returns exactly two edges later from the bank
+       in ``granted_bank``. Returns therefore keep request order and come one
+       per cycle at most, whether the read was shared or not
+     - Crossbar check, every return at its due cycle. All bench runs
+   * - Pair of a request cancelled by a taken transfer, park or start
+     - The request register is not withdrawn (*pec_cluster specification*,
+       section 6.7). The engine marks its entry in the return queue and drops
+       the pair when it lands. A shared read gives each engine one return for
+       each of its own grants and no other, so the marking works as for a
+       single read
+     - ``commands``, ``swap``. Crossbar check, no return without a grant.
+       Whether these runs hold a shared grant to a marked entry was not
+       counted
+   * - Configuration write in the cycle of a shared grant, before it or after
+       it
+     - In its cycle the write holds the bank and blocks every grant, so the
+       engines are granted together one cycle later and read the new word. A
+       write in the cycle after a shared grant lands after the read, and every
+       engine of the read gets the old word. After a write in the cycle
+       before, every engine of the read gets the new word. The engines of one
+       read always receive the same words, at the boundary of *pec_cluster
+       interface*, section 8
+     - Crossbar check, directed cases. The bench lacks the case (R3-2)
+   * - Reset
+     - The crossbar takes the core reset one edge before the engines. In that
+       cycle the arbiters can still grant from the engines' registers, as
+       before the change, and the engines reset at the next edge. ``granted``
+       resets, so no return follows, and ``granted_bank`` and
+       ``granted_thread`` need no reset
+     - ``reset``, four-state check
+   * - Ungated flops
+     - The top's netlist has 125 of its 567 flops on the free clock, as
+       *pec_cluster specification*, sections 7.6 and 10 state
+     - Top synthesis
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 30 18
+
+   * - Number
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - No test of the project checks the grant rule that *pec_cluster
+       interface*, section 8, states. With engines 0 to 3 asking bank 1 for
+       pairs 5, 9, 5 and 5 and the rotation starting at engine 0, the rule
+       grants engine 0, then engine 1, then engines 2 and 3 together. The
+       bench reports throughput without judging it, and all eleven runs pass
+       with the round robin alone (380.5 MIPS in thread order) and with the
+       form of ``98b4a38`` that shares with every engine of the pair. A
+       crossbar without sharing or with another cut-off passes every run, and
+       only the 480 MIPS goal at sign-off catches the loss of sharing. The
+       crossbar checks of record T1 and of this review are not kept
+     - minor
+     - Open. A testbench of ``pec_refill_crossbar`` with the control store
+       that compares ``fill_req_ready`` in every cycle with the rule, checks
+       each return two edges after its grant against a copy of the banks, runs
+       this case and random requests and writes, and fails on the two
+       altered copies named in the crossbar check
+     - Needed, missing. The scheduler test
+       ``test_sched_shared_read_grants_the_engines_behind_the_winner`` holds
+       the case in the model only
+   * - R3-2
+     - The ``config`` run has no shared grant (record T1 counted none among
+       its 75 grants), so no bench run writes the control store against a
+       shared read, although *pec_cluster interface*, section 8, promises that
+       every engine of a shared read gets the words of that read
+     - minor
+     - Open. A ``config`` phase in which two engines adjacent in a bank's
+       rotation ask for the same pair in the same cycle. Responses come one
+       per cycle, so the two engines are released one edge apart, and the
+       earlier one can be held a cycle by a third engine's request for another
+       row of the bank or by the write itself. A load packet rewrites a word
+       of the pair, swept from two edges before the shared transfer to two
+       after, as the ``lone`` probe does for one engine. Both engines must
+       fetch the old word for writes accepted up to one edge before the
+       transfer and the new word for later ones, and always the same word
+     - Needed, missing. Crossbar check only, not kept
+   * - R3-3
+     - *pec_cluster specification*, section 7.2, says that each engine ahead
+       in the rotation that asks for another pair adds at most one cycle and
+       that a configuration write adds one. In the case of R3-1 engine 3 is
+       granted two cycles late while only engine 1 asks for another pair,
+       because engine 1 cuts the first read off after engine 0 and then takes
+       the next cycle itself. A load packet writes the two words of a pair
+       into one bank on consecutive edges, so it holds the bank two cycles,
+       and a host that keeps loading one bank delays its refills in every
+       write cycle. The same paragraph also says that a request issues four
+       cycles after the cycle in which it is decided, against cycle *k*\+3 for
+       the arbitration cycle *k* of its table
+     - minor
+     - Open. State that each engine of the bank granted in a cycle without the
+       request adds one cycle, at most three because the rotation position
+       falls at every such grant, and that each write cycle of the bank adds
+       one. Count the loop as three cycles from ``fill_req_valid`` to issue,
+       or four from the issue that frees the pair as in section 11. Eight
+       cycles, as in DR-8, then hold for three grants and one packet's two
+       writes
+     - Scheduler test of R3-1 and the crossbar check show the case. ``lone``
+       shows the three cycles
+   * - R3-4
+     - The grant path meets its share only before wires. The top's part is at
+       most 1.587 ns, from ``u_engine_0/fill_req_addr[7]`` through seven cells
+       (inverter, AOI221, NAND4, AOI22, OAI21, OR2, NAND4) to
+       ``u_engine_0/fill_req_ready``, which leaves 0.288 ns of the 1.875 ns
+       share of *pec_cluster specification*, section 8.4, for the wires back.
+       The latest arrival at an engine pin is 2.190 ns, from
+       ``u_engine_3/fill_req_valid`` (1.046 ns in the engine), against the 4.5
+       ns that the engine's constraints assume. Before the change the same run
+       gives 2.014 ns, 0.139 ns over the share, and a bank address arrival of
+       3.204 ns against 3.188 ns after it. Record T1's timing figures (1.643
+       and 1.885 ns) were made with engine views that have since been rebuilt,
+       so they no longer apply
+     - minor
+     - Open. Lay out the changed top and record the arrival at each
+       ``fill_req_ready`` pin in flat timing against 4.5 ns. Hold at the fast
+       corner also needs the layout, because ``granted_bank`` and
+       ``granted_thread`` now capture ``fill_req_addr[1:0]`` and
+       ``fill_req_thread`` straight from the engine pins
+     - Needed, not run. ``make flat-timing`` and the engine port budgets at
+       sign-off
+   * - R3-5
+     - The pointer moves only past the winner, so an engine granted with the
+       winner keeps its place and can be granted again in the next cycle while
+       an engine asking for another row waits. That engine is still granted
+       within three grant cycles of its bank plus the write cycles, so no
+       engine starves. The model holds the gate in nine start orders, with a
+       worst engine of 0.935. They are thread order, thread order with the
+       engines reversed, the engines two or three cycles apart in either
+       direction, all engines in one cycle, engine order with the engines
+       reversed, and threads and engines both reversed. Starting all engines
+       in one cycle also locks the round robin (0.868 per engine)
+     - note
+     - None needed. The reversed thread order and the one-cycle start could
+       join ``test_sched_bench_gate_every_start_order``
+     - Start orders run, not kept
+   * - R3-6
+     - The scheduler and the RTL apply the same rule. Both grant the winner
+       and the following requesters of the bank up to the first that asks for
+       another pair, and both move the rotation past the winner. After reset
+       the model's rotation starts at engine 0 and the RTL's at engine 1
+       (``last_engine`` resets to 0). That affects only the first grants after
+       reset. The model also has no configuration writes, so it leaves out the
+       write cycles of R3-3
+     - note
+     - None needed
+     - Scheduler tests, crossbar check
+   * - R3-7
+     - The registers ``granted_thread`` and ``fill_rsp_thread``, 24 flops on
+       the free clock loaded in every cycle, serve only the engines'
+       ``fill_rsp_thread`` input, which no engine reads (*pec_cluster
+       interface*, section 10). The change kept them in
+       place of the arbiters' thread registers. They are 24 of the 125 ungated
+       flops, and at idle they cost clock power only
+     - note
+     - Open, for a later change with its own reason. Tie ``fill_rsp_thread``
+       and remove the 24 flops. The idle power is to be measured again with
+       the changed top
+     - Idle-power check, not run
