@@ -54,6 +54,8 @@ module pec_cluster_tb;
   localparam logic [7:0]  OP_WAIT_PROBE     = 8'h18;
   localparam logic [7:0]  OP_HELD_SAMPLE    = 8'h19;
   localparam logic [7:0]  OP_REFILL_FIGURE  = 8'h1A;
+  localparam logic [7:0]  OP_SHARED_SAMPLE  = 8'h1B;
+  localparam logic [7:0]  OP_SHARED_COVER   = 8'h1C;
 
   localparam int          ORDERS            = 3;
   localparam int          REFILL_LOOP_LIMIT = 6;
@@ -67,6 +69,19 @@ module pec_cluster_tb;
   // at the earliest
   localparam int          RESPONSE_TO_ISSUE = 2;
   localparam int          TAKEN_TO_REFILL   = 3;
+
+  // Without contention a taken transfer issued in cycle c issues again in cycle c+7
+  // (pec_cluster specification, section 6.2), and a refill decided in cycle g issues
+  // its first instruction in cycle g+3, the refill loop of section 7.2, so the first
+  // refill after a jump is decided in cycle c+4
+  localparam int          TAKEN_TO_ISSUE    = 7;
+  localparam int          REFILL_LOOP       = 3;
+
+  // Shared-read probe: a control-store write of two packets of two words, the first to
+  // another row of the probed bank and the second to the probed pair, after its header
+  localparam int          SHARED_ENGINES    = 4;
+  localparam int          SHARED_WRITES     = 4;
+  localparam int          SHARED_CHANGED    = 4;
 
   // One record a line, its type in bits 127:120. Script steps hold the code in 119:112
   // and arguments a, b, c in 111:96, 95:64 and 63:0. Expected requests hold the entry
@@ -211,6 +226,13 @@ module pec_cluster_tb;
   real         window_time             = 0.0;
   real         order_mips              [ORDERS];
   bit          order_measured          [ORDERS];
+
+  // Shared-read probe: reads shared by two or more engines with a write to their bank
+  // one cycle before, in a cycle in which they wait, and one cycle after
+  int          shared_before           = 0;
+  int          shared_during           = 0;
+  int          shared_after            = 0;
+  int          shared_points           = 0;
 
   // ----------------------------------------------------------------
   // Reporting
@@ -688,6 +710,8 @@ module pec_cluster_tb;
           else
             $display("FIGURE refill_loop_cycles %0d", refill_loop_worst);
         end
+        OP_SHARED_SAMPLE: shared_sample(int'(a[2:0]), longint'(b), c);
+        OP_SHARED_COVER: shared_cover();
         default: fail($sformatf("unknown script code %h at step %0d", code, step));
       endcase
     end
@@ -927,6 +951,110 @@ module pec_cluster_tb;
     if (seen < earliest)
       fail($sformatf("%s: held start took effect %0d cycles before the refill pair in flight had landed",
                      thread_name(tag), earliest - seen));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Control-store writes against shared reads
+  // ----------------------------------------------------------------
+
+  // One thread on each engine jumps to the same pair after the response to its held
+  // load, and the responses follow each other, so the engines ask for the pair in
+  // consecutive cycles. Two packets write the pair's bank: one to another row and one
+  // to the pair itself, which changes its first word. A write accepted at edge k holds
+  // the bank in cycle k+1, so engines that wait through it are granted together in
+  // the next free cycle and share one read. All of this follows from port edges: an
+  // engine's first refill after the jump is decided RESPONSE_TO_ISSUE + TAKEN_TO_ISSUE
+  // - REFILL_LOOP cycles after its response unless a write holds the bank, the engines
+  // ask for the same pair, so none waits for another, and a refill decided in cycle g
+  // transfers at edge g+1. It reads the old word of a write accepted at edge k if g is
+  // k or earlier and the new one otherwise (section 7.4). An engine that sees another word got a stale pair; one that
+  // executes neither word was given another row.
+  task automatic shared_sample(int thread, longint header, logic [63:0] requests);
+    longint written   [SHARED_WRITES];
+    longint changed;
+    longint ready_at  [SHARED_ENGINES];
+    longint granted   [SHARED_ENGINES];
+    int     tag;
+    longint request;
+    int     expected;
+    int     sharers;
+    int     waiting;
+    bit     is_write;
+    bit     first;
+    if (header + SHARED_WRITES + 1 >= beat_cycle.size()) begin
+      fail($sformatf("shared-read probe: write beats from %0d not seen", header));
+      return;
+    end
+
+    // word beats of the two packets, each behind its header
+    for (int index = 0; index < SHARED_WRITES; index++)
+      written[index] = beat_cycle[header + 1 + index + index / 2] + 1;
+    changed = beat_cycle[header + SHARED_CHANGED];
+
+    for (int engine = 0; engine < SHARED_ENGINES; engine++) begin
+      tag = engine * 8 + thread;
+      request = longint'(requests[16 * engine +: 16]);
+      if (!choice_result[tag].exists(request) || !response_edge[tag].exists(request - 1)) begin
+        fail($sformatf("%s: shared-read probe request %0d not seen", thread_name(tag), request));
+        return;
+      end
+      ready_at[engine] = response_edge[tag][request - 1] + RESPONSE_TO_ISSUE + TAKEN_TO_ISSUE - REFILL_LOOP;
+      granted[engine] = ready_at[engine];
+      do begin
+        is_write = 1'b0;
+        for (int index = 0; index < SHARED_WRITES; index++)
+          if (written[index] == granted[engine])
+            is_write = 1'b1;
+        if (is_write)
+          granted[engine]++;
+      end while (is_write);
+    end
+
+    for (int engine = 0; engine < SHARED_ENGINES; engine++) begin
+      tag = engine * 8 + thread;
+      request = longint'(requests[16 * engine +: 16]);
+      expected = granted[engine] > changed ? 1 : 0;
+      if (choice_result[tag][request] != expected)
+        fail($sformatf("%s: refill decided in cycle %0d read the %s word of a write accepted at edge %0d",
+                       thread_name(tag), granted[engine], expected ? "old" : "new", changed));
+    end
+
+    // cases met: a shared read with a write in the cycle before or after it, and a
+    // write in a cycle in which two or more engines wait for the same pair
+    for (int engine = 0; engine < SHARED_ENGINES; engine++) begin
+      sharers = 0;
+      first = 1'b1;
+      for (int other = 0; other < SHARED_ENGINES; other++) begin
+        if (granted[other] == granted[engine])
+          sharers++;
+        if (other < engine && granted[other] == granted[engine])
+          first = 1'b0;
+      end
+      if (sharers < 2 || !first)
+        continue;
+      for (int index = 0; index < SHARED_WRITES; index++) begin
+        if (written[index] == granted[engine] - 1)
+          shared_before++;
+        if (written[index] == granted[engine] + 1)
+          shared_after++;
+      end
+    end
+    for (int index = 0; index < SHARED_WRITES; index++) begin
+      waiting = 0;
+      for (int engine = 0; engine < SHARED_ENGINES; engine++)
+        if (ready_at[engine] <= written[index] && written[index] < granted[engine])
+          waiting++;
+      if (waiting >= 2)
+        shared_during++;
+    end
+    shared_points++;
+  endtask
+
+  task automatic shared_cover();
+    $display("NOTE %0d shared-read probes: %0d shared reads with a write one cycle before, %0d with one a cycle after, %0d writes while two or more engines waited",
+             shared_points, shared_before, shared_after, shared_during);
+    if (shared_before == 0 || shared_after == 0 || shared_during == 0)
+      fail("shared-read probe missed a write before, after or during a shared read");
   endtask
 
   // ----------------------------------------------------------------

@@ -58,6 +58,8 @@ OP_REFILL_LOOP    = 0x17
 OP_WAIT_PROBE     = 0x18
 OP_HELD_SAMPLE    = 0x19
 OP_REFILL_FIGURE  = 0x1A
+OP_SHARED_SAMPLE  = 0x1B
+OP_SHARED_COVER   = 0x1C
 
 MASK32 = 0xFFFFFFFF
 KEYS = [(engine, thread) for engine in range(4) for thread in range(8)]
@@ -1421,6 +1423,8 @@ def gen_config():
     send(beats_load(2046, assemble(probe_region(6, True, 2), 0)))
     run([wrap_tag])
 
+    shared_writes(case, machine)
+
     # reset in the middle of a load packet; the rest of it arrives after the reset
     tag = tag_of(1, 1)
     packet = beats_load(250, new_words(250, 20))
@@ -1445,6 +1449,78 @@ def gen_config():
     case.quiet(60)
     case.expect_memory(machine.stored_words())
     case.write()
+
+
+# Control-store writes against reads shared by engines: thread 5 of every engine jumps
+# to the same pair after the response to its held load, the responses one cycle apart,
+# while two packets write the pair's bank, the first to another row and the second to
+# the pair. The packets are swept across the engines' refills, so that shared reads
+# meet a write one cycle before, a write one cycle after, and writes in cycles in which
+# two or more engines wait for the pair.
+SHARED_THREAD = 5
+SHARED_ORIGIN = 1600
+SHARED_COMMON = 1613
+SHARED_PAIR = 1640
+SHARED_OTHER = 1648
+SHARED_SWEEP = range(-6, 6)
+SHARED_RELEASE = 10
+SHARED_OLD = 0x100
+SHARED_NEW = 0x104
+SHARED_WRONG = 0x108
+FILLER_BEAT = (1, 1, 0x7 << 28)
+
+
+def shared_writes(case, machine):
+    """The model has no timing, so the requests of the probe are listed here directly."""
+    tags = [tag_of(engine, SHARED_THREAD) for engine in range(4)]
+    entry = {}
+    word = SHARED_ORIGIN
+    for tag in tags:
+        _, size = case.load(word, f"    li   s0, {data_base(tag)}\n    j    {SHARED_COMMON * 4}\n", machine)
+        entry[tag] = word
+        word += size
+    if word > SHARED_COMMON:
+        raise RuntimeError("shared-read stubs overlap the common code")
+
+    # the load is the second word of its pair and the jump the first of the next, so no
+    # pair of the thread is freed between the response and the jump
+    case.load(SHARED_COMMON, f"    lw   t0, 0(s0)\n    j    {SHARED_PAIR * 4}\n", machine)
+    if (SHARED_PAIR // 2) % 4 != (SHARED_OTHER // 2) % 4 or SHARED_PAIR // 8 == SHARED_OTHER // 8:
+        raise RuntimeError("shared-read pairs must be other rows of one bank")
+    old_word = assemble(f"    sw   x0, {SHARED_OLD}(s0)\n", SHARED_PAIR)[0]
+    new_word = assemble(f"    sw   x0, {SHARED_NEW}(s0)\n", SHARED_PAIR)[0]
+    ecall = assemble("    ecall\n", SHARED_PAIR)[0]
+    other = assemble(f"    sw   x0, {SHARED_WRONG}(s0)\n    ecall\n", SHARED_OTHER)
+    case.load(SHARED_PAIR, f"    sw   x0, {SHARED_OLD}(s0)\n    ecall\n", machine)
+    case.load(SHARED_OTHER, f"    sw   x0, {SHARED_WRONG}(s0)\n    ecall\n", machine)
+    requests = {tag: machine.request_count(key_of(tag)) for tag in tags}
+    case.op(OP_WAIT_CONFIG)
+    for order in (tags, tags[::-1]):
+        for shift in SHARED_SWEEP:
+            for tag in tags:
+                case.hold(tag, True)
+            start_all(case, machine, {tag: entry[tag] for tag in tags})
+            for tag in tags:
+                case.op(OP_WAIT_OWED, a=tag)
+            case.wait(20)
+            for position, tag in enumerate(order):
+                case.hold(tag, False, SHARED_RELEASE + position)
+            for _ in range(SHARED_RELEASE + shift):
+                case.beats([FILLER_BEAT])
+            header = beats_sent(case)
+            case.beats(beats_load(SHARED_OTHER, other) + beats_load(SHARED_PAIR, [new_word, ecall]))
+            choices = 0
+            for engine, tag in enumerate(tags):
+                case.streams[tag].append((ENTRY_REQUEST, 0, Request(0, 2, data_base(tag), 0)))
+                choice = Request(1, 2, data_base(tag) + SHARED_OLD, data_base(tag) + SHARED_NEW)
+                case.streams[tag].append((ENTRY_CHOICE, 0, choice))
+                choices |= (requests[tag] + 1) << (16 * engine)
+                requests[tag] += 2
+            case.wait_sync()
+            case.op(OP_SHARED_SAMPLE, a=SHARED_THREAD, b=header, c=choices)
+            case.beats(beats_load(SHARED_PAIR, [old_word]))
+            case.op(OP_WAIT_CONFIG)
+    case.op(OP_SHARED_COVER)
 
 
 # ------------------------------------------------------------------
