@@ -49,6 +49,7 @@ signoff:
 	$(MAKE) cluster-gds                                                || status=1; \
 	signoff run signoff/pec_engine.toml  -j $(SIGNOFF_JOBS) --out build/signoff/pec_engine  || status=1; \
 	signoff run signoff/pec_cluster.toml -j $(SIGNOFF_JOBS) --out build/signoff/pec_cluster || status=1; \
+	$(MAKE) view-check VIEW_CHECK_WIRES=signoff                        || status=1; \
 	for check in xcheck scan-sim flat-timing idle-power; do \
 	  $(MAKE) $$check                                                  || status=1; \
 	done; \

@@ -105,6 +105,37 @@ The flat timing of the cluster, across both levels with extracted parasitics,
 is run by ``make flat-timing``. Its result comes from the sign-off run and is
 recorded in ``runs/``.
 
+4.3 Clock latency of the engine views
+-------------------------------------
+
+The engine's Liberty views are written from the routed engine with its
+extracted wires, one session a corner, with propagated clocks and without the
+clock port's driving cell. The clock pin carries the engine's own tree as clock
+tree paths: the earliest and the latest arrival at the engine's registers
+behind the pin. ``make view-check`` compares every port's arcs and the clock
+pin's latency of the views with the engine's own timing on its extracted
+wires, within 20 ps (*Own checks*, section 5). Beside each view, the view session
+writes the mean arrival of the engine's registers at that corner
+(``pec_engine_CORNER.latency``). On the engine of record V2 these are listed
+below, with the 5% late derate of the constraints.
+
+==========  ================  ================  ================
+Corner      Earliest          Mean              Latest
+==========  ================  ================  ================
+slow        1.430 ns          1.604 ns          1.741 ns
+typical     0.951 ns          1.066 ns          1.157 ns
+fast        0.664 ns          0.751 ns          0.824 ns
+==========  ================  ================  ================
+
+A top balances its tree to the mean, not to the latest path. The cluster's
+tree builder balances each engine's clock pin to the latest clock tree path of
+its view, which left the engines' registers 0.19 to 0.33 ns before the top's
+registers on the mean at the slow corner. The cluster's tree step then delays
+each engine's clock pin with clock buffers beside the pin until the mean of
+the engine's registers (the pin's arrival plus the mean above) lies within
+half a buffer's delay of the mean of the top's registers. A chip that places
+the engine on its own balances the same way.
+
 
 5. Hand-off views
 =================

@@ -65,6 +65,7 @@ C10        *Cluster routing and sign-off*
 F1         *Flat timing across both levels*
 S1         *Sign-off of both levels*
 V1         *Engine views with extracted wires, not kept*
+V2         *Engine views with wires, and the top balanced*
 B1         *Bench: beat lost at reset entry*
 B2         *Bench: refill starvation by spinning threads*
 M1         *First mutant run*

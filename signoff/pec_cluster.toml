@@ -127,7 +127,4 @@ workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
-# The extra rules run on one core, past an hour on a die of about 5 mm2,
-# and a release leaves them out above 10,000 cells as well.
-[decks]
-extra_rules = false
+# The kit's whole DRC deck runs, its extra rules included.
