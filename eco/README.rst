@@ -155,3 +155,122 @@ the ECO, which has not been run.
 - Not done: the testbench's directed thread-0 run, the ECO on the routed
   engine, equivalence of its netlist with the patched copy, scan stitching of
   ``thread0_q``, timing, and the sign-off of the ECO.
+
+
+5. Testbench patch
+==================
+
+The testbench is signed off with the frozen RTL and stays as it is for it. Its
+changes for the ECO are kept in ``bench_thread0.patch``, a unified diff with
+the paths ``a/tb/...``, ``a/tests/cases/...`` and ``b/...``, made with ``diff
+-u`` against ``tb/`` and ``tests/`` of commit ``97d0fbc``. It applies to a copy
+of both folders, never to the folders themselves, by the commands below, and
+runs with the patched RTL of section 1 in ``build/eco/rtl``::
+
+   rm -rf build/eco_bench && mkdir -p build/eco_bench && cp -r tb tests build/eco_bench
+   patch -p1 -d build/eco_bench < eco/bench_thread0.patch
+   make sim SIM_DIR=build/eco_sim SIM_RTL_FILES="$(echo build/eco/rtl/*.sv)" \
+     SIM_BENCH_FILES=build/eco_bench/tb/pec_cluster_tb.sv \
+     SIM_TESTS="isa workload idle swap backpressure reset commands config errors local lone thread0"
+
+The patch changes the files listed below.
+
+===============================  ===============================================================
+File                             Change
+===============================  ===============================================================
+``tb/pec_cluster_tb.sv``         timing of thread 0 at the ports and ``FIGURE thread0_missed``;
+                                 the case files are read from ``tests/cases`` of the tree whose
+                                 ``tb/`` holds the bench, so the copy reads its own cases, or
+                                 from the folder given as ``+cases=FOLDER/``
+``tests/cases/gen_cases.py``     the ``thread0`` case, and the ``local`` watchdog raised from
+                                 60,000 to 130,000 cycles
+``tests/cases/thread0.hex``      new, written by the generator
+``tests/cases/local.hex``        the watchdog record only
+===============================  ===============================================================
+
+Each run prints the case file that it reads, which shows that the copy's
+cases were taken.
+
+5.1 The ``thread0`` run
+-----------------------
+
+The run is timed at the cluster ports only, so it runs unchanged on a
+netlist. Thread 0 of each engine becomes ready after each event of the table
+in *pec_cluster interface*, section 6.3, and every event is followed by an
+external load, while threads 1 to 7 of the engine run straight-line ALU code
+that swaps at a branch never taken every eighth instruction. The bench times
+each load against the edge at which it must transfer, listed below, and adds
+up the cycles by which it is late as ``FIGURE thread0_missed``. The run fails
+if that figure is not 0.
+
+=======================================  ======================  ====================
+Event of thread 0                        Port edge of the event  Load transferred at
+=======================================  ======================  ====================
+start packet to the parked thread        beat accepted, *k*      *k*\+12
+response to its previous load            response sampled, *t*   *t*\+7
+the same, then a branch not taken        *t*                     *t*\+10
+the same, then a taken jump              *t*                     *t*\+14
+=======================================  ======================  ====================
+
+These edges hold only when no other request competes for the port and thread
+0's first pair after a start or a jump is not held back by other refills,
+which the rule does not cover. The case makes sure of both, as listed below.
+
+- One engine is timed at a time and no other engine runs, so no other engine
+  asks for a bank or presents a request.
+- ``mem_req_ready`` stays high, and the bench fails the run if any other
+  request transfers between an event and its load.
+- The busy threads make no external request and wait for no first pair until
+  the end of their straight-line code. With one engine running and no
+  control-store write, each refill request is granted in the cycle in which it
+  is decided, so at most three pairs are outstanding, and a first pair goes
+  ahead of the pairs of straight-line code. The bench fails the run if a busy
+  thread's first store transfers before thread 0's last timed load.
+
+Each engine gets six starts of a program that makes seven loads: one after the
+start, then twice one after a response, one after a branch not taken and one
+after a taken jump. That is 42 events per engine and 168 in the run. The
+response latency steps through 16 to 23 cycles, one value per load, so thread
+0 becomes ready at varying points of the busy threads' runs of eight
+instructions.
+
+5.2 Results
+-----------
+
+The runs below were made with the commands above from commit ``97d0fbc`` and
+this patch, with ``SIM_RTL_FILES`` pointing at the frozen RTL for the first
+column.
+
+=============================  ==========  ============
+``FIGURE``                     Frozen RTL  Patched RTL
+=============================  ==========  ============
+``thread0_missed``             11,894      0
+``mips_engine_order``          511.1       514.1
+``mips_thread_order``          514.7       513.3
+``mips_random_phase``          512.3       512.3
+``mips``                       511.1       512.3
+``workload_start_ns``          7222.5      7395.0
+``workload_end_ns``            67222.5     67395.0
+``idle_start_ns``              1567.5      1567.5
+``idle_end_ns``                24067.5     24067.5
+``lone_ipc`` of each engine    1.000       1.000
+``refill_loop_cycles``         3           3
+=============================  ==========  ============
+
+All twelve runs pass on the patched RTL. On the frozen RTL the ``thread0``
+run fails and the other eleven pass. The ``local`` run takes 64,529 cycles on
+the patched RTL and 28,773 on the frozen RTL. On the frozen RTL the worst
+single delays were 63 cycles after a start, 41 after a response and 102 after a
+branch not taken, spread over every engine and event. On the patched RTL the
+first busy thread left its straight-line code 8,119 cycles after thread 0's
+last timed load, and 4,999 on the frozen RTL.
+
+The run was also seen to fail on a copy of the patched RTL in which thread 0
+is not selected in a cycle after any swap issue (``thread0_next`` also cleared
+by ``issue && swap``), with 36 cycles missed over every engine and event
+kind. Thread 0 therefore became ready in the cycle after a busy thread's swap
+in a part of the events of each kind.
+
+Not covered by the run: an engine's thread 0 while other engines run, the
+event "last buffered instruction", which the interface gives as an earliest
+cycle only, and runs on a netlist or in the four-state simulator.
