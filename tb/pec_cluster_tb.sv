@@ -71,9 +71,9 @@ module pec_cluster_tb;
   localparam int          TAKEN_TO_REFILL   = 3;
 
   // Without contention a taken transfer issued in cycle c issues again in cycle c+7
-  // (pec_cluster specification, section 6.2), and a refill decided in cycle g issues
-  // its first instruction in cycle g+3, the refill loop of section 7.2, so the first
-  // refill after a jump is decided in cycle c+4
+  // (pec_cluster specification, section 6.2), and a refill granted by its bank in
+  // cycle g issues its first instruction in cycle g+3, the refill loop of section 7.2,
+  // so the first refill after a jump is granted in cycle c+4
   localparam int          TAKEN_TO_ISSUE    = 7;
   localparam int          REFILL_LOOP       = 3;
 
@@ -963,12 +963,12 @@ module pec_cluster_tb;
   // to the pair itself, which changes its first word. A write accepted at edge k holds
   // the bank in cycle k+1, so engines that wait through it are granted together in
   // the next free cycle and share one read. All of this follows from port edges: an
-  // engine's first refill after the jump is decided RESPONSE_TO_ISSUE + TAKEN_TO_ISSUE
+  // engine's first refill after the jump is granted RESPONSE_TO_ISSUE + TAKEN_TO_ISSUE
   // - REFILL_LOOP cycles after its response unless a write holds the bank, the engines
-  // ask for the same pair, so none waits for another, and a refill decided in cycle g
+  // ask for the same pair, so none waits for another, and a refill granted in cycle g
   // transfers at edge g+1. It reads the old word of a write accepted at edge k if g is
-  // k or earlier and the new one otherwise (section 7.4). An engine that sees another word got a stale pair; one that
-  // executes neither word was given another row.
+  // k or earlier and the new one otherwise (section 7.4). An engine that sees the other
+  // word got a stale pair, and one that executes neither word was given another row.
   task automatic shared_sample(int thread, longint header, logic [63:0] requests);
     longint written   [SHARED_WRITES];
     longint changed;
@@ -1015,7 +1015,7 @@ module pec_cluster_tb;
       request = longint'(requests[16 * engine +: 16]);
       expected = granted[engine] > changed ? 1 : 0;
       if (choice_result[tag][request] != expected)
-        fail($sformatf("%s: refill decided in cycle %0d read the %s word of a write accepted at edge %0d",
+        fail($sformatf("%s: refill granted in cycle %0d read the %s word of a write accepted at edge %0d",
                        thread_name(tag), granted[engine], expected ? "old" : "new", changed));
     end
 
