@@ -389,18 +389,36 @@ no unresolved control transfer and no refill outstanding, and a held start is
 applied in the same cycle. The rules, in the order in which they apply, are
 given in *pec_cluster interface*, section 6.
 
+A command sets park pending at the edge after it arrives, so in the cycle in
+which it arrives the thread still requests refill pairs as a running thread.
+A pair requested in that cycle is outstanding, and the park completes, and a
+held start is applied, only once that pair has landed. The testbench's
+held-start check in the ``lone`` run relies on this rule.
+
 6.10 Clock gates
 ----------------
 
 The engine clock passes one root gate (``pec_clock_gate``, test enable from
-``scan_en``). Its enable is the OR of reset, an internal busy register and the
-three input strobes (``mem_rsp_valid``, ``fill_rsp_valid``,
-``thr_cmd_valid``). The busy register resets to zero, is set by any captured
-strobe and stays set while a thread runs or anything is in flight. With all
-threads parked and nothing in flight the whole engine stops. The kit marks its
-clock-gate cells as not for synthesis, so all gates, including the finer ones
-on the prefetch buffers, the request slots and the pipeline registers, are
-instantiated through the wrapper in the RTL.
+``scan_en``). Its enable is the OR of reset, a two-cycle counter, an internal
+busy register and the three input strobes (``mem_rsp_valid``,
+``fill_rsp_valid``, ``thr_cmd_valid``). Reset sets the counter
+asynchronously, and it counts down after release, so the gate stays open
+through reset and for two cycles after it. The busy register resets to zero,
+is set by any captured strobe and stays set while a thread runs or anything is
+in flight. With all threads parked and nothing in flight the whole engine
+stops. The kit marks its clock-gate cells as not for synthesis, so all gates,
+including the finer ones on the prefetch buffers, the request slots and the
+pipeline registers, are instantiated through the wrapper in the RTL.
+
+A fault in the reset term cannot be told apart at the ports, which is why
+mutant 14 of record M3 in ``runs/``, the term inverted, survives the
+testbench. In reset the counter, set by reset itself, holds the enable high,
+so the clock runs through reset with or without the term. Outside reset an
+inverted term holds the gate open, and the engine runs ungated. The gate is
+meant to close only in cycles in which no thread runs, nothing is in flight
+and no engine register changes, so the ungated engine makes the same requests
+at the same edges. Only its idle power rises, and the testbench does not
+measure power.
 
 
 7. Top
@@ -825,25 +843,35 @@ Run               Covers
 ================  ==========================================================================
 ``isa``           every instruction, illegal encodings, lane extraction, target wrap and
                   misaligned targets
-``workload``      the sustained workload, prints ``FIGURE mips`` and gives the activity for
-                  full-load power
+``workload``      the sustained workload in three start orders (engine by engine, thread by
+                  thread across the engines, each thread at a random cycle within 300),
+                  prints the lowest as ``FIGURE mips`` and gives the activity for
+                  full-load power from the engine order
 ``idle``          all threads parked and no traffic, gives the activity for idle power
 ``swap``          back-to-back swaps with two and one ready threads, a thread waking in the
                   swap cycle, loads returning into registers with buffered writes
 ``backpressure``  random and long ``mem_req_ready`` stalls and four engines on one bank, one
                   response per request, no repeated or missing instruction
 ``reset``         reset alone, in mid-traffic with responses owed, in mid-packet, and an
-                  access in the first cycle allowed after reset
+                  access in the first cycle allowed after reset; reset with every engine
+                  idle and its root gate closed, then starts in the first ready cycle
 ``commands``      park, reload and start with a reference outstanding, start to a running
                   thread, park after a held start, also under long back-pressure
 ``config``        short, long, unknown and interrupted packets, a write against a refill of
-                  the same pair
+                  the same pair, writes to a bank one cycle before, during and one cycle
+                  after refill reads shared by two to four engines
 ``errors``        error status on loads and stores, misaligned external accesses, responses
                   that no thread is owed
 ``local``         local loads and stores across threads, aliasing with external accesses
 ``lone``          one ready thread per engine in straight-line code, four instructions per
-                  cycle
+                  cycle; the refill loop, printed as ``FIGURE refill_loop_cycles``, and a
+                  start held behind a refill pair in flight, on every thread and every
+                  entry of the return queue
 ================  ==========================================================================
+
+The testbench patch of the engine ECO adds a ``thread0`` run, which times
+thread 0's issue against the thread-0 priority rule (*Engine ECO patches*,
+section 5).
 
 Scripts of the project cover what sign-off does not measure, as listed
 below.

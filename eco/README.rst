@@ -271,6 +271,11 @@ by ``issue && swap``), with 36 cycles missed over every engine and event
 kind. Thread 0 therefore became ready in the cycle after a busy thread's swap
 in a part of the events of each kind.
 
+The ``thread0`` run alone was also run in the four-state simulator, by the
+single-run four-state target of ``tools/sim.mk`` with the same file
+variables, and gave 0 on the patched RTL and 11,894 on the frozen RTL.
+
 Not covered by the run: an engine's thread 0 while other engines run, the
 event "last buffered instruction", which the interface gives as an earliest
-cycle only, and runs on a netlist or in the four-state simulator.
+cycle only, the other runs of the patched bench in the four-state simulator,
+and runs on a netlist.

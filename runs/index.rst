@@ -70,5 +70,6 @@ B1         *Bench: beat lost at reset entry*
 B2         *Bench: refill starvation by spinning threads*
 M1         *First mutant run*
 M2         *Mutant runs after the directed phases*
+M3         *Mutant run after the start-order and refill probes*
 T1         *Start-order lock-in of the refill banks*
 =========  ======================================================
