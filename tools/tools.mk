@@ -29,6 +29,17 @@ PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
 # top's tree then has to meet; bounded, the engine's tree kept 105 ps.
 PNR_CTS_OPTIONS = -max_skew 0.15
 
+# The cluster's tree: the same bound on skew; gates stay single, as the
+# RTL instantiates them; the tree is built without looking at the data
+# paths, since the flow times the shift paths of scan_en at the
+# functional period and the builder would delay the spine registers for
+# them. The builder places its cells clear of the placement regions, so
+# that a leaf of the spine's registers can stand 350 um from them; the
+# slew aim at the sinks makes it size such a leaf: four fifths of 0.25 ns
+# at the slow corner is about 0.14 ns at the typical one, where sign-off
+# allows 150 ps (a leaf had given 156 ps).
+PNR_CLUSTER_CTS_OPTIONS = -max_skew 0.15 -no_gate_clones -no_timing -max_sink_slew 0.25
+
 # ------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------
@@ -38,7 +49,7 @@ PNR_CTS_OPTIONS = -max_skew 0.15
 EQUIV_RUN    = tools/equiv.sh
 EQUIV_BUDGET = 3600
 
-export GATESYN LAYPNR EQCHECK POPPY THREADS SYNTH_EFFORT EQUIV_BUDGET PNR_CTS_OPTIONS
+export GATESYN LAYPNR EQCHECK POPPY THREADS SYNTH_EFFORT EQUIV_BUDGET PNR_CTS_OPTIONS PNR_CLUSTER_CTS_OPTIONS
 
 # ------------------------------------------------------------------
 # Presence
