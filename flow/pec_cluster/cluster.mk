@@ -129,7 +129,7 @@ CLUSTER_LAYOUT_INPUTS = $(CLUSTER_SDC) $(FLOW_COMMON) $(CLUSTER_FLOW_DIR)/setup.
 
 define cluster_stage
 $(CLUSTER_BUILD)/$(1)/inputs.sum: $(2) FORCE
-	$$(call stamp,$(2) $(CLUSTER_LAYOUT_INPUTS) $(3),)
+	$$(call stamp,$(2) $(CLUSTER_LAYOUT_INPUTS) $(3),$(PNR_CLUSTER_CTS_OPTIONS))
 
 $(CLUSTER_BUILD)/$(1)/$(CLUSTER).odb: $(CLUSTER_BUILD)/$(1)/inputs.sum
 	$(CLUSTER_ENV) FLOW_NETLIST=$(CLUSTER_BUILD)/synth/$(CLUSTER).v \

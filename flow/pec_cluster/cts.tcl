@@ -13,16 +13,11 @@ estimate_parasitics -placement
 
 # The engines' clock pins carry their latency as clock tree paths in
 # their views, and the tree is balanced with it: the engine pins are
-# tapped early, the spine registers late. The tree is built without
-# looking at the data paths, since the flow times the shift paths of
-# scan_en at the functional period and the builder would delay the
-# spine registers for them, away from the engines' registers. The clock
-# gates stay single, as the RTL instantiates them.
+# tapped early, the spine registers late. Options of the tree builder
+# beyond OpenROAD's come from the tool layer.
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
                      -sink_clustering_max_diameter $cts_cluster_diameter \
-                     -max_skew $cts_max_skew \
-                     -no_gate_clones \
-                     -no_timing
+                     {*}[tool_options PNR_CLUSTER_CTS_OPTIONS]
 
 # A gated net that drives a few sinks straight from its gate gets one
 # buffer, since sign-off takes such a clock as no tree.
@@ -52,6 +47,38 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "clock tree: $mended small gated nets buffered"
+
+# A tree cell of the smallest drive in front of a clock gate makes the
+# gate's input slow and the gate's own delay long: the read registers of
+# one bank arrived 0.54 ns after the top's mean, past sign-off's 0.5 ns at
+# the ports, behind an sg13g2_buf_1 (0.41 ns) and its gate (0.51 ns). Such
+# cells take the size of the tree's buffer.
+proc strengthen_gate_drivers { buffer_master } {
+  set block  [ord::get_db_block]
+  set strong [[ord::get_db] findMaster $buffer_master]
+  set sized  0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" } {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if { ![$iterm isOutputSignal] || ![string match clkbuf_* [$driver getName]] } {
+        continue
+      }
+      if { [[$driver getMaster] getName] eq "sg13g2_buf_1" } {
+        $driver swapMaster $strong
+        incr sized
+      }
+    }
+  }
+  puts "clock tree: $sized drivers of clock gates sized up to $buffer_master"
+}
+strengthen_gate_drivers $clock_buffer_master
 
 # ------------------------------------------------------------------
 # Engines balanced to their registers' mean latency
@@ -86,7 +113,11 @@ proc balance_engine_clocks { latency_file buffer_master } {
   }
   set block [ord::get_db_block]
   set added 0
-  foreach inst [lsort [get_full_name [get_cells -filter "ref_name == $::engine_master"]]] {
+  set engines {}
+  foreach cell [get_cells -filter "ref_name == $::engine_master"] {
+    lappend engines [get_full_name $cell]
+  }
+  foreach inst [lsort $engines] {
     set pin  [get_pins $inst/clk]
     set step 0.0
     for { set round 1 } { $round <= 8 } { incr round } {

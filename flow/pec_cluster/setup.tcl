@@ -181,7 +181,6 @@ set unconstrained_waived {
 # own registers.
 set cts_cluster_size     8
 set cts_cluster_diameter 100
-set cts_max_skew         0.15
 set small_clock_sinks    10
 set clock_buffer_master  sg13g2_buf_4
 
