@@ -206,3 +206,4 @@ image: $(BUILD)/$(IMAGE_STAGE)/$(DESIGN).odb
 clean:
 	rm -rf $(BUILD)
 -include flow/pec_cluster/cluster.mk
+-include flow/pec_engine/eco.mk
