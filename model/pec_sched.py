@@ -560,6 +560,21 @@ def thread_order(engine, thread):
     return ENGINES * thread + engine
 
 
+# Thread order with the engines reversed: thread t of engine 3 first, engine 0 last
+def thread_order_engines_reversed(engine, thread):
+    return ENGINES * thread + ENGINES - 1 - engine
+
+
+# Thread order with the threads reversed: thread 7 of engines 0 to 3 first, thread 0 last
+def thread_order_threads_reversed(engine, thread):
+    return ENGINES * (THREADS - 1 - thread) + engine
+
+
+# All engines at once: thread t of the four engines in cycle t
+def same_cycle_order(engine, thread):
+    return thread
+
+
 def random_phases(seed, spread=300):
     generator = random.Random(seed)
     phases = {(engine, thread): generator.randrange(spread)

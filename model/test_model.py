@@ -760,8 +760,14 @@ def test_sched_thread_order_locks_without_shared_reads():
     assert min(rates) >= pec_sched.GATE_IPC, rates
 
 
+# Start orders held to the gate: engine order, thread order, thread order with the engines
+# reversed and with the threads reversed, all engines at once, and random phases. Under the
+# round robin alone the threads-reversed order and the start of all engines at once lock,
+# as the thread order does (measure at depth 6: 0.855 and 0.868 on every engine).
 def test_sched_bench_gate_every_start_order():
-    starts = [pec_sched.engine_order, pec_sched.thread_order]
+    starts = [pec_sched.engine_order, pec_sched.thread_order,
+              pec_sched.thread_order_engines_reversed, pec_sched.thread_order_threads_reversed,
+              pec_sched.same_cycle_order]
     starts += [pec_sched.random_phases(seed) for seed in range(8)]
     for start in starts:
         rates, _ = pec_sched.measure(pec_sched.SyntheticLoop(), 6, start_cycle=start)
