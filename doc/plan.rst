@@ -475,12 +475,28 @@ edge *k*\+2     read-data register loaded, return select, ``fill_rsp_valid`` and
                 ``fill_rsp_thread`` registers loaded
 cycle *k*\+2    ``fill_rsp_data`` leaves the return multiplexer
 edge *k*\+3     pair written into the engine's prefetch buffer
+cycle *k*\+3    first instruction of the pair issues
 ==============  ===================================================================
 
-A request therefore issues its first instruction four cycles after the cycle
-in which it is decided. Each engine ahead of it in the rotation of its bank
-that asks for another pair adds at most one cycle, and a configuration write on
-the bank adds one, which makes the loop up to eight cycles under contention.
+A request valid in cycle *k* and granted in it therefore issues its first
+instruction in cycle *k*\+3, three cycles from ``fill_req_valid`` to issue, or
+four from the issue that frees the pair (section 11).
+
+Under contention each cycle in which the bank grants other engines and not the
+request adds one cycle. There are at most three such cycles, because each of
+them grants the winner, which stands ahead of the request in the rotation, and
+the rotation then starts after the winner, so the request moves at least one
+place forward. One engine that asks for another pair can cost two of them.
+With engines 0 to 3 asking one bank for pairs 5, 9, 5 and 5 and the rotation
+starting at engine 0, engine 1 cuts the read of pair 5 off after engine 0, so
+engine 0 is granted alone. Engine 1 takes the next cycle, and engines 2 and 3
+are granted together in the third, two cycles late. Each write cycle of the
+bank adds one cycle more, because a configuration write blocks every grant of
+its bank in its cycle. A load packet whose beats come in consecutive cycles
+writes the two words of a pair into one bank on consecutive edges and so holds
+the bank two cycles, and a host that keeps loading one bank delays its refills
+in every write cycle. Three grants of other engines and one packet's two
+writes make the loop eight cycles.
 Every engine receives its returns two edges after its grants, so they stay in
 request order.
 
