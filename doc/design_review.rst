@@ -372,14 +372,26 @@ The findings are listed below.
        only the 480 MIPS goal at sign-off catches the loss of sharing. The
        crossbar checks of record T1 and of this review are not kept
      - minor
-     - Open. A testbench of ``pec_refill_crossbar`` with the control store
-       that compares ``fill_req_ready`` in every cycle with the rule, checks
-       each return two edges after its grant against a copy of the banks, runs
-       this case and random requests and writes, and fails on the two
-       altered copies named in the crossbar check
-     - Needed, missing. The scheduler test
+     - Addressed in commit ``244b9c4``. The unit bench
+       ``pec_refill_crossbar_tb`` drives the crossbar and the control store
+       with the kit's SRAM models, compares ``fill_req_ready`` in every cycle
+       with the rule written in the bench, and checks each return two edges
+       after its grant against its thread and a copy of the banks. It runs
+       this case from both rotation starts, writes before, during and after a
+       shared read, a load packet's two writes and 200,000 random cycles. It
+       was built in Verilator with the cluster bench's options, outside make,
+       and run on the RTL of ``eb0ecff``: seeds 1 to 3 pass, and seed 1 checks 368,291
+       grants, 42,462 of them served by another engine's read. Seeds 1 and 2
+       pass in the four-state simulator with the same figures. It failed on
+       six altered copies: plain round robin, sharing with every engine of
+       the pair, a write that does not block, the rotation moved past the last
+       engine of a read, and, as in the crossbar check, the row compare
+       ignored (every requester of the bank granted) and rows compared on bits
+       [9:3]. The runs are listed in the bench's header. It has no make target
+       yet
+     - ``pec_refill_crossbar_tb``. The scheduler test
        ``test_sched_shared_read_grants_the_engines_behind_the_winner`` holds
-       the case in the model only
+       the case in the model
    * - R3-2
      - The ``config`` run has no shared grant (record T1 counted none among
        its 75 grants), so no bench run writes the control store against a
@@ -409,15 +421,16 @@ The findings are listed below.
        cycles after the cycle in which it is decided, against cycle *k*\+3 for
        the arbitration cycle *k* of its table
      - minor
-     - Open. State that each engine of the bank granted in a cycle without the
-       request adds one cycle, at most three because the rotation position
-       falls at every such grant, and that each write cycle of the bank adds
-       one. Count the loop as three cycles from ``fill_req_valid`` to issue,
-       or four from the issue that frees the pair as in section 11. Eight
-       cycles, as in DR-8, then hold for three grants and one packet's two
-       writes
-     - Scheduler test of R3-1 and the crossbar check show the case. ``lone``
-       shows the three cycles
+     - Addressed in commit ``9d6b334``. *pec_cluster specification*, section
+       7.2, now counts the loop as three cycles from ``fill_req_valid`` to
+       issue, or four from the issue that frees the pair, and adds one cycle
+       for each cycle in which the bank grants other engines and not the
+       request, at most three, with the case of R3-1, and one for each write
+       cycle of the bank, two for a load packet's pair. Eight cycles hold for
+       three grants and one packet's two writes. ``make docs`` passes
+     - ``pec_refill_crossbar_tb`` runs the case and fails any grant later
+       than three grant cycles of its bank and the bank's write cycles.
+       ``lone`` shows the three cycles
    * - R3-4
      - The grant path meets its share only before wires. The top's part is at
        most 1.587 ns, from ``u_engine_0/fill_req_addr[7]`` through seven cells
@@ -451,9 +464,17 @@ The findings are listed below.
        reversed, and threads and engines both reversed. Starting all engines
        in one cycle also locks the round robin (0.868 per engine)
      - note
-     - None needed. The reversed thread order and the one-cycle start could
-       join ``test_sched_bench_gate_every_start_order``
-     - Start orders run, not kept
+     - None needed. Commit ``9eaa6d1`` adds thread order with the engines
+       reversed, thread order with the threads reversed and the start of all
+       engines in one cycle to ``test_sched_bench_gate_every_start_order``,
+       and ``python3 model/test_model.py`` passes all 49 tests. The
+       scheduler's ``measure`` at depth 6, 20,000 cycles after 2,000 of
+       warm-up, from a script that is not kept, gives a worst engine of 0.942,
+       0.931 and 0.943 in these orders with shared reads, and 0.926, 0.855 and
+       0.868 under round robin alone. The threads-reversed order, not among
+       the nine above, comes closest to the gate. The test failed with the
+       round robin forced into it, at thread order (0.822)
+     - ``test_sched_bench_gate_every_start_order``
    * - R3-6
      - The scheduler and the RTL apply the same rule. Both grant the winner
        and the following requesters of the bank up to the first that asks for
