@@ -105,3 +105,43 @@ sim-poppy-one: $(SIM_FILE_LIST)
 
 sim-cases:
 	$(PYTHON) tests/cases/gen_cases.py
+
+# ------------------------------------------------------------------
+# Unit bench: refill crossbar and control store
+# ------------------------------------------------------------------
+
+SIM_UNIT_DIR   ?= $(SIM_DIR)/units
+SIM_UNIT_SEED  ?= 1
+SIM_UNIT_TOP    = pec_refill_crossbar_tb
+SIM_UNIT_BENCH  = tb/pec_refill_crossbar_tb.sv
+SIM_UNIT_LIST   = $(SIM_UNIT_DIR)/files.f
+SIM_UNIT_BIN    = $(SIM_UNIT_DIR)/verilator/$(SIM_UNIT_TOP)
+
+SIM_UNIT_VERILATOR_FLAGS = --binary --timing -j $(THREADS) --top-module $(SIM_UNIT_TOP) \
+  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN
+
+$(SIM_UNIT_LIST): $(SIM_RTL_FILES) $(SIM_UNIT_BENCH) | $(SIM_UNIT_DIR)
+	printf '%s\n' +define+FUNCTIONAL $(SIM_KIT_FILES) $(addprefix -v ,$(SIM_CELL_FILES)) \
+	  $(SIM_RTL_FILES) $(SIM_UNIT_BENCH) > $@
+
+$(SIM_UNIT_DIR):
+	mkdir -p $@
+
+$(SIM_UNIT_BIN): $(SIM_UNIT_LIST) $(SIM_UNIT_BENCH) $(SIM_RTL_FILES)
+	$(VERILATOR) $(SIM_UNIT_VERILATOR_FLAGS) -Mdir $(SIM_UNIT_DIR)/verilator -o $(SIM_UNIT_TOP) \
+	  -f $(SIM_UNIT_LIST) > $(SIM_UNIT_DIR)/verilator_build.log 2>&1 \
+	  || (tail -40 $(SIM_UNIT_DIR)/verilator_build.log; exit 1)
+
+.PHONY: sim-units sim-units-poppy
+
+# fails on anything but BENCH PASS as the last verdict, with no ERROR or %Error line
+sim-units: $(SIM_UNIT_BIN)
+	@$(SIM_UNIT_BIN) +seed=$(SIM_UNIT_SEED) +period_ns=$(SIM_PERIOD) \
+	  > $(SIM_UNIT_DIR)/refill_crossbar.log 2>&1; \
+	$(call SIM_VERDICT,$(SIM_UNIT_DIR)/refill_crossbar.log,refill_crossbar)
+
+sim-units-poppy: $(SIM_UNIT_LIST)
+	@$(POPPY) sim -f $(SIM_UNIT_LIST) --top $(SIM_UNIT_TOP) --seed $(SIM_SEED) \
+	  --timescale 1ns/1ps --build-threads $(THREADS) --cache $(SIM_UNIT_DIR)/poppy \
+	  +seed=$(SIM_UNIT_SEED) +period_ns=$(SIM_PERIOD) > $(SIM_UNIT_DIR)/refill_crossbar.poppy.log 2>&1; \
+	$(call SIM_VERDICT,$(SIM_UNIT_DIR)/refill_crossbar.poppy.log,refill_crossbar)
