@@ -51,6 +51,8 @@ step cases        make check-cases
 # Function
 # ------------------------------------------------------------------
 
+step crossbar-unit make sim-units SIM_DIR=build/ci/units
+
 step cluster-function signoff_step "$OUT/cluster-function" signoff/pec_cluster.toml \
   --only "${CI_CLUSTER_CHECKS:-lock,design,bench,coverage,mutants}" --out "$OUT/signoff-cluster-function" -j 8
 step engine-function signoff_step "$OUT/engine-function" signoff/pec_engine.toml \
