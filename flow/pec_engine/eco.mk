@@ -13,7 +13,7 @@
 # eco-synth             patched copy                         $(ECO_BUILD)/synth
 # eco                   closed database, its netlist,        $(ECO_BUILD)/eco
 #                       sign-off parasitics, eco synthesis
-# eco-equivalence       ECO netlist, patched copy            $(ECO_BUILD)/eqcheck
+# eco-equivalence       ECO netlist, patched copy            a folder of $(ECO_BUILD)
 # eco-check-floorplan   ECO database                         $(ECO_BUILD)/check_floorplan.eco.log
 
 ECO_BUILD    ?= build/pec_engine_eco

@@ -859,6 +859,7 @@ class Patch:
         self.carried = {}          # values that a net's own driver gives after the edits
         self.points = {}           # routed net -> paired net of the patched synthesis
         self.moves = []            # (inst, pin, values): loads that need another source
+        self.keeps = set()         # loads of patch points that keep their net
         for inst in base.order:
             cell = self.library[base.insts[inst]]
             out = self.output_net(base, inst)
@@ -878,13 +879,8 @@ class Patch:
             if not inside:
                 continue
             (out_pin,) = cell.outputs
-            result = evaluate(cell, out_pin, inputs, self.words)
-            self.carried[out] = result
-            self.value[out] = result
             old = self.bv[out]
             pairs = self.new_by_rsig.get((old & self.agree).tobytes(), [])
-            if not pairs:
-                continue
             mine = base_reach[out]
 
             def paired_value(pair):
@@ -899,29 +895,61 @@ class Patch:
             # A net of the patched synthesis whose values changed against
             # the routed ones is the new form of this net, unless it reaches
             # far fewer of the same endpoints than an unchanged one.
-            scored = []
-            for pair in pairs[:self.cap]:
-                value = paired_value(pair)
-                scored.append((same(pair), not np.array_equal(value, old), np.array_equal(value, result),
-                               not pair[1], pair))
-            best_same = max(entry[0] for entry in scored)
-            if best_same < self.threshold:
+            target = None
+            if pairs:
+                scored = []
+                for pair in pairs[:self.cap]:
+                    value = paired_value(pair)
+                    scored.append((same(pair), not np.array_equal(value, old), not pair[1], pair))
+                best_same = max(entry[0] for entry in scored)
+                if best_same >= self.threshold:
+                    changed = [entry for entry in scored if entry[1] and entry[0] >= self.ratio * best_same]
+                    pool = changed if changed else scored
+                    top = max(entry[0] for entry in pool)
+                    target = [paired_value(entry[3]) for entry in pool if entry[0] == top]
+                    target_pairs = [entry[3] for entry in pool if entry[0] == top]
+
+            # An input from a patch point may keep what its own driver gives,
+            # where that makes this cell's output right without a move.
+            options = [pin for pin in cell.inputs if base.pins[inst][pin] in self.points][:4]
+            choice = ()
+            result = evaluate(cell, out_pin, inputs, self.words)
+            if options and target is not None:
+                found = None
+                for mask in range(1, 2 ** len(options)):
+                    trial = dict(inputs)
+                    kept = tuple(pin for k, pin in enumerate(options) if mask >> k & 1)
+                    for pin in kept:
+                        trial[pin] = self.carried[base.pins[inst][pin]]
+                    value = evaluate(cell, out_pin, trial, self.words)
+                    if any(np.array_equal(value, t) for t in target) and \
+                            (found is None or len(kept) > len(found[0])):
+                        found = (kept, value)
+                if found is not None and not any(np.array_equal(result, t) for t in target):
+                    choice, result = found
+            for pin in choice:
+                self.keeps.add((inst, pin))
+            self.carried[out] = result
+            self.value[out] = result
+            if target is None:
                 continue
-            changed = [entry for entry in scored if entry[1] and entry[0] >= self.ratio * best_same]
-            pool = changed if changed else scored
-            best = max(pool, key=lambda entry: (entry[0], entry[2], entry[3]))
-            value = paired_value(best[4])
-            if np.array_equal(value, result):
+            if any(np.array_equal(result, t) for t in target):
                 continue
-            self.points[out] = best[4]
-            self.value[out] = value
+            best = target_pairs[0]
+            # prefer a pair in the polarity of the routed net
+            for pair in target_pairs:
+                if not pair[1]:
+                    best = pair
+                    break
+            self.points[out] = best
+            self.value[out] = paired_value(best)
 
         # loads of patch points inside the cones, and endpoints
         for net, paired in self.points.items():
             for load in base.loads.get(net, []):
                 if load[0] == "port" or self.kind(load[0]) == "physical":
                     continue
-                if load[0] in region:
+                if load[0] in region and load not in self.keeps:
                     self.moves.append((load[0], load[1], self.value[net]))
         moved = {(inst, pin) for inst, pin, _ in self.moves}
         self.kept_changed = sum(1 for net, value in self.carried.items()
@@ -951,15 +979,10 @@ class Patch:
 
     def prepare_sources(self):
         """Routed nets by the values they carry after the edits, and the
-        place of every net in one order of the combinational cells. A load
-        only ever takes a source that comes before it in that order, so
-        the patch stays free of loops."""
+        combinational fan-out of the patched netlist: a load never takes a
+        source that it reaches itself, so the patch stays free of loops."""
         base = self.base
-        self.rank = {}
-        for position, inst in enumerate(base.order):
-            net = self.output_net(base, inst)
-            if net is not None:
-                self.rank[net] = float(position)
+        self.build_graph()
         self.post = defaultdict(list)
         for net, value in self.bv.items():
             driver = base.driver.get(net)
@@ -976,18 +999,41 @@ class Patch:
             if key is not None:
                 self.base_boundary[key] = net
 
-    def limit_of(self, inst):
-        """Sources of an input of this cell must rank below this."""
-        if inst in self.base.insts and self.kind(inst) == "comb":
-            return self.rank[self.output_net(self.base, inst)]
-        return float("inf")
+    def build_graph(self):
+        """Combinational fan-out of every net: the routed netlist's, with the
+        loads that the patch adds. Loads that the patch moves away are kept,
+        so that the graph holds every path of the patched netlist."""
+        self.fanout = defaultdict(set)
+        self.driven = {}
+        for inst, master in self.base.insts.items():
+            cell = self.library[master]
+            if cell.kind != "comb":
+                continue
+            self.driven[inst] = self.output_net(self.base, inst)
+            for pin in cell.inputs:
+                self.fanout[self.base.pins[inst][pin]].add(inst)
 
-    def rank_of(self, net):
-        return self.rank.get(net, -1.0)
+    def blocked_by(self, inst):
+        """Nets that a cell reaches; none of them may feed it."""
+        if inst not in self.driven:
+            return set()
+        reached = set()
+        stack = [self.driven[inst]]
+        while stack:
+            net = stack.pop()
+            if net in reached:
+                continue
+            reached.add(net)
+            for load in self.fanout.get(net, ()):
+                out = self.driven.get(load)
+                if out is not None and out not in reached:
+                    stack.append(out)
+        return reached
 
     def supply(self, registers, prefix):
         base, new = self.base, self.new
         self.prefix = prefix
+        self.registers = set(registers)
         self.prepare_sources()
         self.added = []            # [name, master, {pin: net}]
         self.new_nets = []
@@ -1009,27 +1055,29 @@ class Patch:
             inst = entry[0]
             for pin, net in new.pins[inst].items():
                 if pin not in entry[2] and net is not None:
-                    entry[2][pin] = self.source(self.nv[net], float("inf"), self.anchor, via=("new", net))
+                    entry[2][pin] = self.source(self.nv[net], set(), self.anchor, via=("new", net))
         self.cost = []
         for inst, pin, value in self.moves:
             x, y, _ = base.place[inst]
             before = self.count
-            net = self.source(value, self.limit_of(inst), (x, y))
+            net = self.source(value, self.blocked_by(inst), (x, y))
             self.connects.append((inst, pin, net))
+            if inst in self.driven:
+                self.fanout[net].add(inst)
             self.cost.append(self.count - before)
 
-    def source(self, value, limit, point, via=None):
-        """A net with the values that ranks below the limit: a routed one, the
+    def source(self, value, blocked, point, via=None):
+        """A net with the values that the load does not reach: a routed one, the
         complement of one through an inverter, a copy of the cells that make
         them in the patched synthesis, or a copy of the routed cells that
         made them before the edits."""
         key = value.tobytes()
-        found = [net for net in self.post.get(key, []) if self.rank_of(net) < limit]
+        found = [net for net in self.post.get(key, []) if net not in blocked]
         if found:
             return min(found, key=lambda net: (self.distance(net, point), net))
-        inverse = [net for net in self.post.get((~value).tobytes(), []) if self.rank_of(net) < limit]
+        inverse = [net for net in self.post.get((~value).tobytes(), []) if net not in blocked]
         if inverse:
-            return self.invert(~value, limit, point)
+            return self.invert(~value, blocked, point)
         if via is not None:
             choices = [via]
         else:
@@ -1046,36 +1094,31 @@ class Patch:
             if driver is None or driver[0] == "port":
                 continue
             if self.library[netlist.insts[driver[0]]].kind in ("comb", "tie"):
-                return self.copy(side, net, limit, point)
+                return self.copy(side, net, blocked, point)
         if via is None and (~value).tobytes() in self.new_by_sig:
-            return self.invert(~value, limit, point)
+            return self.invert(~value, blocked, point)
         raise SystemExit("eco_cones: a load needs values that neither netlist makes")
 
-    def place_rank(self, inputs, limit):
-        low = max([self.rank_of(net) for net in inputs] + [-1.0])
-        if low >= limit:
-            raise SystemExit("eco_cones: no room in the order for a copied cell")
-        return low + (min(limit, low + 1.0) - low) / 2
-
-    def invert(self, value, limit, point):
+    def invert(self, value, blocked, point):
         key = ("inverse", value.tobytes())
         done = self.copies.get(key)
-        if done is not None and self.rank_of(done) < limit:
+        if done is not None and done not in blocked:
             return done
-        routed = self.source(value, limit, point)
+        routed = self.source(value, blocked, point)
         self.count += 1
         name = f"{self.prefix}{self.count}"
         out = f"{self.prefix}net_{self.count}"
         self.new_nets.append(out)
-        self.rank[out] = self.place_rank([routed], limit)
+        self.driven[name] = out
+        self.fanout[routed].add(name)
         self.added.append([name, self.inverter, {"A": routed, "Y": out}])
         self.copies[key] = out
         self.post[(~value).tobytes()].append(out)
         return out
 
-    def copy(self, side, net, limit, point):
+    def copy(self, side, net, blocked, point):
         done = self.copies.get((side, net))
-        if done is not None and self.rank_of(done) < limit:
+        if done is not None and done not in blocked:
             return done
         netlist = self.new if side == "new" else self.base
         values = self.nv if side == "new" else self.bv
@@ -1085,13 +1128,15 @@ class Patch:
         pins = {}
         for pin in cell.inputs:
             source_net = netlist.pins[inst][pin]
-            pins[pin] = self.source(values[source_net], limit, point, via=(side, source_net))
+            pins[pin] = self.source(values[source_net], blocked, point, via=(side, source_net))
         self.count += 1
         name = f"{self.prefix}{self.count}"
         out = f"{self.prefix}net_{self.count}"
         self.new_nets.append(out)
         pins[out_pin] = out
-        self.rank[out] = self.place_rank([pins[pin] for pin in cell.inputs], limit)
+        self.driven[name] = out
+        for pin in cell.inputs:
+            self.fanout[pins[pin]].add(name)
         self.added.append([name, master, pins])
         self.copies[(side, net)] = out
         self.post[values[net].tobytes()].append(out)
@@ -1169,6 +1214,69 @@ class Patch:
             if self.base.pins[inst][pin] in self.base.held_nets or inst in self.base.held_cells:
                 raise SystemExit(f"eco_cones: the patch would move {inst}/{pin}, which the flow holds")
         return sorted(inst for inst in gone if inst in self.base.insts)
+
+    def reuse(self, removed):
+        """A copied cell that matches a removed routed cell (same cell, same
+        nets at its inputs) gives way to that cell, which stays with its
+        place and wires; repeated until nothing more matches."""
+        gone = set(removed)
+        base = self.base
+
+        def live(net):
+            driver = base.driver.get(net)
+            if driver is None:
+                return net in self.eco_driven
+            return driver[0] == "port" or driver[0] not in gone
+
+        self.eco_driven = {pins[pin] for name, master, pins in self.added for pin in self.library[master].outputs
+                           if pin in pins}
+        candidates = defaultdict(list)
+        for inst in gone:
+            cell = self.library[base.insts[inst]]
+            if cell.kind != "comb":
+                continue
+            key = (base.insts[inst], tuple(base.pins[inst][pin] for pin in cell.inputs))
+            candidates[key].append(inst)
+        revived = 0
+        changed = True
+        while changed:
+            changed = False
+            rename = {}
+            kept = []
+            for entry in self.added:
+                name, master, pins = entry
+                cell = self.library[master]
+                if name in self.registers or cell.kind != "comb" or len(cell.outputs) != 1:
+                    kept.append(entry)
+                    continue
+                key = (master, tuple(pins[pin] for pin in cell.inputs))
+                match = [inst for inst in candidates.get(key, []) if inst in gone]
+                if match and all(live(net) for net in key[1]):
+                    inst = match[0]
+                    gone.discard(inst)
+                    (out_pin,) = cell.outputs
+                    rename[pins[out_pin]] = self.output_net(base, inst)
+                    revived += 1
+                    changed = True
+                    continue
+                kept.append(entry)
+            if rename:
+                self.added = [[name, master, {pin: rename.get(net, net) for pin, net in pins.items()}]
+                              for name, master, pins in kept]
+                self.connects = [(inst, pin, rename.get(net, net)) for inst, pin, net in self.connects]
+                self.new_nets = [net for net in self.new_nets if net not in rename]
+                self.eco_driven -= set(rename)
+            else:
+                self.added = kept
+        # diodes stay on the nets of revived cells
+        for inst in list(gone):
+            if self.kind(inst) != "physical":
+                continue
+            nets = [net for net in base.pins[inst].values() if net is not None]
+            if nets and all(live(net) for net in nets):
+                gone.discard(inst)
+        self.revived = revived
+        return sorted(gone)
 
     def patched_netlist(self, removed):
         """The routed netlist with the edits applied."""
@@ -1332,6 +1440,7 @@ def main():
         patch.pair()
         patch.supply(new_registers, args.prefix)
         removed = patch.removed()
+        removed = patch.reuse(removed)
         patch.check_loops(removed)
 
         # proof of the patched netlist against the patched synthesis
@@ -1394,6 +1503,7 @@ def main():
         out.write(f"cells kept with new values {patch.kept_changed}\n")
         out.write(f"cells removed              {len(removed)}\n")
         out.write(f"cells added                {len(patch.added)}\n")
+        out.write(f"copies that gave way to a removed cell {patch.revived}\n")
         out.write(f"loads moved                {len(patch.connects)}\n\n")
         out.write("changed endpoints\n")
         for key in changed:
