@@ -36,6 +36,7 @@ C10         pec_cluster  final      +0.439    0.000     +0.042     26        0  
 C10-S       pec_cluster  sign-off   +0.534    0.000     +0.109     --        0      79,384
 C11         pec_cluster  route      +0.549    0.000     +0.085     26        0      75,628
 C11-S       pec_cluster  sign-off   +0.514    0.000     +0.049     --        0      75,628
+X1          pec_engine   eco        +0.147    0.000     +0.063     63 edges  0      360,222
 ==========  ===========  =========  ========  ========  =========  ========  =====  ==========
 
 Runs up to detailed routing give the flow's own timing (estimated parasitics
@@ -45,7 +46,10 @@ own parasitics and time each corner. The overflow of C7 to C10 is counted
 against the reduced capacity of the global router's layer adjustments, and
 every edge in it still had free tracks. The cluster's slack is timed with the
 engine's timing views, so it leaves out paths inside the engines. The flat
-timing of both levels together is in record F1.
+timing of both levels together is in record F1. X1 is the thread-0 ECO on
+the closed engine database (``make eco``), timed on the flow's own extraction
+like the final stage; its overflow is that of its last incremental global
+route, counted the same way.
 
 Area is the placed standard-cell area of the level's own logic, without
 macros. The cluster's area leaves out the four engines.
@@ -72,4 +76,5 @@ M1         *First mutant run*
 M2         *Mutant runs after the directed phases*
 M3         *Mutant run after the start-order and refill probes*
 T1         *Start-order lock-in of the refill banks*
+X1         *Thread-0 priority ECO on the routed engine*
 =========  ======================================================
