@@ -77,6 +77,18 @@ module pec_cluster_tb;
   localparam int          TAKEN_TO_ISSUE    = 7;
   localparam int          REFILL_LOOP       = 3;
 
+  // Issue-timing probes: a thread issues in the first cycle in which it is ready, in
+  // cycle c+3 after a branch not taken issued in cycle c (pec_cluster interface,
+  // section 6.3), so a store that follows a held load transfers at an exact edge after
+  // the load's response. The kind of a probe is what the thread issues first after
+  // the response: one other instruction, a branch not taken or a taken jump.
+  localparam logic [7:0]  OP_ISSUE_SAMPLE    = 8'h20;
+  localparam logic [7:0]  OP_SWAP_SAMPLE     = 8'h21;
+  localparam int          NOT_TAKEN_TO_ISSUE = 3;
+  localparam int          AFTER_ONE          = 0;
+  localparam int          AFTER_BRANCH       = 1;
+  localparam int          AFTER_JUMP         = 2;
+
   // Shared-read probe: a control-store write of two packets of two words, the first to
   // another row of the probed bank and the second to the probed pair, after its header
   localparam int          SHARED_ENGINES    = 4;
@@ -704,6 +716,8 @@ module pec_cluster_tb;
         OP_WAIT_PROBE: wait_probe(int'(a[4:0]), int'(signed'(b)));
         OP_HELD_SAMPLE: held_sample(int'(a[4:0]), int'(a[12:8]), int'(signed'(b)), longint'(c[63:32]),
                                     longint'(c[31:0]));
+        OP_ISSUE_SAMPLE: issue_sample(int'(a[4:0]), int'(a[9:8]), longint'(b));
+        OP_SWAP_SAMPLE: swap_sample(int'(a[4:0]), int'(a[12:8]), longint'(b), longint'(c));
         OP_REFILL_FIGURE: begin
           if (refill_loop_worst < 0)
             fail("refill loop not measured");
@@ -951,6 +965,64 @@ module pec_cluster_tb;
     if (seen < earliest)
       fail($sformatf("%s: held start took effect %0d cycles before the refill pair in flight had landed",
                      thread_name(tag), earliest - seen));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Issue timing
+  // ----------------------------------------------------------------
+
+  // The store is the request after a held load of the same thread. The thread issues
+  // RESPONSE_TO_ISSUE cycles after the load's response, then the instructions of the
+  // kind, and the store ISSUE_TO_PORT cycles before it transfers. The case runs one
+  // engine at a time with mem_req_ready high, and no other request of the engine waits
+  // for the port when the store reaches it.
+  task automatic issue_sample(int tag, int kind, longint request);
+    longint response;
+    longint seen;
+    int     between;
+    string  name;
+    if (request < 1 || request >= accept_cycle[tag].size() || !response_edge[tag].exists(request - 1)) begin
+      fail($sformatf("%s: timed store %0d or the response before it not seen", thread_name(tag), request));
+      return;
+    end
+    case (kind)
+      AFTER_ONE:    begin between = 1;                  name = "one instruction"; end
+      AFTER_BRANCH: begin between = NOT_TAKEN_TO_ISSUE; name = "a branch not taken"; end
+      AFTER_JUMP:   begin between = TAKEN_TO_ISSUE;     name = "a taken jump"; end
+      default: begin
+        fail($sformatf("%s: unknown issue-timing kind %0d", thread_name(tag), kind));
+        return;
+      end
+    endcase
+    response = response_edge[tag][request - 1];
+    seen = accept_cycle[tag][request] - response;
+    $display("NOTE %s: store after %s transferred at edge t+%0d of the response at t, expected t+%0d",
+             thread_name(tag), name, seen, RESPONSE_TO_ISSUE + between + ISSUE_TO_PORT);
+    if (seen != longint'(RESPONSE_TO_ISSUE + between + ISSUE_TO_PORT))
+      fail($sformatf("%s: store after %s transferred at edge t+%0d of the load's response, not t+%0d",
+                     thread_name(tag), name, seen, RESPONSE_TO_ISSUE + between + ISSUE_TO_PORT));
+  endtask
+
+  // A jump whose first refill request is decided in the cycle after another thread's
+  // swap. The other thread of the engine was served last, no waiting thread follows it
+  // in the turn, and the jump's thread goes first as the one that waits for its first
+  // pair (pec_cluster specification, section 6.7). The other thread's response comes
+  // one edge after the jump thread's, so it issues one instruction in the cycle after
+  // the jump and its store, a swap, in the next; its own timing shows that it did.
+  task automatic swap_sample(int tag, int other, longint request, longint other_request);
+    if (request < 1 || other_request < 1 || !response_edge[tag].exists(request - 1)
+        || !response_edge[other].exists(other_request - 1)) begin
+      fail($sformatf("%s: swap probe responses not seen", thread_name(tag)));
+      return;
+    end
+    if (response_edge[other][other_request - 1] != response_edge[tag][request - 1] + 1) begin
+      fail($sformatf("%s: swap probe not set up, the response of %s came %0d edges after its own, not 1",
+                     thread_name(tag), thread_name(other),
+                     response_edge[other][other_request - 1] - response_edge[tag][request - 1]));
+      return;
+    end
+    issue_sample(other, AFTER_ONE, other_request);
+    issue_sample(tag, AFTER_JUMP, request);
   endtask
 
   // ----------------------------------------------------------------

@@ -796,6 +796,87 @@ def refill_probes(case, machine, origin):
                 held_start(tag_of(engine, thread), calibration, PROBE_HELD_OFFSETS[0], lead)
 
 
+# Exact issue timing after a held load, on each engine in turn. The probe thread
+# issues in the first cycle in which it is ready: three cycles after a branch not
+# taken and seven after a taken jump, whose first refill pair no other refill holds
+# back (pec_cluster interface, section 6.3). In the jump probe a second thread, one
+# response later, issues an instruction and then a store right behind the jump, so
+# the first refill request of the jump is decided in the cycle after a swap, with
+# the second thread served last and no waiting thread after it in the turn.
+OP_ISSUE_SAMPLE = 0x20
+OP_SWAP_SAMPLE = 0x21
+TIMING_LOAD = 0x120
+TIMING_BRANCH = 0x124
+TIMING_JUMP = 0x128
+TIMING_OTHER = 0x12C
+TIMING_AFTER_BRANCH = 1
+TIMING_HOLD_FIRST = 1
+TIMING_HOLD_SECOND = 3
+
+
+def request_index(case, tag):
+    """Index of the next request of a thread, as the testbench counts them."""
+    if any(variant for _, variant, _ in case.streams[tag]):
+        raise RuntimeError(f"{case.name}: timing probe on a thread with variant requests")
+    return sum(1 for kind, _, _ in case.streams[tag] if kind in (ENTRY_REQUEST, ENTRY_CHOICE))
+
+
+def timing_probes(case, machine, origin):
+    """The model has no timing, so the requests of the probes are listed here directly."""
+    branch = origin
+    jump = origin + 8
+    other = origin + 24
+    case.load(branch, f"""
+    lw   t0, {TIMING_LOAD}(s0)
+    bne  x0, x0, done
+    sw   x0, {TIMING_BRANCH}(s0)
+done:
+    ecall
+""", machine)
+    case.load(jump, f"    lw   t0, {TIMING_LOAD}(s0)\n    j    {(jump + 8) * 4}\n", machine)
+    case.load(jump + 8, f"    sw   x0, {TIMING_JUMP}(s0)\n    ecall\n", machine)
+    case.load(other, f"""
+    lw   t0, {TIMING_LOAD}(s0)
+    addi t1, t0, 1
+    sw   x0, {TIMING_OTHER}(s0)
+    ecall
+""", machine)
+
+    def expect(tag, offset, write):
+        index = request_index(case, tag)
+        case.streams[tag].append((ENTRY_REQUEST, 0, Request(write, 2, data_base(tag) + offset, 0)))
+        return index
+
+    def hold_load(tags_words):
+        beats = []
+        for tag, word in tags_words:
+            case.hold(tag, True)
+            beats += beats_start(*key_of(tag), word)
+        case.beats(beats)
+        for tag, _ in tags_words:
+            case.op(OP_WAIT_OWED, a=tag)
+            expect(tag, TIMING_LOAD, 0)
+        case.wait(20)
+
+    case.op(OP_WAIT_CONFIG)
+    for engine in range(4):
+        probe = tag_of(engine, 0)
+        hold_load([(probe, branch)])
+        case.hold(probe, False, TIMING_HOLD_FIRST)
+        store = expect(probe, TIMING_BRANCH, 1)
+        case.wait_sync()
+        case.op(OP_ISSUE_SAMPLE, a=probe | (TIMING_AFTER_BRANCH << 8), b=store)
+
+        second = tag_of(engine, 7)
+        hold_load([(probe, jump), (second, other)])
+        case.hold(probe, False, TIMING_HOLD_FIRST)
+        case.hold(second, False, TIMING_HOLD_SECOND)
+        store = expect(probe, TIMING_JUMP, 1)
+        other_store = expect(second, TIMING_OTHER, 1)
+        case.wait_sync()
+        case.op(OP_SWAP_SAMPLE, a=probe | (second << 8), b=store, c=other_store)
+
+
 def gen_lone():
     case = Case("lone", watchdog=40000)
     rng = random.Random(31)
@@ -826,6 +907,7 @@ def gen_lone():
     for tag in LONE_TAGS:
         case.op(OP_LONE_IPC, a=tag, b=0, c=(LONE_SHORT << 32) | LONE_LONG)
     refill_probes(case, machine, 1760)
+    timing_probes(case, machine, 1952)
     case.quiet(40)
     case.expect_memory(machine.stored_words())
     case.write()
