@@ -2,110 +2,10 @@
 # pec_engine.toml  engine partition sign-off
 # ------------------------------------------------------------------
 
-include = "signoff/pec_engine.limits.toml"
+include = ["signoff/pec_engine.limits.toml", "signoff/pec_engine.common.toml"]
 design  = "designs/pec_engine.json"
 
 [files]
 synth = "build/pec_engine/synth/pec_engine.v"
 def   = "build/pec_engine/final/pec_engine.def"
 gds   = "build/pec_engine/final/pec_engine.gds"
-
-# ------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------
-
-# one SDC, which takes its mode from SIGNOFF_MODE
-[[mode]]
-name = "func"
-sdc  = ["constraints/pec_engine.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/pec_engine.sdc"]
-
-# ------------------------------------------------------------------
-# Port budgets
-# ------------------------------------------------------------------
-
-# The engine takes at most 35% of the period on a registered boundary
-# path. Ports that meet logic on both sides in one cycle have their own
-# shares, derived in the SDC.
-
-[[timing.port]]
-name   = ["clk"]
-driver = "sg13g2_buf_8"
-
-[[timing.port]]
-name      = ["fill_req_ready", "mem_req_ready"]
-input_pct = [0.0, 60.0]
-
-[[timing.port]]
-name      = ["fill_rsp_valid", "mem_rsp_valid", "thr_cmd_valid"]
-input_pct = [0.0, 40.0]
-
-[[timing.port]]
-name      = ["rst_n"]
-input_pct = [0.0, 20.0]
-
-[[timing.port]]
-name       = ["scan_out"]
-output_pct = [0.0, 25.0]
-
-[[timing.port]]
-name       = ["*"]
-input_pct  = [0.0, 65.0]
-output_pct = [0.0, 65.0]
-driver     = "sg13g2_buf_4"
-load_ff    = 10.0
-
-# ------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# the control-store bank, which the cluster bench around the engine holds
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# ------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# One latch at the end of each chain, open while the clock is low, holds
-# the chain's last bit through the high phase, so the segment outside may
-# be clocked later without a hold race.
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches between the engine's chains and the next segment outside"
-
-# ------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------
-
-# Refill returns come back in request order, so the prefetch unit takes
-# the thread from its own order of requests and leaves this input unread.
-[[allow]]
-what   = "unread_input"
-names  = ["fill_rsp_thread"]
-reason = "returns arrive in request order and the engine keeps the thread of each request itself"
-
-# ------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------
-
-[power]
-workload = "test=workload"
-from_ns  = "workload_start_ns"
-to_ns    = "workload_end_ns"
