@@ -207,3 +207,4 @@ clean:
 	rm -rf $(BUILD)
 -include flow/pec_cluster/cluster.mk
 -include flow/pec_engine/eco.mk
+-include flow/pec_cluster/eco.mk

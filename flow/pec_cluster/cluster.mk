@@ -44,17 +44,22 @@ $(VIEWS_DIR)/inputs.sum: FORCE
 # One session a corner, the fast one first; the slow session also writes
 # the abstract. One rule makes them all, so that a change of the database
 # remakes every corner in the same call.
-$(ENGINE_VIEWS) &: $(VIEWS_DIR)/inputs.sum
+# Arguments: engine build folder, stage, views folder, clock tree built.
+define engine_views_recipe
 	@for corner in $(VIEW_CORNERS); do \
 	  case $$corner in fast) libs="$(VIEW_LIBS_fast)";; typ) libs="$(VIEW_LIBS_typ)";; slow) libs="$(VIEW_LIBS_slow)";; esac; \
-	  echo "engine-views: $$corner"; \
-	  FLOW_BUILD=$(ENGINE_BUILD) FLOW_LEFS="$(KIT_LEFS)" FLOW_SDC="$(ENGINE_VIEW_SDC)" FLOW_RC="$(RC_FILE)" \
-	  VIEW_STAGE=$(ENGINE_VIEW_STAGE) VIEW_CLOCK_TREE=$(ENGINE_VIEW_TREE) VIEW_DIR=$(VIEWS_DIR) \
+	  echo "engine-views: $(3) $$corner"; \
+	  FLOW_BUILD=$(1) FLOW_LEFS="$(KIT_LEFS)" FLOW_SDC="$(ENGINE_VIEW_SDC)" FLOW_RC="$(RC_FILE)" \
+	  VIEW_STAGE=$(2) VIEW_CLOCK_TREE=$(4) VIEW_DIR=$(3) \
 	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" \
 	  VIEW_RCX=$(RCX_RULES) VIEW_ABSTRACT=$$([ $$corner = slow ] && echo 1 || echo 0) \
-	  $(PNR_RUN) -log $(VIEWS_DIR)/views_$$corner.log flow/pec_engine/views.tcl > /dev/null 2>&1 \
-	    || { tail -30 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	  $(PNR_RUN) -log $(3)/views_$$corner.log flow/pec_engine/views.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(3)/views_$$corner.log; exit 1; }; \
 	done
+endef
+
+$(ENGINE_VIEWS) &: $(VIEWS_DIR)/inputs.sum
+	$(call engine_views_recipe,$(ENGINE_BUILD),$(ENGINE_VIEW_STAGE),$(VIEWS_DIR),$(ENGINE_VIEW_TREE))
 
 .PHONY: engine-views
 engine-views: $(ENGINE_VIEWS)

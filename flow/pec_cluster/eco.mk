@@ -1,0 +1,109 @@
+# ------------------------------------------------------------------
+# eco.mk  the ECO'd engine's bench and views, and the cluster with it
+# ------------------------------------------------------------------
+#
+# Included from the root Makefile after the engine's ECO stage
+# (flow/pec_engine/eco.mk) and the cluster's flow. The top's layout
+# stays as the cluster flow closed it: the ECO changes no engine pin,
+# outline or obstruction, so the top is reassembled with the ECO'd
+# engine's views and GDS.
+#
+# target            reads                                   writes
+# eco-bench         tb/, tests/, eco/bench_thread0.patch     build/eco_bench
+# eco-sim           patched RTL and bench                    build/eco_sim
+# eco-views         ECO database                             $(ECO_BUILD)/views
+# cluster-eco-gds   cluster DEF, ECO'd engine GDS            build/pec_cluster_eco
+
+ECO_BENCH_DIR   ?= build/eco_bench
+ECO_BENCH_PATCH ?= eco/bench_thread0.patch
+ECO_SIM_DIR     ?= build/eco_sim
+ECO_SIM_TESTS    = $(SIM_TESTS) thread0
+
+# ------------------------------------------------------------------
+# Patched bench
+# ------------------------------------------------------------------
+
+# The copy is made afresh whenever the bench, its cases or the patch
+# change in content; a patch that does not apply stops the target.
+$(ECO_BENCH_DIR)/inputs.sum: FORCE
+	$(call stamp,$(wildcard tb/* tests/cases/*) $(ECO_BENCH_PATCH),)
+
+$(ECO_BENCH_DIR)/bench.done: $(ECO_BENCH_DIR)/inputs.sum
+	@rm -rf $(ECO_BENCH_DIR)/tb $(ECO_BENCH_DIR)/tests $@
+	@mkdir -p $(ECO_BENCH_DIR)/tests
+	@cp -r tb $(ECO_BENCH_DIR)/tb
+	@cp -r tests/cases $(ECO_BENCH_DIR)/tests/cases
+	@patch -p1 --forward --no-backup-if-mismatch -d $(ECO_BENCH_DIR) < $(ECO_BENCH_PATCH) > $(ECO_BENCH_DIR)/patch.log 2>&1 \
+	  || { cat $(ECO_BENCH_DIR)/patch.log; echo "eco-bench: $(ECO_BENCH_PATCH) does not apply"; exit 1; }
+	@if find $(ECO_BENCH_DIR) -name '*.rej' | grep -q .; then echo "eco-bench: rejected hunks"; exit 1; fi
+	@sed 's/^/eco-bench: /' $(ECO_BENCH_DIR)/patch.log
+	@touch $@
+
+.PHONY: eco-bench
+eco-bench: $(ECO_BENCH_DIR)/bench.done
+
+# every bench run, thread0 among them, on the patched RTL and bench
+.PHONY: eco-sim
+eco-sim: $(ECO_RTL_DIR)/rtl.done $(ECO_BENCH_DIR)/bench.done
+	$(MAKE) sim SIM_DIR=$(ECO_SIM_DIR) SIM_RTL_FILES="$(sort $(wildcard $(ECO_RTL_DIR)/rtl/*.sv))" \
+	  SIM_BENCH_FILES=$(ECO_BENCH_DIR)/tb/pec_cluster_tb.sv SIM_TESTS="$(ECO_SIM_TESTS)"
+
+# ------------------------------------------------------------------
+# Views of the ECO'd engine
+# ------------------------------------------------------------------
+
+ECO_VIEWS_DIR = $(ECO_BUILD)/views
+ECO_VIEWS     = $(ECO_VIEWS_DIR)/pec_engine.lef $(VIEW_CORNERS:%=$(ECO_VIEWS_DIR)/pec_engine_%.lib) \
+                $(VIEW_CORNERS:%=$(ECO_VIEWS_DIR)/pec_engine_%.latency)
+
+$(ECO_VIEWS_DIR)/inputs.sum: FORCE
+	@test -f $(ECO_BUILD)/eco/pec_engine.odb || { echo "eco-views: no ECO database, run make eco first"; exit 1; }
+	$(call stamp,$(ECO_BUILD)/eco/pec_engine.odb $(ENGINE_VIEW_SDC) flow/pec_engine/views.tcl flow/common/kit.tcl \
+	  $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(KIT_LEFS) $(RC_FILE) $(RCX_RULES),eco)
+
+$(ECO_VIEWS) &: $(ECO_VIEWS_DIR)/inputs.sum
+	$(call engine_views_recipe,$(ECO_BUILD),eco,$(ECO_VIEWS_DIR),1)
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEWS)
+
+# ------------------------------------------------------------------
+# Cluster with the ECO'd engine
+# ------------------------------------------------------------------
+
+CLUSTER_ECO_BUILD = build/pec_cluster_eco
+ECO_ENGINE_GDS    = $(ECO_BUILD)/eco/pec_engine.gds
+
+$(CLUSTER_ECO_BUILD)/inputs.sum: FORCE
+	@test -f $(ECO_ENGINE_GDS) || { echo "cluster-eco-gds: no $(ECO_ENGINE_GDS), run make eco first"; exit 1; }
+	@test -f $(CLUSTER_BUILD)/final/$(CLUSTER).def || { echo "cluster-eco-gds: no closed cluster, run make cluster-gds first"; exit 1; }
+	$(call stamp,$(ECO_ENGINE_GDS) $(CLUSTER_BUILD)/final/$(CLUSTER).def $(CLUSTER_FLOW_DIR)/gds.py,)
+
+$(CLUSTER_ECO_BUILD)/$(CLUSTER).gds: $(CLUSTER_ECO_BUILD)/inputs.sum
+	$(PYTHON) $(CLUSTER_FLOW_DIR)/gds.py --def $(CLUSTER_BUILD)/final/$(CLUSTER).def --lef $(CLUSTER_LEFS) \
+	  --gds $(CLUSTER_GDS) --block $(ECO_ENGINE_GDS) --map $(LAYER_MAP) --top $(CLUSTER) --out $@ \
+	  > $(CLUSTER_ECO_BUILD)/gds.log 2>&1 || { tail -20 $(CLUSTER_ECO_BUILD)/gds.log; exit 1; }
+	@tail -1 $(CLUSTER_ECO_BUILD)/gds.log
+
+.PHONY: cluster-eco-gds
+cluster-eco-gds: $(CLUSTER_ECO_BUILD)/$(CLUSTER).gds
+
+# ------------------------------------------------------------------
+# Frozen table of the ECO's sign-off
+# ------------------------------------------------------------------
+
+ECO_FROZEN = signoff/pec_engine_eco.frozen.toml
+
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: $(ECO_BUILD)/eco/$(DESIGN).odb
+	$(PYTHON) flow/pec_engine/eco_frozen.py --changes $(ECO_BUILD)/eco/eco_changes.txt \
+	  --start $(BUILD)/final/$(DESIGN).def --out $(ECO_FROZEN)
+
+# the committed table must be the one that this ECO's changes give
+eco-frozen-check: $(ECO_BUILD)/eco/$(DESIGN).odb
+	@mkdir -p $(ECO_BUILD)/frozen
+	@$(PYTHON) flow/pec_engine/eco_frozen.py --changes $(ECO_BUILD)/eco/eco_changes.txt \
+	  --start $(BUILD)/final/$(DESIGN).def --out $(ECO_BUILD)/frozen/$(notdir $(ECO_FROZEN))
+	@cmp -s $(ECO_BUILD)/frozen/$(notdir $(ECO_FROZEN)) $(ECO_FROZEN) \
+	  || { echo "eco-frozen-check: FAIL, $(ECO_FROZEN) differs from the ECO's changes (make eco-frozen)"; exit 1; }
+	@echo "eco-frozen-check: PASS, $(ECO_FROZEN) matches the ECO's changes"

@@ -1,0 +1,45 @@
+# ------------------------------------------------------------------
+# pec_cluster_eco.toml  cluster sign-off with the ECO'd engine
+# ------------------------------------------------------------------
+
+# The same locked limits and settings as the cluster's own sign-off, on
+# the patched RTL and bench (built under build/ by make eco-rtl and
+# make eco-bench). The top's layout is the closed cluster's; its GDS is
+# merged again with the ECO'd engine (make cluster-eco-gds).
+include = ["signoff/pec_cluster.limits.toml", "signoff/pec_cluster.common.toml"]
+design  = "designs/pec_cluster_eco.json"
+
+[files]
+synth = "build/pec_cluster/synth/pec_cluster.v"
+def   = "build/pec_cluster/final/pec_cluster.def"
+gds   = "build/pec_cluster_eco/pec_cluster.gds"
+
+# The ECO'd engine: its GDS is the one that the engine ECO's sign-off
+# judged, and report is that run. Each Liberty view comes from a session
+# with one corner loaded, on the ECO'd database with its wires.
+[[macro]]
+name   = "pec_engine"
+lef    = "build/pec_engine_eco/views/pec_engine.lef"
+gds    = "build/pec_engine_eco/eco/pec_engine.gds"
+lib    = { slow = "build/pec_engine_eco/views/pec_engine_slow.lib", typical = "build/pec_engine_eco/views/pec_engine_typ.lib", fast = "build/pec_engine_eco/views/pec_engine_fast.lib" }
+report = "build/signoff/pec_engine_eco/report.json"
+
+# ------------------------------------------------------------------
+# Frozen
+# ------------------------------------------------------------------
+
+# The top is not changed by the ECO at all: its netlist, cells, clock
+# tree, pins and outline are those of the closed cluster.
+[frozen]
+start  = "build/pec_cluster/final/pec_cluster.def"
+keep   = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the engine ECO leaves the top's layout as the cluster flow closed it"
+
+# ------------------------------------------------------------------
+# Targets of the ECO
+# ------------------------------------------------------------------
+
+# thread 0 of every engine is picked in every cycle in which it is ready
+[[goal]]
+figure = "bench_thread0_missed"
+max    = 0
