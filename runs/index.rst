@@ -75,6 +75,7 @@ B2         *Bench: refill starvation by spinning threads*
 M1         *First mutant run*
 M2         *Mutant runs after the directed phases*
 M3         *Mutant run after the start-order and refill probes*
+M4         *Engine mutant draw of the sign-off run*
 T1         *Start-order lock-in of the refill banks*
 X1         *Thread-0 priority ECO on the routed engine*
 =========  ======================================================
