@@ -27,6 +27,16 @@ TYP_LIBS  = $(CELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
             $(ENGINE_SRAMS:%=$(SRAM_DIR)/lib/%_typ_1p20V_25C.lib)
 
 VIEW_CORNERS   = fast typ slow
+VIEW_SPEF_slow = slow_1p08V_125C
+VIEW_SPEF_typ  = typ_1p20V_25C
+VIEW_SPEF_fast = fast_1p32V_m40C
+
+# Once the engine is signed off, its views take the wires of sign-off's
+# extraction; ENGINE_VIEW_WIRES=flow takes the flow's own extraction.
+ENGINE_SIGNOFF_DIR ?= build/signoff/pec_engine
+ENGINE_VIEW_WIRES  ?= $(if $(wildcard $(ENGINE_SIGNOFF_DIR)/parasitics/$(VIEW_SPEF_slow).spef),signoff,flow)
+ENGINE_VIEW_SPEF_DIR = $(if $(filter signoff,$(ENGINE_VIEW_WIRES)),$(ENGINE_SIGNOFF_DIR)/parasitics)
+ENGINE_VIEW_SPEFS    = $(if $(ENGINE_VIEW_SPEF_DIR),$(foreach corner,$(VIEW_CORNERS),$(ENGINE_VIEW_SPEF_DIR)/$(VIEW_SPEF_$(corner)).spef))
 VIEW_LIBS_slow = $(SLOW_LIBS)
 VIEW_LIBS_typ  = $(TYP_LIBS)
 VIEW_LIBS_fast = $(FAST_LIBS)
@@ -39,17 +49,20 @@ ENGINE_VIEWS = $(VIEWS_DIR)/pec_engine.lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/pec_eng
 $(VIEWS_DIR)/inputs.sum: FORCE
 	@test -f $(ENGINE_VIEW_DB) || { echo "engine-views: no $(ENGINE_VIEW_DB), run the engine flow first"; exit 1; }
 	$(call stamp,$(ENGINE_VIEW_DB) $(ENGINE_VIEW_SDC) flow/pec_engine/views.tcl flow/common/kit.tcl \
-	  $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(KIT_LEFS) $(RC_FILE) $(RCX_RULES),$(ENGINE_VIEW_STAGE))
+	  $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(KIT_LEFS) $(RC_FILE) $(RCX_RULES) $(ENGINE_VIEW_SPEFS),$(ENGINE_VIEW_STAGE) $(ENGINE_VIEW_WIRES))
 
 # One session a corner, the fast one first; the slow session also writes
 # the abstract. One rule makes them all, so that a change of the database
 # remakes every corner in the same call.
-# Arguments: engine build folder, stage, views folder, clock tree built.
+# Arguments: engine build folder, stage, views folder, clock tree built,
+# folder of sign-off's parasitics (empty: the flow's extraction).
 define engine_views_recipe
 	@for corner in $(VIEW_CORNERS); do \
 	  case $$corner in fast) libs="$(VIEW_LIBS_fast)";; typ) libs="$(VIEW_LIBS_typ)";; slow) libs="$(VIEW_LIBS_slow)";; esac; \
+	  case $$corner in fast) spef="$(VIEW_SPEF_fast)";; typ) spef="$(VIEW_SPEF_typ)";; slow) spef="$(VIEW_SPEF_slow)";; esac; \
 	  echo "engine-views: $(3) $$corner"; \
 	  FLOW_BUILD=$(1) FLOW_LEFS="$(KIT_LEFS)" FLOW_SDC="$(ENGINE_VIEW_SDC)" FLOW_RC="$(RC_FILE)" \
+	  VIEW_SPEF=$(if $(5),$(5)/$$spef.spef) \
 	  VIEW_STAGE=$(2) VIEW_CLOCK_TREE=$(4) VIEW_DIR=$(3) \
 	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" \
 	  VIEW_RCX=$(RCX_RULES) VIEW_ABSTRACT=$$([ $$corner = slow ] && echo 1 || echo 0) \
@@ -59,7 +72,7 @@ define engine_views_recipe
 endef
 
 $(ENGINE_VIEWS) &: $(VIEWS_DIR)/inputs.sum
-	$(call engine_views_recipe,$(ENGINE_BUILD),$(ENGINE_VIEW_STAGE),$(VIEWS_DIR),$(ENGINE_VIEW_TREE))
+	$(call engine_views_recipe,$(ENGINE_BUILD),$(ENGINE_VIEW_STAGE),$(VIEWS_DIR),$(ENGINE_VIEW_TREE),$(ENGINE_VIEW_SPEF_DIR))
 
 .PHONY: engine-views
 engine-views: $(ENGINE_VIEWS)

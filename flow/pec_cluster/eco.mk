@@ -53,16 +53,22 @@ eco-sim: $(ECO_RTL_DIR)/rtl.done $(ECO_BENCH_DIR)/bench.done
 # ------------------------------------------------------------------
 
 ECO_VIEWS_DIR = $(ECO_BUILD)/views
+
+# sign-off's parasitics of the ECO'd engine once it is signed off
+ECO_SIGNOFF_DIR   ?= build/signoff/pec_engine_eco
+ECO_VIEW_WIRES    ?= $(if $(wildcard $(ECO_SIGNOFF_DIR)/parasitics/$(VIEW_SPEF_slow).spef),signoff,flow)
+ECO_VIEW_SPEF_DIR  = $(if $(filter signoff,$(ECO_VIEW_WIRES)),$(ECO_SIGNOFF_DIR)/parasitics)
+ECO_VIEW_SPEFS     = $(if $(ECO_VIEW_SPEF_DIR),$(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_SPEF_DIR)/$(VIEW_SPEF_$(corner)).spef))
 ECO_VIEWS     = $(ECO_VIEWS_DIR)/pec_engine.lef $(VIEW_CORNERS:%=$(ECO_VIEWS_DIR)/pec_engine_%.lib) \
                 $(VIEW_CORNERS:%=$(ECO_VIEWS_DIR)/pec_engine_%.latency)
 
 $(ECO_VIEWS_DIR)/inputs.sum: FORCE
 	@test -f $(ECO_BUILD)/eco/pec_engine.odb || { echo "eco-views: no ECO database, run make eco first"; exit 1; }
 	$(call stamp,$(ECO_BUILD)/eco/pec_engine.odb $(ENGINE_VIEW_SDC) flow/pec_engine/views.tcl flow/common/kit.tcl \
-	  $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(KIT_LEFS) $(RC_FILE) $(RCX_RULES),eco)
+	  $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(KIT_LEFS) $(RC_FILE) $(RCX_RULES) $(ECO_VIEW_SPEFS),eco $(ECO_VIEW_WIRES))
 
 $(ECO_VIEWS) &: $(ECO_VIEWS_DIR)/inputs.sum
-	$(call engine_views_recipe,$(ECO_BUILD),eco,$(ECO_VIEWS_DIR),1)
+	$(call engine_views_recipe,$(ECO_BUILD),eco,$(ECO_VIEWS_DIR),1,$(ECO_VIEW_SPEF_DIR))
 
 .PHONY: eco-views
 eco-views: $(ECO_VIEWS)

@@ -50,13 +50,26 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-# The extraction goes to the timer at once, so that every arc of the view
-# holds the engine's own wires (record V1: without it the views held none).
-if { $routed } {
+# Every arc of the view holds the engine's own wires (record V1: without
+# them the views held none). Once the engine has been signed off, the
+# wires are sign-off's extraction of this corner (VIEW_SPEF), which the
+# top's sign-off and the flat timing read as well; the flow's own
+# extraction read the engine's clock and outputs 40 to 70 ps earlier
+# (record V2). Before that, the flow's extraction goes to the timer.
+set spef [expr { [info exists ::env(VIEW_SPEF)] ? [string trim $::env(VIEW_SPEF)] : "" }]
+if { $routed && $spef ne "" } {
+  if { ![file readable $spef] } {
+    error "views: parasitics $spef are missing"
+  }
+  read_spef $spef
+  puts "views: wires from sign-off's parasitics $spef"
+} elseif { $routed } {
   restore_cut_resistance
   extract_parasitics -ext_model_file [kit_files VIEW_RCX] -for_timing
+  puts "views: wires from the flow's extraction"
 } else {
   estimate_parasitics -placement
+  puts "views: wires estimated from placement"
 }
 
 # ------------------------------------------------------------------
