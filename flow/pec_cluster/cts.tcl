@@ -80,6 +80,51 @@ proc strengthen_gate_drivers { buffer_master } {
 }
 strengthen_gate_drivers $clock_buffer_master
 
+# The builder places its cells clear of the placement regions, where most
+# of the spine's registers stand, so that some leaves drive their
+# registers from 300 to 600 um away; a few clock pins then saw 155 ps of
+# slew at the typical corner, where sign-off allows 150. A leaf whose
+# registers see more than leaf_slew_limit at the slow corner (about two
+# thirds of it at the typical corner) takes the next drive, until they
+# see less or it has the largest.
+proc size_slow_leaves { limit } {
+  set block  [ord::get_db_block]
+  set sized  0
+  set worst_after 0.0
+  foreach inst [$block getInsts] {
+    if { ![string match clkbuf_leaf_* [$inst getName]] } {
+      continue
+    }
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set net [$iterm getNet]
+      }
+    }
+    if { $net eq "NULL" } {
+      continue
+    }
+    while { 1 } {
+      estimate_parasitics -placement
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if { [$iterm getInst] ne $inst } {
+          set worst [expr { max($worst, [get_property [get_pins [$iterm getName]] slew_max]) }]
+        }
+      }
+      set master [[$inst getMaster] getName]
+      if { $worst <= $limit || ![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind drive] || $drive >= 16 } {
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster ${kind}_[expr { $drive * 2 }]]
+      incr sized
+    }
+    set worst_after [expr { max($worst_after, $worst) }]
+  }
+  puts [format "clock tree: %d size steps on slow leaves, worst register slew %.3f ns (slow)" $sized $worst_after]
+}
+size_slow_leaves $leaf_slew_limit
+
 # ------------------------------------------------------------------
 # Engines balanced to their registers' mean latency
 # ------------------------------------------------------------------

@@ -183,6 +183,7 @@ set cts_cluster_size     8
 set cts_cluster_diameter 100
 set small_clock_sinks    10
 set clock_buffer_master  sg13g2_buf_4
+set leaf_slew_limit      0.20
 
 # SRAM address, data and mask hold is up to 1.05 ns at the slow corner
 # and 0.41 ns at the fast one; the margins cover the step from
