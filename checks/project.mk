@@ -35,25 +35,67 @@ ci:
 # Sign-off of every level
 # ------------------------------------------------------------------
 
-# Both levels from the checkout to GDS, the sign-off command on each
-# level (the engine first, since the cluster's levels check reads its
-# run), then the project's own checks. Every step runs, and the target
-# fails at the end if any step failed.
+# Both levels from the checkout to GDS, the sign-off command on the
+# engine (the cluster's levels check and the ECO read its run), the ECO
+# on the closed engine with sign-off's parasitics, the sign-off command
+# on the cluster and on the ECO'd engine side by side, then on the
+# cluster with the ECO'd engine, and the project's own checks on the
+# closed and on the ECO'd layouts. Every step runs, and the target
+# fails at the end if any step failed. Each run's output is in
+# build/signoff/NAME.log.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_LOGS  = build/signoff
 
-.PHONY: signoff
+signoff_level = signoff run signoff/$(1).toml -j $(2) --out build/signoff/$(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	status_$(1)=$$$$?; tail -1 $(SIGNOFF_LOGS)/$(1).log
+
+.PHONY: signoff own-checks own-checks-eco
 signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(MAKE) gds                                                        || status=1; \
-	$(MAKE) engine-views                                               || status=1; \
-	$(MAKE) cluster-gds                                                || status=1; \
-	signoff run signoff/pec_engine.toml  -j $(SIGNOFF_JOBS) --out build/signoff/pec_engine  || status=1; \
-	signoff run signoff/pec_cluster.toml -j $(SIGNOFF_JOBS) --out build/signoff/pec_cluster || status=1; \
-	$(MAKE) view-check VIEW_CHECK_WIRES=signoff                        || status=1; \
+	$(MAKE) gds engine-views cluster-gds                                || status=1; \
+	$(call signoff_level,pec_engine,$(SIGNOFF_JOBS)); [ $$status_pec_engine -eq 0 ] || status=1; \
+	$(MAKE) eco eco-views eco-bench cluster-eco-gds                     || status=1; \
+	( $(call signoff_level,pec_cluster,$(SIGNOFF_JOBS)); exit $$status_pec_cluster ) & cluster=$$!; \
+	( $(call signoff_level,pec_engine_eco,$(SIGNOFF_JOBS)); exit $$status_pec_engine_eco ) & engine_eco=$$!; \
+	wait $$cluster || status=1; wait $$engine_eco || status=1; \
+	$(call signoff_level,pec_cluster_eco,$(SIGNOFF_JOBS)); [ $$status_pec_cluster_eco -eq 0 ] || status=1; \
+	$(MAKE) own-checks                                                  || status=1; \
+	$(MAKE) own-checks-eco                                              || status=1; \
+	[ $$status -eq 0 ] && echo "signoff: every step passed" || echo "signoff: a step failed"; \
+	exit $$status
+
+# the project's own checks on the closed levels, each run to its end
+own-checks:
+	@status=0; \
+	$(MAKE) view-check VIEW_CHECK_WIRES=signoff                          || status=1; \
 	for check in xcheck scan-sim flat-timing idle-power; do \
 	  $(MAKE) $$check                                                  || status=1; \
 	done; \
-	[ $$status -eq 0 ] && echo "signoff: every step passed" || echo "signoff: a step failed"; \
+	exit $$status
+
+# ... and on the ECO'd engine and the cluster that holds it
+ECO_CHECK_DIR = build/checks-eco
+ECO_CHECK_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/pec_cluster_eco.json"))["files"]))')
+
+own-checks-eco:
+	@status=0; \
+	$(MAKE) eco-equivalence                                              || status=1; \
+	$(MAKE) eco-check-floorplan                                          || status=1; \
+	$(MAKE) eco-frozen-check                                             || status=1; \
+	$(MAKE) eco-sim                                                      || status=1; \
+	$(MAKE) view-check VIEW_CHECK_WIRES=signoff VIEW_CHECK_DIR=$(ECO_CHECK_DIR)/view-check \
+	  VIEW_CHECK_VIEWS=build/pec_engine_eco/views VIEW_CHECK_ENGINE=build/pec_engine_eco/eco \
+	  VIEW_CHECK_SIGNOFF=build/signoff/pec_engine_eco                    || status=1; \
+	$(MAKE) xcheck CHECK_DIR=$(ECO_CHECK_DIR) CHECK_RTL="$(ECO_CHECK_RTL)" \
+	  XCHECK_ENGINE_NETLIST=build/pec_engine_eco/synth/pec_engine.v      || status=1; \
+	$(MAKE) scan-sim CHECK_DIR=$(ECO_CHECK_DIR) \
+	  SCAN_ENGINE_NETLIST=build/pec_engine_eco/eco/pec_engine.v \
+	  SCAN_CLUSTER_NETLIST=build/pec_cluster/final/pec_cluster.v         || status=1; \
+	$(MAKE) flat-timing CHECK_DIR=$(ECO_CHECK_DIR) \
+	  FLAT_ENGINE_OUT=build/signoff/pec_engine_eco FLAT_CLUSTER_OUT=build/signoff/pec_cluster_eco || status=1; \
+	$(MAKE) idle-power CHECK_DIR=$(ECO_CHECK_DIR) POWER_BENCH=build/eco_bench/tb/pec_cluster_tb.sv \
+	  FLAT_ENGINE_OUT=build/signoff/pec_engine_eco FLAT_CLUSTER_OUT=build/signoff/pec_cluster_eco || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
