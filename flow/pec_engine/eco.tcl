@@ -565,6 +565,9 @@ hold_old_cells 1
 lock_old_cells 1
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
+# the timing repair's own buffers can exceed Liberty's fanout limit of 8
+# (sign-off of the first ECO found one at 9)
+repair_design
 lock_old_cells 0
 hold_old_cells 0
 
