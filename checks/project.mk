@@ -35,31 +35,37 @@ ci:
 # Sign-off of every level
 # ------------------------------------------------------------------
 
-# Both levels from the checkout to GDS, the sign-off command on the
-# engine (the cluster's levels check and the ECO read its run), the ECO
-# on the closed engine with sign-off's parasitics, the sign-off command
-# on the cluster and on the ECO'd engine side by side, then on the
-# cluster with the ECO'd engine, and the project's own checks on the
-# closed and on the ECO'd layouts. Every step runs, and the target
-# fails at the end if any step failed. Each run's output is in
-# build/signoff/NAME.log.
-SIGNOFF_JOBS ?= 8
-SIGNOFF_LOGS  = build/signoff
+# The engine from the checkout to GDS and the sign-off command on it
+# (the cluster's levels check, the engine's views and the ECO read its
+# run); the engine's views from its sign-off parasitics and the cluster
+# to GDS; the ECO on the closed engine; the sign-off command on the
+# cluster and on the ECO'd engine side by side; the ECO'd engine's
+# views from its run and the sign-off command on the cluster with it;
+# the hand-off views; the project's own checks on the closed and on the
+# ECO'd layouts. Every step runs, and the target fails at the end if
+# any step failed. Each run's output is in build/signoff/NAME.log.
+# SIGNOFF_FLAGS=--release runs the sign-off command at the release bars.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS   = build/signoff
 
-signoff_level = signoff run signoff/$(1).toml -j $(2) --out build/signoff/$(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
-	status_$(1)=$$$$?; tail -1 $(SIGNOFF_LOGS)/$(1).log
+signoff_level = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out build/signoff/$(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	status_$(1)=$$?; tail -1 $(SIGNOFF_LOGS)/$(1).log
 
 .PHONY: signoff own-checks own-checks-eco
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(MAKE) gds engine-views cluster-gds                                || status=1; \
+	$(MAKE) gds                                                         || status=1; \
 	$(call signoff_level,pec_engine,$(SIGNOFF_JOBS)); [ $$status_pec_engine -eq 0 ] || status=1; \
-	$(MAKE) eco eco-views eco-bench cluster-eco-gds                     || status=1; \
+	$(MAKE) engine-views cluster-gds                                    || status=1; \
+	$(MAKE) eco eco-bench cluster-eco-gds                               || status=1; \
 	( $(call signoff_level,pec_cluster,$(SIGNOFF_JOBS)); exit $$status_pec_cluster ) & cluster=$$!; \
 	( $(call signoff_level,pec_engine_eco,$(SIGNOFF_JOBS)); exit $$status_pec_engine_eco ) & engine_eco=$$!; \
 	wait $$cluster || status=1; wait $$engine_eco || status=1; \
+	$(MAKE) eco-views                                                   || status=1; \
 	$(call signoff_level,pec_cluster_eco,$(SIGNOFF_JOBS)); [ $$status_pec_cluster_eco -eq 0 ] || status=1; \
+	$(MAKE) views                                                       || status=1; \
 	$(MAKE) own-checks                                                  || status=1; \
 	$(MAKE) own-checks-eco                                              || status=1; \
 	[ $$status -eq 0 ] && echo "signoff: every step passed" || echo "signoff: a step failed"; \

@@ -250,19 +250,5 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call cluster_view,$(corner))))
 SPEF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 handoff_spef = $(if $(wildcard build/signoff/$(1)/parasitics/$(2).spef),build/signoff/$(1)/parasitics/$(2).spef,build/$(1)/final/$(1).spef)
 
-.PHONY: views
-views: $(ENGINE_VIEWS) $(VIEW_CORNERS:%=$(CLUSTER_VIEW_DIR)/$(CLUSTER)_%.lib)
-	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR)/pec_engine $(HANDOFF_DIR)/$(CLUSTER)
-	cp build/pec_engine/final/pec_engine.gds build/pec_engine/final/pec_engine.v $(VIEWS_DIR)/pec_engine.lef \
-	   $(VIEW_CORNERS:%=$(VIEWS_DIR)/pec_engine_%.lib) constraints/pec_engine.sdc $(HANDOFF_DIR)/pec_engine/
-	cp $(CLUSTER_BUILD)/final/$(CLUSTER).gds $(CLUSTER_BUILD)/final/$(CLUSTER).v $(CLUSTER_VIEW_DIR)/$(CLUSTER).lef \
-	   $(VIEW_CORNERS:%=$(CLUSTER_VIEW_DIR)/$(CLUSTER)_%.lib) constraints/$(CLUSTER).sdc $(HANDOFF_DIR)/$(CLUSTER)/
-	@for level in pec_engine $(CLUSTER); do \
-	  for corner in $(SPEF_CORNERS); do \
-	    source=$$(if [ -f build/signoff/$$level/parasitics/$$corner.spef ]; then \
-	      echo build/signoff/$$level/parasitics/$$corner.spef; else echo build/$$level/final/$$level.spef; fi); \
-	    cp $$source $(HANDOFF_DIR)/$$level/$$level.$$corner.spef; \
-	  done; \
-	done
-	@ls $(HANDOFF_DIR)/*
+# The hand-off target, views, stands in flow/pec_cluster/eco.mk, which
+# knows the ECO's folders.

@@ -113,3 +113,63 @@ eco-frozen-check: $(ECO_BUILD)/eco/$(DESIGN).odb
 	@cmp -s $(ECO_BUILD)/frozen/$(notdir $(ECO_FROZEN)) $(ECO_FROZEN) \
 	  || { echo "eco-frozen-check: FAIL, $(ECO_FROZEN) differs from the ECO's changes (make eco-frozen)"; exit 1; }
 	@echo "eco-frozen-check: PASS, $(ECO_FROZEN) matches the ECO's changes"
+
+# ------------------------------------------------------------------
+# Hand-off views of both designs
+# ------------------------------------------------------------------
+
+# Plain SDC of one mode from a routed database; arguments: folder,
+# level, database, libraries, SPEF, LEFs.
+define mode_sdc_recipe
+	@for mode in func shift; do \
+	  FLOW_LEFS="$(6)" FLOW_SDC=constraints/$(2).sdc FLOW_RC=$(RC_FILE) MODE_LIBS="$(4)" MODE_DB=$(3) \
+	  MODE_SPEF=$(5) MODE_NAME=$$mode MODE_OUT=$(1)/$(2).$$mode.sdc \
+	  $(PNR_RUN) -log $(1)/mode_sdc_$$mode.log flow/common/mode_sdc.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(1)/mode_sdc_$$mode.log; exit 1; }; \
+	done
+endef
+
+# One level's hand-off: arguments folder, level, GDS, netlist, LEF,
+# folder of the Liberty views, folder of sign-off's run, database.
+define handoff_level
+	@mkdir -p $(1)
+	cp $(3) $(4) $(5) $(VIEW_CORNERS:%=$(6)/$(2)_%.lib) $(8) $(1)/
+	@for corner in $(SPEF_CORNERS); do \
+	  [ -f $(7)/parasitics/$$corner.spef ] || { echo "views: no sign-off parasitics $(7)/parasitics/$$corner.spef"; exit 1; }; \
+	  cp $(7)/parasitics/$$corner.spef $(1)/$(2).$$corner.spef; \
+	done
+endef
+
+# the cluster's Liberty views with the ECO'd engine's
+CLUSTER_ECO_VIEW_DIR = $(CLUSTER_ECO_BUILD)/views
+
+define cluster_eco_view
+$(CLUSTER_ECO_VIEW_DIR)/$(CLUSTER)_$(1).lib: $(CLUSTER_BUILD)/final/$(CLUSTER).odb flow/pec_cluster/views.tcl $(ECO_VIEWS)
+	@mkdir -p $(CLUSTER_ECO_VIEW_DIR)
+	$(CLUSTER_ENV) FLOW_LEFS="$(subst $(VIEWS_DIR),$(ECO_VIEWS_DIR),$(CLUSTER_LEFS))" \
+	VIEW_DIR=$(CLUSTER_ECO_VIEW_DIR) VIEW_CORNER=$(1) VIEW_LIBS="$(subst $(VIEWS_DIR),$(ECO_VIEWS_DIR),$(CLUSTER_VIEW_LIBS_$(1)))" \
+	VIEW_RCX=$(RCX_RULES) VIEW_ABSTRACT=$(if $(filter slow,$(1)),1,0) \
+	$$(PNR_RUN) -log $(CLUSTER_ECO_VIEW_DIR)/views_$(1).log flow/pec_cluster/views.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(CLUSTER_ECO_VIEW_DIR)/views_$(1).log; exit 1; }
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call cluster_eco_view,$(corner))))
+
+# GDS, LEF, Liberty per corner, netlist, SPEF per corner (sign-off's)
+# and plain SDC per mode of both levels, closed and after the ECO, with
+# the ECO's database; the levels' sign-off runs must have written their
+# parasitics.
+.PHONY: views
+views: $(ENGINE_VIEWS) $(VIEW_CORNERS:%=$(CLUSTER_VIEW_DIR)/$(CLUSTER)_%.lib) \
+       $(ECO_VIEWS) $(VIEW_CORNERS:%=$(CLUSTER_ECO_VIEW_DIR)/$(CLUSTER)_%.lib) \
+       $(ECO_BUILD)/eco/pec_engine.gds $(CLUSTER_ECO_BUILD)/$(CLUSTER).gds
+	@rm -rf $(HANDOFF_DIR)
+	$(call handoff_level,$(HANDOFF_DIR)/pec_engine,pec_engine,build/pec_engine/final/pec_engine.gds,build/pec_engine/final/pec_engine.v,$(VIEWS_DIR)/pec_engine.lef,$(VIEWS_DIR),build/signoff/pec_engine,)
+	$(call handoff_level,$(HANDOFF_DIR)/$(CLUSTER),$(CLUSTER),$(CLUSTER_BUILD)/final/$(CLUSTER).gds,$(CLUSTER_BUILD)/final/$(CLUSTER).v,$(CLUSTER_VIEW_DIR)/$(CLUSTER).lef,$(CLUSTER_VIEW_DIR),build/signoff/$(CLUSTER),)
+	$(call handoff_level,$(HANDOFF_DIR)/pec_engine_eco,pec_engine,$(ECO_BUILD)/eco/pec_engine.gds,$(ECO_BUILD)/eco/pec_engine.v,$(ECO_VIEWS_DIR)/pec_engine.lef,$(ECO_VIEWS_DIR),build/signoff/pec_engine_eco,$(ECO_BUILD)/eco/pec_engine.odb)
+	$(call handoff_level,$(HANDOFF_DIR)/$(CLUSTER)_eco,$(CLUSTER),$(CLUSTER_ECO_BUILD)/$(CLUSTER).gds,$(CLUSTER_BUILD)/final/$(CLUSTER).v,$(CLUSTER_ECO_VIEW_DIR)/$(CLUSTER).lef,$(CLUSTER_ECO_VIEW_DIR),build/signoff/$(CLUSTER)_eco,)
+	$(call mode_sdc_recipe,$(HANDOFF_DIR)/pec_engine,pec_engine,build/pec_engine/final/pec_engine.odb,$(SLOW_LIBS),build/signoff/pec_engine/parasitics/slow_1p08V_125C.spef,$(KIT_LEFS))
+	$(call mode_sdc_recipe,$(HANDOFF_DIR)/pec_engine_eco,pec_engine,$(ECO_BUILD)/eco/pec_engine.odb,$(SLOW_LIBS),build/signoff/pec_engine_eco/parasitics/slow_1p08V_125C.spef,$(KIT_LEFS))
+	$(call mode_sdc_recipe,$(HANDOFF_DIR)/$(CLUSTER),$(CLUSTER),$(CLUSTER_BUILD)/final/$(CLUSTER).odb,$(CLUSTER_SLOW_LIBS),build/signoff/$(CLUSTER)/parasitics/slow_1p08V_125C.spef,$(CLUSTER_LEFS))
+	$(call mode_sdc_recipe,$(HANDOFF_DIR)/$(CLUSTER)_eco,$(CLUSTER),$(CLUSTER_BUILD)/final/$(CLUSTER).odb,$(subst $(VIEWS_DIR),$(ECO_VIEWS_DIR),$(CLUSTER_SLOW_LIBS)),build/signoff/$(CLUSTER)_eco/parasitics/slow_1p08V_125C.spef,$(subst $(VIEWS_DIR),$(ECO_VIEWS_DIR),$(CLUSTER_LEFS)))
+	@ls $(HANDOFF_DIR)/*
