@@ -70,6 +70,8 @@ F1         *Flat timing across both levels*
 S1         *Sign-off of both levels*
 V1         *Engine views with extracted wires, not kept*
 V2         *Engine views with wires, and the top balanced*
+A1         *Cluster antenna, diodes in the engine*
+K1         *The top's clock tree and sign-off's clocks check*
 B1         *Bench: beat lost at reset entry*
 B2         *Bench: refill starvation by spinning threads*
 M1         *First mutant run*
