@@ -108,14 +108,17 @@ own-checks-eco:
 # Layout pictures of the documents
 # ------------------------------------------------------------------
 
-# doc/images holds these generated pictures of the final GDS
-LAYER_PROPERTIES = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+# doc/images holds these generated pictures of the released GDS: the
+# cluster with the ECO'd engines, and the ECO'd engine
+PICTURE_CLUSTER_GDS = build/pec_cluster_eco/pec_cluster.gds
+PICTURE_ENGINE_GDS  = build/pec_engine_eco/eco/pec_engine.gds
+LAYER_PROPERTIES    = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 
 .PHONY: pictures
-pictures: build/pec_engine/final/pec_engine.gds build/pec_cluster/final/pec_cluster.gds
-	$(or $(PYTHON_EXE),python3) flow/common/picture.py --gds build/pec_cluster/final/pec_cluster.gds \
+pictures: $(PICTURE_CLUSTER_GDS) $(PICTURE_ENGINE_GDS)
+	$(or $(PYTHON_EXE),python3) flow/common/picture.py --gds $(PICTURE_CLUSTER_GDS) \
 	  --layers $(LAYER_PROPERTIES) --out doc/images/pec_cluster.png --width 900
-	$(or $(PYTHON_EXE),python3) flow/common/picture.py --gds build/pec_engine/final/pec_engine.gds \
+	$(or $(PYTHON_EXE),python3) flow/common/picture.py --gds $(PICTURE_ENGINE_GDS) \
 	  --layers $(LAYER_PROPERTIES) --out doc/images/pec_engine.png --width 700
 
 # ------------------------------------------------------------------
