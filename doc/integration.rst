@@ -9,6 +9,11 @@ controller, which sits alongside it, and to the host bridge, which is across
 the die. Port behaviour is specified in *pec_cluster interface*, and the design
 and its derivations in *pec_cluster specification*.
 
+These notes describe the design that is handed over: the cluster after the
+thread-0 priority ECO (section 8), with the one ECO'd engine in all four places
+and the top unchanged. The ECO changes no port, outline or budget of either
+level.
+
 
 1. Clock
 ========
@@ -19,34 +24,168 @@ crossing. It runs at 133.33 MHz (7.5 ns) in operation and at 25 MHz (40 ns)
 for scan shift. There are no other clocks, and the host bridge must drive the
 configuration stream from the same clock. ``clk`` enters on the east edge.
 
-The insertion delay from ``clk`` to the registers is given in the Liberty view
-of the cluster. Its figure comes from the sign-off run and is recorded in
-``runs/``.
+The insertion delay from ``clk`` to the registers is given in the Liberty
+views of the cluster, which are written from the flow's own extraction of the
+top (section 5). Sign-off measures the clock latency of the top's own
+registers. The figure of the release run is given in the README and in
+``runs/`` record R1.
 
 
-2. Reset
-========
+2. Reset, host bridge and memory controller
+===========================================
 
-``rst_n`` is the only reset, active low. The cluster synchronizes it with two
-flops for both assertion and release, so chip integration can drive it from
-any source without a synchronizer. The rules below apply.
+2.1 Reset
+---------
 
-1. ``rst_n`` must be low for at least four cycles of ``clk``, with the clock
-   running. A reset asserted while the clock is stopped takes effect only when
-   the clock runs.
-2. ``rst_n`` must be held high during scan shift.
-3. The engines cannot be reset alone. One reset serves the whole cluster.
-4. A request that ``mem_req_valid`` presents when reset arrives can be
-   withdrawn without a transfer. The memory controller must accept this.
-5. After release the cluster keeps ``cfg_ready`` low and drops all responses
-   for a drain window of ``RESPONSE_DRAIN`` cycles (64). The host bridge must
-   wait for ``cfg_ready``.
-6. The memory controller must answer every request accepted before reset
-   within the drain window, or it must be reset together with the cluster.
+``rst_n`` is the only reset, active low. It is an asynchronous input, which
+the cluster synchronizes with two flops for both assertion and release, so
+chip integration can drive it from any source without a synchronizer
+(*pec_cluster specification*, section 3). The rules below apply.
 
-The exact edges of these events are given in *pec_cluster interface*,
-section 9. After reset all threads are parked and the control store keeps its
-contents, so firmware can be started again without a reload.
+1. ``rst_n`` must be sampled low on at least four consecutive rising edges of
+   ``clk``, with the clock running. A reset asserted while the clock is
+   stopped takes effect only when the clock runs. Shorter pulses are outside
+   the specification (*pec_cluster interface*, section 9).
+2. Because the input is asynchronous, a change close to an edge can be
+   sampled one edge later. The cluster's constraints bound the path from the
+   pin to the first synchronizer stage to 3.75 ns and give it no hold check.
+3. ``rst_n`` must be held high during scan shift. The constraints of mode
+   ``shift`` hold it high.
+4. The engines cannot be reset alone. One reset serves the whole cluster.
+
+The edges of reset entry and exit are given in *pec_cluster interface*,
+section 9. Edge *A* is the first rising edge at which the cluster samples ``rst_n``
+low, and edge *B* the first at which it samples it high again. In short: the
+last request or beat can transfer at A+2, the top is reset after A+4 and the
+engines after A+5. On release the top leaves reset at B+4 and the engines at
+B+5. The drain window then runs to B+4 plus ``RESPONSE_DRAIN``, which is B+68
+at the default of 64, and ``cfg_ready`` rises after it. After reset all threads
+are parked with no held start, and the control store, the register files and
+the local memories keep their contents, so firmware can be started again
+without a reload.
+
+2.2 Host bridge
+---------------
+
+The host bridge drives ``cfg_valid`` and ``cfg_data[33:0]`` and receives
+``cfg_ready``, from ``clk`` and with the 3.75 ns of section 4.1. The rules
+below follow from *pec_cluster interface*, sections 2.1, 6.2, 7 and 9.
+
+1. After reset the host waits for ``cfg_ready``. It is low from edge A+2 to
+   edge B+68 and rises after B+68, so the first beat can transfer at B+69.
+   Outside reset and the drain window it is high in every cycle, and the
+   cluster takes one beat per cycle (*pec_cluster interface*, sections 2.1
+   and 9).
+2. A beat transfers on the rising edge at which ``cfg_valid`` and
+   ``cfg_ready`` are both high. ``cfg_data`` is sampled only at a transfer.
+   Bit 33 is the first-beat flag, bit 32 the last-beat flag and bits [31:0]
+   the word (*pec_cluster interface*, section 7.1).
+3. A load packet is a header beat with the first-beat flag, type 0x1 in bits
+   [31:28], the count (0 to 4095) in bits [27:16] and the start word address
+   in bits [10:0], followed by *count* data beats, of which the last carries
+   the last-beat flag. The header of a load must not carry the last-beat flag,
+   because the packet then ends at once and nothing is written. Data beat *i*
+   is written to word (start + *i*) modulo 2048 as it arrives (*pec_cluster
+   interface*, sections 7.1 and 7.2).
+4. A start packet (type 0x2: engine in bits [25:24], thread in [18:16], start
+   word address in [10:0]) and a park packet (type 0x3: engine and thread) are
+   one beat with both flags set (*pec_cluster interface*, section 7.2). Other
+   sequences of beats are handled as *pec_cluster interface*, section 7.3,
+   lists. A packet cut short keeps the words it has written.
+5. Control-store writes do not update prefetch buffers. Before the host
+   reloads a region of the control store, every thread that runs from that
+   region must be parked (*pec_cluster interface*, section 7.2, and
+   *pec_cluster specification*, section 7.4). The order is: park packets for
+   those threads, then the load packet, then the start packets. Every
+   control-store write of a packet is complete before a thread command of a
+   later packet reaches an engine, and a start flushes the thread's prefetch
+   buffer and discards its refill pairs in flight (*pec_cluster interface*,
+   section 6.2, rule 3), so a thread started after the load fetches the loaded
+   words. A start that reaches a thread whose park has not yet completed is
+   held and applied when the park completes (rule 4), so the host does not
+   need to see the park complete, which it cannot: the cluster has no register
+   that can be read from outside.
+6. Commands to one thread take effect in their order of arrival, and commands
+   to different threads do not interact. A later start replaces a held start,
+   a park clears a held start, and a park to a parked thread has no effect
+   (*pec_cluster interface*, section 6.2, rules 2, 5, 6 and 8).
+7. Every beat transferred at A+2 or earlier takes effect, but a start that
+   reaches its engine before the engine reset is undone by it: after reset
+   every thread is parked. A reset in mid-packet leaves the decoder idle, the
+   rest of the packet is dropped and the words written before reset are kept
+   (*pec_cluster interface*, section 7.3). To complete an interrupted load,
+   the host sends the packet again from its header after ``cfg_ready``
+   rises.
+8. A control-store write holds its bank for one cycle, and a load packet whose
+   beats come in consecutive cycles holds a bank for two consecutive cycles
+   for each pair. Refills of that bank wait in those cycles (*pec_cluster
+   specification*, section 7.2).
+9. With the thread-0 priority ECO, thread 0 of each engine issues in every
+   cycle in which it is ready, except in the cycle after its own swap point.
+   Firmware keeps the runs of thread 0 between swap points short, and
+   thread 0 must not wait in a loop for work that threads 1 to 7 are to do
+   (*pec_cluster interface*, section 6.3).
+
+2.3 Memory controller
+---------------------
+
+The memory controller receives ``mem_req_*`` and drives ``mem_req_ready`` and
+``mem_rsp_*``, from ``clk`` and with the 3.0 ns of section 4.1. It must
+guarantee the rules below, from *pec_cluster interface*, sections 2, 3, 8
+and 9, and *pec_cluster specification*, sections 7.3, 7.5 and 8.3.
+
+1. ``mem_req_ready`` is used by the cluster without a register. It drives the
+   merge and the load enable of the cluster's request output register in the
+   same cycle, so it must be valid 3.0 ns after the clock edge, like the other
+   inputs of the port (section 4.1 of these notes, and *pec_cluster
+   specification*, section 8.3). The request outputs leave registers beside
+   the pins, and the response inputs are captured in registers beside the
+   pins.
+2. A request transfers on the rising edge at which ``mem_req_valid`` and
+   ``mem_req_ready`` are both high, and transfers can follow on consecutive
+   edges. Once ``mem_req_valid`` is high, it and the request fields hold until
+   the transfer, except at reset entry. The fields carry no meaning while
+   ``mem_req_valid`` is low, and ``mem_req_ready`` is then ignored
+   (*pec_cluster interface*, sections 2.1 and 9).
+3. ``mem_req_addr`` is the byte address as computed and ``mem_req_size`` is 0
+   (byte), 1 (half) or 2 (word), never 3. Store data is replicated into every
+   lane, and the memory writes the lanes that the address and the size select.
+   A misaligned half or word is sent as computed, and the memory answers it as
+   it chooses (*pec_cluster interface*, sections 3.2 and 3.5).
+4. Every request, load or store, receives exactly one response, with the
+   request's tag (bits [4:3] engine, [2:0] thread). A tag is not presented
+   again until the response to its previous request has been sampled, so at
+   most 32 requests are outstanding, one per tag (*pec_cluster interface*,
+   sections 1 and 3.1).
+5. A response is presented for one cycle with ``mem_rsp_valid`` high and is
+   sampled on the next rising edge. There is no back-pressure, and the
+   controller can present one response in each cycle. ``mem_rsp_rdata``,
+   ``mem_rsp_tag`` and ``mem_rsp_status`` are sampled only with
+   ``mem_rsp_valid`` high (*pec_cluster interface*, section 2.2).
+6. ``mem_rsp_rdata`` is the whole aligned word that holds the load address,
+   with its lanes as in memory, and is ignored for stores. ``mem_rsp_status``
+   is 0 for an access that was done and any other value for an error, which
+   parks the thread (*pec_cluster interface*, sections 3.3 and 3.4).
+7. Responses can return in any order across tags, and the order of requests on
+   the port is free across engines and threads. The references of one thread
+   are in program order, at most one outstanding (*pec_cluster interface*,
+   section 8). A response whose tag has no request outstanding is dropped
+   (*pec_cluster interface*, section 3.4).
+8. At reset entry, a request presented before edge A+2 transfers at A+2 if
+   ``mem_req_ready`` is high. A request still waiting for ``mem_req_ready`` at
+   A+2 is withdrawn without a transfer and never presented again, and the
+   controller must accept this (*pec_cluster interface*, section 9).
+9. Responses sampled at edge A or later reach no thread that runs after reset.
+   Responses sampled up to and including B+68 are dropped, and from B+69 on
+   they are taken. Every response owed for a request that transferred at or
+   before A+2 must be presented no later than B+68 (B+4 plus
+   ``RESPONSE_DRAIN``), or the memory controller must be reset together with
+   the cluster (*pec_cluster interface*, section 9, and *pec_cluster
+   specification*, section 7.5).
+10. In the bench workload, on which the throughput target of 480 MIPS is
+    measured, the memory answers 40 cycles after it accepts a request
+    (*pec_cluster specification*, section 11). The throughput figures of the
+    specification and of *pec_cluster reference model* assume that latency.
 
 
 3. Scan
@@ -56,14 +195,22 @@ The scan ports are ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` on the
 west edge. The cluster is closed in two modes, ``func`` with ``scan_en`` low
 and ``shift`` at 25 MHz with ``scan_en`` high and ``rst_n`` held high.
 
-There are eight chains. Chain *i* runs from ``scan_in[i]`` through a top
-segment and then chain *i* of ``u_engine_0``, ``u_engine_1``, ``u_engine_3``
-and ``u_engine_2`` to ``scan_out[i]``, with a lockup latch where it leaves
-each engine. ``scan_en`` opens all clock gates through their test enables, so
-the chains shift whether the engines are idle or not. The reset
-synchronizers, ``rst_hold``, the core reset register and the per-engine reset
-registers are not in the chains. The chain lengths come from scan insertion and
-are recorded with that run in ``runs/``. ``make scan-sim`` shifts a pattern
+There are eight chains. Chain *i* runs from ``scan_in[i]`` through chain *i*
+of ``u_engine_0``, ``u_engine_1``, ``u_engine_2`` and ``u_engine_3``, in the
+order of the RTL, and then through a segment of the top's scan flops to
+``scan_out[i]``. Each engine ends its chain *i* with a lockup latch that opens
+on the falling edge. The top's segment follows the last engine's latch and
+ends at the port, so the top adds no latch. This is the order of the RTL, of
+the layout's scan stitching and of the routed cluster netlist. *pec_cluster
+specification*, section 4, gives another order, a top segment first and the
+engines in the order ``u_engine_0``, ``u_engine_1``, ``u_engine_3``,
+``u_engine_2``, which the design does not follow.
+
+``scan_en`` opens all clock gates through their test enables, so the chains
+shift whether the engines are idle or not. The reset synchronizers,
+``rst_hold``, the core reset register and the per-engine reset registers are
+not in the chains. The chain lengths come from scan insertion and are
+recorded with that run in ``runs/``. ``make scan-sim`` shifts a pattern
 through every chain.
 
 
@@ -75,14 +222,34 @@ through every chain.
 
 The cluster is closed against the outside delays listed below, in mode
 ``func`` at the slow corner (1.08 V, 125 C) with 5% OCV and at the fast corner
-(1.32 V) for hold.
+(1.32 V) for hold, and in mode ``shift`` alike. The memory and configuration
+delays are fixed times and stay the same in mode ``shift``, while the scan
+ports take shares of the period.
 
-=================================  ======================  ============================
-Ports                              Outside delay           Partner
-=================================  ======================  ============================
-``mem_req_*``, ``mem_rsp_*``       3.0 ns each way         memory controller, alongside
-``cfg_*``                          3.75 ns each way        host bridge, across the die
-=================================  ======================  ============================
+==================================  ==========================================  ============================
+Ports                               Outside delay                               Partner
+==================================  ==========================================  ============================
+``mem_req_*``, ``mem_rsp_*``        3.0 ns each way                             memory controller, alongside
+``cfg_*``                           3.75 ns each way                            host bridge, across the die
+``scan_en``, ``scan_in[7:0]``       50% of the period in: 3.75 ns in ``func``,  test access
+                                    20 ns in ``shift``
+``scan_out[7:0]``                   25% of the period out: 1.875 ns in          test access
+                                    ``func``, 10 ns in ``shift``
+``rst_n``                           asynchronous, at most 3.75 ns from the pin  reset source
+                                    to the first synchronizer stage, no hold
+                                    check; held high in ``shift``
+``clk``                             driven by ``sg13g2_buf_8`` in the           chip clock tree
+                                    constraints
+==================================  ==========================================  ============================
+
+Every minimum delay is 0 ns. The inputs are driven by ``sg13g2_buf_4`` in the
+constraints, and the outputs carry 10 fF, except ``cfg_ready``, which carries
+20 fF for the repeater at the start of the route across the die. The delays
+count from the mean clock arrival at the registers, not from the ``clk`` pin:
+in the cluster's sign-off the mean is that of the top's registers, and in flat
+timing that of all registers, the engines' included (*Own checks*, section 3).
+The plain SDC files of the hand-off (section 5) give the delays with this
+reference resolved.
 
 ``mem_req_ready`` is used by the cluster without a register. It must therefore
 be valid 3.0 ns after the clock edge like the other inputs of the port.
@@ -93,17 +260,145 @@ beside the pins.
 4.2 Partitions
 --------------
 
-At the engine boundary the engine takes at most 35% of the period (2.625 ns)
-on each registered boundary path, and the top the rest. The grants
-(``fill_req_ready``, ``mem_req_ready``) and the strobes that reach the engine's
-root gate (``mem_rsp_valid``, ``fill_rsp_valid``, ``thr_cmd_valid``) have
-separate budgets, given in *pec_cluster specification*, section 8.4. These
-budgets stand in the engine's sign-off configuration and are handed over with
-it.
+Every engine port has a budget in the engine's constraints
+(``constraints/pec_engine.sdc``), which the engine's sign-off configuration
+carries as port limits and hands over with the engine. The sign-off
+configuration of the ECO'd engine uses the same constraints and shares. The figures of this
+section are derived from these files, not from a run, as follows.
 
-The flat timing of the cluster, across both levels with extracted parasitics,
-is run by ``make flat-timing``. Its result comes from the sign-off run and is
-recorded in ``runs/``.
+- The constraints set each port's input or output delay as a fraction of the
+  period, so the figures follow the mode: 7.5 ns in ``func``, 40 ns in
+  ``shift``. That delay is the top's side of the budget, and the engine's
+  share is the rest of the period: engine share = period - input (or output)
+  delay.
+- The sign-off configuration gives each port the least maximum delay, as a
+  share of the period, that the constraints must set (``input_pct`` and
+  ``output_pct``): 60% for the two grants, 40% for the three strobes, 20%
+  for ``rst_n``, 25% for ``scan_out`` and 65% for every other port. The constraints set exactly these shares.
+- The delays count from the mean clock arrival at the engine's registers. The
+  top's side therefore holds the top's register or logic, its wires, and the
+  difference between the clock arrival at the top's register and that mean.
+  The cluster's tree step brings the engine's mean within half a buffer's
+  delay of the mean of the top's registers (section 4.3), and each top
+  register differs from that mean by its own skew.
+- The engine's own check takes the 0.225 ns setup uncertainty out of its
+  share. A registered output, for example, must reach its pin
+  2.625 - 0.225 = 2.4 ns after the mean clock arrival.
+- Every minimum delay is 0 ns. The engine is closed for hold as if its inputs
+  change no earlier than the mean clock arrival of its registers, and as if
+  its outputs need to hold only until that arrival. A later clock at the top's
+  registers, and their hold times, are the top's to cover.
+
+The budgets are listed below by kind.
+
+==========  ============  ==============  =================  =================
+Budget      Outside       Engine share    ``func``, 7.5 ns   ``shift``, 40 ns
+            share                         engine / top       engine / top
+==========  ============  ==============  =================  =================
+registered  65%           35%             2.625 / 4.875 ns   14 / 26 ns
+grant       60%           40%             3.0 / 4.5 ns       16 / 24 ns
+strobe      40%           60%             4.5 / 3.0 ns       24 / 16 ns
+reset       20%           80%             6.0 / 1.5 ns       32 / 8 ns
+lockup      25% (output)  75%             5.625 / 1.875 ns   30 / 10 ns
+==========  ============  ==============  =================  =================
+
+Every engine port is listed below, in the order of declaration, with its
+figures in mode ``func``. The top's side is the input or output delay that the
+engine's constraints give the port.
+
+=========================  ===  ==========  ======================  =============================
+Port                       Dir  Budget      Engine share            Top's side
+=========================  ===  ==========  ======================  =============================
+``clk``                    in   clock       the engine's tree       the top's tree to the pin,
+                                            behind the pin          balanced as in section 4.3
+``rst_n``                  in   reset       80%, 6.0 ns             20%, 1.5 ns in
+``fill_req_valid``         out  registered  35%, 2.625 ns           65%, 4.875 ns out
+``fill_req_ready``         in   grant       40%, 3.0 ns             60%, 4.5 ns in
+``fill_req_addr[9:0]``     out  registered  35%, 2.625 ns           65%, 4.875 ns out
+``fill_req_thread[2:0]``   out  registered  35%, 2.625 ns           65%, 4.875 ns out
+``fill_rsp_valid``         in   strobe      60%, 4.5 ns             40%, 3.0 ns in
+``fill_rsp_thread[2:0]``   in   registered  35%, 2.625 ns (unread)  65%, 4.875 ns in
+``fill_rsp_data[63:0]``    in   registered  35%, 2.625 ns           65%, 4.875 ns in
+``mem_req_valid``          out  registered  35%, 2.625 ns           65%, 4.875 ns out
+``mem_req_ready``          in   grant       40%, 3.0 ns             60%, 4.5 ns in
+``mem_req_addr[31:0]``     out  registered  35%, 2.625 ns           65%, 4.875 ns out
+``mem_req_wdata[31:0]``    out  registered  35%, 2.625 ns           65%, 4.875 ns out
+``mem_req_size[1:0]``      out  registered  35%, 2.625 ns           65%, 4.875 ns out
+``mem_req_write``          out  registered  35%, 2.625 ns           65%, 4.875 ns out
+``mem_req_thread[2:0]``    out  registered  35%, 2.625 ns           65%, 4.875 ns out
+``mem_rsp_valid``          in   strobe      60%, 4.5 ns             40%, 3.0 ns in
+``mem_rsp_thread[2:0]``    in   registered  35%, 2.625 ns           65%, 4.875 ns in
+``mem_rsp_rdata[31:0]``    in   registered  35%, 2.625 ns           65%, 4.875 ns in
+``mem_rsp_status[2:0]``    in   registered  35%, 2.625 ns           65%, 4.875 ns in
+``thr_cmd_valid``          in   strobe      60%, 4.5 ns             40%, 3.0 ns in
+``thr_cmd_thread[2:0]``    in   registered  35%, 2.625 ns           65%, 4.875 ns in
+``thr_cmd_start``          in   registered  35%, 2.625 ns           65%, 4.875 ns in
+``thr_cmd_pc[10:0]``       in   registered  35%, 2.625 ns           65%, 4.875 ns in
+``scan_en``                in   registered  35%, 2.625 ns           65%, 4.875 ns in
+``scan_in[7:0]``           in   registered  35%, 2.625 ns           65%, 4.875 ns in
+``scan_out[7:0]``          out  lockup      75%, 5.625 ns           25%, 1.875 ns out
+=========================  ===  ==========  ======================  =============================
+
+The engine has 229 signal pins, 136 inputs (``clk`` among them) and 93
+outputs, as *pec_cluster specification*, section 9.2, counts them. Notes on
+single rows:
+
+- ``clk``: the constraints drive it by ``sg13g2_buf_8`` in sign-off. The
+  engine's views are written without the port drivers, and they carry the
+  engine's clock tree behind the pin as clock latency (section 4.3).
+- ``rst_n`` leaves the reset register beside the engine's ports and goes
+  straight to the asynchronous reset pins inside the engine, so the engine's
+  share covers its spread to every reset pin.
+- The grants pass logic on both sides in one cycle. ``mem_req_ready`` arrives
+  at the cluster port at 3.0 ns, and the top takes 1.5 ns for the port
+  buffer, about 1 mm to the merge and the grant. ``fill_req_ready`` is
+  computed from the engines' request registers: the engine's 35% to its port
+  and 25% for bank select, row compare, round robin and the wires back give
+  the same 4.5 ns. The engine keeps 2.775 ns after the uncertainty for the
+  load enable of its request register.
+- The strobes open the engine's root gate, whose clock arrives earlier than
+  the engine's registers by the latency of the engine's tree. The top needs
+  at most 1.6 ns for them, and the engine's 4.5 ns leave about 3.3 ns after
+  the gate's early clock for the OR in front of the gate and its enable
+  setup.
+- ``fill_rsp_thread`` is not read by the engine, which its sign-off
+  configuration allows, so no path uses its figure. ``fill_rsp_data`` leaves
+  the top's return multiplexer after about 1.6 ns, within the 4.875 ns of a
+  registered input.
+- ``scan_en`` is held by case analysis in both sign-off modes, 0 in ``func``
+  and 1 in ``shift``. Its budget is timed only in the flow's own mode, which
+  the constraints give the flow when no mode is named: the 7.5 ns clock with
+  ``scan_en`` left free. The engine's Liberty views are written in that mode.
+  The cluster's constraints give ``scan_en`` and ``scan_in`` 50% outside the
+  cluster, and their comment gives ``scan_en`` at most 15% in the top, which
+  meets the engine's 65%.
+- ``scan_out``: the lockup latch opens on the falling edge. The output delay
+  of 25% leaves the engine 75% of the period counted from the rising edge, of
+  which the first half passes before the latch opens, so 25% of the period
+  (1.875 ns in ``func``, 10 ns in ``shift``) remains from the latch's opening
+  to the pin.
+
+The figures of the constraints agree with *pec_cluster specification*,
+section 8.4, for every port that its table lists: 2.625 and 4.875 ns on
+registered paths, 3.0 and 4.5 ns for the grants, 4.5 and 3.0 ns for the
+strobes and 6.0 and 1.5 ns for ``rst_n``. The points below differ.
+
+- The table of *pec_cluster specification*, section 8.4, does not list
+  ``clk``, ``scan_en``, ``scan_in`` or ``scan_out``. The engine's sign-off
+  configuration gives the scan inputs the 65% of every other port, and the
+  text of that section gives ``scan_out``.
+- For ``scan_out`` the specification says that the engine takes half a period
+  and the top keeps 25%. The constraints agree on the top's 25%. The two
+  statements add up to 75% of the period. The remaining 25% is the path from
+  the latch's opening to the pin, which the specification does not name.
+- Two comments in the engine's constraints describe the top's side otherwise
+  than *pec_cluster specification*, without changing a figure. They place
+  ``fill_rsp_thread`` behind the return multiplexer with ``fill_rsp_data``,
+  where sections 5 and 7.2 of the specification have it leave a register. They
+  give the strobes' top path as read-data register and return multiplexer,
+  where section 8.4 of the specification gives a register and the return
+  wires. The RTL drives ``fill_rsp_thread`` and the three strobes from
+  registers.
 
 4.3 Clock latency of the engine views
 -------------------------------------
@@ -137,26 +432,54 @@ half a buffer's delay of the mean of the top's registers. A chip that places
 the engine on its own balances the same way.
 
 
+4.4 Flat timing
+---------------
+
+Flat timing across both levels is the project's own check, ``make
+flat-timing`` (*Own checks*, section 3). For the ECO'd design it links the
+final netlist of the ECO'd engine's sign-off run four times under the final
+netlist of the sign-off run of the cluster with the ECO'd engine, reads the
+parasitics of both runs, and times modes ``func`` and ``shift`` at the slow and
+the fast corner with the cluster's constraints. The port delays then count
+from the mean clock arrival of all registers, the engines' included. The
+figure of the release run is given in the README and in ``runs/`` record R1.
+
+
 5. Hand-off views
 =================
 
 ``make views`` collects the views listed below for both levels, ``pec_engine``
-and ``pec_cluster``, from the routed databases into ``build/views``.
+and ``pec_cluster``, from the routed databases into ``build/views``. The
+design after the ECO stands in ``build/views/pec_engine_eco`` and
+``build/views/pec_cluster_eco``, and the closed design beside it in
+``build/views/pec_engine`` and ``build/views/pec_cluster``.
 
 =========  ======================================================================
 View       Content
 =========  ======================================================================
-GDS        routed layout
+GDS        routed layout. The ECO'd engine's comes from the ECO stage, and the
+           cluster's is the closed top's layout merged with the ECO'd engine's
 LEF        abstract with outline, pins, obstructions and supply pins
-Liberty    timing model at the slow, typical and fast corners, with the clock latency
-netlist    Verilog netlist after scan insertion and routing
+Liberty    timing model at the slow, typical and fast corners, with the clock
+           latency, in the flow's mode (7.5 ns clock, ``scan_en`` not held).
+           The engine's is written from the parasitics of its sign-off run at
+           each corner, the cluster's from the flow's own extraction of the top,
+           with the engines by their views
+netlist    Verilog netlist after scan insertion and routing. The cluster's is
+           the closed top's, which the ECO does not change
 SPEF       parasitics of sign-off's extraction at each corner
-SDC        constraints per mode, ``func`` and ``shift``
+SDC        constraints per mode, ``func`` and ``shift``, as plain SDC that a
+           session on the routed database writes with the slow corner's
+           sign-off parasitics, so that it needs neither sign-off's procedure
+           for the mean clock arrival nor the layout
+database   the ECO'd engine's database, in ``build/views/pec_engine_eco``
 =========  ======================================================================
 
-The hand-over also contains the ECO database, the per-partition budgets, the
-flat timing result and the idle-power figure. Whether all levels signed off
-is stated in the README.
+``make views`` stops when a level's sign-off run has not written its
+parasitics. The hand-over also contains the per-partition budgets (section
+4.2), the flat timing result (section 4.4) and the idle-power figure (section
+7). Whether all levels signed off is stated in the README, and what sign-off
+does not judge is listed in section 9.
 
 
 6. Pins, power and layers
@@ -194,7 +517,14 @@ cluster is idle when all threads are parked, no request or response is in
 flight and ``cfg_valid`` is low, with the clock running. The engines' root
 gates are then closed, and only the spine's control registers, reset registers
 and clock trunk toggle. The idle figure is measured against the full-load power
-of the bench workload, and both figures are recorded in ``runs/``.
+of the bench workload.
+
+For the ECO'd design, ``make idle-power`` simulates the bench's ``idle`` and
+``workload`` runs, with the ECO's bench patch, on the final netlists of the
+ECO'd engine's sign-off run and of the sign-off run of the cluster with the
+ECO'd engine, and takes the power at the typical corner with the parasitics of
+those runs (*Own checks*, section 4). The figure of the release run is given in
+the README and in ``runs/`` record R1.
 
 
 8. Thread-0 priority ECO
@@ -220,3 +550,66 @@ it. It is applied as an ECO in the following steps.
 The engine's LEF and the cluster's outline and pins do not change. The GDS,
 netlist, Liberty and SPEF views of both levels are rebuilt with
 ``make views``.
+
+
+9. What is not signed off
+=========================
+
+Sign-off judges each level on its own. The points below lie outside what it
+judges, by the sign-off configurations, the constraints and the records read
+for these notes, and some of them are covered by the project's own checks
+instead (*Own checks*). Whether each sign-off run of the released design
+passed is stated in the README and in ``runs/`` record R1.
+
+- Flat timing. Sign-off times the top by the engine's Liberty views as given,
+  so the top's slack leaves out the paths inside the engines, and it does not
+  time both levels flat. Flat timing of the ECO'd design is the project's own
+  check (section 4.4).
+- The engine's views against its layout. Sign-off does not hold a block's
+  Liberty views against its layout. ``make view-check`` holds the ECO'd
+  engine's views against the ECO'd engine timed on its sign-off parasitics, at
+  the slow and the fast corner, within 20 ps. It does not compare pin
+  capacitances, the clock pin's pulse-width and period checks, mode ``shift``
+  or paths from inputs straight to outputs (*Own checks*, section 5). Its
+  result on the ECO'd engine belongs to the release run, record R1.
+- The cluster's views. They are written from the flow's own extraction of the
+  top, not from sign-off's, with the engines by the ECO'd engine's views and
+  in the flow's mode only. They are also written with the driving cells of the
+  cluster's constraints in place (``sg13g2_buf_8`` at ``clk``,
+  ``sg13g2_buf_4`` at each input), because these constraints have no switch
+  that leaves them out, as ``TIMING_VIEW`` does for the engine's. Sign-off's
+  notes on hardened blocks state that the view writer counts the clock port's
+  driving cell into every arc. No check, of sign-off or of the project,
+  compares the cluster's views with its layout.
+- The budgets' match. Sign-off does not judge whether the budgets of the two
+  levels match. The engine's sign-off holds the engine to its shares
+  (section 4.2), but the top's side is not checked as such. The cluster's sign-off
+  times each path across the boundary whole, through the engine's views, and
+  flat timing times it through the engine's wires, so a top path that takes
+  more than its side passes both where the engine's part of the path is
+  shorter than its share.
+- Clock balance between the levels. The ECO leaves the top's clock tree as the
+  cluster's flow built it (the ``[frozen]`` table of the configuration of the
+  cluster with the ECO'd engine), balanced against the mean register latency
+  of the closed engine's views. The top's sign-off counts the clock latency and
+  skew of its own registers only, so how the ECO'd engine's registers stand
+  against the top's is seen in flat timing alone.
+- Idle power. The 15% limit is the project's own check, ``make idle-power``
+  (section 7). Sign-off's power figure is taken over the window of the bench's
+  ``workload`` run. The idle check's activity comes from a gate-level
+  simulation that reads the cell models without their timing, so glitch power
+  is counted in neither the idle nor the full-load figure. SRAM power is left
+  out of both, because the limit is on standard cells.
+- IR drop. Each level is held to its 1.5% share at its own sign-off. The drops
+  of the two levels are not measured together, and the chip grid up to the
+  cluster's pins is outside the limit (section 6).
+- Scan. Sign-off times mode ``shift`` with ``scan_en`` held high and mode
+  ``func`` with it held low, so the cycle in which ``scan_en`` changes is timed
+  in neither (section 4.2). Shifting a pattern through every chain is the
+  project's own check, ``make scan-sim`` (*pec_cluster specification*,
+  section 12), run on the ECO'd engine's netlist within the cluster's.
+- The ECO's function. The bench's ``thread0`` run times thread 0 at the ports
+  with one engine running at a time. It does not cover an engine's thread 0
+  while other engines run, nor the event "last buffered instruction", which
+  *pec_cluster interface*, section 6.3, gives as an earliest cycle only
+  (*Engine ECO patches*, section 5.2).
