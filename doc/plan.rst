@@ -113,12 +113,16 @@ least four cycles with the clock running.
 
 The cluster has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
 with ``scan_en`` as the shift enable. Both levels declare these ports, and the
-RTL ties the outputs low until scan insertion. Chain *i* runs through a top
-segment and then through chain *i* of each engine in the order ``u_engine_0``,
-``u_engine_1``, ``u_engine_3``, ``u_engine_2``, which starts and ends at the
-west edge where the scan ports are placed. Each engine ends its chain *i* with
-a lockup latch before ``scan_out[i]``. The latch sits inside the engine so that
-one engine view serves all four instances.
+RTL ties the outputs low until scan insertion. Chain *i* runs from
+``scan_in[i]`` through chain *i* of each engine in the order ``u_engine_0``,
+``u_engine_1``, ``u_engine_2``, ``u_engine_3``, as the RTL wires them, and
+then through a segment of the top's scan flops to ``scan_out[i]``. Each engine
+ends its chain *i* with a lockup latch, which holds the chain's last bit
+through the high phase for the next engine or the top's segment. The latch
+sits inside the engine so that one engine view serves all four instances.
+(An earlier text of this section gave a top segment first and the order 0, 1,
+3, 2; the RTL, the layout's stitching and the routed netlist have the order
+given here.)
 
 The flops of each level are spread evenly over its eight chains. ``scan_en``
 reaches the scan flops and the test enables of all clock gates without passing
