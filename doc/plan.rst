@@ -886,7 +886,9 @@ Run               Covers
 ``lone``          one ready thread per engine in straight-line code, four instructions per
                   cycle; the refill loop, printed as ``FIGURE refill_loop_cycles``, and a
                   start held behind a refill pair in flight, on every thread and every
-                  entry of the return queue
+                  entry of the return queue; the port edges of a store after a branch not
+                  taken (t+10) and after a taken jump decided in the cycle after a swap
+                  (t+14)
 ================  ==========================================================================
 
 The testbench patch of the engine ECO adds a ``thread0`` run, which times
