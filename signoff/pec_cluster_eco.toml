@@ -11,7 +11,7 @@ design  = "designs/pec_cluster_eco.json"
 
 [files]
 synth = "build/pec_cluster/synth/pec_cluster.v"
-def   = "build/pec_cluster/final/pec_cluster.def"
+def   = "build/pec_cluster_eco/pec_cluster.def"
 gds   = "build/pec_cluster_eco/pec_cluster.gds"
 
 # The ECO'd engine: its GDS is the one that the engine ECO's sign-off
@@ -29,7 +29,9 @@ report = "build/signoff/pec_engine_eco/report.json"
 # ------------------------------------------------------------------
 
 # The top is not changed by the ECO at all: its netlist, cells, clock
-# tree, pins and outline are those of the closed cluster.
+# tree, pins and outline are those of the closed cluster, whose DEF the
+# reassembly copies (the command refuses a start that is the final
+# layout's own file).
 [frozen]
 start  = "build/pec_cluster/final/pec_cluster.def"
 keep   = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]

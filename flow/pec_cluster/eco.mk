@@ -90,6 +90,8 @@ $(CLUSTER_ECO_BUILD)/$(CLUSTER).gds: $(CLUSTER_ECO_BUILD)/inputs.sum
 	  --gds $(CLUSTER_GDS) --block $(ECO_ENGINE_GDS) --map $(LAYER_MAP) --top $(CLUSTER) --out $@ \
 	  > $(CLUSTER_ECO_BUILD)/gds.log 2>&1 || { tail -20 $(CLUSTER_ECO_BUILD)/gds.log; exit 1; }
 	@tail -1 $(CLUSTER_ECO_BUILD)/gds.log
+	@cp $(CLUSTER_BUILD)/final/$(CLUSTER).def $(CLUSTER_ECO_BUILD)/$(CLUSTER).def
+	@echo "cluster-eco-gds: the top's layout is the closed cluster's, copied to $(CLUSTER_ECO_BUILD)/$(CLUSTER).def"
 
 .PHONY: cluster-eco-gds
 cluster-eco-gds: $(CLUSTER_ECO_BUILD)/$(CLUSTER).gds

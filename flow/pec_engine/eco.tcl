@@ -563,7 +563,13 @@ set cells_before_repair [llength [$block getInsts]]
 global_route -start_incremental
 hold_old_cells 1
 lock_old_cells 1
-repair_timing -setup -setup_margin $setup_margin
+# The stage times on its own extraction and global routes, while the
+# views and the top's sign-off read sign-off's parasitics, on which the
+# first ECO's longest new path (response status to the keep candidate,
+# through the new select) read 0.17 ns slower: the views' minimum period
+# became 7.54 ns. The new logic is repaired with that much more margin.
+set eco_setup_margin [expr { $setup_margin + 0.25 }]
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 # the timing repair's own buffers can exceed Liberty's fanout limit of 8
 # (sign-off of the first ECO found one at 9)
