@@ -403,24 +403,27 @@ strobes and 6.0 and 1.5 ns for ``rst_n``. The points below differ.
 4.3 Clock latency of the engine views
 -------------------------------------
 
-The engine's Liberty views are written from the routed engine with its
-extracted wires, one session a corner, with propagated clocks and without the
-clock port's driving cell. The clock pin carries the engine's own tree as clock
+The engine's Liberty views are written from the routed engine with the wires
+of the engine's sign-off run (its SPEF of that corner), one session a corner,
+with propagated clocks and without the clock port's driving cell. The clock pin carries the engine's own tree as clock
 tree paths: the earliest and the latest arrival at the engine's registers
 behind the pin. ``make view-check`` compares every port's arcs and the clock
 pin's latency of the views with the engine's own timing on its extracted
 wires, within 20 ps (*Own checks*, section 5). Beside each view, the view session
 writes the mean arrival of the engine's registers at that corner
-(``pec_engine_CORNER.latency``). On the engine of record V2 these are listed
-below, with the 5% late derate of the constraints.
+(``pec_engine_CORNER.latency``). On the engines of the release (record R1)
+these are listed below, with the 5% late derate of the constraints.
 
-==========  ================  ================  ================
-Corner      Earliest          Mean              Latest
-==========  ================  ================  ================
-slow        1.430 ns          1.604 ns          1.741 ns
-typical     0.951 ns          1.066 ns          1.157 ns
-fast        0.664 ns          0.751 ns          0.824 ns
-==========  ================  ================  ================
+==========  ================  ================  ================  ================
+Corner      Engine            Earliest          Mean              Latest
+==========  ================  ================  ================  ================
+slow        closed            1.473 ns          1.649 ns          1.782 ns
+typical     closed            0.947 ns          1.062 ns          1.152 ns
+fast        closed            0.637 ns          0.723 ns          0.796 ns
+slow        ECO'd             1.477 ns          1.654 ns          1.785 ns
+typical     ECO'd             0.948 ns          1.064 ns          1.154 ns
+fast        ECO'd             0.637 ns          0.724 ns          0.797 ns
+==========  ================  ================  ================  ================
 
 A top balances its tree to the mean, not to the latest path. The cluster's
 tree builder balances each engine's clock pin to the latest clock tree path of

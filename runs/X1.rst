@@ -230,3 +230,47 @@ distinguishing patterns in ``cones/patterns.json`` takes about 50 s in all.
   and resized 1, so the stage keeps its own steps, which move and resize none.
 - Cells that timing repair adds keep the repair's names (``rebuffer*``,
   ``remap*``, ``hold*``); only the copied cells are named ``eco_*``.
+
+10. The stage of the release
+============================
+
+The sections above describe the first ECO run (X1 at commit ``52f1321``). Two
+changes followed, each made after a sign-off run found a fault, and the
+release (record R1) uses the stage with both.
+
+- Commit ``4eab1ce``: the ECO'd engine's sign-off found one buffer of the
+  timing repair driving nine loads, over Liberty's fanout limit of 8
+  (``fail fanout/func/slow_1p08V_125C: 1 pins over; worst rebuffer2686/X 9 (at
+  most 8)``). The stage now repairs slew, capacitance and fanout of the new
+  logic after its timing, with the old cells still held.
+- Commit ``84169bf``: the views of that ECO'd engine gave a minimum period of
+  7.54 ns, and the sign-off of the cluster with it failed
+  (``fail min_period/func/slow_1p08V_125C: -0.04018 ns (at least 0),
+  u_engine_0/clk``). The longest new path, from
+  ``u_request_slots.response_status_q[2]`` through the new select to
+  ``u_issue.keep_thread_q[1]``, read 0.17 ns slower on sign-off's parasitics
+  than on the stage's own extraction. The new logic is now repaired with
+  0.25 ns more setup margin; the views then give 7.472 ns.
+
+The stage of the release, on the closed engine of the release commit:
+
+=====================================  ==============  ==============
+Figure                                 Before          After
+=====================================  ==============  ==============
+Cells added, removed, moved, resized   --              1,090, 535, 0, 0
+of the added: copies, repair           --              299, 791
+Setup WNS, slow, stage's extraction    +0.221 ns       +0.194 ns
+Hold WNS, fast, stage's extraction     +0.064 ns       +0.064 ns
+Swap path slack, stage's extraction    +2.436 ns       +2.062 ns
+Setup WNS, func, slow, sign-off        +0.344 ns       +0.222 ns
+Hold WNS, func, fast, sign-off         +0.071 ns       +0.070 ns
+Placed cells                           17,877          18,432
+Cell area (um2)                        356,530         360,688
+=====================================  ==============  ==============
+
+The swap path keeps +2.062 ns after the ECO on the stage's extraction, or
++1.562 ns with the 0.5 ns reserve still held, so the ECO took 0.374 ns of
+it. The sign-off rows come from the runs of record R1 (``pec_engine`` and
+``pec_engine_eco``), whose frozen check passed with the 535 removed cells as
+its only exceptions (``signoff/pec_engine_eco.frozen.toml``) and whose goal
+``bench_thread0_missed`` is 0.

@@ -36,7 +36,13 @@ C10         pec_cluster  final      +0.439    0.000     +0.042     26        0  
 C10-S       pec_cluster  sign-off   +0.534    0.000     +0.109     --        0      79,384
 C11         pec_cluster  route      +0.549    0.000     +0.085     26        0      75,628
 C11-S       pec_cluster  sign-off   +0.514    0.000     +0.049     --        0      75,628
-X1          pec_engine   eco        +0.147    0.000     +0.063     63 edges  0      360,222
+E7          pec_engine   final      +0.221    0.000     +0.064     9 edges   0      356,530
+E7-S        pec_engine   sign-off   +0.344    0.000     +0.071     --        0      356,530
+C12         pec_cluster  final      +0.319    0.000     +0.074     13 edges  0      78,504
+C12-S       pec_cluster  sign-off   +0.258    0.000     +0.090     --        0      78,504
+X1          pec_engine   eco        +0.194    0.000     +0.064     --        0      360,688
+X1-S        pec_engine   sign-off   +0.222    0.000     +0.070     --        0      360,688
+C12X-S      pec_cluster  sign-off   +0.306    0.000     +0.090     --        0      78,504
 ==========  ===========  =========  ========  ========  =========  ========  =====  ==========
 
 Runs up to detailed routing give the flow's own timing (estimated parasitics
@@ -46,10 +52,14 @@ own parasitics and time each corner. The overflow of C7 to C10 is counted
 against the reduced capacity of the global router's layer adjustments, and
 every edge in it still had free tracks. The cluster's slack is timed with the
 engine's timing views, so it leaves out paths inside the engines. The flat
-timing of both levels together is in record F1. X1 is the thread-0 ECO on
-the closed engine database (``make eco``), timed on the flow's own extraction
-like the final stage; its overflow is that of its last incremental global
-route, counted the same way.
+timing of both levels together is in record F1. E7, C12 and X1 are the
+layouts of the release commit, built by ``make signoff`` from a clean
+checkout (record R1); E6 to C11 are those of record S1. X1 is the thread-0
+ECO on the closed engine database (``make eco``), timed on the flow's own
+extraction like the final stage; its incremental global routes report their
+overflow only before the router's last passes, so none is given. C12X-S is
+the sign-off of the cluster layout C12 with the ECO'd engine in all four
+places.
 
 Area is the placed standard-cell area of the level's own logic, without
 macros. The cluster's area leaves out the four engines.
@@ -79,5 +89,6 @@ M2         *Mutant runs after the directed phases*
 M3         *Mutant run after the start-order and refill probes*
 M4         *Engine mutant draw of the sign-off run*
 T1         *Start-order lock-in of the refill banks*
-X1         *Thread-0 priority ECO on the routed engine*
+X1          *Thread-0 priority ECO on the routed engine*
+R1         *Release 1.0*
 =========  ======================================================
