@@ -127,7 +127,7 @@ frozen table, bench on the patch                                               a
    PASS  frozen       5 of 5 items passed
            note: placement: frozen.except allows 535 changes
    SIGNOFF PASS pec_cluster_eco: 30 passed; not applicable: frozen, rebuilt, faults, record
-   eqcheck: eco netlist equals the RTL
+   make eco-equivalence: the ECO netlist equals the patched RTL (exit 0)
    thread0: passed FIGURE thread0_missed 0
 
 6. Not done, and open
