@@ -235,10 +235,18 @@ CLUSTER_VIEW_LIBS_slow = $(CLUSTER_SLOW_LIBS)
 CLUSTER_VIEW_LIBS_typ  = $(CLUSTER_TYP_LIBS)
 CLUSTER_VIEW_LIBS_fast = $(CLUSTER_FAST_LIBS)
 
+# Once the cluster is signed off, its views take the wires of sign-off's
+# extraction of each corner; CLUSTER_VIEW_WIRES=flow takes the flow's own.
+CLUSTER_SIGNOFF_DIR ?= build/signoff/$(CLUSTER)
+CLUSTER_VIEW_WIRES  ?= $(if $(wildcard $(CLUSTER_SIGNOFF_DIR)/parasitics/$(VIEW_SPEF_slow).spef),signoff,flow)
+cluster_view_spef    = $(if $(filter signoff,$(CLUSTER_VIEW_WIRES)),$(1)/parasitics/$(VIEW_SPEF_$(2)).spef)
+
 define cluster_view
-$(CLUSTER_VIEW_DIR)/$(CLUSTER)_$(1).lib: $(CLUSTER_BUILD)/final/$(CLUSTER).odb flow/pec_cluster/views.tcl
+$(CLUSTER_VIEW_DIR)/$(CLUSTER)_$(1).lib: $(CLUSTER_BUILD)/final/$(CLUSTER).odb flow/pec_cluster/views.tcl \
+                                         $(call cluster_view_spef,$(CLUSTER_SIGNOFF_DIR),$(1))
 	@mkdir -p $(CLUSTER_VIEW_DIR)
 	$(CLUSTER_ENV) VIEW_DIR=$(CLUSTER_VIEW_DIR) VIEW_CORNER=$(1) VIEW_LIBS="$(CLUSTER_VIEW_LIBS_$(1))" \
+	VIEW_SPEF=$(call cluster_view_spef,$(CLUSTER_SIGNOFF_DIR),$(1)) \
 	VIEW_RCX=$(RCX_RULES) VIEW_ABSTRACT=$(if $(filter slow,$(1)),1,0) \
 	$$(PNR_RUN) -log $(CLUSTER_VIEW_DIR)/views_$(1).log flow/pec_cluster/views.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(CLUSTER_VIEW_DIR)/views_$(1).log; exit 1; }

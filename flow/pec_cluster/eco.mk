@@ -142,14 +142,18 @@ define handoff_level
 	done
 endef
 
-# the cluster's Liberty views with the ECO'd engine's
-CLUSTER_ECO_VIEW_DIR = $(CLUSTER_ECO_BUILD)/views
+# the cluster's Liberty views with the ECO'd engine's, on the wires of
+# the sign-off run of the cluster with the ECO'd engine
+CLUSTER_ECO_VIEW_DIR     = $(CLUSTER_ECO_BUILD)/views
+CLUSTER_ECO_SIGNOFF_DIR ?= build/signoff/$(CLUSTER)_eco
 
 define cluster_eco_view
-$(CLUSTER_ECO_VIEW_DIR)/$(CLUSTER)_$(1).lib: $(CLUSTER_BUILD)/final/$(CLUSTER).odb flow/pec_cluster/views.tcl $(ECO_VIEWS)
+$(CLUSTER_ECO_VIEW_DIR)/$(CLUSTER)_$(1).lib: $(CLUSTER_BUILD)/final/$(CLUSTER).odb flow/pec_cluster/views.tcl $(ECO_VIEWS) \
+                                             $(call cluster_view_spef,$(CLUSTER_ECO_SIGNOFF_DIR),$(1))
 	@mkdir -p $(CLUSTER_ECO_VIEW_DIR)
 	$(CLUSTER_ENV) FLOW_LEFS="$(subst $(VIEWS_DIR),$(ECO_VIEWS_DIR),$(CLUSTER_LEFS))" \
 	VIEW_DIR=$(CLUSTER_ECO_VIEW_DIR) VIEW_CORNER=$(1) VIEW_LIBS="$(subst $(VIEWS_DIR),$(ECO_VIEWS_DIR),$(CLUSTER_VIEW_LIBS_$(1)))" \
+	VIEW_SPEF=$(call cluster_view_spef,$(CLUSTER_ECO_SIGNOFF_DIR),$(1)) \
 	VIEW_RCX=$(RCX_RULES) VIEW_ABSTRACT=$(if $(filter slow,$(1)),1,0) \
 	$$(PNR_RUN) -log $(CLUSTER_ECO_VIEW_DIR)/views_$(1).log flow/pec_cluster/views.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(CLUSTER_ECO_VIEW_DIR)/views_$(1).log; exit 1; }
