@@ -75,6 +75,7 @@ signoff:
 own-checks:
 	@status=0; \
 	$(MAKE) view-check VIEW_CHECK_WIRES=signoff                          || status=1; \
+	$(MAKE) cluster-view-check                                           || status=1; \
 	for check in xcheck scan-sim flat-timing idle-power; do \
 	  $(MAKE) $$check                                                  || status=1; \
 	done; \
@@ -93,6 +94,9 @@ own-checks-eco:
 	$(MAKE) view-check VIEW_CHECK_WIRES=signoff VIEW_CHECK_DIR=$(ECO_CHECK_DIR)/view-check \
 	  VIEW_CHECK_VIEWS=build/pec_engine_eco/views VIEW_CHECK_ENGINE=build/pec_engine_eco/eco \
 	  VIEW_CHECK_SIGNOFF=build/signoff/pec_engine_eco                    || status=1; \
+	$(MAKE) cluster-view-check CLUSTER_VIEW_CHECK_DIR=$(ECO_CHECK_DIR)/cluster-view-check \
+	  CLUSTER_VIEW_CHECK_VIEWS=build/pec_cluster_eco/views CLUSTER_VIEW_CHECK_ENGINE=build/pec_engine_eco/views \
+	  CLUSTER_VIEW_CHECK_SIGNOFF=build/signoff/pec_cluster_eco           || status=1; \
 	$(MAKE) xcheck CHECK_DIR=$(ECO_CHECK_DIR) CHECK_RTL="$(ECO_CHECK_RTL)" \
 	  XCHECK_ENGINE_NETLIST=build/pec_engine_eco/synth/pec_engine.v      || status=1; \
 	$(MAKE) scan-sim CHECK_DIR=$(ECO_CHECK_DIR) \
@@ -160,4 +164,45 @@ view-check:
 	) \
 	$(PYTHON) checks/view_check.py --dir $(VIEW_CHECK_DIR) --views $(VIEW_CHECK_VIEWS) \
 	  --corners $(VIEW_CHECK_CORNERS) | tee $(VIEW_CHECK_DIR)/view-check.txt; \
+	[ $${PIPESTATUS[0]} -eq 0 ] && [ $$status -eq 0 ]
+
+# ------------------------------------------------------------------
+# Cluster timing views against the cluster's own timing
+# ------------------------------------------------------------------
+
+# For each corner, one run of the layout tool times the cluster on the
+# final netlist and parasitics of its sign-off run, with the engines by
+# the views that this sign-off reads and the constraints as the cluster's
+# view script reads them, and checks/view_check.py holds the cluster's
+# view of that corner against it, port by port. checks/README.rst,
+# section 6, gives the figures and the tolerance.
+CLUSTER_VIEW_CHECK_VIEWS   ?= build/pec_cluster/views
+CLUSTER_VIEW_CHECK_SIGNOFF ?= build/signoff/pec_cluster
+CLUSTER_VIEW_CHECK_ENGINE  ?= build/pec_engine/views
+CLUSTER_VIEW_CHECK_CORNERS ?= slow fast
+CLUSTER_VIEW_CHECK_DIR     ?= build/cluster-view-check
+
+# the kit's cells and the bank SRAM of the corner, and the engine's view
+cluster_view_check_libs = $(filter-out %/pec_engine_$(1).lib,$(CLUSTER_VIEW_LIBS_$(1))) \
+                          $(CLUSTER_VIEW_CHECK_ENGINE)/pec_engine_$(1).lib
+
+.PHONY: cluster-view-check
+cluster-view-check:
+	@mkdir -p $(CLUSTER_VIEW_CHECK_DIR)
+	@rm -f $(foreach corner,$(CLUSTER_VIEW_CHECK_CORNERS),$(addprefix $(CLUSTER_VIEW_CHECK_DIR)/$(corner),.cluster .compare .log)) \
+	  $(CLUSTER_VIEW_CHECK_DIR)/cluster-view-check.txt
+	@status=0; \
+	$(foreach corner,$(CLUSTER_VIEW_CHECK_CORNERS),\
+	  env -u SIGNOFF_MODE -u VIEW_CHECK_DB VIEW_CHECK_CORNER=$(corner) \
+	  VIEW_CHECK_LIBS="$(call cluster_view_check_libs,$(corner))" \
+	  VIEW_CHECK_NETLIST=$(CLUSTER_VIEW_CHECK_SIGNOFF)/layout/final.v VIEW_CHECK_TOP=$(CLUSTER) \
+	  VIEW_CHECK_SDC=$(CLUSTER_SDC) \
+	  VIEW_CHECK_PARASITICS=$(CLUSTER_VIEW_CHECK_SIGNOFF)/parasitics/$(CHECK_CORNER_$(corner)).spef \
+	  VIEW_CHECK_RESULT=$(CLUSTER_VIEW_CHECK_DIR)/$(corner).cluster \
+	  $(PNR_RUN) -log $(CLUSTER_VIEW_CHECK_DIR)/$(corner).log checks/view_check.tcl > /dev/null 2>&1 \
+	    || { grep -E '^(Error|view-check)' $(CLUSTER_VIEW_CHECK_DIR)/$(corner).log | head -5; \
+	         echo "cluster-view-check $(corner): FAIL, the timing run stopped (log $(CLUSTER_VIEW_CHECK_DIR)/$(corner).log)"; status=1; }; \
+	) \
+	$(PYTHON) checks/view_check.py --design $(CLUSTER) --dir $(CLUSTER_VIEW_CHECK_DIR) --views $(CLUSTER_VIEW_CHECK_VIEWS) \
+	  --corners $(CLUSTER_VIEW_CHECK_CORNERS) | tee $(CLUSTER_VIEW_CHECK_DIR)/cluster-view-check.txt; \
 	[ $${PIPESTATUS[0]} -eq 0 ] && [ $$status -eq 0 ]

@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
-# view_check.py  engine timing views against the engine's own timing
+# view_check.py  block timing views against the block's own timing
 # ------------------------------------------------------------------
-"""Hold each corner's Liberty view of pec_engine against the engine's own timing on its extracted wires.
+"""Hold each corner's Liberty view of pec_engine or pec_cluster against the block's own timing on its wires.
 
-The engine side is the result that checks/view_check.tcl writes for the
-corner (DIR/CORNER.engine). The view side is the Liberty file
-VIEWS/pec_engine_CORNER.lib, read by the small parser below. Each table is
-read at the conditions under which the engine side was timed:
+The block side is the result that checks/view_check.tcl writes for the
+corner (DIR/CORNER.engine or DIR/CORNER.cluster). The view side is the
+Liberty file VIEWS/DESIGN_CORNER.lib, read by the small parser below. Each
+table is read at the conditions under which the block side was timed:
 
   clock pin   min_ and max_clock_tree_path, cell_rise and cell_fall, at
               an input transition of 0 (the clock port has no driver)
@@ -18,29 +18,31 @@ read at the conditions under which the engine side was timed:
   outputs     rising_edge and falling_edge, cell_rise and cell_fall, at an
               input (clock) transition of 0 and at the constraints' load
               on the port (set_load), which stands for the load that the
-              top puts on the pin; interpolated linearly between the
-              table's points, as the timer does. The latest figure is the
-              greatest over the arcs of a pin and edge, the earliest the
-              least.
+              top puts on the pin, plus the pin's own capacitance in the
+              view, which the timer adds to it; interpolated linearly
+              between the table's points, as the timer does. The latest
+              figure is the greatest over the arcs of a pin and edge, the
+              earliest the least.
 
-The transitions read the tables' first point, which is 0 in the views. The
-engine's own wire on an output's net is not part of the index, since the
-top does not see it: the views give output pins no capacitance. For each
-output the detail file also gives the table read at the load plus that
-wire, and the summary counts the misses that this reading would explain.
+The transitions read the tables' first point, which is 0 in the views. A
+view written on the wires gives an output pin the capacitance of the
+block's own wire on the port's net. For each output the detail file also
+gives the table read at the load plus that wire as the block side has it,
+and the summary counts the misses that this reading would explain.
 
 A port that only one side has, a figure that only one side has, an arc
 type that is not compared (other than the clock pin's pulse width and
 period), or a result that can't be read fails the check.
 
-Tolerance: 0.020 ns on every figure, at every corner (checks/README.rst,
-section 5, gives the runs). Without wires on both sides the engine side
-reproduced the views in use within 0.0061 ns (0.0007 ns but for seven
-setup figures at the root clock gate), so the method's own error is a few
-picoseconds. A path between two engines, or between an engine and
-the top's registers, reads at most two figures of the views; two misses of
+Tolerance: 0.020 ns on every figure, at every corner, for both blocks
+(checks/README.rst, sections 5 and 6, give the runs). On the views written
+from sign-off's parasitics the method agreed within 0.0050 ns on the
+cluster and 0.0021 ns on the engine, so its own error is a few
+picoseconds. A path between two engines, or between an engine and the
+top's registers, reads at most two figures of the views; two misses of
 0.020 ns add to 0.040 ns, less than the top's thinnest hold slack of
-record (+0.049 ns, run C11-S).
+record (+0.049 ns, run C11-S) and less than the 0.050 ns hold uncertainty
+that the cluster's constraints keep for a path at its ports.
 """
 
 import argparse
@@ -260,9 +262,15 @@ def read_view(path, clock):
                 pin.attributes["direction"] = bus.attributes["direction"]
     if clock not in pins:
         raise CheckError(f"{path}: no clock pin {clock}")
-    view = {"pins": {}, "arcs": {}}
+    view = {"pins": {}, "arcs": {}, "capacitance": {}}
     for name, pin in pins.items():
         view["pins"][name] = pin.attributes.get("direction", "")
+        try:
+            plain = float(pin.attributes.get("capacitance", 0.0))
+            view["capacitance"][name] = {edge: float(pin.attributes.get(f"{edge}_capacitance", plain))
+                                         for edge in ("rise", "fall")}
+        except ValueError:
+            raise CheckError(f"{path}: pin {name} has a capacitance that is not a number")
         for timing in pin.children("timing"):
             kind = timing.attributes.get("timing_type", "combinational")
             related = timing.attributes.get("related_pin", "")
@@ -272,51 +280,51 @@ def read_view(path, clock):
 
 
 # ------------------------------------------------------------------
-# Engine side
+# Block side
 # ------------------------------------------------------------------
 
-def read_engine(path):
+def read_block(path):
     if not os.path.isfile(path):
-        raise CheckError(f"missing engine result {path}")
+        raise CheckError(f"missing timing result {path}")
     with open(path) as stream:
         lines = [line.split() for line in stream.read().splitlines()]
     if not lines or lines[-1] != ["end"]:
         raise CheckError(f"{path} is cut short (no end line): the timing run did not finish")
-    engine = {"ports": {}, "loads": {}, "figures": {}, "latency": {}, "notes": [], "clock": None}
+    block = {"ports": {}, "loads": {}, "figures": {}, "latency": {}, "notes": [], "clock": None}
     for fields in lines[:-1]:
         kind = fields[0] if fields else ""
         try:
-            if kind in ("corner", "database", "parasitics"):
-                engine["notes"].append(" ".join(fields))
+            if kind in ("corner", "database", "layout", "constraints", "parasitics"):
+                block["notes"].append(" ".join(fields))
             elif kind == "clock":
-                engine["clock"] = fields[1]
+                block["clock"] = fields[1]
             elif kind == "clock_latency":
-                engine["latency"][(fields[1], fields[2])] = float(fields[3])
+                block["latency"][(fields[1], fields[2])] = float(fields[3])
             elif kind == "supply":
                 pass
             elif kind == "port":
-                engine["ports"][fields[1]] = fields[2]
+                block["ports"][fields[1]] = fields[2]
                 if fields[2] == "output":
                     if fields[3] != "load" or fields[5] != "wire":
                         raise ValueError
-                    engine["loads"][fields[1]] = (float(fields[4]), float(fields[6]))
+                    block["loads"][fields[1]] = (float(fields[4]), float(fields[6]))
             elif kind == "output":
                 name, launch, data, delay, value = fields[1:6]
-                engine["figures"][(name, delay, launch, data)] = (float(value), " ".join(fields[6:]))
+                block["figures"][(name, delay, launch, data)] = (float(value), " ".join(fields[6:]))
             elif kind == "input":
                 name, data, capture, check, value = fields[1:6]
-                engine["figures"][(name, check, capture, data)] = (float(value), " ".join(fields[6:]))
+                block["figures"][(name, check, capture, data)] = (float(value), " ".join(fields[6:]))
             else:
                 raise ValueError
         except (ValueError, IndexError):
             raise CheckError(f"{path}: line not understood: {' '.join(fields)}")
-    if engine["clock"] is None or len(engine["latency"]) != 4:
+    if block["clock"] is None or len(block["latency"]) != 4:
         raise CheckError(f"{path}: no clock or clock latency")
-    return engine
+    return block
 
 
 # ------------------------------------------------------------------
-# View side, at the engine side's conditions
+# View side, at the block side's conditions
 # ------------------------------------------------------------------
 
 CHECK_TYPES = {"setup_rising": ("setup", "rise"), "setup_falling": ("setup", "fall"),
@@ -325,15 +333,17 @@ EDGE_TYPES = {"rising_edge": "rise", "falling_edge": "fall"}
 NOT_COMPARED = {"min_pulse_width", "minimum_period"}
 
 
-def view_figures(view, engine, clock):
+def view_figures(view, block, clock, side):
     """{(port, figure, edge, data): value}, the same for the outputs read at
-    the load plus the engine's own wire, and {(edge, min|max): latency}."""
+    the load plus the block's own wire, and {(edge, min|max): latency}.
+    Outputs are read at the load plus the pin's capacitance in the view,
+    which the timer adds to whatever the top puts on the net."""
     figures = {}
     with_wire = {}
     latency = {}
     uncompared = []
     for name, arcs in view["arcs"].items():
-        load = engine["loads"].get(name)
+        load = block["loads"].get(name)
         for kind, related, tables in arcs:
             if kind in NOT_COMPARED:
                 uncompared.append(f"{name} {kind}")
@@ -359,11 +369,12 @@ def view_figures(view, engine, clock):
             elif kind in EDGE_TYPES:
                 launch = EDGE_TYPES[kind]
                 if load is None:
-                    raise CheckError(f"view: {name} has a {kind} arc, but the engine has no output load for it")
+                    raise CheckError(f"view: {name} has a {kind} arc, but the {side} has no output load for it")
                 for table, data in (("cell_rise", "rise"), ("cell_fall", "fall")):
                     if table not in tables:
                         continue
-                    for found, capacitance in ((figures, load[0]), (with_wire, load[0] + load[1])):
+                    pin = view["capacitance"][name][data]
+                    for found, capacitance in ((figures, load[0] + pin), (with_wire, load[0] + load[1])):
                         value = tables[table].at({"input_net_transition": 0.0,
                                                   "total_output_net_capacitance": capacitance})
                         for delay, pick in (("max", max), ("min", min)):
@@ -384,143 +395,150 @@ def worse(worst, figure, entry):
         worst[figure] = entry
 
 
-def compare(corner, engine, view, tolerance, detail):
+def compare(corner, block, view, tolerance, detail, side):
     """Port lines, misses and uncompared arcs of one corner."""
-    clock = engine["clock"]
+    clock = block["clock"]
     misses = []
-    figures, with_wire, latency, uncompared = view_figures(view, engine, clock)
+    figures, with_wire, latency, uncompared = view_figures(view, block, clock, side)
     lines = []
 
-    engine_ports = set(engine["ports"])
+    block_ports = set(block["ports"])
     view_ports = {name for name in view["pins"] if name != clock}
-    for name in sorted(engine_ports - view_ports):
-        misses.append(f"{corner} {name}: port of the engine missing from the view")
-    for name in sorted(view_ports - engine_ports):
-        misses.append(f"{corner} {name}: pin of the view missing from the engine")
-    for name in sorted(engine_ports & view_ports):
-        if engine["ports"][name] != view["pins"][name]:
-            misses.append(f"{corner} {name}: {engine['ports'][name]} in the engine, {view['pins'][name]} in the view")
+    for name in sorted(block_ports - view_ports):
+        misses.append(f"{corner} {name}: port of the {side} missing from the view")
+    for name in sorted(view_ports - block_ports):
+        misses.append(f"{corner} {name}: pin of the view missing from the {side}")
+    for name in sorted(block_ports & view_ports):
+        if block["ports"][name] != view["pins"][name]:
+            misses.append(f"{corner} {name}: {block['ports'][name]} in the {side}, {view['pins'][name]} in the view")
 
     # clock latency
     worst = {}
-    for (edge, bound), engine_value in sorted(engine["latency"].items()):
+    for (edge, bound), block_value in sorted(block["latency"].items()):
         if (edge, bound) not in latency:
             misses.append(f"{corner} {clock}: the view has no {bound} clock tree path for {edge}")
             continue
         view_value = latency[(edge, bound)]
-        difference = view_value - engine_value
-        detail.append(f"{corner} {clock} latency {bound} {edge} engine {engine_value:.4f} view "
+        difference = view_value - block_value
+        detail.append(f"{corner} {clock} latency {bound} {edge} {side} {block_value:.4f} view "
                       f"{view_value:.4f} diff {difference:+.4f}")
-        worse(worst, f"latency {bound}", (engine_value, view_value, difference, edge))
-    lines.append(port_line(corner, clock, "clock", worst, tolerance, misses))
+        worse(worst, f"latency {bound}", (block_value, view_value, difference, edge))
+    lines.append(port_line(corner, clock, "clock", worst, tolerance, misses, side))
 
     # ports
     by_port = {}
-    for key in set(engine["figures"]) | set(figures):
+    for key in set(block["figures"]) | set(figures):
         by_port.setdefault(key[0], []).append(key)
     wire_explained = 0
-    for name in sorted(engine_ports | view_ports):
+    for name in sorted(block_ports | view_ports):
         worst = {}
         for key in sorted(by_port.get(name, [])):
             _, figure, edge, data = key
-            engine_value, where = engine["figures"].get(key, (None, ""))
+            block_value, where = block["figures"].get(key, (None, ""))
             view_value = figures.get(key)
             label = f"{figure} {edge}-edge {data}"
-            if engine_value is None or view_value is None:
-                side = "view" if view_value is None else "engine"
-                detail.append(f"{corner} {name} {label}: none in the {side}")
-                misses.append(f"{corner} {name}: {label} missing from the {side}")
-                worst[figure] = (engine_value, view_value, math.inf, data)
+            if block_value is None or view_value is None:
+                lacking = "view" if view_value is None else side
+                detail.append(f"{corner} {name} {label}: none in the {lacking}")
+                misses.append(f"{corner} {name}: {label} missing from the {lacking}")
+                worst[figure] = (block_value, view_value, math.inf, data)
                 continue
-            difference = view_value - engine_value
+            difference = view_value - block_value
             extra = ""
             if key in with_wire:
-                extra = f" (view at load and own wire {with_wire[key]:.4f}, diff {with_wire[key] - engine_value:+.4f})"
-            detail.append(f"{corner} {name} {label} engine {engine_value:.4f} view {view_value:.4f} "
+                extra = f" (view at load and own wire {with_wire[key]:.4f}, diff {with_wire[key] - block_value:+.4f})"
+            detail.append(f"{corner} {name} {label} {side} {block_value:.4f} view {view_value:.4f} "
                           f"diff {difference:+.4f} {where}{extra}")
-            worse(worst, figure, (engine_value, view_value, difference, data))
-        direction = engine["ports"].get(name) or view["pins"].get(name, "?")
+            worse(worst, figure, (block_value, view_value, difference, data))
+        direction = block["ports"].get(name) or view["pins"].get(name, "?")
         before = len(misses)
-        lines.append(port_line(corner, name, direction, worst, tolerance, misses))
+        lines.append(port_line(corner, name, direction, worst, tolerance, misses, side))
         if len(misses) > before and direction == "output":
-            keys = [key for key in by_port.get(name, []) if key in with_wire and key in engine["figures"]]
-            if keys and all(abs(with_wire[key] - engine["figures"][key][0]) <= tolerance for key in keys):
+            keys = [key for key in by_port.get(name, []) if key in with_wire and key in block["figures"]]
+            if keys and all(abs(with_wire[key] - block["figures"][key][0]) <= tolerance for key in keys):
                 wire_explained += 1
     return lines, misses, uncompared, wire_explained
 
 
-def port_line(corner, name, direction, worst, tolerance, misses):
+def port_line(corner, name, direction, worst, tolerance, misses, side):
     """One line of a port: each figure's worst difference over rise and
-    fall, as engine/view and view minus engine, in ns."""
+    fall, as block/view and view minus block, in ns."""
     parts = []
     bad = False
     for figure in FIGURES:
         if figure not in worst:
             continue
-        engine_value, view_value, difference, data = worst[figure]
+        block_value, view_value, difference, data = worst[figure]
         if math.isinf(difference):
-            engine_text = "none" if engine_value is None else f"{engine_value:.3f}"
+            block_text = "none" if block_value is None else f"{block_value:.3f}"
             view_text = "none" if view_value is None else f"{view_value:.3f}"
-            parts.append(f"{figure} {engine_text}/{view_text}")
+            parts.append(f"{figure} {block_text}/{view_text}")
             bad = True
             continue
-        parts.append(f"{figure} {engine_value:.3f}/{view_value:.3f} {difference:+.3f}{data[0]}")
+        parts.append(f"{figure} {block_value:.3f}/{view_value:.3f} {difference:+.3f}{data[0]}")
         if abs(difference) > tolerance:
             bad = True
-            misses.append(f"{corner} {name}: {figure} engine {engine_value:.3f} ns, view {view_value:.3f} ns, "
+            misses.append(f"{corner} {name}: {figure} {side} {block_value:.3f} ns, view {view_value:.3f} ns, "
                           f"{difference:+.3f} ns")
     if not parts:
         parts.append("no arcs on either side")
     verdict = "FAIL" if bad else "ok"
-    return f"view-check {corner:4s} {name:22s} {direction:6s} {'  '.join(parts)}  {verdict}"
+    return f"{corner:4s} {name:22s} {direction:6s} {'  '.join(parts)}  {verdict}"
+
+
+# name of the block side and of the check, by design
+BLOCKS = {"pec_engine": ("engine", "view-check"), "pec_cluster": ("cluster", "cluster-view-check")}
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--dir", required=True, help="folder of the engine results (CORNER.engine)")
-    parser.add_argument("--views", required=True, help="folder of the views (pec_engine_CORNER.lib)")
+    parser.add_argument("--design", choices=sorted(BLOCKS), default="pec_engine")
+    parser.add_argument("--dir", required=True, help="folder of the block's results (CORNER.block, CORNER.cluster)")
+    parser.add_argument("--views", required=True, help="folder of the views (DESIGN_CORNER.lib)")
     parser.add_argument("--corners", nargs="+", required=True)
     arguments = parser.parse_args()
+    side, check = BLOCKS[arguments.design]
 
     misses = []
     counts = []
     for corner in arguments.corners:
         detail = []
         try:
-            engine = read_engine(os.path.join(arguments.dir, f"{corner}.engine"))
-            view_path = os.path.join(arguments.views, f"pec_engine_{corner}.lib")
-            view = read_view(view_path, engine["clock"])
+            block = read_block(os.path.join(arguments.dir, f"{corner}.{side}"))
+            view_path = os.path.join(arguments.views, f"{arguments.design}_{corner}.lib")
+            view = read_view(view_path, block["clock"])
             lines, corner_misses, uncompared, wire_explained = compare(
-                corner, engine, view, TOLERANCE_NS, detail)
+                corner, block, view, TOLERANCE_NS, detail, side)
         except CheckError as error:
             misses.append(f"{corner}: {error}")
-            print(f"view-check {corner}: FAIL, {error}")
+            print(f"{check} {corner}: FAIL, {error}")
             continue
-        for note in engine["notes"]:
-            print(f"view-check {corner}: {note}")
-        print(f"view-check {corner}: view {view_path}")
-        print(f"view-check {corner}: each figure engine/view and view minus engine in ns, "
+        for note in block["notes"]:
+            print(f"{check} {corner}: {note}")
+        print(f"{check} {corner}: view {view_path}")
+        print(f"{check} {corner}: each figure {side}/view and view minus {side} in ns, "
               f"the worse of rise (r) and fall (f)")
         for line in lines:
-            print(line)
+            print(f"{check} {line}")
         if uncompared:
-            print(f"view-check {corner}: not compared: {', '.join(sorted(set(uncompared)))}")
+            print(f"{check} {corner}: not compared: {', '.join(sorted(set(uncompared)))}")
         if wire_explained:
-            print(f"view-check {corner}: {wire_explained} outputs that miss agree when the view is read at their "
-                  f"load plus the engine's own wire on the port's net")
+            print(f"{check} {corner}: {wire_explained} outputs that miss agree when the view is read at their "
+                  f"load plus the {side}'s own wire on the port's net")
         with open(os.path.join(arguments.dir, f"{corner}.compare"), "w") as stream:
             stream.write("\n".join(detail) + "\n")
         misses.extend(corner_misses)
         failed_ports = len([line for line in lines if line.endswith("FAIL")])
-        counts.append(f"{corner} {len(lines)} pins, {failed_ports} beyond it")
+        figures = len(block["figures"]) + len(block["latency"])
+        counts.append(f"{corner} {len(lines)} pins, {figures} figures, {failed_ports} pins beyond it")
 
-    print(f"view-check: tolerance {TOLERANCE_NS * 1000:.0f} ps; {'; '.join(counts)}")
+    print(f"{check}: tolerance {TOLERANCE_NS * 1000:.0f} ps; {'; '.join(counts)}")
     if misses:
         for miss in misses:
-            print(f"view-check: miss {miss}")
-        print(f"view-check: FAIL ({len(misses)} misses)")
+            print(f"{check}: miss {miss}")
+        print(f"{check}: FAIL ({len(misses)} misses)")
         return 1
-    print("view-check: PASS")
+    print(f"{check}: PASS")
     return 0
 
 

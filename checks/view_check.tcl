@@ -1,14 +1,14 @@
 # ------------------------------------------------------------------
-# view_check.tcl  the engine's own boundary timing at one corner
+# view_check.tcl  a block's own boundary timing at one corner
 # ------------------------------------------------------------------
 
-# Times the routed engine on its extracted wires, under the settings of
-# the run that writes its timing views (flow/pec_engine/views.tcl):
-# one corner's libraries, the engine constraints without SIGNOFF_MODE
-# (the 7.5 ns functional clock, scan_en left free), TIMING_VIEW=1 so that
-# the ports have no driving cell and see a transition of 0, and
-# propagated clocks. It writes, for checks/view_check.py to hold against
-# the view of the same corner:
+# Times the routed block (the engine or the cluster) on its wires, under
+# the settings of the run that writes its timing views
+# (flow/pec_engine/views.tcl, flow/pec_cluster/views.tcl): one corner's
+# libraries, the block's constraints without SIGNOFF_MODE (the 7.5 ns
+# functional clock, scan_en left free), no driving cell on any port, so
+# that the ports see a transition of 0, and propagated clocks. It writes,
+# for checks/view_check.py to hold against the view of the same corner:
 #
 #   input  for each data input, rise and fall, the setup and hold
 #          constraint against the clock edge that captures it, over
@@ -25,13 +25,17 @@
 #          arrival after the launching clock edge, with the constraints'
 #          load on the port. These are delay arcs, which the top derates
 #          itself, so they are timed without derates. The port's load and
-#          the engine's own wire capacitance on the port's net are
+#          the block's own wire capacitance on the port's net are
 #          written with them.
 #
-# Wires: VIEW_CHECK_PARASITICS is "extract" (the flow's rules file,
-# VIEW_CHECK_RCX, the result written to VIEW_CHECK_SPEF and read back) or
-# the path of a SPEF to read. Every driver with a load must then have
-# parasitics.
+# Layout: VIEW_CHECK_DB, a routed database read with VIEW_CHECK_LEFS, or
+# VIEW_CHECK_NETLIST, a final netlist linked under VIEW_CHECK_TOP (hard
+# macros inside it come in by their Liberty views in VIEW_CHECK_LIBS).
+#
+# Wires: VIEW_CHECK_PARASITICS is "extract" (a database only; the flow's
+# rules file, VIEW_CHECK_RCX, the result written to VIEW_CHECK_SPEF and
+# read back) or the path of a SPEF to read. Every driver with a load must
+# then have parasitics.
 #
 # The last line of the result is "end"; a result without it is no result.
 
@@ -55,25 +59,51 @@ set parasitics  [setting VIEW_CHECK_PARASITICS]
 file delete -force $result_file
 
 # ------------------------------------------------------------------
-# Database, corner and constraints, as the views' run has them
+# Layout, corner and constraints, as the views' run has them
 # ------------------------------------------------------------------
 
-foreach lef [setting VIEW_CHECK_LEFS] {
-  read_lef [need_file $lef]
+set database [expr { [info exists ::env(VIEW_CHECK_DB)] ? [string trim $::env(VIEW_CHECK_DB)] : "" }]
+if { $database ne "" } {
+  foreach lef [setting VIEW_CHECK_LEFS] {
+    read_lef [need_file $lef]
+  }
 }
 foreach lib [setting VIEW_CHECK_LIBS] {
   read_liberty [need_file $lib]
 }
-read_db [need_file [setting VIEW_CHECK_DB]]
+if { $database ne "" } {
+  read_db [need_file $database]
+  set layout $database
+} else {
+  set layout [need_file [setting VIEW_CHECK_NETLIST]]
+  read_verilog $layout
+  link_design [setting VIEW_CHECK_TOP]
+}
 
 if { [info exists ::env(SIGNOFF_MODE)] } {
   error "view-check: SIGNOFF_MODE is set; the views are written without it"
 }
+
+# TIMING_VIEW takes the drivers out of the engine's constraints. The
+# cluster's constraints have no such switch, so set_driving_cell does
+# nothing while they are read, as in the cluster's view script.
 set ::env(TIMING_VIEW) 1
 set ::clock_tree_built 1
-read_sdc [need_file [setting VIEW_CHECK_SDC]]
+set ::view_check_drivers 0
+rename set_driving_cell view_check_set_driving_cell
+proc set_driving_cell { args } {
+  incr ::view_check_drivers
+}
+set failed [catch { read_sdc [need_file [setting VIEW_CHECK_SDC]] } message]
+rename set_driving_cell {}
+rename view_check_set_driving_cell set_driving_cell
+if { $failed } {
+  error $message
+}
 set_propagated_clock [all_clocks]
-source [need_file [setting VIEW_CHECK_RC]]
+if { $database ne "" } {
+  source [need_file [setting VIEW_CHECK_RC]]
+}
 
 set clocks [all_clocks]
 if { [llength $clocks] != 1 } {
@@ -92,6 +122,9 @@ set clock_port [get_ports clk]
 # ------------------------------------------------------------------
 
 if { $parasitics eq "extract" } {
+  if { $database eq "" } {
+    error "view-check: a netlist has no wires to extract; name a SPEF"
+  }
   set routed 0
   foreach net [[ord::get_db_block] getNets] {
     if { [$net getSigType] ni { POWER GROUND } && [$net getWire] ne "NULL" } {
@@ -100,7 +133,7 @@ if { $parasitics eq "extract" } {
     }
   }
   if { !$routed } {
-    error "view-check: [setting VIEW_CHECK_DB] has no routed signal wire to extract"
+    error "view-check: $database has no routed signal wire to extract"
   }
   set spef [setting VIEW_CHECK_SPEF]
   file delete -force $spef
@@ -123,7 +156,7 @@ set failed [catch { read_spef [need_file $spef] } message]
 set text [utl::redirectStringEnd]
 puts -nonewline $text
 if { $failed } {
-  error "view-check: $spef does not match the database ($message)"
+  error "view-check: $spef does not match the layout ($message)"
 }
 set warnings [regexp -all -line {^\[WARNING} $text]
 if { $warnings > 0 } {
@@ -158,7 +191,8 @@ if { [llength $unannotated] > 0 } {
 
 set lines {}
 lappend lines "corner $corner"
-lappend lines "database [setting VIEW_CHECK_DB]"
+lappend lines "layout $layout"
+lappend lines "constraints [setting VIEW_CHECK_SDC], $::view_check_drivers driving cell commands left out"
 lappend lines "parasitics $source, $listed drivers unannotated, none with a load"
 lappend lines "clock [get_name $clock] period $period waveform $rise_edge $fall_edge"
 
@@ -185,7 +219,7 @@ foreach port [get_ports *] {
   }
   if { $direction eq "output" } {
     # The constraints' load (set_load, in farads, written in pF), which the
-    # top's own load stands for, and the engine's own wire on the port's
+    # top's own load stands for, and the block's own wire on the port's
     # net, which the driver sees as well.
     set load [expr {1e12 * ([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max])}]
     set net  [get_nets -quiet -of_objects $port]
@@ -201,13 +235,21 @@ foreach port [get_ports *] {
 # ------------------------------------------------------------------
 
 # A setup or hold constraint is a check arc, which the top does not
-# derate, so it holds the engine's own derated delays. The port gets a
+# derate, so it holds the block's own derated delays. The port gets a
 # 0 ns input delay at the rising edge, the outputs no delay and the clock
 # no uncertainty, so that every path end from the port is a check at a
 # register and the constraint follows from its slack.
 set_clock_uncertainty -setup 0.0 $clock
 set_clock_uncertainty -hold  0.0 $clock
 unset_output_delay -clock $clock [all_outputs]
+
+# The view writer keeps no path delay: the cluster's set_max_delay on
+# rst_n (3.75 ns, clock latency ignored) becomes a plain setup arc at the
+# synchronizer, so the setup side of every exception from an input is
+# taken back here. A false hold path stays, since the view has no hold
+# arc for it either.
+unset_path_exceptions -setup -from [all_inputs]
+
 foreach port $inputs {
   set_input_delay 0.0 -clock $clock $port
 }
@@ -262,7 +304,7 @@ foreach port $inputs {
 # ------------------------------------------------------------------
 
 # Clock tree paths and clock-to-output arcs are delay arcs, which the top
-# derates itself when it times the engine's instances; the view holds
+# derates itself when it times the block's instances; the view holds
 # them without derates, and so are they timed here. Only clock-launched
 # paths reach the outputs: the inputs carry no delay.
 unset_timing_derate
@@ -273,9 +315,11 @@ foreach port $outputs {
 
 # report_clock_latency lists "SOURCE -> SINK" edge pairs, each ending in
 # a line "MIN MAX latency". The figure for a source edge is the least
-# minimum and the greatest maximum over its pairs.
+# minimum and the greatest maximum over its pairs. At a hard macro's clock
+# pin the tree inside it, from its library's clock tree paths, is added
+# (the engines in the cluster), as the view's own clock tree paths have it.
 utl::redirectStringBegin
-report_clock_latency -clock $clock -digits 6
+report_clock_latency -clock $clock -include_internal_latency -digits 6
 set text [utl::redirectStringEnd]
 set latency [dict create]
 set pair ""
