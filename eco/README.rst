@@ -163,9 +163,13 @@ the ECO, which has not been run.
 The testbench is signed off with the frozen RTL and stays as it is for it. Its
 changes for the ECO are kept in ``bench_thread0.patch``, a unified diff with
 the paths ``a/tb/...``, ``a/tests/cases/...`` and ``b/...``, made with ``diff
--u`` against ``tb/`` and ``tests/`` of commit ``97d0fbc``. It applies to a copy
-of both folders, never to the folders themselves, by the commands below, and
-runs with the patched RTL of section 1 in ``build/eco/rtl``::
+-u`` against ``tb/`` and ``tests/`` of the commit that holds it. It must apply
+to them with no offset and no fuzz, so it is remade whenever either folder
+changes. ``make eco-bench`` applies it to a copy of both folders in
+``build/eco_bench``, never to the folders themselves, and stops if ``patch``
+reports a rejected hunk, an offset or a fuzz. ``make eco-sim`` runs the copy
+with the patched RTL of section 1 in ``build/eco/rtl``. By hand, the same runs
+are made by the commands below::
 
    rm -rf build/eco_bench && mkdir -p build/eco_bench && cp -r tb tests build/eco_bench
    patch -p1 -d build/eco_bench < eco/bench_thread0.patch

@@ -24,7 +24,9 @@ ECO_SIM_TESTS    = $(SIM_TESTS) thread0
 # ------------------------------------------------------------------
 
 # The copy is made afresh whenever the bench, its cases or the patch
-# change in content; a patch that does not apply stops the target.
+# change in content. A patch that does not apply stops the target, and
+# so does one that applies only with an offset or fuzz, because its
+# hunks then no longer match the files that it was checked against.
 $(ECO_BENCH_DIR)/inputs.sum: FORCE
 	$(call stamp,$(wildcard tb/* tests/cases/*) $(ECO_BENCH_PATCH),)
 
@@ -36,6 +38,8 @@ $(ECO_BENCH_DIR)/bench.done: $(ECO_BENCH_DIR)/inputs.sum
 	@patch -p1 --forward --no-backup-if-mismatch -d $(ECO_BENCH_DIR) < $(ECO_BENCH_PATCH) > $(ECO_BENCH_DIR)/patch.log 2>&1 \
 	  || { cat $(ECO_BENCH_DIR)/patch.log; echo "eco-bench: $(ECO_BENCH_PATCH) does not apply"; exit 1; }
 	@if find $(ECO_BENCH_DIR) -name '*.rej' | grep -q .; then echo "eco-bench: rejected hunks"; exit 1; fi
+	@if grep -E 'offset|fuzz' $(ECO_BENCH_DIR)/patch.log; then \
+	  echo "eco-bench: $(ECO_BENCH_PATCH) was made against other tb/ or tests/ files, remake it"; exit 1; fi
 	@sed 's/^/eco-bench: /' $(ECO_BENCH_DIR)/patch.log
 	@touch $@
 
