@@ -152,6 +152,16 @@ the ECO, which has not been run.
   the watchdog raised to 400,000 in a copy of the case file that is not kept,
   the run passes with 1,951 requests and 355 memory words compared. The case
   file belongs to the testbench and is not changed here.
+- The ``thread0_busy`` run of the bench patch fails on the patched RTL, with
+  137 cycles late over 53 of 168 loads (section 5.3). Thread 0 was picked in
+  the first cycle in which it held its instruction in every late event. Its
+  pairs came late because the engine's refill request served threads 1 to 7,
+  because other engines held the bank, or because a configuration write held
+  it. For a start or a taken jump this is the first pair, which *pec_cluster
+  interface*, section 6.3, exempts. In 4 events (20 cycles) it was the next
+  pair of straight-line code after a jump, which the section does not exempt,
+  so its edge *t*\+7 for a load after a response does not hold under refill
+  contention. Neither the rule nor the design is changed here.
 - Not done: the testbench's directed thread-0 run, the ECO on the routed
   engine, equivalence of its netlist with the patched copy, scan stitching of
   ``thread0_q``, timing, and the sign-off of the ECO.
@@ -175,25 +185,29 @@ are made by the commands below::
    patch -p1 -d build/eco_bench < eco/bench_thread0.patch
    make sim SIM_DIR=build/eco_sim SIM_RTL_FILES="$(echo build/eco/rtl/*.sv)" \
      SIM_BENCH_FILES=build/eco_bench/tb/pec_cluster_tb.sv \
-     SIM_TESTS="isa workload idle swap backpressure reset commands config errors local lone thread0"
+     SIM_TESTS="isa workload idle swap backpressure reset commands config errors local lone thread0 thread0_busy"
 
 The patch changes the files listed below.
 
-===============================  ===============================================================
-File                             Change
-===============================  ===============================================================
-``tb/pec_cluster_tb.sv``         timing of thread 0 at the ports and ``FIGURE thread0_missed``;
-                                 the case files are read from ``tests/cases`` of the tree whose
-                                 ``tb/`` holds the bench, so the copy reads its own cases, or
-                                 from the folder given as ``+cases=FOLDER/``
-``tests/cases/gen_cases.py``     the ``thread0`` case, and the ``local`` watchdog raised from
-                                 60,000 to 130,000 cycles
-``tests/cases/thread0.hex``      new, written by the generator
-``tests/cases/local.hex``        the watchdog record only
-===============================  ===============================================================
+================================  ================================================================
+File                              Change
+================================  ================================================================
+``tb/pec_cluster_tb.sv``          timing of thread 0 at the ports, ``FIGURE thread0_missed`` and
+                                  its share per engine, a note for each late load;
+                                  the case files are read from ``tests/cases`` of the tree whose
+                                  ``tb/`` holds the bench, so the copy reads its own cases, or
+                                  from the folder given as ``+cases=FOLDER/``
+``tests/cases/gen_cases.py``      the ``thread0`` and ``thread0_busy`` cases, and the ``local``
+                                  watchdog raised from 60,000 to 130,000 cycles
+``tests/cases/thread0.hex``       new, written by the generator
+``tests/cases/thread0_busy.hex``  new, written by the generator
+``tests/cases/local.hex``         the watchdog record only
+================================  ================================================================
 
 Each run prints the case file that it reads, which shows that the copy's
-cases were taken.
+cases were taken. ``make eco-bench`` also runs the patched generator in the
+copy for the three case files of the patch, and stops if any differs from the
+one that the patch carries.
 
 5.1 The ``thread0`` run
 -----------------------
@@ -279,7 +293,93 @@ The ``thread0`` run alone was also run in the four-state simulator, by the
 single-run four-state target of ``tools/sim.mk`` with the same file
 variables, and gave 0 on the patched RTL and 11,894 on the frozen RTL.
 
-Not covered by the run: an engine's thread 0 while other engines run, the
-event "last buffered instruction", which the interface gives as an earliest
-cycle only, the other runs of the patched bench in the four-state simulator,
-and runs on a netlist.
+Not covered by the run: an engine's thread 0 while other engines run (the
+``thread0_busy`` run of section 5.3), the event "last buffered instruction",
+which the interface gives as an earliest cycle only, the other runs of the
+patched bench in the four-state simulator, and runs on a netlist.
+
+5.3 The ``thread0_busy`` run
+----------------------------
+
+The run times the events of section 5.1 while every engine refills. Threads 1
+to 7 of all four engines run from the start of the run to its end, each
+engine's in a loop of its own in the control store. A pass of the loop sets
+six registers and runs 60 instructions of straight-line ALU code in blocks of
+ten, each block closed by a taken jump to the next instruction. Each thread
+then wants a first pair about every eleven instructions and the next pair
+about every two, so every engine's refill request is loaded in most cycles,
+and the four engines' requests meet at the banks. The loop reads the engine's
+flag in local memory, so the busy threads present no request at the port
+until thread 0 sets the flag at the end.
+
+Thread 0 of one engine at a time then gets the six starts and 42 events of
+section 5.1, 168 in the run, with the same latencies. After every second event
+a configuration packet writes 16 scratch words of the control store, which no
+thread runs, so the write takes the banks in turn, two cycles each, twice.
+After a start it follows the start beat, and after a response it is sent a few
+cycles before the response is due, with the phase stepped by one cycle each
+time.
+The bench judges each load against the edges of section 5.1, with the same
+checks of the port, and reports the sum over all four engines as ``FIGURE
+thread0_missed`` and each engine's share as ``FIGURE
+thread0_missed_engineN``. It prints a note for each late load and counts the
+events in which a write held a bank between the event and the load. The run
+fails if the sum is not 0.
+
+The figures below were taken from ``make eco-sim`` for the patched RTL
+(``build/eco_sim/thread0_busy.log``) and from ``make sim
+SIM_DIR=build/eco_sim_frozen SIM_BENCH_FILES=build/eco_bench/tb/pec_cluster_tb.sv
+SIM_TESTS=thread0_busy`` for the frozen RTL, both after ``make eco-bench``.
+
+=====================================  ==========  ============
+Cycles late                            Frozen RTL  Patched RTL
+=====================================  ==========  ============
+engine 0                               718         38
+engine 1                               543         34
+engine 2                               618         43
+engine 3                               560         22
+``thread0_missed``                     2,439       137
+after a start                          280         32
+after a response                       285         20
+after a branch not taken               921         0
+after a taken jump                     953         85
+late loads of 168                      165         53
+=====================================  ==========  ============
+
+The run fails on both. It takes 7,996 cycles on the patched RTL and 10,310 on
+the frozen RTL, under a second of the simulator each. On both, a write held a
+bank between the event and the load in 12 of the 24 starts and in 24 of the
+48 events of each other kind. The busy threads made their first external
+request 172 cycles after thread 0's last timed load on the patched RTL and
+167 on the frozen RTL.
+
+On the patched RTL the cause of each late load was traced in a copy of the
+bench, not kept, that printed thread 0's prefetch buffer, the engine's refill
+request and the bank grants in every cycle. In all 53 late loads thread 0
+issued in the first cycle in which its instruction was in its buffer, so no
+cycle was lost to the pick. Each was late because a pair of thread 0 came late.
+The cycles in which thread 0 had no instruction between the event and the
+load's issue are counted below.
+
+- In every late event the engine's one refill request register held pairs of
+  threads 1 to 7, for 1 to 12 such cycles. It takes first pairs ahead of other
+  pairs, but not twice in a row, and takes the threads in turn from the one
+  after the thread served last, so thread 0 waits behind every wanting thread
+  of a higher number.
+- In 30 late events thread 0's own request waited 1 to 3 cycles while its bank
+  was granted to another engine, and in 8 it waited 1 or 2 cycles while a
+  configuration write held the bank.
+- In 4 events after a response (engine 0 at edges 959 and 1779, engine 2 at
+  4516 and 5615, 1 to 13 cycles late) the load was the second instruction
+  after a taken jump to an odd word, so it lay in the pair after the first.
+  That pair had not been requested when the response came. After the jump of
+  engine 0 that flushed thread 0's buffer at edge 931, the register took pairs
+  of threads 3, 4, 5, 6, 2, 4, 3, 4, 5, 7, 6 and 7 before thread 0's pair at
+  edge 962, three cycles after the response.
+
+*pec_cluster interface*, section 6.3, exempts the first pair after a start or
+a taken jump from its edges, which covers the late loads after a start or a jump. It
+states *t*\+7 for a load that follows a response "whatever else threads 1 to
+7 of the engine execute", which the four late loads after a response show not
+to hold when that load's pair is not yet in the buffer. The run stays in the
+``eco-sim`` list and fails there, as listed in section 4.

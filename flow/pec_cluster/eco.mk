@@ -17,7 +17,8 @@
 ECO_BENCH_DIR   ?= build/eco_bench
 ECO_BENCH_PATCH ?= eco/bench_thread0.patch
 ECO_SIM_DIR     ?= build/eco_sim
-ECO_SIM_TESTS    = $(SIM_TESTS) thread0
+ECO_SIM_TESTS    = $(SIM_TESTS) thread0 thread0_busy
+ECO_BENCH_CASES  = thread0 thread0_busy local
 
 # ------------------------------------------------------------------
 # Patched bench
@@ -27,8 +28,10 @@ ECO_SIM_TESTS    = $(SIM_TESTS) thread0
 # change in content. A patch that does not apply stops the target, and
 # so does one that applies only with an offset or fuzz, because its
 # hunks then no longer match the files that it was checked against.
+# The patched generator then writes the ECO's cases again in the copy,
+# and they must equal the ones that the patch carries.
 $(ECO_BENCH_DIR)/inputs.sum: FORCE
-	$(call stamp,$(wildcard tb/* tests/cases/*) $(ECO_BENCH_PATCH),)
+	$(call stamp,$(wildcard tb/* tests/cases/* model/*.py) $(ECO_BENCH_PATCH),)
 
 $(ECO_BENCH_DIR)/bench.done: $(ECO_BENCH_DIR)/inputs.sum
 	@rm -rf $(ECO_BENCH_DIR)/tb $(ECO_BENCH_DIR)/tests $@
@@ -41,12 +44,22 @@ $(ECO_BENCH_DIR)/bench.done: $(ECO_BENCH_DIR)/inputs.sum
 	@if grep -E 'offset|fuzz' $(ECO_BENCH_DIR)/patch.log; then \
 	  echo "eco-bench: $(ECO_BENCH_PATCH) was made against other tb/ or tests/ files, remake it"; exit 1; fi
 	@sed 's/^/eco-bench: /' $(ECO_BENCH_DIR)/patch.log
+	@rm -rf $(ECO_BENCH_DIR)/patched_cases && mkdir -p $(ECO_BENCH_DIR)/patched_cases
+	@cp $(ECO_BENCH_CASES:%=$(ECO_BENCH_DIR)/tests/cases/%.hex) $(ECO_BENCH_DIR)/patched_cases/
+	@cd $(ECO_BENCH_DIR) && PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=$(CURDIR)/model $(PYTHON) tests/cases/gen_cases.py $(ECO_BENCH_CASES) > generate.log 2>&1 \
+	  || { cat $(ECO_BENCH_DIR)/generate.log; echo "eco-bench: the patched case generator failed"; exit 1; }
+	@for name in $(ECO_BENCH_CASES); do \
+	  cmp -s $(ECO_BENCH_DIR)/patched_cases/$$name.hex $(ECO_BENCH_DIR)/tests/cases/$$name.hex \
+	    || { echo "eco-bench: $$name.hex of the patch differs from the patched generator's, remake the patch"; exit 1; }; \
+	done
+	@sed 's/^/eco-bench: generated /' $(ECO_BENCH_DIR)/generate.log
 	@touch $@
 
 .PHONY: eco-bench
 eco-bench: $(ECO_BENCH_DIR)/bench.done
 
-# every bench run, thread0 among them, on the patched RTL and bench
+# every bench run, thread0 and thread0_busy among them, on the patched RTL
+# and bench; thread0_busy fails, a listed miss of the ECO
 .PHONY: eco-sim
 eco-sim: $(ECO_RTL_DIR)/rtl.done $(ECO_BENCH_DIR)/bench.done
 	$(MAKE) sim SIM_DIR=$(ECO_SIM_DIR) SIM_RTL_FILES="$(sort $(wildcard $(ECO_RTL_DIR)/rtl/*.sv))" \

@@ -98,9 +98,11 @@ Closed in this release (records in `runs/`):
 
 Open and weak points:
 
-- The cluster's Liberty views are written from the flow's own extraction, with
-  the cluster constraints' driving cells; no check compares them with the
-  layout (*pec_cluster integration notes*, section 9).
+- The cluster's Liberty views of release 1.0 were written from the flow's own
+  extraction and miss the cluster's sign-off timing by up to 0.28 ns. They are
+  now written from sign-off's parasitics, and `make cluster-view-check` holds
+  them within 20 ps of it (*pec_cluster integration notes*, section 9;
+  *Own checks*, section 6).
 - The top's tree builder keeps its cells off the placement regions, so some
   leaves drive spine registers from 300 to 600 um away; this costs wire and
   clock power. A trial that lifted the regions broke flat hold (K1).
@@ -111,8 +113,12 @@ Open and weak points:
   the flow's figures are optimistic; the views use sign-off's.
 - Flat hold at the fast corner has +0.056 ns, inside an engine (R1).
 - The four surviving mutants change clock power only (M3, M4).
-- The `thread0` bench run times one engine at a time; thread 0 against
-  refills of other engines is not covered (*Engine ECO patches*, section 5).
+- The `thread0` bench run times one engine at a time. The `thread0_busy` run
+  times the same events while all four engines refill and configuration
+  writes hold banks, and fails with 137 cycles late on the ECO'd RTL (2,439
+  frozen). Thread 0 was picked as soon as it held its instruction, but its
+  pairs came late, which the interface does not exempt for a load after a
+  response (*Engine ECO patches*, sections 4 and 5.3).
 
 ## Documents
 
@@ -145,7 +151,7 @@ SG13G2 PDK in `$PDK_ROOT`.
 | `make eco`, `make eco-sim` | the thread-0 priority ECO on the closed engine, and the bench on the patched RTL |
 | `make signoff` | every level to GDS with the ECO, the sign-off command on all four configurations, the hand-off views and the own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make views` | hand-off views of both designs into `build/views` |
-| `make view-check`, `make xcheck`, `make scan-sim`, `make flat-timing`, `make idle-power` | the project's own checks |
+| `make view-check`, `make cluster-view-check`, `make xcheck`, `make scan-sim`, `make flat-timing`, `make idle-power` | the project's own checks |
 
 `build/` holds every result and is never committed. Open sign-off items stand
 in `signoff/pending`, the recorded sign-off figures in `runs/signoff.csv`, and
