@@ -465,9 +465,9 @@ GDS        routed layout. The ECO'd engine's comes from the ECO stage, and the
 LEF        abstract with outline, pins, obstructions and supply pins
 Liberty    timing model at the slow, typical and fast corners, with the clock
            latency, in the flow's mode (7.5 ns clock, ``scan_en`` not held).
-           The engine's is written from the parasitics of its sign-off run at
-           each corner, the cluster's from the flow's own extraction of the top,
-           with the engines by their views
+           Each level's is written from the parasitics of its sign-off run at
+           each corner, without driving cells on the ports. The cluster's
+           holds the engines by their views
 netlist    Verilog netlist after scan insertion and routing. The cluster's is
            the closed top's, which the ECO does not change
 SPEF       parasitics of sign-off's extraction at each corner
@@ -575,15 +575,24 @@ passed is stated in the README and in ``runs/`` record R1.
   capacitances, the clock pin's pulse-width and period checks, mode ``shift``
   or paths from inputs straight to outputs (*Own checks*, section 5). Its
   result on the ECO'd engine belongs to the release run, record R1.
-- The cluster's views. They are written from the flow's own extraction of the
-  top, not from sign-off's, with the engines by the ECO'd engine's views and
-  in the flow's mode only. They are also written with the driving cells of the
-  cluster's constraints in place (``sg13g2_buf_8`` at ``clk``,
-  ``sg13g2_buf_4`` at each input), because these constraints have no switch
-  that leaves them out, as ``TIMING_VIEW`` does for the engine's. Sign-off's
-  notes on hardened blocks state that the view writer counts the clock port's
-  driving cell into every arc. No check, of sign-off or of the project,
-  compares the cluster's views with its layout.
+- The cluster's views. Sign-off does not hold them against the layout either.
+  They are written from the parasitics of the cluster's sign-off run at each
+  corner, with the engines by their views, in the flow's mode only, and with
+  the constraints' driving cells left out. ``make cluster-view-check`` times
+  the cluster on the final netlist and parasitics of its sign-off run, with
+  the engines as hard macros by their views, and compares every port's setup
+  and hold constraints, clock-to-output delays and the clock latency with the
+  views at the slow and the fast corner, within 20 ps (*Own checks*, section
+  6). In the run of 2026-12-21 (``make cluster-view-check``, and again with
+  the settings that ``make own-checks-eco`` gives it for the cluster with the
+  ECO'd engine) all 678 figures of each corner agreed within 0.0050 ns at slow
+  and 0.0021 ns at fast, on 87 inputs, 82 outputs and ``clk``. The cluster's
+  views handed off with the release of record R1, closed and with the ECO'd
+  engine, were written on the flow's own extraction and fail the check with
+  654 misses each. Their outputs are 0.12 to 0.28 ns early at slow and 0.07 to
+  0.15 ns late at fast. ``make views`` replaces them in ``build/views``. The
+  views hold the 3.75 ns bound of ``rst_n`` as a plain setup arc at its
+  synchronizer, and pin capacitances and mode ``shift`` are not compared.
 - The budgets' match. Sign-off does not judge whether the budgets of the two
   levels match. The engine's sign-off holds the engine to its shares
   (section 4.2), but the top's side is not checked as such. The cluster's sign-off
