@@ -63,8 +63,11 @@ if { $spef ne "" } {
   set text [utl::redirectStringEnd]
   puts -nonewline $text
   set warnings [regexp -all -line {^\[WARNING} $text]
-  if { $failed || $warnings > 0 } {
-    error "views: $spef does not match the database ($warnings warnings) $message"
+  if { $failed } {
+    error "views: $spef could not be read ($message)"
+  }
+  if { $warnings > 0 } {
+    error "views: $spef does not match the database ($warnings warnings while read)"
   }
   puts "views: wires from sign-off's parasitics $spef"
 } else {
