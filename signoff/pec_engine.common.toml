@@ -17,6 +17,27 @@ name = "shift"
 sdc  = ["constraints/pec_engine.sdc"]
 
 # ------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------
+
+# Synthesis, layout, views and the own checks read the kit's cell
+# Liberty (revision 0.1.4). Without these entries sign-off would time
+# with the reference flow's copy (revision 0.1.3), whose cells are about
+# 2% faster at the slow corner.
+
+[[corner]]
+name = "slow_1p08V_125C"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# ------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------
 
@@ -64,6 +85,10 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # the control-store bank, which the cluster bench around the engine holds
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+[macro.lib]
+slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib"
 
 # ------------------------------------------------------------------
 # Scan
