@@ -78,6 +78,15 @@ set_output_delay {*}$outside -min 0.00 $memory_out
 set_input_delay  {*}$outside -max 3.00 $memory_in
 set_input_delay  {*}$outside -min 0.00 $memory_in
 
+# The response router's registers stand behind a clock gate and arrive
+# after the top's mean, which the flat design's mean (mostly the
+# engines' registers) lies before, so flat hold at these inputs is up to
+# 0.35 ns tighter than the top's own (record K2). The flow repairs them
+# against an earlier input.
+if {$mode eq "flow"} {
+    set_input_delay {*}$outside -min -0.25 $memory_in
+}
+
 # Configuration stream
 set_output_delay {*}$outside -max 3.75 [get_ports cfg_ready]
 set_output_delay {*}$outside -min 0.00 [get_ports cfg_ready]

@@ -11,13 +11,66 @@ estimate_parasitics -placement
 # Clock tree
 # ------------------------------------------------------------------
 
+# The tree builder keeps its cells off the placement regions, where most
+# of the spine's registers stand, and then drove them from 300 to 600 um
+# away (record K1). The regions are lifted while the tree is built, and
+# every tree cell that stands inside one joins it when they are put back.
+proc lift_regions {} {
+  set block [ord::get_db_block]
+  set lifted {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if { $region eq "NULL" } {
+      continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    lappend lifted [list [$group getName] [$region getRegionType] \
+                         [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$group getInsts]]
+  }
+  foreach entry $lifted {
+    set group [$block findGroup [lindex $entry 0]]
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  return $lifted
+}
+
+proc restore_regions { lifted } {
+  set block [ord::get_db_block]
+  foreach entry $lifted {
+    lassign $entry name type box members
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+      $group addInst $inst
+    }
+    set joined 0
+    lassign $box x0 y0 x1 y1
+    foreach inst [$block getInsts] {
+      if { [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed] } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if { $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 } {
+        $group addInst $inst
+        incr joined
+      }
+    }
+    puts "clock tree: $name restored, $joined new cells joined"
+  }
+}
+
 # The engines' clock pins carry their latency as clock tree paths in
-# their views, and the tree is balanced with it: the engine pins are
-# tapped early, the spine registers late. Options of the tree builder
-# beyond OpenROAD's come from the tool layer.
+# their views; the builder taps them early and the spine registers late.
+# Options of the tree builder beyond OpenROAD's come from the tool layer.
+set lifted_regions [lift_regions]
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
                      -sink_clustering_max_diameter $cts_cluster_diameter \
                      {*}[tool_options PNR_CLUSTER_CTS_OPTIONS]
+restore_regions $lifted_regions
 
 # A gated net that drives a few sinks straight from its gate gets one
 # buffer, since sign-off takes such a clock as no tree.
@@ -80,13 +133,10 @@ proc strengthen_gate_drivers { buffer_master } {
 }
 strengthen_gate_drivers $clock_buffer_master
 
-# The builder places its cells clear of the placement regions, where most
-# of the spine's registers stand, so that some leaves drive their
-# registers from 300 to 600 um away; a few clock pins then saw 155 ps of
-# slew at the typical corner, where sign-off allows 150. A leaf whose
-# registers see more than leaf_slew_limit at the slow corner (about two
-# thirds of it at the typical corner) takes the next drive, until they
-# see less or it has the largest.
+# A leaf whose registers see more than leaf_slew_limit at the slow
+# corner (about two thirds of it at the typical corner, where sign-off
+# allows 150 ps) takes the next drive, until they see less or it has the
+# largest. With the tree inside the regions no leaf has needed it.
 proc size_slow_leaves { limit } {
   set block  [ord::get_db_block]
   set sized  0
@@ -126,18 +176,23 @@ proc size_slow_leaves { limit } {
 size_slow_leaves $leaf_slew_limit
 
 # ------------------------------------------------------------------
-# Engines balanced to their registers' mean latency
+# Engine clock trunk
 # ------------------------------------------------------------------
 
 # The tree builder balances an engine's clock pin to the latest clock
 # tree path of its view, so that the engine's registers arrive earlier
-# on the mean than the spine's (record V1: 0.2 to 0.3 ns at the slow
-# corner, against which flat hold at the configuration ports fell). Each
-# engine's clock pin is delayed by clock buffers beside it until the
-# mean arrival of its registers (the pin's arrival plus the engine's own
-# mean latency, which its view session measures) lies within half a
-# buffer's delay of the mean arrival of the top's registers. Timed at the
-# slow corner with placement estimates.
+# on the mean than the spine's (record V1), and it parts the four engine
+# pins after its second level. Every clock path between two engines
+# then took the 5% derate on about 2 ns of latency that the ends do not
+# share. The four pins are taken off the tree and fed by a trunk from
+# the last tree cell that they share: one buffer and one branch buffer
+# for each engine, at the middle of the four pins, which stand within
+# 500 um of it. Delay buffers go in front of the trunk, where all four
+# share them, until the engines' mean register arrival (the pin's
+# arrival plus the engine's own mean latency, which its view session
+# measures) lies within half a buffer's delay of the mean arrival of
+# the top's registers plus engine_trunk_allowance. Timed at the slow
+# corner with placement estimates.
 proc mean_top_arrival {} {
   set arrivals {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -149,48 +204,194 @@ proc mean_top_arrival {} {
   return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
 }
 
-proc balance_engine_clocks { latency_file buffer_master } {
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc clock_input { inst } {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if { $iterm ne "NULL" } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# tree cells from the root down to the pin
+proc tree_cells_above { iterm } {
+  set cells {}
+  while { 1 } {
+    set net [$iterm getNet]
+    if { $net eq "NULL" } {
+      break
+    }
+    set driver [net_driver $net]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set cells [linsert $cells 0 [$driver getInst]]
+    set iterm [clock_input [$driver getInst]]
+    if { $iterm eq "NULL" } {
+      break
+    }
+  }
+  return $cells
+}
+
+# A tree cell left without loads goes, and so on up the tree.
+proc prune_from { net } {
+  set removed 0
+  while { $net ne "NULL" } {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads > 0 || [llength [$net getBTerms]] > 0 } {
+      break
+    }
+    set driver [net_driver $net]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set inst  [$driver getInst]
+    set input [clock_input $inst]
+    set above [expr { $input eq "NULL" ? "NULL" : [$input getNet] }]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $above
+  }
+  return $removed
+}
+
+proc place_cell { master_name name x y } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net { name } {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc build_engine_trunk { latency_file trunk_master branch_master delay_master } {
   set channel [open $latency_file]
   set line [gets $channel]
   close $channel
   if { ![regexp {^mean ([0-9.]+)} $line -> engine_mean] } {
-    error "clock balance: no mean latency in $latency_file"
+    error "engine trunk: no mean latency in $latency_file"
   }
   set block [ord::get_db_block]
-  set added 0
-  set engines {}
-  foreach cell [get_cells -filter "ref_name == $::engine_master"] {
-    lappend engines [get_full_name $cell]
+  set pins {}
+  foreach inst [lsort [lmap cell [get_cells -filter "ref_name == $::engine_master"] { get_full_name $cell }]] {
+    lappend pins [[$block findInst $inst] findITerm clk]
   }
-  foreach inst [lsort $engines] {
-    set pin  [get_pins $inst/clk]
-    set step 0.0
-    for { set round 1 } { $round <= 8 } { incr round } {
-      estimate_parasitics -placement
-      set top   [mean_top_arrival]
-      set early [expr { $top - ([get_property $pin arrival_max_rise] + $engine_mean) }]
-      if { $round == 1 } {
-        set before $early
-      }
-      if { $early <= 0.0 || ($step > 0.0 && $early < $step / 2) || ($step == 0.0 && $early < 0.05) } {
-        break
-      }
-      set box [[[$block findInst $inst] findITerm clk] getBBox]
-      set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron] }]
-      set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron] }]
-      set arrival [get_property $pin arrival_max_rise]
-      insert_buffer -load_pins $pin -buffer_cell $buffer_master -location [list $x $y] \
-                    -buffer_name ${inst}_clock_delay -net_name ${inst}_clock_delay
-      incr added
-      estimate_parasitics -placement
-      set step [expr { [get_property $pin arrival_max_rise] - $arrival }]
+
+  # last tree cell that the four pins share
+  set paths [lmap pin $pins { tree_cells_above $pin }]
+  set shared "NULL"
+  for { set level 0 } { $level < [llength [lindex $paths 0]] } { incr level } {
+    set cell [lindex $paths 0 $level]
+    if { [llength [lsearch -all -exact [lmap path $paths { lindex $path $level }] $cell]] != 4 } {
+      break
     }
-    puts [format "clock balance: %s registers %.3f ns before the top's mean, %.3f ns after %d rounds" \
-          $inst $before $early [expr { $round - 1 }]]
+    set shared $cell
   }
-  puts "clock balance: $added buffers at the engines' clock pins"
+  if { $shared eq "NULL" } {
+    error "engine trunk: the engine clock pins share no tree cell"
+  }
+
+  # The trunk's first cell inverts where the shared cell's output does.
+  set inverted 0
+  foreach cell [lindex $paths 0] {
+    if { [string match sg13g2_inv_* [[$cell getMaster] getName]] } {
+      set inverted [expr { !$inverted }]
+    }
+    if { $cell eq $shared } {
+      break
+    }
+  }
+  if { $inverted } {
+    regsub {^sg13g2_buf_} $trunk_master sg13g2_inv_ trunk_master
+  }
+  set source_net [[lindex [lmap iterm [$shared getITerms] { if { [$iterm isOutputSignal] } { set iterm } else { continue } }] 0] getNet]
+
+  # middle of the four pins
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set box [$pin getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+  set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+
+  # pins off the tree
+  set removed 0
+  foreach pin $pins {
+    set net [$pin getNet]
+    $pin disconnect
+    incr removed [prune_from $net]
+  }
+
+  # trunk and branches
+  set trunk_net [clock_net engine_clock_trunk]
+  set trunk [place_cell $trunk_master engine_clock_trunk $x $y]
+  [$trunk findITerm A] connect $source_net
+  [$trunk findITerm [expr { $inverted ? "Y" : "X" }]] connect $trunk_net
+  foreach pin $pins {
+    set engine [[$pin getInst] getName]
+    set branch_net [clock_net ${engine}_clock]
+    set branch [place_cell $branch_master ${engine}_clock_branch $x $y]
+    [$branch findITerm A] connect $trunk_net
+    [$branch findITerm X] connect $branch_net
+    $pin connect $branch_net
+  }
+  puts [format "engine trunk: %s fed from %s at %.1f %.1f um, %d tree cells removed" $trunk_master [$shared getName] \
+        [expr { $x / double([$block getDbUnitsPerMicron]) }] [expr { $y / double([$block getDbUnitsPerMicron]) }] $removed]
+
+  # shared delay in front of the trunk
+  set step 0.0
+  set added 0
+  for { set round 1 } { $round <= 12 } { incr round } {
+    estimate_parasitics -placement
+    set top [mean_top_arrival]
+    set arrivals [lmap pin $pins { get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise }]
+    set engine [expr { [tcl::mathop::+ {*}$arrivals] / 4.0 + $engine_mean }]
+    set early [expr { $top + $::engine_trunk_allowance - $engine }]
+    if { $round == 1 } {
+      set before $early
+    }
+    if { $early <= 0.0 || ($step > 0.0 && $early < $step / 2) || ($step == 0.0 && $early < 0.10) } {
+      break
+    }
+    set trunk_input [get_pins engine_clock_trunk/A]
+    set arrival [get_property $trunk_input arrival_max_rise]
+    insert_buffer -load_pins $trunk_input -buffer_cell $delay_master \
+                  -location [list [expr { $x / double([$block getDbUnitsPerMicron]) }] [expr { $y / double([$block getDbUnitsPerMicron]) }]] \
+                  -buffer_name engine_clock_delay -net_name engine_clock_delay
+    incr added
+    estimate_parasitics -placement
+    set step [expr { [get_property $trunk_input arrival_max_rise] - $arrival }]
+  }
+  puts [format "engine trunk: engine registers %.3f ns before the top's mean, %.3f ns after %d delay buffers" \
+        $before $early $added]
+  puts [format "engine trunk: pins at %s ns (slow)" [lmap arrival $arrivals { format %.3f $arrival }]]
 }
-balance_engine_clocks [kit_files FLOW_ENGINE_LATENCY] $clock_buffer_master
+build_engine_trunk [kit_files FLOW_ENGINE_LATENCY] $engine_trunk_master $engine_branch_master $clock_buffer_master
 
 # Port budgets count from the registers' mean clock arrival, which the
 # constraints take from the built tree.

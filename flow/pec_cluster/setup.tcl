@@ -183,6 +183,17 @@ set cts_cluster_size     8
 set cts_cluster_diameter 100
 set small_clock_sinks    10
 set clock_buffer_master  sg13g2_buf_4
+set engine_trunk_master  sg13g2_buf_16
+set engine_branch_master sg13g2_buf_8
+
+# Placement estimates read the top's tree faster than its routed wires,
+# and the engines' short trunk about as routed. In the first routed
+# layout with the trunk, the engines' registers stood 0.39 ns further
+# before the top's mean at the slow corner than the estimates had it
+# (record K2). The trunk is balanced to the top's mean plus this
+# allowance, which left them 0.04 ns early at the slow corner and
+# 0.02 ns at the fast one.
+set engine_trunk_allowance 0.40
 set leaf_slew_limit      0.20
 
 # SRAM address, data and mask hold is up to 1.05 ns at the slow corner
