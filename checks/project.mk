@@ -46,6 +46,11 @@ ci:
 # any step failed. Each run's output is in build/signoff/NAME.log.
 # SIGNOFF_FLAGS=--release runs the sign-off command at the release bars.
 SIGNOFF_JOBS  ?= 8
+
+# The steps call make through a variable of their own: a recipe line
+# that names $(MAKE) runs even under make -n, and these lines also run
+# the sign-off command, so a dry run must only print them.
+SUBMAKE = $(MAKE)
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS   = build/signoff
 
@@ -56,28 +61,28 @@ signoff_level = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out bui
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(MAKE) gds                                                         || status=1; \
+	$(SUBMAKE) gds                                                         || status=1; \
 	$(call signoff_level,pec_engine,$(SIGNOFF_JOBS)); [ $$status_pec_engine -eq 0 ] || status=1; \
-	$(MAKE) engine-views cluster-gds                                    || status=1; \
-	$(MAKE) eco eco-bench cluster-eco-gds                               || status=1; \
+	$(SUBMAKE) engine-views cluster-gds                                    || status=1; \
+	$(SUBMAKE) eco eco-bench cluster-eco-gds                               || status=1; \
 	( $(call signoff_level,pec_cluster,$(SIGNOFF_JOBS)); exit $$status_pec_cluster ) & cluster=$$!; \
 	( $(call signoff_level,pec_engine_eco,$(SIGNOFF_JOBS)); exit $$status_pec_engine_eco ) & engine_eco=$$!; \
 	wait $$cluster || status=1; wait $$engine_eco || status=1; \
-	$(MAKE) eco-views                                                   || status=1; \
+	$(SUBMAKE) eco-views                                                   || status=1; \
 	$(call signoff_level,pec_cluster_eco,$(SIGNOFF_JOBS)); [ $$status_pec_cluster_eco -eq 0 ] || status=1; \
-	$(MAKE) views                                                       || status=1; \
-	$(MAKE) own-checks                                                  || status=1; \
-	$(MAKE) own-checks-eco                                              || status=1; \
+	$(SUBMAKE) views                                                       || status=1; \
+	$(SUBMAKE) own-checks                                                  || status=1; \
+	$(SUBMAKE) own-checks-eco                                              || status=1; \
 	[ $$status -eq 0 ] && echo "signoff: every step passed" || echo "signoff: a step failed"; \
 	exit $$status
 
 # the project's own checks on the closed levels, each run to its end
 own-checks:
 	@status=0; \
-	$(MAKE) view-check VIEW_CHECK_WIRES=signoff                          || status=1; \
-	$(MAKE) cluster-view-check                                           || status=1; \
-	for check in xcheck scan-sim flat-timing idle-power; do \
-	  $(MAKE) $$check                                                  || status=1; \
+	$(SUBMAKE) view-check VIEW_CHECK_WIRES=signoff                          || status=1; \
+	$(SUBMAKE) cluster-view-check                                           || status=1; \
+	for check in xcheck scan-sim flat-timing idle-power clock-tree; do \
+	  $(SUBMAKE) $$check                                                  || status=1; \
 	done; \
 	exit $$status
 
@@ -87,25 +92,56 @@ ECO_CHECK_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 
 own-checks-eco:
 	@status=0; \
-	$(MAKE) eco-equivalence                                              || status=1; \
-	$(MAKE) eco-check-floorplan                                          || status=1; \
-	$(MAKE) eco-frozen-check                                             || status=1; \
-	$(MAKE) eco-sim                                                      || status=1; \
-	$(MAKE) view-check VIEW_CHECK_WIRES=signoff VIEW_CHECK_DIR=$(ECO_CHECK_DIR)/view-check \
+	$(SUBMAKE) eco-equivalence                                              || status=1; \
+	$(SUBMAKE) eco-check-floorplan                                          || status=1; \
+	$(SUBMAKE) eco-frozen-check                                             || status=1; \
+	$(SUBMAKE) eco-sim                                                      || status=1; \
+	$(SUBMAKE) view-check VIEW_CHECK_WIRES=signoff VIEW_CHECK_DIR=$(ECO_CHECK_DIR)/view-check \
 	  VIEW_CHECK_VIEWS=build/pec_engine_eco/views VIEW_CHECK_ENGINE=build/pec_engine_eco/eco \
 	  VIEW_CHECK_SIGNOFF=build/signoff/pec_engine_eco                    || status=1; \
-	$(MAKE) cluster-view-check CLUSTER_VIEW_CHECK_DIR=$(ECO_CHECK_DIR)/cluster-view-check \
+	$(SUBMAKE) cluster-view-check CLUSTER_VIEW_CHECK_DIR=$(ECO_CHECK_DIR)/cluster-view-check \
 	  CLUSTER_VIEW_CHECK_VIEWS=build/pec_cluster_eco/views CLUSTER_VIEW_CHECK_ENGINE=build/pec_engine_eco/views \
 	  CLUSTER_VIEW_CHECK_SIGNOFF=build/signoff/pec_cluster_eco           || status=1; \
-	$(MAKE) xcheck CHECK_DIR=$(ECO_CHECK_DIR) CHECK_RTL="$(ECO_CHECK_RTL)" \
+	$(SUBMAKE) xcheck CHECK_DIR=$(ECO_CHECK_DIR) CHECK_RTL="$(ECO_CHECK_RTL)" \
 	  XCHECK_ENGINE_NETLIST=build/pec_engine_eco/synth/pec_engine.v      || status=1; \
-	$(MAKE) scan-sim CHECK_DIR=$(ECO_CHECK_DIR) \
+	$(SUBMAKE) scan-sim CHECK_DIR=$(ECO_CHECK_DIR) \
 	  SCAN_ENGINE_NETLIST=build/pec_engine_eco/eco/pec_engine.v \
 	  SCAN_CLUSTER_NETLIST=build/pec_cluster/final/pec_cluster.v         || status=1; \
-	$(MAKE) flat-timing CHECK_DIR=$(ECO_CHECK_DIR) \
+	$(SUBMAKE) flat-timing CHECK_DIR=$(ECO_CHECK_DIR) \
 	  FLAT_ENGINE_OUT=build/signoff/pec_engine_eco FLAT_CLUSTER_OUT=build/signoff/pec_cluster_eco || status=1; \
-	$(MAKE) idle-power CHECK_DIR=$(ECO_CHECK_DIR) POWER_BENCH=build/eco_bench/tb/pec_cluster_tb.sv \
+	$(SUBMAKE) idle-power CHECK_DIR=$(ECO_CHECK_DIR) POWER_BENCH=build/eco_bench/tb/pec_cluster_tb.sv \
 	  FLAT_ENGINE_OUT=build/signoff/pec_engine_eco FLAT_CLUSTER_OUT=build/signoff/pec_cluster_eco || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------
+# Figures of the top's clock tree
+# ------------------------------------------------------------------
+
+# One timing session a corner on the routed cluster with sign-off's
+# parasitics (CLOCK_TREE_WIRES=flow takes the flow's extraction): tree
+# cells and wire, the farthest sink from its driver, register slew, the
+# top's insertion delay and skew, the engine pins' arrival and the
+# latency that the four engine pins share. Record K2 holds the figures.
+CLOCK_TREE_DIR    = build/checks/clock_tree
+CLOCK_TREE_WIRES ?= signoff
+CLOCK_TREE_DB     = build/pec_cluster/final/pec_cluster.odb
+
+clock_tree_spef = $(if $(filter flow,$(CLOCK_TREE_WIRES)),build/pec_cluster/final/pec_cluster.spef,build/signoff/pec_cluster/parasitics/$(CHECK_CORNER_$(1)).spef)
+
+.PHONY: clock-tree
+clock-tree:
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@rm -f $(CLOCK_TREE_DIR)/*.txt
+	@status=0; \
+	$(foreach corner,slow fast,\
+	  TREE_CORNER=$(corner) TREE_RESULT=$(CLOCK_TREE_DIR)/$(corner).txt TREE_LEFS="$(CLUSTER_LEFS)" \
+	  TREE_LIBS="$(CLUSTER_$(if $(filter slow,$(corner)),SLOW,FAST)_LIBS)" TREE_DB=$(CLOCK_TREE_DB) \
+	  TREE_SPEF=$(call clock_tree_spef,$(corner)) TREE_SDC=$(CLUSTER_SDC) \
+	  $(PNR_RUN) -log $(CLOCK_TREE_DIR)/$(corner).log checks/clock_tree.tcl > /dev/null 2>&1 \
+	    || { grep -E '^(Error|clock-tree)' $(CLOCK_TREE_DIR)/$(corner).log | head -5; \
+	         echo "clock-tree $(corner): FAIL, the timing run stopped (log $(CLOCK_TREE_DIR)/$(corner).log)"; status=1; }; \
+	) \
+	[ $$status -eq 0 ] && paste $(CLOCK_TREE_DIR)/slow.txt $(CLOCK_TREE_DIR)/fast.txt | column -t -s "$$(printf '\t')"; \
 	exit $$status
 
 # ------------------------------------------------------------------
