@@ -348,13 +348,13 @@ proc build_engine_trunk { latency_file trunk_master branch_master delay_master }
   }
 
   # trunk and branches
-  set trunk_net [clock_net engine_clock_trunk]
+  set trunk_net [clock_net engine_clock_root]
   set trunk [place_cell $trunk_master engine_clock_trunk $x $y]
   [$trunk findITerm A] connect $source_net
   [$trunk findITerm [expr { $inverted ? "Y" : "X" }]] connect $trunk_net
   foreach pin $pins {
     set engine [[$pin getInst] getName]
-    set branch_net [clock_net ${engine}_clock]
+    set branch_net [clock_net ${engine}_clock_pin]
     set branch [place_cell $branch_master ${engine}_clock_branch $x $y]
     [$branch findITerm A] connect $trunk_net
     [$branch findITerm X] connect $branch_net
@@ -382,7 +382,7 @@ proc build_engine_trunk { latency_file trunk_master branch_master delay_master }
     set arrival [get_property $trunk_input arrival_max_rise]
     insert_buffer -load_pins $trunk_input -buffer_cell $delay_master \
                   -location [list [expr { $x / double([$block getDbUnitsPerMicron]) }] [expr { $y / double([$block getDbUnitsPerMicron]) }]] \
-                  -buffer_name engine_clock_delay -net_name engine_clock_delay
+                  -buffer_name engine_clock_delay -net_name engine_clock_delayed
     incr added
     estimate_parasitics -placement
     set step [expr { [get_property $trunk_input arrival_max_rise] - $arrival }]
