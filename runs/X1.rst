@@ -214,24 +214,39 @@ distinguishing patterns in ``cones/patterns.json`` takes about 50 s in all.
 10. Not done
 ============
 
+The items below were open after this run. Where later work closed one, the
+item names the commit and the record.
+
 - The ECO database has no sign-off run of its own, and the ECO has no sign-off
   configuration with a ``[frozen]`` table yet (*pec_cluster integration
   notes*, section 8, step 5). The timing after the ECO is the flow's own
-  extraction, not sign-off's.
+  extraction, not sign-off's. Done later: commit ``2e64950`` added the
+  configurations ``pec_engine_eco`` and ``pec_cluster_eco`` and the engine's
+  ``[frozen]`` table, and record R1 gives their sign-off runs and sign-off's
+  timing after the ECO (section 11).
 - The engine views were not rewritten, the cluster was not reassembled with
   the ECO engine, and flat timing across both levels was not rerun (steps 3
-  and 4).
+  and 4). Done later: commit ``2e64950`` writes the ECO'd engine's views and
+  reassembles the cluster with it, commit ``82485a3`` runs the own checks,
+  flat timing included, on the ECO'd layouts, and record R1 gives the
+  results.
 - No simulation of the ECO netlist was run: neither the testbench nor a scan
-  shift through chain 4.
+  shift through chain 4. Done later, in record R1: the sign-off runs of
+  ``pec_engine_eco`` ran the bench's twelve runs on the ECO'd engine's
+  synthesis and final netlists (24 of 24 passed), and ``make scan-sim``
+  (commit ``82485a3``) shifted a pattern through every chain of the cluster
+  with the ECO'd engine's netlist, chain 4 included.
 - The patch is not minimal. From the same patched netlist, the layout runner's
   own netlist update (scratch scripts, not kept) found 86 new gates and 65
   cells to remove, against the script's 584 and 535; it moved 42 unchanged
   cells and resized 32, and with the unchanged cells locked it still moved 3
   and resized 1, so the stage keeps its own steps, which move and resize none.
+  Still open in record R1 (section 6).
 - Cells that timing repair adds keep the repair's names (``rebuffer*``,
-  ``remap*``, ``hold*``); only the copied cells are named ``eco_*``.
+  ``remap*``, ``hold*``); only the copied cells are named ``eco_*``. Still so
+  in the stage of the release.
 
-10. The stage of the release
+11. The stage of the release
 ============================
 
 The sections above describe the first ECO run (X1 at commit ``52f1321``). Two
