@@ -89,6 +89,13 @@ report_worst_slack -min -digits 3
 
 global_route -start_incremental
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+
+# The flow times scan_en at the functional period, so its paths take
+# the whole repair. The functional paths are repaired first as sign-off's
+# func mode sees them, with scan_en held low and a wider margin.
+set_case_analysis 0 [get_ports $scan_enable_port]
+repair_timing -setup -setup_margin $function_setup_margin
+unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 join_middle_region

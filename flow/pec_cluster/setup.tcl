@@ -201,6 +201,7 @@ set leaf_slew_limit      0.20
 # estimated to extracted wires, and the setup margin also the step to
 # sign-off's maximum RC.
 set setup_margin         0.25
+set function_setup_margin 0.60
 set hold_margin          0.10
 
 # share of the slew and capacitance limits, in percent, that repairs on
