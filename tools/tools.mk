@@ -33,11 +33,9 @@ PNR_CTS_OPTIONS = -max_skew 0.15
 # RTL instantiates them; the tree is built without looking at the data
 # paths, since the flow times the shift paths of scan_en at the
 # functional period and the builder would delay the spine registers for
-# them. The builder places its cells clear of the placement regions, so
-# that a leaf of the spine's registers can stand 350 um from them; the
-# slew aim at the sinks makes it size such a leaf: four fifths of 0.25 ns
-# at the slow corner is about 0.14 ns at the typical one, where sign-off
-# allows 150 ps (a leaf had given 156 ps).
+# them. The slew aim at the sinks: four fifths of 0.25 ns at the slow
+# corner is about 0.14 ns at the typical one, where sign-off allows
+# 150 ps.
 PNR_CLUSTER_CTS_OPTIONS = -max_skew 0.15 -no_gate_clones -no_timing -max_sink_slew 0.25
 
 # ------------------------------------------------------------------
