@@ -125,8 +125,9 @@ own-checks-eco:
 CLOCK_TREE_DIR    = build/checks/clock_tree
 CLOCK_TREE_WIRES ?= signoff
 CLOCK_TREE_DB     = build/pec_cluster/final/pec_cluster.odb
+CLOCK_TREE_SIGNOFF ?= build/signoff/pec_cluster
 
-clock_tree_spef = $(if $(filter flow,$(CLOCK_TREE_WIRES)),build/pec_cluster/final/pec_cluster.spef,build/signoff/pec_cluster/parasitics/$(CHECK_CORNER_$(1)).spef)
+clock_tree_spef = $(if $(filter flow,$(CLOCK_TREE_WIRES)),build/pec_cluster/final/pec_cluster.spef,$(CLOCK_TREE_SIGNOFF)/parasitics/$(CHECK_CORNER_$(1)).spef)
 
 .PHONY: clock-tree
 clock-tree:
