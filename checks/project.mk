@@ -117,7 +117,7 @@ own-checks-eco:
 # Figures of the top's clock tree
 # ------------------------------------------------------------------
 
-# One timing session a corner on the routed cluster with sign-off's
+# One timing session a corner (slow, typical, fast) on the routed cluster with sign-off's
 # parasitics (CLOCK_TREE_WIRES=flow takes the flow's extraction): tree
 # cells and wire, the farthest sink from its driver, register slew, the
 # top's insertion delay and skew, the engine pins' arrival and the
@@ -127,6 +127,7 @@ CLOCK_TREE_WIRES ?= signoff
 CLOCK_TREE_DB     = build/pec_cluster/final/pec_cluster.odb
 CLOCK_TREE_SIGNOFF ?= build/signoff/pec_cluster
 
+uppercase = $(if $(filter slow,$(1)),SLOW,$(if $(filter typ,$(1)),TYP,FAST))
 clock_tree_spef = $(if $(filter flow,$(CLOCK_TREE_WIRES)),build/pec_cluster/final/pec_cluster.spef,$(CLOCK_TREE_SIGNOFF)/parasitics/$(CHECK_CORNER_$(1)).spef)
 
 .PHONY: clock-tree
@@ -134,15 +135,15 @@ clock-tree:
 	@mkdir -p $(CLOCK_TREE_DIR)
 	@rm -f $(CLOCK_TREE_DIR)/*.txt
 	@status=0; \
-	$(foreach corner,slow fast,\
+	$(foreach corner,slow typ fast,\
 	  TREE_CORNER=$(corner) TREE_RESULT=$(CLOCK_TREE_DIR)/$(corner).txt TREE_LEFS="$(CLUSTER_LEFS)" \
-	  TREE_LIBS="$(CLUSTER_$(if $(filter slow,$(corner)),SLOW,FAST)_LIBS)" TREE_DB=$(CLOCK_TREE_DB) \
+	  TREE_LIBS="$(CLUSTER_$(call uppercase,$(corner))_LIBS)" TREE_DB=$(CLOCK_TREE_DB) \
 	  TREE_SPEF=$(call clock_tree_spef,$(corner)) TREE_SDC=$(CLUSTER_SDC) \
 	  $(PNR_RUN) -log $(CLOCK_TREE_DIR)/$(corner).log checks/clock_tree.tcl > /dev/null 2>&1 \
 	    || { grep -E '^(Error|clock-tree)' $(CLOCK_TREE_DIR)/$(corner).log | head -5; \
 	         echo "clock-tree $(corner): FAIL, the timing run stopped (log $(CLOCK_TREE_DIR)/$(corner).log)"; status=1; }; \
 	) \
-	[ $$status -eq 0 ] && paste $(CLOCK_TREE_DIR)/slow.txt $(CLOCK_TREE_DIR)/fast.txt | column -t -s "$$(printf '\t')"; \
+	[ $$status -eq 0 ] && paste $(CLOCK_TREE_DIR)/slow.txt $(CLOCK_TREE_DIR)/typ.txt $(CLOCK_TREE_DIR)/fast.txt | column -t -s "$$(printf '\t')"; \
 	exit $$status
 
 # ------------------------------------------------------------------
