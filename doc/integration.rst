@@ -25,10 +25,18 @@ for scan shift. There are no other clocks, and the host bridge must drive the
 configuration stream from the same clock. ``clk`` enters on the east edge.
 
 The insertion delay from ``clk`` to the registers is given in the Liberty
-views of the cluster, which are written from the flow's own extraction of the
-top (section 5). Sign-off measures the clock latency of the top's own
-registers. The figure of the release run is given in the README and in
-``runs/`` record R1.
+views of the cluster, which are written from the parasitics of the cluster's
+sign-off run (section 5). The top's tree stands beside its registers, and
+the four engine pins hang on one trunk at the middle of the die, whose delay
+all four share (record K2). ``make clock-tree`` reports the tree's figures,
+and those of the release run are given in the README and in ``runs/``
+record R2.
+
+Every timing figure of the project, from synthesis to sign-off, the views
+and the own checks, uses the standard-cell Liberty of the kit in
+``$PDK_ROOT`` (revision 0.1.4) and the kit's SRAM views. Release 1.0 was
+signed off on the reference flow's copy of the cell library (revision
+0.1.3), about 2% faster at the slow corner.
 
 
 2. Reset, host bridge and memory controller
@@ -411,7 +419,7 @@ behind the pin. ``make view-check`` compares every port's arcs and the clock
 pin's latency of the views with the engine's own timing on its extracted
 wires, within 20 ps (*Own checks*, section 5). Beside each view, the view session
 writes the mean arrival of the engine's registers at that corner
-(``pec_engine_CORNER.latency``). On the engines of the release (record R1)
+(``pec_engine_CORNER.latency``). On the engines of the release (record R2)
 these are listed below, with the 5% late derate of the constraints.
 
 ==========  ================  ================  ================  ================
@@ -428,11 +436,15 @@ fast        ECO'd             0.637 ns          0.724 ns          0.797 ns
 A top balances its tree to the mean, not to the latest path. The cluster's
 tree builder balances each engine's clock pin to the latest clock tree path of
 its view, which left the engines' registers 0.19 to 0.33 ns before the top's
-registers on the mean at the slow corner. The cluster's tree step then delays
-each engine's clock pin with clock buffers beside the pin until the mean of
-the engine's registers (the pin's arrival plus the mean above) lies within
-half a buffer's delay of the mean of the top's registers. A chip that places
-the engine on its own balances the same way.
+registers on the mean at the slow corner. The cluster's tree step therefore
+takes the four engine pins off the built tree and feeds them from a trunk at
+the middle of the four pins, with delay buffers in front of it, until the
+mean of the engines' registers (the pin's arrival plus the mean above) lies
+within half a buffer's delay of the mean of the top's registers, with an
+allowance for the routed tree (record K2). Delay that stands in front of the
+trunk is shared by all four engines, so the paths between engines take the
+on-chip variation only on the trunk's branches and the engines' own trees.
+A chip that places the engine on its own balances to the same mean.
 
 
 4.4 Flat timing
@@ -445,7 +457,7 @@ netlist of the sign-off run of the cluster with the ECO'd engine, reads the
 parasitics of both runs, and times modes ``func`` and ``shift`` at the slow and
 the fast corner with the cluster's constraints. The port delays then count
 from the mean clock arrival of all registers, the engines' included. The
-figure of the release run is given in the README and in ``runs/`` record R1.
+figure of the release run is given in the README and in ``runs/`` record R2.
 
 
 5. Hand-off views
@@ -527,7 +539,7 @@ For the ECO'd design, ``make idle-power`` simulates the bench's ``idle`` and
 ECO'd engine's sign-off run and of the sign-off run of the cluster with the
 ECO'd engine, and takes the power at the typical corner with the parasitics of
 those runs (*Own checks*, section 4). The figure of the release run is given in
-the README and in ``runs/`` record R1.
+the README and in ``runs/`` record R2.
 
 
 8. Thread-0 priority ECO
@@ -562,7 +574,7 @@ Sign-off judges each level on its own. The points below lie outside what it
 judges, by the sign-off configurations, the constraints and the records read
 for these notes, and some of them are covered by the project's own checks
 instead (*Own checks*). Whether each sign-off run of the released design
-passed is stated in the README and in ``runs/`` record R1.
+passed is stated in the README and in ``runs/`` record R2.
 
 - Flat timing. Sign-off times the top by the engine's Liberty views as given,
   so the top's slack leaves out the paths inside the engines, and it does not
@@ -574,7 +586,7 @@ passed is stated in the README and in ``runs/`` record R1.
   the slow and the fast corner, within 20 ps. It does not compare pin
   capacitances, the clock pin's pulse-width and period checks, mode ``shift``
   or paths from inputs straight to outputs (*Own checks*, section 5). Its
-  result on the ECO'd engine belongs to the release run, record R1.
+  result on the ECO'd engine belongs to the release run, record R2.
 - The cluster's views. Sign-off does not hold them against the layout either.
   They are written from the parasitics of the cluster's sign-off run at each
   corner, with the engines by their views, in the flow's mode only, and with
