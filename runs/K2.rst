@@ -125,7 +125,7 @@ Flat, closed, hold slow / fast                     +0.170 / +0.056    +0.189 / +
 Flat, closed, worst path between engines           +0.166             +0.460
 Flat, ECO'd, setup slow / fast                     +0.028 / +2.371    +0.028 / +2.405
 Flat, ECO'd, hold slow / fast                      +0.170 / +0.055    +0.185 / +0.055
-Clock power, workload / idle                       13.922 / 1.094 mW  see record R2
+Clock power, workload / idle                       13.922 / 1.094 mW  13.725 / 0.924 mW
 =================================================  =================  =================
 
 All figures are in ns unless named. The "before" sign-off figures are record
@@ -134,7 +134,9 @@ always timed on the kit's. The "after" sign-off figures come from
 ``signoff run signoff/pec_cluster.toml`` and ``pec_cluster_eco.toml`` on the
 working build at ``aeadb94`` (every check passed but ``record``, whose
 figures this change moved), the flat ones from ``make flat-timing`` on those
-runs' parasitics. The ECO'd flat setup is the path inside ``u_engine_1``
+runs' parasitics, and the clock power from ``make idle-power`` on the
+closed cluster's run (the power of the tree's nets and clock pins, all
+four engines' trees included, at the typical corner). The ECO'd flat setup is the path inside ``u_engine_1``
 from ``u_request_slots.response_status_q[2]`` to
 ``u_issue.keep_thread_q[0]``, which the top does not touch; the ECO'd
 engine's own sign-off gives the same +0.028 ns on revision 0.1.4. Release
