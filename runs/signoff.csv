@@ -13,19 +13,19 @@ pec_cluster,bench_mips_thread_order,514.7
 pec_cluster,bench_refill_loop_cycles,3
 pec_cluster,bench_workload_end_ns,67222.5
 pec_cluster,bench_workload_start_ns,7222.5
-pec_cluster,cell_area_um2,78503.6
+pec_cluster,cell_area_um2,77375.1
 pec_cluster,core_area_um2,1.04601e+06
 pec_cluster,die_area_um2,5.48296e+06
-pec_cluster,excepted_endpoints,2
+pec_cluster,excepted_endpoints,4
 pec_cluster,exceptions,5
-pec_cluster,hold_slack_ns,0.090055
+pec_cluster,hold_slack_ns,0.05761
 pec_cluster,max_delays_ns,3.75
 pec_cluster,period_ns,7.5
-pec_cluster,power_mw,169.008
-pec_cluster,setup_slack_ns,0.258466
+pec_cluster,power_mw,169.83
+pec_cluster,setup_slack_ns,0.457558
 pec_cluster,synth_cells,2437
-pec_cluster,timed_endpoints,4699
-pec_cluster,wire_length_um,1.178e+06
+pec_cluster,timed_endpoints,4700
+pec_cluster,wire_length_um,1.16666e+06
 pec_cluster_eco,bench_idle_end_ns,24067.5
 pec_cluster_eco,bench_idle_start_ns,1567.5
 pec_cluster_eco,bench_lone_ipc,1
@@ -39,21 +39,25 @@ pec_cluster_eco,bench_mips_random_phase,512.3
 pec_cluster_eco,bench_mips_thread_order,513.3
 pec_cluster_eco,bench_refill_loop_cycles,3
 pec_cluster_eco,bench_thread0_missed,0
+pec_cluster_eco,bench_thread0_missed_engine0,0
+pec_cluster_eco,bench_thread0_missed_engine1,0
+pec_cluster_eco,bench_thread0_missed_engine2,0
+pec_cluster_eco,bench_thread0_missed_engine3,0
 pec_cluster_eco,bench_workload_end_ns,67395
 pec_cluster_eco,bench_workload_start_ns,7395
-pec_cluster_eco,cell_area_um2,78503.6
+pec_cluster_eco,cell_area_um2,77375.1
 pec_cluster_eco,core_area_um2,1.04601e+06
 pec_cluster_eco,die_area_um2,5.48296e+06
-pec_cluster_eco,excepted_endpoints,2
+pec_cluster_eco,excepted_endpoints,4
 pec_cluster_eco,exceptions,5
-pec_cluster_eco,hold_slack_ns,0.090055
+pec_cluster_eco,hold_slack_ns,0.05761
 pec_cluster_eco,max_delays_ns,3.75
 pec_cluster_eco,period_ns,7.5
-pec_cluster_eco,power_mw,170.663
-pec_cluster_eco,setup_slack_ns,0.30627
+pec_cluster_eco,power_mw,171.495
+pec_cluster_eco,setup_slack_ns,0.505357
 pec_cluster_eco,synth_cells,2437
-pec_cluster_eco,timed_endpoints,4699
-pec_cluster_eco,wire_length_um,1.178e+06
+pec_cluster_eco,timed_endpoints,4700
+pec_cluster_eco,wire_length_um,1.16666e+06
 pec_engine,bench_idle_end_ns,24067.5
 pec_engine,bench_idle_start_ns,1567.5
 pec_engine,bench_lone_ipc,1
@@ -73,10 +77,10 @@ pec_engine,core_area_um2,1.05855e+06
 pec_engine,die_area_um2,1.07621e+06
 pec_engine,excepted_endpoints,0
 pec_engine,exceptions,2
-pec_engine,hold_slack_ns,0.070699
+pec_engine,hold_slack_ns,0.056552
 pec_engine,period_ns,7.5
-pec_engine,power_mw,36.9094
-pec_engine,setup_slack_ns,0.34449
+pec_engine,power_mw,37.1559
+pec_engine,setup_slack_ns,0.204319
 pec_engine,synth_cells,12861
 pec_engine,timed_endpoints,15054
 pec_engine,wire_length_um,1.0864e+06
@@ -93,6 +97,10 @@ pec_engine_eco,bench_mips_random_phase,512.3
 pec_engine_eco,bench_mips_thread_order,513.3
 pec_engine_eco,bench_refill_loop_cycles,3
 pec_engine_eco,bench_thread0_missed,0
+pec_engine_eco,bench_thread0_missed_engine0,0
+pec_engine_eco,bench_thread0_missed_engine1,0
+pec_engine_eco,bench_thread0_missed_engine2,0
+pec_engine_eco,bench_thread0_missed_engine3,0
 pec_engine_eco,bench_workload_end_ns,67395
 pec_engine_eco,bench_workload_start_ns,7395
 pec_engine_eco,cell_area_um2,360688
@@ -100,10 +108,10 @@ pec_engine_eco,core_area_um2,1.05855e+06
 pec_engine_eco,die_area_um2,1.07621e+06
 pec_engine_eco,excepted_endpoints,0
 pec_engine_eco,exceptions,2
-pec_engine_eco,hold_slack_ns,0.069578
+pec_engine_eco,hold_slack_ns,0.055395
 pec_engine_eco,period_ns,7.5
-pec_engine_eco,power_mw,37.319
-pec_engine_eco,setup_slack_ns,0.222232
+pec_engine_eco,power_mw,37.5683
+pec_engine_eco,setup_slack_ns,0.027712
 pec_engine_eco,synth_cells,12873
 pec_engine_eco,timed_endpoints,15060
 pec_engine_eco,wire_length_um,1.12633e+06
