@@ -595,10 +595,9 @@ passed is stated in the README and in ``runs/`` record R2.
   the engines as hard macros by their views, and compares every port's setup
   and hold constraints, clock-to-output delays and the clock latency with the
   views at the slow and the fast corner, within 20 ps (*Own checks*, section
-  6). In the run of 2026-12-21 (``make cluster-view-check``, and again with
-  the settings that ``make own-checks-eco`` gives it for the cluster with the
-  ECO'd engine) all 678 figures of each corner agreed within 0.0050 ns at slow
-  and 0.0021 ns at fast, on 87 inputs, 82 outputs and ``clk``. The cluster's
+  6). In the release run of record R2 all 678 figures of each corner agreed
+  within 0.005 ns at slow and 0.002 ns at fast, on 87 inputs, 82 outputs and
+  ``clk``. The cluster's
   views handed off with the release of record R1, closed and with the ECO'd
   engine, were written on the flow's own extraction and fail the check with
   654 misses each. Their outputs are 0.12 to 0.28 ns early at slow and 0.07 to

@@ -43,6 +43,11 @@ C12-S       pec_cluster  sign-off   +0.258    0.000     +0.090     --        0  
 X1          pec_engine   eco        +0.194    0.000     +0.064     --        0      360,688
 X1-S        pec_engine   sign-off   +0.222    0.000     +0.070     --        0      360,688
 C12X-S      pec_cluster  sign-off   +0.306    0.000     +0.090     --        0      78,504
+E7-S2       pec_engine   sign-off   +0.204    0.000     +0.057     --        0      356,530
+X1-S2       pec_engine   sign-off   +0.028    0.000     +0.055     --        0      360,688
+C13         pec_cluster  final      +0.340    0.000     +0.062     8 edges   0      77,375
+C13-S       pec_cluster  sign-off   +0.458    0.000     +0.058     --        0      77,375
+C13X-S      pec_cluster  sign-off   +0.505    0.000     +0.058     --        0      77,375
 ==========  ===========  =========  ========  ========  =========  ========  =====  ==========
 
 Runs up to detailed routing give the flow's own timing (estimated parasitics
@@ -59,7 +64,11 @@ ECO on the closed engine database (``make eco``), timed on the flow's own
 extraction like the final stage; its incremental global routes report their
 overflow only before the router's last passes, so none is given. C12X-S is
 the sign-off of the cluster layout C12 with the ECO'd engine in all four
-places.
+places. Release 1.0.1 (record R2) signs off on the kit's cell Liberty
+(revision 0.1.4) where the earlier rows used the reference flow's copy
+(revision 0.1.3): E7-S2 and X1-S2 are the layouts E7 and X1 on it, C13 is the
+cluster with the top's tree beside its registers and the engines' trunk
+(record K2), and C13X-S its sign-off with the ECO'd engine.
 
 Area is the placed standard-cell area of the level's own logic, without
 macros. The cluster's area leaves out the four engines.
@@ -89,6 +98,8 @@ M2         *Mutant runs after the directed phases*
 M3         *Mutant run after the start-order and refill probes*
 M4         *Engine mutant draw of the sign-off run*
 T1         *Start-order lock-in of the refill banks*
-X1          *Thread-0 priority ECO on the routed engine*
+X1         *Thread-0 priority ECO on the routed engine*
 R1         *Release 1.0*
+K2         *The top's clock tree beside its registers*
+R2         *Release 1.0.1*
 =========  ======================================================
