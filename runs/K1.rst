@@ -70,7 +70,9 @@ fast corner, and flat hold at the memory response inputs failed:
    flat-timing: func/fast: hold WNS -0.072 ns
 
 The trial was not kept. The tree stays with the regions in place, which costs
-wire and clock power; that is listed as open in the README.
+wire and clock power; that is listed as open in the README. Record K2 later
+took the tree into the regions and fixed the hold at the memory inputs at its
+cause.
 
 3. Result
 =========
