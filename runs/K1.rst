@@ -71,8 +71,8 @@ fast corner, and flat hold at the memory response inputs failed:
 
 The trial was not kept. The tree stays with the regions in place, which costs
 wire and clock power; that is listed as open in the README. Record K2 later
-took the tree into the regions and fixed the hold at the memory inputs at its
-cause.
+took the tree into the regions, balanced the engines on a trunk of their own
+and repaired hold at the memory inputs in the top.
 
 3. Result
 =========
