@@ -38,6 +38,10 @@ PNR_CTS_OPTIONS = -max_skew 0.15
 # 150 ps.
 PNR_CLUSTER_CTS_OPTIONS = -max_skew 0.15 -no_gate_clones -no_timing -max_sink_slew 0.25
 
+# The ECO stages take the changed logic from laypnr's own netlist update,
+# which this file wraps; another tool needs a file of its own here.
+PNR_ECO_UPDATE = tools/eco_update.tcl
+
 # ------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------
@@ -47,7 +51,8 @@ PNR_CLUSTER_CTS_OPTIONS = -max_skew 0.15 -no_gate_clones -no_timing -max_sink_sl
 EQUIV_RUN    = tools/equiv.sh
 EQUIV_BUDGET = 3600
 
-export GATESYN LAYPNR EQCHECK POPPY THREADS SYNTH_EFFORT EQUIV_BUDGET PNR_CTS_OPTIONS PNR_CLUSTER_CTS_OPTIONS
+export GATESYN LAYPNR EQCHECK POPPY THREADS SYNTH_EFFORT EQUIV_BUDGET PNR_CTS_OPTIONS PNR_CLUSTER_CTS_OPTIONS \
+       PNR_ECO_UPDATE
 
 # ------------------------------------------------------------------
 # Presence
