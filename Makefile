@@ -207,4 +207,5 @@ clean:
 	rm -rf $(BUILD)
 -include flow/pec_cluster/cluster.mk
 -include flow/pec_engine/eco.mk
+-include flow/pec_engine/eco2.mk
 -include flow/pec_cluster/eco.mk

@@ -1,0 +1,562 @@
+# ------------------------------------------------------------------
+# procs.tcl  netlist update, scan and routing of an ECO stage
+# ------------------------------------------------------------------
+
+proc eco_setting { name } {
+  if { ![info exists ::env($name)] || [string trim $::env($name)] eq "" } {
+    error "$::stage: $name is not set"
+  }
+  return [string trim $::env($name)]
+}
+
+proc say { text } {
+  puts "$::stage: $text"
+}
+
+proc center { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc manhattan { a b } {
+  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
+}
+
+# ------------------------------------------------------------------
+# Cells as they stand
+# ------------------------------------------------------------------
+
+# ::original: name -> master, location, orientation, status
+# ::original_pins: instance/pin -> net
+proc record_cells {} {
+  set ::original [dict create]
+  set ::original_pins [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_fill* $master] } {
+      continue
+    }
+    set name [$inst getName]
+    dict set ::original $name [list $master {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni { POWER GROUND } } {
+        dict set ::original_pins $name/[[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+  }
+  set ::touched  [dict create]
+  set ::replaced [dict create]
+}
+
+# nets whose wires are routed again, and old cells that are placed again
+proc touch { net } {
+  if { $net ne "NULL" && [$net getSigType] ni { POWER GROUND } } {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+proc touch_cell { inst } {
+  dict set ::replaced [$inst getName] 1
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+
+# ------------------------------------------------------------------
+# Netlist update
+# ------------------------------------------------------------------
+
+# The layout tool's netlist update (from the tool layer) keeps every
+# cell that still serves, and places the new ones near their
+# connections. Old cells are locked for it, and any
+# that it moves or resizes goes back; cells in keep_moved and
+# keep_resized keep what an earlier step of the stage gave them.
+# Sets ::added, ::removed, ::new_registers and ::update_nets.
+proc update_from_netlist { netlist keep_moved keep_resized } {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  foreach name [dict keys $::original] {
+    set inst [$block findInst $name]
+    if { [$inst getPlacementStatus] ni { FIXED } } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set hook [tool_options PNR_ECO_UPDATE]
+  if { $hook eq "" } {
+    error "$::stage: the tool layer names no netlist update (PNR_ECO_UPDATE)"
+  }
+  source $hook
+  set ::update_nets [eco_netlist_update $netlist]
+  say "update: $::update_nets nets with other pins"
+
+  set restored 0
+  set ::removed {}
+  dict for { name entry } $::original {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      lappend ::removed [list $name [lindex $entry 0]]
+      continue
+    }
+    lassign $entry master x y orient status
+    if { $name ni $keep_resized && [[$inst getMaster] getName] ne $master } {
+      $inst swapMaster [$db findMaster $master]
+      incr restored
+    }
+    if { $name ni $keep_moved && [list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient] } {
+      $inst setLocation $x $y
+      $inst setOrient $orient
+      incr restored
+    }
+    $inst setPlacementStatus $status
+  }
+  say "update: [llength $::removed] cells removed, $restored old cells put back in size or place"
+
+  # pins that changed their net
+  dict for { key net_name } $::original_pins {
+    set slash [string last / $key]
+    set inst [$block findInst [string range $key 0 [expr { $slash - 1 }]]]
+    if { $inst eq "NULL" } {
+      touch [$block findNet $net_name]
+      continue
+    }
+    set net [[$inst findITerm [string range $key [expr { $slash + 1 }] end]] getNet]
+    if { $net eq "NULL" || [$net getName] ne $net_name } {
+      touch $net
+      touch [$block findNet $net_name]
+    }
+  }
+
+  set ::added {}
+  set ::new_registers {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $::original $name] && ![string match sg13g2_fill* [[$inst getMaster] getName]] } {
+      lappend ::added $name
+      $inst setPlacementStatus PLACED
+      touch_cell $inst
+      if { [scan_twin_of [[$inst getMaster] getName]] ne "" } {
+        lappend ::new_registers $name
+      }
+    }
+  }
+  say "update: [llength $::added] cells added, [llength $::new_registers] of them registers"
+}
+
+# New registers become scan flops under their own names, in place;
+# returns the new instances.
+proc swap_new_registers { names } {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set twins {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni { POWER GROUND } } {
+        lappend nets [[$iterm getMTerm] getName] $net
+      }
+    }
+    set location [$inst getLocation]
+    set master [$db findMaster [scan_twin_of [[$inst getMaster] getName]]]
+    odb::dbInst_destroy $inst
+    set twin [odb::dbInst_create $block $master $name]
+    foreach { pin net } $nets {
+      [$twin findITerm $pin] connect $net
+    }
+    $twin setLocation {*}$location
+    $twin setPlacementStatus PLACED
+    lappend twins $twin
+  }
+  return $twins
+}
+
+# ------------------------------------------------------------------
+# Clock leaves of new registers
+# ------------------------------------------------------------------
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc is_repeater { master } {
+  return [expr { [string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] }]
+}
+
+# Nets of a clock tree below its root net, each with the number of
+# inverters passed from the root.
+proc tree_nets { net parity } {
+  set found [list [list $net $parity]]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [is_repeater $master] } {
+      set output [driver_of_inst $inst]
+      if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+        lappend found {*}[tree_nets [$output getNet] [expr { ($parity + [string match sg13g2_inv_* $master]) % 2 }]]
+      }
+    }
+  }
+  return $found
+}
+
+proc driver_of_inst { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc sink_count { net } {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr sinks
+    }
+  }
+  return $sinks
+}
+
+# The netlist update hangs a new register on a leaf of the right clock,
+# which may then drive more sinks than Liberty's fanout limit. The
+# register moves to the leaf of the same clock and polarity, with room
+# left, whose driver lies nearest.
+proc place_new_clock_pins { insts limit } {
+  set moved 0
+  foreach inst $insts {
+    set pin [$inst findITerm CLK]
+    set leaf [$pin getNet]
+    if { $leaf eq "NULL" || [sink_count $leaf] <= $limit } {
+      continue
+    }
+    # root of the tree: the first driver that is no repeater
+    set net $leaf
+    set parity 0
+    while { 1 } {
+      set driver [driver_of $net]
+      if { $driver eq "NULL" || ![is_repeater [[[$driver getInst] getMaster] getName]] } {
+        break
+      }
+      set parity [expr { ($parity + [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]) % 2 }]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set here [center $inst]
+    set best ""
+    foreach entry [tree_nets $net 0] {
+      lassign $entry candidate candidate_parity
+      if { $candidate_parity != $parity || $candidate eq $leaf || [sink_count $candidate] >= $limit } {
+        continue
+      }
+      set driver [driver_of $candidate]
+      if { $driver eq "NULL" || ![is_repeater [[[$driver getInst] getMaster] getName]] } {
+        continue
+      }
+      set has_flop 0
+      foreach iterm [$candidate getITerms] {
+        if { [$iterm isInputSignal] && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]] } {
+          set has_flop 1
+        }
+      }
+      if { !$has_flop } {
+        continue
+      }
+      set distance [manhattan $here [center [$driver getInst]]]
+      if { $best eq "" || $distance < [lindex $best 0] } {
+        set best [list $distance $candidate]
+      }
+    }
+    if { $best eq "" } {
+      error "$::stage: no clock leaf with room for [$inst getName]"
+    }
+    touch $leaf
+    $pin disconnect
+    $pin connect [lindex $best 1]
+    touch [lindex $best 1]
+    incr moved
+    say [format "clock: %s from %s (%d sinks) to %s, driver %.1f um away" \
+           [$inst getName] [$leaf getName] [sink_count $leaf] [[lindex $best 1] getName] [expr { [lindex $best 0] / $::dbu }]]
+  }
+  return $moved
+}
+
+# ------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------
+
+# Scan loads reached from a net through the buffers, delay cells and
+# inverters that placement and repair put on the chains: a flop's SCD,
+# or the D pin of a lockup latch.
+proc chain_next { net } {
+  set found {}
+  if { $net eq "NULL" } {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] } {
+      lappend found {*}[chain_next [[$inst findITerm X] getNet]]
+    } elseif { [string match sg13g2_inv_* $master] } {
+      lappend found {*}[chain_next [[$inst findITerm Y] getNet]]
+    } elseif { ([string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "SCD") ||
+               ([info exists ::lockup_master] && $master eq $::lockup_master && [[$iterm getMTerm] getName] eq "D") } {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Flops of each chain in order, from each of the start nets to a lockup
+# latch or to the end of the chain.
+proc trace_chains { starts } {
+  set chains {}
+  foreach net $starts {
+    set flops {}
+    while { 1 } {
+      set next [chain_next $net]
+      if { [llength $next] == 0 } {
+        break
+      }
+      if { [llength $next] != 1 } {
+        error "$::stage: a scan chain has [llength $next] loads after [llength $flops] flops"
+      }
+      set inst [[lindex $next 0] getInst]
+      if { [info exists ::lockup_master] && [[$inst getMaster] getName] eq $::lockup_master } {
+        break
+      }
+      lappend flops $inst
+      set net [[$inst findITerm Q] getNet]
+    }
+    lappend chains $flops
+  }
+  return $chains
+}
+
+# A new register joins the shortest chain whose flops lie nearest, so
+# that the chains stay within one flop of each other, between the two
+# neighbours that add the least wire; a chain's last flop stays last, so
+# that its lockup latch or port keeps its place.
+proc stitch_register { inst starts } {
+  set chains [trace_chains $starts]
+  set lengths [lmap chain $chains { llength $chain }]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set here [center $inst]
+  set best ""
+  for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
+    set flops [lindex $chains $chain]
+    if { [llength $flops] != $shortest } {
+      continue
+    }
+    for { set i 0 } { $i + 1 < [llength $flops] } { incr i } {
+      set a [center [lindex $flops $i]]
+      set b [center [lindex $flops [expr { $i + 1 }]]]
+      set cost [expr { [manhattan $a $here] + [manhattan $here $b] - [manhattan $a $b] }]
+      if { $best eq "" || $cost < [lindex $best 0] } {
+        set best [list $cost $chain $i]
+      }
+    }
+  }
+  if { $best eq "" } {
+    error "$::stage: no place in a scan chain for [$inst getName]"
+  }
+  lassign $best cost chain i
+  set flops [lindex $chains $chain]
+  set before [lindex $flops $i]
+  set after  [lindex $flops [expr { $i + 1 }]]
+  set scan_in [$after findITerm SCD]
+  set net [$scan_in getNet]
+  touch $net
+  $scan_in disconnect
+  [$inst findITerm SCD] connect $net
+  set output [[$inst findITerm Q] getNet]
+  $scan_in connect $output
+  touch $output
+  set enable [[$before findITerm SCE] getNet]
+  [$inst findITerm SCE] connect $enable
+  touch $enable
+  say [format "scan: %s joins chain %d (%d flops, now %d) between %s and %s, %.1f um more wire" \
+         [$inst getName] $chain [llength $flops] [expr { [llength $flops] + 1 }] [$before getName] [$after getName] \
+         [expr { $cost / $::dbu }]]
+}
+
+# ------------------------------------------------------------------
+# Placement and repair with the old cells held
+# ------------------------------------------------------------------
+
+# Every old cell stays where it stands, but those placed again.
+proc lock_old_cells { lock } {
+  set block [ord::get_db_block]
+  foreach name [dict keys $::original] {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    set status [lindex [dict get $::original $name] 4]
+    if { $lock && ![dict exists $::replaced $name] } {
+      if { $status ni { FIXED } } {
+        $inst setPlacementStatus LOCKED
+      }
+    } elseif { $lock } {
+      $inst setPlacementStatus PLACED
+    } else {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+
+proc place_cells {} {
+  lock_old_cells 1
+  detailed_placement
+  lock_old_cells 0
+}
+
+# Unchanged cells keep their size and place, and nets that the ECO did
+# not touch keep their loads, so a repair sizes and buffers the new
+# logic and its nets only. Left free, the repair buffered old paths all
+# over the engine that were under its margin before the ECO.
+proc hold_old_cells { hold } {
+  set block [ord::get_db_block]
+  if { $hold } {
+    set ::held {}
+    foreach name [dict keys $::original] {
+      set inst [$block findInst $name]
+      if { $inst ne "NULL" && ![$inst isDoNotTouch] } {
+        lappend ::held $inst
+        $inst setDoNotTouch 1
+      }
+    }
+    foreach net [$block getNets] {
+      if { ![$net isDoNotTouch] && ![dict exists $::touched [$net getName]] && [$net getSigType] ni { POWER GROUND } } {
+        lappend ::held $net
+        $net setDoNotTouch 1
+      }
+    }
+  } else {
+    foreach object $::held {
+      $object setDoNotTouch 0
+    }
+  }
+}
+
+# cells that are new since the netlist update, touched for routing
+proc take_new_cells {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $::original $name] && $name ni $::added && $name ni $::repair_cells
+         && ![string match sg13g2_fill* [[$inst getMaster] getName]] } {
+      lappend ::repair_cells $name
+      lappend found $name
+    }
+  }
+  foreach name [concat $::added $::repair_cells] {
+    set inst [[ord::get_db_block] findInst $name]
+    if { $inst ne "NULL" } {
+      touch_cell $inst
+    }
+  }
+  return $found
+}
+
+proc destroy_touched_wires {} {
+  set block [ord::get_db_block]
+  set destroyed 0
+  foreach name [dict keys $::touched] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
+# ------------------------------------------------------------------
+# Changes
+# ------------------------------------------------------------------
+
+# Every cell added, removed, moved or resized against the start, fillers
+# left out, into eco_changes.txt; returns the counts.
+proc write_changes { path start script } {
+  set block [ord::get_db_block]
+  set now [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_fill* $master] } {
+      continue
+    }
+    dict set now [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set list_added {}
+  set list_removed {}
+  set list_moved {}
+  set list_resized {}
+  dict for { name entry } $::original {
+    if { ![dict exists $now $name] } {
+      lappend list_removed [list $name [lindex $entry 0]]
+      continue
+    }
+    lassign $entry master x y orient
+    lassign [dict get $now $name] master_now x_now y_now orient_now
+    if { $master ne $master_now } {
+      lappend list_resized [list $name $master $master_now]
+    }
+    if { $x != $x_now || $y != $y_now || $orient ne $orient_now } {
+      lappend list_moved [list $name [expr { $x / $::dbu }] [expr { $y / $::dbu }] [expr { $x_now / $::dbu }] [expr { $y_now / $::dbu }]]
+    }
+  }
+  dict for { name entry } $now {
+    if { ![dict exists $::original $name] } {
+      lassign $entry master x y
+      lappend list_added [list $name $master [expr { $x / $::dbu }] [expr { $y / $::dbu }]]
+    }
+  }
+
+  set channel [open $path w]
+  puts $channel "# ECO changes against $start; written by $script"
+  puts $channel "# fillers are left out; locations in um (lower left)"
+  puts $channel "added    [llength $list_added]"
+  puts $channel "removed  [llength $list_removed]"
+  puts $channel "moved    [llength $list_moved]"
+  puts $channel "resized  [llength $list_resized]"
+  foreach entry [lsort -index 0 $list_added] {
+    puts $channel [format "added    %-48s %-22s %10.2f %10.2f" {*}$entry]
+  }
+  foreach entry [lsort -index 0 $list_removed] {
+    puts $channel [format "removed  %-48s %s" {*}$entry]
+  }
+  foreach entry [lsort -index 0 $list_moved] {
+    puts $channel [format "moved    %-48s %10.2f %10.2f -> %10.2f %10.2f" {*}$entry]
+  }
+  foreach entry [lsort -index 0 $list_resized] {
+    puts $channel [format "resized  %-48s %s -> %s" {*}$entry]
+  }
+  close $channel
+
+  set from_update 0
+  foreach entry $list_added {
+    if { [lindex $entry 0] in $::added } {
+      incr from_update
+    }
+  }
+  say "changes: [llength $list_added] cells added ($from_update from the netlist update, [expr { [llength $list_added] - $from_update }] by repair), [llength $list_removed] removed, [llength $list_moved] moved, [llength $list_resized] resized"
+  return [list [llength $list_added] $from_update [llength $list_removed] [llength $list_moved] [llength $list_resized]]
+}

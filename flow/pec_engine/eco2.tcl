@@ -1,0 +1,363 @@
+# ------------------------------------------------------------------
+# eco2.tcl  refill ECO on the thread-0 ECO's engine database
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. eco procs.tcl]
+
+set stage eco
+set reports [stage_dir $stage]
+file mkdir $reports
+set ::clock_tree_built 1
+
+set started [clock seconds]
+
+# ------------------------------------------------------------------
+# Start database and its wires
+# ------------------------------------------------------------------
+
+read_kit_libraries
+read_db [eco_setting ECO_BASE_DB]
+read_constraints
+keep_swap_reserve
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [expr { double([$block getDbUnitsPerMicron]) }]
+
+set spef_source [eco_setting ECO_SPEF_SOURCE]
+set spefs [eco_setting ECO_SPEFS]
+foreach { corner file } $spefs {
+  if { ![file readable $file] } {
+    error "eco: parasitics $file of the $corner corner are missing"
+  }
+}
+if { $spef_source eq "flow" } {
+  say "TRIAL: timing before the ECO reads the previous stage's own extraction ([lindex $spefs 1]), not sign-off's parasitics"
+}
+foreach { corner file } $spefs {
+  read_spef -corner $corner $file
+  say "parasitics of the $corner corner: $file"
+}
+
+# The path of the thread-0 ECO that sign-off found slowest (+0.028 ns),
+# from the response status through the new select to the keep
+# candidate. Its own new cells zigzag over 40 to 120 um between steps,
+# and single-drive gates drive 20 to 37 fF.
+set eco_mend_path {
+  {u_request_slots.response_status_q[2]$_DFF_P_/CLK} {u_issue.keep_thread_q[0]$_DFF_PN0_/D}
+}
+
+proc mend_slack {} {
+  set slack 1e30
+  foreach { from to } $::eco_mend_path {
+    set paths [find_timing_paths -from [get_pins $from] -to [get_pins $to] -path_delay max]
+    foreach path $paths {
+      set slack [expr { min($slack, [get_property $path slack]) }]
+    }
+  }
+  return $slack
+}
+
+proc timing_figures {} {
+  return [list \
+    setup_slow [worst_slack -max -corner slow] \
+    tns_slow   [total_negative_slack -max -corner slow] \
+    hold_slow  [worst_slack -min -corner slow] \
+    hold_fast  [worst_slack -min -corner fast] \
+    swap       [swap_path_slack] \
+    mend       [mend_slack]]
+}
+
+proc print_figures { label figures } {
+  dict with figures {
+    say [format "%-34s setup %+.3f ns (tns %.3f), hold slow %+.3f ns, hold fast %+.3f ns, swap path %+.3f ns, mended path %+.3f ns" \
+           $label $setup_slow $tns_slow $hold_slow $hold_fast $swap $mend]
+  }
+}
+
+set before [timing_figures]
+print_figures "before, $spef_source parasitics:" $before
+
+# ------------------------------------------------------------------
+# Cells and connections as they stand
+# ------------------------------------------------------------------
+
+record_cells
+
+# ------------------------------------------------------------------
+# Mend of the previous ECO's slowest path
+# ------------------------------------------------------------------
+
+# The fillers give their sites back, and the router follows every edit
+# from here on.
+remove_fillers
+set_routing_layers -signal $signal_layers
+foreach { layers share } $route_adjustments {
+  set_global_routing_layer_adjustment $layers $share
+}
+global_route -start_incremental
+
+# The cells of the path from the start register to its end, in order,
+# each with its output pin.
+proc path_cells { from to } {
+  set path [lindex [find_timing_paths -from [get_pins $from] -to [get_pins $to] -path_delay max] 0]
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] eq "output" } {
+      lappend cells [list [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] $pin]
+    }
+  }
+  return [lrange $cells 1 end]
+}
+
+# Half the perimeter of the box around a net's pins, with one cell taken
+# at another center.
+proc net_span { net moved at } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getInst] eq $moved } {
+      lassign $at x y
+    } else {
+      lassign [center [$iterm getInst]] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach term [$net getBTerms] {
+    set box [$term getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  if { [llength $xs] < 2 } {
+    return 0
+  }
+  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+}
+
+proc cell_span { inst at } {
+  set span 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni { POWER GROUND CLOCK } } {
+      set span [expr { $span + [net_span $net $inst $at] }]
+    }
+  }
+  return $span
+}
+
+# the median of the other pins on a cell's signal nets
+proc median_point { inst } {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in { POWER GROUND CLOCK } } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if { [$other getInst] ne $inst } {
+        lassign [center [$other getInst]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set middle [expr { [llength $xs] / 2 }]
+  return [list [lindex $xs $middle] [lindex $ys $middle]]
+}
+
+# A larger drive of the same cell, if the kit has one.
+proc next_size { master } {
+  if { ![regexp {^(.*_)([0-9]+)$} $master -> base size] } {
+    return ""
+  }
+  foreach bigger { 2 4 8 16 } {
+    if { $bigger > $size && [[ord::get_db] findMaster $base$bigger] ne "NULL" } {
+      return $base$bigger
+    }
+  }
+  return ""
+}
+
+set eco_mend_min_gain 20.0
+set eco_mend_max_slew 0.25
+
+# Cells that the previous ECO added go to the median of their
+# connections where that shortens their wires by more than the limit;
+# a driver of the path whose output slew exceeds the limit takes the
+# next size. Cells of the closed engine are resized, never moved.
+set previous_added {}
+set channel [open [eco_setting ECO_PREVIOUS_CHANGES]]
+foreach line [split [read $channel] "\n"] {
+  if { [lindex $line 0] eq "added" && [llength $line] > 2 } {
+    lappend previous_added [lindex $line 1]
+  }
+}
+close $channel
+
+set mend_moved {}
+set mend_resized {}
+foreach { from to } $eco_mend_path {
+  foreach entry [path_cells $from $to] {
+    lassign $entry inst output
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if { [$inst isDoNotTouch] || [string match sg13g2_*df* $master] } {
+      continue
+    }
+    if { $name in $previous_added } {
+      set here [center $inst]
+      set there [median_point $inst]
+      set gain [expr { ([cell_span $inst $here] - [cell_span $inst $there]) / $dbu }]
+      if { $gain > $eco_mend_min_gain } {
+        touch_cell $inst
+        lassign $there x y
+        $inst setLocation [expr { $x - [[$inst getMaster] getWidth] / 2 }] [expr { $y - [[$inst getMaster] getHeight] / 2 }]
+        lappend mend_moved $name
+        say [format "mend: %s (%s) moved %.1f um towards its connections, %.1f um less wire" \
+               $name $master [expr { [manhattan $here $there] / $dbu }] $gain]
+      }
+    }
+    set slew [get_property $output slew_max]
+    set bigger [next_size $master]
+    if { $slew > $eco_mend_max_slew && $bigger ne "" } {
+      touch_cell $inst
+      $inst swapMaster [$db findMaster $bigger]
+      lappend mend_resized $name
+      say [format "mend: %s %s -> %s, output slew %.3f ns" $name $master $bigger $slew]
+    }
+  }
+}
+say "mend: [llength $mend_moved] cells moved, [llength $mend_resized] resized"
+
+# ------------------------------------------------------------------
+# Netlist update
+# ------------------------------------------------------------------
+
+update_from_netlist [eco_setting ECO_SCAN_NETLIST] $mend_moved $mend_resized
+
+# ------------------------------------------------------------------
+# Placement and scan
+# ------------------------------------------------------------------
+
+set scan_registers [swap_new_registers $new_registers]
+place_cells
+place_new_clock_pins $scan_registers $cts_cluster_size
+
+set chain_starts {}
+for { set chain 0 } { $chain < $scan_chain_count } { incr chain } {
+  lappend chain_starts [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+}
+foreach inst $scan_registers {
+  stitch_register $inst $chain_starts
+}
+set chain_lengths [lmap chain [trace_chains $chain_starts] { llength $chain }]
+say "scan: chain lengths [join $chain_lengths { }]"
+
+global_connect
+
+# ------------------------------------------------------------------
+# Routes of the touched nets
+# ------------------------------------------------------------------
+
+# The wires of the touched nets go, and the end of the session routes
+# them again.
+say "routing: [destroy_touched_wires] wires taken up, [dict size $touched] nets touched"
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+set edited [timing_figures]
+print_figures "after the edits, global routes:" $edited
+
+# ------------------------------------------------------------------
+# Timing repair on the new logic
+# ------------------------------------------------------------------
+
+global_route -start_incremental
+hold_old_cells 1
+lock_old_cells 1
+# As in the first ECO, the new logic is repaired with 0.25 ns more setup
+# margin, the step from the stage's extraction to sign-off's.
+repair_timing -setup -setup_margin [expr { $setup_margin + 0.25 }]
+repair_timing -hold  -hold_margin  $hold_margin
+repair_design
+lock_old_cells 0
+hold_old_cells 0
+
+set repair_cells {}
+take_new_cells
+say "repair: [llength $repair_cells] cells added"
+place_cells
+destroy_touched_wires
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+set repaired [timing_figures]
+print_figures "after repair, global routes:" $repaired
+
+# ------------------------------------------------------------------
+# Detailed route, antennas, fill
+# ------------------------------------------------------------------
+
+detailed_route -output_drc [file join $reports drc.rpt] -verbose 1
+
+global_route -start_incremental
+set diodes [repair_antennas $diode_master -ratio_margin $antenna_margin]
+take_new_cells
+place_cells
+destroy_touched_wires
+global_route -end_incremental
+detailed_route -output_drc [file join $reports drc.rpt] -verbose 1
+check_antennas -verbose
+
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+
+if { [run_flow_checks $stage $supply_nets 1] > 0 } {
+  error "eco: $::flow_faults faults, see FLOW FAULT lines"
+}
+
+save_stage $stage
+
+# ------------------------------------------------------------------
+# Changes
+# ------------------------------------------------------------------
+
+set counts [write_changes [file join $reports eco_changes.txt] [eco_setting ECO_BASE_DB] flow/pec_engine/eco2.tcl]
+
+# ------------------------------------------------------------------
+# Extracted timing, as the final stage reports it
+# ------------------------------------------------------------------
+
+read_extracted_parasitics $stage $extraction_rules
+write_stage_reports $stage
+set after [timing_figures]
+print_figures "before, $spef_source parasitics:" $before
+print_figures "after, extracted:" $after
+
+set channel [open [file join $reports timing_eco.txt] w]
+puts $channel "# timing before and after the ECO; written by flow/pec_engine/eco2.tcl"
+puts $channel "# before: start database on $spef_source parasitics; after: ECO database on its extraction"
+foreach { label figures } [list before $before edits_groute $edited repair_groute $repaired after $after] {
+  dict with figures {
+    puts $channel [format "%-14s setup_slow %+.3f tns_slow %.3f hold_slow %+.3f hold_fast %+.3f swap %+.3f mend %+.3f" \
+                     $label $setup_slow $tns_slow $hold_slow $hold_fast $swap $mend]
+  }
+}
+puts $channel "swap_reserve $swap_reserve"
+puts $channel "update_nets $update_nets"
+puts $channel "update_added [llength $added]"
+puts $channel "changes [join $counts { }]"
+puts $channel "update_removed [llength $removed]"
+puts $channel "mend_moved [join $mend_moved { }]"
+puts $channel "mend_resized [join $mend_resized { }]"
+puts $channel "chain_lengths $chain_lengths"
+puts $channel "run_time_s [expr { [clock seconds] - $started }]"
+close $channel
+say "done in [expr { [clock seconds] - $started }] s"
