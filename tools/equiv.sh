@@ -38,6 +38,8 @@ if [ -n "$removed" ]; then
     remove_args+=(--remove-port "$port")
     sed -i -E -e "s/^(\s*)$port,\s*$//" -e "s/^(\s*)output(\s*\[[0-9]+:[0-9]+\])?\s+$port;/\1wire\2 $port;/" \
       "$root/$netlist"
+    # the last port of the header closes the list
+    perl -0pi -e "s/,\s*\b$port\);/);/" "$root/$netlist"
     if grep -qE "^\s*output.*\b$port\b|^\s*$port\)" "$root/$netlist"; then
       echo "eqcheck: could not take port $port off the netlist copy"
       exit 1
@@ -49,15 +51,25 @@ $GATESYN ref --top "$top" "${lib_args[@]}" "${remove_args[@]}" -o "$work/ref.v" 
 
 # An open value in the RTL (x, undriven nets, full_case or
 # parallel_case) would let the proof pass on either value, so it stops
-# the check instead.
-open_values=$(grep -E '^(x|undriven|full_case|parallel_case) ' "$work/ref.findings" || true)
+# the check instead. With EQUIV_X=free an x constant goes on as a free
+# input of the reference (golden_x: free), which the netlist must match
+# for every value it takes, so an x that reaches an output or register
+# fails the proof; the findings are printed.
+open_kinds='x|undriven|full_case|parallel_case'
+if [ "${EQUIV_X:-}" = free ]; then
+  open_kinds='undriven|full_case|parallel_case'
+  grep -E '^x ' "$work/ref.findings" | sed 's/^/eqcheck: free input of the reference: /' || true
+fi
+open_values=$(grep -E "^($open_kinds) " "$work/ref.findings" || true)
 if [ -n "$open_values" ]; then
   echo "eqcheck: the RTL leaves values open, which the proof would take as free:"
   echo "$open_values" | sed 's/^/  /'
   exit 1
 fi
 
-lib_list=$(printf "'%s', " $libs)
+# The job runs in the build folder, so a library under build/ goes in
+# by its real path.
+lib_list=$(for lib in $libs; do printf "'%s', " "$(realpath "$lib")"; done)
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['eqcheck/ref.v', 'eqcheck/ref.v.boxes']
