@@ -4,13 +4,13 @@
 
 proc eco_setting { name } {
   if { ![info exists ::env($name)] || [string trim $::env($name)] eq "" } {
-    error "$::stage: $name is not set"
+    error "$::eco_label: $name is not set"
   }
   return [string trim $::env($name)]
 }
 
 proc say { text } {
-  puts "$::stage: $text"
+  puts "$::eco_label: $text"
 }
 
 proc center { inst } {
@@ -84,7 +84,7 @@ proc update_from_netlist { netlist keep_moved keep_resized } {
   }
   set hook [tool_options PNR_ECO_UPDATE]
   if { $hook eq "" } {
-    error "$::stage: the tool layer names no netlist update (PNR_ECO_UPDATE)"
+    error "$::eco_label: the tool layer names no netlist update (PNR_ECO_UPDATE)"
   }
   source $hook
   set ::update_nets [eco_netlist_update $netlist]
@@ -277,7 +277,7 @@ proc place_new_clock_pins { insts limit } {
       }
     }
     if { $best eq "" } {
-      error "$::stage: no clock leaf with room for [$inst getName]"
+      error "$::eco_label: no clock leaf with room for [$inst getName]"
     }
     touch $leaf
     $pin disconnect
@@ -332,7 +332,7 @@ proc trace_chains { starts } {
         break
       }
       if { [llength $next] != 1 } {
-        error "$::stage: a scan chain has [llength $next] loads after [llength $flops] flops"
+        error "$::eco_label: a scan chain has [llength $next] loads after [llength $flops] flops"
       }
       set inst [[lindex $next 0] getInst]
       if { [info exists ::lockup_master] && [[$inst getMaster] getName] eq $::lockup_master } {
@@ -371,7 +371,7 @@ proc stitch_register { inst starts } {
     }
   }
   if { $best eq "" } {
-    error "$::stage: no place in a scan chain for [$inst getName]"
+    error "$::eco_label: no place in a scan chain for [$inst getName]"
   }
   lassign $best cost chain i
   set flops [lindex $chains $chain]

@@ -1,18 +1,22 @@
 # ------------------------------------------------------------------
-# eco.mk  the ECO'd engine's bench and views, and the cluster with it
+# eco.mk  the ECO'd engine's bench and views, and the top's ECO
 # ------------------------------------------------------------------
 #
-# Included from the root Makefile after the engine's ECO stage
-# (flow/pec_engine/eco.mk) and the cluster's flow. The top's layout
-# stays as the cluster flow closed it: the ECO changes no engine pin,
-# outline or obstruction, so the top is reassembled with the ECO'd
-# engine's views and GDS.
+# Included from the root Makefile after the engine's ECO stages
+# (flow/pec_engine/eco.mk, flow/pec_engine/eco2.mk) and the cluster's
+# flow. The top's ECO starts from the closed cluster's routed database
+# and writes the hand-off database of $(CLUSTER_ECO_BUILD), its final
+# stage; the engines come in as the second engine ECO's views and GDS.
 #
-# target            reads                                   writes
-# eco-bench         tb/, tests/, eco/bench_thread0.patch     build/eco_bench
-# eco-sim           patched RTL and bench                    build/eco_sim
-# eco-views         ECO database                             $(ECO_BUILD)/views
-# cluster-eco-gds   cluster DEF, ECO'd engine GDS            build/pec_cluster_eco
+# target                       reads                                   writes
+# eco-bench                    tb/, tests/, eco/bench_thread0.patch     build/eco_bench
+# eco-sim                      patched RTL and bench                    build/eco_sim
+# eco-views                    second engine ECO's database             $(ECO_VIEWS_DIR)
+# cluster-eco-synth            patched copy of the top's modules        $(CLUSTER_ECO_BUILD)/synth
+# cluster-eco                  closed top, its sign-off parasitics      $(CLUSTER_ECO_BUILD)/final
+# cluster-eco-equivalence      ECO'd top's netlist, patched copy        a folder of $(CLUSTER_ECO_BUILD)
+# cluster-eco-check-floorplan  ECO'd top's database                     $(CLUSTER_ECO_BUILD)/check_floorplan.final.log
+# cluster-eco-frozen           the top ECO's list of changes            $(CLUSTER_ECO_FROZEN)
 
 ECO_BENCH_DIR   ?= build/eco_bench
 ECO_BENCH_PATCH ?= eco/bench_thread0.patch
@@ -69,7 +73,8 @@ eco-sim: $(ECO_RTL_DIR)/rtl.done $(ECO_BENCH_DIR)/bench.done
 # Views of the ECO'd engine
 # ------------------------------------------------------------------
 
-ECO_VIEWS_DIR = $(ECO_BUILD)/views
+ECO_VIEWS_DIR = $(ECO2_BUILD)/views
+ECO_ENGINE_DB = $(ECO2_BUILD)/eco/pec_engine.odb
 
 # sign-off's parasitics of the ECO'd engine once it is signed off
 ECO_SIGNOFF_DIR   ?= build/signoff/pec_engine_eco
@@ -80,58 +85,148 @@ ECO_VIEWS     = $(ECO_VIEWS_DIR)/pec_engine.lef $(VIEW_CORNERS:%=$(ECO_VIEWS_DIR
                 $(VIEW_CORNERS:%=$(ECO_VIEWS_DIR)/pec_engine_%.latency)
 
 $(ECO_VIEWS_DIR)/inputs.sum: FORCE
-	@test -f $(ECO_BUILD)/eco/pec_engine.odb || { echo "eco-views: no ECO database, run make eco first"; exit 1; }
-	$(call stamp,$(ECO_BUILD)/eco/pec_engine.odb $(ENGINE_VIEW_SDC) flow/pec_engine/views.tcl flow/common/kit.tcl \
+	@test -f $(ECO_ENGINE_DB) || { echo "eco-views: no ECO database, run make eco2 first"; exit 1; }
+	$(call stamp,$(ECO_ENGINE_DB) $(ENGINE_VIEW_SDC) flow/pec_engine/views.tcl flow/common/kit.tcl \
 	  $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(KIT_LEFS) $(RC_FILE) $(RCX_RULES) $(ECO_VIEW_SPEFS),eco $(ECO_VIEW_WIRES))
 
 $(ECO_VIEWS) &: $(ECO_VIEWS_DIR)/inputs.sum
-	$(call engine_views_recipe,$(ECO_BUILD),eco,$(ECO_VIEWS_DIR),1,$(ECO_VIEW_SPEF_DIR))
+	$(call engine_views_recipe,$(ECO2_BUILD),eco,$(ECO_VIEWS_DIR),1,$(ECO_VIEW_SPEF_DIR))
 
 .PHONY: eco-views
 eco-views: $(ECO_VIEWS)
 
 # ------------------------------------------------------------------
-# Cluster with the ECO'd engine
+# Top ECO
 # ------------------------------------------------------------------
 
 CLUSTER_ECO_BUILD = build/pec_cluster_eco
-ECO_ENGINE_GDS    = $(ECO_BUILD)/eco/pec_engine.gds
+CLUSTER_ECO_RTL   = $(CLUSTER_MODULES:%=$(ECO2_RTL_DIR)/rtl/%.sv)
+ECO_ENGINE_GDS    = $(ECO2_BUILD)/eco/pec_engine.gds
 
-$(CLUSTER_ECO_BUILD)/inputs.sum: FORCE
-	@test -f $(ECO_ENGINE_GDS) || { echo "cluster-eco-gds: no $(ECO_ENGINE_GDS), run make eco first"; exit 1; }
-	@test -f $(CLUSTER_BUILD)/final/$(CLUSTER).def || { echo "cluster-eco-gds: no closed cluster, run make cluster-gds first"; exit 1; }
-	$(call stamp,$(ECO_ENGINE_GDS) $(CLUSTER_BUILD)/final/$(CLUSTER).def $(CLUSTER_FLOW_DIR)/gds.py,)
+# the top's files with the ECO'd engine's views in place of the closed one's
+CLUSTER_ECO_LEFS      = $(subst $(VIEWS_DIR),$(ECO_VIEWS_DIR),$(CLUSTER_LEFS))
+CLUSTER_ECO_SLOW_LIBS = $(subst $(VIEWS_DIR),$(ECO_VIEWS_DIR),$(CLUSTER_SLOW_LIBS))
+CLUSTER_ECO_FAST_LIBS = $(subst $(VIEWS_DIR),$(ECO_VIEWS_DIR),$(CLUSTER_FAST_LIBS))
+CLUSTER_ECO_ENV = FLOW_DESIGN=$(CLUSTER) FLOW_BUILD=$(CLUSTER_ECO_BUILD) \
+                  FLOW_LEFS="$(CLUSTER_ECO_LEFS)" FLOW_SLOW_LIBS="$(CLUSTER_ECO_SLOW_LIBS)" \
+                  FLOW_FAST_LIBS="$(CLUSTER_ECO_FAST_LIBS)" FLOW_SDC="$(CLUSTER_SDC)" FLOW_RC="$(RC_FILE)" \
+                  FLOW_ENGINE_LATENCY=$(ECO_VIEWS_DIR)/pec_engine_slow.latency
 
-$(CLUSTER_ECO_BUILD)/$(CLUSTER).gds: $(CLUSTER_ECO_BUILD)/inputs.sum
-	$(PYTHON) $(CLUSTER_FLOW_DIR)/gds.py --def $(CLUSTER_BUILD)/final/$(CLUSTER).def --lef $(CLUSTER_LEFS) \
+# the closed top: database of the final stage and its DEF
+CLUSTER_ECO_BASE_DB  = $(CLUSTER_BUILD)/final/$(CLUSTER).odb
+CLUSTER_ECO_BASE_DEF = $(CLUSTER_BUILD)/final/$(CLUSTER).def
+
+# Wires of the closed top as sign-off extracted them, one SPEF a corner.
+# CLUSTER_ECO_PARASITICS overrides both with one file, for trials (the
+# closed top's own $(CLUSTER_BUILD)/final/$(CLUSTER).spef).
+CLUSTER_ECO_SPEF_DIR   ?= build/signoff/$(CLUSTER)/parasitics
+CLUSTER_ECO_SPEF_slow  ?= $(CLUSTER_ECO_SPEF_DIR)/slow_1p08V_125C.spef
+CLUSTER_ECO_SPEF_fast  ?= $(CLUSTER_ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+CLUSTER_ECO_PARASITICS ?=
+CLUSTER_ECO_SPEFS       = $(if $(CLUSTER_ECO_PARASITICS),$(CLUSTER_ECO_PARASITICS),$(CLUSTER_ECO_SPEF_slow) $(CLUSTER_ECO_SPEF_fast))
+CLUSTER_ECO_SPEF_SOURCE = $(if $(CLUSTER_ECO_PARASITICS),flow,signoff)
+CLUSTER_ECO_SPEF_PAIRS  = $(if $(CLUSTER_ECO_PARASITICS),slow $(CLUSTER_ECO_PARASITICS) fast $(CLUSTER_ECO_PARASITICS),slow $(CLUSTER_ECO_SPEF_slow) fast $(CLUSTER_ECO_SPEF_fast))
+
+# synthesis of the patched top, the engines by their ECO'd views
+CLUSTER_ECO_SYNTH_INPUTS = $(CLUSTER_ECO_RTL) $(CLUSTER_SDC) tools/synth.tcl $(CLUSTER_ECO_SLOW_LIBS) \
+                           $(CLUSTER_ECO_LEFS) $(RC_FILE)
+
+$(CLUSTER_ECO_BUILD)/synth/inputs.sum: $(ECO2_RTL_DIR)/rtl.done $(ECO_VIEWS) FORCE
+	$(call stamp,$(CLUSTER_ECO_SYNTH_INPUTS),$(SYNTH_EFFORT) $(CLUSTER_PARAMETERS))
+
+$(CLUSTER_ECO_BUILD)/synth/$(CLUSTER).v: $(CLUSTER_ECO_BUILD)/synth/inputs.sum
+	SYNTH_TOP=$(CLUSTER) SYNTH_OUT=$(@D) SYNTH_RTL="$(CLUSTER_ECO_RTL)" SYNTH_SDC="$(CLUSTER_SDC)" \
+	SYNTH_LIBS="$(CLUSTER_ECO_SLOW_LIBS)" SYNTH_LEFS="$(CLUSTER_ECO_LEFS)" SYNTH_RC="$(RC_FILE)" \
+	SYNTH_PARAMETERS="$(CLUSTER_PARAMETERS)" SYNTH_SDC_DIRS="$(SDC_HELPER_DIR)" \
+	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.log
+
+.PHONY: cluster-eco-synth
+cluster-eco-synth: $(CLUSTER_ECO_BUILD)/synth/$(CLUSTER).v
+
+# The patched synthesis with the closed top's scan segments, for the
+# netlist update: one session reads the chains, a second rebuilds them.
+$(CLUSTER_ECO_BUILD)/final/scan_netlist.v: $(CLUSTER_ECO_BUILD)/synth/$(CLUSTER).v $(CLUSTER_ECO_BASE_DB) flow/eco/scan_netlist.tcl
+	@mkdir -p $(@D)
+	$(CLUSTER_ECO_ENV) ECO_SCAN_STEP=map ECO_BASE_DB=$(CLUSTER_ECO_BASE_DB) ECO_SCAN_MAP=$(@D)/scan_map.tcl \
+	$(PNR_RUN) -log $(@D)/scan_map.log flow/eco/scan_netlist.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(@D)/scan_map.log; exit 1; }
+	$(CLUSTER_ECO_ENV) ECO_SCAN_STEP=netlist ECO_SCAN_MAP=$(@D)/scan_map.tcl ECO_NETLIST=$< ECO_SCAN_NETLIST=$@ \
+	$(PNR_RUN) -log $(@D)/scan_netlist.log flow/eco/scan_netlist.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(@D)/scan_netlist.log; exit 1; }
+	@grep -h '^eco scan netlist' $(@D)/scan_map.log $(@D)/scan_netlist.log
+
+CLUSTER_ECO_INPUTS = $(CLUSTER_ECO_BASE_DB) $(CLUSTER_ECO_BUILD)/final/scan_netlist.v $(CLUSTER_ECO_SPEFS) \
+                     $(CLUSTER_FLOW_DIR)/eco.tcl flow/eco/procs.tcl $(PNR_ECO_UPDATE) $(CLUSTER_SDC) $(FLOW_COMMON) \
+                     $(CLUSTER_FLOW_DIR)/setup.tcl $(CLUSTER_FLOW_DIR)/scan.tcl $(CLUSTER_FLOW_DIR)/report.tcl \
+                     $(CLUSTER_ECO_SLOW_LIBS) $(CLUSTER_ECO_FAST_LIBS) $(CLUSTER_ECO_LEFS) $(RC_FILE)
+
+# A check that cannot run fails: without the closed top's parasitics
+# the stage stops here.
+$(CLUSTER_ECO_BUILD)/final/inputs.sum: $(CLUSTER_ECO_BUILD)/final/scan_netlist.v FORCE
+	@for file in $(CLUSTER_ECO_SPEFS); do test -r $$file || { \
+	  echo "cluster-eco: parasitics $$file are missing; run sign-off of the cluster, or set"; \
+	  echo "cluster-eco: CLUSTER_ECO_PARASITICS=$(CLUSTER_BUILD)/final/$(CLUSTER).spef for a trial on its own extraction"; exit 1; }; done
+	$(call stamp,$(CLUSTER_ECO_INPUTS),$(CLUSTER_ECO_SPEF_SOURCE) $(THREADS))
+
+$(CLUSTER_ECO_BUILD)/final/$(CLUSTER).odb: $(CLUSTER_ECO_BUILD)/final/inputs.sum
+	@rm -f $@
+	$(CLUSTER_ECO_ENV) ECO_BASE_DB=$(CLUSTER_ECO_BASE_DB) ECO_SCAN_NETLIST=$(CLUSTER_ECO_BUILD)/final/scan_netlist.v \
+	ECO_SPEFS="$(CLUSTER_ECO_SPEF_PAIRS)" ECO_SPEF_SOURCE=$(CLUSTER_ECO_SPEF_SOURCE) \
+	$(PNR_RUN) -log $(CLUSTER_ECO_BUILD)/final/eco.log $(CLUSTER_FLOW_DIR)/eco.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(CLUSTER_ECO_BUILD)/final/eco.log; exit 1; }
+	@grep -E '^cluster-eco: (TRIAL|before|after|update|clock|scan|repair|fill|changes|done)' $(CLUSTER_ECO_BUILD)/final/eco.log
+
+# the engines' layout is the GDS that the ECO'd engine's sign-off judges
+$(CLUSTER_ECO_BUILD)/final/$(CLUSTER).gds: $(CLUSTER_ECO_BUILD)/final/$(CLUSTER).odb $(ECO_ENGINE_GDS) $(CLUSTER_FLOW_DIR)/gds.py
+	$(PYTHON) $(CLUSTER_FLOW_DIR)/gds.py --def $(CLUSTER_ECO_BUILD)/final/$(CLUSTER).def --lef $(CLUSTER_ECO_LEFS) \
 	  --gds $(CLUSTER_GDS) --block $(ECO_ENGINE_GDS) --map $(LAYER_MAP) --top $(CLUSTER) --out $@ \
-	  > $(CLUSTER_ECO_BUILD)/gds.log 2>&1 || { tail -20 $(CLUSTER_ECO_BUILD)/gds.log; exit 1; }
-	@tail -1 $(CLUSTER_ECO_BUILD)/gds.log
-	@cp $(CLUSTER_BUILD)/final/$(CLUSTER).def $(CLUSTER_ECO_BUILD)/$(CLUSTER).def
-	@echo "cluster-eco-gds: the top's layout is the closed cluster's, copied to $(CLUSTER_ECO_BUILD)/$(CLUSTER).def"
+	  > $(CLUSTER_ECO_BUILD)/final/gds.log 2>&1 || { tail -20 $(CLUSTER_ECO_BUILD)/final/gds.log; exit 1; }
+	@tail -1 $(CLUSTER_ECO_BUILD)/final/gds.log
 
-.PHONY: cluster-eco-gds
-cluster-eco-gds: $(CLUSTER_ECO_BUILD)/$(CLUSTER).gds
+.PHONY: cluster-eco
+cluster-eco: $(CLUSTER_ECO_BUILD)/final/$(CLUSTER).gds
+
+# The ECO'd top's netlist against the patched copy of the top's
+# modules, the engines and bank SRAMs compared at their pins and the
+# scan outputs off both sides; only exit 0 passes.
+.PHONY: cluster-eco-equivalence
+cluster-eco-equivalence: $(ECO2_RTL_DIR)/rtl.done
+	@test -f $(CLUSTER_ECO_BUILD)/final/$(CLUSTER).v || { echo "cluster-eco-equivalence: no ECO netlist in $(CLUSTER_ECO_BUILD)/final"; exit 1; }
+	@test -d $(CLUSTER_ECO_BUILD)/synth/stages || { echo "cluster-eco-equivalence: no synthesis stages in $(CLUSTER_ECO_BUILD)/synth"; exit 1; }
+	EQUIV_X=free $(EQUIV_RUN) $(CLUSTER) $(CLUSTER_ECO_BUILD) final "$(CLUSTER_ECO_RTL)" "$(CLUSTER_ECO_SLOW_LIBS)" "scan_out"
+
+.PHONY: cluster-eco-check-floorplan
+cluster-eco-check-floorplan:
+	@test -f $(CLUSTER_ECO_BUILD)/final/$(CLUSTER).odb || { echo "cluster-eco-check-floorplan: no ECO database in $(CLUSTER_ECO_BUILD)/final"; exit 1; }
+	@$(CLUSTER_ECO_ENV) CHECK_STAGE=final \
+	$(PNR_RUN) -log $(CLUSTER_ECO_BUILD)/check_floorplan.final.log checks/check_cluster_floorplan.tcl \
+	  > /dev/null 2>&1; status=$$?; \
+	grep -E '^(check|PASS|FAIL|Error)' $(CLUSTER_ECO_BUILD)/check_floorplan.final.log; \
+	exit $$status
 
 # ------------------------------------------------------------------
-# Frozen table of the ECO's sign-off
+# Frozen table of the top ECO's sign-off
 # ------------------------------------------------------------------
 
-ECO_FROZEN = signoff/pec_engine_eco.frozen.toml
+# The start is the closed top's DEF, which the stage reads; the
+# exceptions are the cells that the top ECO removed, moved or resized.
+CLUSTER_ECO_FROZEN = signoff/$(CLUSTER)_eco.frozen.toml
+CLUSTER_ECO_FROZEN_ARGS = --changes $(CLUSTER_ECO_BUILD)/final/eco_changes.txt --start $(CLUSTER_ECO_BASE_DEF) \
+                          --name $(CLUSTER)_eco --what "top's refill ECO" --target cluster-eco-frozen \
+                          --source $(CLUSTER_ECO_BUILD)/final/eco_changes.txt \
+                          --reason "refill ECO on the closed cluster's top: outline, pins, engines, SRAMs and unchanged cells stay"
 
-.PHONY: eco-frozen eco-frozen-check
-eco-frozen: $(ECO_BUILD)/eco/$(DESIGN).odb
-	$(PYTHON) flow/pec_engine/eco_frozen.py --changes $(ECO_BUILD)/eco/eco_changes.txt \
-	  --start $(BUILD)/final/$(DESIGN).def --out $(ECO_FROZEN)
+.PHONY: cluster-eco-frozen cluster-eco-frozen-check
+cluster-eco-frozen: $(CLUSTER_ECO_BUILD)/final/$(CLUSTER).odb
+	$(PYTHON) flow/pec_engine/eco_frozen.py $(CLUSTER_ECO_FROZEN_ARGS) --out $(CLUSTER_ECO_FROZEN)
 
-# the committed table must be the one that this ECO's changes give
-eco-frozen-check: $(ECO_BUILD)/eco/$(DESIGN).odb
-	@mkdir -p $(ECO_BUILD)/frozen
-	@$(PYTHON) flow/pec_engine/eco_frozen.py --changes $(ECO_BUILD)/eco/eco_changes.txt \
-	  --start $(BUILD)/final/$(DESIGN).def --out $(ECO_BUILD)/frozen/$(notdir $(ECO_FROZEN))
-	@cmp -s $(ECO_BUILD)/frozen/$(notdir $(ECO_FROZEN)) $(ECO_FROZEN) \
-	  || { echo "eco-frozen-check: FAIL, $(ECO_FROZEN) differs from the ECO's changes (make eco-frozen)"; exit 1; }
-	@echo "eco-frozen-check: PASS, $(ECO_FROZEN) matches the ECO's changes"
+cluster-eco-frozen-check: $(CLUSTER_ECO_BUILD)/final/$(CLUSTER).odb
+	@mkdir -p $(CLUSTER_ECO_BUILD)/frozen
+	@$(PYTHON) flow/pec_engine/eco_frozen.py $(CLUSTER_ECO_FROZEN_ARGS) --out $(CLUSTER_ECO_BUILD)/frozen/$(notdir $(CLUSTER_ECO_FROZEN))
+	@cmp -s $(CLUSTER_ECO_BUILD)/frozen/$(notdir $(CLUSTER_ECO_FROZEN)) $(CLUSTER_ECO_FROZEN) \
+	  || { echo "cluster-eco-frozen-check: FAIL, $(CLUSTER_ECO_FROZEN) differs from the top ECO's changes (make cluster-eco-frozen)"; exit 1; }
+	@echo "cluster-eco-frozen-check: PASS, $(CLUSTER_ECO_FROZEN) matches the top ECO's changes"
 
 # ------------------------------------------------------------------
 # Hand-off views of both designs
@@ -159,17 +254,16 @@ define handoff_level
 	done
 endef
 
-# the cluster's Liberty views with the ECO'd engine's, on the wires of
-# the sign-off run of the cluster with the ECO'd engine
+# the ECO'd top's Liberty views with the ECO'd engine's, on the wires of
+# the ECO'd top's sign-off run
 CLUSTER_ECO_VIEW_DIR     = $(CLUSTER_ECO_BUILD)/views
 CLUSTER_ECO_SIGNOFF_DIR ?= build/signoff/$(CLUSTER)_eco
 
 define cluster_eco_view
-$(CLUSTER_ECO_VIEW_DIR)/$(CLUSTER)_$(1).lib: $(CLUSTER_BUILD)/final/$(CLUSTER).odb flow/pec_cluster/views.tcl $(ECO_VIEWS) \
+$(CLUSTER_ECO_VIEW_DIR)/$(CLUSTER)_$(1).lib: $(CLUSTER_ECO_BUILD)/final/$(CLUSTER).odb flow/pec_cluster/views.tcl $(ECO_VIEWS) \
                                              $(call cluster_view_spef,$(CLUSTER_ECO_SIGNOFF_DIR),$(1))
 	@mkdir -p $(CLUSTER_ECO_VIEW_DIR)
-	$(CLUSTER_ENV) FLOW_LEFS="$(subst $(VIEWS_DIR),$(ECO_VIEWS_DIR),$(CLUSTER_LEFS))" \
-	VIEW_DIR=$(CLUSTER_ECO_VIEW_DIR) VIEW_CORNER=$(1) VIEW_LIBS="$(subst $(VIEWS_DIR),$(ECO_VIEWS_DIR),$(CLUSTER_VIEW_LIBS_$(1)))" \
+	$(CLUSTER_ECO_ENV) VIEW_DIR=$(CLUSTER_ECO_VIEW_DIR) VIEW_CORNER=$(1) VIEW_LIBS="$(subst $(VIEWS_DIR),$(ECO_VIEWS_DIR),$(CLUSTER_VIEW_LIBS_$(1)))" \
 	VIEW_SPEF=$(call cluster_view_spef,$(CLUSTER_ECO_SIGNOFF_DIR),$(1)) \
 	VIEW_RCX=$(RCX_RULES) VIEW_ABSTRACT=$(if $(filter slow,$(1)),1,0) \
 	$$(PNR_RUN) -log $(CLUSTER_ECO_VIEW_DIR)/views_$(1).log flow/pec_cluster/views.tcl > /dev/null 2>&1 \
@@ -185,14 +279,14 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call cluster_eco_view,$(corner))))
 .PHONY: views
 views: $(ENGINE_VIEWS) $(VIEW_CORNERS:%=$(CLUSTER_VIEW_DIR)/$(CLUSTER)_%.lib) \
        $(ECO_VIEWS) $(VIEW_CORNERS:%=$(CLUSTER_ECO_VIEW_DIR)/$(CLUSTER)_%.lib) \
-       $(ECO_BUILD)/eco/pec_engine.gds $(CLUSTER_ECO_BUILD)/$(CLUSTER).gds
+       $(ECO_ENGINE_GDS) $(CLUSTER_ECO_BUILD)/final/$(CLUSTER).gds
 	@rm -rf $(HANDOFF_DIR)
 	$(call handoff_level,$(HANDOFF_DIR)/pec_engine,pec_engine,build/pec_engine/final/pec_engine.gds,build/pec_engine/final/pec_engine.v,$(VIEWS_DIR)/pec_engine.lef,$(VIEWS_DIR),build/signoff/pec_engine,)
 	$(call handoff_level,$(HANDOFF_DIR)/$(CLUSTER),$(CLUSTER),$(CLUSTER_BUILD)/final/$(CLUSTER).gds,$(CLUSTER_BUILD)/final/$(CLUSTER).v,$(CLUSTER_VIEW_DIR)/$(CLUSTER).lef,$(CLUSTER_VIEW_DIR),build/signoff/$(CLUSTER),)
-	$(call handoff_level,$(HANDOFF_DIR)/pec_engine_eco,pec_engine,$(ECO_BUILD)/eco/pec_engine.gds,$(ECO_BUILD)/eco/pec_engine.v,$(ECO_VIEWS_DIR)/pec_engine.lef,$(ECO_VIEWS_DIR),build/signoff/pec_engine_eco,$(ECO_BUILD)/eco/pec_engine.odb)
-	$(call handoff_level,$(HANDOFF_DIR)/$(CLUSTER)_eco,$(CLUSTER),$(CLUSTER_ECO_BUILD)/$(CLUSTER).gds,$(CLUSTER_BUILD)/final/$(CLUSTER).v,$(CLUSTER_ECO_VIEW_DIR)/$(CLUSTER).lef,$(CLUSTER_ECO_VIEW_DIR),build/signoff/$(CLUSTER)_eco,)
+	$(call handoff_level,$(HANDOFF_DIR)/pec_engine_eco,pec_engine,$(ECO_ENGINE_GDS),$(ECO2_BUILD)/eco/pec_engine.v,$(ECO_VIEWS_DIR)/pec_engine.lef,$(ECO_VIEWS_DIR),build/signoff/pec_engine_eco,$(ECO_ENGINE_DB))
+	$(call handoff_level,$(HANDOFF_DIR)/$(CLUSTER)_eco,$(CLUSTER),$(CLUSTER_ECO_BUILD)/final/$(CLUSTER).gds,$(CLUSTER_ECO_BUILD)/final/$(CLUSTER).v,$(CLUSTER_ECO_VIEW_DIR)/$(CLUSTER).lef,$(CLUSTER_ECO_VIEW_DIR),build/signoff/$(CLUSTER)_eco,$(CLUSTER_ECO_BUILD)/final/$(CLUSTER).odb)
 	$(call mode_sdc_recipe,$(HANDOFF_DIR)/pec_engine,pec_engine,build/pec_engine/final/pec_engine.odb,$(SLOW_LIBS),build/signoff/pec_engine/parasitics/slow_1p08V_125C.spef,$(KIT_LEFS))
-	$(call mode_sdc_recipe,$(HANDOFF_DIR)/pec_engine_eco,pec_engine,$(ECO_BUILD)/eco/pec_engine.odb,$(SLOW_LIBS),build/signoff/pec_engine_eco/parasitics/slow_1p08V_125C.spef,$(KIT_LEFS))
+	$(call mode_sdc_recipe,$(HANDOFF_DIR)/pec_engine_eco,pec_engine,$(ECO_ENGINE_DB),$(SLOW_LIBS),build/signoff/pec_engine_eco/parasitics/slow_1p08V_125C.spef,$(KIT_LEFS))
 	$(call mode_sdc_recipe,$(HANDOFF_DIR)/$(CLUSTER),$(CLUSTER),$(CLUSTER_BUILD)/final/$(CLUSTER).odb,$(CLUSTER_SLOW_LIBS),build/signoff/$(CLUSTER)/parasitics/slow_1p08V_125C.spef,$(CLUSTER_LEFS))
-	$(call mode_sdc_recipe,$(HANDOFF_DIR)/$(CLUSTER)_eco,$(CLUSTER),$(CLUSTER_BUILD)/final/$(CLUSTER).odb,$(subst $(VIEWS_DIR),$(ECO_VIEWS_DIR),$(CLUSTER_SLOW_LIBS)),build/signoff/$(CLUSTER)_eco/parasitics/slow_1p08V_125C.spef,$(subst $(VIEWS_DIR),$(ECO_VIEWS_DIR),$(CLUSTER_LEFS)))
+	$(call mode_sdc_recipe,$(HANDOFF_DIR)/$(CLUSTER)_eco,$(CLUSTER),$(CLUSTER_ECO_BUILD)/final/$(CLUSTER).odb,$(CLUSTER_ECO_SLOW_LIBS),build/signoff/$(CLUSTER)_eco/parasitics/slow_1p08V_125C.spef,$(CLUSTER_ECO_LEFS))
 	@ls $(HANDOFF_DIR)/*

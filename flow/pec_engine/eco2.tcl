@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. eco procs.tcl]
 
 set stage eco
+set eco_label eco
 set reports [stage_dir $stage]
 file mkdir $reports
 set ::clock_tree_built 1

@@ -1,0 +1,235 @@
+# ------------------------------------------------------------------
+# eco.tcl  refill ECO on the closed cluster's routed top
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. eco procs.tcl]
+
+# The ECO'd top is the hand-off database of its own build folder, which
+# the views and checks read as the final stage.
+set stage final
+set eco_label cluster-eco
+set reports [stage_dir $stage]
+file mkdir $reports
+set ::clock_tree_built 1
+
+set started [clock seconds]
+
+# ------------------------------------------------------------------
+# Closed top and its wires
+# ------------------------------------------------------------------
+
+read_kit_libraries
+read_db [eco_setting ECO_BASE_DB]
+read_constraints
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [expr { double([$block getDbUnitsPerMicron]) }]
+
+set spef_source [eco_setting ECO_SPEF_SOURCE]
+set spefs [eco_setting ECO_SPEFS]
+foreach { corner file } $spefs {
+  if { ![file readable $file] } {
+    error "cluster-eco: parasitics $file of the $corner corner are missing"
+  }
+}
+if { $spef_source eq "flow" } {
+  say "TRIAL: timing before the ECO reads the closed top's own extraction ([lindex $spefs 1]), not sign-off's parasitics"
+}
+foreach { corner file } $spefs {
+  read_spef -corner $corner $file
+  say "parasitics of the $corner corner: $file"
+}
+
+# setup at the slow corner in both modes and with scan_en held low,
+# hold at both corners
+proc timing_figures {} {
+  set_case_analysis 0 [get_ports $::scan_enable_port]
+  set function [worst_slack -max -corner slow]
+  unset_case_analysis [get_ports $::scan_enable_port]
+  return [list \
+    setup_slow [worst_slack -max -corner slow] \
+    tns_slow   [total_negative_slack -max -corner slow] \
+    function   $function \
+    hold_slow  [worst_slack -min -corner slow] \
+    hold_fast  [worst_slack -min -corner fast]]
+}
+
+proc print_figures { label figures } {
+  dict with figures {
+    say [format "%-34s setup %+.3f ns (tns %.3f), scan_en low %+.3f ns, hold slow %+.3f ns, hold fast %+.3f ns" \
+           $label $setup_slow $tns_slow $function $hold_slow $hold_fast]
+  }
+}
+
+set before [timing_figures]
+print_figures "before, $spef_source parasitics:" $before
+
+record_cells
+
+# ------------------------------------------------------------------
+# Netlist update
+# ------------------------------------------------------------------
+
+# The fillers give their sites back, and the router follows every edit
+# from here on.
+remove_fillers
+set_routing_layers -signal $signal_layers
+foreach { layers share } $route_adjustments {
+  set_global_routing_layer_adjustment $layers $share
+}
+global_route -start_incremental
+
+update_from_netlist [eco_setting ECO_SCAN_NETLIST] {} {}
+
+# ------------------------------------------------------------------
+# Placement and scan
+# ------------------------------------------------------------------
+
+# New cells that land in the spine's middle region join it, as in the
+# flow's stages; the old cells are locked around them.
+proc place_cluster_cells {} {
+  lock_old_cells 1
+  join_middle_region
+  detailed_placement
+  lock_old_cells 0
+}
+
+set scan_registers [swap_new_registers $new_registers]
+place_cluster_cells
+place_new_clock_pins $scan_registers $cts_cluster_size
+
+# The top's chains run through the engines; its own flops follow the
+# last engine's scan outputs.
+set chain_starts {}
+set last_engine [$block findInst $scan_last_engine]
+for { set chain 0 } { $chain < $scan_chain_count } { incr chain } {
+  lappend chain_starts [[$last_engine findITerm "$scan_out_port\[$chain\]"] getNet]
+}
+foreach inst $scan_registers {
+  stitch_register $inst $chain_starts
+}
+set chain_lengths [lmap chain [trace_chains $chain_starts] { llength $chain }]
+say "scan: top segment lengths [join $chain_lengths { }]"
+
+global_connect
+
+# ------------------------------------------------------------------
+# Routes of the touched nets
+# ------------------------------------------------------------------
+
+say "routing: [destroy_touched_wires] wires taken up, [dict size $touched] nets touched"
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+set edited [timing_figures]
+print_figures "after the edits, global routes:" $edited
+
+# ------------------------------------------------------------------
+# Timing repair on the new logic
+# ------------------------------------------------------------------
+
+# As in the flow's global route stage: functional paths first with
+# scan_en held low and their own margin, then both modes, then hold.
+global_route -start_incremental
+hold_old_cells 1
+lock_old_cells 1
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+set_case_analysis 0 [get_ports $scan_enable_port]
+repair_timing -setup -setup_margin $function_setup_margin
+unset_case_analysis [get_ports $scan_enable_port]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+lock_old_cells 0
+hold_old_cells 0
+
+set repair_cells {}
+take_new_cells
+say "repair: [llength $repair_cells] cells added"
+place_cluster_cells
+destroy_touched_wires
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+set repaired [timing_figures]
+print_figures "after repair, global routes:" $repaired
+
+# ------------------------------------------------------------------
+# Detailed route, antennas, fill
+# ------------------------------------------------------------------
+
+detailed_route -output_drc [file join $reports drc.rpt] -verbose 1
+
+global_route -start_incremental
+repair_antennas $diode_master -ratio_margin $antenna_margin
+take_new_cells
+place_cluster_cells
+destroy_touched_wires
+global_route -end_incremental
+
+# Plain fill goes in ahead of the last route, as in the flow's route
+# stage, and the router keeps clear of it.
+filler_placement $filler_masters
+global_connect
+detailed_route -output_drc [file join $reports drc.rpt] -verbose 1
+
+# The router's antenna cure fills the gaps beside its new diodes with
+# decap cells, which break rule M1.b; plain fill takes their place.
+set decaps 0
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_decap_* [[$inst getMaster] getName]] } {
+    odb::dbInst_destroy $inst
+    incr decaps
+  }
+}
+filler_placement $filler_masters
+global_connect
+say "fill: $decaps decap cells of the antenna cure replaced by fill"
+
+check_placement -verbose
+check_antennas -verbose
+
+if { [run_cluster_checks $stage] > 0 } {
+  error "cluster-eco: $::flow_faults faults, see FLOW FAULT lines"
+}
+
+save_stage $stage
+
+# ------------------------------------------------------------------
+# Changes
+# ------------------------------------------------------------------
+
+set counts [write_changes [file join $reports eco_changes.txt] [eco_setting ECO_BASE_DB] flow/pec_cluster/eco.tcl]
+
+# ------------------------------------------------------------------
+# Extracted timing, as the final stage reports it
+# ------------------------------------------------------------------
+
+set spef [file join $reports $design.spef]
+restore_cut_resistance
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $spef
+read_spef $spef
+write_cluster_reports $stage
+set after [timing_figures]
+print_figures "before, $spef_source parasitics:" $before
+print_figures "after, extracted:" $after
+
+set channel [open [file join $reports timing_eco.txt] w]
+puts $channel "# timing before and after the ECO; written by flow/pec_cluster/eco.tcl"
+puts $channel "# before: closed top on $spef_source parasitics; after: ECO'd top on its extraction"
+foreach { label figures } [list before $before edits_groute $edited repair_groute $repaired after $after] {
+  dict with figures {
+    puts $channel [format "%-14s setup_slow %+.3f tns_slow %.3f function %+.3f hold_slow %+.3f hold_fast %+.3f" \
+                     $label $setup_slow $tns_slow $function $hold_slow $hold_fast]
+  }
+}
+puts $channel "update_nets $update_nets"
+puts $channel "update_added [llength $added]"
+puts $channel "update_removed [llength $removed]"
+puts $channel "changes [join $counts { }]"
+puts $channel "segment_lengths $chain_lengths"
+puts $channel "run_time_s [expr { [clock seconds] - $started }]"
+close $channel
+say "done in [expr { [clock seconds] - $started }] s"
