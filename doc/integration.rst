@@ -83,7 +83,9 @@ below follow from *pec_cluster interface*, sections 2.1, 6.2, 7 and 9.
    edge B+68 and rises after B+68, so the first beat can transfer at B+69.
    Outside reset and the drain window it is high in every cycle, and the
    cluster takes one beat per cycle (*pec_cluster interface*, sections 2.1
-   and 9).
+   and 9). With the refill ECO of section 8 it is also low for one cycle
+   after each write that yields its bank, at most every other cycle, so the
+   host must hold a beat until ``cfg_ready`` is high.
 2. A beat transfers on the rising edge at which ``cfg_valid`` and
    ``cfg_ready`` are both high. ``cfg_data`` is sampled only at a transfer.
    Bit 33 is the first-beat flag, bit 32 the last-beat flag and bits [31:0]
@@ -127,12 +129,16 @@ below follow from *pec_cluster interface*, sections 2.1, 6.2, 7 and 9.
 8. A control-store write holds its bank for one cycle, and a load packet whose
    beats come in consecutive cycles holds a bank for two consecutive cycles
    for each pair. Refills of that bank wait in those cycles (*pec_cluster
-   specification*, section 7.2).
+   specification*, section 7.2). With the refill ECO a write yields its bank
+   for one cycle to a refill of thread 0, and the beats behind it wait one
+   cycle (*pec_cluster interface*, section 6.3, rule 9).
 9. With the thread-0 priority ECO, thread 0 of each engine issues in every
    cycle in which it is ready, except in the cycle after its own swap point.
    Firmware keeps the runs of thread 0 between swap points short, and
    thread 0 must not wait in a loop for work that threads 1 to 7 are to do
-   (*pec_cluster interface*, section 6.3).
+   (*pec_cluster interface*, section 6.3). With the refill ECO its refill
+   pairs also go ahead of those of threads 1 to 7, so firmware also keeps its
+   taken transfers few.
 
 2.3 Memory controller
 ---------------------
@@ -565,6 +571,32 @@ it. It is applied as an ECO in the following steps.
 The engine's LEF and the cluster's outline and pins do not change. The GDS,
 netlist, Liberty and SPEF views of both levels are rebuilt with
 ``make views``.
+
+A second ECO, the refill ECO, gives thread 0's refill pairs the place that its
+pick has: ahead of threads 1 to 7 in its engine's refill request, and at the
+banks against other engines' pairs and against configuration writes
+(*pec_cluster interface*, section 6.3, rules 5 to 9). It changes both levels
+and no port of either, in the steps below.
+
+1. The engine's change is a second patch, applied after the thread-0 patch to
+   the same copy of the RTL. It is applied to the routed database of the first
+   ECO, and that one database again serves all four instances.
+2. The top's change is a patch of the crossbar, the bank arbiters, the
+   configuration decoder and the cluster's wiring, applied to a copy of the
+   RTL as well. It is applied to the closed cluster's routed database, beside
+   the arbiters and beside the decoder at the west pins. The outline, pins,
+   macro placement and the engines' placement are kept.
+3. The new top cells are the class decode and second rotation of each
+   arbiter, the write-yield logic, the decoder's hold, its one-bit yield
+   register and its skid register of 34 bits with its clock gate, which joins
+   the top's clock tree.
+4. Flat timing with extracted parasitics is rerun across both levels. The new
+   paths are the engine's output multiplexer on ``fill_req_*`` and the hold
+   from the engines' request registers to the banks' write enables and to the
+   decoder (*pec_cluster specification*, section 8.4).
+5. The sign-off configurations of both ECOs name the changed cells in their
+   ``[frozen]`` tables, and the cluster gets a configuration of its own for
+   its ECO, with the same limits.
 
 
 9. What is not signed off

@@ -62,8 +62,11 @@ The one exception is reset entry, where ``mem_req_valid`` drops without a
 transfer (section 9). The fields carry no meaning while ``mem_req_valid`` is
 low.
 
-``cfg_ready`` leaves a register. It is high in all cycles outside reset and
-the drain window, so the cluster takes one beat per cycle. ``cfg_data`` is
+``cfg_ready`` leaves a register. Without the refill ECO of section 6.3 it is
+high in all cycles outside reset and the drain window, so the cluster takes
+one beat per cycle. With that ECO it is also low in the cycle after a
+control-store write yields its bank to a refill of thread 0 (section 7.2), so
+the cluster takes at least one beat in every two cycles. ``cfg_data`` is
 sampled only at a transfer.
 
 2.2 Response strobe
@@ -370,9 +373,10 @@ branch not taken issued in cycle *c*                       cycle *c*\+3
 last buffered instruction issued in cycle *c*              cycle *c*\+2 at the earliest
 =========================================================  ================================
 
-Refills of other threads can delay the first pair after a start or a taken
-transfer, and with it the cycle in which thread 0 becomes ready, but not its
-pick once it is ready.
+Without the refill ECO below, refills of other threads can delay the first
+pair after a start or a taken transfer, and with it the cycle in which thread 0
+becomes ready, but not its pick once it is ready. With it, only the causes
+listed after rule 9 delay a pair of thread 0.
 
 At the ports, an external load or store that thread 0 issues in cycle *i* is
 transferred at edge *i*\+5 at the earliest. It transfers at exactly that edge
@@ -382,6 +386,14 @@ of thread 0 that directly follows the response to its previous load is
 transferred at edge *t*\+7, and a load that is the first instruction of a start
 at edge *k*\+12, whatever else threads 1 to 7 of the engine execute. Without
 the ECO the same load waits until the current thread reaches a swap point.
+With the refill ECO both edges also hold while threads 1 to 7 of every engine
+refill and control-store writes are sent, provided that no other engine's
+thread 0 asks the same bank in the same cycles. For the load after a response
+this needs the load's pair granted in cycle *t*\-1 or earlier. Under the
+proviso, thread 0's register loads a pair in the cycle after thread 0 wants it,
+once thread 0's earlier pairs are granted, and the bank grants it at most 2
+cycles after that. For the load after a start it needs that no write ahead of
+the start beat in the decoder yields its bank.
 
 Thread 0 leaves the pick only at a swap point. The table below gives the cycles
 that each swap point leaves to threads 1 to 7 before thread 0 is ready again,
@@ -418,6 +430,92 @@ issues, and changes throughput only through the changed interleaving of the
 threads' references and refills. The throughput and the waits measured on the
 reference model, with and without the ECO, are given in *pec_cluster reference
 model*, section 5.
+
+The refill ECO, applied after the pick ECO, gives thread 0's refill pairs the
+place that its pick has, by the rules below. It changes the engine and the top
+(*pec_cluster integration notes*, section 8) and no port of either.
+
+5. Each engine holds a refill request of thread 0 in a register of its own,
+   which is presented ahead of the request register of threads 1 to 7. That
+   register is presented, and can be granted, only in cycles in which thread
+   0's register is empty. Its order among threads 1 to 7 is unchanged.
+6. Both registers count toward the four pairs that an engine can have
+   outstanding. Thread 0's register loads whenever thread 0 wants a pair and
+   fewer than four places are taken. While thread 0 wants a pair, the register
+   of threads 1 to 7 loads only if a place stays free after it.
+7. A start or a taken transfer of thread 0 withdraws a pair of thread 0 that
+   its register holds and that is not granted in that cycle. Pairs of thread 0
+   already granted are discarded when they land, as before.
+8. At a bank, a request of thread 0 wins over requests of threads 1 to 7 of
+   every engine. Requests of thread 0 of different engines take turns by round
+   robin, and so do requests of threads 1 to 7, each class with a rotation of
+   its own that moves only when the class wins. Shared reads stay. An engine is
+   granted when no engine that asks the bank for another row has a request of
+   a higher class (thread 0 above threads 1 to 7) or of the same class and
+   ahead of it in that class's rotation.
+9. A control-store write yields its bank for one cycle to a request of thread
+   0 for that bank. It does not yield if it yielded in the cycle before, nor
+   in a cycle that ends at edge A+2 or later of a reset entry (section 9). The
+   bank then grants as if no write were waiting, and the write takes the bank
+   in the next cycle.
+
+Pairs of thread 0 are requested and granted in order. The table below lists
+what can still delay one of them, with the cycles that each cause adds at
+most.
+
+==============================================  ====================================================
+Cause                                           Cycles added to one pair of thread 0, at most
+==============================================  ====================================================
+thread 0's earlier pairs                        the delay of each of them, because they go first
+its register reloads in the cycle of its        1, when the register of threads 1 to 7 and two
+grant                                           returning pairs hold the three other places
+requests of thread 0 of other engines for       3, one grant to each engine ahead in the rotation
+another row of the bank
+a write of the bank that yielded in the         4, one ahead of the first of those grants and one
+cycle before                                    after each of them
+==============================================  ====================================================
+
+A pair of thread 0 is therefore granted at most 8 cycles later than without
+contention, and the first pair after a start or a taken transfer at most 7,
+because thread 0's register is then empty (rule 7). With thread 0 of one
+engine alone at a bank, a pair waits at most 2 cycles, and none unless it
+follows another pair of thread 0 in the cycle of its grant or at the same bank.
+The events of the table above then give the cycles below under contention. A
+start beat that follows writes in the decoder reaches its engine up to two
+cycles late when those writes yield (section 7.2).
+
+=========================================================  =======================================
+Event of thread 0                                          Next issue under contention, at latest
+=========================================================  =======================================
+response with status 0 sampled by the cluster at edge *t*  cycle *t*\+2 when its instruction's pair
+                                                           was granted in cycle *t*\-1 or earlier,
+                                                           otherwise 3 cycles after that grant
+start packet to parked thread 0 accepted at edge *k*       cycle *k*\+16
+taken transfer issued in cycle *c*                         cycle *c*\+14
+branch not taken issued in cycle *c*                       as after a response, from cycle *c*\+3
+last buffered instruction issued in cycle *c*              3 cycles after the grant of the next
+                                                           pair, which is at most 8 cycles late
+=========================================================  =======================================
+
+Threads 1 to 7 are served in the refill cycles that thread 0 leaves. In an
+engine, their register is presented in every cycle in which thread 0's
+register is empty. Thread 0 wants at most three pairs after a start or a taken
+transfer, which are at least seven cycles apart, and one pair for every two
+instructions that it issues, so its register is presented at most three cycles
+in a row plus the bank waits of those pairs. A pair of threads 1 to 7 is
+therefore presented within 24 cycles. At a bank, a request of threads 1 to 7
+waits for at most three grants to threads 1 to 7 of other engines, as without
+the ECO, plus one cycle for each request of thread 0 that asks the bank for
+another row meanwhile, plus the bank's write cycles. How many thread-0 requests
+fall into that wait depends on thread 0's code, as its share of the pick does.
+A thread 0 that keeps jumping between pairs of one bank in four engines can
+hold that bank for most cycles, so firmware keeps thread 0's loops short and
+its jumps few, as for the pick.
+
+A control-store write waits at most one cycle, because it yields at most once
+in a row. A beat accepted at edge *k* writes its word at edge *k*\+2 to
+*k*\+5 and a command beat reaches its engine at edge *k*\+2 to *k*\+4
+(section 8).
 
 
 7. Configuration packets
@@ -461,9 +559,14 @@ command to the thread named by engine and thread. A start carries the start
 word address.
 
 The decoder takes one beat per cycle. A control-store write wins its bank for
-one cycle. Every control-store write of a packet is complete before a thread
-command of a later packet reaches an engine, so a thread started after a load
-packet fetches the loaded words. Control-store writes do not update prefetch
+one cycle. With the refill ECO of section 6.3 a write yields its bank for one
+cycle to a refill pair of thread 0, but never twice in a row and never in a
+cycle that ends at edge A+2 or later of a reset entry (section 9). The decoder
+then holds the write and every beat behind it for that cycle and drops
+``cfg_ready`` for the next, so writes and commands keep their order. Every
+control-store write of a packet is complete before a thread command of a later
+packet reaches an engine, so a thread started after a load packet fetches the
+loaded words. Control-store writes do not update prefetch
 buffers, so firmware parks the threads that run from a region before it
 reloads that region.
 
@@ -522,13 +625,29 @@ requests meet on one address or resource.
        that follow the winner in the rotation and ask for its pair are
        granted with it, up to the first engine that asks the bank for another
        pair, and all of them receive the words of one bank read. Each
-       engine's pairs return in its request order.
+       engine's pairs return in its request order. With the refill ECO,
+       requests of thread 0 go first and have a rotation of their own, and an
+       engine is granted when no engine with a request of a higher class, or
+       of its class and ahead in that class's rotation, asks for another pair
+       (section 6.3, rule 8).
+   * - Refill requests of threads of one engine
+     - One request per cycle from the request register, order free across
+       threads. With the refill ECO, a request of thread 0 is presented ahead
+       of the request of threads 1 to 7 (section 6.3, rules 5 to 7).
    * - Control-store write and refill of the same bank
-     - A beat accepted at edge *k* writes its word at edge *k*\+2 and holds the
+     - A beat accepted at edge *k* writes its word at edge *w* and holds the
        bank in the cycle before. Refills of that bank transferred at edges up
-       to *k*\+1 read the old word, and later ones (edge *k*\+3 or later) the
-       new word. Every engine granted with a shared read gets the words of
-       that one read. Prefetch buffers are not updated.
+       to *w*\-1 read the old word, and later ones (edge *w*\+1 or later) the
+       new word. Without the refill ECO *w* is *k*\+2. With it, *w* is *k*\+2
+       plus one for each cycle in which this write or a write ahead of it in
+       the decoder yields its bank (section 6.3, rule 9), at most *k*\+5.
+       Because no write yields from the cycle that ends at edge A+2 on, every
+       beat accepted up to edge A+2 is written by edge A+4. Every engine
+       granted with a shared read gets the words of that one read. Prefetch
+       buffers are not updated.
+   * - Control-store writes and thread commands
+     - In order of their beats. Every write of a packet is done before a
+       command of a later packet reaches its engine, also when writes yield.
    * - Refill granted between the writes of the two words of one pair
      - Returns one new and one old word.
    * - Returned load and write-back on register-file port A in one cycle
@@ -607,8 +726,9 @@ Port                Behaviour
                     and from B+69 on they are taken
 ``cfg_*``           Every beat transferred at A+2 or earlier takes effect: its word is
                     written to the control store, or its command reaches the engine
-                    before the engine reset parks the thread. ``cfg_ready`` is low
-                    from A+2 to B+68
+                    before the engine reset parks the thread. With the refill ECO no
+                    write yields its bank in a cycle that ends at A+2 or later, so
+                    this holds as well. ``cfg_ready`` is low from A+2 to B+68
 ``scan_*``          not used in operation, ``scan_en`` low
 ==================  =====================================================================
 
@@ -634,10 +754,11 @@ Port                 Dir  Width  Description
 ===================  ===  =====  =================================================================
 ``clk``              in   1      clock
 ``rst_n``            in   1      registered reset from the top, straight to asynchronous resets
-``fill_req_valid``   out  1      refill request valid, from a register
+``fill_req_valid``   out  1      refill request valid, from a register, with the refill ECO
+                                 from either of two registers (section 6.3, rule 5)
 ``fill_req_ready``   in   1      grant, same cycle, drives the load enable of the request register
 ``fill_req_addr``    out  10     pair index *p*, word address ``{p, 1'b0}``
-``fill_req_thread``  out  3      thread
+``fill_req_thread``  out  3      thread, read by the bank arbiters with the refill ECO
 ``fill_rsp_valid``   in   1      refill return strobe, opens the root gate
 ``fill_rsp_thread``  in   3      thread of the return
 ``fill_rsp_data``    in   64     [31:0] even word, [63:32] odd word
@@ -663,7 +784,10 @@ Port                 Dir  Width  Description
 
 ``fill_req_*`` and ``mem_req_*`` transfer on the edge where valid and grant are
 both high. The grant is computed by the top in the same cycle from the engine's
-request registers. A refill request that transfers at edge *k* returns with
+request registers. With the refill ECO the engine presents thread 0's request
+register when it is full and the register of threads 1 to 7 otherwise, through
+one multiplexer after the registers, and ``fill_req_ready`` loads the register
+that is presented. A refill request that transfers at edge *k* returns with
 ``fill_rsp_valid`` high in the cycle from edge *k*\+1 to edge *k*\+2, and the
 engine captures it at edge *k*\+2. Returns therefore come back in request
 order, one per cycle at most.

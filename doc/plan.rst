@@ -369,6 +369,44 @@ already in the refill request register is not withdrawn. Pairs still in
 flight for the thread at a flush are marked in the return queue and discarded
 when they land.
 
+The refill ECO (*pec_cluster interface*, section 6.3, rules 5 to 7) adds a
+request register for thread 0, listed below, and takes thread 0 out of the
+choice of the existing register, which then serves threads 1 to 7 with its
+order unchanged.
+
+=============================  ====  ===============================================
+Register                       Bits  Content
+=============================  ====  ===============================================
+thread-0 request valid         1     loaded whenever thread 0 wants a pair and fewer
+                                     than four places are taken
+thread-0 request pair          10    thread 0's fetch pair
+thread-0 first-word drop       1     the even word of an odd start is dropped
+=============================  ====  ===============================================
+
+Thread 0's register is presented whenever it is full, through a multiplexer
+after both registers whose select is its valid bit. The grant therefore only
+loads the register that is presented, and the load enable of the register of
+threads 1 to 7 gains one AND with a register output, so the boundary path from
+the request registers through the top's arbiter back to the load enables
+grows by that gate and by the multiplexer on ``fill_req_*``. A waiting request
+of threads 1 to 7 is not replaced, because taking it back would need its
+thread's fetch pair, pair count and first-pair flag restored. A second register
+needs no such undo and no change of the round-robin state.
+
+Both registers count toward the four places of the return queue. Thread 0's
+register loads while fewer than four places are taken, and the register of
+threads 1 to 7 also leaves one place free while thread 0 wants a pair. The count
+does not include the pair that lands in the same cycle, because
+``fill_rsp_valid`` arrives late, so thread 0's register reloads one cycle later
+when the other register and two returning pairs hold three places. The pick
+ECO offers thread 0's pop to both candidates alike, so thread 0's want needs no
+late select. A flush of thread 0 empties its register unless the pair is
+granted in that cycle, in which case the return queue marks it stale. The
+register does not load in a cycle of a flush of thread 0, so it needs no
+discard bit. The flush resets thread 0's fetch state anyway, so the withdrawal
+needs no undo, and the first pair after a start or a taken transfer never waits
+behind a stale one.
+
 6.8 Request slots
 -----------------
 
@@ -504,6 +542,37 @@ writes make the loop eight cycles.
 Every engine receives its returns two edges after its grants, so they stay in
 request order.
 
+The refill ECO (*pec_cluster interface*, section 6.3, rules 8 and 9) ranks the
+requests of each bank in two classes, thread 0 above threads 1 to 7. The
+crossbar decodes a thread of 0 from each engine's ``fill_req_thread`` once for
+all four arbiters, beside the row compares. Each arbiter keeps a second
+rotation for thread 0 and picks two round-robin winners, one per class, and
+the class of thread 0 wins when it has a request. The shared grants stay in
+parallel: an engine is blocked by an engine that asks for another row and has
+a request of a higher class, or of its class and ahead in that class's
+rotation. The class terms come from registers and a three-input decode, so
+they are ready before the row compares, and the grant path gains one gate.
+Each class's rotation moves only when that class wins, so grants to thread 0
+do not reorder threads 1 to 7 of the engines.
+
+A write yields its bank when the class of thread 0 has a request there, the
+write did not yield in the cycle before and the ports are not in reset entry
+(``port_rst_n`` high, which is low from the cycle that ends at edge A+2). The
+arbiter then grants as without a write and drives the bank address from the
+winner, and the decoder holds the write for one cycle (section 7.4). The bank's
+write enable and the decoder's hold are therefore decoded from the engines'
+request registers in the cycle of the write. The write enable has a setup of
+0.45 to 0.97 ns at the slow corner, against the negative address setup, and it
+is reached by a shorter path than the address, which passes the row select.
+
+With the ECO a request of thread 0 waits at a bank for at most three grants of
+thread 0 of other engines and at most four write cycles, one ahead of the
+first of those grants and one after each, because a write that yields takes
+the bank in the next cycle and a write that has not yielded always yields to
+it. A request of threads 1 to 7 waits as described above, plus one cycle for
+each request of thread 0 for another row of the bank. A write waits at most
+one cycle.
+
 7.3 Memory merge and response routing
 -------------------------------------
 
@@ -526,7 +595,8 @@ from edge A+4 through the end of the drain window are dropped (edges as in
 -------------------------
 
 The decoder accepts one beat per cycle, so ``cfg_ready`` is low only in reset
-and in the drain window. The beat is captured beside the west-edge pins. The
+and in the drain window, and with the refill ECO also in the cycle after a
+hold, as described below. The beat is captured beside the west-edge pins. The
 decoder writes each control-store word into half a bank row with byte masks and
 sends thread commands to the engines. The command fields ``thr_cmd_thread``
 and ``thr_cmd_pc`` are bit fields of the decoder's store-word register, and the
@@ -545,6 +615,43 @@ write holds the bank in the cycle before edge *k*\+2, so the next refill
 transfers at edge *k*\+3 or later and reads the new word. Control-store writes
 do not update prefetch buffers, so firmware parks the threads that run from a
 region before it reloads that region.
+
+With the refill ECO a write at the decoder output can yield its bank for one
+cycle (section 7.2). In that cycle, the hold, the whole decoder stands still:
+the output registers keep the write, the beat register keeps the next beat and
+the packet state (word address, count, packet flag) does not advance. A beat
+accepted at the end of the hold cycle goes into a skid register beside the
+west pins, and ``cfg_ready``, still from a register, is low in the cycle after
+the hold. The write takes its bank in that cycle, the skid register passes its
+beat to the beat register at its end, and ``cfg_ready`` rises again. The skid
+register has a clock gate of its own, enabled by a beat accepted in a hold
+cycle. The registered ``cfg_ready`` is kept, because the hold is decided late
+in its cycle and the host bridge sits across the die (section 8.3). A register
+of one bit notes that the write at the output has yielded, so it does not yield
+again in the next cycle.
+
+The decoder keeps its order, so writes and thread commands take effect in the
+order of their beats, and every write of a packet is done before a command of
+a later packet reaches its engine. Each hold delays the beats behind it by one
+cycle. A beat accepted at edge *k* can meet at most three holds, that of the
+write ahead of it, its own and, when it was taken into the skid register, that
+of the write two ahead, so its word is written at edge *k*\+2 to *k*\+5 and a
+command reaches its engine at edge *k*\+2 to *k*\+4. The rule of the
+interface's section 8 on reads around a write applies with that edge. A write
+yields only while ``port_rst_n`` is high, so the decoder does not hold in a
+cycle that ends at edge A+2 or later, and every beat accepted up to edge A+2 is
+written or sent by edge A+4, before the core reset clears the decoder. The
+cases are listed below, for a write at the output whose hold cycle ends at
+edge *h*.
+
+==========================  ===================================================================
+Hold cycle ends at edge     Effect on the beats accepted up to A+2
+==========================  ===================================================================
+*h* < A+1                   delays them by one cycle, the last is written by A+4
+*h* = A+1                   ``cfg_ready`` is low at A+2, so no beat transfers there, and the
+                            beats accepted up to A+1 are written by A+4
+*h* >= A+2                  no hold, ``port_rst_n`` is low
+==========================  ===================================================================
 
 7.5 Drain window
 ----------------
@@ -571,6 +678,10 @@ response data             1      ``mem_rsp_valid`` after the drain window
 configuration beat        1      beat accepted
 decoder output            1      store write or command
 ========================  =====  ===============================================
+
+The refill ECO adds a gate for the decoder's skid register, enabled by a beat
+accepted in a hold cycle, and closes the gates of the beat register and the
+decoder output during a hold.
 
 
 8. Timing budgets
@@ -659,6 +770,15 @@ The grant budgets are derived as follows.
 - ``fill_req_ready`` is computed from the engines' request registers. The
   engine's 35% to its port and 25% for bank select, row compare, round robin
   and the wires back give the same 4.5 ns.
+
+The refill ECO keeps these budgets. In the engine, ``fill_req_*`` pass one
+multiplexer after the two request registers within the engine's 2.625 ns, and
+``fill_req_ready`` gains one AND before the load enable of the register of
+threads 1 to 7 within the engine's 3.0 ns. In the top, the class decode runs
+beside the row compare, and the hold of a write is a registered boundary path
+from the engines' request registers to the bank's write enable, to
+``cfg_ready`` and to the decoder's clock-gate enables, within the top's
+4.875 ns.
 
 The strobes reach the root gate, whose clock arrives earlier than the engine's
 flops by the latency of the engine's tree. The top needs at most 1.6 ns for
