@@ -9,7 +9,7 @@
 # the closed database and writes its own into $(ECO_BUILD)/eco.
 #
 # target                reads                                writes
-# eco-rtl               rtl/, eco/engine_thread0.patch       build/eco/rtl
+# eco-rtl               rtl/, the patches of ECO_PATCH       build/eco/rtl
 # eco-synth             patched copy                         $(ECO_BUILD)/synth
 # eco                   closed database, its netlist,        $(ECO_BUILD)/eco
 #                       sign-off parasitics, eco synthesis
@@ -18,7 +18,9 @@
 
 ECO_BUILD    ?= build/pec_engine_eco
 ECO_RTL_DIR  ?= build/eco
-ECO_PATCH    ?= eco/engine_thread0.patch
+# applied in this order: the thread pick, then the refill requests of the
+# engine and of the top, each against the copy that the one before left
+ECO_PATCH    ?= eco/engine_thread0.patch eco/engine_refill0.patch eco/cluster_refill0.patch
 ECO_RTL       = $(ENGINE_MODULES:%=$(ECO_RTL_DIR)/rtl/%.sv)
 
 # the closed engine: database of the final stage and its netlist
@@ -42,17 +44,25 @@ ECO_SCRIPTS   = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_cones.py
 # Patched RTL
 # ------------------------------------------------------------------
 
-# The copy is made afresh whenever rtl/ or the patch changes in content,
-# and a patch that does not apply cleanly stops the target.
+# The copy is made afresh whenever rtl/ or a patch changes in content.
+# A patch that does not apply stops the target, and so does one that
+# applies only with an offset or fuzz, because its hunks then no longer
+# match the files that it was checked against.
 $(ECO_RTL_DIR)/inputs.sum: FORCE
-	$(call stamp,$(wildcard rtl/*.sv) $(ECO_PATCH),)
+	$(call stamp,$(wildcard rtl/*.sv) $(ECO_PATCH),$(ECO_PATCH))
 
 $(ECO_RTL_DIR)/rtl.done: $(ECO_RTL_DIR)/inputs.sum
-	@rm -rf $(ECO_RTL_DIR)/rtl $@
+	@rm -rf $(ECO_RTL_DIR)/rtl $(ECO_RTL_DIR)/patch.log $@
 	@cp -r rtl $(ECO_RTL_DIR)/rtl
-	@patch -p1 --forward --no-backup-if-mismatch -d $(ECO_RTL_DIR) < $(ECO_PATCH) > $(ECO_RTL_DIR)/patch.log 2>&1 \
-	  || { cat $(ECO_RTL_DIR)/patch.log; echo "eco-rtl: $(ECO_PATCH) does not apply"; exit 1; }
-	@if find $(ECO_RTL_DIR)/rtl -name '*.rej' | grep -q .; then echo "eco-rtl: rejected hunks"; exit 1; fi
+	@for file in $(ECO_PATCH); do \
+	  patch -p1 --forward --no-backup-if-mismatch -d $(ECO_RTL_DIR) < $$file > $(ECO_RTL_DIR)/patch.one.log 2>&1 \
+	    || { cat $(ECO_RTL_DIR)/patch.one.log; echo "eco-rtl: $$file does not apply"; exit 1; }; \
+	  if find $(ECO_RTL_DIR)/rtl -name '*.rej' | grep -q .; then echo "eco-rtl: rejected hunks in $$file"; exit 1; fi; \
+	  if grep -E 'offset|fuzz' $(ECO_RTL_DIR)/patch.one.log; then \
+	    echo "eco-rtl: $$file was made against other files, remake it"; exit 1; fi; \
+	  sed "s|^|$$file: |" $(ECO_RTL_DIR)/patch.one.log >> $(ECO_RTL_DIR)/patch.log; \
+	done
+	@rm -f $(ECO_RTL_DIR)/patch.one.log
 	@sed 's/^/eco-rtl: /' $(ECO_RTL_DIR)/patch.log
 	@touch $@
 
