@@ -36,14 +36,16 @@ ci:
 # ------------------------------------------------------------------
 
 # The engine from the checkout to GDS and the sign-off command on it
-# (the cluster's levels check, the engine's views and the ECO read its
-# run); the engine's views from its sign-off parasitics and the cluster
-# to GDS; the ECO on the closed engine; the sign-off command on the
-# cluster and on the ECO'd engine side by side; the ECO'd engine's
-# views from its run and the sign-off command on the cluster with it;
-# the hand-off views; the project's own checks on the closed and on the
-# ECO'd layouts. Every step runs, and the target fails at the end if
-# any step failed. Each run's output is in build/signoff/NAME.log.
+# (the cluster's levels check, the engine's views and the first ECO read
+# its run); the engine's views from its sign-off parasitics and the
+# cluster to GDS; the first ECO on the closed engine; the sign-off
+# command on the cluster and on the first ECO's engine side by side (the
+# top ECO and the second engine ECO read their parasitics); the second
+# engine ECO and its sign-off; the ECO'd engine's views from that run;
+# the top ECO on the closed cluster and the sign-off command on it; the
+# hand-off views; the project's own checks on the closed and on the
+# ECO'd layouts. Every step runs, and the target fails at the end if any
+# step failed. Each run's output is in build/signoff/NAME.log.
 # SIGNOFF_FLAGS=--release runs the sign-off command at the release bars.
 SIGNOFF_JOBS  ?= 8
 
@@ -64,11 +66,13 @@ signoff:
 	$(SUBMAKE) gds                                                         || status=1; \
 	$(call signoff_level,pec_engine,$(SIGNOFF_JOBS)); [ $$status_pec_engine -eq 0 ] || status=1; \
 	$(SUBMAKE) engine-views cluster-gds                                    || status=1; \
-	$(SUBMAKE) eco eco-bench cluster-eco-gds                               || status=1; \
+	$(SUBMAKE) eco eco-bench                                               || status=1; \
 	( $(call signoff_level,pec_cluster,$(SIGNOFF_JOBS)); exit $$status_pec_cluster ) & cluster=$$!; \
-	( $(call signoff_level,pec_engine_eco,$(SIGNOFF_JOBS)); exit $$status_pec_engine_eco ) & engine_eco=$$!; \
-	wait $$cluster || status=1; wait $$engine_eco || status=1; \
-	$(SUBMAKE) eco-views                                                   || status=1; \
+	( $(call signoff_level,pec_engine_eco1,$(SIGNOFF_JOBS)); exit $$status_pec_engine_eco1 ) & engine_eco1=$$!; \
+	wait $$cluster || status=1; wait $$engine_eco1 || status=1; \
+	$(SUBMAKE) eco2                                                        || status=1; \
+	$(call signoff_level,pec_engine_eco,$(SIGNOFF_JOBS)); [ $$status_pec_engine_eco -eq 0 ] || status=1; \
+	$(SUBMAKE) eco-views cluster-eco                                       || status=1; \
 	$(call signoff_level,pec_cluster_eco,$(SIGNOFF_JOBS)); [ $$status_pec_cluster_eco -eq 0 ] || status=1; \
 	$(SUBMAKE) views                                                       || status=1; \
 	$(SUBMAKE) own-checks                                                  || status=1; \
@@ -86,27 +90,29 @@ own-checks:
 	done; \
 	exit $$status
 
-# ... and on the ECO'd engine and the cluster that holds it
+# ... and on the ECO'd engine and the ECO'd top that holds it
 ECO_CHECK_DIR = build/checks-eco
 ECO_CHECK_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/pec_cluster_eco.json"))["files"]))')
 
 own-checks-eco:
 	@status=0; \
-	$(SUBMAKE) eco-equivalence                                              || status=1; \
-	$(SUBMAKE) eco-check-floorplan                                          || status=1; \
-	$(SUBMAKE) eco-frozen-check                                             || status=1; \
-	$(SUBMAKE) eco-sim                                                      || status=1; \
+	for check in eco-equivalence eco2-equivalence cluster-eco-equivalence \
+	             eco-check-floorplan eco2-check-floorplan cluster-eco-check-floorplan \
+	             eco-frozen-check eco2-frozen-check cluster-eco-frozen-check eco-sim; do \
+	  $(SUBMAKE) $$check                                                  || status=1; \
+	done; \
 	$(SUBMAKE) view-check VIEW_CHECK_WIRES=signoff VIEW_CHECK_DIR=$(ECO_CHECK_DIR)/view-check \
-	  VIEW_CHECK_VIEWS=build/pec_engine_eco/views VIEW_CHECK_ENGINE=build/pec_engine_eco/eco \
+	  VIEW_CHECK_VIEWS=build/pec_engine_eco2/views VIEW_CHECK_ENGINE=build/pec_engine_eco2/eco \
 	  VIEW_CHECK_SIGNOFF=build/signoff/pec_engine_eco                    || status=1; \
 	$(SUBMAKE) cluster-view-check CLUSTER_VIEW_CHECK_DIR=$(ECO_CHECK_DIR)/cluster-view-check \
-	  CLUSTER_VIEW_CHECK_VIEWS=build/pec_cluster_eco/views CLUSTER_VIEW_CHECK_ENGINE=build/pec_engine_eco/views \
+	  CLUSTER_VIEW_CHECK_VIEWS=build/pec_cluster_eco/views CLUSTER_VIEW_CHECK_ENGINE=build/pec_engine_eco2/views \
 	  CLUSTER_VIEW_CHECK_SIGNOFF=build/signoff/pec_cluster_eco           || status=1; \
 	$(SUBMAKE) xcheck CHECK_DIR=$(ECO_CHECK_DIR) CHECK_RTL="$(ECO_CHECK_RTL)" \
-	  XCHECK_ENGINE_NETLIST=build/pec_engine_eco/synth/pec_engine.v      || status=1; \
+	  XCHECK_ENGINE_NETLIST=build/pec_engine_eco2/synth/pec_engine.v \
+	  XCHECK_CLUSTER_NETLIST=build/pec_cluster_eco/synth/pec_cluster.v   || status=1; \
 	$(SUBMAKE) scan-sim CHECK_DIR=$(ECO_CHECK_DIR) \
-	  SCAN_ENGINE_NETLIST=build/pec_engine_eco/eco/pec_engine.v \
-	  SCAN_CLUSTER_NETLIST=build/pec_cluster/final/pec_cluster.v         || status=1; \
+	  SCAN_ENGINE_NETLIST=build/pec_engine_eco2/eco/pec_engine.v \
+	  SCAN_CLUSTER_NETLIST=build/pec_cluster_eco/final/pec_cluster.v     || status=1; \
 	$(SUBMAKE) flat-timing CHECK_DIR=$(ECO_CHECK_DIR) \
 	  FLAT_ENGINE_OUT=build/signoff/pec_engine_eco FLAT_CLUSTER_OUT=build/signoff/pec_cluster_eco || status=1; \
 	$(SUBMAKE) idle-power CHECK_DIR=$(ECO_CHECK_DIR) POWER_BENCH=build/eco_bench/tb/pec_cluster_tb.sv \
@@ -152,8 +158,8 @@ clock-tree:
 
 # doc/images holds these generated pictures of the released GDS: the
 # cluster with the ECO'd engines, and the ECO'd engine
-PICTURE_CLUSTER_GDS = build/pec_cluster_eco/pec_cluster.gds
-PICTURE_ENGINE_GDS  = build/pec_engine_eco/eco/pec_engine.gds
+PICTURE_CLUSTER_GDS = build/pec_cluster_eco/final/pec_cluster.gds
+PICTURE_ENGINE_GDS  = build/pec_engine_eco2/eco/pec_engine.gds
 LAYER_PROPERTIES    = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 
 .PHONY: pictures

@@ -1,20 +1,21 @@
 # ------------------------------------------------------------------
-# pec_engine_eco.toml  engine sign-off after the thread-0 priority ECO
+# pec_engine_eco.toml  engine sign-off after both engine ECOs
 # ------------------------------------------------------------------
 
 # The same locked limits and settings as the engine's own sign-off, on
-# the patched RTL and bench (built under build/ by make eco-rtl and
-# make eco-bench) and on the ECO'd database.
-# The [frozen] table, with the cells that the ECO removed as its
-# exceptions, is generated from the ECO stage's list of changes.
+# the RTL with every patch (build/eco, made by make eco-rtl), the
+# patched bench (make eco-bench) and the refill ECO's database, which
+# starts from the thread-0 ECO's. The [frozen] table is generated from
+# the refill ECO stage's list of changes, against the thread-0 ECO's
+# DEF; that database is judged by pec_engine_eco1.
 include = ["signoff/pec_engine.limits.toml", "signoff/pec_engine.common.toml",
            "signoff/pec_engine_eco.frozen.toml"]
 design  = "designs/pec_engine_eco.json"
 
 [files]
-synth = "build/pec_engine_eco/synth/pec_engine.v"
-def   = "build/pec_engine_eco/eco/pec_engine.def"
-gds   = "build/pec_engine_eco/eco/pec_engine.gds"
+synth = "build/pec_engine_eco2/synth/pec_engine.v"
+def   = "build/pec_engine_eco2/eco/pec_engine.def"
+gds   = "build/pec_engine_eco2/eco/pec_engine.gds"
 
 # ------------------------------------------------------------------
 # Targets of the ECO

@@ -82,6 +82,30 @@ proc update_from_netlist { netlist keep_moved keep_resized } {
       $inst setPlacementStatus LOCKED
     }
   }
+  # Port buffers and port nets are held by the flow, but the ECO may give
+  # a buffer another input: they are let go for the update and held
+  # again after it, and each buffer must still sit on its port.
+  set port_cells {}
+  set port_nets {}
+  foreach inst [$block getInsts] {
+    if { ![$inst isDoNotTouch] || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [llength [$net getBTerms]] > 0 && [$net getSigType] ni { POWER GROUND } } {
+        lappend port_cells [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+        $inst setDoNotTouch 0
+        if { [$net isDoNotTouch] } {
+          foreach term [$net getBTerms] {
+            lappend port_nets [$term getName]
+          }
+          $net setDoNotTouch 0
+        }
+      }
+    }
+  }
+
   set hook [tool_options PNR_ECO_UPDATE]
   if { $hook eq "" } {
     error "$::eco_label: the tool layer names no netlist update (PNR_ECO_UPDATE)"
@@ -89,6 +113,82 @@ proc update_from_netlist { netlist keep_moved keep_resized } {
   source $hook
   set ::update_nets [eco_netlist_update $netlist]
   say "update: $::update_nets nets with other pins"
+  # A port buffer that the update took out comes back in its place,
+  # between the port and the logic that the update hung on the port.
+  set rebuilt 0
+  foreach entry $port_cells {
+    lassign $entry name pin net_name
+    set inst [$block findInst $name]
+    set net [$block findNet $net_name]
+    if { $inst eq "NULL" && $net ne "NULL" } {
+      lassign [dict get $::original $name] master x y orient status
+      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus $status
+      set suffix 0
+      while { [$block findNet "${name}_logic_$suffix"] ne "NULL" } {
+        incr suffix
+      }
+      set inner [odb::dbNet_create $block "${name}_logic_$suffix"]
+      set output [expr { [[$net getBTerms] getIoType] eq "OUTPUT" }]
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if { [string match sg13g2_antenna* [[$cell getMaster] getName]] || ($output != [$iterm isOutputSignal]) } {
+          continue
+        }
+        set cell_pin [[$iterm getMTerm] getName]
+        $iterm disconnect
+        [$cell findITerm $cell_pin] connect $inner
+      }
+      [$inst findITerm $pin] connect $net
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] eq "NULL" && [$iterm getSigType] ni { POWER GROUND } } {
+          $iterm connect $inner
+        }
+      }
+      touch $net
+      touch $inner
+      incr rebuilt
+    }
+    if { $inst eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL" || [[[$inst findITerm $pin] getNet] getName] ne $net_name } {
+      error "$::eco_label: the update took port cell $name off $net_name"
+    }
+    $inst setDoNotTouch 1
+  }
+  if { $rebuilt > 0 } {
+    say "update: $rebuilt port buffers put back between their ports and the new logic"
+  }
+  foreach name $port_nets {
+    set net [[$block findBTerm $name] getNet]
+    if { $net ne "NULL" } {
+      $net setDoNotTouch 1
+    }
+  }
+
+  # The update may give a new cell the name of an old one that it took
+  # out. Such a cell, of another function, takes a name of its own, so
+  # that the old one counts as removed and the new one as added.
+  set renamed 0
+  dict for { name entry } $::original {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    regsub {_[0-9]+$} [lindex $entry 0] {} old_function
+    regsub {_[0-9]+$} [[$inst getMaster] getName] {} new_function
+    if { $old_function ne $new_function } {
+      set suffix 0
+      while { [$block findInst "${name}_eco$suffix"] ne "NULL" } {
+        incr suffix
+      }
+      $inst rename "${name}_eco$suffix"
+      incr renamed
+    }
+  }
+  if { $renamed > 0 } {
+    say "update: $renamed new cells took the name of an old one and were renamed"
+  }
 
   set restored 0
   set ::removed {}
@@ -104,8 +204,9 @@ proc update_from_netlist { netlist keep_moved keep_resized } {
       incr restored
     }
     if { $name ni $keep_moved && [list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient] } {
-      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
       $inst setOrient $orient
+      $inst setLocation $x $y
       incr restored
     }
     $inst setPlacementStatus $status
@@ -120,7 +221,12 @@ proc update_from_netlist { netlist keep_moved keep_resized } {
       touch [$block findNet $net_name]
       continue
     }
-    set net [[$inst findITerm [string range $key [expr { $slash + 1 }] end]] getNet]
+    set iterm [$inst findITerm [string range $key [expr { $slash + 1 }] end]]
+    if { $iterm eq "NULL" } {
+      touch [$block findNet $net_name]
+      continue
+    }
+    set net [$iterm getNet]
     if { $net eq "NULL" || [$net getName] ne $net_name } {
       touch $net
       touch [$block findNet $net_name]
@@ -218,6 +324,25 @@ proc driver_of_inst { inst } {
   return "NULL"
 }
 
+# A net of a clock tree whose sinks are all standard cells and hold a
+# flop or a clock gate: a leaf of the registers, not a trunk to macros.
+proc register_leaf { net } {
+  set has_flop 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [$master isBlock] } {
+      return 0
+    }
+    if { [string match sg13g2_*df* [$master getName]] || [string match sg13g2_*lgcp* [$master getName]] } {
+      set has_flop 1
+    }
+  }
+  return $has_flop
+}
+
 proc sink_count { net } {
   set sinks 0
   foreach iterm [$net getITerms] {
@@ -229,65 +354,190 @@ proc sink_count { net } {
 }
 
 # The netlist update hangs a new register on a leaf of the right clock,
-# which may then drive more sinks than Liberty's fanout limit. The
-# register moves to the leaf of the same clock and polarity, with room
-# left, whose driver lies nearest.
+# which may then drive more sinks than Liberty's fanout limit. The new
+# registers of such a leaf move to a new leaf buffer, a twin of the
+# leaf's own driver on the same parent net, placed among them, so that
+# they reach the clock as the leaf's sinks do. Where the parent net has
+# no room either, each moves to the leaf of the same clock and polarity
+# with room left whose driver lies nearest. Returns the new buffers.
 proc place_new_clock_pins { insts limit } {
-  set moved 0
+  set block [ord::get_db_block]
+  set groups [dict create]
   foreach inst $insts {
-    set pin [$inst findITerm CLK]
-    set leaf [$pin getNet]
-    if { $leaf eq "NULL" || [sink_count $leaf] <= $limit } {
+    set clock [$inst findITerm CLK]
+    if { $clock eq "NULL" } {
       continue
     }
-    # root of the tree: the first driver that is no repeater
-    set net $leaf
-    set parity 0
-    while { 1 } {
-      set driver [driver_of $net]
-      if { $driver eq "NULL" || ![is_repeater [[[$driver getInst] getMaster] getName]] } {
-        break
-      }
-      set parity [expr { ($parity + [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]) % 2 }]
-      set net [[[$driver getInst] findITerm A] getNet]
+    set leaf [$clock getNet]
+    if { $leaf eq "NULL" } {
+      continue
     }
-    set here [center $inst]
-    set best ""
-    foreach entry [tree_nets $net 0] {
-      lassign $entry candidate candidate_parity
-      if { $candidate_parity != $parity || $candidate eq $leaf || [sink_count $candidate] >= $limit } {
-        continue
-      }
-      set driver [driver_of $candidate]
-      if { $driver eq "NULL" || ![is_repeater [[[$driver getInst] getMaster] getName]] } {
-        continue
-      }
-      set has_flop 0
-      foreach iterm [$candidate getITerms] {
-        if { [$iterm isInputSignal] && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]] } {
-          set has_flop 1
-        }
-      }
-      if { !$has_flop } {
-        continue
-      }
-      set distance [manhattan $here [center [$driver getInst]]]
-      if { $best eq "" || $distance < [lindex $best 0] } {
-        set best [list $distance $candidate]
-      }
+    if { [sink_count $leaf] > $limit } {
+      dict lappend groups [$leaf getName] $inst
+    } elseif { ![register_leaf $leaf] } {
+      # a trunk net, which reaches the macros early
+      place_on_nearest_leaf $inst $limit
     }
-    if { $best eq "" } {
-      error "$::eco_label: no clock leaf with room for [$inst getName]"
-    }
-    touch $leaf
-    $pin disconnect
-    $pin connect [lindex $best 1]
-    touch [lindex $best 1]
-    incr moved
-    say [format "clock: %s from %s (%d sinks) to %s, driver %.1f um away" \
-           [$inst getName] [$leaf getName] [sink_count $leaf] [[lindex $best 1] getName] [expr { [lindex $best 0] / $::dbu }]]
   }
-  return $moved
+  set buffers {}
+  dict for { leaf_name members } $groups {
+    set leaf [$block findNet $leaf_name]
+    set driver [driver_of $leaf]
+    set parent "NULL"
+    if { $driver ne "NULL" && [is_repeater [[[$driver getInst] getMaster] getName]] } {
+      set parent [[[$driver getInst] findITerm A] getNet]
+    } elseif { [llength $members] == [sink_count $leaf] } {
+      # a new clock of new registers, from a new gate: a tree of its own
+      lappend buffers {*}[buffer_new_clock $leaf $limit]
+      continue
+    }
+    if { $parent ne "NULL" && [sink_count $parent] < $limit } {
+      while { [llength $members] > 0 } {
+        set part [lrange $members 0 [expr { $limit - 1 }]]
+        set members [lrange $members $limit end]
+        set index [llength $buffers]
+        while { [$block findInst "eco_clkbuf_$index"] ne "NULL" } {
+          incr index
+        }
+        set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] "eco_clkbuf_$index"]
+        set net [odb::dbNet_create $block "eco_clknet_$index"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [driver_of_inst $buffer] connect $net
+        set sx 0
+        set sy 0
+        foreach inst $part {
+          set pin [$inst findITerm CLK]
+          $pin disconnect
+          $pin connect $net
+          lassign [center $inst] x y
+          incr sx $x
+          incr sy $y
+        }
+        $buffer setLocation [expr { $sx / [llength $part] }] [expr { $sy / [llength $part] }]
+        $buffer setPlacementStatus PLACED
+        touch $parent
+        touch $leaf
+        touch_cell $buffer
+        lappend buffers $buffer
+        say [format "clock: %d new registers of %s to %s, a %s beside %s" \
+               [llength $part] $leaf_name [$buffer getName] [[$buffer getMaster] getName] [[$driver getInst] getName]]
+      }
+      continue
+    }
+    foreach inst $members {
+      place_on_nearest_leaf $inst $limit
+    }
+  }
+  return $buffers
+}
+
+# A new gated clock with more sinks than the limit gets one buffer for
+# each group of sinks, the groups cut in halves across their longer side
+# until each fits.
+proc split_sinks { pins limit } {
+  if { [llength $pins] <= $limit } {
+    return [list $pins]
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [center [$pin getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set wide [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set keyed {}
+  foreach pin $pins x $xs y $ys {
+    lappend keyed [list [expr { $wide ? $x : $y }] $pin]
+  }
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_sinks [lrange $sorted 0 [expr { $half - 1 }]] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+proc buffer_new_clock { net limit } {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend pins $iterm
+    }
+  }
+  set buffers {}
+  foreach group [split_sinks $pins $limit] {
+    set index 0
+    while { [$block findInst "eco_clkbuf_$index"] ne "NULL" } {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer_master] "eco_clkbuf_$index"]
+    set leaf [odb::dbNet_create $block "eco_clknet_$index"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [driver_of_inst $buffer] connect $leaf
+    set sx 0
+    set sy 0
+    foreach pin $group {
+      set inst [$pin getInst]
+      set name [[$pin getMTerm] getName]
+      $pin disconnect
+      [$inst findITerm $name] connect $leaf
+      lassign [center $inst] x y
+      incr sx $x
+      incr sy $y
+    }
+    $buffer setLocation [expr { $sx / [llength $group] }] [expr { $sy / [llength $group] }]
+    $buffer setPlacementStatus PLACED
+    touch_cell $buffer
+    lappend buffers $buffer
+  }
+  touch $net
+  say "clock: [llength $pins] sinks of the new clock [$net getName] on [llength $buffers] buffers ($::clock_buffer_master)"
+  return $buffers
+}
+
+proc place_on_nearest_leaf { inst limit } {
+  set pin [$inst findITerm CLK]
+  set leaf [$pin getNet]
+  # root of the tree: the first driver that is no repeater
+  set net $leaf
+  set parity 0
+  while { 1 } {
+    set driver [driver_of $net]
+    if { $driver eq "NULL" || ![is_repeater [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set parity [expr { ($parity + [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]) % 2 }]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set here [center $inst]
+  set best ""
+  foreach entry [tree_nets $net 0] {
+    lassign $entry candidate candidate_parity
+    if { $candidate_parity != $parity || $candidate eq $leaf || [sink_count $candidate] >= $limit } {
+      continue
+    }
+    set driver [driver_of $candidate]
+    if { $driver eq "NULL" || ![is_repeater [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    if { ![register_leaf $candidate] } {
+      continue
+    }
+    set distance [manhattan $here [center [$driver getInst]]]
+    if { $best eq "" || $distance < [lindex $best 0] } {
+      set best [list $distance $candidate]
+    }
+  }
+  if { $best eq "" } {
+    error "$::eco_label: no clock leaf with room for [$inst getName] on [$leaf getName] ([sink_count $leaf] sinks), tree of [$net getName]"
+  }
+  touch $leaf
+  $pin disconnect
+  $pin connect [lindex $best 1]
+  touch [lindex $best 1]
+  say [format "clock: %s from %s (%d sinks) to %s, driver %.1f um away" \
+         [$inst getName] [$leaf getName] [sink_count $leaf] [[lindex $best 1] getName] [expr { [lindex $best 0] / $::dbu }]]
 }
 
 # ------------------------------------------------------------------
@@ -346,51 +596,73 @@ proc trace_chains { starts } {
   return $chains
 }
 
-# A new register joins the shortest chain whose flops lie nearest, so
-# that the chains stay within one flop of each other, between the two
-# neighbours that add the least wire; a chain's last flop stays last, so
-# that its lockup latch or port keeps its place.
-proc stitch_register { inst starts } {
-  set chains [trace_chains $starts]
-  set lengths [lmap chain $chains { llength $chain }]
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  set here [center $inst]
-  set best ""
-  for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
-    set flops [lindex $chains $chain]
-    if { [llength $flops] != $shortest } {
-      continue
+# New registers join the chains so that the chains end within one flop
+# of each other: each chain takes up to the mean length, and the chains
+# left over one more. Of all registers, chains and places still open,
+# the one that adds the least wire is taken first, between two
+# neighbours; a chain's last flop stays last, so that its lockup latch
+# or port keeps its place.
+proc stitch_registers { insts starts } {
+  set lengths [lmap chain [trace_chains $starts] { llength $chain }]
+  set total [llength $insts]
+  foreach length $lengths {
+    incr total $length
+  }
+  set chains [llength $lengths]
+  set base [expr { $total / $chains }]
+  set extra [expr { $total % $chains }]
+  foreach length $lengths {
+    if { $length > $base + ($extra > 0) } {
+      error "$::eco_label: a scan chain of $length flops is over the mean of $base"
     }
-    for { set i 0 } { $i + 1 < [llength $flops] } { incr i } {
-      set a [center [lindex $flops $i]]
-      set b [center [lindex $flops [expr { $i + 1 }]]]
-      set cost [expr { [manhattan $a $here] + [manhattan $here $b] - [manhattan $a $b] }]
-      if { $best eq "" || $cost < [lindex $best 0] } {
-        set best [list $cost $chain $i]
+  }
+  set left $insts
+  while { [llength $left] > 0 } {
+    set flops_of [trace_chains $starts]
+    set best ""
+    foreach inst $left {
+      set here [center $inst]
+      for { set chain 0 } { $chain < $chains } { incr chain } {
+        set flops [lindex $flops_of $chain]
+        if { [llength $flops] > $base || ([llength $flops] == $base && $extra == 0) } {
+          continue
+        }
+        for { set i 0 } { $i + 1 < [llength $flops] } { incr i } {
+          set a [center [lindex $flops $i]]
+          set b [center [lindex $flops [expr { $i + 1 }]]]
+          set cost [expr { [manhattan $a $here] + [manhattan $here $b] - [manhattan $a $b] }]
+          if { $best eq "" || $cost < [lindex $best 0] } {
+            set best [list $cost $inst $chain $i]
+          }
+        }
       }
     }
+    if { $best eq "" } {
+      error "$::eco_label: no place in a scan chain for [llength $left] registers"
+    }
+    lassign $best cost inst chain i
+    set flops [lindex $flops_of $chain]
+    if { [llength $flops] == $base } {
+      incr extra -1
+    }
+    set before [lindex $flops $i]
+    set after  [lindex $flops [expr { $i + 1 }]]
+    set scan_in [$after findITerm SCD]
+    set net [$scan_in getNet]
+    touch $net
+    $scan_in disconnect
+    [$inst findITerm SCD] connect $net
+    set output [[$inst findITerm Q] getNet]
+    $scan_in connect $output
+    touch $output
+    set enable [[$before findITerm SCE] getNet]
+    [$inst findITerm SCE] connect $enable
+    touch $enable
+    say [format "scan: %s joins chain %d (%d flops, now %d) between %s and %s, %.1f um more wire" \
+           [$inst getName] $chain [llength $flops] [expr { [llength $flops] + 1 }] [$before getName] [$after getName] \
+           [expr { $cost / $::dbu }]]
+    set left [lsearch -all -inline -not -exact $left $inst]
   }
-  if { $best eq "" } {
-    error "$::eco_label: no place in a scan chain for [$inst getName]"
-  }
-  lassign $best cost chain i
-  set flops [lindex $chains $chain]
-  set before [lindex $flops $i]
-  set after  [lindex $flops [expr { $i + 1 }]]
-  set scan_in [$after findITerm SCD]
-  set net [$scan_in getNet]
-  touch $net
-  $scan_in disconnect
-  [$inst findITerm SCD] connect $net
-  set output [[$inst findITerm Q] getNet]
-  $scan_in connect $output
-  touch $output
-  set enable [[$before findITerm SCE] getNet]
-  [$inst findITerm SCE] connect $enable
-  touch $enable
-  say [format "scan: %s joins chain %d (%d flops, now %d) between %s and %s, %.1f um more wire" \
-         [$inst getName] $chain [llength $flops] [expr { [llength $flops] + 1 }] [$before getName] [$after getName] \
-         [expr { $cost / $::dbu }]]
 }
 
 # ------------------------------------------------------------------
@@ -432,6 +704,7 @@ proc hold_old_cells { hold } {
   set block [ord::get_db_block]
   if { $hold } {
     set ::held {}
+    set ::held_nets {}
     foreach name [dict keys $::original] {
       set inst [$block findInst $name]
       if { $inst ne "NULL" && ![$inst isDoNotTouch] } {
@@ -442,14 +715,86 @@ proc hold_old_cells { hold } {
     foreach net [$block getNets] {
       if { ![$net isDoNotTouch] && ![dict exists $::touched [$net getName]] && [$net getSigType] ni { POWER GROUND } } {
         lappend ::held $net
+        lappend ::held_nets [$net getName]
         $net setDoNotTouch 1
       }
     }
   } else {
-    foreach object $::held {
-      $object setDoNotTouch 0
+    foreach inst [$block getInsts] {
+      if { [dict exists $::original [$inst getName]] && [lsearch -exact $::held $inst] >= 0 } {
+        $inst setDoNotTouch 0
+      }
+    }
+    foreach name $::held_nets {
+      set net [$block findNet $name]
+      if { $net ne "NULL" } {
+        $net setDoNotTouch 0
+      }
     }
   }
+}
+
+# Where a path still misses setup (or the margin given) with the new
+# logic repaired, the old gates on the worst path to each such end may
+# be sized in place (not rebuilt, and moved only as far as legalizing
+# the new size takes them) and their nets buffered; where an end misses
+# hold, the net into it may take a delay cell. Returns the old cells let
+# go.
+proc release_failing_paths { margin } {
+  set block [ord::get_db_block]
+  set released {}
+  set ::released_nets 0
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if { $inst eq "NULL" || ![dict exists $::original [$inst getName]] || [[$inst getMaster] isBlock]
+           || [string match sg13g2_*df* [[$inst getMaster] getName]] || [$inst getName] in $released } {
+        continue
+      }
+      if { [lsearch -exact $::held $inst] >= 0 } {
+        $inst setDoNotTouch 0
+        if { ![$inst isFixed] || [$inst getPlacementStatus] eq "LOCKED" } {
+          $inst setPlacementStatus PLACED
+        }
+        lappend released [$inst getName]
+      }
+      if { [get_property $pin direction] eq "output" } {
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        if { $net ne "NULL" && [$net isDoNotTouch] && [lsearch -exact $::held $net] >= 0 } {
+          $net setDoNotTouch 0
+          touch $net
+          incr ::released_nets
+        }
+      }
+    }
+  }
+  set nets 0
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set end [get_property [lindex [get_property $path points] end] pin]
+    set net [$block findNet [get_full_name [get_nets -of_objects $end]]]
+    if { $net ne "NULL" && [lsearch -exact $::held $net] >= 0 && [$net isDoNotTouch] } {
+      $net setDoNotTouch 0
+      touch $net
+      incr nets
+    }
+  }
+  say "repair: [llength $released] old cells on paths that miss setup may be sized and $::released_nets of their nets buffered, $nets nets into ends that miss hold may be padded"
+  return $released
+}
+
+# old cells that a repair sized, to be placed again
+proc take_resized_cells { names } {
+  set block [ord::get_db_block]
+  set resized {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" && [[$inst getMaster] getName] ne [lindex [dict get $::original $name] 0] } {
+      touch_cell $inst
+      lappend resized $name
+    }
+  }
+  return $resized
 }
 
 # cells that are new since the netlist update, touched for routing

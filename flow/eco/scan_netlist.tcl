@@ -1,13 +1,12 @@
 # ------------------------------------------------------------------
-# scan_netlist.tcl  patched netlist with the routed scan chains
+# scan_netlist.tcl  patched netlist with the routed chains and port buffers
 # ------------------------------------------------------------------
 #
 # The netlist update of the ECO stage compares registers, macros and
-# ports, so the patched synthesis must carry the routed database's
-# scan structure, or the update would strip the chains. Run twice:
-# ECO_SCAN_STEP=map reads the routed database and writes its chains,
-# ECO_SCAN_STEP=netlist reads the patched synthesis, rebuilds the
-# chains in it and writes it out.
+# ports, and never changes a net that the flow holds, so the patched
+# synthesis must carry the routed database's scan chains and port
+# buffers: stripped chains would come back as plain flops, and a new
+# driver of an output port would stop the update.
 
 source [file join [file dirname [info script]] .. $::env(FLOW_DESIGN) setup.tcl]
 
@@ -93,14 +92,34 @@ if { $step eq "map" } {
     lappend outputs [list $chain [source_of [$term getNet]]]
   }
 
+  # the buffer next to each port
+  set port_buffers {}
+  foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if { $net eq "NULL" || [$net getSigType] in { POWER GROUND } } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+        continue
+      }
+      if { ([$term getIoType] eq "OUTPUT" && [$iterm isOutputSignal]) ||
+           ([$term getIoType] eq "INPUT" && [$iterm isInputSignal]) } {
+        lappend port_buffers [list [$term getName] [$term getIoType] [$inst getName] [[$inst getMaster] getName]]
+      }
+    }
+  }
+
   set channel [open $map_file w]
-  puts $channel "# scan chains of [setting ECO_BASE_DB]; written by flow/pec_engine/eco_scan_netlist.tcl"
+  puts $channel "# scan chains of [setting ECO_BASE_DB]; written by flow/eco/scan_netlist.tcl"
   puts $channel [list set scan_flops $flops]
   puts $channel [list set scan_lockups $lockups]
   puts $channel [list set scan_outputs $outputs]
   puts $channel [list set scan_block_inputs $block_inputs]
+  puts $channel [list set port_buffers $port_buffers]
   close $channel
-  puts "eco scan netlist: [llength $flops] scan flops, [llength $lockups] lockup latches, [llength $block_inputs] scan inputs of blocks"
+  puts "eco scan netlist: [llength $flops] scan flops, [llength $lockups] lockup latches, [llength $block_inputs] scan inputs of blocks, [llength $port_buffers] port buffers"
   exit
 }
 
@@ -166,6 +185,32 @@ foreach entry $scan_outputs {
       odb::dbInst_destroy $inst
     }
   }
+}
+
+# A flop that the patched RTL no longer has leaves its chain: what it
+# fed takes its own scan source.
+set kept {}
+set dropped [dict create]
+foreach entry $scan_flops {
+  lassign $entry name master source
+  if { [$block findInst $name] eq "NULL" } {
+    dict set dropped $name $source
+  } else {
+    lappend kept $entry
+  }
+}
+proc through_dropped { source } {
+  while { [lindex $source 0] eq "cell" && [dict exists $::dropped [lindex $source 1]] } {
+    set source [dict get $::dropped [lindex $source 1]]
+  }
+  return $source
+}
+set scan_flops [lmap entry $kept { lreplace $entry 2 2 [through_dropped [lindex $entry 2]] }]
+set scan_lockups [lmap entry $scan_lockups { lreplace $entry 1 1 [through_dropped [lindex $entry 1]] }]
+set scan_outputs [lmap entry $scan_outputs { lreplace $entry 1 1 [through_dropped [lindex $entry 1]] }]
+set scan_block_inputs [lmap entry $scan_block_inputs { lreplace $entry 2 2 [through_dropped [lindex $entry 2]] }]
+if { [dict size $dropped] > 0 } {
+  puts "eco scan netlist: [dict size $dropped] flops of the chains are gone from the patched synthesis: [join [dict keys $dropped] { }]"
 }
 
 # Flops take the routed master, scan enable from the port, and scan
@@ -236,5 +281,33 @@ foreach entry $scan_block_inputs {
   }
 }
 
+# Port buffers come back between each port and the logic, under their
+# routed names. A port whose net holds another port keeps its net.
+set buffered 0
+foreach entry $port_buffers {
+  lassign $entry port direction name master
+  set term [$block findBTerm $port]
+  set net [$term getNet]
+  if { $net eq "NULL" || [llength [$net getBTerms]] != 1 || [$block findInst $name] ne "NULL" } {
+    continue
+  }
+  set inner [odb::dbNet_create $block "${name}_eco_net"]
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set inst [$iterm getInst]
+    $iterm disconnect
+    [$inst findITerm $pin] connect $inner
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+  if { $direction eq "OUTPUT" } {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+  incr buffered
+}
+
 write_verilog [setting ECO_SCAN_NETLIST]
-puts "eco scan netlist: $swapped flops with their routed chains, [llength $scan_lockups] lockup latches, $inverters inverters, $moved_inputs block scan inputs moved"
+puts "eco scan netlist: $swapped flops with their routed chains, [llength $scan_lockups] lockup latches, $inverters inverters, $moved_inputs block scan inputs moved, $buffered port buffers"

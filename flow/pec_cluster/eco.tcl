@@ -98,7 +98,15 @@ proc place_cluster_cells {} {
 
 set scan_registers [swap_new_registers $new_registers]
 place_cluster_cells
-place_new_clock_pins $scan_registers $cts_cluster_size
+set clock_sinks {}
+foreach name $added {
+  set inst [$block findInst $name]
+  if { $inst ne "NULL" && [$inst findITerm CLK] ne "NULL" } {
+    lappend clock_sinks $inst
+  }
+}
+set clock_buffers [place_new_clock_pins $clock_sinks $cts_cluster_size]
+place_cluster_cells
 
 # The top's chains run through the engines; its own flops follow the
 # last engine's scan outputs.
@@ -107,9 +115,7 @@ set last_engine [$block findInst $scan_last_engine]
 for { set chain 0 } { $chain < $scan_chain_count } { incr chain } {
   lappend chain_starts [[$last_engine findITerm "$scan_out_port\[$chain\]"] getNet]
 }
-foreach inst $scan_registers {
-  stitch_register $inst $chain_starts
-}
+stitch_registers $scan_registers $chain_starts
 set chain_lengths [lmap chain [trace_chains $chain_starts] { llength $chain }]
 say "scan: top segment lengths [join $chain_lengths { }]"
 
@@ -141,8 +147,13 @@ repair_timing -setup -setup_margin $function_setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
+set released [release_failing_paths 0.0]
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
 lock_old_cells 0
 hold_old_cells 0
+set resized_old [take_resized_cells $released]
+say "repair: [llength $resized_old] old cells sized in place: [join $resized_old { }]"
 
 set repair_cells {}
 take_new_cells
@@ -173,6 +184,12 @@ global_route -end_incremental
 filler_placement $filler_masters
 global_connect
 detailed_route -output_drc [file join $reports drc.rpt] -verbose 1
+
+# A call that ends with violations is followed by up to two more, each
+# of which goes on from the wires the last one left.
+for { set round 0 } { $round < 2 && [file size [file join $reports drc.rpt]] > 0 } { incr round } {
+  detailed_route -output_drc [file join $reports drc.rpt] -verbose 1
+}
 
 # The router's antenna cure fills the gaps beside its new diodes with
 # decap cells, which break rule M1.b; plain fill takes their place.

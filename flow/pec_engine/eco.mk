@@ -4,24 +4,32 @@
 #
 # Included from the root Makefile, whose kit, design and stamp settings
 # it uses. The frozen RTL and the closed engine database stay as they
-# are: the patch goes to a copy of rtl/ under build/eco, the patched
-# copy is synthesized into $(ECO_BUILD)/synth, and the ECO stage reads
-# the closed database and writes its own into $(ECO_BUILD)/eco.
+# are: the patches go to copies of rtl/ under build/, the copy with the
+# thread-0 patch alone is synthesized into $(ECO_BUILD)/synth, and the
+# first ECO stage reads the closed database and writes its own into
+# $(ECO_BUILD)/eco. The second ECO (flow/pec_engine/eco2.mk) starts
+# from there, with every patch.
 #
 # target                reads                                writes
-# eco-rtl               rtl/, the patches of ECO_PATCH       build/eco/rtl
-# eco-synth             patched copy                         $(ECO_BUILD)/synth
+# eco-rtl               rtl/, the patches of ECO_PATCH       build/eco/rtl, and
+#                                                            build/eco1/rtl with ECO1_PATCH
+# eco-synth             thread-0 copy                        $(ECO_BUILD)/synth
 # eco                   closed database, its netlist,        $(ECO_BUILD)/eco
 #                       sign-off parasitics, eco synthesis
 # eco-equivalence       ECO netlist, patched copy            a folder of $(ECO_BUILD)
 # eco-check-floorplan   ECO database                         $(ECO_BUILD)/check_floorplan.eco.log
+# eco-frozen            list of changes                      $(ECO_FROZEN)
 
 ECO_BUILD    ?= build/pec_engine_eco
 ECO_RTL_DIR  ?= build/eco
 # applied in this order: the thread pick, then the refill requests of the
 # engine and of the top, each against the copy that the one before left
 ECO_PATCH    ?= eco/engine_thread0.patch eco/engine_refill0.patch eco/cluster_refill0.patch
-ECO_RTL       = $(ENGINE_MODULES:%=$(ECO_RTL_DIR)/rtl/%.sv)
+
+# the first ECO's copy, with the thread pick alone
+ECO1_RTL_DIR ?= build/eco1
+ECO1_PATCH   ?= eco/engine_thread0.patch
+ECO_RTL       = $(ENGINE_MODULES:%=$(ECO1_RTL_DIR)/rtl/%.sv)
 
 # the closed engine: database of the final stage and its netlist
 ECO_BASE     ?= $(BUILD)/final
@@ -44,30 +52,36 @@ ECO_SCRIPTS   = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_cones.py
 # Patched RTL
 # ------------------------------------------------------------------
 
-# The copy is made afresh whenever rtl/ or a patch changes in content.
+# A copy is made afresh whenever rtl/ or a patch changes in content.
 # A patch that does not apply stops the target, and so does one that
 # applies only with an offset or fuzz, because its hunks then no longer
-# match the files that it was checked against.
-$(ECO_RTL_DIR)/inputs.sum: FORCE
-	$(call stamp,$(wildcard rtl/*.sv) $(ECO_PATCH),$(ECO_PATCH))
+# match the files that it was checked against. Arguments: folder,
+# patches in order.
+define patched_rtl
+$(1)/inputs.sum: FORCE
+	$$(call stamp,$(wildcard rtl/*.sv) $(2),$(2))
 
-$(ECO_RTL_DIR)/rtl.done: $(ECO_RTL_DIR)/inputs.sum
-	@rm -rf $(ECO_RTL_DIR)/rtl $(ECO_RTL_DIR)/patch.log $@
-	@cp -r rtl $(ECO_RTL_DIR)/rtl
-	@for file in $(ECO_PATCH); do \
-	  patch -p1 --forward --no-backup-if-mismatch -d $(ECO_RTL_DIR) < $$file > $(ECO_RTL_DIR)/patch.one.log 2>&1 \
-	    || { cat $(ECO_RTL_DIR)/patch.one.log; echo "eco-rtl: $$file does not apply"; exit 1; }; \
-	  if find $(ECO_RTL_DIR)/rtl -name '*.rej' | grep -q .; then echo "eco-rtl: rejected hunks in $$file"; exit 1; fi; \
-	  if grep -E 'offset|fuzz' $(ECO_RTL_DIR)/patch.one.log; then \
-	    echo "eco-rtl: $$file was made against other files, remake it"; exit 1; fi; \
-	  sed "s|^|$$file: |" $(ECO_RTL_DIR)/patch.one.log >> $(ECO_RTL_DIR)/patch.log; \
+$(1)/rtl.done: $(1)/inputs.sum
+	@rm -rf $(1)/rtl $(1)/patch.log $$@
+	@cp -r rtl $(1)/rtl
+	@for file in $(2); do \
+	  patch -p1 --forward --no-backup-if-mismatch -d $(1) < $$$$file > $(1)/patch.one.log 2>&1 \
+	    || { cat $(1)/patch.one.log; echo "eco-rtl: $$$$file does not apply"; exit 1; }; \
+	  if find $(1)/rtl -name '*.rej' | grep -q .; then echo "eco-rtl: rejected hunks in $$$$file"; exit 1; fi; \
+	  if grep -E 'offset|fuzz' $(1)/patch.one.log; then \
+	    echo "eco-rtl: $$$$file was made against other files, remake it"; exit 1; fi; \
+	  sed "s|^|$$$$file: |" $(1)/patch.one.log >> $(1)/patch.log; \
 	done
-	@rm -f $(ECO_RTL_DIR)/patch.one.log
-	@sed 's/^/eco-rtl: /' $(ECO_RTL_DIR)/patch.log
-	@touch $@
+	@rm -f $(1)/patch.one.log
+	@sed 's|^|eco-rtl: $(1): |' $(1)/patch.log
+	@touch $$@
+endef
+
+$(eval $(call patched_rtl,$(ECO_RTL_DIR),$(ECO_PATCH)))
+$(eval $(call patched_rtl,$(ECO1_RTL_DIR),$(ECO1_PATCH)))
 
 .PHONY: eco-rtl
-eco-rtl: $(ECO_RTL_DIR)/rtl.done
+eco-rtl: $(ECO_RTL_DIR)/rtl.done $(ECO1_RTL_DIR)/rtl.done
 
 # ------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -75,7 +89,7 @@ eco-rtl: $(ECO_RTL_DIR)/rtl.done
 
 ECO_SYNTH_INPUTS = $(ECO_RTL) $(ENGINE_SDC) tools/synth.tcl $(SLOW_LIBS) $(KIT_LEFS) $(RC_FILE)
 
-$(ECO_BUILD)/synth/inputs.sum: $(ECO_RTL_DIR)/rtl.done FORCE
+$(ECO_BUILD)/synth/inputs.sum: $(ECO1_RTL_DIR)/rtl.done FORCE
 	$(call stamp,$(ECO_SYNTH_INPUTS),$(SYNTH_EFFORT) $(ENGINE_PARAMETERS))
 
 $(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/synth/inputs.sum
@@ -136,7 +150,7 @@ eco: $(ECO_BUILD)/eco/$(DESIGN).gds
 # The ECO netlist against the patched RTL, with the scan outputs off
 # both sides as in the equivalence target; only exit 0 passes.
 .PHONY: eco-equivalence
-eco-equivalence: $(ECO_RTL_DIR)/rtl.done
+eco-equivalence: $(ECO1_RTL_DIR)/rtl.done
 	@test -f $(ECO_BUILD)/eco/$(DESIGN).v || { echo "eco-equivalence: no ECO netlist in $(ECO_BUILD)/eco"; exit 1; }
 	@test -d $(ECO_BUILD)/synth/stages || { echo "eco-equivalence: no synthesis stages in $(ECO_BUILD)/synth"; exit 1; }
 	$(EQUIV_RUN) $(DESIGN) $(ECO_BUILD) eco "$(ECO_RTL)" "$(SLOW_LIBS)" "scan_out"
@@ -149,3 +163,23 @@ eco-check-floorplan:
 	  > /dev/null 2>&1; status=$$?; \
 	grep -E '^(check|PASS|FAIL|Error)' $(ECO_BUILD)/check_floorplan.eco.log; \
 	exit $$status
+
+# ------------------------------------------------------------------
+# Frozen table of the ECO's sign-off
+# ------------------------------------------------------------------
+
+ECO_FROZEN = signoff/pec_engine_eco1.frozen.toml
+ECO_FROZEN_ARGS = --changes $(ECO_BUILD)/eco/eco_changes.txt --start $(BUILD)/final/$(DESIGN).def \
+                  --name pec_engine_eco1 --what "engine's thread-0 ECO"
+
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: $(ECO_BUILD)/eco/$(DESIGN).odb
+	$(PYTHON) flow/pec_engine/eco_frozen.py $(ECO_FROZEN_ARGS) --out $(ECO_FROZEN)
+
+# the committed table must be the one that this ECO's changes give
+eco-frozen-check: $(ECO_BUILD)/eco/$(DESIGN).odb
+	@mkdir -p $(ECO_BUILD)/frozen
+	@$(PYTHON) flow/pec_engine/eco_frozen.py $(ECO_FROZEN_ARGS) --out $(ECO_BUILD)/frozen/$(notdir $(ECO_FROZEN))
+	@cmp -s $(ECO_BUILD)/frozen/$(notdir $(ECO_FROZEN)) $(ECO_FROZEN) \
+	  || { echo "eco-frozen-check: FAIL, $(ECO_FROZEN) differs from the ECO's changes (make eco-frozen)"; exit 1; }
+	@echo "eco-frozen-check: PASS, $(ECO_FROZEN) matches the ECO's changes"

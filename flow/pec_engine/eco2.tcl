@@ -41,12 +41,14 @@ foreach { corner file } $spefs {
   say "parasitics of the $corner corner: $file"
 }
 
-# The path of the thread-0 ECO that sign-off found slowest (+0.028 ns),
+# The paths of the thread-0 ECO that sign-off found slowest (+0.028 ns),
 # from the response status through the new select to the keep
-# candidate. Its own new cells zigzag over 40 to 120 um between steps,
-# and single-drive gates drive 20 to 37 fF.
+# candidate's thread bits. Its own new cells zigzag over 40 to 120 um
+# between steps, and single-drive gates drive 20 to 37 fF.
 set eco_mend_path {
   {u_request_slots.response_status_q[2]$_DFF_P_/CLK} {u_issue.keep_thread_q[0]$_DFF_PN0_/D}
+  {u_request_slots.response_status_q[2]$_DFF_P_/CLK} {u_issue.keep_thread_q[1]$_DFF_PN0_/D}
+  {u_request_slots.response_status_q[2]$_DFF_P_/CLK} {u_issue.keep_thread_q[2]$_DFF_PN0_/D}
 }
 
 proc mend_slack {} {
@@ -208,7 +210,7 @@ foreach { from to } $eco_mend_path {
     lassign $entry inst output
     set name   [$inst getName]
     set master [[$inst getMaster] getName]
-    if { [$inst isDoNotTouch] || [string match sg13g2_*df* $master] } {
+    if { [$inst isDoNotTouch] || [string match sg13g2_*df* $master] || $name in $mend_moved || $name in $mend_resized } {
       continue
     }
     if { $name in $previous_added } {
@@ -248,15 +250,21 @@ update_from_netlist [eco_setting ECO_SCAN_NETLIST] $mend_moved $mend_resized
 
 set scan_registers [swap_new_registers $new_registers]
 place_cells
-place_new_clock_pins $scan_registers $cts_cluster_size
+set clock_sinks {}
+foreach name $added {
+  set inst [$block findInst $name]
+  if { $inst ne "NULL" && [$inst findITerm CLK] ne "NULL" } {
+    lappend clock_sinks $inst
+  }
+}
+set clock_buffers [place_new_clock_pins $clock_sinks $cts_cluster_size]
+place_cells
 
 set chain_starts {}
 for { set chain 0 } { $chain < $scan_chain_count } { incr chain } {
   lappend chain_starts [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
 }
-foreach inst $scan_registers {
-  stitch_register $inst $chain_starts
-}
+stitch_registers $scan_registers $chain_starts
 set chain_lengths [lmap chain [trace_chains $chain_starts] { llength $chain }]
 say "scan: chain lengths [join $chain_lengths { }]"
 
@@ -287,8 +295,16 @@ lock_old_cells 1
 repair_timing -setup -setup_margin [expr { $setup_margin + 0.25 }]
 repair_timing -hold  -hold_margin  $hold_margin
 repair_design
+# Sign-off read the refill request's paths from fill_req_ready 0.02 to
+# 0.04 ns slower than the stage's extraction, so the old gates of paths
+# within 0.1 ns of missing may be sized.
+set released [release_failing_paths 0.1]
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves -setup_margin [expr { $setup_margin + 0.25 }]
+repair_timing -hold  -hold_margin  $hold_margin
 lock_old_cells 0
 hold_old_cells 0
+set resized_old [take_resized_cells $released]
+say "repair: [llength $resized_old] old cells sized in place: [join $resized_old { }]"
 
 set repair_cells {}
 take_new_cells

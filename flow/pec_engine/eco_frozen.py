@@ -6,7 +6,7 @@
 # Reads the list of changes that an ECO stage writes (eco_changes.txt)
 # and writes the [frozen] table of its sign-off configuration: the start
 # layout's outline, pins and placement are kept, and the cells that the
-# ECO removed, moved or resized stand under its exceptions by name.
+# ECO removed or moved stand under its exceptions by name.
 # Added cells are new and need no exception.
 
 import argparse
@@ -61,15 +61,19 @@ def main():
         if counts[kind] != len(names[kind]):
             sys.exit(f"eco-frozen: {args.changes} counts {counts[kind]} {kind} cells and lists {len(names[kind])}")
 
-    changed = sorted(set(names["removed"] + names["moved"] + names["resized"]))
+    # The placement check counts removed and moved cells; a cell resized
+    # in its place is no change to it, and an exception that matches no
+    # change fails the check.
+    changed = sorted(set(names["removed"] + names["moved"]))
     text = HEADER.format(name=args.name, what=args.what, target=args.target, source=args.source)
     text += "\n[frozen]\n"
     text += f'start  = "{args.start}"\n'
     text += 'keep   = ["outline", "pins", "pin_order", "placement"]\n'
     text += (f'reason = "{args.reason}; the exceptions are the cells that the ECO removed '
-             f'({counts["removed"]}), moved ({counts["moved"]}) or resized ({counts["resized"]})"\n')
+             f'({counts["removed"]}) or moved ({counts["moved"]}); {counts["resized"]} were resized"\n')
     text += "except = [\n"
-    text += "".join(f'  "{name}",\n' for name in changed)
+    # names as the DEF writes them, escaped for a TOML string
+    text += "".join('  "' + name.replace("\\", "\\\\").replace('"', '\\"') + '",\n' for name in changed)
     text += "]\n"
     with open(args.out, "w") as out:
         out.write(text)

@@ -1,0 +1,28 @@
+# ------------------------------------------------------------------
+# pec_engine_eco1.toml  engine sign-off after the thread-0 priority ECO
+# ------------------------------------------------------------------
+
+# The same locked limits and settings as the engine's own sign-off, on
+# the RTL with the thread-0 patch alone (build/eco1, made by make
+# eco-rtl), the patched bench (make eco-bench) and the first ECO's
+# database. The refill ECO starts from this database and reads this
+# run's parasitics. The [frozen] table, with the cells that the ECO
+# removed as its exceptions, is generated from the ECO stage's list of
+# changes.
+include = ["signoff/pec_engine.limits.toml", "signoff/pec_engine.common.toml",
+           "signoff/pec_engine_eco1.frozen.toml"]
+design  = "designs/pec_engine_eco1.json"
+
+[files]
+synth = "build/pec_engine_eco/synth/pec_engine.v"
+def   = "build/pec_engine_eco/eco/pec_engine.def"
+gds   = "build/pec_engine_eco/eco/pec_engine.gds"
+
+# ------------------------------------------------------------------
+# Targets of the ECO
+# ------------------------------------------------------------------
+
+# thread 0 is picked in every cycle in which it is ready
+[[goal]]
+figure = "bench_thread0_missed"
+max    = 0
