@@ -3,24 +3,22 @@
 # ------------------------------------------------------------------
 --- a/rtl/pec_bank_arbiter.sv
 +++ b/rtl/pec_bank_arbiter.sv
-@@ -10,9 +10,16 @@
+@@ -10,9 +10,14 @@
    input  logic [3:0]      fill_req_valid,
    input  logic [3:0][9:0] fill_req_addr,
    input  logic [3:0][3:0] same_row,
 +  input  logic [3:0]      thread_zero,
-+  input  logic [3:0]      store_row_hit,
 +  input  logic [3:0]      waiting,
 +  input  logic [3:0][1:0] waiting_bank,
    input  logic            store_write,
-+  input  logic            store_may_yield,
++  input  logic            store_hold,
    input  logic [7:0]      store_row,
    output logic [3:0]      grant,
-+  output logic            store_hold,
 +  output logic            bank_write,
    output logic            bank_access,
    output logic [7:0]      bank_addr,
    output logic            read_valid
-@@ -25,6 +32,14 @@
+@@ -25,6 +30,14 @@
    logic [3:0]      shared_grant;
    logic [1:0]      winner;
    logic [7:0]      winner_row;
@@ -35,7 +33,7 @@
  
    // ------------------------------------------------------------------
    // Round robin
-@@ -36,17 +51,35 @@
+@@ -36,17 +49,35 @@
      end
    end
  
@@ -71,7 +69,7 @@
    // ------------------------------------------------------------------
    // Shared reads
    // ------------------------------------------------------------------
-@@ -54,7 +87,8 @@
+@@ -54,7 +85,8 @@
    // Rotation position, 0 for the engine just after the last granted one
    always_comb begin
      for (int engine = 0; engine < 4; engine++) begin
@@ -81,7 +79,7 @@
      end
    end
  
-@@ -62,26 +96,48 @@
+@@ -62,26 +94,45 @@
    // for another row, so the winner and the engines behind it that ask for
    // its pair share one read. Engines that run the same code one cycle
    // apart would otherwise queue for every pair and stay in that order.
@@ -110,10 +108,7 @@
 -  // A configuration write takes the bank for its cycle.
 -  assign grant  = shared_grant & {4{~store_write}};
 -  assign winner = {engine_grant[3] | engine_grant[2], engine_grant[3] | engine_grant[1]};
-+  // A configuration write takes the bank for its cycle, or yields it once
-+  // to a request of thread 0. It does not yield to a request for the row
-+  // that it writes, so that refill still returns the new word.
-+  assign store_hold = store_write & store_may_yield & zero_wins & ~(|(zero_request & store_row_hit));
++  // A configuration write takes the bank for its cycle unless it yields
 +  assign bank_write = store_write & ~store_hold;
 +  assign grant      = shared_grant & {4{~bank_write}};
  
@@ -135,7 +130,7 @@
      end
    end
  
-@@ -92,11 +148,11 @@
+@@ -92,11 +143,11 @@
    always_comb begin
      winner_row = '0;
      for (int engine = 0; engine < 4; engine++) begin
@@ -162,28 +157,33 @@
    output logic [3:0]       bank_access,
    output logic [3:0][7:0]  bank_addr,
    output logic [3:0]       read_valid,
-@@ -21,6 +24,11 @@
+@@ -21,6 +24,13 @@
  );
  
    logic [3:0][3:0] same_row;
 +  logic [3:0]      thread_zero;
 +  logic [3:0]      store_row_hit;
++  logic [3:0]      store_bank_hit;
++  logic [3:0]      store_yield_to;
++  logic [3:0]      store_kept_by;
 +  logic [3:0]      waiting;
 +  logic [3:0][1:0] waiting_bank;
-+  logic [3:0]      bank_hold;
    logic [3:0][3:0] bank_grant;
    logic [3:0]      granted;
    logic [3:0][1:0] granted_bank;
-@@ -37,6 +45,8 @@
+@@ -37,6 +47,11 @@
        for (int other = 0; other < 4; other++) begin
          same_row[engine][other] = (fill_req_addr[engine][9:2] == fill_req_addr[other][9:2]);
        end
 +      thread_zero[engine]   = fill_req_thread[engine] == 3'd0;
-+      store_row_hit[engine] = fill_req_addr[engine][9:2] == store_row;
++      store_row_hit[engine]  = fill_req_addr[engine][9:2] == store_row;
++      store_bank_hit[engine] = store_write[fill_req_addr[engine][1:0]];
++      store_yield_to[engine] = fill_req_valid[engine] & thread_zero[engine] & store_bank_hit[engine] & ~store_row_hit[engine];
++      store_kept_by[engine]  = fill_req_valid[engine] & thread_zero[engine] & store_bank_hit[engine] & store_row_hit[engine];
      end
    end
  
-@@ -44,20 +54,54 @@
+@@ -44,20 +59,54 @@
      pec_bank_arbiter #(
        .BANK (2'(bank))
      ) u_arbiter (
@@ -204,14 +204,12 @@
 +      .fill_req_addr   (fill_req_addr),
 +      .same_row        (same_row),
 +      .thread_zero     (thread_zero),
-+      .store_row_hit   (store_row_hit),
 +      .waiting         (waiting),
 +      .waiting_bank    (waiting_bank),
 +      .store_write     (store_write[bank]),
-+      .store_may_yield (store_may_yield),
++      .store_hold      (store_hold),
 +      .store_row       (store_row),
 +      .grant           (bank_grant[bank]),
-+      .store_hold      (bank_hold[bank]),
 +      .bank_write      (bank_write[bank]),
 +      .bank_access     (bank_access[bank]),
 +      .bank_addr       (bank_addr[bank]),
@@ -219,8 +217,10 @@
      );
    end
  
-+  // One write at a time, so at most one bank holds it
-+  assign store_hold = |bank_hold;
++  // A write yields its bank once to a request of thread 0, but not to a
++  // request for the row that it writes, so that refill returns the new
++  // word. One write at a time, so the hold is decided once for all banks.
++  assign store_hold = store_may_yield & (|store_yield_to) & ~(|store_kept_by);
 +
 +  // ------------------------------------------------------------------
 +  // Requests hidden behind thread 0
@@ -260,7 +260,7 @@
    output logic [3:0]  store_write,
    output logic [7:0]  store_row,
    output logic        store_half,
-@@ -29,6 +31,10 @@
+@@ -29,6 +31,11 @@
    logic        beat_clk;
    logic        beat_valid;
    logic [33:0] beat;
@@ -268,10 +268,11 @@
 +  logic        skid_valid;
 +  logic [33:0] skid;
 +  logic        yielded;
++  logic        state_clk;
    logic        first;
    logic        last;
    logic [31:0] word;
-@@ -45,35 +51,59 @@
+@@ -45,35 +52,59 @@
    // Beat capture
    // ------------------------------------------------------------------
  
@@ -335,7 +336,7 @@
    // ------------------------------------------------------------------
    // Packet state
    // ------------------------------------------------------------------
-@@ -91,7 +121,7 @@
+@@ -91,18 +122,27 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        in_packet <= 1'b0;
@@ -344,20 +345,29 @@
        in_packet <= ~last & (first | in_packet);
      end
    end
-@@ -99,10 +129,10 @@
+ 
++  // The hold comes late in its cycle, so it reaches the word address and
++  // count through a clock gate, not through their data inputs.
++  pec_clock_gate u_state_gate (
++    .clk         (clk),
++    .enable      ((header | write_next) & ~store_hold),
++    .test_enable (scan_en),
++    .gated_clk   (state_clk)
++  );
++
    // A packet other than a load keeps a zero count, so its beats are
    // dropped up to the last one.
-   always_ff @(posedge clk) begin
--    if (header) begin
-+    if (header && !store_hold) begin
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge state_clk) begin
+     if (header) begin
        load_addr      <= word[10:0];
        load_remaining <= (packet_type == TYPE_LOAD) ? word[27:16] : '0;
 -    end else if (write_next) begin
-+    end else if (write_next && !store_hold) begin
++    end else begin
        load_addr      <= load_addr + 1'b1;
        load_remaining <= load_remaining - 1'b1;
      end
-@@ -116,7 +146,7 @@
+@@ -116,7 +156,7 @@
      if (!rst_n) begin
        store_write   <= '0;
        thr_cmd_valid <= '0;
@@ -366,7 +376,7 @@
        for (int index = 0; index < 4; index++) begin
          store_write[index]   <= write_next & (load_addr[2:1] == 2'(index));
          thr_cmd_valid[index] <= command_next & (word[25:24] == 2'(index));
-@@ -126,7 +156,7 @@
+@@ -126,7 +166,7 @@
  
    pec_clock_gate u_output_gate (
      .clk         (clk),

@@ -13,7 +13,7 @@
  
    logic [QUEUE_ENTRIES-1:0][2:0] queue_thread;
    logic [QUEUE_ENTRIES-1:0]      queue_drop;
-@@ -111,6 +114,11 @@
+@@ -111,6 +114,13 @@
    logic                        grant;
    logic                        load_enable;
    logic                        credit_ok;
@@ -22,10 +22,12 @@
 +  logic                        zero_take;
 +  logic [2:0]                  places;
 +  logic [7:0]                  take;
++  logic                        entry_drop;
++  logic                        entry_discard;
    logic                        queue_nonempty;
    logic                        landing;
    logic                        landing_write;
-@@ -149,6 +157,9 @@
+@@ -149,6 +159,9 @@
    always_comb begin
      for (int t = 0; t < 8; t++) begin
        refill_outstanding[t] = request_valid_q && request_thread_q == 3'(t);
@@ -35,30 +37,33 @@
        for (int i = 0; i < QUEUE_ENTRIES; i++) begin
          if (queue_live[i] && queue_thread[i] == 3'(t)) begin
            refill_outstanding[t] = 1'b1;
-@@ -157,7 +168,7 @@
+@@ -157,7 +170,11 @@
      end
    end
  
 -  assign refill_busy = request_valid_q || queue_nonempty;
 +  assign refill_busy = request_valid_q || zero_valid_q || queue_nonempty;
++
++  // The grant comes late, so the entry is chosen from the registers first
++  assign entry_drop    = zero_valid_q ? zero_drop_q : request_drop_q;
++  assign entry_discard = zero_valid_q ? flush[0] : (request_discard_q || flush[request_thread_q]);
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -173,7 +184,12 @@
-           queue_discard[i] <= 1'b1;
+@@ -174,9 +191,9 @@
          end
        end
--      if (grant) begin
-+      if (grant && zero_valid_q) begin
-+        queue_thread[queue_tail]  <= 3'd0;
-+        queue_drop[queue_tail]    <= zero_drop_q;
-+        queue_discard[queue_tail] <= flush[0];
-+        queue_tail                <= queue_tail + 2'd1;
-+      end else if (grant) begin
-         queue_thread[queue_tail]  <= request_thread_q;
-         queue_drop[queue_tail]    <= request_drop_q;
-         queue_discard[queue_tail] <= request_discard_q || flush[request_thread_q];
-@@ -200,6 +216,14 @@
+       if (grant) begin
+-        queue_thread[queue_tail]  <= request_thread_q;
+-        queue_drop[queue_tail]    <= request_drop_q;
+-        queue_discard[queue_tail] <= request_discard_q || flush[request_thread_q];
++        queue_thread[queue_tail]  <= fill_req_thread;
++        queue_drop[queue_tail]    <= entry_drop;
++        queue_discard[queue_tail] <= entry_discard;
+         queue_tail                <= queue_tail + 2'd1;
+       end
+       if (landing) begin
+@@ -200,6 +217,14 @@
        urgent[0][t] = want[0][t] && waiter[t];
        urgent[1][t] = want[1][t] && waiter[t];
      end
@@ -73,7 +78,7 @@
    end
  
    // Threads waiting for the first pair after a flush go first, but not
-@@ -252,9 +276,17 @@
+@@ -252,9 +277,17 @@
      end
    end
  
@@ -94,7 +99,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -282,9 +314,27 @@
+@@ -282,9 +315,27 @@
      end
    end
  
@@ -125,23 +130,23 @@
  
    // ------------------------------------------------------------------
    // Buffer pointers and counts
-@@ -298,6 +348,7 @@
+@@ -298,6 +349,7 @@
      for (int t = 0; t < 8; t++) begin
        popped[t]       = pop_valid && pop_thread == 3'(t);
        picked[t]       = credit_ok && chosen[t];
-+      take[t]         = load_enable && picked[t];
++      take[t]         = picked[t] && !(request_valid_q && zero_valid_q) && (!request_valid_q || fill_req_ready);
        landed[t]       = landing_write && landing_thread == 3'(t);
        count_filled[t] = landed[t] ? count[t] + landed_count : count[t];
        used_freed[t]   = read_pointer[t][0] ? pairs_used[t] - 1'b1 : pairs_used[t];
-@@ -313,6 +364,7 @@
+@@ -313,6 +365,7 @@
          write_next[t] = write_pointer[t] + 1'b1;
        end
      end
-+    take[0] = zero_load_enable && zero_take;
++    take[0] = zero_take && zero_load_enable;
    end
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -342,7 +394,7 @@
+@@ -342,7 +395,7 @@
            if (landed[t]) begin
              write_pointer[t] <= write_next[t];
            end
@@ -150,7 +155,7 @@
              pairs_used[t] <= used_kept[t] + 1'b1;
              waiter[t]     <= 1'b0;
              first_drop[t] <= 1'b0;
-@@ -361,7 +413,7 @@
+@@ -361,7 +414,7 @@
          fetch_pair[t] <= flush_word[t][10:1];
          pc_q[t]       <= flush_word[t];
        end else begin
