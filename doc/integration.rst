@@ -587,8 +587,10 @@ and no port of either, in the steps below.
    the arbiters and beside the decoder at the west pins. The outline, pins,
    macro placement and the engines' placement are kept.
 3. The new top cells are the class decode and second rotation of each
-   arbiter, the write-yield logic, the decoder's hold, its one-bit yield
-   register and its skid register of 34 bits with its clock gate, which joins
+   arbiter, a waiting bit and bank per engine for a request hidden behind its
+   thread 0, the write-yield logic with a row compare per engine, the
+   decoder's hold, its one-bit yield register, its skid register of 34 bits
+   and two clock gates (skid register, word address and count), which join
    the top's clock tree.
 4. Flat timing with extracted parasitics is rerun across both levels. The new
    paths are the engine's output multiplexer on ``fill_req_*`` and the hold

@@ -452,12 +452,17 @@ place that its pick has, by the rules below. It changes the engine and the top
    its own that moves only when the class wins. Shared reads stay. An engine is
    granted when no engine that asks the bank for another row has a request of
    a higher class (thread 0 above threads 1 to 7) or of the same class and
-   ahead of it in that class's rotation.
+   ahead of it in that class's rotation. A request of threads 1 to 7 that was
+   presented to a bank and not granted keeps its place in that rotation while
+   its engine presents thread 0 instead, so requests of threads 1 to 7 behind
+   it are not granted until it is presented again.
 9. A control-store write yields its bank for one cycle to a request of thread
    0 for that bank. It does not yield if it yielded in the cycle before, nor
-   in a cycle that ends at edge A+2 or later of a reset entry (section 9). The
-   bank then grants as if no write were waiting, and the write takes the bank
-   in the next cycle.
+   in a cycle that ends at edge A+2 or later of a reset entry (section 9), nor
+   while a request of thread 0 asks for the row that it writes. The bank then
+   grants as if no write were waiting, and the write takes the bank in the
+   next cycle. No refill of the written row is granted in the cycle in which
+   the write yields.
 
 Pairs of thread 0 are requested and granted in order. The table below lists
 what can still delay one of them, with the cycles that each cause adds at
@@ -473,11 +478,14 @@ requests of thread 0 of other engines for       3, one grant to each engine ahea
 another row of the bank
 a write of the bank that yielded in the         4, one ahead of the first of those grants and one
 cycle before                                    after each of them
+a write of the row that the pair asks for       1, as without the ECO
 ==============================================  ====================================================
 
 A pair of thread 0 is therefore granted at most 8 cycles later than without
 contention, and the first pair after a start or a taken transfer at most 7,
-because thread 0's register is then empty (rule 7). With thread 0 of one
+because thread 0's register is then empty (rule 7), with one cycle more for
+each write of its own row, which firmware does not make while thread 0 runs
+from that row (section 7.2). With thread 0 of one
 engine alone at a bank, a pair waits at most 2 cycles, and none unless it
 follows another pair of thread 0 in the cycle of its grant or at the same bank.
 The events of the table above then give the cycles below under contention. A
@@ -506,7 +514,9 @@ in a row plus the bank waits of those pairs. A pair of threads 1 to 7 is
 therefore presented within 24 cycles. At a bank, a request of threads 1 to 7
 waits for at most three grants to threads 1 to 7 of other engines, as without
 the ECO, plus one cycle for each request of thread 0 that asks the bank for
-another row meanwhile, plus the bank's write cycles. How many thread-0 requests
+another row meanwhile, plus the bank's write cycles, plus the cycles in which
+a request of threads 1 to 7 ahead of it in the rotation is hidden behind its
+engine's thread 0, each time at most 24. How many thread-0 requests
 fall into that wait depends on thread 0's code, as its share of the pick does.
 A thread 0 that keeps jumping between pairs of one bank in four engines can
 hold that bank for most cycles, so firmware keeps thread 0's loops short and

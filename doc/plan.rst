@@ -555,11 +555,29 @@ they are ready before the row compares, and the grant path gains one gate.
 Each class's rotation moves only when that class wins, so grants to thread 0
 do not reorder threads 1 to 7 of the engines.
 
+An engine presents its request of threads 1 to 7 only in cycles in which its
+thread-0 register is empty, so that request can be absent exactly when its
+turn in the rotation comes. Engines that spin in step then pass it over for
+good. In the spin phase of the testbench's ``local`` run, four engines' thread
+0 spinning in bank 0 kept engine 3's request hidden at each of its turns, and
+the run stopped at its watchdog. The crossbar therefore keeps, for each
+engine, one waiting bit and the bank of a request of threads 1 to 7 that was
+presented and not granted. While that engine presents thread 0 instead, the
+bank's arbiter counts the hidden request as one of threads 1 to 7 for another
+row, so the engines behind it in the rotation wait until it is presented
+again. The bit clears when the request is granted or the engine presents
+nothing.
+
 A write yields its bank when the class of thread 0 has a request there, the
 write did not yield in the cycle before and the ports are not in reset entry
-(``port_rst_n`` high, which is low from the cycle that ends at edge A+2). The
-arbiter then grants as without a write and drives the bank address from the
-winner, and the decoder holds the write for one cycle (section 7.4). The bank's
+(``port_rst_n`` high, which is low from the cycle that ends at edge A+2). It
+does not yield while a request of thread 0 asks for the row that it writes,
+so that refill, as without the ECO, transfers after the write and returns the
+new word, which the refill probe of the testbench's ``lone`` run measures.
+Only one write is at the decoder output, so the crossbar decides the hold once
+for all banks, from a row compare and a bank match per engine. The arbiter
+then grants as without a write and drives the bank address from the winner,
+and the decoder holds the write for one cycle (section 7.4). The bank's
 write enable and the decoder's hold are therefore decoded from the engines'
 request registers in the cycle of the write. The write enable has a setup of
 0.45 to 0.97 ns at the slow corner, against the negative address setup, and it
@@ -570,8 +588,9 @@ thread 0 of other engines and at most four write cycles, one ahead of the
 first of those grants and one after each, because a write that yields takes
 the bank in the next cycle and a write that has not yielded always yields to
 it. A request of threads 1 to 7 waits as described above, plus one cycle for
-each request of thread 0 for another row of the bank. A write waits at most
-one cycle.
+each request of thread 0 for another row of the bank, plus the cycles in which
+a request ahead of it in the rotation is hidden behind its engine's thread 0.
+A write waits at most one cycle.
 
 7.3 Memory merge and response routing
 -------------------------------------
@@ -625,7 +644,9 @@ west pins, and ``cfg_ready``, still from a register, is low in the cycle after
 the hold. The write takes its bank in that cycle, the skid register passes its
 beat to the beat register at its end, and ``cfg_ready`` rises again. The skid
 register has a clock gate of its own, enabled by a beat accepted in a hold
-cycle. The registered ``cfg_ready`` is kept, because the hold is decided late
+cycle. The word address and count of the load are also clocked through a gate
+of their own, so the hold reaches them at one enable and not at 23 data
+inputs. The registered ``cfg_ready`` is kept, because the hold is decided late
 in its cycle and the host bridge sits across the die (section 8.3). A register
 of one bit notes that the write at the output has yielded, so it does not yield
 again in the next cycle.
@@ -679,9 +700,10 @@ configuration beat        1      beat accepted
 decoder output            1      store write or command
 ========================  =====  ===============================================
 
-The refill ECO adds a gate for the decoder's skid register, enabled by a beat
-accepted in a hold cycle, and closes the gates of the beat register and the
-decoder output during a hold.
+The refill ECO adds two gates, one for the decoder's skid register, enabled by
+a beat accepted in a hold cycle, and one for the word address and count of a
+load, enabled by a header or a write that is not held. It also closes the
+gates of the beat register and the decoder output during a hold.
 
 
 8. Timing budgets
