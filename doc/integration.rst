@@ -667,13 +667,13 @@ passed is stated in the README and in ``runs/`` record R2.
   section 12), run on the ECO'd engine's netlist within the cluster's.
 - The ECO's function. The bench's ``thread0`` run times thread 0 at the ports
   with one engine running at a time, and passes. The ``thread0_busy`` run
-  times it while threads 1 to 7 of all four engines refill, and fails on the
-  patched RTL with ``thread0_missed`` 137, 53 of 168 loads late, which stays
-  in as a listed miss (*Engine ECO patches*, section 5.3). Thread 0 issued as
-  soon as its instruction was in its buffer, but its pairs came late behind
-  the other threads' refills, bank grants to other engines and configuration
-  writes. *pec_cluster interface*, section 6.3, exempts the first pair after a
-  start or a taken jump, which covers 49 of the late loads. The other 4
-  follow a response, so edge *t*\+7 after a response does not hold while the
-  engine's refills are contended. The event "last buffered instruction",
-  which section 6.3 gives as an earliest cycle only, is timed by neither run.
+  times it while threads 1 to 7 of all four engines refill. With the thread-0
+  patch alone it fails with ``thread0_missed`` 137, 53 of 168 loads late,
+  because thread 0's pairs came late behind the other threads' refills, bank
+  grants to other engines and configuration writes (*Engine ECO patches*,
+  section 5.3). With the refill patches it passes with 0 (*Engine ECO
+  patches*, section 6), and so do the other 12 runs. The refill ECO exists as
+  RTL patches only: neither ECO'd database, its netlist's equivalence nor its
+  timing includes it. The event "last buffered instruction", which
+  *pec_cluster interface*, section 6.3, gives as an earliest cycle only, is
+  timed by neither run.

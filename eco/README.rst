@@ -1,9 +1,10 @@
 .. ------------------------------------------------------------------
-.. README.rst  RTL patches of the engine ECO
+.. README.rst  RTL patches of the engine and top ECOs
 ..
 .. Applied to a copy of rtl/ under build/, never to rtl/ itself:
 ..   rm -rf build/eco && mkdir -p build/eco && cp -r rtl build/eco/rtl
-..   patch -p1 -d build/eco < eco/engine_thread0.patch
+..   for p in engine_thread0 engine_refill0 cluster_refill0; do
+..     patch -p1 -d build/eco < eco/$p.patch; done
 .. ------------------------------------------------------------------
 
 ==================
@@ -13,27 +14,42 @@ Engine ECO patches
 1. Design
 =========
 
-The engine (``pec_engine``) is signed off and its RTL is frozen, so ``make``
-rebuilds the closed engine database from ``rtl/`` as it stands. The thread-0
-priority ECO (*pec_cluster integration notes*, section 8) changes the engine's
-function. Its RTL change is kept here as a patch, which the build applies to a
-copy of ``rtl/`` under ``build/``, never to ``rtl/``. The patched copy is the
-reference of the ECO on the routed engine.
+The engine (``pec_engine``) and the cluster (``pec_cluster``) are signed off
+and their RTL is frozen, so ``make`` rebuilds the closed databases from
+``rtl/`` as it stands. The thread-0 priority ECO and the refill ECO that
+follows it (*pec_cluster integration notes*, section 8) change the function of
+the engine and of the top. Their RTL changes are kept here as patches, which
+the build applies in order to a copy of ``rtl/`` under ``build/``, never to
+``rtl/``. The patched copy is the reference of the ECOs on the routed
+databases.
 
-The patch is listed below.
+The patches are listed below in the order in which they apply.
 
-========================  ====================  ==============================================
-Patch                     File changed          Change
-========================  ====================  ==============================================
-``engine_thread0.patch``  ``rtl/pec_issue.sv``  thread 0 wins the thread pick whenever it is
-                                                ready
-========================  ====================  ==============================================
+=========================  ================================  ==============================================
+Patch                      Files changed                     Change
+=========================  ================================  ==============================================
+``engine_thread0.patch``   ``rtl/pec_issue.sv``              thread 0 wins the thread pick whenever it is
+                                                             ready
+``engine_refill0.patch``   ``rtl/pec_prefetch.sv``           a refill request register of thread 0's own,
+                                                             presented ahead of threads 1 to 7
+``cluster_refill0.patch``  ``rtl/pec_bank_arbiter.sv``,      thread 0 first at the banks, hidden requests
+                           ``rtl/pec_refill_crossbar.sv``,   keep their place, a write yields its bank
+                           ``rtl/pec_config_decoder.sv``,    once, the decoder holds behind a skid
+                           ``rtl/pec_cluster.sv``            register
+=========================  ================================  ==============================================
 
-The patch is a unified diff with the paths ``a/rtl/pec_issue.sv`` and
-``b/rtl/pec_issue.sv``. It applies with ``patch -p1`` in the folder that holds
-the copy of ``rtl/``, by the commands in the banner of this file. It was made
+Each patch is a unified diff with the paths ``a/rtl/FILE`` and ``b/rtl/FILE``.
+It applies with ``patch -p1`` in the folder that holds the copy of ``rtl/``,
+by the commands in the banner of this file. ``engine_thread0.patch`` was made
 with ``diff -u`` of an edited copy against ``rtl/`` of commit ``0f45adc``,
-whose engine files are those of the frozen RTL.
+whose engine files are those of the frozen RTL. The two refill patches were
+made the same way against the copy that the patches before them leave.
+``make eco-rtl`` (``flow/pec_engine/eco.mk``) applies every patch of
+``ECO_PATCH`` in this order to ``build/eco/rtl`` and stops if one of them does
+not apply or applies only with a rejected hunk, an offset or a fuzz. The
+offset check was seen to stop the target on a copy of ``engine_refill0.patch``
+with every hunk moved by three lines, and the apply check on
+``cluster_refill0.patch`` given twice.
 
 
 2. Thread-0 priority
@@ -141,6 +157,9 @@ kept its slack in a timing run of both netlists without wires (4.28 ns patched,
 4.26 ns frozen). The timing that decides is that of the routed engine after
 the ECO, which has not been run.
 
+The checks of the refill patches, with all three patches applied, are listed
+in section 6.2.
+
 
 4. Open items
 =============
@@ -151,20 +170,23 @@ the ECO, which has not been run.
   of every 40 cycles, and the run needs 64,525 cycles instead of 28,789. With
   the watchdog raised to 400,000 in a copy of the case file that is not kept,
   the run passes with 1,951 requests and 355 memory words compared. The case
-  file belongs to the testbench and is not changed here.
-- The ``thread0_busy`` run of the bench patch fails on the patched RTL, with
-  137 cycles late over 53 of 168 loads (section 5.3). Thread 0 was picked in
-  the first cycle in which it held its instruction in every late event. Its
-  pairs came late because the engine's refill request served threads 1 to 7,
-  because other engines held the bank, or because a configuration write held
-  it. For a start or a taken jump this is the first pair, which *pec_cluster
-  interface*, section 6.3, exempts. In 4 events (20 cycles) it was the next
-  pair of straight-line code after a jump, which the section does not exempt,
-  so its edge *t*\+7 for a load after a response does not hold under refill
-  contention. Neither the rule nor the design is changed here.
-- Not done: the testbench's directed thread-0 run, the ECO on the routed
-  engine, equivalence of its netlist with the patched copy, scan stitching of
-  ``thread0_q``, timing, and the sign-off of the ECO.
+  file belongs to the testbench and is not changed here. The bench patch
+  raises the watchdog to 130,000, under which the run passes with the
+  thread-0 patch alone (64,529 cycles) and with the refill patches (73,760
+  cycles, section 6.3).
+- With the thread-0 patch alone, the ``thread0_busy`` run of the bench patch
+  fails, with 137 cycles late over 53 of 168 loads (section 5.3). Thread 0 was
+  picked in the first cycle in which it held its instruction in every late
+  event. Its pairs came late because the engine's refill request served
+  threads 1 to 7, because other engines held the bank, or because a
+  configuration write held it. The refill patches give thread 0's pairs that
+  place (section 6), and the run passes with them.
+- Not done: the testbench's directed thread-0 run, the ECOs on the routed
+  engine and on the routed top, equivalence of their netlists with the
+  patched copy, scan stitching of the new registers, timing after placement,
+  and the sign-off of both ECOs. The unit bench of the refill crossbar
+  (``make sim-units``) drives the crossbar's frozen ports and was not run on
+  the patched copy, whose crossbar has three ports more.
 
 
 5. Testbench patch
@@ -331,20 +353,27 @@ The figures below were taken from ``make eco-sim`` for the patched RTL
 SIM_DIR=build/eco_sim_frozen SIM_BENCH_FILES=build/eco_bench/tb/pec_cluster_tb.sv
 SIM_TESTS=thread0_busy`` for the frozen RTL, both after ``make eco-bench``.
 
-=====================================  ==========  ============
-Cycles late                            Frozen RTL  Patched RTL
-=====================================  ==========  ============
-engine 0                               718         38
-engine 1                               543         34
-engine 2                               618         43
-engine 3                               560         22
-``thread0_missed``                     2,439       137
-after a start                          280         32
-after a response                       285         20
-after a branch not taken               921         0
-after a taken jump                     953         85
-late loads of 168                      165         53
-=====================================  ==========  ============
+=====================================  ==========  ============  ==============
+Cycles late                            Frozen RTL  Patched RTL   Refill patches
+=====================================  ==========  ============  ==============
+engine 0                               718         38            0
+engine 1                               543         34            0
+engine 2                               618         43            0
+engine 3                               560         22            0
+``thread0_missed``                     2,439       137           0
+after a start                          280         32            0
+after a response                       285         20            0
+after a branch not taken               921         0             0
+after a taken jump                     953         85            0
+late loads of 168                      165         53            0
+=====================================  ==========  ============  ==============
+
+The third column was taken from ``make eco-sim`` with all three patches
+(``build/eco_sim/thread0_busy.log``, section 6.3), where the run passes in
+7,985 cycles. The bench again counted a write that held a bank between the
+event and the load in 12 of the 24 starts and in 24 of the 48 events of each
+other kind, and the busy threads made their first external request 155 cycles
+after the last thread-0 event.
 
 The run fails on both. It takes 7,996 cycles on the patched RTL and 10,310 on
 the frozen RTL, under a second of the simulator each. On both, a write held a
@@ -381,5 +410,165 @@ load's issue are counted below.
 a taken jump from its edges, which covers the late loads after a start or a jump. It
 states *t*\+7 for a load that follows a response "whatever else threads 1 to
 7 of the engine execute", which the four late loads after a response show not
-to hold when that load's pair is not yet in the buffer. The run stays in the
-``eco-sim`` list and fails there, as listed in section 4.
+to hold when that load's pair is not yet in the buffer. The refill patches of
+section 6 take thread 0's pairs out of all three causes, and the run passes
+with them.
+
+
+6. Refill priority of thread 0
+==============================
+
+The rules are specified in *pec_cluster interface*, section 6.3, rules 5 to 9,
+with what can still delay a pair of thread 0 and the bounds that follow. In
+short, thread 0's refill pair goes ahead of every pair of threads 1 to 7, in
+its engine and at the banks, thread 0 of the four engines take turns at a
+bank, and a configuration write yields its bank once to a pair of thread 0,
+never in reset entry and never to a pair of the row that it writes. The
+design and its reasons are given in *pec_cluster specification*, sections 6.7,
+7.2 and 7.4.
+
+6.1 Changes
+-----------
+
+``engine_refill0.patch`` changes ``pec_prefetch`` as listed below.
+
+==================================  ==========================================================
+Logic                               Change
+==================================  ==========================================================
+thread-0 request register           new, 12 bits (valid, pair, first-word drop), presented
+                                    ahead of the request register of threads 1 to 7 through a
+                                    multiplexer after both registers
+request register of threads 1 to 7  thread 0 taken out of its choice, loaded by the grant only
+                                    while thread 0's register is empty
+credit                              counts both registers, and leaves the last place to
+                                    thread 0 while it wants a pair
+flush of thread 0                   withdraws a pair in thread 0's register that is not
+                                    granted in that cycle
+return queue entry                  chosen from the registers before the grant arrives
+==================================  ==========================================================
+
+``cluster_refill0.patch`` changes the top as listed below.
+
+===========================  ===============================================================
+Module                       Change
+===========================  ===============================================================
+``pec_refill_crossbar``      decode of thread 0 and a row compare against the write per
+                             engine; the hold of a write, decided once for all banks; a
+                             waiting bit and bank per engine for a request of threads 1 to
+                             7 hidden behind its engine's thread 0; the banks' write
+                             enables as new outputs
+``pec_bank_arbiter``         a second rotation for thread 0, the class rule in the shared
+                             grants, hidden requests held in their place, the write
+                             enable and bank address from the hold
+``pec_config_decoder``       the hold of the whole decoder, a skid register of 34 bits
+                             with its clock gate, ``cfg_ready`` low after a hold, a
+                             one-bit yield register, no yield from ``port_rst_n`` low on,
+                             a clock gate for the word address and count
+``pec_cluster``              the hold, the yield enable and the write enables wired
+                             between the decoder, the crossbar and the control store
+===========================  ===============================================================
+
+Two rules were added after the first version of the patches failed runs of
+the bench. Without the hidden request's place, the ``local`` run stopped at
+its watchdog of 130,000 cycles in its spin phase, with engine 3's setter
+thread at 45 requests seen: four engines' thread 0 spinning in bank 0
+kept engine 3's request of threads 1 to 7 hidden whenever its turn in the
+rotation came. Without the row exception, the ``lone`` run failed with "engine
+0 thread 0: held start took effect 3 cycles before the refill pair in flight
+had landed": its probe write yielded to thread 0's refill of the written row,
+the refill returned the old word, and the bench's calibration of the refill
+edge moved by one cycle.
+
+6.2 Checks
+----------
+
+The checks below were run on the working tree of the refill patches, with the
+three patches applied by ``make eco-rtl`` to ``build/eco/rtl``.
+
+=================================  ==========================================  ===========================
+Check                              Command                                     Result
+=================================  ==========================================  ===========================
+patches on a clean copy            ``make eco-rtl``                            all three apply, no
+                                                                               offset, fuzz or rejected
+                                                                               hunk
+lint of the engine and of the      ``verilator --lint-only -Wall -Wno-fatal``  no error, the same
+cluster                            ``+define+FUNCTIONAL --top-module TOP``,    warnings as the frozen
+                                   files from ``build/eco/rtl``, the kit's     RTL (111 for the engine,
+                                   SRAM and cell models                        122 for the cluster)
+testbench                          ``make eco-sim``                            13 of 13 runs pass
+four-state run after reset         ``make xcheck XCHECK_LEVELS=rtl``           PASS
+                                   ``CHECK_RTL="build/eco/rtl/*.sv"``
+model tests                        ``python3 model/test_model.py``             49 passed
+synthesis of the engine            ``make eco-synth``                          13,067 cells, 3,457
+                                                                               registers
+synthesis of the top               ``tools/synth.tcl`` with the cluster's      3,228 cells, 623
+                                   files from ``build/eco/rtl`` and the        registers
+                                   ECO'd engine's views, as
+                                   ``make cluster-synth`` sets it up
+=================================  ==========================================  ===========================
+
+The synthesis estimates are compared below. Each pair of columns came from the
+same synthesis script and libraries. The top was synthesized from ``rtl/``
+and from the patched copy against the views of the engine after the thread-0
+ECO, in folders of ``build/`` of its own.
+
+==========================  ===============  ==============  ============  ==============
+Figure                      Engine, thread-  Engine, all     Top, frozen   Top, refill
+                            0 patch          three patches                 patch
+==========================  ===============  ==============  ============  ==============
+cells                       12,876           13,067          2,419         3,228
+registers                   3,447            3,457           567           623
+worst slack                 -0.429 ns        -0.510 ns       0.664 ns      -0.070 ns
+==========================  ===============  ==============  ============  ==============
+
+The engine's worst path now runs from ``fill_req_ready`` to
+``request_discard_q``, where the thread-0 patch alone had -0.260 ns on that
+input, and the top's from ``fill_req_valid`` of engine 3 through the class and
+shared-grant logic to ``fill_req_ready`` of engine 1. Both are the grant loop
+of *pec_cluster specification*, section 8.4. Its engine side gained the AND
+with thread 0's valid bit and the multiplexer on ``fill_req_*``, and its top
+side the class terms and the write hold. Four formulations of the engine's
+load enables gave -0.510 to -0.869 ns in this estimate, so the figure says
+little about the routed result. The top's 809 added cells are mostly the skid
+register with its multiplexer, the four row compares against the write and
+the class logic of four arbiters. Neither level has been placed with the
+change, and the ECO on the routed databases may need a timing repair of the
+grant loop.
+
+6.3 Runs
+--------
+
+``make eco-sim`` ran every bench run on the three patches and the patched
+bench. All 13 passed, and the figures are listed below against the thread-0
+patch alone (section 5.2).
+
+=============================  ==================  ==============
+``FIGURE``                     Thread-0 patch      Refill patches
+=============================  ==================  ==============
+``thread0_missed``             0                   0
+``thread0_missed`` (busy run)  137                 0
+``mips_engine_order``          514.1               510.3
+``mips_thread_order``          513.3               515.7
+``mips_random_phase``          512.3               514.7
+``mips``                       512.3               510.3
+``workload_start_ns``          7395.0              7657.5
+``workload_end_ns``            67395.0             67657.5
+``idle_start_ns``              1567.5              1567.5
+``idle_end_ns``                24067.5             24067.5
+``lone_ipc`` of each engine    1.000               1.000
+``refill_loop_cycles``         3                   3
+=============================  ==================  ==============
+
+The ``local`` run took 73,760 cycles, against 64,529 with the thread-0 patch
+alone, and the ``thread0_busy`` run 7,985, against 7,996. In a copy of the
+patched RTL with a counting monitor, not kept, writes yielded their bank in
+27 cycles of the ``thread0_busy`` run, 34 of ``backpressure``, 4 of
+``commands`` and of ``errors``, and none elsewhere, and a hidden request held
+its place in 173 bank cycles of ``thread0_busy`` and 9,180 of ``local``.
+
+Two copies, not kept, show which part the bench needs. With the engine patch
+alone on the frozen top, ``thread0_busy`` failed with ``thread0_missed`` 15
+and ``local`` stopped at its watchdog. With writes that never yield (the yield
+enable tied low in the decoder), ``thread0_busy`` passed with 0. The bench
+therefore does not show a load that a write's yield saved, and the yield rests
+on the rule of *pec_cluster interface*, section 6.3.

@@ -59,7 +59,7 @@ $(ECO_BENCH_DIR)/bench.done: $(ECO_BENCH_DIR)/inputs.sum
 eco-bench: $(ECO_BENCH_DIR)/bench.done
 
 # every bench run, thread0 and thread0_busy among them, on the patched RTL
-# and bench; thread0_busy fails, a listed miss of the ECO
+# and bench
 .PHONY: eco-sim
 eco-sim: $(ECO_RTL_DIR)/rtl.done $(ECO_BENCH_DIR)/bench.done
 	$(MAKE) sim SIM_DIR=$(ECO_SIM_DIR) SIM_RTL_FILES="$(sort $(wildcard $(ECO_RTL_DIR)/rtl/*.sv))" \
