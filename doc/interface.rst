@@ -570,8 +570,9 @@ word address.
 
 The decoder takes one beat per cycle. A control-store write wins its bank for
 one cycle. With the refill ECO of section 6.3 a write yields its bank for one
-cycle to a refill pair of thread 0, but never twice in a row and never in a
-cycle that ends at edge A+2 or later of a reset entry (section 9). The decoder
+cycle to a refill pair of thread 0, but never twice in a row, never to a pair
+of the row that it writes and never in a cycle that ends at edge A+2 or later
+of a reset entry (section 9). The decoder
 then holds the write and every beat behind it for that cycle and drops
 ``cfg_ready`` for the next, so writes and commands keep their order. Every
 control-store write of a packet is complete before a thread command of a later

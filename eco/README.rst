@@ -496,6 +496,8 @@ cluster                            ``+define+FUNCTIONAL --top-module TOP``,    w
                                    files from ``build/eco/rtl``, the kit's     RTL (111 for the engine,
                                    SRAM and cell models                        122 for the cluster)
 testbench                          ``make eco-sim``                            13 of 13 runs pass
+testbench, four-state simulator    ``make sim-poppy`` with the file and test   13 of 13 pass, the same
+                                   variables that ``make eco-sim`` passes      figures
 four-state run after reset         ``make xcheck XCHECK_LEVELS=rtl``           PASS
                                    ``CHECK_RTL="build/eco/rtl/*.sv"``
 model tests                        ``python3 model/test_model.py``             49 passed
@@ -506,6 +508,22 @@ synthesis of the top               ``tools/synth.tcl`` with the cluster's      3
                                    ECO'd engine's views, as
                                    ``make cluster-synth`` sets it up
 =================================  ==========================================  ===========================
+
+A random run of the decoder, the crossbar and the reset control, written for
+this check and not kept, drove load packets of one to eight words and start
+commands against four engine models, each with a thread-0 request presented
+ahead of a request of threads 1 to 7, and entered reset 400 times at random
+points. It compared every write and command with its beat in order and checked
+in every cycle that no write yields twice in a row or with ``port_rst_n`` low,
+that no refill of the written row is granted in a hold, that a request of
+thread 0 at a bank without a write is granted, that every beat accepted up to
+edge A+2 has taken effect at edge A+4, and that each write takes effect at
+most five edges and each command at most four edges after its beat. With
+four seeds it found no error, over about 140,000 cycles each with about
+75,000 writes, 17,000 holds and 85,000 cycles of a hidden request, and the
+longest wait of a request of threads 1 to 7 was 35 cycles. With the yield
+enable not cleared by ``port_rst_n`` in a copy of the decoder, it reported
+holds in reset entry and beats not written by A+4.
 
 The synthesis estimates are compared below. Each pair of columns came from the
 same synthesis script and libraries. The top was synthesized from ``rtl/``
