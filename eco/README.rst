@@ -520,8 +520,10 @@ thread 0 at a bank without a write is granted, that every beat accepted up to
 edge A+2 has taken effect at edge A+4, and that each write takes effect at
 most five edges and each command at most four edges after its beat. With
 four seeds it found no error, over about 140,000 cycles each with about
-75,000 writes, 17,000 holds and 85,000 cycles of a hidden request, and the
-longest wait of a request of threads 1 to 7 was 35 cycles. With the yield
+74,000 writes, 17,000 holds and 84,000 cycles of a hidden request. A request
+of thread 0 was granted at most 7 edges after the edge that loaded it, so it
+waited at most 6 cycles, within the 7 of *pec_cluster interface*, section
+6.3, and a request of threads 1 to 7 at most 36 edges after. With the yield
 enable not cleared by ``port_rst_n`` in a copy of the decoder, it reported
 holds in reset entry and beats not written by A+4.
 
