@@ -478,17 +478,20 @@ requests of thread 0 of other engines for       3, one grant to each engine ahea
 another row of the bank
 a write of the bank that yielded in the         4, one ahead of the first of those grants and one
 cycle before                                    after each of them
-writes of the pair itself                       2, one for each word, as without the ECO
+writes of a pair that a request of thread 0     2, one for each word, as without the ECO
+at the bank asks for (rule 9)
 ==============================================  ====================================================
 
 A pair of thread 0 is therefore granted at most 8 cycles later than without
 contention, and the first pair after a start or a taken transfer at most 7,
 because thread 0's register is then empty (rule 7), plus up to two cycles for
-writes of the pair itself, which firmware does not make while thread 0 runs
-from that region (section 7.2). With thread 0 of one
-engine alone at a bank, a pair waits at most 2 cycles, and none unless it
-follows another pair of thread 0 in the cycle of its grant or at the same bank.
-The events of the table above then give the cycles below under contention. A
+writes of a pair that thread 0 asks for. Firmware does not write a region
+while a thread runs from it (section 7.2). With thread 0 of one engine alone
+at a bank and no write of a pair that it asks for, a pair waits at most 2
+cycles, and none unless it follows another pair of thread 0 in the cycle of
+its grant or at the same bank. The events of the table above then give the
+cycles below under contention, not counting writes of a pair that thread 0
+asks for. A
 start beat that follows writes in the decoder reaches its engine up to two
 cycles late when those writes yield (section 7.2).
 
