@@ -175,7 +175,7 @@
        for (int other = 0; other < 4; other++) begin
          same_row[engine][other] = (fill_req_addr[engine][9:2] == fill_req_addr[other][9:2]);
        end
-+      thread_zero[engine]   = fill_req_thread[engine] == 3'd0;
++      thread_zero[engine]    = fill_req_thread[engine] == 3'd0;
 +      store_row_hit[engine]  = fill_req_addr[engine][9:2] == store_row;
 +      store_bank_hit[engine] = store_write[fill_req_addr[engine][1:0]];
 +      store_yield_to[engine] = fill_req_valid[engine] & thread_zero[engine] & store_bank_hit[engine] & ~store_row_hit[engine];
