@@ -181,6 +181,13 @@ in section 6.2.
   threads 1 to 7, because other engines held the bank, or because a
   configuration write held it. The refill patches give thread 0's pairs that
   place (section 6), and the run passes with them.
+- ``make eco`` synthesizes the engine from ``build/eco/rtl`` and so now
+  takes the refill change into the routed engine, while the cluster flow
+  reassembles the closed top, which has no ECO step yet. That pairing is the
+  first copy of section 6.3, which stopped the ``local`` run at its watchdog.
+  The ECO'd design of ``make signoff`` is therefore not the patched RTL that
+  ``make eco-sim`` runs until the top's ECO exists, or until ``ECO_PATCH``
+  is set to ``eco/engine_thread0.patch`` alone for that flow.
 - Not done: the testbench's directed thread-0 run, the ECOs on the routed
   engine and on the routed top, equivalence of their netlists with the
   patched copy, scan stitching of the new registers, timing after placement,
