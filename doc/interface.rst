@@ -391,8 +391,9 @@ refill and control-store writes are sent, provided that no other engine's
 thread 0 asks the same bank in the same cycles. For the load after a response
 this needs the load's pair granted in cycle *t*\-1 or earlier. Under the
 proviso, thread 0's register loads a pair in the cycle after thread 0 wants it,
-once thread 0's earlier pairs are granted, and the bank grants it at most 2
-cycles after that. For the load after a start it needs that no write ahead of
+once thread 0's earlier pairs are granted, or one cycle later when it reloads
+without a free place or for a turn of threads 1 to 7 (rules 5 and 6), and the
+bank grants it at most 2 cycles after that. For the load after a start it needs that no write ahead of
 the start beat in the decoder yields its bank.
 
 Thread 0 leaves the pick only at a swap point. The table below gives the cycles
@@ -437,15 +438,28 @@ place that its pick has, by the rules below. It changes the engine and the top
 
 5. Each engine holds a refill request of thread 0 in a register of its own,
    which is presented ahead of the request register of threads 1 to 7. That
-   register is presented, and can be granted, only in cycles in which thread
-   0's register is empty. Its order among threads 1 to 7 is unchanged.
+   register is presented, and can be granted, in cycles in which thread 0's
+   register is empty and in its turns. It takes a turn in cycle *c*\+1 when it
+   was full and hidden behind a full thread-0 register in cycles *c*\-2 to *c*
+   and thread 0's register was granted and reloaded in cycle *c*. In a turn
+   thread 0's register keeps its new pair and is not presented. Its order
+   among threads 1 to 7 is unchanged.
 6. Both registers count toward the four pairs that an engine can have
    outstanding. Thread 0's register loads whenever thread 0 wants a pair and
    fewer than four places are taken. While thread 0 wants a pair, the register
    of threads 1 to 7 loads only if a place stays free after it.
-7. A start or a taken transfer of thread 0 withdraws a pair of thread 0 that
-   its register holds and that is not granted in that cycle. Pairs of thread 0
-   already granted are discarded when they land, as before.
+7. A taken transfer of thread 0 withdraws a pair of thread 0 that its
+   register holds and that is not granted in the cycle in which the transfer
+   flushes the buffer, and the register loads no pair in that cycle. Pairs of
+   thread 0 already granted are discarded when they land, as before. A park
+   of any cause (section 6.2), a start to a running thread 0 among them,
+   withdraws nothing. In the cycle in which the park arrives (the cycle in
+   which the engine takes the command, or issues, resolves or receives the
+   instruction or response that parks thread 0), thread 0's register can
+   still load a pair. From the next cycle on it loads
+   none, and it keeps a pair that it holds until that pair is granted. The
+   park completes, and a held start is applied, only after that pair has
+   landed. A start to parked thread 0 therefore finds the register empty.
 8. At a bank, a request of thread 0 wins over requests of threads 1 to 7 of
    every engine. Requests of thread 0 of different engines take turns by round
    robin, and so do requests of threads 1 to 7, each class with a rotation of
@@ -464,16 +478,18 @@ place that its pick has, by the rules below. It changes the engine and the top
    next cycle. No refill of the written row is granted in the cycle in which
    the write yields.
 
-Pairs of thread 0 are requested and granted in order. The table below lists
-what can still delay one of them, with the cycles that each cause adds at
-most.
+Pairs of thread 0 are requested and granted in order. Each pair has a
+reference cycle *r*, the later of the cycle after thread 0 wants it and the
+cycle after the grant of thread 0's pair before it. Without contention the
+pair is presented and granted in cycle *r*. The table below lists what can
+still delay it, with the cycles that each cause adds at most.
 
 ==============================================  ====================================================
 Cause                                           Cycles added to one pair of thread 0, at most
 ==============================================  ====================================================
-thread 0's earlier pairs                        the delay of each of them, because they go first
-its register reloads in the cycle of its        1, when the register of threads 1 to 7 and two
-grant                                           returning pairs hold the three other places
+its register reloads in the cycle of the        1, either when the register of threads 1 to 7 and
+grant of the pair before                        two returning pairs hold the three other places
+                                                (rule 6), or for a turn of threads 1 to 7 (rule 5)
 requests of thread 0 of other engines for       3, one grant to each engine ahead in the rotation
 another row of the bank
 a write of the bank that yielded in the         4, one ahead of the first of those grants and one
@@ -482,18 +498,36 @@ writes of a pair that a request of thread 0     2, one for each word, as without
 at the bank asks for (rule 9)
 ==============================================  ====================================================
 
-A pair of thread 0 is therefore granted at most 8 cycles later than without
-contention, and the first pair after a start or a taken transfer at most 7,
-because thread 0's register is then empty (rule 7), plus up to two cycles for
-writes of a pair that thread 0 asks for. Firmware does not write a region
-while a thread runs from it (section 7.2). With thread 0 of one engine alone
-at a bank and no write of a pair that it asks for, a pair waits at most 2
-cycles, and none unless it follows another pair of thread 0 in the cycle of
-its grant or at the same bank. The events of the table above then give the
-cycles below under contention, not counting writes of a pair that thread 0
-asks for. A
-start beat that follows writes in the decoder reaches its engine up to two
-cycles late when those writes yield (section 7.2).
+The first row applies only when *r* is the cycle after the grant of the pair
+before, and its two causes exclude each other, because a register that has
+no place to reload is empty and hides nothing. A turn never falls on a pair
+that is already presented, so the bank waits of the next two rows follow one
+presentation without a break. Each pair of thread 0 is therefore granted at
+most 8 cycles after its cycle *r*, plus up to 2 cycles for writes of a pair
+that thread 0 asks for. Delays of earlier pairs move *r* of the later ones,
+so they add up over a run of pairs and are not bounded by 8 cycles against
+the uncontended timing. The first pair after a start or a taken transfer is
+granted at most 7 cycles after its *r*, because thread 0's register is then
+empty (rule 7). Firmware does not write a region while a thread runs from it
+(section 7.2). With thread 0 of one engine alone at a bank and no write of a
+pair that it asks for, a pair waits at most 2 cycles after its presentation,
+and none unless it follows another pair of thread 0 in the cycle of its grant
+or at the same bank.
+
+Without contention thread 0's register is full in at most three cycles in a
+row, for the three pairs after a start or a taken transfer, each granted in
+the cycle in which it is presented. Its next pair is wanted only after an
+instruction of the first pair has issued, so the register is empty for at
+least one cycle after the third. A turn needs a fourth load in a row, so it never falls where thread 0 meets no
+contention, and the cycles of the table above stay exact. A longer count
+would only lengthen the wait of threads 1 to 7.
+
+The events of the table above then give the cycles below under contention,
+not counting writes of a pair that thread 0 asks for. Each row adds the
+refill loop of three cycles (*pec_cluster specification*, section 7.2) to the
+latest grant that the bound allows. A start beat that follows writes in the
+decoder reaches its engine up to two cycles late when those writes yield
+(section 7.2).
 
 =========================================================  =======================================
 Event of thread 0                                          Next issue under contention, at latest
@@ -501,29 +535,38 @@ Event of thread 0                                          Next issue under cont
 response with status 0 sampled by the cluster at edge *t*  cycle *t*\+2 when its instruction's pair
                                                            was granted in cycle *t*\-1 or earlier,
                                                            otherwise 3 cycles after that grant
-start packet to parked thread 0 accepted at edge *k*       cycle *k*\+16
-taken transfer issued in cycle *c*                         cycle *c*\+14
+start packet to parked thread 0 accepted at edge *k*       cycle *k*\+16, the first pair's *r* at
+                                                           most *k*\+4+2 when writes ahead of the
+                                                           beat yield, its grant by *k*\+13
+taken transfer issued in cycle *c*                         cycle *c*\+14, the first pair's *r*
+                                                           *c*\+4, its grant by *c*\+11
 branch not taken issued in cycle *c*                       as after a response, from cycle *c*\+3
-last buffered instruction issued in cycle *c*              3 cycles after the grant of the next
-                                                           pair, which is at most 8 cycles late
+last buffered instruction issued in cycle *c*              cycle *c*\+2 or 3 cycles after the grant
+                                                           of the next pair, whichever is later,
+                                                           that grant at most 8 cycles after the
+                                                           pair's cycle *r*
 =========================================================  =======================================
 
-Threads 1 to 7 are served in the refill cycles that thread 0 leaves. In an
-engine, their register is presented in every cycle in which thread 0's
-register is empty. Thread 0 wants at most three pairs after a start or a taken
-transfer, which are at least seven cycles apart, and one pair for every two
-instructions that it issues, so its register is presented at most three cycles
-in a row plus the bank waits of those pairs. A pair of threads 1 to 7 is
-therefore presented within 24 cycles. At a bank, a request of threads 1 to 7
-waits for at most three grants to threads 1 to 7 of other engines, as without
-the ECO, plus one cycle for each request of thread 0 that asks the bank for
-another row meanwhile, plus the bank's write cycles, plus the cycles in which
-a request of threads 1 to 7 ahead of it in the rotation is hidden behind its
-engine's thread 0, each time at most 24. How many thread-0 requests
-fall into that wait depends on thread 0's code, as its share of the pick does.
-A thread 0 that keeps jumping between pairs of one bank in four engines can
-hold that bank for most cycles, so firmware keeps thread 0's loops short and
-its jumps few, as for the pick.
+Threads 1 to 7 are served in the refill cycles that thread 0 leaves and in
+their turns. In an engine, their register is presented in every cycle in
+which thread 0's register is empty. While thread 0's register is full, the
+register of threads 1 to 7 waits behind it until the first grant of thread 0
+at or after its third cycle of waiting. That grant empties thread 0's
+register or, if it reloads it, gives threads 1 to 7 their turn in the next
+cycle. The pair that thread 0's register holds in the third cycle of waiting
+was presented in that cycle at the latest, and its bank waits are at most
+3 + 4 + 2 = 9 cycles. The register of threads 1 to 7 therefore waits at most
+2 + 1 + 9 = 12 cycles in a row, and is presented at least once in every 13
+cycles, whatever thread 0 executes. At a bank, a request of threads 1 to 7
+waits for at most three grants to threads 1 to 7 of other engines, as
+without the ECO, plus one cycle for each request of thread 0 that asks the
+bank for another row meanwhile, plus the bank's write cycles, plus the cycles
+in which it or a request of threads 1 to 7 ahead of it in the rotation is
+hidden behind its engine's thread 0, at most 12 in a row each time. How many
+thread-0 requests fall into that wait depends on thread 0's code, as its
+share of the pick does. A thread 0 that keeps jumping between pairs of one
+bank in four engines can hold that bank for most cycles, so firmware keeps
+thread 0's loops short and its jumps few, as for the pick.
 
 A control-store write waits at most one cycle, because it yields at most once
 in a row. A beat accepted at edge *k* writes its word at edge *k*\+2 to
@@ -647,7 +690,8 @@ requests meet on one address or resource.
    * - Refill requests of threads of one engine
      - One request per cycle from the request register, order free across
        threads. With the refill ECO, a request of thread 0 is presented ahead
-       of the request of threads 1 to 7 (section 6.3, rules 5 to 7).
+       of the request of threads 1 to 7, which takes turns while thread 0's
+       request stays full (section 6.3, rules 5 to 7).
    * - Control-store write and refill of the same bank
      - A beat accepted at edge *k* writes its word at edge *w* and holds the
        bank in the cycle before. Refills of that bank transferred at edges up
@@ -799,10 +843,10 @@ Port                 Dir  Width  Description
 ``fill_req_*`` and ``mem_req_*`` transfer on the edge where valid and grant are
 both high. The grant is computed by the top in the same cycle from the engine's
 request registers. With the refill ECO the engine presents thread 0's request
-register when it is full and the register of threads 1 to 7 otherwise, through
-one multiplexer after the registers, and ``fill_req_ready`` loads the register
-that is presented. A refill request that transfers at edge *k* returns with
-``fill_rsp_valid`` high in the cycle from edge *k*\+1 to edge *k*\+2, and the
+register when it is full and the register of threads 1 to 7 otherwise or in
+its turn (section 6.3, rule 5), through one multiplexer after the registers,
+and ``fill_req_ready`` loads the register that is presented. A refill request
+that transfers at edge *k* returns with ``fill_rsp_valid`` high in the cycle from edge *k*\+1 to edge *k*\+2, and the
 engine captures it at edge *k*\+2. Returns therefore come back in request
 order, one per cycle at most.
 
@@ -810,7 +854,10 @@ order, one per cycle at most.
 cycle at most. A response that the cluster samples at edge *k* is presented to
 its engine in the cycle from *k* to *k*\+1. The engine takes a strobe on the
 edge that ends the cycle in which it is high, whether its root gate was open or
-not. A command beat accepted at edge *k* reaches its engine at edge *k*\+2.
+not. A command beat accepted at edge *k* reaches its engine at edge *k*\+2,
+and with the refill ECO at edge *k*\+2 to *k*\+4, one edge later for each
+cycle in which a write ahead of it in the decoder yields its bank (section
+6.3, rule 9).
 
 ``mem_rsp_thread``, ``mem_rsp_rdata`` and ``mem_rsp_status`` go to all four
 engines, and ``thr_cmd_thread``, ``thr_cmd_start`` and ``thr_cmd_pc`` also
