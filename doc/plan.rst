@@ -147,9 +147,11 @@ Scan                ``scan_en``, ``scan_in``,        test access
                     ``scan_out``
 ==================  ===============================  =====================================
 
-Valid and data outputs of a level leave registers. The only exception
-is the top's ``fill_rsp_data``, which leaves the return multiplexer behind the
-read-data registers. A ``ready`` input is never registered by its receiver. It
+Valid and data outputs of a level leave registers, with two exceptions. The
+top's ``fill_rsp_data`` leaves the return multiplexer behind the read-data
+registers, and with the refill ECO the engine's ``fill_req_*`` leave a
+multiplexer between its two request registers, whose select is decoded from
+two register outputs (section 6.7). A ``ready`` input is never registered by its receiver. It
 drives the load enable of the sender's output register in the same cycle, so a
 transfer happens on the edge where valid and ready are both high.
 
@@ -364,7 +366,8 @@ engine names the thread of each returning pair, and ``fill_rsp_thread`` is not
 used. The pairs are written straight into the prefetch buffer, which is the
 engine's input register for ``fill_rsp_data``.
 
-A taken transfer, a park and a start flush the thread's buffer. A request
+A taken transfer and a start flush the thread's buffer. A park does not
+flush it, and the buffer is flushed by the start that follows. A request
 already in the refill request register is not withdrawn. Pairs still in
 flight for the thread at a flush are marked in the return queue and discarded
 when they land.
@@ -383,12 +386,25 @@ thread-0 request pair          10    thread 0's fetch pair
 thread-0 first-word drop       1     the even word of an odd start is dropped
 =============================  ====  ===============================================
 
-Thread 0's register is presented whenever it is full, through a multiplexer
-after both registers whose select is its valid bit. The grant therefore only
-loads the register that is presented, and the load enable of the register of
-threads 1 to 7 gains one AND with a register output, so the boundary path from
-the request registers through the top's arbiter back to the load enables
-grows by that gate and by the multiplexer on ``fill_req_*``. A waiting request
+Thread 0's register is presented whenever it is full, except in a turn of
+threads 1 to 7, through a multiplexer after both registers whose select is
+its valid bit and not the turn bit. The grant therefore only loads the
+register that is presented, and the load enables gain one AND with register
+outputs, so the boundary path from the request registers through the top's
+arbiter back to the load enables grows by that gate and by the select and
+multiplexer on ``fill_req_*``.
+
+The register of threads 1 to 7 cannot take back its request, so it can wait
+behind thread 0's register for as long as that register is reloaded on every
+grant. Four engines' thread 0 that meet at one bank every four cycles keep
+the last of them reloaded in every cycle. A counter of two bits therefore
+counts the cycles in a row in which the register of threads 1 to 7 is full
+and hidden, and a turn bit, set when the third or a later such cycle ends
+with a grant that reloads thread 0's register, presents the register of
+threads 1 to 7 for the next cycle instead. The turn comes after a grant, so no
+request of thread 0 that a bank already ranks is taken away, and thread 0's
+new pair waits one cycle. The count of three is the longest run of thread 0's
+register without contention (*pec_cluster interface*, section 6.3). A waiting request
 of threads 1 to 7 is not replaced, because taking it back would need its
 thread's fetch pair, pair count and first-pair flag restored. A second register
 needs no such undo and no change of the round-robin state.
@@ -400,10 +416,14 @@ does not include the pair that lands in the same cycle, because
 ``fill_rsp_valid`` arrives late, so thread 0's register reloads one cycle later
 when the other register and two returning pairs hold three places. The pick
 ECO offers thread 0's pop to both candidates alike, so thread 0's want needs no
-late select. A flush of thread 0 empties its register unless the pair is
-granted in that cycle, in which case the return queue marks it stale. The
-register does not load in a cycle of a flush of thread 0, so it needs no
-discard bit. The flush resets thread 0's fetch state anyway, so the withdrawal
+late select. A flush of thread 0, which a taken transfer or a start causes,
+empties its register unless the pair is granted in that cycle, in which case
+the return queue marks it stale. The register does not load in a cycle of a
+flush of thread 0, so it needs no discard bit. A park of any cause is not a
+flush and does not touch the register (section 6.9). A start to parked
+thread 0 and the start held behind a park find the register empty, because
+the park completed only after its pairs had landed, so in practice only a
+taken transfer withdraws a pair. The flush resets thread 0's fetch state anyway, so the withdrawal
 needs no undo, and the first pair after a start or a taken transfer never waits
 behind a stale one.
 
@@ -431,11 +451,17 @@ no unresolved control transfer and no refill outstanding, and a held start is
 applied in the same cycle. The rules, in the order in which they apply, are
 given in *pec_cluster interface*, section 6.
 
-A command sets park pending at the edge after it arrives, so in the cycle in
-which it arrives the thread still requests refill pairs as a running thread.
-A pair requested in that cycle is outstanding, and the park completes, and a
-held start is applied, only once that pair has landed. The testbench's
-held-start check in the ``lone`` run relies on this rule.
+A park of any cause sets park pending at the edge after it arrives, so in
+the cycle in which it arrives the thread still requests refill pairs as a
+running thread. This holds for a command, a start to a running thread among
+them, and for an ECALL, EBREAK, illegal instruction, misaligned target or
+error status in the cycle in which it is issued, resolved or received. A pair
+requested in that cycle is outstanding, and the park completes, and a held
+start is applied, only once that pair has landed. With the refill ECO this
+includes a pair of thread 0 that waits in thread 0's own register, which the
+park does not withdraw, so the held start may wait for that pair's bank as
+well. The testbench's held-start check in the ``lone`` run relies on this
+rule.
 
 6.10 Clock gates
 ----------------
@@ -556,8 +582,8 @@ Each class's rotation moves only when that class wins, so grants to thread 0
 do not reorder threads 1 to 7 of the engines.
 
 An engine presents its request of threads 1 to 7 only in cycles in which its
-thread-0 register is empty, so that request can be absent exactly when its
-turn in the rotation comes. Engines that spin in step then pass it over for
+thread-0 register is empty and in its turns (section 6.7), so that request
+can be absent exactly when its turn in the rotation comes. Engines that spin in step then pass it over for
 good. In the spin phase of the testbench's ``local`` run, four engines' thread
 0 spinning in bank 0 kept engine 3's request hidden at each of its turns, and
 the run stopped at its watchdog. The crossbar therefore keeps, for each
@@ -579,9 +605,8 @@ for all banks, from a row compare and a bank match per engine. The arbiter
 then grants as without a write and drives the bank address from the winner,
 and the decoder holds the write for one cycle (section 7.4). The bank's
 write enable and the decoder's hold are therefore decoded from the engines'
-request registers in the cycle of the write. The write enable has a setup of
-0.45 to 0.97 ns at the slow corner, against the negative address setup, and it
-is reached by a shorter path than the address, which passes the row select.
+request registers in the cycle of the write. The paths that this adds are
+derived in section 8.1.
 
 With the ECO a request of thread 0 waits at a bank for at most three grants of
 thread 0 of other engines and at most four write cycles, one ahead of the
@@ -589,7 +614,8 @@ first of those grants and one after each, because a write that yields takes
 the bank in the next cycle and a write that has not yielded always yields to
 it. A request of threads 1 to 7 waits as described above, plus one cycle for
 each request of thread 0 for another row of the bank, plus the cycles in which
-a request ahead of it in the rotation is hidden behind its engine's thread 0.
+it or a request ahead of it in the rotation is hidden behind its engine's
+thread 0.
 A write waits at most one cycle.
 
 7.3 Memory merge and response routing
@@ -722,7 +748,47 @@ The address setup of the SRAMs is negative (down to -0.78 ns), while the enable
 setup is 0.32 ns. SRAM enables therefore come from registers or are tied.
 Address, data and mask hold is 0.85 to 1.05 ns at the slow corner and 0.34 to
 0.41 ns at the fast corner, so the SRAM inputs need delay cells, which the
-flow adds by hold repair. ``A_DLY`` and ``B_DLY`` are tied high, the BIST
+flow adds by hold repair.
+
+The refill ECO makes one exception. A write yields its bank in the cycle in
+which a request of thread 0 asks for it, so each control-store bank's write
+enable (``A_WEN``) is decoded in that cycle from the engines' request
+registers, through the crossbar's class decode and row compare and the hold
+of the write (section 7.2). The same decode drives ``cfg_ready``'s register
+and the enables of the decoder's clock gates. These are registered boundary
+paths, so the engine takes 2.625 ns to its port and the top 4.875 ns
+(section 8.4). The write-enable setup is 0.45 to 0.97 ns at the slow corner,
+which leaves the top 4.875 - 0.225 - 0.97 = 3.68 ns. The address has a
+negative setup but passes the row select, and the hold reaches the clock-gate
+enables, whose clocks arrive ahead of the flops behind them.
+
+A timing run of the synthesized ECO'd top (``sta`` with the cluster's
+constraints, ideal clocks and no wires, the slow and fast cell and SRAM
+libraries and the ECO'd engine's timing views) gives the figures below for
+paths through the engines' ``fill_req_*``. The top's part is the arrival at
+the endpoint less the arrival at the engine's port in the engine's view
+(0.70 to 0.96 ns at the slow corner).
+
+=================================  ===================  ==================  ==================
+Endpoint                           Top's part, slow     Setup slack, slow   Hold slack, fast
+=================================  ===================  ==================  ==================
+bank write enable (``A_WEN``)      1.82 ns              3.89 ns             0.39 ns
+bank address (``A_ADDR``)          3.04 ns              3.94 ns             -0.01 ns
+decoder clock-gate enables         1.93 ns              4.18 ns             0.53 ns
+``cfg_ready`` register             1.94 ns              4.18 ns             0.61 ns
+=================================  ===================  ==================  ==================
+
+Against the budget the write enable leaves 3.68 - 1.82 = 1.86 ns for wires to
+the four banks and for the slew of the row decode, and the top's part of the
+write enable is shorter than that of the address by 1.2 ns. The
+setup of 0.60 ns that the run took for the worst write enable lies within the
+range above. A clock gate's clock arrives early by at most the delay of the
+gate and of the gated tree, well under the setup slack of 4.18 ns, and the
+early clock only adds to its hold slack. The write enable needs no hold
+repair, with 0.39 ns from the engines and 0.03 ns from the decoder's own write
+register at the fast corner. The address hold is short by 0.01 ns as without
+the ECO and is mended by the delay cells above. The routed top's flat timing
+decides these paths. ``A_DLY`` and ``B_DLY`` are tied high, the BIST
 inputs are tied inactive and the register-file write masks are tied high.
 
 8.2 Swap path
@@ -800,7 +866,8 @@ threads 1 to 7 within the engine's 3.0 ns. In the top, the class decode runs
 beside the row compare, and the hold of a write is a registered boundary path
 from the engines' request registers to the bank's write enable, to
 ``cfg_ready`` and to the decoder's clock-gate enables, within the top's
-4.875 ns.
+4.875 ns (section 8.1). The select of the engine's multiplexer is an AND of
+thread 0's valid bit and the inverted turn bit, both registers.
 
 The strobes reach the root gate, whose clock arrives earlier than the engine's
 flops by the latency of the engine's tree. The top needs at most 1.6 ns for
