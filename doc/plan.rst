@@ -151,9 +151,10 @@ Valid and data outputs of a level leave registers, with two exceptions. The
 top's ``fill_rsp_data`` leaves the return multiplexer behind the read-data
 registers, and with the refill ECO the engine's ``fill_req_*`` leave a
 multiplexer between its two request registers, whose select is decoded from
-two register outputs (section 6.7). A ``ready`` input is never registered by its receiver. It
-drives the load enable of the sender's output register in the same cycle, so a
-transfer happens on the edge where valid and ready are both high.
+two register outputs (section 6.7). A ``ready`` input is never registered by
+its receiver. It drives the load enable of the sender's output register in
+the same cycle, so a transfer happens on the edge where valid and ready are
+both high.
 
 
 6. Engine
@@ -392,9 +393,12 @@ its valid bit and not the turn bit. The grant therefore only loads the
 register that is presented, and the load enables gain one AND with register
 outputs, so the boundary path from the request registers through the top's
 arbiter back to the load enables grows by that gate and by the select and
-multiplexer on ``fill_req_*``.
+multiplexer on ``fill_req_*``. A waiting request of threads 1 to 7 is not
+replaced, because taking it back would need its thread's fetch pair, pair
+count and first-pair flag restored. A second register needs no such undo and
+no change of the round-robin state.
 
-The register of threads 1 to 7 cannot take back its request, so it can wait
+Because it keeps its request, the register of threads 1 to 7 can wait
 behind thread 0's register for as long as that register is reloaded on every
 grant. Four engines' thread 0 that meet at one bank every four cycles keep
 the last of them reloaded in every cycle. A counter of two bits therefore
@@ -404,10 +408,7 @@ with a grant that reloads thread 0's register, presents the register of
 threads 1 to 7 for the next cycle instead. The turn comes after a grant, so no
 request of thread 0 that a bank already ranks is taken away, and thread 0's
 new pair waits one cycle. The count of three is the longest run of thread 0's
-register without contention (*pec_cluster interface*, section 6.3). A waiting request
-of threads 1 to 7 is not replaced, because taking it back would need its
-thread's fetch pair, pair count and first-pair flag restored. A second register
-needs no such undo and no change of the round-robin state.
+register without contention (*pec_cluster interface*, section 6.3).
 
 Both registers count toward the four places of the return queue. Thread 0's
 register loads while fewer than four places are taken, and the register of
