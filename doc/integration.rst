@@ -10,9 +10,9 @@ the die. Port behaviour is specified in *pec_cluster interface*, and the design
 and its derivations in *pec_cluster specification*.
 
 These notes describe the design that is handed over: the cluster after the
-thread-0 priority ECO (section 8), with the one ECO'd engine in all four places
-and the top unchanged. The ECO changes no port, outline or budget of either
-level.
+thread-0 priority ECO and the refill ECO (section 8), with the one ECO'd engine
+in all four places and the top changed by the refill ECO. The ECOs change no
+port, outline or budget of either level.
 
 
 1. Clock
@@ -131,7 +131,9 @@ below follow from *pec_cluster interface*, sections 2.1, 6.2, 7 and 9.
    for each pair. Refills of that bank wait in those cycles (*pec_cluster
    specification*, section 7.2). With the refill ECO a write yields its bank
    for one cycle to a refill of thread 0, and the beats behind it wait one
-   cycle (*pec_cluster interface*, section 6.3, rule 9).
+   cycle (*pec_cluster interface*, section 6.3, rule 9), so a thread command
+   can reach its engine up to two cycles later than without the ECO
+   (*pec_cluster interface*, section 10).
 9. With the thread-0 priority ECO, thread 0 of each engine issues in every
    cycle in which it is ready, except in the cycle after its own swap point.
    Firmware keeps the runs of thread 0 between swap points short, and
@@ -479,7 +481,7 @@ design after the ECO stands in ``build/views/pec_engine_eco`` and
 View       Content
 =========  ======================================================================
 GDS        routed layout. The ECO'd engine's comes from the ECO stage, and the
-           cluster's is the closed top's layout merged with the ECO'd engine's
+           cluster's is the ECO'd top's layout merged with the ECO'd engine's
 LEF        abstract with outline, pins, obstructions and supply pins
 Liberty    timing model at the slow, typical and fast corners, with the clock
            latency, in the flow's mode (7.5 ns clock, ``scan_en`` not held).
@@ -487,7 +489,7 @@ Liberty    timing model at the slow, typical and fast corners, with the clock
            each corner, without driving cells on the ports. The cluster's
            holds the engines by their views
 netlist    Verilog netlist after scan insertion and routing. The cluster's is
-           the closed top's, which the ECO does not change
+           the ECO'd top's, with the refill ECO's cells (section 8)
 SPEF       parasitics of sign-off's extraction at each corner
 SDC        constraints per mode, ``func`` and ``shift``, as plain SDC that a
            session on the routed database writes with the slow corner's
@@ -595,7 +597,7 @@ and no port of either, in the steps below.
 4. Flat timing with extracted parasitics is rerun across both levels. The new
    paths are the engine's output multiplexer on ``fill_req_*`` and the hold
    from the engines' request registers to the banks' write enables and to the
-   decoder (*pec_cluster specification*, section 8.4).
+   decoder (*pec_cluster specification*, sections 8.1 and 8.4).
 5. The sign-off configurations of both ECOs name the changed cells in their
    ``[frozen]`` tables, and the cluster gets a configuration of its own for
    its ECO, with the same limits.
@@ -645,12 +647,16 @@ passed is stated in the README and in ``runs/`` record R2.
   flat timing times it through the engine's wires, so a top path that takes
   more than its side passes both where the engine's part of the path is
   shorter than its share.
-- Clock balance between the levels. The ECO leaves the top's clock tree as the
-  cluster's flow built it (the ``[frozen]`` table of the configuration of the
-  cluster with the ECO'd engine), balanced against the mean register latency
-  of the closed engine's views. The top's sign-off counts the clock latency and
-  skew of its own registers only, so how the ECO'd engine's registers stand
-  against the top's is seen in flat timing alone.
+- Clock balance between the levels. The thread-0 priority ECO leaves the
+  top's clock tree as the cluster's flow built it, balanced against the mean
+  register latency of the closed engine's views. The refill ECO adds two
+  clock gates to that tree, for the decoder's skid register and for its word
+  address and count, each with the registers behind it, and leaves the rest of
+  the tree as built (the ``[frozen]`` table of the cluster's ECO
+  configuration). The new gates' clocks arrive ahead of the registers behind
+  them. The top's sign-off counts the clock latency and skew of its own
+  registers only, so how the ECO'd engine's registers stand against the top's,
+  the new gates among them, is seen in flat timing alone.
 - Idle power. The 15% limit is the project's own check, ``make idle-power``
   (section 7). Sign-off's power figure is taken over the window of the bench's
   ``workload`` run. The idle check's activity comes from a gate-level
@@ -674,6 +680,7 @@ passed is stated in the README and in ``runs/`` record R2.
   section 5.3). With the refill patches it passes with 0 (*Engine ECO
   patches*, section 6), and so do the other 12 runs. The refill ECO exists as
   RTL patches only: neither ECO'd database, its netlist's equivalence nor its
-  timing includes it. The event "last buffered instruction", which
-  *pec_cluster interface*, section 6.3, gives as an earliest cycle only, is
-  timed by neither run.
+  timing includes it. The event "last buffered instruction" of *pec_cluster
+  interface*, section 6.3, is timed by neither run. Neither run makes the
+  register of threads 1 to 7 take a turn (rule 5), so the delay that a turn
+  gives thread 0's next pair is not timed at the ports either.
