@@ -172,8 +172,8 @@ in section 6.2.
   the run passes with 1,951 requests and 355 memory words compared. The case
   file belongs to the testbench and is not changed here. The bench patch
   raises the watchdog to 130,000, under which the run passes with the
-  thread-0 patch alone (64,529 cycles) and with the refill patches (73,760
-  cycles, section 6.3).
+  thread-0 patch alone (64,529 cycles) and with the refill patches (73,687
+  cycles on commit ``3149c42``, section 6.3).
 - With the thread-0 patch alone, the ``thread0_busy`` run of the bench patch
   fails, with 137 cycles late over 53 of 168 loads (section 5.3). Thread 0 was
   picked in the first cycle in which it held its instruction in every late
@@ -430,9 +430,12 @@ with what can still delay a pair of thread 0 and the bounds that follow. In
 short, thread 0's refill pair goes ahead of every pair of threads 1 to 7, in
 its engine and at the banks, thread 0 of the four engines take turns at a
 bank, and a configuration write yields its bank once to a pair of thread 0,
-never in reset entry and never to a pair of the row that it writes. The
-design and its reasons are given in *pec_cluster specification*, sections 6.7,
-7.2 and 7.4.
+never in reset entry and never to a pair of the row that it writes. In the
+engine, the request of threads 1 to 7 takes a turn for one cycle after it has
+waited three cycles in a row behind thread 0's and thread 0's register has
+been granted and reloaded, so it is presented at least once in every 13
+cycles. A park withdraws no request of thread 0. The design and its reasons
+are given in *pec_cluster specification*, sections 6.7, 7.2, 7.4 and 8.1.
 
 6.1 Changes
 -----------
@@ -450,7 +453,14 @@ request register of threads 1 to 7  thread 0 taken out of its choice, loaded by 
 credit                              counts both registers, and leaves the last place to
                                     thread 0 while it wants a pair
 flush of thread 0                   withdraws a pair in thread 0's register that is not
-                                    granted in that cycle
+                                    granted in that cycle. A park is no flush and leaves
+                                    the register as it is
+turn of threads 1 to 7              new, a two-bit count of the cycles in a row in which
+                                    the register of threads 1 to 7 is hidden and a turn
+                                    bit, set after the third such cycle by a grant that
+                                    reloads thread 0's register. The turn bit moves the
+                                    multiplexer's select and the grant to the register of
+                                    threads 1 to 7 for one cycle
 return queue entry                  chosen from the registers before the grant arrives
 ==================================  ==========================================================
 
@@ -486,11 +496,21 @@ had landed": its probe write yielded to thread 0's refill of the written row,
 the refill returned the old word, and the bench's calibration of the refill
 edge moved by one cycle.
 
+A third rule, the turn of threads 1 to 7, comes from the bounds of the
+interface and not from a run. When four engines' thread 0 meet at one bank
+every four cycles, the engine granted last reloads its thread-0 register on
+every grant, and its register of threads 1 to 7 was never presented. The
+count of three is the longest run of a full thread-0 register without
+contention, so no turn falls where thread 0 meets none. The ``thread0`` and
+``thread0_busy`` runs take no turn (section 6.3).
+
 6.2 Checks
 ----------
 
-The checks below were run on the working tree of the refill patches, with the
-three patches applied by ``make eco-rtl`` to ``build/eco/rtl``.
+The checks below were run on the patches of commit ``3149c42``, which adds
+the turn of threads 1 to 7, with the three patches applied by ``make eco-rtl``
+to ``build/eco/rtl``. The lint runs were given the five SRAM models of the kit
+and so count more warnings than those of section 3.
 
 =================================  ==========================================  ===========================
 Check                              Command                                     Result
@@ -500,7 +520,7 @@ patches on a clean copy            ``make eco-rtl``                            a
                                                                                hunk
 lint of the engine and of the      ``verilator --lint-only -Wall -Wno-fatal``  no error, the same
 cluster                            ``+define+FUNCTIONAL --top-module TOP``,    warnings as the frozen
-                                   files from ``build/eco/rtl``, the kit's     RTL (111 for the engine,
+                                   files from ``build/eco/rtl``, the kit's     RTL (121 for the engine,
                                    SRAM and cell models                        122 for the cluster)
 testbench                          ``make eco-sim``                            13 of 13 runs pass
 testbench, four-state simulator    ``make sim-poppy`` with the file and test   13 of 13 pass, the same
@@ -508,16 +528,20 @@ testbench, four-state simulator    ``make sim-poppy`` with the file and test   1
 four-state run after reset         ``make xcheck XCHECK_LEVELS=rtl``           PASS
                                    ``CHECK_RTL="build/eco/rtl/*.sv"``
 model tests                        ``python3 model/test_model.py``             49 passed
-synthesis of the engine            ``make eco-synth``                          13,067 cells, 3,457
+synthesis of the engine            ``make eco-synth``                          13,080 cells, 3,460
                                                                                registers
 synthesis of the top               ``tools/synth.tcl`` with the cluster's      3,228 cells, 623
                                    files from ``build/eco/rtl`` and the        registers
                                    ECO'd engine's views, as
                                    ``make cluster-synth`` sets it up
+timing of the synthesized top      ``sta`` with the cluster's constraints at   *pec_cluster
+                                   the slow and fast corners, ideal clocks,    specification*, section
+                                   no wires                                    8.1
 =================================  ==========================================  ===========================
 
 A random run of the decoder, the crossbar and the reset control, written for
-this check and not kept, drove load packets of one to eight words and start
+this check and not kept, was run on the patches of commit ``129e74f``, whose
+top patch is unchanged since. It drove load packets of one to eight words and start
 commands against four engine models, each with a thread-0 request presented
 ahead of a request of threads 1 to 7, and entered reset 400 times at random
 points. It compared every write and command with its beat in order and checked
@@ -532,7 +556,8 @@ of thread 0 was granted at most 7 edges after the edge that loaded it, so it
 waited at most 6 cycles, within the 7 of *pec_cluster interface*, section
 6.3, and a request of threads 1 to 7 at most 36 edges after. With the yield
 enable not cleared by ``port_rst_n`` in a copy of the decoder, it reported
-holds in reset entry and beats not written by A+4.
+holds in reset entry and beats not written by A+4. Its engine models take
+no turns, so it says nothing of rule 5.
 
 The synthesis estimates are compared below. Each pair of columns came from the
 same synthesis script and libraries. The top was synthesized from ``rtl/``
@@ -543,20 +568,25 @@ ECO, in folders of ``build/`` of its own.
 Figure                      Engine, thread-  Engine, all     Top, frozen   Top, refill
                             0 patch          three patches                 patch
 ==========================  ===============  ==============  ============  ==============
-cells                       12,876           13,067          2,419         3,228
-registers                   3,447            3,457           567           623
-worst slack                 -0.429 ns        -0.510 ns       0.664 ns      -0.070 ns
+cells                       12,876           13,080          2,419         3,228
+registers                   3,447            3,460           567           623
+worst slack                 -0.429 ns        -0.458 ns       0.664 ns      -0.070 ns
 ==========================  ===============  ==============  ============  ==============
 
-The engine's worst path now runs from ``fill_req_ready`` to
-``request_discard_q``, where the thread-0 patch alone had -0.260 ns on that
-input, and the top's from ``fill_req_valid`` of engine 3 through the class and
+The engine's worst path now runs from ``fill_req_ready`` to the fetch pair
+of a thread of 1 to 7 through its load term, where the thread-0 patch alone
+had -0.260 ns on that input, and the top's from ``fill_req_valid`` of engine 3 through the class and
 shared-grant logic to ``fill_req_ready`` of engine 1. Both are the grant loop
 of *pec_cluster specification*, section 8.4. Its engine side gained the AND
-with thread 0's valid bit and the multiplexer on ``fill_req_*``, and its top
-side the class terms and the write hold. Four formulations of the engine's
-load enables gave -0.510 to -0.869 ns in this estimate, so the figure says
-little about the routed result. The top's 809 added cells are mostly the skid
+with thread 0's valid bit and the turn bit and the multiplexer on
+``fill_req_*``, and its top side the class terms and the write hold. Before
+the turn, the patches of commit ``129e74f`` gave the engine 13,067 cells,
+3,457 registers and -0.510 ns, and four formulations of the engine's load
+enables had given -0.510 to -0.869 ns, so the figure says little about the
+routed result. In a timing run of the synthesized engine (``sta`` with
+``constraints/pec_engine.sdc`` at the slow corner, ideal clock, no wires),
+``fill_req_addr`` leaves the turn bit through the select and the multiplexer
+at 1.64 ns, 0.76 ns inside the engine's 2.40 ns after the uncertainty. The top's 809 added cells are mostly the skid
 register with its multiplexer, the four row compares against the write and
 the class logic of four arbiters. Neither level has been placed with the
 change, and the ECO on the routed databases may need a timing repair of the
@@ -566,32 +596,62 @@ grant loop.
 --------
 
 ``make eco-sim`` ran every bench run on the three patches and the patched
-bench. All 13 passed, and the figures are listed below against the thread-0
-patch alone (section 5.2).
+bench, first on the patches of commit ``129e74f`` and again on those of commit
+``3149c42``, which add the turn. All 13 passed both times, and the figures
+are listed below against the thread-0 patch alone (section 5.2). The
+four-state simulator (``make sim-poppy``, with the variables of ``make
+eco-sim``) passed 13 of 13 on commit ``3149c42`` with the same figures.
 
-=============================  ==================  ==============
-``FIGURE``                     Thread-0 patch      Refill patches
-=============================  ==================  ==============
-``thread0_missed``             0                   0
-``thread0_missed`` (busy run)  137                 0
-``mips_engine_order``          514.1               510.3
-``mips_thread_order``          513.3               515.7
-``mips_random_phase``          512.3               514.7
-``mips``                       512.3               510.3
-``workload_start_ns``          7395.0              7657.5
-``workload_end_ns``            67395.0             67657.5
-``idle_start_ns``              1567.5              1567.5
-``idle_end_ns``                24067.5             24067.5
-``lone_ipc`` of each engine    1.000               1.000
-``refill_loop_cycles``         3                   3
-=============================  ==================  ==============
+=============================  ==============  ===============  ===============
+``FIGURE``                     Thread-0 patch  Refill patches   With the turn
+                                               (``129e74f``)    (``3149c42``)
+=============================  ==============  ===============  ===============
+``thread0_missed``             0               0                0
+``thread0_missed`` (busy run)  137             0                0
+``mips_engine_order``          514.1           510.3            510.5
+``mips_thread_order``          513.3           515.7            513.3
+``mips_random_phase``          512.3           514.7            512.3
+``mips``                       512.3           510.3            510.5
+``workload_start_ns``          7395.0          7657.5           7672.5
+``workload_end_ns``            67395.0         67657.5          67672.5
+``idle_start_ns``              1567.5          1567.5           1567.5
+``idle_end_ns``                24067.5         24067.5          24067.5
+``lone_ipc`` of each engine    1.000           1.000            1.000
+``refill_loop_cycles``         3               3                3
+=============================  ==============  ===============  ===============
 
-The ``local`` run took 73,760 cycles, against 64,529 with the thread-0 patch
-alone, and the ``thread0_busy`` run 7,985, against 7,996. In a copy of the
-patched RTL with a counting monitor, not kept, writes yielded their bank in
+The ``local`` run took 73,687 cycles with the turn, 73,760 before it and
+64,529 with the thread-0 patch alone, and the ``thread0_busy`` run 7,985 with
+and before the turn, against 7,996. In a copy of the patches of commit
+``129e74f`` with a counting monitor, not kept, writes yielded their bank in
 27 cycles of the ``thread0_busy`` run, 34 of ``backpressure``, 4 of
 ``commands`` and of ``errors``, and none elsewhere, and a hidden request held
 its place in 173 bank cycles of ``thread0_busy`` and 9,180 of ``local``.
+
+In a copy of the patches of commit ``3149c42`` with a monitor in each
+engine's prefetch, not kept, the runs gave the turns and the longest wait of
+a register of threads 1 to 7 behind thread 0's listed below, summed and
+maximized over the four engines. No wait came near the bound of 12 cycles of
+*pec_cluster interface*, section 6.3, and the two runs that time thread 0 took
+no turn, so none of their loads shows a turn's delay.
+
+================  =====  ====================
+Run               Turns  Longest wait, cycles
+================  =====  ====================
+``backpressure``  48     5
+``commands``      1      3
+``config``        0      2
+``errors``        2,358  4
+``idle``          0      0
+``isa``           1      4
+``local``         12     4
+``lone``          0      3
+``reset``         4      4
+``swap``          2      4
+``thread0``       0      3
+``thread0_busy``  0      3
+``workload``      18     4
+================  =====  ====================
 
 Two copies, not kept, show which part the bench needs. With the engine patch
 alone on the frozen top, ``thread0_busy`` failed with ``thread0_missed`` 15
