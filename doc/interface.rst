@@ -456,10 +456,10 @@ place that its pick has, by the rules below. It changes the engine and the top
    withdraws nothing. In the cycle in which the park arrives (the cycle in
    which the engine takes the command, or issues, resolves or receives the
    instruction or response that parks thread 0), thread 0's register can
-   still load a pair. From the next cycle on it loads
-   none, and it keeps a pair that it holds until that pair is granted. The
-   park completes, and a held start is applied, only after that pair has
-   landed. A start to parked thread 0 therefore finds the register empty.
+   still load a pair. From the next cycle on it loads none, and it keeps a
+   pair that it holds until that pair is granted. The park completes, and a
+   held start is applied, only after that pair has landed. A start to parked
+   thread 0 therefore finds the register empty.
 8. At a bank, a request of thread 0 wins over requests of threads 1 to 7 of
    every engine. Requests of thread 0 of different engines take turns by round
    robin, and so do requests of threads 1 to 7, each class with a rotation of
@@ -518,9 +518,10 @@ Without contention thread 0's register is full in at most three cycles in a
 row, for the three pairs after a start or a taken transfer, each granted in
 the cycle in which it is presented. Its next pair is wanted only after an
 instruction of the first pair has issued, so the register is empty for at
-least one cycle after the third. A turn needs a fourth load in a row, so it never falls where thread 0 meets no
-contention, and the cycles of the table above stay exact. A longer count
-would only lengthen the wait of threads 1 to 7.
+least one cycle after the third. A turn needs a fourth load in a row, so it
+never falls where thread 0 meets no contention, and the cycles of the table
+above stay exact. A longer count would only lengthen the wait of threads 1 to
+7.
 
 The events of the table above then give the cycles below under contention,
 not counting writes of a pair that thread 0 asks for. Each row adds the
