@@ -424,9 +424,9 @@ flush of thread 0, so it needs no discard bit. A park of any cause is not a
 flush and does not touch the register (section 6.9). A start to parked
 thread 0 and the start held behind a park find the register empty, because
 the park completed only after its pairs had landed, so in practice only a
-taken transfer withdraws a pair. The flush resets thread 0's fetch state anyway, so the withdrawal
-needs no undo, and the first pair after a start or a taken transfer never waits
-behind a stale one.
+taken transfer withdraws a pair. The flush resets thread 0's fetch state
+anyway, so the withdrawal needs no undo, and the first pair after a start or a
+taken transfer never waits behind a stale one.
 
 6.8 Request slots
 -----------------
