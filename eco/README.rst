@@ -559,6 +559,17 @@ enable not cleared by ``port_rst_n`` in a copy of the decoder, it reported
 holds in reset entry and beats not written by A+4. Its engine models take
 no turns, so it says nothing of rule 5.
 
+A unit run of ``pec_prefetch``, written for this check and not kept, started
+all eight threads and granted thread 0's requests only in every fourth cycle,
+as a bank does that four engines' thread 0 reach together, and the requests
+of threads 1 to 7 at once. Thread 0 issued two instructions in every four
+cycles and threads 1 to 7 the other two. Over 4,000 cycles, the patch of
+commit ``3149c42`` granted 1,000 requests of thread 0 and 1,000 of threads 1
+to 7, whose register waited at most 6 cycles in a row behind thread 0's, the
+2 + 1 + 3 of *pec_cluster interface*, section 6.3, with a bank wait of 3. The
+patch of commit ``129e74f`` granted the same 1,000 requests of thread 0 and
+one of threads 1 to 7, whose register then waited 3,999 cycles.
+
 The synthesis estimates are compared below. Each pair of columns came from the
 same synthesis script and libraries. The top was synthesized from ``rtl/``
 and from the patched copy against the views of the engine after the thread-0
