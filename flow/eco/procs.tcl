@@ -279,6 +279,58 @@ proc swap_new_registers { names } {
 }
 
 # ------------------------------------------------------------------
+# Starting places of new cells
+# ------------------------------------------------------------------
+
+# The update places each new cell near one of its connections, so a
+# chain of new gates can zigzag across hundreds of microns. Each new cell
+# goes to the median of the cells it connects to, over a few rounds, so
+# that chains of new cells follow their ends; nets of more than 24 pins
+# and clock nets do not pull.
+proc place_new_at_median { names rounds } {
+  set block [ord::get_db_block]
+  set insts {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" && ![[$inst getMaster] isBlock] } {
+      lappend insts $inst
+    }
+  }
+  for { set round 0 } { $round < $rounds } { incr round } {
+    foreach inst $insts {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net eq "NULL" || [$net getSigType] in { POWER GROUND CLOCK } || [llength [$net getITerms]] > 24 } {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if { [$other getInst] ne $inst } {
+            lassign [center [$other getInst]] x y
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+        foreach term [$net getBTerms] {
+          set box [$term getBBox]
+          lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+          lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        }
+      }
+      if { [llength $xs] == 0 } {
+        continue
+      }
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      set middle [expr { [llength $xs] / 2 }]
+      set master [$inst getMaster]
+      $inst setLocation [expr { [lindex $xs $middle] - [$master getWidth] / 2 }] [expr { [lindex $ys $middle] - [$master getHeight] / 2 }]
+    }
+  }
+}
+
+# ------------------------------------------------------------------
 # Clock leaves of new registers
 # ------------------------------------------------------------------
 

@@ -97,6 +97,7 @@ proc place_cluster_cells {} {
 }
 
 set scan_registers [swap_new_registers $new_registers]
+place_new_at_median $added 8
 place_cluster_cells
 set clock_sinks {}
 foreach name $added {
@@ -147,7 +148,7 @@ repair_timing -setup -setup_margin $function_setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
-set released [release_failing_paths 0.0]
+set released [release_failing_paths $setup_margin]
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 lock_old_cells 0
@@ -178,6 +179,48 @@ take_new_cells
 place_cluster_cells
 destroy_touched_wires
 global_route -end_incremental
+
+set extraction_setup_margin 0.05
+
+# ------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------
+
+# Global routes read the top's new paths from the engines to the banks
+# 0.3 to 0.4 ns faster than the extraction, which the flow's own margin
+# covers only where the repair has room. Up to two rounds repair on the
+# extracted wires of the routed top, as an ECO round on a routed block
+# does: new logic, its nets and the old gates on paths that miss, the
+# rest held, then the touched nets are routed again.
+for { set round 1 } { $round <= 2 } { incr round } {
+  detailed_route -output_drc [file join $reports drc.rpt] -verbose 1
+  restore_cut_resistance
+  extract_parasitics -ext_model_file $extraction_rules
+  set spef [file join $reports repair_round.spef]
+  write_spef $spef
+  read_spef $spef
+  set extracted [timing_figures]
+  print_figures "round $round, extracted:" $extracted
+  if { [dict get $extracted setup_slow] >= $extraction_setup_margin && [dict get $extracted hold_fast] >= 0 } {
+    break
+  }
+  global_route -start_incremental
+  hold_old_cells 1
+  lock_old_cells 1
+  set released [release_failing_paths $extraction_setup_margin]
+  # Hold delay cells that the closed top put before the banks' address
+  # pins may go where a path now misses setup; the hold repair after it
+  # puts back what hold needs.
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_cell_moves -setup_margin $extraction_setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  lock_old_cells 0
+  hold_old_cells 0
+  set resized_old [concat $resized_old [take_resized_cells $released]]
+  say "round $round: [llength [take_new_cells]] cells added, [llength $resized_old] old cells sized in place in all"
+  place_cluster_cells
+  destroy_touched_wires
+  global_route -end_incremental
+}
 
 # Plain fill goes in ahead of the last route, as in the flow's route
 # stage, and the router keeps clear of it.
