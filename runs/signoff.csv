@@ -91,8 +91,8 @@ pec_engine_eco,bench_lone_ipc_engine0,1
 pec_engine_eco,bench_lone_ipc_engine1,1
 pec_engine_eco,bench_lone_ipc_engine2,1
 pec_engine_eco,bench_lone_ipc_engine3,1
-pec_engine_eco,bench_mips,512.3
-pec_engine_eco,bench_mips_engine_order,514.1
+pec_engine_eco,bench_mips,510.5
+pec_engine_eco,bench_mips_engine_order,510.5
 pec_engine_eco,bench_mips_random_phase,512.3
 pec_engine_eco,bench_mips_thread_order,513.3
 pec_engine_eco,bench_refill_loop_cycles,3
@@ -101,17 +101,17 @@ pec_engine_eco,bench_thread0_missed_engine0,0
 pec_engine_eco,bench_thread0_missed_engine1,0
 pec_engine_eco,bench_thread0_missed_engine2,0
 pec_engine_eco,bench_thread0_missed_engine3,0
-pec_engine_eco,bench_workload_end_ns,67395
-pec_engine_eco,bench_workload_start_ns,7395
-pec_engine_eco,cell_area_um2,360688
+pec_engine_eco,bench_workload_end_ns,67672.5
+pec_engine_eco,bench_workload_start_ns,7672.5
+pec_engine_eco,cell_area_um2,363842
 pec_engine_eco,core_area_um2,1.05855e+06
 pec_engine_eco,die_area_um2,1.07621e+06
 pec_engine_eco,excepted_endpoints,0
 pec_engine_eco,exceptions,2
-pec_engine_eco,hold_slack_ns,0.055395
+pec_engine_eco,hold_slack_ns,0.055971
 pec_engine_eco,period_ns,7.5
-pec_engine_eco,power_mw,37.5683
-pec_engine_eco,setup_slack_ns,0.027712
-pec_engine_eco,synth_cells,12873
-pec_engine_eco,timed_endpoints,15060
-pec_engine_eco,wire_length_um,1.12633e+06
+pec_engine_eco,power_mw,37.0641
+pec_engine_eco,setup_slack_ns,0.03973
+pec_engine_eco,synth_cells,13077
+pec_engine_eco,timed_endpoints,15138
+pec_engine_eco,wire_length_um,1.14607e+06
