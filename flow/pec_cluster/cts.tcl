@@ -15,6 +15,13 @@ estimate_parasitics -placement
 # of the spine's registers stand, and then drove them from 300 to 600 um
 # away (record K1). The regions are lifted while the tree is built, and
 # every tree cell that stands inside one joins it when they are put back.
+#
+# The clock gates belong to the middle region, and their registers stand
+# at the ports and the bank pins. The builder moves each gate beside its
+# registers, and pulled back into its region a gate stood up to 750 um
+# from them, which its size-1 output could not drive: the gated registers
+# came 0.45 to 0.65 ns late (record K3). A gate that the builder took out
+# of its region, and the buffer that such a gate drives alone, stay out.
 proc lift_regions {} {
   set block [ord::get_db_block]
   set lifted {}
@@ -36,6 +43,23 @@ proc lift_regions {} {
   return $lifted
 }
 
+# a clock gate, or the buffer that one drives alone
+proc is_gate_cell { inst } {
+  if { [string match *lgcp* [[$inst getMaster] getName]] } {
+    return 1
+  }
+  set input [$inst findITerm A]
+  if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+    return 0
+  }
+  foreach iterm [[$input getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [string match *lgcp* [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc restore_regions { lifted } {
   set block [ord::get_db_block]
   foreach entry $lifted {
@@ -44,11 +68,17 @@ proc restore_regions { lifted } {
     $region setRegionType $type
     odb::dbBox_create $region {*}$box
     set group [odb::dbGroup_create $region $name]
+    lassign $box x0 y0 x1 y1
+    set left_out 0
     foreach inst $members {
+      lassign [$inst getLocation] x y
+      if { [is_gate_cell $inst] && ($x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1) } {
+        incr left_out
+        continue
+      }
       $group addInst $inst
     }
     set joined 0
-    lassign $box x0 y0 x1 y1
     foreach inst [$block getInsts] {
       if { [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed] } {
         continue
@@ -59,21 +89,13 @@ proc restore_regions { lifted } {
         incr joined
       }
     }
-    puts "clock tree: $name restored, $joined new cells joined"
+    puts "clock tree: $name restored, $joined new cells joined, $left_out clock gate cells left beside their sinks"
   }
 }
 
-# The engines' clock pins carry their latency as clock tree paths in
-# their views; the builder taps them early and the spine registers late.
-# Options of the tree builder beyond OpenROAD's come from the tool layer.
-set lifted_regions [lift_regions]
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
-                     -sink_clustering_max_diameter $cts_cluster_diameter \
-                     {*}[tool_options PNR_CLUSTER_CTS_OPTIONS]
-restore_regions $lifted_regions
-
 # A gated net that drives a few sinks straight from its gate gets one
-# buffer, since sign-off takes such a clock as no tree.
+# buffer, since sign-off takes such a clock as no tree. It goes in ahead
+# of the tree, which then balances the buffer's delay with the rest.
 set mended 0
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" } {
@@ -100,6 +122,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "clock tree: $mended small gated nets buffered"
+
+# The engines' clock pins carry their latency as clock tree paths in
+# their views; the builder taps them early and the spine registers late.
+# Options of the tree builder beyond OpenROAD's come from the tool layer.
+set lifted_regions [lift_regions]
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+                     -sink_clustering_max_diameter $cts_cluster_diameter \
+                     {*}[tool_options PNR_CLUSTER_CTS_OPTIONS]
+restore_regions $lifted_regions
 
 # A tree cell of the smallest drive in front of a clock gate makes the
 # gate's input slow and the gate's own delay long: the read registers of
@@ -387,6 +418,7 @@ proc build_engine_trunk { latency_file trunk_master branch_master delay_master }
     estimate_parasitics -placement
     set step [expr { [get_property $trunk_input arrival_max_rise] - $arrival }]
   }
+
   puts [format "engine trunk: engine registers %.3f ns before the top's mean, %.3f ns after %d delay buffers" \
         $before $early $added]
   puts [format "engine trunk: pins at %s ns (slow)" [lmap arrival $arrivals { format %.3f $arrival }]]
