@@ -244,6 +244,39 @@ if { $shared_pin ne "" } {
   set shared_latency [expr { min([get_property [get_pins $shared_pin] arrival_max_rise], [get_property [get_pins $shared_pin] arrival_max_fall]) }]
 }
 
+# The last tree cell that the engine pins share with every register of
+# the top is where their clock paths part; the latency behind it takes
+# the on-chip variation between an engine and the top.
+set parting_level [llength [lindex $paths 0]]
+foreach pin $register_pins {
+  set name [get_full_name $pin]
+  if { [string match u_engine_* $name] } {
+    continue
+  }
+  set path [tree_path $name]
+  set level 0
+  while { $level < $parting_level && [lindex $path $level] eq [lindex $paths 0 $level] } {
+    incr level
+  }
+  set parting_level $level
+}
+set parting_pin ""
+set parting_latency 0.0
+if { $parting_level > 0 } {
+  set parting_pin [lindex $paths 0 [expr { $parting_level - 1 }]]
+  set parting_latency [expr { min([get_property [get_pins $parting_pin] arrival_max_rise], [get_property [get_pins $parting_pin] arrival_max_fall]) }]
+}
+
+# mean register arrival of the engines: the pins' mean arrival plus the
+# engine's own mean latency behind its pin
+set channel [open [need_file [setting TREE_ENGINE_LATENCY]]]
+set line [gets $channel]
+close $channel
+if { ![regexp {^mean ([0-9.]+)} $line -> engine_latency] } {
+  error "clock-tree: no mean latency in [setting TREE_ENGINE_LATENCY]"
+}
+set engine_mean [expr { [tcl::mathop::+ {*}[lmap pin $engine_pins { get_property $pin arrival_max_rise }]] / 4.0 + $engine_latency }]
+
 # ------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------
@@ -267,5 +300,8 @@ foreach pin $engine_pins {
 }
 puts $stream [format "engine_shared_latency_ns %.3f %s" $shared_latency $shared_pin]
 puts $stream [format "engine_path_depths %s" [lmap path $paths { llength $path }]]
+puts $stream [format "engine_register_mean_ns %.3f" $engine_mean]
+puts $stream [format "engine_minus_top_mean_ns %.3f" [expr { $engine_mean - $top_mean }]]
+puts $stream [format "engine_top_parting_ns %.3f %s" $parting_latency $parting_pin]
 close $stream
 puts "clock-tree: $corner written to $result_file"

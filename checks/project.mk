@@ -139,6 +139,7 @@ clock-tree:
 	  TREE_CORNER=$(corner) TREE_RESULT=$(CLOCK_TREE_DIR)/$(corner).txt TREE_LEFS="$(CLUSTER_LEFS)" \
 	  TREE_LIBS="$(CLUSTER_$(call uppercase,$(corner))_LIBS)" TREE_DB=$(CLOCK_TREE_DB) \
 	  TREE_SPEF=$(call clock_tree_spef,$(corner)) TREE_SDC=$(CLUSTER_SDC) \
+	  TREE_ENGINE_LATENCY=$(VIEWS_DIR)/pec_engine_$(corner).latency \
 	  $(PNR_RUN) -log $(CLOCK_TREE_DIR)/$(corner).log checks/clock_tree.tcl > /dev/null 2>&1 \
 	    || { grep -E '^(Error|clock-tree)' $(CLOCK_TREE_DIR)/$(corner).log | head -5; \
 	         echo "clock-tree $(corner): FAIL, the timing run stopped (log $(CLOCK_TREE_DIR)/$(corner).log)"; status=1; }; \
