@@ -317,6 +317,14 @@ proc clock_net { name } {
   return $net
 }
 
+# how far the engines' mean register arrival lies before the aim
+proc engine_early { pins engine_mean } {
+  estimate_parasitics -placement
+  set arrivals [lmap pin $pins { get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise }]
+  set engine [expr { [tcl::mathop::+ {*}$arrivals] / 4.0 + $engine_mean }]
+  return [expr { [mean_top_arrival] + $::engine_trunk_allowance - $engine }]
+}
+
 proc build_engine_trunk { latency_file trunk_master branch_master delay_master } {
   set channel [open $latency_file]
   set line [gets $channel]
@@ -398,11 +406,7 @@ proc build_engine_trunk { latency_file trunk_master branch_master delay_master }
   set step 0.0
   set added 0
   for { set round 1 } { $round <= 12 } { incr round } {
-    estimate_parasitics -placement
-    set top [mean_top_arrival]
-    set arrivals [lmap pin $pins { get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise }]
-    set engine [expr { [tcl::mathop::+ {*}$arrivals] / 4.0 + $engine_mean }]
-    set early [expr { $top + $::engine_trunk_allowance - $engine }]
+    set early [engine_early $pins $engine_mean]
     if { $round == 1 } {
       set before $early
     }
@@ -419,9 +423,26 @@ proc build_engine_trunk { latency_file trunk_master branch_master delay_master }
     set step [expr { [get_property $trunk_input arrival_max_rise] - $arrival }]
   }
 
+  # A whole buffer moves the engines by 0.13 to 0.19 ns. The last one
+  # takes the drive that leaves them nearest the aim.
+  if { $added > 0 } {
+    set last [[net_driver [[[$block findInst engine_clock_trunk] findITerm A] getNet]] getInst]
+    set best_master [[$last getMaster] getName]
+    foreach master $::engine_delay_masters {
+      $last swapMaster [[ord::get_db] findMaster $master]
+      set trial [engine_early $pins $engine_mean]
+      if { abs($trial) < abs($early) } {
+        set early $trial
+        set best_master $master
+      }
+    }
+    $last swapMaster [[ord::get_db] findMaster $best_master]
+    set early [engine_early $pins $engine_mean]
+  }
   puts [format "engine trunk: engine registers %.3f ns before the top's mean, %.3f ns after %d delay buffers" \
         $before $early $added]
-  puts [format "engine trunk: pins at %s ns (slow)" [lmap arrival $arrivals { format %.3f $arrival }]]
+  puts [format "engine trunk: pins at %s ns (slow)" \
+        [lmap pin $pins { format %.3f [get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise] }]]
 }
 build_engine_trunk [kit_files FLOW_ENGINE_LATENCY] $engine_trunk_master $engine_branch_master $clock_buffer_master
 

@@ -185,15 +185,15 @@ set small_clock_sinks    10
 set clock_buffer_master  sg13g2_buf_4
 set engine_trunk_master  sg13g2_buf_16
 set engine_branch_master sg13g2_buf_8
+set engine_delay_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-# Placement estimates read the top's tree faster than its routed wires,
-# and the engines' short trunk about as routed. In the first routed
-# layout with the trunk, the engines' registers stood 0.39 ns further
-# before the top's mean at the slow corner than the estimates had it
-# (record K2). The trunk is balanced to the top's mean plus this
-# allowance, which left them 0.04 ns early at the slow corner and
-# 0.02 ns at the fast one.
-set engine_trunk_allowance 0.40
+# The trunk is balanced to the top's mean plus this allowance. Placement
+# estimates take nominal wires, and sign-off's slow corner takes them at
+# maximum RC, which delays the top's 25 mm of tree wire by about 0.1 ns
+# more than the trunk's short wires. The figure is derived in section
+# 4.3 of *pec_cluster integration*; make clock-tree reports the routed
+# balance (engine_minus_top_mean_ns).
+set engine_trunk_allowance 0.10
 set leaf_slew_limit      0.20
 
 # SRAM address, data and mask hold is up to 1.05 ns at the slow corner
