@@ -317,6 +317,49 @@ proc clock_net { name } {
   return $net
 }
 
+# The builder balances the top's registers against the engines with a
+# chain of single cells after the two part, some of the smallest drive.
+# Every register of the top shares the chain, but no engine does, and
+# the chain's cells take at least the tree buffer's drive.
+proc strengthen_top_chain { source_net } {
+  set sized 0
+  set net $source_net
+  while { 1 } {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { ![string match engine_clock_* [$inst getName]] } {
+        lappend loads $inst
+      }
+    }
+    if { [llength $loads] != 1 } {
+      break
+    }
+    set inst [lindex $loads 0]
+    if { ![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> kind drive] } {
+      break
+    }
+    if { $drive < 4 } {
+      $inst swapMaster [[ord::get_db] findMaster ${kind}_4]
+      incr sized
+    }
+    set net [[net_driver_of $inst] getNet]
+  }
+  puts "clock tree: $sized cells of the top's shared chain sized up"
+}
+
+proc net_driver_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  error "clock tree: [$inst getName] has no output"
+}
+
 # how far the engines' mean register arrival lies before the aim
 proc engine_early { pins engine_mean } {
   estimate_parasitics -placement
@@ -401,6 +444,8 @@ proc build_engine_trunk { latency_file trunk_master branch_master delay_master }
   }
   puts [format "engine trunk: %s fed from %s at %.1f %.1f um, %d tree cells removed" $trunk_master [$shared getName] \
         [expr { $x / double([$block getDbUnitsPerMicron]) }] [expr { $y / double([$block getDbUnitsPerMicron]) }] $removed]
+
+  strengthen_top_chain $source_net
 
   # shared delay in front of the trunk
   set step 0.0
