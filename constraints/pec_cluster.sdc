@@ -78,13 +78,14 @@ set_output_delay {*}$outside -min 0.00 $memory_out
 set_input_delay  {*}$outside -max 3.00 $memory_in
 set_input_delay  {*}$outside -min 0.00 $memory_in
 
-# The response router's registers stand behind a clock gate and arrive
-# after the top's mean, which the flat design's mean (mostly the
-# engines' registers) lies before, so flat hold at these inputs is up to
-# 0.35 ns tighter than the top's own (record K2). The flow repairs them
-# against an earlier input.
+# Flat timing references these ports to the mean arrival of all
+# registers, mostly the engines', whose clock parts from the top's just
+# after the root. Flat hold at the memory ports is therefore up to
+# 0.21 ns tighter than the top's own (*pec_cluster integration*, section
+# 4.3). The flow repairs both directions against that much more hold.
 if {$mode eq "flow"} {
-    set_input_delay {*}$outside -min -0.25 $memory_in
+    set_input_delay  {*}$outside -min -0.21 $memory_in
+    set_output_delay {*}$outside -min -0.21 $memory_out
 }
 
 # Configuration stream
