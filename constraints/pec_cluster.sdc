@@ -81,11 +81,20 @@ set_input_delay  {*}$outside -min 0.00 $memory_in
 # Flat timing references these ports to the mean arrival of all
 # registers, mostly the engines', whose clock parts from the top's just
 # after the root. Flat hold at the memory ports is therefore up to
-# 0.21 ns tighter than the top's own (*pec_cluster integration*, section
+# 0.25 ns tighter than the top's own (*pec_cluster integration*, section
 # 4.3). The flow repairs both directions against that much more hold.
 if {$mode eq "flow"} {
-    set_input_delay  {*}$outside -min -0.21 $memory_in
-    set_output_delay {*}$outside -min -0.21 $memory_out
+    set_input_delay  {*}$outside -min -0.25 $memory_in
+    set_output_delay {*}$outside -min -0.25 $memory_out
+}
+
+# Global-route estimates took the long wires from the spine to the bank
+# inputs up to 0.25 ns slower than their extraction (record K3), more
+# than the flow's hold margin. The flow repairs hold into the banks
+# against 0.15 ns more uncertainty.
+if {$mode eq "flow"} {
+    set bank_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"] -filter "name == A_CLK"]
+    set_clock_uncertainty -hold 0.20 $bank_clocks
 }
 
 # Configuration stream
