@@ -121,7 +121,9 @@ own-checks-eco:
 # parasitics (CLOCK_TREE_WIRES=flow takes the flow's extraction): tree
 # cells and wire, the farthest sink from its driver, register slew, the
 # top's insertion delay and skew, the engine pins' arrival and the
-# latency that the four engine pins share. Record K2 holds the figures.
+# latency that the four engine pins share, the engines' mean against the
+# top's and the latency where the two part. Records K2 and K3 hold the
+# figures.
 CLOCK_TREE_DIR    = build/checks/clock_tree
 CLOCK_TREE_WIRES ?= signoff
 CLOCK_TREE_DB     = build/pec_cluster/final/pec_cluster.odb

@@ -28,7 +28,7 @@ The insertion delay from ``clk`` to the registers is given in the Liberty
 views of the cluster, which are written from the parasitics of the cluster's
 sign-off run (section 5). The top's tree stands beside its registers, and
 the four engine pins hang on one trunk at the middle of the die, whose delay
-all four share (record K2). ``make clock-tree`` reports the tree's figures,
+all four share (records K2 and K3). ``make clock-tree`` reports the tree's figures,
 and those of the release run are given in the README and in ``runs/``
 record R2.
 
@@ -438,13 +438,76 @@ tree builder balances each engine's clock pin to the latest clock tree path of
 its view, which left the engines' registers 0.19 to 0.33 ns before the top's
 registers on the mean at the slow corner. The cluster's tree step therefore
 takes the four engine pins off the built tree and feeds them from a trunk at
-the middle of the four pins, with delay buffers in front of it, until the
-mean of the engines' registers (the pin's arrival plus the mean above) lies
-within half a buffer's delay of the mean of the top's registers, with an
-allowance for the routed tree (record K2). Delay that stands in front of the
-trunk is shared by all four engines, so the paths between engines take the
-on-chip variation only on the trunk's branches and the engines' own trees.
-A chip that places the engine on its own balances to the same mean.
+the middle of the four pins. Delay buffers in front of the trunk, the last of
+them sized to the nearest fit, bring the mean of the engines' registers (the
+pin's arrival plus the mean above) to the mean of the top's registers plus an
+allowance, both timed with placement estimates at the slow corner. Delay that
+stands in front of the trunk is shared by all four engines, so the paths
+between engines take the on-chip variation only on the trunk's branches and
+the engines' own trees. A chip that places the engine on its own balances to
+the same mean.
+
+The allowance is the part of the routed balance that the estimates do not
+see. Placement estimates take the wires at nominal RC, with the layer values
+of the clock's routing layer, while sign-off's slow corner extracts them at
+maximum RC. The top's tree has about 24 mm of wire, most of it on Metal5, and
+the trunk about 2 mm behind strong drivers, so routing delays the top's mean
+more than the engines'. With *E* the engines' mean register arrival and *T*
+the top's mean insertion delay, the allowance is::
+
+    allowance = (E - T) at the tree step - (E - T) routed
+
+The first figure is the tree step's own estimate, which its log gives as the
+engines' distance before the aim, and the second comes from ``make
+clock-tree`` on the parasitics of a sign-off run
+(``engine_minus_top_mean_ns``). The layouts of record K3 gave the figures
+below at the slow corner, a difference of 0.064 to 0.101 ns. The allowance
+is set to 0.10 ns, which left the engines between 0.004 and 0.046 ns after
+the top's mean on the four layouts that used it.
+
+=================================  ================  ================  ==========
+Layout (record K3)                 E - T, estimate   E - T, routed     Difference
+=================================  ================  ================  ==========
+Allowance 0.40 ns                  +0.355 ns         +0.263 ns         0.092 ns
+Allowance 0.10 ns, last buffer     +0.105 ns         +0.004 ns         0.101 ns
+Chain sized, ports offset          +0.110 ns         +0.024 ns         0.086 ns
+Bank inputs with more margin       +0.110 ns         +0.046 ns         0.064 ns
+C14 (run of record)                +0.110 ns         +0.040 ns         0.070 ns
+=================================  ================  ================  ==========
+
+Flat timing (section 4.4) references the memory ports to the register
+nearest the mean arrival of all registers, in practice an engine register
+at *E*, where the top's own timing takes a top register near *T*. The clock
+paths of an engine register and of a top register part at the latency *P*,
+the arrival behind the last tree cell that the engine pins share with every
+register of the top (``engine_top_parting_ns``). The top's reference register
+and a port register part at some *S* between *P* and *T*. Since the early and
+late derates of 5% apply to all latency behind the parting point, flat hold at
+a memory output is tighter than the top's own by 1.05 (E - T) + 0.10 (S - P),
+and at a memory input by 0.95 (T - E) + 0.10 (S - P). Taking *S* = *T* and
+the larger of the two directions gives the bound::
+
+    offset = 1.05 abs(E - T) + 0.10 (T - P)
+
+In the flow's own mode the constraints repair hold at both the memory inputs
+and outputs against an outside delay that is earlier by this offset. The
+figures of run C14 are listed below, and the offset is set to 0.25 ns, the
+largest of them rounded up.
+
+==========  ==========  ==========  ==========  ==========
+Corner      *T*         *E - T*     *P*         Offset
+==========  ==========  ==========  ==========  ==========
+slow        2.474 ns    +0.040 ns   0.503 ns    0.239 ns
+typical     1.535 ns    +0.068 ns   0.306 ns    0.194 ns
+fast        1.017 ns    +0.067 ns   0.198 ns    0.152 ns
+==========  ==========  ==========  ==========  ==========
+
+The difference was measured once on a layout of record K3, at the fast corner
+on sign-off's parasitics. The request output ``mem_req_addr[11]`` had
++0.118 ns of hold in the top's own timing and +0.016 ns flat. The difference
+of 0.102 ns matches 1.05 (E - T) + 0.10 (S - P) = 0.100 ns, with
+*E - T* = +0.055 ns and the partings read from the two paths' reconvergence
+credits (*S* = 0.62 ns, *P* = 0.20 ns).
 
 
 4.4 Flat timing

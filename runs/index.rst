@@ -48,6 +48,8 @@ X1-S2       pec_engine   sign-off   +0.028    0.000     +0.055     --        0  
 C13         pec_cluster  final      +0.340    0.000     +0.062     8 edges   0      77,375
 C13-S       pec_cluster  sign-off   +0.458    0.000     +0.058     --        0      77,375
 C13X-S      pec_cluster  sign-off   +0.505    0.000     +0.058     --        0      77,375
+C14         pec_cluster  final      +0.038    0.000     -0.010     7 edges   0      78,328
+C14-S       pec_cluster  sign-off   +0.475    0.000     +0.100     --        0      78,328
 ==========  ===========  =========  ========  ========  =========  ========  =====  ==========
 
 Runs up to detailed routing give the flow's own timing (estimated parasitics
@@ -68,7 +70,12 @@ places. Release 1.0.1 (record R2) signs off on the kit's cell Liberty
 (revision 0.1.4) where the earlier rows used the reference flow's copy
 (revision 0.1.3): E7-S2 and X1-S2 are the layouts E7 and X1 on it, C13 is the
 cluster with the top's tree beside its registers and the engines' trunk
-(record K2), and C13X-S its sign-off with the ECO'd engine.
+(record K2), and C13X-S its sign-off with the ECO'd engine. C14 is the cluster
+with its clock gates beside their registers (record K3); its flow figures are
+timed in the flow's own mode, in which ``scan_en`` is timed at the functional
+period and the memory ports carry the offset of *pec_cluster integration*,
+section 4.3. C14-S ran only sign-off's checks ``slack``, ``electrical`` and
+``clocks``.
 
 Area is the placed standard-cell area of the level's own logic, without
 macros. The cluster's area leaves out the four engines.
@@ -102,4 +109,5 @@ X1         *Thread-0 priority ECO on the routed engine*
 R1         *Release 1.0*
 K2         *The top's clock tree beside its registers*
 R2         *Release 1.0.1*
+K3         *The top's clock skew behind the clock gates*
 =========  ======================================================
