@@ -346,12 +346,12 @@ proc strengthen_top_chain { source_net } {
       $inst swapMaster [[ord::get_db] findMaster ${kind}_4]
       incr sized
     }
-    set net [[net_driver_of $inst] getNet]
+    set net [[cell_output $inst] getNet]
   }
   puts "clock tree: $sized cells of the top's shared chain sized up"
 }
 
-proc net_driver_of { inst } {
+proc cell_output { inst } {
   foreach iterm [$inst getITerms] {
     if { [$iterm isOutputSignal] } {
       return $iterm

@@ -185,14 +185,14 @@ set small_clock_sinks    10
 set clock_buffer_master  sg13g2_buf_4
 set engine_trunk_master  sg13g2_buf_16
 set engine_branch_master sg13g2_buf_8
-set engine_delay_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set engine_delay_masters {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # The trunk is balanced to the top's mean plus this allowance. Placement
 # estimates take nominal wires, and sign-off's slow corner takes them at
-# maximum RC, which delays the top's 25 mm of tree wire by about 0.1 ns
+# maximum RC, which delays the top's 24 mm of tree wire by about 0.1 ns
 # more than the trunk's short wires. The figure is derived in section
-# 4.3 of *pec_cluster integration*; make clock-tree reports the routed
-# balance (engine_minus_top_mean_ns).
+# 4.3 of *pec_cluster integration*, and make clock-tree reports the
+# routed balance (engine_minus_top_mean_ns).
 set engine_trunk_allowance 0.10
 set leaf_slew_limit      0.20
 
