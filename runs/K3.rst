@@ -145,15 +145,18 @@ figures of its ``clocks`` check (``report.json``). The flat setup and hold at
 both corners are paths inside the engines, the same in both columns. Of the top's hold
 buffers, 111 stand in front of the memory outputs (19 before), 128 in front of
 the bank inputs (131 before) and 202 elsewhere (235 before): the outputs are
-now repaired against the offset as well. Sign-off's ``electrical`` and
-``clocks`` checks pass on C14-S, and ``make cluster-check-floorplan`` passes on
-the layout.
+now repaired against the offset as well. A whole run of ``signoff run
+signoff/pec_cluster.toml`` on C14 passed every check but ``record``, whose
+one miss is the count of endpoints under exceptions (2, recorded as 4: the
+antenna diodes on the ``rst_n`` net differ). Its clock power on the bench
+workload is 1.420 mW, against 1.473 mW on C13-S. ``make
+cluster-check-floorplan`` passes on the layout.
 
 5. Not done
 ===========
 
-- C14-S ran only the checks ``slack``, ``electrical`` and ``clocks``; no whole
-  sign-off run, no ECO'd cluster and no idle power were made on this layout.
+- No ECO'd cluster, hand-off views or idle power were made on this layout,
+  and ``runs/signoff.csv`` still holds the figures of release 1.0.1.
 - The engines' balance spreads by about 0.04 ns between layouts (section 3 of
   this record, and *pec_cluster integration*, section 4.3), and at the fast
   corner the engines land 0.07 ns after the top's mean, since the trunk is

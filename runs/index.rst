@@ -74,8 +74,8 @@ cluster with the top's tree beside its registers and the engines' trunk
 with its clock gates beside their registers (record K3); its flow figures are
 timed in the flow's own mode, in which ``scan_en`` is timed at the functional
 period and the memory ports carry the offset of *pec_cluster integration*,
-section 4.3. C14-S ran only sign-off's checks ``slack``, ``electrical`` and
-``clocks``.
+section 4.3. C14-S is a whole sign-off run, in which every check passed but
+``record``.
 
 Area is the placed standard-cell area of the level's own logic, without
 macros. The cluster's area leaves out the four engines.
