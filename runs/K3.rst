@@ -26,12 +26,16 @@ Putting the regions back made each gate a member of ``middle_of_spine`` again,
 and the legalizer pulled it back to the region's edge (``max displacement
 747.0 u``). The response gate went from (1496.2, 1039.5) um at placement to
 (1764.0, 1016.8) um, 754 um from the first buffer of its own branch at
-(2520.5, 1020.6) um. Its size-1 output then drove that distance alone:
+(2520.5, 1020.6) um. Its size-1 output then drove that distance alone. The
+gate's net ``_0622_`` in C13's routed DEF has 752.7 um of wire, 750 um of it
+on Metal5 under the rule ``CTS_NDR_0``, and sign-off's slow setup report of
+C13-S gives (fanout, capacitance in fF, slew, delay, time):
 
 ::
 
-    _0622_  use CLOCK  ndr CTS_NDR_0  total 752.7 um  Metal4:3 Metal5:750
-    u_response_router.u_response_gate.u_cell/GCLK  slgcp_1  0.644 ns, slew 0.685 ns at clkbuf_0__0622_/A
+     2   94.2152    0.0963    0.2303    1.9687 ^ clkbuf_leaf_8_clk/X (sg13g2_buf_8)
+     1  107.9985    0.6838    0.6681    2.6368 ^ u_response_router.u_response_gate.u_cell/GCLK (sg13g2_slgcp_1)
+     7   45.6911    0.0819    0.3656    3.0025 ^ clkbuf_0__0622_/X (sg13g2_buf_8)
 
 Timed with placement estimates in the tree step itself, the top's skew was
 0.074 ns after the builder and 0.711 ns after legalization, so the estimate
