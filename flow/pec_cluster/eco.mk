@@ -9,57 +9,69 @@
 # engine's views and GDS.
 #
 # target            reads                                   writes
-# eco-bench         tb/, tests/, eco/bench_thread0.patch     build/eco_bench
+# eco-bench         tb/, tests/, eco/bench_*.patch           build/eco_bench
 # eco-sim           patched RTL and bench                    build/eco_sim
 # eco-views         ECO database                             $(ECO_BUILD)/views
 # cluster-eco-gds   cluster DEF, ECO'd engine GDS            build/pec_cluster_eco
 
 ECO_BENCH_DIR   ?= build/eco_bench
-ECO_BENCH_PATCH ?= eco/bench_thread0.patch
 ECO_SIM_DIR     ?= build/eco_sim
-ECO_SIM_TESTS    = $(SIM_TESTS) thread0 thread0_busy
-ECO_BENCH_CASES  = thread0 thread0_busy local
+
+# applied in this order, each to the copy that the one before left, with
+# the case files that each patch carries
+ECO_BENCH_PATCH ?= eco/bench_thread0.patch eco/bench_refill0.patch
+ECO_BENCH_CASES_bench_thread0 = thread0 thread0_busy local
+ECO_BENCH_CASES_bench_refill0 = refill0_starve refill0_skid refill0_config refill0_reset
+ECO_BENCH_CASES  = $(foreach patch,$(ECO_BENCH_PATCH),$(ECO_BENCH_CASES_$(basename $(notdir $(patch)))))
+ECO_SIM_TESTS    = $(SIM_TESTS) thread0 thread0_busy $(ECO_BENCH_CASES_bench_refill0)
 
 # ------------------------------------------------------------------
 # Patched bench
 # ------------------------------------------------------------------
 
-# The copy is made afresh whenever the bench, its cases or the patch
-# change in content. A patch that does not apply stops the target, and
-# so does one that applies only with an offset or fuzz, because its
-# hunks then no longer match the files that it was checked against.
-# The patched generator then writes the ECO's cases again in the copy,
-# and they must equal the ones that the patch carries.
+# The copy is made afresh whenever the bench, its cases or a patch change
+# in content. A patch that does not apply stops the target, and so does
+# one that applies only with an offset or fuzz, because its hunks then no
+# longer match the files that it was checked against. After each patch
+# the patched generator writes that patch's cases again in the copy, and
+# they must equal the ones that the patch carries.
 $(ECO_BENCH_DIR)/inputs.sum: FORCE
-	$(call stamp,$(wildcard tb/* tests/cases/* model/*.py) $(ECO_BENCH_PATCH),)
+	$(call stamp,$(wildcard tb/* tests/cases/* model/*.py) $(ECO_BENCH_PATCH),$(ECO_BENCH_PATCH))
+
+# one patch: arguments patch, its cases
+define eco_bench_apply
+	@patch -p1 --forward --no-backup-if-mismatch -d $(ECO_BENCH_DIR) < $(1) > $(ECO_BENCH_DIR)/patch.one.log 2>&1 \
+	  || { cat $(ECO_BENCH_DIR)/patch.one.log; echo "eco-bench: $(1) does not apply"; exit 1; }
+	@if find $(ECO_BENCH_DIR) -name '*.rej' | grep -q .; then echo "eco-bench: rejected hunks in $(1)"; exit 1; fi
+	@if grep -E 'offset|fuzz' $(ECO_BENCH_DIR)/patch.one.log; then \
+	  echo "eco-bench: $(1) was made against other tb/ or tests/ files, remake it"; exit 1; fi
+	@sed 's|^|eco-bench: $(1): |' $(ECO_BENCH_DIR)/patch.one.log
+	@rm -rf $(ECO_BENCH_DIR)/patched_cases && mkdir -p $(ECO_BENCH_DIR)/patched_cases
+	@cp $(2:%=$(ECO_BENCH_DIR)/tests/cases/%.hex) $(ECO_BENCH_DIR)/patched_cases/
+	@cd $(ECO_BENCH_DIR) && PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=$(CURDIR)/model $(PYTHON) tests/cases/gen_cases.py $(2) > generate.log 2>&1 \
+	  || { cat $(ECO_BENCH_DIR)/generate.log; echo "eco-bench: the case generator of $(1) failed"; exit 1; }
+	@for name in $(2); do \
+	  cmp -s $(ECO_BENCH_DIR)/patched_cases/$$name.hex $(ECO_BENCH_DIR)/tests/cases/$$name.hex \
+	    || { echo "eco-bench: $$name.hex of $(1) differs from its patched generator's, remake the patch"; exit 1; }; \
+	done
+	@sed 's/^/eco-bench: generated /' $(ECO_BENCH_DIR)/generate.log
+
+endef
 
 $(ECO_BENCH_DIR)/bench.done: $(ECO_BENCH_DIR)/inputs.sum
 	@rm -rf $(ECO_BENCH_DIR)/tb $(ECO_BENCH_DIR)/tests $@
 	@mkdir -p $(ECO_BENCH_DIR)/tests
 	@cp -r tb $(ECO_BENCH_DIR)/tb
 	@cp -r tests/cases $(ECO_BENCH_DIR)/tests/cases
-	@patch -p1 --forward --no-backup-if-mismatch -d $(ECO_BENCH_DIR) < $(ECO_BENCH_PATCH) > $(ECO_BENCH_DIR)/patch.log 2>&1 \
-	  || { cat $(ECO_BENCH_DIR)/patch.log; echo "eco-bench: $(ECO_BENCH_PATCH) does not apply"; exit 1; }
-	@if find $(ECO_BENCH_DIR) -name '*.rej' | grep -q .; then echo "eco-bench: rejected hunks"; exit 1; fi
-	@if grep -E 'offset|fuzz' $(ECO_BENCH_DIR)/patch.log; then \
-	  echo "eco-bench: $(ECO_BENCH_PATCH) was made against other tb/ or tests/ files, remake it"; exit 1; fi
-	@sed 's/^/eco-bench: /' $(ECO_BENCH_DIR)/patch.log
-	@rm -rf $(ECO_BENCH_DIR)/patched_cases && mkdir -p $(ECO_BENCH_DIR)/patched_cases
-	@cp $(ECO_BENCH_CASES:%=$(ECO_BENCH_DIR)/tests/cases/%.hex) $(ECO_BENCH_DIR)/patched_cases/
-	@cd $(ECO_BENCH_DIR) && PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=$(CURDIR)/model $(PYTHON) tests/cases/gen_cases.py $(ECO_BENCH_CASES) > generate.log 2>&1 \
-	  || { cat $(ECO_BENCH_DIR)/generate.log; echo "eco-bench: the patched case generator failed"; exit 1; }
-	@for name in $(ECO_BENCH_CASES); do \
-	  cmp -s $(ECO_BENCH_DIR)/patched_cases/$$name.hex $(ECO_BENCH_DIR)/tests/cases/$$name.hex \
-	    || { echo "eco-bench: $$name.hex of the patch differs from the patched generator's, remake the patch"; exit 1; }; \
-	done
-	@sed 's/^/eco-bench: generated /' $(ECO_BENCH_DIR)/generate.log
+	$(foreach patch,$(ECO_BENCH_PATCH),$(call eco_bench_apply,$(patch),$(ECO_BENCH_CASES_$(basename $(notdir $(patch))))))
+	@rm -f $(ECO_BENCH_DIR)/patch.one.log
 	@touch $@
 
 .PHONY: eco-bench
 eco-bench: $(ECO_BENCH_DIR)/bench.done
 
-# every bench run, thread0 and thread0_busy among them, on the patched RTL
-# and bench; thread0_busy fails, a listed miss of the ECO
+# every bench run, the directed runs of both ECOs among them, on the
+# patched RTL and bench
 .PHONY: eco-sim
 eco-sim: $(ECO_RTL_DIR)/rtl.done $(ECO_BENCH_DIR)/bench.done
 	$(MAKE) sim SIM_DIR=$(ECO_SIM_DIR) SIM_RTL_FILES="$(sort $(wildcard $(ECO_RTL_DIR)/rtl/*.sv))" \
