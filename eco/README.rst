@@ -599,3 +599,124 @@ and ``local`` stopped at its watchdog. With writes that never yield (the yield
 enable tied low in the decoder), ``thread0_busy`` passed with 0. The bench
 therefore does not show a load that a write's yield saved, and the yield rests
 on the rule of *pec_cluster interface*, section 6.3.
+
+
+7. Refill bench patch
+=====================
+
+The directed runs of the refill ECO are kept in ``bench_refill0.patch``, made
+with ``diff -u`` against ``tb/`` and ``tests/`` as ``bench_thread0.patch``
+leaves them. ``make eco-bench`` applies the two patches in that order, each
+with the checks of section 5, and after each it runs the patched generator for
+the case files of that patch. By hand, the copy is made by the commands below,
+and ``make eco-sim`` then runs the six new runs with all others::
+
+   rm -rf build/eco_bench && mkdir -p build/eco_bench && cp -r tb tests build/eco_bench
+   patch -p1 -d build/eco_bench < eco/bench_thread0.patch
+   patch -p1 -d build/eco_bench < eco/bench_refill0.patch
+
+The patch adds the files and changes listed below.
+
+=================================  ===========================================================
+File                               Change
+=================================  ===========================================================
+``tb/pec_cluster_tb.sv``           the cycles in which ``cfg_ready`` is low, from which the
+                                   decoder's holds follow, and nine script codes that judge
+                                   the runs below at the cluster ports
+``tests/cases/gen_cases.py``       the six cases below
+``tests/cases/refill0_*.hex``      new, written by the generator
+=================================  ===========================================================
+
+7.1 Runs
+--------
+
+Five runs use the same stimulus: thread 0 of engines 0 to 2 runs pairs of an
+ADDI and a branch never taken, started four cycles apart at pairs one bank
+apart, and thread 0 of engine 3 joins after a lead-in in which it is granted
+alone. The four thread-0 requests then meet at one bank every four cycles and
+engine 3 is granted last, which was confirmed in a trace of the arbiters in a
+copy of the bench, not kept. The runs are listed below with the rule of
+*pec_cluster interface*, section 6.3, that each judges.
+
+==================  =================================================================  ================================
+Run                 Check                                                              Rule
+==================  =================================================================  ================================
+``refill0_starve``  thread 1 of engine 3, a store every eight instructions, makes no   rule 5, threads 1 to 7 presented
+                    request for more than 215 cycles while the four threads 0 run      within 13 cycles
+``refill0_pairs``   a store that opens the third pair after a jump of thread 0         per-pair bound and the
+                    issues at most 32 cycles after the jump, from a jump whose cycle   rows under contention
+                    follows from a response edge and from one granted last at each
+                    bank
+``refill0_held``    a start to running thread 0 whose register holds a pair waiting    rule 7, a park withdraws
+                    at its bank: its first load at edge k+15 to k+31, in four phases   nothing
+``refill0_skid``    a start behind two one-word writes that yield to first pairs of    rule 9 and section 10,
+                    thread 0 of two engines: holds as the starts give them, the load   k+2 to k+4
+                    at k+12 plus one per hold, k+14 with both
+``refill0_config``  a write swept across the first pair of a start to the same pair:   rule 9, section 8
+                    the load at k+12, or k+13 when the write of the row is at the
+                    output, and old or new word as the write's edge gives; a start
+                    behind a yielding write runs the new word; a 48-word packet
+                    while four threads 0 run: ``cfg_ready`` never low twice in a row,
+                    every write at k+2 to k+5, every word run afterwards
+``refill0_reset``   reset entry while one-word writes yield to four threads 0          rule 9 and section 9
+                    spinning in their bank, at 24 points: every beat accepted up to
+                    A+2 written, and hold cycles ending at A-1, A and A+1 all met
+==================  =================================================================  ================================
+
+7.2 Results
+-----------
+
+The figures below came from ``make eco-sim`` at commit ``9954994``, where all
+19 runs pass. The six new runs also passed in the four-state simulator
+(``make sim-poppy`` with the variables of ``make eco-sim``) with the same
+figures, on the patch of commit ``a4a8519``, whose cases are the same.
+
+=====================================  =======  ======================================
+``FIGURE``                             Value    Bound
+=====================================  =======  ======================================
+``gap_longest`` (``refill0_starve``)   65       215
+``pair_store_after_jump_sample0``      15       32, the jump's cycle exact
+``pair_store_after_jump_sample1``      13       32, from the latest cycle of the jump
+``held_start_edge_phase0`` to ``3``    19, 18,  15 to 31
+                                       17, 16
+``start_edge_worst``                   14       k+14 with two holds
+``write_edge_worst``                   5        5
+``cfg_ready_low_cycles``               39       not judged
+=====================================  =======  ======================================
+
+Each check was seen to fail on a bad input, as listed below. The RTL copies
+were made from ``build/eco/rtl`` in folders of ``build/`` and are not kept.
+
+======================================================  ===================================================
+Input                                                   Runs that fail
+======================================================  ===================================================
+the engine's refill patch of commit ``129e74f``,        ``refill0_starve``, no request for 1,776 cycles
+before the turn of threads 1 to 7
+the thread-0 patch alone                                ``refill0_skid``, ``refill0_config`` and
+                                                        ``refill0_reset``, no hold met
+a write that may yield twice in a row                   ``refill0_config`` (``cfg_ready`` low twice in a
+                                                        row), ``refill0_skid`` (watchdog) and
+                                                        ``refill0_reset``
+a write that may yield from A+2 on                      ``refill0_reset``, a word lost
+a refill granted while a write holds its bank           ``refill0_config``, refill at the write's edge
+a park that withdraws thread 0's pair                   ``refill0_held``, the load at k+14
+a bench copy with the bound 12 after the jump, or a     ``refill0_pairs`` and ``refill0_config``
+write edge of at most k+4
+======================================================  ===================================================
+
+7.3 Not covered
+---------------
+
+- The runs see only the ports, so the arbiters' rotation in the stimulus and
+  the waits of each pair rest on the trace named in section 7.1. In sample 1 of
+  ``refill0_pairs`` the three pairs after the jump waited 1, 3 and 3 cycles at
+  their banks, and the store still issued only one cycle after its uncontended
+  cycle, because the branches of the first two pairs cover the waits. Sample 0
+  met no contention after its jump.
+- The bound of ``refill0_starve`` adds the rule's maxima and is more than three
+  times the longest gap measured. The lower edge k+15 of ``refill0_held``
+  holds only while thread 0's register holds a pair, as the stimulus makes it.
+- The write edges of ``refill0_config`` are computed from ``cfg_ready``, so
+  their check restates the decoder's rules and failed only against a wrong
+  bound.
+- No run was made on a netlist.
