@@ -737,10 +737,11 @@ Run                 Check                                                       
 7.2 Results
 -----------
 
-The figures below came from ``make eco-sim`` at commit ``9954994``, where all
-19 runs pass. The six new runs also passed in the four-state simulator
+The figures below came from ``make eco-sim`` at commit ``9954994`` and again
+after the merge of the last refill patches (commit ``07bf78f``), where all 19
+runs pass. The six new runs also passed in the four-state simulator
 (``make sim-poppy`` with the variables of ``make eco-sim``) with the same
-figures, on the patch of commit ``a4a8519``, whose cases are the same.
+figures, on the patch of commit ``9954994`` and the RTL of the same run.
 
 =====================================  =======  ======================================
 ``FIGURE``                             Value    Bound
@@ -773,6 +774,8 @@ a refill granted while a write holds its bank           ``refill0_config``, refi
 a park that withdraws thread 0's pair                   ``refill0_held``, the load at k+14
 a bench copy with the bound 12 after the jump, or a     ``refill0_pairs`` and ``refill0_config``
 write edge of at most k+4
+a bench copy that sends the start four beats ahead of   ``refill0_config``, the started thread runs the
+the write instead of behind it                          old word
 ======================================================  ===================================================
 
 7.3 Not covered
