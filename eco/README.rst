@@ -741,7 +741,7 @@ The figures below came from ``make eco-sim`` at commit ``9954994`` and again
 after the merge of the last refill patches (commit ``07bf78f``), where all 19
 runs pass. The six new runs also passed in the four-state simulator
 (``make sim-poppy`` with the variables of ``make eco-sim``) with the same
-figures, on the patch of commit ``9954994`` and the RTL of the same run.
+figures, with the patch of commit ``9954994`` and the RTL of commit ``07bf78f``.
 
 =====================================  =======  ======================================
 ``FIGURE``                             Value    Bound
