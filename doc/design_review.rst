@@ -10,7 +10,8 @@ power plans and the design's own hazards. The plan was then fixed. A second
 review of the fixed plan found four more cases (R2-1 to R2-4), which are fixed
 as well. The findings, their fixes and the runs that cover them are listed
 below. A third review, of the shared refill reads added after the RTL freeze,
-follows in its own section (R3-1 to R3-7).
+follows in its own section (R3-1 to R3-7), and a fourth, of the refill ECO, in
+the last section (R4-1 to R4-6).
 
 .. list-table::
    :header-rows: 1
@@ -498,3 +499,129 @@ The findings are listed below.
        and remove the 24 flops. The idle power is to be measured again with
        the changed top
      - Idle-power check, not run
+
+
+Review of the refill ECO
+========================
+
+The refill ECO gives thread 0's refill pairs the place that its pick has
+(*pec_cluster interface*, section 6.3, rules 5 to 9). It changes the
+architecture, so its rules were reviewed before the RTL, as the plan was. The
+review read only the customer requirement and the changed documents of commit
+``c344d32``: *pec_cluster specification*, *pec_cluster interface* and
+*pec_cluster integration notes*, with the difference against the plan before
+the change. It read no RTL and ran nothing, so each case below was worked by
+hand through the documents' rules. Its cases were the starvation of threads 1
+to 7 and of configuration writes, a write to the pair that thread 0 waits for,
+a reset of one engine alone and of the top in the middle of a held write, the
+throughput of the bench workload, the swap path, the refill loop's timing and
+each bound that section 6.3 states. It found the six faults listed below.
+The fixes are in the documents and patches of commits ``3149c42`` to
+``053d79f``. The runs named in the last column are the ECO bench's directed
+runs (*Engine ECO patches*, section 7), which were written from the corrected
+documents and not from the RTL. ``make eco-sim`` runs them on the patched RTL
+with the other 13 runs of the ECO bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 30 18
+
+   * - Number
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - Thread 0 of all four engines runs pairs of an ADDI and a branch not
+       taken, the engines started four cycles apart at pairs one bank apart,
+       so that every four cycles the four thread-0 registers ask one bank.
+       Engine 3 is granted last at every bank, its thread 0 frees a pair in
+       the cycle of each grant, and its thread-0 register reloads and stays
+       full in every cycle. The register of threads 1 to 7 is never
+       presented, and those threads stop, although thread 0 issues in only
+       half of the cycles. Section 6.3 claimed that they are presented within
+       24 cycles
+     - serious
+     - After the register of threads 1 to 7 has waited behind a full thread-0
+       register for three cycles in a row, it is presented for one cycle
+       when thread 0's register is next granted and reloaded. Three is the
+       longest run of thread-0 pairs without contention (the three pairs
+       after a start or a jump), so the turn never falls where the timings
+       of the ``thread0`` runs hold. Threads 1 to 7 are presented at least
+       once in every 13 cycles
+     - ``refill0_starve``: the longest gap between the stores of thread 1 of
+       engine 3 is 65 cycles, against a bound of 215 summed from the rules.
+       It failed on the patch before the fix (no request for 1,776 cycles)
+   * - R4-2
+     - From the state of R4-1, a taken jump of engine 3's thread 0 withdraws
+       its pending pair, and its three next pairs are each granted last, 9
+       cycles after the grant without contention for the second pair. The
+       bound of 8 cycles for a pair of thread 0 and the row of the last
+       buffered instruction did not hold, because the delays of earlier
+       pairs add up
+     - minor
+     - The bound is stated for each pair from a reference cycle, the later of
+       the cycle after thread 0 wants the pair and the cycle after its
+       predecessor's grant, and each row of the event table is derived from
+       it
+     - ``refill0_pairs``: a store that opens the third pair after a jump
+       issues 15 and 13 cycles after the jump, against the bound of 32. It
+       failed against a bound of 12 in a scratch copy of the bench
+   * - R4-3
+     - A park of a running thread 0, or a start to it, in the cycle in which
+       thread 0's register loads a pair that then waits at a bank. The
+       specification withdrew the pair at any flush, the interface only at a
+       start or a taken transfer, and the held start applies about six
+       cycles apart between the two readings
+     - minor
+     - Only a taken transfer withdraws a pair. A park of any cause leaves the
+       request in place, and the park completes, and a held start applies,
+       after that pair lands. The RTL already did so and was not changed
+     - ``refill0_held``: first load at edges *k*\+16 to *k*\+19 after the
+       start beat, within *k*\+15 to *k*\+31. It failed on a copy whose park
+       withdraws the pair (*k*\+14)
+   * - R4-4
+     - A start beat behind two writes that yield reaches its engine at edge
+       *k*\+4, where the table of engine ports still gave *k*\+2
+     - minor
+     - The engine-port section gives *k*\+2 to *k*\+4 with the ECO
+     - ``refill0_skid``: load at *k*\+14 with both holds, *k*\+13 with one and
+       *k*\+12 with none. ``refill0_config`` checks every write edge within
+       *k*\+2 to *k*\+5 and that ``cfg_ready`` is never low two cycles in a
+       row
+   * - R4-5
+     - The specification's interface rules still said that every valid and
+       data output leaves a register and that SRAM enables come from
+       registers, while ``fill_req_*`` now leave a multiplexer and the bank
+       write enable is decoded from the engines' request registers. The write
+       enable has 3.68 ns on the top's side, and no figure showed that it
+       fits
+     - minor
+     - The rules name both exceptions, and the specification, section 8.1,
+       derives the write-enable, ``cfg_ready`` and clock-gate enable paths
+       from a timing run of the synthesized top (write enable 1.82 ns of the
+       top's part at the slow corner, 3.89 ns of setup slack)
+     - ``make flat-timing`` on the ECO'd cluster with both levels' extracted
+       parasitics at both corners
+   * - R4-6
+     - The integration notes still described the top as unchanged, its
+       netlist and GDS as the closed top's and its clock tree as built, so a
+       hand-off made from them would have shipped the top without the ECO
+     - minor
+     - The introduction, section 5 and section 9 describe the ECO'd top, its
+       netlist and GDS in the hand-off and the two new clock gates in its tree
+     - ``make views``: the ECO'd top's netlist in the hand-off of
+       ``pec_cluster_eco``
+
+The review found these cases to hold: a write waits at most one cycle and
+``cfg_ready`` is low at most every other cycle, a word is written by edge
+*k*\+5 and a command reaches its engine by *k*\+4, a write to the pair that
+thread 0 waits for gives the old words as section 8 states, writes stay ahead
+of later commands, and every beat accepted up to edge A+2 is written by A+4
+whichever cycle a write yields in. One engine cannot be reset alone, since the
+cluster has one reset. The shared reads never grant two rows in one cycle, the
+return queue's four places and its order hold, and the bench workload cannot
+form the pattern of R4-1 because its threads 0 make an external reference
+every eight instructions. ``refill0_config`` and ``refill0_reset`` run the
+write and reset cases on the RTL (*Engine ECO patches*, section 7).
+
