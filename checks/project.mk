@@ -127,7 +127,9 @@ own-checks-eco:
 # parasitics (CLOCK_TREE_WIRES=flow takes the flow's extraction): tree
 # cells and wire, the farthest sink from its driver, register slew, the
 # top's insertion delay and skew, the engine pins' arrival and the
-# latency that the four engine pins share. Record K2 holds the figures.
+# latency that the four engine pins share, the engines' mean against the
+# top's and the latency where the two part. Records K2 and K3 hold the
+# figures.
 CLOCK_TREE_DIR    = build/checks/clock_tree
 CLOCK_TREE_WIRES ?= signoff
 CLOCK_TREE_DB     = build/pec_cluster/final/pec_cluster.odb
@@ -145,6 +147,7 @@ clock-tree:
 	  TREE_CORNER=$(corner) TREE_RESULT=$(CLOCK_TREE_DIR)/$(corner).txt TREE_LEFS="$(CLUSTER_LEFS)" \
 	  TREE_LIBS="$(CLUSTER_$(call uppercase,$(corner))_LIBS)" TREE_DB=$(CLOCK_TREE_DB) \
 	  TREE_SPEF=$(call clock_tree_spef,$(corner)) TREE_SDC=$(CLUSTER_SDC) \
+	  TREE_ENGINE_LATENCY=$(VIEWS_DIR)/pec_engine_$(corner).latency \
 	  $(PNR_RUN) -log $(CLOCK_TREE_DIR)/$(corner).log checks/clock_tree.tcl > /dev/null 2>&1 \
 	    || { grep -E '^(Error|clock-tree)' $(CLOCK_TREE_DIR)/$(corner).log | head -5; \
 	         echo "clock-tree $(corner): FAIL, the timing run stopped (log $(CLOCK_TREE_DIR)/$(corner).log)"; status=1; }; \
