@@ -302,3 +302,35 @@ views: $(ENGINE_VIEWS) $(VIEW_CORNERS:%=$(CLUSTER_VIEW_DIR)/$(CLUSTER)_%.lib) \
 	$(call mode_sdc_recipe,$(HANDOFF_DIR)/$(CLUSTER),$(CLUSTER),$(CLUSTER_BUILD)/final/$(CLUSTER).odb,$(CLUSTER_SLOW_LIBS),build/signoff/$(CLUSTER)/parasitics/slow_1p08V_125C.spef,$(CLUSTER_LEFS))
 	$(call mode_sdc_recipe,$(HANDOFF_DIR)/$(CLUSTER)_eco,$(CLUSTER),$(CLUSTER_ECO_BUILD)/final/$(CLUSTER).odb,$(CLUSTER_ECO_SLOW_LIBS),build/signoff/$(CLUSTER)_eco/parasitics/slow_1p08V_125C.spef,$(CLUSTER_ECO_LEFS))
 	@ls $(HANDOFF_DIR)/*
+
+# ------------------------------------------------------------------
+# Unit bench of the patched crossbar
+# ------------------------------------------------------------------
+
+ECO_UNITS_DIR   ?= build/eco_units
+ECO_UNITS_PATCH ?= eco/bench_units_refill0.patch
+ECO_UNITS_BENCH  = $(ECO_UNITS_DIR)/tb/pec_refill_crossbar_tb.sv
+
+# The frozen unit bench with the patch, in a copy made afresh whenever
+# either changes in content. A patch that applies only with an offset or
+# fuzz stops the target, as for the cluster bench.
+$(ECO_UNITS_DIR)/inputs.sum: FORCE
+	$(call stamp,tb/pec_refill_crossbar_tb.sv $(ECO_UNITS_PATCH),$(ECO_UNITS_PATCH))
+
+$(ECO_UNITS_DIR)/bench.done: $(ECO_UNITS_DIR)/inputs.sum
+	@rm -rf $(ECO_UNITS_DIR)/tb $@
+	@mkdir -p $(ECO_UNITS_DIR)/tb
+	@cp tb/pec_refill_crossbar_tb.sv $(ECO_UNITS_DIR)/tb/
+	@patch -p1 --forward --no-backup-if-mismatch -d $(ECO_UNITS_DIR) < $(ECO_UNITS_PATCH) > $(ECO_UNITS_DIR)/patch.log 2>&1 \
+	  || { cat $(ECO_UNITS_DIR)/patch.log; echo "eco-sim-units: $(ECO_UNITS_PATCH) does not apply"; exit 1; }
+	@if find $(ECO_UNITS_DIR)/tb -name '*.rej' | grep -q .; then echo "eco-sim-units: rejected hunks in $(ECO_UNITS_PATCH)"; exit 1; fi
+	@if grep -E 'offset|fuzz' $(ECO_UNITS_DIR)/patch.log; then \
+	  echo "eco-sim-units: $(ECO_UNITS_PATCH) was made against another unit bench, remake it"; exit 1; fi
+	@sed 's|^|eco-sim-units: $(ECO_UNITS_PATCH): |' $(ECO_UNITS_DIR)/patch.log
+	@touch $@
+
+# the patched unit bench on the patched RTL; only BENCH PASS passes
+.PHONY: eco-sim-units
+eco-sim-units: $(ECO_RTL_DIR)/rtl.done $(ECO_UNITS_DIR)/bench.done
+	$(MAKE) sim-units SIM_DIR=$(ECO_UNITS_DIR) SIM_RTL_FILES="$(sort $(wildcard $(ECO_RTL_DIR)/rtl/*.sv))" \
+	  SIM_UNIT_BENCH=$(ECO_UNITS_BENCH)
