@@ -561,7 +561,8 @@ was presented in that cycle at the latest, and its bank waits are at most
 cycles, whatever thread 0 executes. At a bank, a request of threads 1 to 7
 waits for at most three grants to threads 1 to 7 of other engines, as
 without the ECO, plus one cycle for each request of thread 0 that asks the
-bank for another row meanwhile, plus the bank's write cycles, plus the cycles
+bank meanwhile for another row than it or than a request of threads 1 to 7
+ahead of it in the rotation, plus the bank's write cycles, plus the cycles
 in which it or a request of threads 1 to 7 ahead of it in the rotation is
 hidden behind its engine's thread 0, at most 12 in a row each time. How many
 thread-0 requests fall into that wait depends on thread 0's code, as its
