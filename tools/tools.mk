@@ -42,6 +42,9 @@ PNR_CLUSTER_CTS_OPTIONS = -max_skew 0.15 -no_gate_clones -no_timing -max_sink_sl
 # which this file wraps; another tool needs a file of its own here.
 PNR_ECO_UPDATE = tools/eco_update.tcl
 
+# laypnr's own settings for the top ECO's timing repair
+PNR_ECO_REPAIR = tools/eco_repair.tcl
+
 # ------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------
@@ -52,7 +55,7 @@ EQUIV_RUN    = tools/equiv.sh
 EQUIV_BUDGET = 3600
 
 export GATESYN LAYPNR EQCHECK POPPY THREADS SYNTH_EFFORT EQUIV_BUDGET PNR_CTS_OPTIONS PNR_CLUSTER_CTS_OPTIONS \
-       PNR_ECO_UPDATE
+       PNR_ECO_UPDATE PNR_ECO_REPAIR
 
 # ------------------------------------------------------------------
 # Presence
