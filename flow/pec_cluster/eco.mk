@@ -169,7 +169,7 @@ $(CLUSTER_ECO_BUILD)/final/scan_netlist.v: $(CLUSTER_ECO_BUILD)/synth/$(CLUSTER)
 	@grep -h '^eco scan netlist' $(@D)/scan_map.log $(@D)/scan_netlist.log
 
 CLUSTER_ECO_INPUTS = $(CLUSTER_ECO_BASE_DB) $(CLUSTER_ECO_BUILD)/final/scan_netlist.v $(CLUSTER_ECO_SPEFS) \
-                     $(CLUSTER_FLOW_DIR)/eco.tcl flow/eco/procs.tcl $(PNR_ECO_UPDATE) $(CLUSTER_SDC) $(FLOW_COMMON) \
+                     $(CLUSTER_FLOW_DIR)/eco.tcl flow/eco/procs.tcl $(PNR_ECO_UPDATE) $(PNR_ECO_REPAIR) $(CLUSTER_SDC) $(FLOW_COMMON) \
                      $(CLUSTER_FLOW_DIR)/setup.tcl $(CLUSTER_FLOW_DIR)/scan.tcl $(CLUSTER_FLOW_DIR)/report.tcl \
                      $(CLUSTER_ECO_SLOW_LIBS) $(CLUSTER_ECO_FAST_LIBS) $(CLUSTER_ECO_LEFS) $(RC_FILE)
 
