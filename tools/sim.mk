@@ -145,3 +145,24 @@ sim-units-poppy: $(SIM_UNIT_LIST)
 	  --timescale 1ns/1ps --build-threads $(THREADS) --cache $(SIM_UNIT_DIR)/poppy \
 	  +seed=$(SIM_UNIT_SEED) +period_ns=$(SIM_PERIOD) > $(SIM_UNIT_DIR)/refill_crossbar.poppy.log 2>&1; \
 	$(call SIM_VERDICT,$(SIM_UNIT_DIR)/refill_crossbar.poppy.log,refill_crossbar)
+
+# ------------------------------------------------------------------
+# Netlist runs of the cluster bench
+# ------------------------------------------------------------------
+
+# The cluster runs in two states from a start that sets every register
+# and memory bit. In four states the kit's models keep unknown values in
+# registers that no reset clears (the last flop of each scan chain, the
+# request data registers), and the bench rejects those once reset has
+# acted. A start is 'ones', 'zeros' or 'randomN', N seeding the draw.
+sim_netlist_start = $$(echo $(1) | sed 's/^ones$$/1/; s/^zeros$$/0/; s/^random/random:/')
+
+# file list of one netlist set: design and bench files, list
+sim_netlist_list = printf '%s\n' +define+FUNCTIONAL -nospecify $(SIM_KIT_FILES) $(addprefix -v ,$(SIM_CELL_FILES)) \
+  $(1) > $(2)
+
+# one run on one thread, arguments may be shell words: file list, test,
+# start, log
+SIM_NETLIST_RUN = $(POPPY) sim -f $(1) --top pec_netlist_tb --seed $(SIM_SEED) --timescale 1ns/1ps \
+  --threads 1 --build-threads 1 --two-state=$(call sim_netlist_start,$(3)) --two-state-module pec_cluster \
+  +test=$(2) +period_ns=$(SIM_PERIOD) > $(4) 2>&1
