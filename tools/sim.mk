@@ -166,3 +166,7 @@ sim_netlist_list = printf '%s\n' +define+FUNCTIONAL -nospecify $(SIM_KIT_FILES) 
 SIM_NETLIST_RUN = $(POPPY) sim -f $(1) --top pec_netlist_tb --seed $(SIM_SEED) --timescale 1ns/1ps \
   --threads 1 --build-threads 1 --two-state=$(call sim_netlist_start,$(3)) --two-state-module pec_cluster \
   +test=$(2) +period_ns=$(SIM_PERIOD) > $(4) 2>&1
+
+# lines that fail a netlist run: the bench's errors and verdict, and the
+# simulator's errors at compile and at run time
+SIM_NETLIST_ERRORS = ^ERROR|^BENCH FAIL|: error:|^poppy: error
