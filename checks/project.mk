@@ -98,7 +98,7 @@ own-checks-eco:
 	@status=0; \
 	for check in eco-equivalence eco2-equivalence cluster-eco-equivalence \
 	             eco-check-floorplan eco2-check-floorplan cluster-eco-check-floorplan \
-	             eco-frozen-check eco2-frozen-check cluster-eco-frozen-check eco-sim; do \
+	             eco-frozen-check eco2-frozen-check cluster-eco-frozen-check eco-sim eco-netlist-sim; do \
 	  $(SUBMAKE) $$check                                                  || status=1; \
 	done; \
 	$(SUBMAKE) view-check VIEW_CHECK_WIRES=signoff VIEW_CHECK_DIR=$(ECO_CHECK_DIR)/view-check \

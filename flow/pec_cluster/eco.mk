@@ -11,6 +11,7 @@
 # target                       reads                                   writes
 # eco-bench                    tb/, tests/, eco/bench_*.patch           build/eco_bench
 # eco-sim                      patched RTL and bench                    build/eco_sim
+# eco-netlist-sim              ECO'd netlists, patched top and bench    build/eco_netlist_sim
 # eco-views                    second engine ECO's database             $(ECO_VIEWS_DIR)
 # cluster-eco-synth            patched copy of the top's modules        $(CLUSTER_ECO_BUILD)/synth
 # cluster-eco                  closed top, its sign-off parasitics      $(CLUSTER_ECO_BUILD)/final
@@ -80,6 +81,111 @@ eco-bench: $(ECO_BENCH_DIR)/bench.done
 eco-sim: $(ECO_RTL_DIR)/rtl.done $(ECO_BENCH_DIR)/bench.done
 	$(MAKE) sim SIM_DIR=$(ECO_SIM_DIR) SIM_RTL_FILES="$(sort $(wildcard $(ECO_RTL_DIR)/rtl/*.sv))" \
 	  SIM_BENCH_FILES=$(ECO_BENCH_DIR)/tb/pec_cluster_tb.sv SIM_TESTS="$(ECO_SIM_TESTS)"
+
+# ------------------------------------------------------------------
+# Bench runs on the ECO'd netlists
+# ------------------------------------------------------------------
+
+# Two sets: 'rtl-top' is the patched top RTL with the ECO'd engine
+# netlist in all four places, 'netlist-top' the ECO'd top netlist with
+# the ECO'd engine netlist. Each test runs from every start, the longest
+# tests first, ECO_NETLIST_JOBS runs at a time on one thread each.
+ECO_NETLIST_SIM_DIR ?= build/eco_netlist_sim
+ECO_NETLIST_ENGINE  ?= $(ECO2_BUILD)/eco/pec_engine.v
+ECO_NETLIST_CLUSTER ?= $(CLUSTER_ECO_BUILD)/final/$(CLUSTER).v
+ECO_NETLIST_SETS    ?= rtl-top netlist-top
+ECO_NETLIST_TESTS   ?= thread0 thread0_busy $(ECO_BENCH_CASES_bench_refill0)
+ECO_NETLIST_STARTS  ?= ones zeros random1 random2 random3 random4 random5 random6
+ECO_NETLIST_JOBS    ?= $(THREADS)
+
+ECO_NETLIST_INPUTS = $(ECO_NETLIST_SIM_DIR)/inputs
+ECO_NETLIST_BENCH  = $(ECO_BENCH_DIR)/tb/pec_cluster_tb.sv tb/pec_netlist_tb.sv
+ECO_NETLIST_MODELS = $(SIM_KIT_FILES) $(SIM_CELL_FILES)
+eco_netlist_files_rtl-top     = $(CLUSTER_ECO_RTL) $(ECO_NETLIST_INPUTS)/engine.v
+eco_netlist_files_netlist-top = $(ECO_NETLIST_INPUTS)/cluster.v $(ECO_NETLIST_INPUTS)/engine.v
+
+.PHONY: eco-netlist-sim
+eco-netlist-sim: $(ECO2_RTL_DIR)/rtl.done $(ECO_BENCH_DIR)/bench.done
+	@rm -rf $(ECO_NETLIST_SIM_DIR); mkdir -p $(ECO_NETLIST_INPUTS)
+	@for set in $(ECO_NETLIST_SETS); do \
+	  case $$set in rtl-top|netlist-top) ;; *) echo "eco-netlist-sim: FAIL, no set '$$set'"; exit 1 ;; esac; \
+	done
+
+# Netlists are copied first, so that a stage that rewrites them during
+# the runs changes nothing here.
+	@for pair in engine:$(ECO_NETLIST_ENGINE) $(if $(filter netlist-top,$(ECO_NETLIST_SETS)),cluster:$(ECO_NETLIST_CLUSTER)); do \
+	  name=$${pair%%:*}; netlist=$${pair#*:}; \
+	  [ -f "$$netlist" ] || { echo "eco-netlist-sim: FAIL, missing netlist '$$netlist'"; exit 1; }; \
+	  cp $$netlist $(ECO_NETLIST_INPUTS)/$$name.v; \
+	  [ "$$(grep -v '^\s*$$' $(ECO_NETLIST_INPUTS)/$$name.v | tail -1)" = endmodule ] \
+	    || { echo "eco-netlist-sim: FAIL, $$netlist does not end in endmodule"; exit 1; }; \
+	  echo "$$name: $$netlist, $$(date -r $$netlist '+%F %T'), sha256 $$(sha256sum < $$netlist | cut -c1-16)" \
+	    | tee -a $(ECO_NETLIST_SIM_DIR)/inputs.txt | sed 's/^/eco-netlist-sim: /'; \
+	done
+
+# every cell of a netlist must have a model among the files read
+	@defined=$$(sed -n 's/^\s*module\s\+\([A-Za-z0-9_]\+\).*/\1/p' $(ECO_NETLIST_MODELS) $(ECO_NETLIST_INPUTS)/*.v | sort -u); \
+	for netlist in $(ECO_NETLIST_INPUTS)/*.v; do \
+	  used=$$(sed -n 's/^\s*\([A-Za-z_][A-Za-z0-9_]*\)\s\+\S\+\s*(.*/\1/p' $$netlist \
+	          | grep -vxE 'module|input|output|inout|wire|reg|assign'); \
+	  [ -n "$$used" ] || { echo "eco-netlist-sim: FAIL, no cells in $$netlist"; exit 1; }; \
+	  missing=$$(comm -23 <(echo "$$used" | sort -u) <(echo "$$defined") | tr '\n' ' '); \
+	  [ -z "$$missing" ] || { echo "eco-netlist-sim: FAIL, no model for cells of $$netlist: $$missing"; exit 1; }; \
+	  echo "eco-netlist-sim: $$(basename $$netlist): $$(echo "$$used" | wc -l) cells of $$(echo "$$used" | sort -u | wc -l) kinds, each with a model"; \
+	done
+
+	@$(foreach set,$(ECO_NETLIST_SETS),$(call sim_netlist_list,$(eco_netlist_files_$(set)) $(ECO_NETLIST_BENCH),$(ECO_NETLIST_SIM_DIR)/$(set).f);)
+	@for test in $(ECO_NETLIST_TESTS); do for set in $(ECO_NETLIST_SETS); do for start in $(ECO_NETLIST_STARTS); do \
+	  echo "$$set $$test $$start"; \
+	done; done; done > $(ECO_NETLIST_SIM_DIR)/runs.txt
+
+# runs
+	@begin=$$(date +%s); \
+	while read set test start; do \
+	  while [ $$(jobs -rp | wc -l) -ge $(ECO_NETLIST_JOBS) ]; do wait -n; done; \
+	  run=$(ECO_NETLIST_SIM_DIR)/$$set.$$test.$$start; \
+	  ( first=$$(date +%s); \
+	    $(call SIM_NETLIST_RUN,$(ECO_NETLIST_SIM_DIR)/$$set.f,$$test,$$start,$$run.log); \
+	    echo "$$? $$(( $$(date +%s) - first ))" > $$run.status ) < /dev/null & \
+	done < $(ECO_NETLIST_SIM_DIR)/runs.txt; \
+	wait; \
+	echo $$(( $$(date +%s) - begin )) > $(ECO_NETLIST_SIM_DIR)/seconds.txt
+
+# A run passes on exit 0, BENCH PASS as its last line, no error line
+# and a known start. The start line shows registers that no reset
+# clears, which hold unknown bits when the two-state start did not act.
+	@while read set test start; do \
+	  run=$(ECO_NETLIST_SIM_DIR)/$$set.$$test.$$start; name="$$set $$test $$start"; \
+	  read status seconds < $$run.status 2>/dev/null || { status=none; seconds=0; }; \
+	  touch $$run.log; \
+	  last=$$(tail -1 $$run.log); \
+	  errors=$$(grep -c -E '$(SIM_NETLIST_ERRORS)' $$run.log); \
+	  values=$$(grep -m1 '^START ' $$run.log | awk '{ for (i = 3; i <= NF; i += 2) printf "%s ", $$i }'); \
+	  cycles=$$(grep -E '^NOTE .* [0-9]+ cycles$$' $$run.log | tail -1 | awk '{ print $$(NF-1) }'); \
+	  why=""; \
+	  [ "$$status" = 0 ] || why="$$why exit $$status,"; \
+	  [ "$$last" = "BENCH PASS" ] || why="$$why last line '$$last',"; \
+	  [ "$$errors" = 0 ] || why="$$why $$errors error lines,"; \
+	  { [ -n "$$values" ] && ! echo "$$values" | grep -q '[^0-9a-fA-F ]'; } || why="$$why start '$$values',"; \
+	  if [ -z "$$why" ]; then \
+	    echo "eco-netlist-sim $$name: pass, $$cycles cycles, $$seconds s"; \
+	  else \
+	    echo "eco-netlist-sim $$name: FAIL,$${why%,}, $${cycles:-no} cycles, $$seconds s"; \
+	    grep -m2 -E '$(SIM_NETLIST_ERRORS)' $$run.log | sed 's/^/  /'; \
+	  fi; \
+	done < $(ECO_NETLIST_SIM_DIR)/runs.txt | tee $(ECO_NETLIST_SIM_DIR)/verdict.txt; \
+	runs=$$(wc -l < $(ECO_NETLIST_SIM_DIR)/runs.txt); \
+	failed=$$(grep -c '^eco-netlist-sim .*: FAIL' $(ECO_NETLIST_SIM_DIR)/verdict.txt); \
+	passed=$$(grep -c '^eco-netlist-sim .*: pass' $(ECO_NETLIST_SIM_DIR)/verdict.txt); \
+	echo "eco-netlist-sim: $$(cat $(ECO_NETLIST_SIM_DIR)/seconds.txt) s for $$runs runs, $(ECO_NETLIST_JOBS) at a time"; \
+	if [ $$passed -eq 0 ] && [ $$failed -eq 0 ]; then \
+	  echo "eco-netlist-sim: FAIL, no run ran"; exit 1; \
+	elif [ $$failed -gt 0 ] || [ $$passed -ne $$runs ]; then \
+	  echo "eco-netlist-sim: FAIL, $$failed of $$runs runs failed:$$(grep '^eco-netlist-sim .*: FAIL' $(ECO_NETLIST_SIM_DIR)/verdict.txt \
+	    | sed 's/^eco-netlist-sim \(.*\): FAIL.*/\1/' | tr ' ' . | tr '\n' ' ' | sed 's/^/ /')"; exit 1; \
+	else \
+	  echo "eco-netlist-sim: PASS, $$passed runs on $(ECO_NETLIST_SETS)"; \
+	fi
 
 # ------------------------------------------------------------------
 # Views of the ECO'd engine
