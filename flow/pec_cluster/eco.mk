@@ -88,8 +88,8 @@ eco-sim: $(ECO_RTL_DIR)/rtl.done $(ECO_BENCH_DIR)/bench.done
 
 # Two sets: 'rtl-top' is the patched top RTL with the ECO'd engine
 # netlist in all four places, 'netlist-top' the ECO'd top netlist with
-# the ECO'd engine netlist. Each test runs from every start, the longest
-# tests first, ECO_NETLIST_JOBS runs at a time on one thread each.
+# the ECO'd engine netlist. Each test runs from every start, in the order
+# of the tests, ECO_NETLIST_JOBS runs at a time on one thread each.
 ECO_NETLIST_SIM_DIR ?= build/eco_netlist_sim
 ECO_NETLIST_ENGINE  ?= $(ECO2_BUILD)/eco/pec_engine.v
 ECO_NETLIST_CLUSTER ?= $(CLUSTER_ECO_BUILD)/final/$(CLUSTER).v
