@@ -96,7 +96,9 @@ ECO_NETLIST_CLUSTER ?= $(CLUSTER_ECO_BUILD)/final/$(CLUSTER).v
 ECO_NETLIST_SETS    ?= rtl-top netlist-top
 ECO_NETLIST_TESTS   ?= thread0 thread0_busy $(ECO_BENCH_CASES_bench_refill0)
 ECO_NETLIST_STARTS  ?= ones zeros random1 random2 random3 random4 random5 random6
-ECO_NETLIST_JOBS    ?= $(THREADS)
+# Runs are single-threaded and repeat exactly at any count, so they do
+# not follow the layout's pinned THREADS.
+ECO_NETLIST_JOBS    ?= 8
 
 ECO_NETLIST_INPUTS = $(ECO_NETLIST_SIM_DIR)/inputs
 ECO_NETLIST_BENCH  = $(ECO_BENCH_DIR)/tb/pec_cluster_tb.sv tb/pec_netlist_tb.sv
