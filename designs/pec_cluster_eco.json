@@ -58,7 +58,7 @@
       "+test=commands",
       "+test=config",
       "+test=errors",
-      "+test=local",
+      "+test=local_refill0",
       "+test=lone",
       "+test=thread0"
     ]
