@@ -85,10 +85,17 @@ proc update_from_netlist { netlist keep_moved keep_resized } {
   # Port buffers and port nets are held by the flow, but the ECO may give
   # a buffer another input: they are let go for the update and held
   # again after it, and each buffer must still sit on its port.
+  # At the top, repair left the input buffers and delay cells of the
+  # ports free, so those are held the same way where the stage asks.
   set port_cells {}
   set port_nets {}
+  set free_repeaters [expr { [info exists ::eco_port_repeaters] && $::eco_port_repeaters }]
   foreach inst [$block getInsts] {
-    if { ![$inst isDoNotTouch] || [[$inst getMaster] isBlock] } {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if { ![$inst isDoNotTouch] && !($free_repeaters && ([is_repeater $master] || [string match sg13g2_dlygate* $master])) } {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -424,10 +431,15 @@ proc place_new_clock_pins { insts limit } {
     if { $leaf eq "NULL" } {
       continue
     }
+    set driver [driver_of $leaf]
     if { [sink_count $leaf] > $limit } {
       dict lappend groups [$leaf getName] $inst
     } elseif { ![register_leaf $leaf] } {
       # a trunk net, which reaches the macros early
+      place_on_nearest_leaf $inst $limit
+    } elseif { [info exists ::eco_clock_reach] && $driver ne "NULL" && [is_repeater [[[$driver getInst] getMaster] getName]]
+               && [manhattan [center $inst] [center [$driver getInst]]] > $::eco_clock_reach * $::dbu } {
+      # a leaf far away, whose wire would slow every sink of it
       place_on_nearest_leaf $inst $limit
     }
   }

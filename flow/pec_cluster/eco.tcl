@@ -81,6 +81,12 @@ foreach { layers share } $route_adjustments {
 }
 global_route -start_incremental
 
+# The closed top's port buffers are free cells, which the update would
+# take out with the logic behind them; a new register on a leaf farther
+# than the tree's own reach (64 um in the closed top) moves to a nearer
+# leaf.
+set eco_port_repeaters 1
+set eco_clock_reach    60
 update_from_netlist [eco_setting ECO_SCAN_NETLIST] {} {}
 
 # ------------------------------------------------------------------
@@ -107,6 +113,114 @@ foreach name $added {
   }
 }
 set clock_buffers [place_new_clock_pins $clock_sinks $cts_cluster_size]
+place_cluster_cells
+
+# The update hangs a new clock gate on a leaf, so its registers see the
+# gate and a buffer more than the leaf's own registers do: 0.86 ns past
+# the mean of the port registers at sign-off's slow corner, where 0.5 ns
+# is allowed. Each new gate moves to the tree net, of the same polarity
+# and with room, whose arrival is earlier by that much, the nearest one
+# winning on a tie of 5 ps for each 10 um.
+proc mean_arrival { pins } {
+  set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+  return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+}
+
+proc gated_clock_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [is_repeater [[$inst getMaster] getName]] } {
+      lappend pins {*}[gated_clock_pins [[driver_of_inst $inst] getNet]]
+    } else {
+      lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+proc retap_new_gates { names limit } {
+  set block [ord::get_db_block]
+  set top_clock_pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if { ![[[$block findInst [get_full_name $cell]] getMaster] isBlock] } {
+      lappend top_clock_pins $pin
+    }
+  }
+  set top_mean [mean_arrival $top_clock_pins]
+  foreach name $names {
+    set gate [$block findInst $name]
+    if { $gate eq "NULL" || ![string match sg13g2_*lgcp* [[$gate getMaster] getName]] } {
+      continue
+    }
+    set sinks [gated_clock_pins [[$gate findITerm GCLK] getNet]]
+    if { [llength $sinks] == 0 } {
+      continue
+    }
+    set late [expr { [mean_arrival $sinks] - $top_mean }]
+    set clock_pin [$gate findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set target [expr { [get_property [get_pins $name/CLK] arrival_max_rise] - $late }]
+    # root of the tree and the gate's polarity on it
+    set net $leaf
+    set parity 0
+    while { 1 } {
+      set driver [driver_of $net]
+      if { $driver eq "NULL" || ![is_repeater [[[$driver getInst] getMaster] getName]] } {
+        break
+      }
+      set parity [expr { ($parity + [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]) % 2 }]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set here [center $gate]
+    set best ""
+    foreach entry [tree_nets $net 0] {
+      lassign $entry candidate candidate_parity
+      if { $candidate_parity != $parity || [sink_count $candidate] >= $limit } {
+        continue
+      }
+      set driver [driver_of $candidate]
+      if { $driver eq "NULL" || ![is_repeater [[[$driver getInst] getMaster] getName]]
+           || [string match engine_clock_* [[$driver getInst] getName]] || [string match u_engine_*_clock_* [[$driver getInst] getName]] } {
+        continue
+      }
+      set reaches_block 0
+      foreach iterm [$candidate getITerms] {
+        if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] } {
+          set reaches_block 1
+        }
+      }
+      if { $reaches_block } {
+        continue
+      }
+      set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+      set distance [expr { [manhattan $here [center [$driver getInst]]] / $::dbu }]
+      set cost [expr { abs($arrival - $target) + 0.0005 * $distance }]
+      if { $best eq "" || $cost < [lindex $best 0] } {
+        set best [list $cost $candidate $arrival $distance]
+      }
+    }
+    if { $best eq "" } {
+      error "cluster-eco: no tree net with room for the clock gate $name"
+    }
+    lassign $best cost candidate arrival distance
+    if { $candidate ne $leaf } {
+      touch $leaf
+      $clock_pin disconnect
+      $clock_pin connect $candidate
+      touch $candidate
+    }
+    say [format "clock: gate %s, %d sinks %.3f ns after the top's mean, from %s to %s (driver at %.3f ns, aim %.3f ns, %.1f um away)" \
+           $name [llength $sinks] $late [$leaf getName] [$candidate getName] $arrival $target $distance]
+  }
+}
+
+estimate_parasitics -placement
+retap_new_gates $added $cts_cluster_size
 place_cluster_cells
 
 # The top's chains run through the engines; its own flops follow the
@@ -139,10 +253,22 @@ print_figures "after the edits, global routes:" $edited
 
 # As in the flow's global route stage: functional paths first with
 # scan_en held low and their own margin, then both modes, then hold.
+set hook [tool_options PNR_ECO_REPAIR]
+if { $hook eq "" } {
+  error "cluster-eco: the tool layer names no repair settings (PNR_ECO_REPAIR)"
+}
+source $hook
+eco_repair_settings
+
+# Sign-off's slow corner takes 1.12 times the nominal capacitance, so
+# the ECO keeps 15 % of the slew and capacitance limits in hand (the
+# first run left one register output at 300.7 fF for 300).
+set eco_electrical_margin 15
+
 global_route -start_incremental
 hold_old_cells 1
 lock_old_cells 1
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $function_setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
@@ -180,7 +306,10 @@ place_cluster_cells
 destroy_touched_wires
 global_route -end_incremental
 
-set extraction_setup_margin 0.05
+# On the same routed top the first run read -0.368 ns on its own
+# extraction where sign-off read -0.591 ns, so the rounds on extracted
+# wires keep 0.25 ns in hand.
+set extraction_setup_margin 0.25
 
 # ------------------------------------------------------------------
 # Repair on extracted wires
@@ -188,11 +317,11 @@ set extraction_setup_margin 0.05
 
 # Global routes read the top's new paths from the engines to the banks
 # 0.3 to 0.4 ns faster than the extraction, which the flow's own margin
-# covers only where the repair has room. Up to two rounds repair on the
+# covers only where the repair has room. Up to six rounds repair on the
 # extracted wires of the routed top, as an ECO round on a routed block
 # does: new logic, its nets and the old gates on paths that miss, the
 # rest held, then the touched nets are routed again.
-for { set round 1 } { $round <= 2 } { incr round } {
+for { set round 1 } { $round <= 6 } { incr round } {
   detailed_route -output_drc [file join $reports drc.rpt] -verbose 1
   restore_cut_resistance
   extract_parasitics -ext_model_file $extraction_rules
@@ -208,10 +337,11 @@ for { set round 1 } { $round <= 2 } { incr round } {
   hold_old_cells 1
   lock_old_cells 1
   set released [release_failing_paths $extraction_setup_margin]
+  repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
   # Hold delay cells that the closed top put before the banks' address
   # pins may go where a path now misses setup; the hold repair after it
   # puts back what hold needs.
-  repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_cell_moves -setup_margin $extraction_setup_margin
+  repair_timing -setup -skip_cell_moves -setup_margin $extraction_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   lock_old_cells 0
   hold_old_cells 0
