@@ -52,6 +52,7 @@ step cases        make check-cases
 # ------------------------------------------------------------------
 
 step crossbar-unit make sim-units SIM_DIR=build/ci/units
+step crossbar-unit-eco make eco-sim-units
 
 step cluster-function signoff_step "$OUT/cluster-function" signoff/pec_cluster.toml \
   --only "${CI_CLUSTER_CHECKS:-lock,design,bench,coverage,mutants}" --out "$OUT/signoff-cluster-function" -j 8
