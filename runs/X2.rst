@@ -188,7 +188,7 @@ Figure                             Closed top,   After,      After,
                                    ECO'd views   flow        sign-off
 =================================  ============  ==========  ==========
 setup WNS, slow                    -0.110 ns     -0.223 ns   -0.549 ns
-hold WNS, fast                     -0.031 ns     +0.027 ns   HOLD_SO
+hold WNS, fast                     -0.031 ns     +0.027 ns   +0.111 ns
 =================================  ============  ==========  ==========
 
 6. Attempts on the top's setup

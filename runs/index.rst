@@ -50,6 +50,10 @@ C13-S       pec_cluster  sign-off   +0.458    0.000     +0.058     --        0  
 C13X-S      pec_cluster  sign-off   +0.505    0.000     +0.058     --        0      77,375
 C14         pec_cluster  final      +0.038    0.000     -0.010     7 edges   0      78,328
 C14-S       pec_cluster  sign-off   +0.475    0.000     +0.100     --        0      78,328
+X2          pec_engine   eco        +0.136    0.000     +0.062     --        0      363,842
+X2-S        pec_engine   sign-off   +0.040    0.000     +0.056     --        0      363,842
+C15         pec_cluster  eco        -0.223    -2.055    +0.027     --        0      95,566
+C15-S       pec_cluster  sign-off   -0.549    -8.370    +0.111     --        --     95,566
 ==========  ===========  =========  ========  ========  =========  ========  =====  ==========
 
 Runs up to detailed routing give the flow's own timing (estimated parasitics
@@ -75,7 +79,12 @@ with its clock gates beside their registers (record K3); its flow figures are
 timed in the flow's own mode, in which ``scan_en`` is timed at the functional
 period and the memory ports carry the offset of *pec_cluster integration*,
 section 4.3. C14-S is a whole sign-off run, in which every check passed but
-``record``.
+``record``. X2 is the refill ECO on X1's database (``make eco2``) and C15 the
+refill ECO on C14's top (``make cluster-eco``), both timed on the stage's own
+extraction. C15's top holds 6,510 cells against C14's 5,001. X2-S and C15-S are their sign-off runs
+in the recorded runs of release 1.1 (record R3); C15-S had not ended its
+DRC when the table was written, and its hold is the worst of its timing
+tables.
 
 Area is the placed standard-cell area of the level's own logic, without
 macros. The cluster's area leaves out the four engines.
@@ -110,4 +119,6 @@ R1         *Release 1.0*
 K2         *The top's clock tree beside its registers*
 R2         *Release 1.0.1*
 K3         *The top's clock skew behind the clock gates*
+X2         *Refill ECO on the routed engine and top*
+R3         *Release 1.1*
 =========  ======================================================
