@@ -170,10 +170,12 @@ is allowed, and a register on a size-1 leaf 255 um from its driver saw
 stage now moves a new register to a nearer leaf when its leaf's driver
 is over 60 um away, and moves each new gate to the tree net of the same
 polarity, with room, whose arrival is earlier by the gate's lateness,
-the nearest net winning on a tie of 5 ps for each 10 um. In the run of
-the release the skid gate went from a leaf at the top's mean to
+the nearest net winning on a tie of 5 ps for each 10 um. In the stage
+as committed the skid gate's 34 registers came 0.760 ns after the top's
+mean, and the gate moved from ``clknet_leaf_13_clk`` to
 ``clknet_leaf_5_clk`` (driver at 1.743 ns for an aim of 1.636 ns,
-393 um away), and the state gate stayed (0.043 ns late).
+393 um away); the state gate's were 0.043 ns late, and it stayed. The
+sign-off run of the committed stage passed the clocks check.
 
 5.3 Timing
 ----------
