@@ -625,3 +625,13 @@ form the pattern of R4-1 because its threads 0 make an external reference
 every eight instructions. ``refill0_config`` and ``refill0_reset`` run the
 write and reset cases on the RTL (*Engine ECO patches*, section 7).
 
+
+After the review, the layouts showed one fault in the refill ECO that its
+cases, worked in cycles, could not show. The top's refill grant, from an
+engine's request pins through the bank arbiters to ``fill_req_ready`` and
+to the bank address, takes 3.6 to 3.9 ns at the slow corner after the
+ECO, where *pec_cluster integration notes* give the top 1.875 ns of it,
+and the ECO'd engine drives its request pins about 1 ns later than the
+closed one. The ECO'd top misses setup by 0.469 to 0.591 ns at sign-off
+(record X2, sections 6 and 7). It is open in ``signoff/pending``; a fix
+changes the grant's timing in the RTL and would need a review of its own.
