@@ -102,6 +102,8 @@ own-checks-eco:
 	  $(SUBMAKE) $$check                                                  || status=1; \
 	done; \
 	$(SUBMAKE) eco-sim-units                                              || status=1; \
+	$(SUBMAKE) eco-port-proof                                             || status=1; \
+	$(SUBMAKE) eco-port-proof-bad                                         || status=1; \
 	$(SUBMAKE) view-check VIEW_CHECK_WIRES=signoff VIEW_CHECK_DIR=$(ECO_CHECK_DIR)/view-check \
 	  VIEW_CHECK_VIEWS=build/pec_engine_eco2/views VIEW_CHECK_ENGINE=build/pec_engine_eco2/eco \
 	  VIEW_CHECK_SIGNOFF=build/signoff/pec_engine_eco                    || status=1; \

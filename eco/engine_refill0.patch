@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 --- a/rtl/pec_prefetch.sv
 +++ b/rtl/pec_prefetch.sv
-@@ -68,6 +68,11 @@
+@@ -68,6 +68,14 @@
    logic [9:0]                  request_pair_q;
    logic                        request_drop_q;
    logic                        request_discard_q;
@@ -12,10 +12,13 @@
 +  logic                        zero_drop_q;
 +  logic [1:0]                  hidden_count_q;
 +  logic                        turn_q;
++  logic                        port_valid_q;
++  logic [9:0]                  port_pair_q;
++  logic [2:0]                  port_thread_q;
  
    logic [QUEUE_ENTRIES-1:0][2:0] queue_thread;
    logic [QUEUE_ENTRIES-1:0]      queue_drop;
-@@ -111,6 +116,15 @@
+@@ -111,6 +119,31 @@
    logic                        grant;
    logic                        load_enable;
    logic                        credit_ok;
@@ -28,10 +31,26 @@
 +  logic [7:0]                  take;
 +  logic                        entry_drop;
 +  logic                        entry_discard;
++  logic                        shown_valid;
++  logic [2:0]                  shown_thread;
++  logic [1:0]                  next_zero_load;
++  logic [1:0]                  next_load;
++  logic [1:0]                  next_turn;
++  logic [1:0]                  next_zero_valid;
++  logic [1:0][9:0]             next_zero_pair;
++  logic [1:0]                  next_shown;
++  (* keep *) logic [1:0]       hold_valid;
++  (* keep *) logic [1:0][9:0]  hold_pair;
++  (* keep *) logic [1:0][2:0]  hold_thread;
++  (* keep *) logic [1:0]       load_valid;
++  (* keep *) logic [1:0]       load_pick;
++  logic [1:0]                  port_valid_next;
++  logic [1:0][9:0]             port_pair_next;
++  logic [1:0][2:0]             port_thread_next;
    logic                        queue_nonempty;
    logic                        landing;
    logic                        landing_write;
-@@ -149,6 +163,9 @@
+@@ -149,6 +182,9 @@
    always_comb begin
      for (int t = 0; t < 8; t++) begin
        refill_outstanding[t] = request_valid_q && request_thread_q == 3'(t);
@@ -41,7 +60,7 @@
        for (int i = 0; i < QUEUE_ENTRIES; i++) begin
          if (queue_live[i] && queue_thread[i] == 3'(t)) begin
            refill_outstanding[t] = 1'b1;
-@@ -157,7 +174,11 @@
+@@ -157,7 +193,11 @@
      end
    end
  
@@ -54,20 +73,20 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -174,9 +195,9 @@
+@@ -174,9 +214,9 @@
          end
        end
        if (grant) begin
 -        queue_thread[queue_tail]  <= request_thread_q;
 -        queue_drop[queue_tail]    <= request_drop_q;
 -        queue_discard[queue_tail] <= request_discard_q || flush[request_thread_q];
-+        queue_thread[queue_tail]  <= fill_req_thread;
++        queue_thread[queue_tail]  <= shown_thread;
 +        queue_drop[queue_tail]    <= entry_drop;
 +        queue_discard[queue_tail] <= entry_discard;
          queue_tail                <= queue_tail + 2'd1;
        end
        if (landing) begin
-@@ -200,6 +221,14 @@
+@@ -200,6 +240,14 @@
        urgent[0][t] = want[0][t] && waiter[t];
        urgent[1][t] = want[1][t] && waiter[t];
      end
@@ -82,7 +101,7 @@
    end
  
    // Threads waiting for the first pair after a flush go first, but not
-@@ -252,9 +281,19 @@
+@@ -252,9 +300,19 @@
      end
    end
  
@@ -93,7 +112,7 @@
 +  // in a turn of the shared register, so the grant loads the shared
 +  // register only while thread 0's is not shown.
 +  assign zero_shown       = zero_valid_q && !turn_q;
-+  assign grant            = fill_req_valid && fill_req_ready;
++  assign grant            = shown_valid && fill_req_ready;
 +  assign zero_load_enable = !zero_valid_q || (fill_req_ready && !turn_q);
 +  assign load_enable      = !request_valid_q || (fill_req_ready && !zero_shown);
 +
@@ -105,7 +124,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -282,9 +321,47 @@
+@@ -282,9 +340,97 @@
      end
    end
  
@@ -150,13 +169,63 @@
 +    end
 +  end
 +
-+  assign fill_req_valid  = zero_valid_q || request_valid_q;
-+  assign fill_req_addr   = zero_shown ? zero_pair_q : request_pair_q;
-+  assign fill_req_thread = zero_shown ? 3'd0 : request_thread_q;
++  assign shown_valid  = zero_valid_q || request_valid_q;
++  assign shown_thread = zero_shown ? 3'd0 : request_thread_q;
++
++  // Port registers. The refill port is driven from registers of its own,
++  // which hold the request shown above: each cycle they take the next
++  // state of both request registers and of the turn. The next state is
++  // worked out for both values of the ready input, indexed by it. The
++  // ready input and this cycle's pick come late, so every term without
++  // them is kept as a net of its own and they enter last.
++  always_comb begin
++    for (int r = 0; r < 2; r++) begin
++      next_zero_load[r] = !zero_valid_q || (r == 1 && !turn_q);
++      next_load[r]      = !request_valid_q || (r == 1 && !zero_shown);
++      next_turn[r]      = r == 1 && hidden && hidden_count_q >= 2'd2 && zero_take;
++
++      if (next_zero_load[r]) begin
++        next_zero_valid[r] = zero_take;
++        next_zero_pair[r]  = zero_take ? fetch_pair[0] : zero_pair_q;
++      end else begin
++        next_zero_valid[r] = zero_valid_q && !flush[0];
++        next_zero_pair[r]  = zero_pair_q;
++      end
++
++      // what the port shows unless this cycle's pick loads the shared
++      // register, and whether it may
++      next_shown[r]  = next_zero_valid[r] && !next_turn[r];
++      hold_valid[r]  = next_zero_valid[r] || (!next_load[r] && request_valid_q);
++      hold_pair[r]   = next_shown[r] ? next_zero_pair[r] : request_pair_q;
++      hold_thread[r] = next_shown[r] ? 3'd0 : request_thread_q;
++      load_valid[r]  = next_load[r] && credit_ok;
++      load_pick[r]   = !next_shown[r] && next_load[r] && credit_ok;
++
++      port_valid_next[r]  = hold_valid[r] || (load_valid[r] && any_want);
++      port_pair_next[r]   = (load_pick[r] && any_want) ? chosen_pair : hold_pair[r];
++      port_thread_next[r] = (load_pick[r] && any_want) ? pick : hold_thread[r];
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      port_valid_q  <= 1'b0;
++      port_pair_q   <= 10'd0;
++      port_thread_q <= 3'd0;
++    end else begin
++      port_valid_q  <= port_valid_next[fill_req_ready];
++      port_pair_q   <= port_pair_next[fill_req_ready];
++      port_thread_q <= port_thread_next[fill_req_ready];
++    end
++  end
++
++  assign fill_req_valid  = port_valid_q;
++  assign fill_req_addr   = port_pair_q;
++  assign fill_req_thread = port_thread_q;
  
    // ------------------------------------------------------------------
    // Buffer pointers and counts
-@@ -298,6 +375,7 @@
+@@ -298,6 +444,7 @@
      for (int t = 0; t < 8; t++) begin
        popped[t]       = pop_valid && pop_thread == 3'(t);
        picked[t]       = credit_ok && chosen[t];
@@ -164,7 +233,7 @@
        landed[t]       = landing_write && landing_thread == 3'(t);
        count_filled[t] = landed[t] ? count[t] + landed_count : count[t];
        used_freed[t]   = read_pointer[t][0] ? pairs_used[t] - 1'b1 : pairs_used[t];
-@@ -313,6 +391,7 @@
+@@ -313,6 +460,7 @@
          write_next[t] = write_pointer[t] + 1'b1;
        end
      end
@@ -172,7 +241,7 @@
    end
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -342,7 +421,7 @@
+@@ -342,7 +490,7 @@
            if (landed[t]) begin
              write_pointer[t] <= write_next[t];
            end
@@ -181,7 +250,7 @@
              pairs_used[t] <= used_kept[t] + 1'b1;
              waiter[t]     <= 1'b0;
              first_drop[t] <= 1'b0;
-@@ -361,7 +440,7 @@
+@@ -361,7 +509,7 @@
          fetch_pair[t] <= flush_word[t][10:1];
          pc_q[t]       <= flush_word[t];
        end else begin

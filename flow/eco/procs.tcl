@@ -166,6 +166,54 @@ proc update_from_netlist { netlist keep_moved keep_resized } {
   if { $rebuilt > 0 } {
     say "update: $rebuilt port buffers put back between their ports and the new logic"
   }
+  # A port buffer that stayed may find new logic hung on its input's port
+  # net beside it, which then loads the port ahead of the buffer. The new
+  # inputs get a buffer of their own on the port net, beside the old one,
+  # so that the old buffer keeps its loads and the port one more pin.
+  set branched 0
+  foreach entry $port_cells {
+    lassign $entry name pin net_name
+    set inst [$block findInst $name]
+    set net [$block findNet $net_name]
+    if { $inst eq "NULL" || $net eq "NULL" || ![is_repeater [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { [[$net getBTerms] getIoType] ne "INPUT" || ![[$inst findITerm $pin] isInputSignal] } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if { $cell ne $inst && ![dict exists $::original [$cell getName]] && [$iterm isInputSignal] } {
+        lappend loads [list $cell [[$iterm getMTerm] getName]]
+      }
+    }
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set suffix 0
+    while { [$block findInst "${name}_branch$suffix"] ne "NULL" || [$block findNet "${name}_branch${suffix}_net"] ne "NULL" } {
+      incr suffix
+    }
+    set branch [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "${name}_branch$suffix"]
+    set branch_net [odb::dbNet_create $block "${name}_branch${suffix}_net"]
+    $branch setOrient [$inst getOrient]
+    $branch setLocation {*}[$inst getLocation]
+    $branch setPlacementStatus PLACED
+    foreach load $loads {
+      lassign $load cell cell_pin
+      [$cell findITerm $cell_pin] disconnect
+      [$cell findITerm $cell_pin] connect $branch_net
+    }
+    [$branch findITerm A] connect $net
+    [$branch findITerm X] connect $branch_net
+    touch $net
+    touch $branch_net
+    incr branched [llength $loads]
+  }
+  if { $branched > 0 } {
+    say "update: $branched new inputs on port nets moved behind buffers of their own"
+  }
   foreach name $port_nets {
     set net [[$block findBTerm $name] getNet]
     if { $net ne "NULL" } {
@@ -666,6 +714,29 @@ proc trace_chains { starts } {
 # the one that adds the least wire is taken first, between two
 # neighbours; a chain's last flop stays last, so that its lockup latch
 # or port keeps its place.
+# A buffer beside a flop drives one scan input from the flop's output.
+proc scan_hop_buffer { driver scan_in } {
+  set block [ord::get_db_block]
+  set suffix 0
+  while { [$block findInst "scan_hop_$suffix"] ne "NULL" || [$block findNet "scan_hop_${suffix}_net"] ne "NULL" } {
+    incr suffix
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_hop_$suffix"]
+  set net [odb::dbNet_create $block "scan_hop_${suffix}_net"]
+  $buffer setOrient [$driver getOrient]
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  set output [[$driver findITerm Q] getNet]
+  $scan_in disconnect
+  $scan_in connect $net
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm X] connect $net
+  touch $output
+  touch $net
+  lappend ::scan_hop_buffers [$buffer getName]
+  say [format "scan: %s drives the scan input of %s from beside %s" [$buffer getName] [[$scan_in getInst] getName] [$driver getName]]
+}
+
 proc stitch_registers { insts starts } {
   set lengths [lmap chain [trace_chains $starts] { llength $chain }]
   set total [llength $insts]
@@ -680,6 +751,11 @@ proc stitch_registers { insts starts } {
       error "$::eco_label: a scan chain of $length flops is over the mean of $base"
     }
   }
+  # Chains stay balanced, so a new flop may join a chain across the
+  # block. Where a stage sets ::eco_scan_buffer_um, a hop of the chain
+  # longer than that gets a buffer beside its driver, so that the scan
+  # wire does not load the flop's functional output.
+  set hop_limit [expr { [info exists ::eco_scan_buffer_um] ? $::eco_scan_buffer_um * $::dbu : 0 }]
   set left $insts
   while { [llength $left] > 0 } {
     set flops_of [trace_chains $starts]
@@ -725,6 +801,13 @@ proc stitch_registers { insts starts } {
     say [format "scan: %s joins chain %d (%d flops, now %d) between %s and %s, %.1f um more wire" \
            [$inst getName] $chain [llength $flops] [expr { [llength $flops] + 1 }] [$before getName] [$after getName] \
            [expr { $cost / $::dbu }]]
+    if { $hop_limit > 0 } {
+      foreach { driver load } [list $before $inst $inst $after] {
+        if { [manhattan [center $driver] [center $load]] > $hop_limit } {
+          scan_hop_buffer $driver [$load findITerm SCD]
+        }
+      }
+    }
     set left [lsearch -all -inline -not -exact $left $inst]
   }
 }

@@ -35,7 +35,7 @@ ECO2_SPEFS       = $(if $(ECO2_PARASITICS),$(ECO2_PARASITICS),$(ECO2_SPEF_slow) 
 ECO2_SPEF_SOURCE = $(if $(ECO2_PARASITICS),flow,signoff)
 ECO2_SPEF_PAIRS  = $(if $(ECO2_PARASITICS),slow $(ECO2_PARASITICS) fast $(ECO2_PARASITICS),slow $(ECO2_SPEF_slow) fast $(ECO2_SPEF_fast))
 
-ECO2_SCRIPTS = $(FLOW_DIR)/eco2.tcl flow/eco/procs.tcl flow/eco/scan_netlist.tcl $(PNR_ECO_UPDATE)
+ECO2_SCRIPTS = $(FLOW_DIR)/eco2.tcl flow/eco/procs.tcl flow/eco/scan_netlist.tcl $(PNR_ECO_UPDATE) $(PNR_ECO_REPAIR)
 
 # ------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -144,3 +144,61 @@ eco2-frozen-check: $(ECO2_BUILD)/eco/$(DESIGN).odb
 	@cmp -s $(ECO2_BUILD)/frozen/$(notdir $(ECO2_FROZEN)) $(ECO2_FROZEN) \
 	  || { echo "eco2-frozen-check: FAIL, $(ECO2_FROZEN) differs from the ECO's changes (make eco2-frozen)"; exit 1; }
 	@echo "eco2-frozen-check: PASS, $(ECO2_FROZEN) matches the ECO's changes"
+
+# ------------------------------------------------------------------
+# Proof of the refill port registers
+# ------------------------------------------------------------------
+
+# The port registers of the patched prefetch hold, every cycle, the
+# request that the two request registers show (checks/port_registers.sv).
+# A k-induction proof from reset with every input free; only PASS passes.
+# ECO2_PORT_RTL names the prefetch file to prove; eco-port-proof-bad
+# proves a copy without the flush term of thread 0's next valid and
+# passes only if that proof does not pass.
+ECO2_PORT_DIR ?= build/eco_port_proof
+ECO2_PORT_RTL ?= $(ECO2_RTL_DIR)/rtl/pec_prefetch.sv
+ECO2_PORT_FILES = $(ECO2_RTL_DIR)/rtl/pec_clock_gate.sv checks/port_registers_cell.sv checks/port_registers.sv
+
+define eco_port_sby
+[options]
+mode prove
+depth 2
+
+[engines]
+smtbmc yices
+
+[script]
+read_slang pec_prefetch.sv pec_clock_gate.sv port_registers_cell.sv port_registers.sv --top pec_prefetch
+prep -top pec_prefetch
+async2sync
+
+[files]
+endef
+export eco_port_sby
+
+# $(1) run name, $(2) prefetch file
+define eco_port_run
+	@rm -rf $(ECO2_PORT_DIR)/$(1) $(ECO2_PORT_DIR)/$(1).sby
+	@mkdir -p $(ECO2_PORT_DIR)
+	@{ echo "$$eco_port_sby"; for file in $(abspath $(2) $(ECO2_PORT_FILES)); do echo $$file; done; } > $(ECO2_PORT_DIR)/$(1).sby
+	@cd $(ECO2_PORT_DIR) && { timeout 600 sby -f $(1).sby > $(1).log 2>&1; echo "$$?" > $(1).status; }
+	@tail -1 $(ECO2_PORT_DIR)/$(1).log
+endef
+
+.PHONY: eco-port-proof eco-port-proof-bad
+eco-port-proof: $(ECO2_RTL_DIR)/rtl.done
+	$(call eco_port_run,good,$(ECO2_PORT_RTL))
+	@[ "$$(cat $(ECO2_PORT_DIR)/good.status)" = 0 ] && tail -1 $(ECO2_PORT_DIR)/good.log | grep -q 'DONE (PASS' \
+	  && echo "eco-port-proof: PASS, the port registers equal the shown request in every cycle" \
+	  || { echo "eco-port-proof: FAIL, see $(ECO2_PORT_DIR)/good.log"; exit 1; }
+
+eco-port-proof-bad: $(ECO2_RTL_DIR)/rtl.done
+	@mkdir -p $(ECO2_PORT_DIR)/bad_rtl
+	@sed 's/next_zero_valid\[r\] = zero_valid_q && !flush\[0\];/next_zero_valid[r] = zero_valid_q;/' \
+	  $(ECO2_PORT_RTL) > $(ECO2_PORT_DIR)/bad_rtl/pec_prefetch.sv
+	@! cmp -s $(ECO2_PORT_RTL) $(ECO2_PORT_DIR)/bad_rtl/pec_prefetch.sv \
+	  || { echo "eco-port-proof-bad: the copy was not changed, the check cannot run"; exit 1; }
+	$(call eco_port_run,bad,$(ECO2_PORT_DIR)/bad_rtl/pec_prefetch.sv)
+	@tail -1 $(ECO2_PORT_DIR)/bad.log | grep -q 'DONE (PASS' \
+	  && { echo "eco-port-proof-bad: FAIL, the proof passed on a copy without the flush term"; exit 1; } \
+	  || echo "eco-port-proof-bad: PASS, the proof did not pass on a copy without the flush term"

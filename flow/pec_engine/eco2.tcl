@@ -264,7 +264,15 @@ set chain_starts {}
 for { set chain 0 } { $chain < $scan_chain_count } { incr chain } {
   lappend chain_starts [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
 }
+# The refill port registers stand at the pins, far from the chains that
+# balance takes them to: a hop of over 100 um gets a buffer at its start.
+set ::eco_scan_buffer_um 100
+set ::scan_hop_buffers {}
 stitch_registers $scan_registers $chain_starts
+if { [llength $::scan_hop_buffers] > 0 } {
+  say "scan: [llength $::scan_hop_buffers] buffers on long hops"
+  place_cells
+}
 set chain_lengths [lmap chain [trace_chains $chain_starts] { llength $chain }]
 say "scan: chain lengths [join $chain_lengths { }]"
 
@@ -286,6 +294,16 @@ print_figures "after the edits, global routes:" $edited
 # ------------------------------------------------------------------
 # Timing repair on the new logic
 # ------------------------------------------------------------------
+
+# The tool layer's repair settings, as at the top: area priced low and
+# ends within reach repaired, since the repair touches only new logic and
+# the old gates of failing paths.
+set hook [tool_options PNR_ECO_REPAIR]
+if { $hook eq "" } {
+  error "eco: the tool layer names no repair settings (PNR_ECO_REPAIR)"
+}
+source $hook
+eco_repair_settings
 
 global_route -start_incremental
 hold_old_cells 1
@@ -329,6 +347,39 @@ take_new_cells
 place_cells
 destroy_touched_wires
 global_route -end_incremental
+
+# ------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------
+
+# Sign-off read the port registers' paths from the pick up to 0.05 ns
+# below the stage's extraction, so up to four rounds repair on the
+# extracted wires until 0.1 ns is in hand: new logic, its nets and the
+# old gates of paths that miss, the rest held, then the touched nets are
+# routed again.
+set extraction_setup_margin 0.1
+for { set round 1 } { $round <= 4 } { incr round } {
+  detailed_route -output_drc [file join $reports drc.rpt] -verbose 1
+  read_extracted_parasitics $stage $extraction_rules
+  set extracted [timing_figures]
+  print_figures "round $round, extracted:" $extracted
+  if { [dict get $extracted setup_slow] >= $extraction_setup_margin && [dict get $extracted hold_fast] >= 0 } {
+    break
+  }
+  global_route -start_incremental
+  hold_old_cells 1
+  lock_old_cells 1
+  set released [release_failing_paths $extraction_setup_margin]
+  repair_timing -setup -skip_cell_moves -setup_margin $extraction_setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  lock_old_cells 0
+  hold_old_cells 0
+  set resized_old [concat $resized_old [take_resized_cells $released]]
+  say "round $round: [llength [take_new_cells]] cells added, [llength $resized_old] old cells sized in place in all"
+  place_cells
+  destroy_touched_wires
+  global_route -end_incremental
+}
 detailed_route -output_drc [file join $reports drc.rpt] -verbose 1
 check_antennas -verbose
 
