@@ -219,8 +219,86 @@ proc retap_new_gates { names limit } {
   }
 }
 
+# A new register that was moved to the nearest leaf with room may find
+# that leaf early: one that feeds clock gates, whose branches the tree
+# delays. Sign-off allows port registers 0.5 ns about their mean, and a
+# run put the decoder's skid_valid 0.502 ns early (record X3). A new
+# register more than 0.25 ns off the top's mean moves to the register
+# leaf of its polarity with room whose arrival lies nearest the mean,
+# the nearest one winning on a tie of 5 ps for each 10 um.
+proc retap_new_registers { names limit } {
+  set block [ord::get_db_block]
+  set top_clock_pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if { ![[[$block findInst [get_full_name $cell]] getMaster] isBlock] } {
+      lappend top_clock_pins $pin
+    }
+  }
+  set top_mean [mean_arrival $top_clock_pins]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    if { abs($arrival - $top_mean) <= 0.25 } {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set leaf_driver [driver_of $leaf]
+    set wire [expr { $arrival - [get_property [get_pins [[$leaf_driver getInst] getName]/[[$leaf_driver getMTerm] getName]] arrival_max_rise] }]
+    set net $leaf
+    set parity 0
+    while { 1 } {
+      set driver [driver_of $net]
+      if { $driver eq "NULL" || ![is_repeater [[[$driver getInst] getMaster] getName]] } {
+        break
+      }
+      set parity [expr { ($parity + [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]) % 2 }]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    # registers behind a clock gate follow the gate, which retap_new_gates
+    # placed
+    if { $driver ne "NULL" } {
+      continue
+    }
+    set here [center $inst]
+    set best ""
+    foreach entry [tree_nets $net 0] {
+      lassign $entry candidate candidate_parity
+      if { $candidate_parity != $parity || $candidate eq $leaf || [sink_count $candidate] >= $limit || ![register_leaf $candidate] } {
+        continue
+      }
+      set driver [driver_of $candidate]
+      if { $driver eq "NULL" || ![is_repeater [[[$driver getInst] getMaster] getName]] } {
+        continue
+      }
+      set candidate_arrival [expr { [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise] + $wire }]
+      set distance [expr { [manhattan $here [center [$driver getInst]]] / $::dbu }]
+      set cost [expr { abs($candidate_arrival - $top_mean) + 0.0005 * $distance }]
+      if { $best eq "" || $cost < [lindex $best 0] } {
+        set best [list $cost $candidate $candidate_arrival $distance]
+      }
+    }
+    if { $best eq "" } {
+      error "cluster-eco: no register leaf with room for $name"
+    }
+    lassign $best cost candidate candidate_arrival distance
+    touch $leaf
+    $clock_pin disconnect
+    $clock_pin connect $candidate
+    touch $candidate
+    say [format "clock: register %s, %+.3f ns from the top's mean, from %s to %s (about %+.3f ns, %.1f um away)" \
+           $name [expr { $arrival - $top_mean }] [$leaf getName] [$candidate getName] [expr { $candidate_arrival - $top_mean }] $distance]
+  }
+}
+
 estimate_parasitics -placement
 retap_new_gates $added $cts_cluster_size
+estimate_parasitics -placement
+retap_new_registers $added $cts_cluster_size
 place_cluster_cells
 
 # The top's chains run through the engines; its own flops follow the
@@ -265,6 +343,13 @@ eco_repair_settings
 # first run left one register output at 300.7 fF for 300).
 set eco_electrical_margin 15
 
+# Slews on the nets that the ECO may change are held to 0.75 ns, a tenth
+# of the period. Sign-off's parasitics read the top's paths up to 0.35 ns
+# slower than the stage's extraction, and one path that missed there ran
+# through an old sg13g2_nand4_1, which has no larger size, on a net to new
+# loads 200 um away at 1.25 ns of slew (record X3).
+set_max_transition 0.75 [current_design]
+
 global_route -start_incremental
 hold_old_cells 1
 lock_old_cells 1
@@ -306,10 +391,58 @@ place_cluster_cells
 destroy_touched_wires
 global_route -end_incremental
 
+# New wires beside an old net add to its capacitance: a run read an old
+# net of a sg13g2_buf_1 at 180 fF in the closed top and 301 fF after the
+# ECO, where 300 fF is allowed (record X3). An old net whose single-drive
+# driver (0.3 pF allowed) carries more than that limit less the
+# electrical margin on the extracted wires is let go with its driver, so
+# that the repair may size the driver in place or buffer the net.
+proc loaded_old_nets { margin names } {
+  set block [ord::get_db_block]
+  set limit [expr { 0.3 * (1.0 - $margin / 100.0) }]
+  set found {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [$net getSigType] ni { SIGNAL } || [get_property [get_nets $name] capacitance] <= $limit } {
+      continue
+    }
+    set driver [driver_of $net]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    if { ![string match sg13g2_*_1 [[$inst getMaster] getName]] || ![dict exists $::original [$inst getName]] } {
+      continue
+    }
+    lappend found [list $net $inst]
+  }
+  return $found
+}
+
+proc release_loaded_nets { margin } {
+  set limit [expr { 0.3 * (1.0 - $margin / 100.0) }]
+  set released {}
+  foreach pair [loaded_old_nets $margin $::held_nets] {
+    lassign $pair net inst
+    $net setDoNotTouch 0
+    touch $net
+    if { [lsearch -exact $::held $inst] >= 0 } {
+      $inst setDoNotTouch 0
+      if { ![$inst isFixed] || [$inst getPlacementStatus] eq "LOCKED" } {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    lappend released [$inst getName]
+  }
+  say "repair: [llength $released] old single-drive cells on nets over [format %.3f $limit] pF may be sized"
+  return $released
+}
+
 # On the same routed top the first run read -0.368 ns on its own
-# extraction where sign-off read -0.591 ns, so the rounds on extracted
-# wires keep 0.25 ns in hand.
-set extraction_setup_margin 0.25
+# extraction where sign-off read -0.591 ns, and a run with the engine's
+# port registers +0.176 ns where sign-off read -0.011 ns, so the rounds
+# on extracted wires keep 0.35 ns in hand.
+set extraction_setup_margin 0.35
 
 # ------------------------------------------------------------------
 # Repair on extracted wires
@@ -330,13 +463,16 @@ for { set round 1 } { $round <= 6 } { incr round } {
   read_spef $spef
   set extracted [timing_figures]
   print_figures "round $round, extracted:" $extracted
-  if { [dict get $extracted setup_slow] >= $extraction_setup_margin && [dict get $extracted hold_fast] >= 0 } {
+  set loaded [llength [loaded_old_nets $eco_electrical_margin [lmap net [[ord::get_db_block] getNets] { $net getName }]]]
+  say "round $round: $loaded nets of old single-drive cells over their limit less the margin"
+  if { [dict get $extracted setup_slow] >= $extraction_setup_margin && [dict get $extracted hold_fast] >= 0 && $loaded == 0 } {
     break
   }
   global_route -start_incremental
   hold_old_cells 1
   lock_old_cells 1
   set released [release_failing_paths $extraction_setup_margin]
+  lappend released {*}[release_loaded_nets $eco_electrical_margin]
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
   # Hold delay cells that the closed top put before the banks' address
   # pins may go where a path now misses setup; the hold repair after it
