@@ -631,7 +631,16 @@ cases, worked in cycles, could not show. The top's refill grant, from an
 engine's request pins through the bank arbiters to ``fill_req_ready`` and
 to the bank address, takes 3.6 to 3.9 ns at the slow corner after the
 ECO, where *pec_cluster integration notes* give the top 1.875 ns of it,
-and the ECO'd engine drives its request pins about 1 ns later than the
-closed one. The ECO'd top misses setup by 0.469 to 0.591 ns at sign-off
-(record X2, sections 6 and 7). It is open in ``signoff/pending``; a fix
-changes the grant's timing in the RTL and would need a review of its own.
+and the ECO'd engine drove its request pins about 1 ns later than the
+closed one. The ECO'd top missed setup by 0.469 to 0.591 ns at sign-off
+(record X2, sections 6 and 7).
+
+The fix keeps the grant's cycles and moves the engine's side of it: the
+refill patch drives the request pins from port registers that take, each
+cycle, the request that the multiplexer after both request registers will
+show in the next one (*Engine ECO patches*, section 6.4). The port behaves
+cycle for cycle as before, which ``make eco-port-proof`` proves by
+k-induction and ``make eco-sim`` shows with unchanged figures, so no rule
+of the interface and no case of this review changes, and no new review
+was made. The pins come about 0.85 ns earlier, and the ECO'd cluster
+meets setup at sign-off (record X3).

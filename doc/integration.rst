@@ -371,7 +371,12 @@ single rows:
   computed from the engines' request registers: the engine's 35% to its port
   and 25% for bank select, row compare, round robin and the wires back give
   the same 4.5 ns. The engine keeps 2.775 ns after the uncertainty for the
-  load enable of its request register.
+  load enable of its request register. After the refill ECO the top's part
+  takes 3.6 to 3.9 ns, and the engine drives the request pins from port
+  registers about 1.0 ns after its registers' clock (*Engine ECO patches*,
+  section 6.4), so the split no longer describes the ECO'd cluster; the
+  engine's constraints keep the 35%, which it meets by far, and the ECO'd
+  cluster's sign-off and flat timing judge the whole path (record X3).
 - The strobes open the engine's root gate, whose clock arrives earlier than
   the engine's registers by the latency of the engine's tree. The top needs
   at most 1.6 ns for them, and the engine's 4.5 ns leave about 3.3 ns after

@@ -54,6 +54,10 @@ X2          pec_engine   eco        +0.136    0.000     +0.062     --        0  
 X2-S        pec_engine   sign-off   +0.040    0.000     +0.056     --        0      363,842
 C15         pec_cluster  eco        -0.223    -2.055    +0.027     --        0      95,566
 C15-S       pec_cluster  sign-off   -0.549    -8.370    +0.111     --        --     95,566
+X3          pec_engine   eco        +0.119    0.000     +0.063     --        0      367,409
+X3-S        pec_engine   sign-off   +0.019    0.000     +0.056     --        0      367,409
+C16         pec_cluster  eco        +0.335    0.000     +0.034     --        0      94,926
+C16-S       pec_cluster  sign-off   +0.099    0.000     +0.111     --        --     94,926
 ==========  ===========  =========  ========  ========  =========  ========  =====  ==========
 
 Runs up to detailed routing give the flow's own timing (estimated parasitics
@@ -82,9 +86,11 @@ section 4.3. C14-S is a whole sign-off run, in which every check passed but
 ``record``. X2 is the refill ECO on X1's database (``make eco2``) and C15 the
 refill ECO on C14's top (``make cluster-eco``), both timed on the stage's own
 extraction. C15's top holds 6,510 cells against C14's 5,001. X2-S and C15-S are their sign-off runs
-in the recorded runs of release 1.1 (record R3); C15-S had not ended its
-DRC when the table was written, and its hold is the worst of its timing
-tables.
+in the recorded runs of record R3; C15-S had not ended its DRC when the
+table was written, and its hold is the worst of its timing tables. X3 and
+C16 are the same stages with the engine's refill port registers (record
+X3), and X3-S and C16-S their sign-off runs in the working build (record
+R4); C16-S is the run of the slack, electrical and clocks checks.
 
 Area is the placed standard-cell area of the level's own logic, without
 macros. The cluster's area leaves out the four engines.
@@ -121,4 +127,6 @@ R2         *Release 1.0.1*
 K3         *The top's clock skew behind the clock gates*
 X2         *Refill ECO on the routed engine and top*
 R3         *Release 1.1*
+X3         *Port registers for the refill request*
+R4         *Release 1.1, the clean checkout*
 =========  ======================================================

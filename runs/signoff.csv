@@ -38,6 +38,7 @@ pec_cluster_eco,bench_mips_engine_order,510.5
 pec_cluster_eco,bench_mips_random_phase,512.3
 pec_cluster_eco,bench_mips_thread_order,513.3
 pec_cluster_eco,bench_refill_loop_cycles,3
+pec_cluster_eco,bench_start_edge_worst,14
 pec_cluster_eco,bench_thread0_missed,0
 pec_cluster_eco,bench_thread0_missed_engine0,0
 pec_cluster_eco,bench_thread0_missed_engine1,0
@@ -45,19 +46,19 @@ pec_cluster_eco,bench_thread0_missed_engine2,0
 pec_cluster_eco,bench_thread0_missed_engine3,0
 pec_cluster_eco,bench_workload_end_ns,67672.5
 pec_cluster_eco,bench_workload_start_ns,7672.5
-pec_cluster_eco,cell_area_um2,100046
+pec_cluster_eco,cell_area_um2,94925.8
 pec_cluster_eco,core_area_um2,1.04601e+06
 pec_cluster_eco,die_area_um2,5.48296e+06
 pec_cluster_eco,excepted_endpoints,2
 pec_cluster_eco,exceptions,5
-pec_cluster_eco,hold_slack_ns,0.096472
+pec_cluster_eco,hold_slack_ns,0.111196
 pec_cluster_eco,max_delays_ns,3.75
 pec_cluster_eco,period_ns,7.5
-pec_cluster_eco,power_mw,170.933
-pec_cluster_eco,setup_slack_ns,-0.591334
-pec_cluster_eco,synth_cells,3141
+pec_cluster_eco,power_mw,171.522
+pec_cluster_eco,setup_slack_ns,0.098781
+pec_cluster_eco,synth_cells,3217
 pec_cluster_eco,timed_endpoints,4971
-pec_cluster_eco,wire_length_um,1.39301e+06
+pec_cluster_eco,wire_length_um,1.35726e+06
 pec_engine,bench_idle_end_ns,24067.5
 pec_engine,bench_idle_start_ns,1567.5
 pec_engine,bench_lone_ipc,1
@@ -103,18 +104,18 @@ pec_engine_eco,bench_thread0_missed_engine2,0
 pec_engine_eco,bench_thread0_missed_engine3,0
 pec_engine_eco,bench_workload_end_ns,67672.5
 pec_engine_eco,bench_workload_start_ns,7672.5
-pec_engine_eco,cell_area_um2,363842
+pec_engine_eco,cell_area_um2,367409
 pec_engine_eco,core_area_um2,1.05855e+06
 pec_engine_eco,die_area_um2,1.07621e+06
 pec_engine_eco,excepted_endpoints,0
 pec_engine_eco,exceptions,2
-pec_engine_eco,hold_slack_ns,0.055971
+pec_engine_eco,hold_slack_ns,0.05566
 pec_engine_eco,period_ns,7.5
-pec_engine_eco,power_mw,37.0641
-pec_engine_eco,setup_slack_ns,0.03973
-pec_engine_eco,synth_cells,13077
-pec_engine_eco,timed_endpoints,15138
-pec_engine_eco,wire_length_um,1.14607e+06
+pec_engine_eco,power_mw,37.3579
+pec_engine_eco,setup_slack_ns,0.018685
+pec_engine_eco,synth_cells,13218
+pec_engine_eco,timed_endpoints,15222
+pec_engine_eco,wire_length_um,1.16331e+06
 pec_engine_eco1,bench_idle_end_ns,24067.5
 pec_engine_eco1,bench_idle_start_ns,1567.5
 pec_engine_eco1,bench_lone_ipc,1
