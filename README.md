@@ -22,74 +22,57 @@ the spine.
 
 ## Release 1.1
 
-The release commit is `602ff0a`, which holds the sign-off figures of
-all five configurations in `runs/signoff.csv`. They were recorded in the
-working build (record R3): `make signoff SIGNOFF_FLAGS=--record` from an
-empty build folder for the engine, the cluster and both engine ECOs, and
-a run of its own for the ECO'd cluster after the top ECO's last change.
-None of these runs was at the release bars, and **the clean checkout of
-the release commit with `make signoff SIGNOFF_FLAGS=--release` was not
-run**. The ECO'd cluster misses setup (below), so it could not pass there.
+The release commit is `10d7739`, which holds the sign-off figures of all
+five configurations in `runs/signoff.csv` (record R4). In the working
+build every configuration ended **SIGNOFF PASS** in its recorded run:
 
 | configuration | what it signs off | verdict of the recorded run |
 |---|---|---|
-| `pec_engine` | the engine, closed | **SIGNOFF PASS**, 29 checks |
-| `pec_cluster` | the cluster with four closed engines | **SIGNOFF PASS**, 30 checks |
-| `pec_engine_eco1` | the engine after ECO 1 alone | **SIGNOFF PASS**, 30 checks |
-| `pec_engine_eco` | the engine after both ECOs, the hand-off engine | **SIGNOFF PASS**, 30 checks |
-| `pec_cluster_eco` | the top after ECO 2 with the ECO'd engine in all four places, the hand-off cluster | **not signed off**: setup open, LVS error, DRC not ended |
+| `pec_engine` | the engine, closed | **SIGNOFF PASS**, 29 checks (record R3) |
+| `pec_cluster` | the cluster with four closed engines | **SIGNOFF PASS**, 30 checks (record R3) |
+| `pec_engine_eco1` | the engine after ECO 1 alone | **SIGNOFF PASS**, 30 checks (record R3) |
+| `pec_engine_eco` | the engine after both ECOs, the hand-off engine | **SIGNOFF PASS**, 30 checks (record R4) |
+| `pec_cluster_eco` | the top after ECO 2 with the ECO'd engine in all four places, the hand-off cluster | **SIGNOFF PASS**, 31 checks (record R4) |
 
-The ECO'd cluster's slack check is open: setup misses by 0.549 ns on the
-refill grant (`signoff/pending`). Its LVS check ended in an error
-because the ECO'd engine's GDS had been rebuilt after the engine's own
-sign-off in the working build, and its DRC with the kit's extra rules
-had not ended when this README was written, so its row in
-`runs/signoff.csv` is still that of an earlier run of the top ECO (record
-R3, section 2). Every other check of that run that had ended passed.
-
-On the closed design the recorded run's own checks passed: both view
-checks, the four-state run, scan shift through all 8 chains, flat timing
-and idle power, and `make clock-tree` wrote the tree's figures. On the
-ECO'd design `make eco-sim` (20 of 20 runs), `make eco-sim-units`,
-`make eco-netlist-sim` (144 runs on the ECO'd netlists, `thread0` and
-`thread0_busy` among them), the top ECO's equivalence, floorplan and frozen-table
-checks, the engine ECO's frozen-table check and scan shift pass, and
-flat timing fails with the top's setup miss (-0.550 ns). The ECO'd
-engine's view check, the cluster's view check on its ECO'd top, the
-four-state run and idle power pass; they ran one at a time in the working
-build after the top's last ECO (record R3, section 4).
+A clean checkout of the release commit with `make signoff
+SIGNOFF_FLAGS=--release` was started at 19:59 UTC on 2026-12-21 and had
+not ended when this README was written; record R4 gives its result once
+it has. Until then the figures below are those of the recorded runs in
+the working build, and none of them is from a run at the release bars.
 
 ## Targets and results
 
 Sign-off timing is in mode `func` with 5% OCV, 225 ps (setup) and 50 ps
 (hold) of uncertainty, on the kit's Liberty (revision 0.1.4). All figures are
-from the recorded runs of record R3 (the closed levels and both engine
-ECOs at commit `551b0c3`, the ECO'd top at `4b1fa7b`; no input of theirs
-changed up to the release commit) unless a row names another run.
+from the recorded runs in the working build: record R3 for the closed
+levels and ECO 1's engine (commit `551b0c3`; no input of theirs changed up
+to the release commit), record R4 for the ECO'd engine and the ECO'd top
+(their inputs are those of the release commit), and the own checks named
+in each row, unless a row names another run.
 
 | target (customer requirement) | limit | measured | check |
 |---|---|---|---|
-| clock, setup at slow 1.08 V 125 C | 7.5 ns | engine +0.204 ns, cluster +0.475 ns, flat +0.439 ns; ECO'd engine +0.040 ns (ECO 1 alone +0.028 ns); **ECO'd cluster -0.549 ns, flat -0.550 ns (open)** | sign-off, `make flat-timing` |
-| hold at the fast and slow corners | 50 ps uncertainty | engine +0.057 ns, cluster +0.100 ns, flat +0.056 ns (fast); ECO'd engine +0.056 ns, ECO'd cluster +0.111 ns, flat +0.056 ns | sign-off, `make flat-timing` |
+| clock, setup at slow 1.08 V 125 C | 7.5 ns | engine +0.204 ns, cluster +0.475 ns, flat +0.439 ns; ECO'd engine +0.019 ns (ECO 1 alone +0.028 ns); ECO'd cluster +0.099 ns, flat +0.021 ns (+0.098 ns across the engine's edge) | sign-off, `make flat-timing` |
+| hold at the fast and slow corners | 50 ps uncertainty | engine +0.057 ns, cluster +0.100 ns, flat +0.056 ns (fast); ECO'd engine +0.056 ns, ECO'd cluster +0.111 ns, flat +0.056 ns (fast) | sign-off, `make flat-timing` |
 | scan shift, mode shift | 40 ns | engine +8.76 ns, cluster +16.93 ns setup; all 8 chains shift clean, closed and ECO'd | sign-off, `make scan-sim` |
 | I/O delays | memory 3.0 ns, configuration 3.75 ns | from the mean clock arrival; sdc check passes at every level | sign-off |
 | throughput, bench workload, lowest start order | at least 480 MIPS | 511.1 MIPS (engine order 511.1, thread order 514.7, random phase 512.3); ECO'd 510.5 (510.5, 513.3, 512.3) | bench run `workload` |
 | one ready thread per engine | 1 instruction per cycle per engine | 1.000, closed and ECO'd | bench run `lone` |
 | refill loop without contention | 6 cycles or fewer | 3 cycles (`FIGURE refill_loop_cycles`) | bench run `lone` |
 | thread-0 priority (ECO 1) | thread 0 never ready and not picked | `thread0_missed` 0, one engine at a time and with all four busy (137 in release 1.0.1) | ECO bench runs `thread0`, `thread0_busy`, on RTL and netlists |
-| swap path slack after routing | 0.5 ns kept for the ECO | +2.056 ns after ECO 2 on the stage's extraction (+1.843 ns before, on sign-off's parasitics) | `make eco2` |
+| swap path slack after routing | 0.5 ns kept for the ECO | +2.049 ns after ECO 2 on the stage's extraction (+1.843 ns before, on sign-off's parasitics) | `make eco2` |
 | engine outline | die at most 1,076,300 um2 | 1271.04 x 846.72 um, 1,076,215 um2 | sign-off |
 | cluster outline | die at most 5,483,500 um2 | 2571.84 x 2131.92 um, 5,482,957 um2 | sign-off |
 | engines 2x2, mirrored, channel | 40 um at most | R0, MY, MX, R180; 20.16 um | `make cluster-check-floorplan` |
 | layers | Metal1-Metal5 signals, TopMetal1 engine grid, TopMetal2 top | as required; routing check passes | sign-off |
 | static IR drop | 1.5% per level | engine 0.067%, cluster 0.062% | sign-off |
-| idle standard-cell power | at most 15% of full load | 2.8% (1.677 mW idle, 59.105 mW workload); ECO'd 3.0% (1.867 mW, 61.305 mW) | `make idle-power` |
-| size | about 80,000 cells and 16 SRAMs as placed | 76,509 placed (4 x 17,877 + 5,001); ECO'd 81,290 (4 x 18,695 + 6,510); 16 SRAMs | sign-off |
-| DRC and LVS, the kit's whole deck | clean | clean at every level of the closed design and of both ECO'd engines, the kit's extra rules included; ECO'd cluster's DRC not ended and LVS not judged (above) | sign-off |
+| idle standard-cell power | at most 15% of full load | 2.8% (1.677 mW idle, 59.105 mW workload); ECO'd: not yet run on this release's layouts (the release run runs it) | `make idle-power` |
+| size | about 80,000 cells and 16 SRAMs as placed | 76,509 placed (4 x 17,877 + 5,001); ECO'd 82,408 (4 x 19,017 + 6,340); 16 SRAMs | sign-off |
+| DRC and LVS, the kit's whole deck | clean | clean in all five configurations, the kit's extra rules included (the ECO'd cluster's DRC took 1,136 s) | sign-off |
 | antenna | kit rules | clean at every level | sign-off, record A1 |
-| mutants | 85% of 30, 70% of 20 | engine 97%, 95%; cluster 93%, 100%; ECO'd engine 97%, 95%; ECO'd cluster 87%, 95% | sign-off |
+| mutants | 85% of 30, 70% of 20 | engine 97%, 95%; cluster 93%, 100%; ECO'd engine 97%, 95%; ECO'd cluster 87%, 90% | sign-off |
 | line and branch coverage | -- | 100%, 100% | sign-off |
-| power, bench workload, typical corner | -- | engine 37.2 mW, cluster 169.9 mW | sign-off |
+| power, bench workload, typical corner | -- | engine 37.2 mW, cluster 169.9 mW; ECO'd engine 37.4 mW, ECO'd cluster 171.5 mW | sign-off |
 
 The top's clock tree (`make clock-tree`, sign-off's parasitics of the closed
 cluster; record K3 gives the figures of release 1.0.1 beside them):
@@ -116,15 +99,25 @@ Closed in this release (records in `runs/`):
   On the patched RTL `make eco-sim` passes all 20 runs, `thread0_busy`
   included (`thread0_missed` 0, 137 in release 1.0.1), and `make
   eco-sim-units` passes the crossbar's unit bench on the patched rules.
-  `make eco-netlist-sim` passed `thread0`, `thread0_busy` and the refill
-  runs on the ECO'd netlists of this release, 144 runs from eight start
-  states each (*Own checks*, section 8).
+  `make eco-netlist-sim` passed 24 of its 144 runs on the ECO'd netlists
+  of this release before it was stopped for the release run, which runs
+  it in full (record X3, section 5).
+- The ECO'd cluster meets timing: the engine drives its refill request
+  pins from 14 port registers that hold, cycle for cycle, the request
+  that the multiplexer after both request registers shows, which `make
+  eco-port-proof` proves by k-induction (*Engine ECO patches*, section
+  6.4). The pins come about 0.85 ns earlier, and the top's ECO holds the
+  slews of the nets it may change, keeps 0.35 ns in its extracted rounds,
+  moves new registers near the clock's mean and lets go old nets that its
+  wires load. Setup went from -0.549 to +0.099 ns at sign-off, flat
+  timing of both levels from -0.550 to +0.021 ns (record X3).
 - The engine's ECO 2 is taken on ECO 1's routed database by the layout
-  tool's netlist update (`make eco2`): 290 cells added, 27 removed, 33
-  unchanged cells moved and 23 resized, against the update's own
-  difference of 116 gates and 15 registers; ECO 1 added 1,090 cells. The
-  stage mends ECO 1's slowest path at its cause, and the engine signs off
-  at +0.040 ns (record X2, sections 1 to 4).
+  tool's netlist update (`make eco2`): 604 cells added (149 from the
+  update, 455 by the stage's repair, scan hop buffers and clock leaves),
+  19 removed, 19 unchanged cells moved and 5 resized, against the
+  update's own difference of 206 gates and 29 registers; ECO 1 added
+  1,090 cells. The stage mends ECO 1's slowest path at its cause, and the
+  engine signs off at +0.019 ns (records X2 and X3).
 - The top's clock skew is 0.121 ns at the slow corner (0.901 ns in
   1.0.1): the clock gates stay beside their registers, and the engines'
   trunk allowance and the memory-input hold offset are derived in
@@ -132,44 +125,39 @@ Closed in this release (records in `runs/`):
 - Each ECO has a configuration of its own: `pec_engine_eco1` (ECO 1
   alone) and `pec_engine_eco` (both), and `pec_cluster_eco` has a real
   `[frozen]` table of the top ECO's removed and moved cells.
-- The kit's extra DRC rules, which the release runs of the engines leave
-  out by the sign-off command's rule for a release of over 10,000 cells,
-  last ran on the engine GDS that the release ships in the recorded runs
-  of release 1.1: 862 KLayout rules, clean, in `pec_engine` on the closed
-  engine, whose DEF is unchanged since release 1.0.1, and in
-  `pec_engine_eco1` and `pec_engine_eco` on the ECO'd engines (record R3,
-  section 5).
+- The kit's extra DRC rules, which the release runs leave out by the
+  sign-off command's rule for a release of over 10,000 cells, last ran on
+  the GDS that the release ships in the recorded runs: 862 KLayout rules,
+  clean, in `pec_engine` on the closed engine, whose DEF is unchanged
+  since release 1.0.1 (record R3, section 5), and in `pec_engine_eco` and
+  `pec_cluster_eco` on the ECO'd engine and top (record R4).
 
 Open and weak points:
 
-- **The ECO'd cluster is not signed off.** The top's ECO misses setup on
-  the refill grant, from an engine's request pins through the bank
-  arbiters to `fill_req_ready` and the bank address: -0.549 ns at
-  sign-off for the stage as committed, -0.469 ns at best (run B of record
-  X2). The top's part of that path takes 3.6 to 3.9 ns where *pec_cluster
-  integration notes* budget 1.875 ns; the closed design met timing only
-  because the closed engine drove its request pins about 0.9 ns after its
-  mean clock arrival, and ECO 2's request multiplexer brings them to about
-  1.9 ns. Seven ECO runs missed, three of them timed by the sign-off
-  command; a fix needs the grant's timing changed in the RTL. The item
-  stands in `signoff/pending`, so the slack check ends open, and the
-  configuration fails at the release bars.
-- The ECO'd cluster's mutant draw is caught at 26 of 30, the bar, after
-  the refill bench's `local_refill0` run joined the sign-off list
-  (*Engine ECO patches*, section 7.5). Four survivors are left: two in
-  ECO 1's early free of a swap slot, one in the refill alternation of
-  threads 1 to 7, and one clock-gate enable.
-- The top's ECO adds 1,709 cells (1,011 from the netlist update, 698 by
-  repair) and removes 200. 32 of its 88 new registers are old registers
-  that the patched synthesis maps to another kind of flop.
-- ECO 2 joins four new engine registers to scan chains over 500 um away
-  (up to 1,522 um); the shift paths meet sign-off.
+- The clean checkout of the release commit at the release bars had not
+  ended when this README was written (above).
+- The ECO'd cluster's setup slack is +0.099 ns at sign-off, and the
+  ECO'd engine's +0.019 ns; the top's part of the refill grant still takes
+  3.6 to 3.9 ns where *pec_cluster integration notes* budgeted 1.875 ns,
+  which the engine's port registers now pay for.
+- The ECO'd cluster's mutant draw is caught at 26 of 30 (bar 26) and its
+  control draw at 18 of 20. Six survivors are left: two in ECO 1's early
+  free of a swap slot, one in the refill alternation of threads 1 to 7
+  and one clock-gate enable in the draw of all, and in the control draw
+  a stuck count bit of the turn and the flush term of thread 0's next
+  valid bit in the port registers. The bench does not see that last one,
+  since a request that the top grants after its withdrawal returns a pair
+  that the engine drops; `make eco-port-proof-bad` is that mutant and the
+  proof fails on it.
+- The top's ECO adds 1,581 cells (1,020 from the netlist update, 561 by
+  repair) and removes 242.
 - Threads 1 to 7 have no bound at a bank that the thread 0 of other engines
   keeps busy, which the interface allows; the unit bench saw 1,011 cycles
   in its random phase. The reference model does not model ECO 2.
 - The flow's own extraction is at nominal RC, while sign-off's slow corner
   takes 1.12 times the capacitance, so the flow's figures are optimistic;
-  the views use sign-off's parasitics.
+  the top's paths read up to 0.35 ns slower at sign-off, which its ECO
+  keeps in hand. The views use sign-off's parasitics.
 
 ## Documents
 
@@ -190,7 +178,8 @@ Open and weak points:
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS is
 signed off), the synthesis, layout, simulation and equivalence tools listed in
 `tools/README.rst` (every command and option that names them stands in
-`tools/`), the open tools Verilator, Yosys, OpenROAD and KLayout, and the IHP
+`tools/`), the open tools Verilator, Yosys, OpenROAD, KLayout and SymbiYosys
+with Yices, and the IHP
 SG13G2 PDK in `$PDK_ROOT`.
 
 | command | what it does |
@@ -202,6 +191,7 @@ SG13G2 PDK in `$PDK_ROOT`.
 | `make eco`, `make eco2` | ECO 1 on the closed engine, then ECO 2 on ECO 1's engine |
 | `make eco-views`, `make cluster-eco` | the ECO'd engine's views, then ECO 2 on the closed top |
 | `make eco-sim`, `make eco-sim-units`, `make eco-netlist-sim` | the ECO bench on the patched RTL, the crossbar's unit bench on the patched RTL, and the ECO bench on the ECO'd netlists |
+| `make eco-port-proof`, `make eco-port-proof-bad` | the proof of the engine's refill port registers, and the same proof seen to fail on a copy without a flush term |
 | `make signoff` | every level to GDS with both ECOs, the sign-off command on all five configurations, the hand-off views and the own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make views` | hand-off views of both designs into `build/views` |
 | `make view-check`, `make cluster-view-check`, `make xcheck`, `make scan-sim`, `make flat-timing`, `make idle-power`, `make clock-tree` | the project's own checks and the top tree's figures |
