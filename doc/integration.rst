@@ -714,7 +714,10 @@ passed is stated in the README and in ``runs/`` record R2.
   times each path across the boundary whole, through the engine's views, and
   flat timing times it through the engine's wires, so a top path that takes
   more than its side passes both where the engine's part of the path is
-  shorter than its share.
+  shorter than its share. The ECO'd cluster's refill grant is such a path:
+  the top takes 3.6 to 3.9 ns of it against its 25%, and the engine's port
+  registers leave the top that room (section 4.2, *Engine ECO patches*,
+  section 6.4).
 - Clock balance between the levels. The thread-0 priority ECO leaves the
   top's clock tree as the cluster's flow built it, balanced against the mean
   register latency of the closed engine's views. The refill ECO adds two
