@@ -23,32 +23,40 @@ the spine.
 ## Release 1.1
 
 The release commit is `10d7739`, which holds the sign-off figures of all
-five configurations in `runs/signoff.csv` (record R4). In the working
-build every configuration ended **SIGNOFF PASS** in its recorded run:
+five configurations in `runs/signoff.csv`. A clean clone of that commit
+with an empty build folder ran `make signoff SIGNOFF_FLAGS=--release
+ECO_NETLIST_JOBS=10` from 19:59 UTC on 2026-12-21 (record R4; the variable
+runs ten netlist bench runs at a time where the default is eight). Every configuration ended **SIGNOFF
+PASS** at the release bars, and each sign-off's `record` check found its
+figures equal to the committed ones:
 
-| configuration | what it signs off | verdict of the recorded run |
+| configuration | what it signs off | verdict of the release run |
 |---|---|---|
-| `pec_engine` | the engine, closed | **SIGNOFF PASS**, 29 checks (record R3) |
-| `pec_cluster` | the cluster with four closed engines | **SIGNOFF PASS**, 30 checks (record R3) |
-| `pec_engine_eco1` | the engine after ECO 1 alone | **SIGNOFF PASS**, 30 checks (record R3) |
-| `pec_engine_eco` | the engine after both ECOs, the hand-off engine | **SIGNOFF PASS**, 30 checks (record R4) |
-| `pec_cluster_eco` | the top after ECO 2 with the ECO'd engine in all four places, the hand-off cluster | **SIGNOFF PASS**, 31 checks (record R4) |
+| `pec_engine` | the engine, closed | **SIGNOFF PASS**, 30 checks |
+| `pec_cluster` | the cluster with four closed engines | **SIGNOFF PASS**, 31 checks |
+| `pec_engine_eco1` | the engine after ECO 1 alone | **SIGNOFF PASS**, 31 checks |
+| `pec_engine_eco` | the engine after both ECOs, the hand-off engine | **SIGNOFF PASS**, 31 checks |
+| `pec_cluster_eco` | the top after ECO 2 with the ECO'd engine in all four places, the hand-off cluster | **SIGNOFF PASS**, 32 checks |
 
-A clean checkout of the release commit with `make signoff
-SIGNOFF_FLAGS=--release` was started at 19:59 UTC on 2026-12-21 and had
-not ended when this README was written; record R4 gives its result once
-it has. Until then the figures below are those of the recorded runs in
-the working build, and none of them is from a run at the release bars.
+The run then passed every own check of both designs and ended with
+`signoff: every step passed` (exit 0) after 154 minutes. On the closed
+design: both view checks, the four-state run, scan shift through all 8
+chains, flat timing, idle power, and `make clock-tree` wrote the tree's
+figures. On the ECO'd design: equivalence of both ECO'd engines and of the
+ECO'd top with their patched RTL, the floorplan and frozen-table checks of
+all three ECO stages, `make eco-sim` (20 of 20), `make eco-netlist-sim`
+(128 runs on the ECO'd netlists from eight start states each, `thread0`
+and `thread0_busy` among them), `make eco-sim-units`, the port register
+proof and its failing copy, both view checks, the four-state run, scan
+shift, flat timing and idle power. Every figure below is from that run.
 
 ## Targets and results
 
 Sign-off timing is in mode `func` with 5% OCV, 225 ps (setup) and 50 ps
 (hold) of uncertainty, on the kit's Liberty (revision 0.1.4). All figures are
-from the recorded runs in the working build: record R3 for the closed
-levels and ECO 1's engine (commit `551b0c3`; no input of theirs changed up
-to the release commit), record R4 for the ECO'd engine and the ECO'd top
-(their inputs are those of the release commit), and the own checks named
-in each row, unless a row names another run.
+from the release run of record R4 (sign-off and the own checks), unless a
+row names another run; they equal those of the recorded runs in
+`runs/signoff.csv`.
 
 | target (customer requirement) | limit | measured | check |
 |---|---|---|---|
@@ -65,8 +73,8 @@ in each row, unless a row names another run.
 | cluster outline | die at most 5,483,500 um2 | 2571.84 x 2131.92 um, 5,482,957 um2 | sign-off |
 | engines 2x2, mirrored, channel | 40 um at most | R0, MY, MX, R180; 20.16 um | `make cluster-check-floorplan` |
 | layers | Metal1-Metal5 signals, TopMetal1 engine grid, TopMetal2 top | as required; routing check passes | sign-off |
-| static IR drop | 1.5% per level | engine 0.067%, cluster 0.062% | sign-off |
-| idle standard-cell power | at most 15% of full load | 2.8% (1.677 mW idle, 59.105 mW workload); ECO'd: not yet run on this release's layouts (the release run runs it) | `make idle-power` |
+| static IR drop | 1.5% per level | engine 0.067%, cluster 0.062%; ECO'd engine 0.067%, ECO'd cluster 0.077% | sign-off |
+| idle standard-cell power | at most 15% of full load | 2.8% (1.674 mW idle, 59.105 mW workload); ECO'd 3.0% (1.838 mW, 62.132 mW) | `make idle-power` |
 | size | about 80,000 cells and 16 SRAMs as placed | 76,509 placed (4 x 17,877 + 5,001); ECO'd 82,408 (4 x 19,017 + 6,340); 16 SRAMs | sign-off |
 | DRC and LVS, the kit's whole deck | clean | clean in all five configurations, the kit's extra rules included (the ECO'd cluster's DRC took 1,136 s) | sign-off |
 | antenna | kit rules | clean at every level | sign-off, record A1 |
@@ -99,9 +107,9 @@ Closed in this release (records in `runs/`):
   On the patched RTL `make eco-sim` passes all 20 runs, `thread0_busy`
   included (`thread0_missed` 0, 137 in release 1.0.1), and `make
   eco-sim-units` passes the crossbar's unit bench on the patched rules.
-  `make eco-netlist-sim` passed 24 of its 144 runs on the ECO'd netlists
-  of this release before it was stopped for the release run, which runs
-  it in full (record X3, section 5).
+  `make eco-netlist-sim` passed all 128 runs on the ECO'd netlists of
+  the release, `thread0`, `thread0_busy` and the refill runs from eight
+  start states each (record R4).
 - The ECO'd cluster meets timing: the engine drives its refill request
   pins from 14 port registers that hold, cycle for cycle, the request
   that the multiplexer after both request registers shows, which `make
@@ -125,17 +133,18 @@ Closed in this release (records in `runs/`):
 - Each ECO has a configuration of its own: `pec_engine_eco1` (ECO 1
   alone) and `pec_engine_eco` (both), and `pec_cluster_eco` has a real
   `[frozen]` table of the top ECO's removed and moved cells.
-- The kit's extra DRC rules, which the release runs leave out by the
-  sign-off command's rule for a release of over 10,000 cells, last ran on
-  the GDS that the release ships in the recorded runs: 862 KLayout rules,
-  clean, in `pec_engine` on the closed engine, whose DEF is unchanged
-  since release 1.0.1 (record R3, section 5), and in `pec_engine_eco` and
-  `pec_cluster_eco` on the ECO'd engine and top (record R4).
+- The kit's extra DRC rules ran clean on the tops in the release run
+  (`pec_cluster` and `pec_cluster_eco`, the engines as black boxes). The
+  release runs of the engines leave them out by the sign-off command's
+  rule for a release of over 10,000 cells; they last ran on the engines
+  in the recorded runs of the working build, on GDS written from the same
+  DEF as the release run's: 862 KLayout rules, clean, in `pec_engine` on
+  the closed engine, whose DEF is unchanged since release 1.0.1 (record
+  R3, section 5), in `pec_engine_eco1` (record R3) and in `pec_engine_eco`
+  (record R4).
 
 Open and weak points:
 
-- The clean checkout of the release commit at the release bars had not
-  ended when this README was written (above).
 - The ECO'd cluster's setup slack is +0.099 ns at sign-off, and the
   ECO'd engine's +0.019 ns; the top's part of the refill grant still takes
   3.6 to 3.9 ns where *pec_cluster integration notes* budgeted 1.875 ns,
