@@ -114,3 +114,26 @@ ECO floorplan and frozen tables   PASS for all three ECO stages
 ``eco-port-proof``, ``-bad``      PASS, PASS
 ================================  ==============================================================
 
+
+4. Excerpts
+===========
+
+The last lines of the five sign-off logs of the release run
+(``build/signoff/NAME.log``) and of ``make signoff``, as written:
+
+::
+
+   SIGNOFF PASS pec_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pec_engine_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pec_cluster: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS pec_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pec_cluster_eco: 32 passed; not applicable: rebuilt, faults
+   signoff: every step passed
+
+The slack check of ``pec_cluster_eco`` in that run:
+
+::
+
+   PASS  slack        48 of 48 items passed, 98 s
+           note: timed by the project's Liberty views as given, not flat: pec_engine
+   figures: ... period_ns=7.5 setup_slack_ns=0.098781 hold_slack_ns=0.1112 ...
