@@ -12,9 +12,10 @@ instruction at a time and records every external request of every thread in prog
 testbench compares the cluster's memory requests and the final memory contents against it. The
 scheduler (``model/pec_sched.py``) adds the timing of one engine and of the shared top at cycle
 level, and gives the instructions per cycle that the throughput target is checked against. A small
-RV32I assembler (``model/pec_asm.py``) builds test programs for both, and ``model/pec_thread0.py``
-measures the pick of the thread-0 ECO (section 5). All of them use the Python 3.11 standard library
-only.
+RV32I assembler (``model/pec_asm.py``) builds test programs for both, ``model/pec_thread0.py``
+measures the pick of the thread-0 ECO (section 5), and ``model/pec_bench.py`` replays the
+testbench's case files on the scheduler (section 6). All of them use the Python 3.11 standard
+library only.
 
 2. Architectural model
 ----------------------
@@ -94,6 +95,7 @@ leave the thread parked, and of two starts the later one wins, as the specificat
 
 The scheduler moves instructions through the engine and the top with the latencies below. They
 reproduce the plan's 46-cycle round trip, three-cycle refill loop and six-cycle taken transfer.
+Section 6.3 lists the points at which the RTL's timing differs.
 
 ============================================ ======== ==================================================
 Step                                         Cycles   Notes
@@ -260,53 +262,229 @@ register per bank.
 ``Scheduler(..., thread0_priority=True)`` applies the pick of the thread-0 ECO
 (*pec_cluster interface*, section 6.3). Thread 0 is picked in every cycle in which it is ready,
 except in the cycle after its own swap, and the round robin over threads 1 to 7 resumes from the
-thread that thread 0 displaced. The option is off by default, which is the frozen RTL.
+thread that thread 0 displaced. ``thread0_refill=True`` adds the refill ECO of section 6. Both
+options are off by default, which is the closed design.
 
 The table below was produced by ``python3 model/pec_thread0.py`` (depth 6, shared bank reads,
-20,000 cycles after 2,000 cycles of warm-up). Thread 0 is the share of thread 0 in the
-instructions issued. The waits are the longest runs of cycles in which a thread was ready and not
-picked, the largest over the four engines (and over the eight phase sets), for threads 1 to 7 and
-for thread 0. In the last two cases thread 0 runs its own code and threads 1 to 7 the bench loop.
-Its code is a 32-word loop that ends in a taken jump and makes no external reference, or
-straight-line ALU code.
+plan timing, 20,000 cycles after 2,000 cycles of warm-up). The rule is ``off`` for the closed
+design, ``pick`` for the thread-0 ECO alone and ``refill`` for both ECOs. Thread 0 is the share of
+thread 0 in the instructions issued. The waits are the longest runs of cycles in which a thread
+was ready and not picked, the largest over the four engines (and over the eight phase sets), for
+threads 1 to 7 and for thread 0. In the last two cases thread 0 runs its own code and threads 1 to
+7 the bench loop. Its code is a 32-word loop that ends in a taken jump and makes no external
+reference, or straight-line ALU code.
 
-=========================== ==== ============================= ===== ==== ======== ====== ======
-Case                        Rule IPC of engines 0 to 3         Mean  MIPS Thread 0 Wait   Wait
-                                                                                   1 to 7 0
-=========================== ==== ============================= ===== ==== ======== ====== ======
-Bench, engine-order start   off  0.945 0.948 0.948 0.947       0.947 505  0.125    56     56
-Bench, engine-order start   on   0.948 0.956 0.958 0.954       0.954 509  0.152    64     1
-Bench, thread-order start   off  0.948 0.945 0.951 0.953       0.949 506  0.125    52     54
-Bench, thread-order start   on   0.948 0.950 0.949 0.955       0.950 507  0.153    58     1
-Bench, 8 random phases      off  0.947 0.946 0.945 0.944       0.946 504  0.125    56     56
-Bench, 8 random phases      on   0.951 0.954 0.952 0.953       0.952 508  0.152    63     1
-Bench as RV32I code         off  0.953 0.940 0.943 0.945       0.945 504  0.124    56     56
-Bench as RV32I code         on   0.953 0.952 0.951 0.951       0.952 508  0.153    59     1
-Thread 0 loop, no loads     off  0.994 0.994 0.995 0.995       0.994 530  0.364    80     56
-Thread 0 loop, no loads     on   1.000 1.000 1.000 1.000       1.000 533  0.770    272    1
-Thread 0 straight line      off  1.000 1.000 1.000 1.000       1.000 533  1.000    21,724 0
-Thread 0 straight line      on   1.000 1.000 1.000 1.000       1.000 533  1.000    21,975 0
-=========================== ==== ============================= ===== ==== ======== ====== ======
+=========================== ====== ============================= ===== ==== ======== ====== ======
+Case                        Rule   IPC of engines 0 to 3         Mean  MIPS Thread 0 Wait   Wait
+                                                                                     1 to 7 0
+=========================== ====== ============================= ===== ==== ======== ====== ======
+Bench, engine-order start   off    0.948 0.939 0.944 0.943       0.944 503  0.124    56     54
+Bench, engine-order start   pick   0.951 0.953 0.954 0.951       0.952 508  0.152    56     1
+Bench, engine-order start   refill 0.949 0.949 0.946 0.956       0.950 507  0.155    56     1
+Bench, thread-order start   off    0.941 0.946 0.938 0.949       0.944 503  0.125    54     53
+Bench, thread-order start   pick   0.952 0.949 0.956 0.947       0.951 507  0.153    64     1
+Bench, thread-order start   refill 0.954 0.952 0.956 0.948       0.952 508  0.155    62     0
+Bench, 8 random phases      off    0.946 0.947 0.945 0.947       0.946 505  0.125    56     57
+Bench, 8 random phases      pick   0.952 0.951 0.953 0.952       0.952 508  0.152    62     1
+Bench, 8 random phases      refill 0.948 0.949 0.950 0.951       0.949 506  0.155    65     1
+Bench as RV32I code         off    0.943 0.949 0.946 0.948       0.946 505  0.125    57     56
+Bench as RV32I code         pick   0.951 0.947 0.956 0.947       0.950 507  0.153    62     1
+Bench as RV32I code         refill 0.950 0.945 0.946 0.952       0.948 506  0.155    58     1
+Thread 0 loop, no loads     off    0.995 0.995 0.996 0.995       0.995 531  0.362    80     55
+Thread 0 loop, no loads     pick   1.000 1.000 1.000 1.000       1.000 533  0.765    270    1
+Thread 0 loop, no loads     refill 1.000 1.000 1.000 1.000       1.000 533  0.865    358    0
+Thread 0 straight line      off    1.000 1.000 1.000 1.000       1.000 533  1.000    21,724 0
+Thread 0 straight line      pick   1.000 1.000 1.000 1.000       1.000 533  1.000    21,984 0
+Thread 0 straight line      refill 1.000 1.000 1.000 1.000       1.000 533  1.000    21,990 0
+=========================== ====== ============================= ===== ==== ======== ====== ======
 
-On the bench workload the rule raises the throughput slightly in every start order and keeps it
-above the gate. Thread 0 takes about 15% of the issue slots instead of 12.5%, because it no
-longer waits for a pick, and its longest wait falls to the one cycle after its own swap. The
-longest wait of threads 1 to 7 grows from 56 to at most 64 cycles. A thread 0 that loops without
-external references takes 77% of the issue slots, and threads 1 to 7 then wait up to 272 cycles.
-A thread 0 in straight-line code keeps the pick with or without the rule, because it never
-reaches a swap point, and threads 1 to 7 wait for the whole run. The bounds in terms of thread
-0's own code are derived in *pec_cluster interface*, section 6.3.
+On the bench workload the pick raises the throughput slightly in every start order and keeps it
+above the gate, and the refill ECO changes it by less than the spread between start orders.
+Thread 0 takes about 15% of the issue slots instead of 12.5%, because it no longer waits for a
+pick, and its longest wait falls to the one cycle after its own swap. The longest wait of threads
+1 to 7 grows from 57 to at most 65 cycles. A thread 0 that loops without external references
+takes 77% of the issue slots with the pick alone and 87% with both ECOs, and threads 1 to 7 then
+wait up to 270 and 358 cycles. With both ECOs its pairs no longer wait behind other refills, so
+it reaches *n* of every *n* + 5 cycles for the loop of *n* = 32 words, the bound of *pec_cluster
+interface*, section 6.3, with the six-cycle taken transfer of plan timing in place of seven. A
+thread 0 in straight-line code keeps the pick with or without the ECOs, because it never reaches
+a swap point, and threads 1 to 7 wait for the whole run.
 
 
-6. Assumptions and omissions
+6. Refill priority of thread 0
+------------------------------
+
+6.1 Refill rules
+~~~~~~~~~~~~~~~~
+
+``Scheduler(..., thread0_refill=True)`` applies the refill ECO (*pec_cluster interface*, section
+6.3, rules 5 to 9) with shared bank reads. Each engine holds thread 0's request in a register of
+its own, which the banks see ahead of the register of threads 1 to 7. The register of threads 1 to
+7 is shown instead for one cycle (a turn) after it was hidden in three cycles in a row and thread
+0's register was granted and reloaded. Both registers and the pairs in flight share four places,
+and the register of threads 1 to 7 leaves the last place to thread 0 while thread 0 wants a pair.
+A taken transfer of thread 0 withdraws a request in its register that is not yet granted, and a
+park withdraws nothing.
+
+At a bank, requests of thread 0 win over requests of threads 1 to 7 of every engine, and each
+class has a rotation of its own that moves only when the class wins. An engine is granted when no
+engine that asks the bank for another pair has a request of a higher class, or of the same class
+ahead of it in that class's rotation. A request of threads 1 to 7 that a bank refused keeps that
+place while its engine shows thread 0, so it blocks the requests of its class behind it.
+
+6.2 Control-store writes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler takes the writes and commands of a configuration decoder in the order of their
+beats (``queue_item``). A write takes its bank for one cycle, and no refill of that bank is
+granted in it. With the refill ECO a write yields its bank to a request of thread 0 for that bank,
+unless it yielded in the cycle before or a request of thread 0 asks for the pair that it writes.
+The bank then grants as if no write were waiting, except a refill of the written pair. The write
+and every beat accepted after it move one cycle later, and the decoder is not ready in the next
+cycle. Reset entry is not modelled, so neither is the rule that no write yields in it.
+
+6.3 RTL timing
+~~~~~~~~~~~~~~
+
+The scheduler keeps the plan's timing of section 3 by default, so that the figures of sections 4
+and 5 stay as they are. ``rtl_timing=True`` takes the behaviour of the RTL at the points listed
+below, which the replay of section 6.4 located against issue and refill traces of the RTL.
+
+========================== ====================================== ======================================
+Point                      Plan timing                            RTL timing
+========================== ====================================== ======================================
+taken transfer             6 cycles from issue to next issue      7 cycles, the first refill is granted
+                                                                  4 cycles after the issue
+first pairs                always ahead of other pairs            not twice in a row while another pair
+                                                                  is wanted
+pop under a local store    frees its place at once                frees none while a local store is in
+                                                                  RF or EX
+thread that parks itself   requests nothing in that cycle         can still load a pair in it
+start of a thread          applied at once                        applied once the thread waits for
+                                                                  nothing and owes no pair, which a
+                                                                  pair does up to the cycle after it
+                                                                  lands, and so after a park for a
+                                                                  running thread
+round robin under thread 0 resumes at the displaced thread,       stays on its thread while that thread
+                           which is skipped if it swapped         is ready, and otherwise passes to the
+                                                                  next ready thread
+places of the refill ECO   counted after the grants and landings  counted at the start of the cycle, one
+                           of the cycle, thread 0's load included count for both registers
+thread 0's withdrawal      in the cycle that flushes the buffer   one cycle earlier, and thread 0's
+                                                                  register loads nothing in it
+========================== ====================================== ======================================
+
+6.4 Replay of the bench's cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 model/pec_bench.py CASE.hex [DESIGN [TIMING]]`` plays the script of one of the
+testbench's case files on the scheduler and the architectural model and prints the figures that
+the bench prints for it. The designs are ``closed``, ``pick`` (the thread-0 ECO alone) and ``eco``
+(both ECOs), and the timing is ``rtl`` (default) or ``plan``. The replay follows the bench cycle by
+cycle, as listed below. Model cycle *c* ends at port edge *c*\ +1.
+
+============================ ===========================================================
+Bench                        Replay
+============================ ===========================================================
+beats                        one a cycle while the decoder is ready, from the cycle after
+                             the script queued them
+load packet data             its write takes the bank 2 cycles after its beat
+start and park               reach the engine 4 cycles after their beat
+memory latency *L*           *L* + 1 cycles from acceptance to delivery, which puts the
+                             response at edge *t* = transfer edge + *L*
+waits and syncs              requests counted at acceptance, a response no longer owed
+                             from the cycle before its edge
+``FIGURE mips_*``            requests times 8 over the window, at 7.5 ns
+``FIGURE thread0_missed``    load edge against *k*\ +12, *t*\ +7, *t*\ +10 and *t*\ +14
+                             (*t*\ +13 in plan timing)
+============================ ===========================================================
+
+Script steps that the replay does not know (ready patterns, resets, holds and the probes of
+other runs) stop it with an error, so only the ``workload``, ``thread0`` and ``thread0_busy`` cases
+are replayed. ``lone_ipc`` and ``refill_loop_cycles`` come from runs of the scheduler of their own
+(one thread of straight-line code per engine, and a thread that jumps to itself). ``python3
+model/pec_bench.py table CASES`` prints every figure for every design in both timings, from the
+case files in the folder ``CASES``.
+
+6.5 Results
+~~~~~~~~~~~
+
+The figures below were printed by ``python3 model/pec_bench.py table`` on the case files of the
+patched bench of *Engine ECO patches*, section 5, at commit ``0ab7f81``. The bench's figures come
+from runs at the same commit with that bench: ``make sim`` on ``rtl/`` (closed), ``make sim`` on
+the copy with ``engine_thread0.patch`` alone (thread-0 ECO) and ``make eco-sim`` (both ECOs). They
+equal those of *Engine ECO patches*, sections 5.2, 5.3 and 6.3. Each cell gives plan timing, RTL
+timing and the bench.
+
+============================== ============== ======================= ======================= =======================
+``FIGURE``                     Run            Closed                  Thread-0 ECO            Both ECOs
+============================== ============== ======================= ======================= =======================
+``mips_engine_order``          workload       502.4 / 511.1 / 511.1   503.5 / 514.1 / 514.1   504.1 / 510.5 / 510.5
+``mips_thread_order``          workload       503.2 / 514.7 / 514.7   504.5 / 513.3 / 513.3   501.9 / 513.3 / 513.3
+``mips_random_phase``          workload       501.1 / 512.3 / 512.3   502.4 / 512.3 / 512.3   502.7 / 512.3 / 512.3
+``mips``                       workload       501.1 / 511.1 / 511.1   502.4 / 512.3 / 512.3   501.9 / 510.5 / 510.5
+``lone_ipc`` of each engine    lone           1.000 / 1.000 / 1.000   1.000 / 1.000 / 1.000   1.000 / 1.000 / 1.000
+``refill_loop_cycles``         lone           3 / 3 / 3               3 / 3 / 3               3 / 3 / 3
+``thread0_missed``             thread0        11,356 / 11,894 /       0 / 0 / 0               0 / 0 / 0
+                                              11,894
+``thread0_missed``             thread0_busy   2,812 / 2,439 / 2,439   124 / 137 / 137         0 / 0 / 0
+============================== ============== ======================= ======================= =======================
+
+The ``thread0_busy`` run is broken down below for RTL timing and the bench. The bench's cycle
+count includes the 78 cycles from reset to its first beat, which are added to the replay's.
+
+=============================== ================= ================= =================
+Figure                          Closed            Thread-0 ECO      Both ECOs
+                                model / bench     model / bench     model / bench
+=============================== ================= ================= =================
+late of engines 0 to 3          718 543 618 560 / 38 34 43 22 /     0 0 0 0 /
+                                718 543 618 560   38 34 43 22       0 0 0 0
+after a start                   280 / 280         32 / 32           0 / 0
+after a response                285 / 285         20 / 20           0 / 0
+after a branch not taken        921 / 921         0 / 0             0 / 0
+after a taken jump              953 / 953         85 / 85           0 / 0
+late loads of 168               165 / 165         53 / 53           0 / 0
+cycles of the run               10,310 / 10,310   7,996 / 7,996     7,985 / 7,985
+=============================== ================= ================= =================
+
+In RTL timing every figure equals the bench's. The issue of every engine and the request that
+each engine showed the banks were also compared cycle by cycle with traces of the RTL, printed by
+a copy of the bench that is not kept. They were equal in every cycle of the ``workload`` and
+``thread0_busy`` runs of all three designs and of the ``thread0`` run of the closed design, except
+that the ``workload`` run of the closed design was traced for engine 0 alone. With both ECOs the
+replay of ``thread0_busy`` counts 27 cycles in which a write yielded its bank, the count that
+*Engine ECO patches*, section 6.3, gives from a monitor on an earlier version of the patches.
+
+6.6 Differences
+~~~~~~~~~~~~~~~
+
+In plan timing the replay gives 1.5 to 2.4% less throughput than the bench on the ``workload``
+run, in every design and start order. Its ``thread0_missed`` figures have the right size in every
+design, 0 with both ECOs, about a hundred cycles with the pick alone and thousands without an ECO,
+but differ from the bench's by 4 to 15%, and the closed design's ``thread0_busy`` figure comes out
+higher than the bench's where the ``thread0`` figure comes out lower. The causes are the points of
+section 6.3, each of which moves the issue of some thread by a cycle and, through the banks, the
+threads after it. The taken transfer is the main one for throughput. With the scheduler's
+``transfer_cycles`` alone set to 7 in plan timing, the closed design's ``workload`` figures become
+514.8, 515.2 and 512.0 MIPS, and with it alone set to 6 in RTL timing they become 503.2, 498.4 and
+502.1 MIPS. The other points were not measured one by one. With RTL timing no difference is left
+in the runs compared. The figures of
+sections 4 and 5 are in plan timing, and the synthetic workloads of section 3.3 were not run in
+RTL timing.
+
+
+7. Assumptions and omissions
 ----------------------------
 
 The model leaves out the following:
 
 * reset timing, the drain window and responses dropped in it (``reset`` only parks the threads
   and returns the decoder to idle),
-* the configuration handshake, ``cfg_ready`` and the bank cycles taken by control-store writes
-  (the scheduler has no configuration traffic),
+* configuration traffic in the results of sections 4 and 5 (control-store writes and the hold
+  of the refill ECO are modelled only as section 6.2 gives them, and only the replay of section
+  6.4 sends them),
+* the turn of threads 1 to 7 against the RTL (the replayed runs take no turn, so rule 5 rests on
+  its unit test),
 * memory back-pressure in the results (the scheduler accepts a ``memory_ready`` function, which
   the results do not use),
 * responses out of order across threads (the scheduler's memory answers in acceptance order),
@@ -314,9 +492,10 @@ The model leaves out the following:
 
 The split of the 46-cycle round trip into four cycles before acceptance and two after the answer
 is the model's own. The throughput depends only on the total, apart from where merge contention
-falls.
+falls. The bench's memory with a latency of 40 gives the RTL a round trip of 47 cycles, which the
+replay reproduces with 41 cycles from acceptance to delivery (section 6.4).
 
-7. Tests
+8. Tests
 --------
 
 ``python3 model/test_model.py`` runs the unit tests, and ``python3 -m pytest model -q`` runs the
@@ -338,3 +517,29 @@ when it runs alone, which it does not without the option. With thread 0 interrup
 threads 1 to 7 take their turns strictly in rotation. Each was seen to fail once on a copy of the
 scheduler, the first with the option ignored and the second with a pick that restarts the
 rotation at thread 1 after thread 0.
+
+Four tests cover the refill ECO. A bank grants thread 0 of the engine first in its class's
+rotation ahead of every request of threads 1 to 7, and a request of threads 1 to 7 shares the read
+of thread 0's pair only when no request of its class for another pair is ahead of it. A refused
+request of threads 1 to 7 keeps its place while hidden. A write yields once and never to a request
+of the pair that it writes, and without the ECO it always takes its bank. A turn follows three
+hidden cycles and not two, in both timings. The register of threads 1 to 7 leaves the last place
+to thread 0 while thread 0 wants a pair, counted after thread 0's new request in plan timing and
+on the count of the start of the cycle in RTL timing, and takes it otherwise. Two tests cover RTL timing: the taken transfer takes seven cycles instead of
+six, and a thread started a cycle after another gets its first pair only after the other's second
+pair. One test replays the bench's ``workload`` case file (``tests/cases/workload.hex``) in RTL
+timing and expects the bench's MIPS figures of section 6.5 for each design.
+
+Each of these tests was seen to fail once on a copy of the model: with the class rule removed at
+the banks, without the place of a hidden request, with a write free to yield twice in a row, with
+a turn after nine cycles, without the last place kept for thread 0 in either timing, with
+thread 0's new request counted in RTL timing, with a six-cycle transfer in RTL timing, with first pairs always ahead in RTL timing, with the plan's pick in RTL timing (the
+replay of the thread-0 ECO gave 513.7, 511.2 and 510.1 MIPS) and with the memory latency taken
+as the bench's *L* (the closed design gave 515.3, 517.1 and 512.0 MIPS).
+
+``python3 model/pec_bench.py compare CASES LOGS DESIGN [TIMING]`` replays the three cases from the
+folder ``CASES`` and compares the figures of section 6.5 with the ``FIGURE`` lines of the bench's
+logs in ``LOGS``. It allows only the rounding of the printed figures, and it fails on a missing
+log or figure. It passed for all three designs in RTL timing, and it failed on a copy of the logs
+of both ECOs with ``thread0_missed`` of ``thread0_busy`` changed from 0 to 137, and on a copy
+without ``lone.log``.

@@ -29,6 +29,10 @@ RESOLVE_DELAY      = 2     # issue to branch resolution in EX
 GRANT_TO_LAND      = 2     # bank read, return multiplexer
 MEMORY_LATENCY     = 40    # acceptance to response
 RESPONSE_TO_READY  = 2     # response to the engine, then write and wake
+WRITE_DELAY        = 2     # beat accepted to its control-store write
+COMMAND_DELAY      = 4     # beat accepted to the start or park at the engine
+REFILL_PLACES      = 4     # pairs an engine can have outstanding, refill ECO
+TURN_AFTER         = 3     # cycles hidden before threads 1 to 7 take a turn
 
 SWAP_KINDS = (KIND_EXTERNAL, KIND_TRANSFER, KIND_SYSTEM, KIND_ILLEGAL)
 
@@ -138,6 +142,7 @@ class Thread:
         self.waiting = None
         self.ready_cycle = 0
         self.park_on_response = False
+        self.stopping = False
         self.issued = 0
 
     def flush(self, word):
@@ -148,8 +153,8 @@ class Thread:
         self.redirect = True
 
     def ready(self, cycle):
-        return (not self.parked and self.waiting is None and cycle >= self.ready_cycle
-                and len(self.buffer) > 0)
+        return (not self.parked and not self.stopping and self.waiting is None
+                and cycle >= self.ready_cycle and len(self.buffer) > 0)
 
 
 class Engine:
@@ -163,6 +168,16 @@ class Engine:
         self.fill_register = None
         self.fill_pointer = 0
         self.request_register = None
+        self.zero_register = None
+        self.in_flight = 0
+        self.hidden_run = 0
+        self.turn_cycle = None
+        self.waiting_bank = None
+        self.zero_flush_cycle = None
+        self.zero_granted = None
+        self.first_last = False
+        self.landed = {}
+        self.popped = None
         self.slots = {}
         self.slot_pointer = 0
         self.local_store_cycles = deque(maxlen=2)
@@ -176,7 +191,8 @@ class Engine:
 
 class Scheduler:
     def __init__(self, workload, depth=6, memory_ready=None, start_cycle=None, trace=False,
-                 bank_policy=BANK_POLICY, thread0_priority=False):
+                 bank_policy=BANK_POLICY, thread0_priority=False, thread0_refill=False,
+                 rtl_timing=False):
         if depth < 2 or depth % 2:
             raise ValueError("PREFETCH_DEPTH must be even and at least 2")
         if bank_policy not in BANK_POLICIES:
@@ -185,17 +201,33 @@ class Scheduler:
         self.workload = workload
         self.depth = depth
         self.thread0_priority = thread0_priority
+        self.thread0_refill = thread0_refill
+        self.rtl_timing = rtl_timing
+        self.transfer_cycles = 7 if rtl_timing else 6
+        if thread0_refill and bank_policy != "shared":
+            raise ValueError("the refill ECO is modelled with shared bank reads only")
+        self.memory_latency = lambda engine, thread: MEMORY_LATENCY
+        self.accept_hook = None
+        self.response_hook = None
+        self.decoder = []
+        self.held_cycles = set()
+        self.yield_cycle = None
+        self.yields = 0
         self.memory_ready = memory_ready if memory_ready is not None else (lambda cycle: True)
         self.engines = [Engine(number, depth) for number in range(ENGINES)]
         self.cycle = 0
         self.port_register = None
         self.merge_pointer = 0
         self.bank_pointers = [0] * BANKS
+        self.class_pointers = [[0] * BANKS, [0] * BANKS]
         self.bank_reads = [None] * BANKS
         self.lfsr = LFSR_SEED
         self.responses = {}
         self.landings = {}
         self.resolutions = {}
+        self.withdrawals = {}
+        self.parking = []
+        self.held_starts = []
         self.accepted = 0
         self.bank_conflicts = 0
         self.same_pair_waits = 0
@@ -216,15 +248,20 @@ class Scheduler:
     def port(self, cycle):
         if self.port_register is not None and self.memory_ready(cycle):
             engine, thread = self.port_register
-            self.responses.setdefault(cycle + MEMORY_LATENCY, []).append((engine, thread))
+            latency = self.memory_latency(engine, thread)
+            self.responses.setdefault(cycle + latency, []).append((engine, thread))
             self.port_register = None
             self.accepted += 1
+            if self.accept_hook is not None:
+                self.accept_hook(cycle, engine, thread)
 
     def deliver(self, cycle):
         for engine, thread in self.responses.pop(cycle, []):
             state = self.engines[engine].threads[thread]
             state.waiting = None
             state.ready_cycle = cycle + RESPONSE_TO_READY
+            if self.response_hook is not None:
+                self.response_hook(cycle, engine, thread)
             if state.park_on_response:
                 self.park(self.engines[engine], state)
 
@@ -261,20 +298,165 @@ class Scheduler:
     # --------------------------------------------------------------
 
     def arbitrate_banks(self, cycle):
+        write = self.due_write(cycle)
+        if self.thread0_refill:
+            self.arbitrate_classes(cycle, write)
+            self.lfsr = lfsr_step(self.lfsr)
+            return
         requests = {}
         for engine in self.engines:
             register = engine.fill_register
             if register is not None and register["valid"] <= cycle:
                 requests.setdefault(register["pair"] % BANKS, []).append(engine.number)
+        if write is not None:
+            self.apply_write(write)
         for bank, numbers in requests.items():
+            if write is not None and write["bank"] == bank:
+                self.bank_conflicts += len(numbers)
+                continue
             served = self.serve_bank(bank, numbers, cycle)
             for number in served:
                 engine = self.engines[number]
                 self.landings.setdefault(cycle + GRANT_TO_LAND, []).append(
                     (number, engine.fill_register))
                 engine.fill_register = None
+                engine.in_flight += 1
             self.bank_conflicts += len(numbers) - len(served)
         self.lfsr = lfsr_step(self.lfsr)
+
+    # --------------------------------------------------------------
+    # Refill ECO at the banks
+    # --------------------------------------------------------------
+
+    # Request an engine shows the banks, and the request of threads 1 to 7 hidden behind it
+    def presented(self, engine, cycle):
+        zero = engine.zero_register
+        if zero is not None and zero["valid"] > cycle:
+            zero = None
+        other = engine.fill_register
+        if other is not None and other["valid"] > cycle:
+            other = None
+        if other is not None and engine.turn_cycle == cycle:
+            return other, None
+        if zero is not None:
+            return zero, other
+        return other, None
+
+    # Thread 0 of every engine ahead of threads 1 to 7, each class with its own rotation.
+    # A request of threads 1 to 7 hidden after a refused presentation still blocks the
+    # requests behind it in its rotation, and it is never granted while hidden.
+    def arbitrate_classes(self, cycle, write):
+        entries = {}
+        hidden = {}
+        for engine in self.engines:
+            shown, behind = self.presented(engine, cycle)
+            hidden[engine.number] = behind
+            if shown is not None:
+                klass = 0 if shown["thread"] == 0 else 1
+                entries.setdefault(shown["pair"] % BANKS, []).append(
+                    (engine.number, klass, shown["pair"], shown))
+            if behind is not None and engine.waiting_bank is not None:
+                entries.setdefault(engine.waiting_bank, []).append((engine.number, 1, None, None))
+
+        written = None
+        if write is not None:
+            bank = write["bank"]
+            zero_pairs = [pair for _, klass, pair, register in entries.get(bank, [])
+                          if klass == 0 and register is not None]
+            if zero_pairs and self.yield_cycle != cycle - 1 and write["pair"] not in zero_pairs:
+                self.hold_decoder(write, cycle)
+                written = (bank, write["pair"])
+            else:
+                self.apply_write(write)
+
+        for bank, items in entries.items():
+            if write is not None and write["bank"] == bank and written is None:
+                served = []
+            else:
+                served = self.serve_classes(bank, items, written)
+            for number, register in served:
+                engine = self.engines[number]
+                self.landings.setdefault(cycle + GRANT_TO_LAND, []).append((number, register))
+                engine.in_flight += 1
+                if register is engine.zero_register:
+                    engine.zero_register = None
+                    engine.zero_granted = cycle
+                else:
+                    engine.fill_register = None
+                    engine.waiting_bank = None
+            granted = {number for number, _ in served}
+            for number, klass, pair, register in items:
+                if register is not None and number not in granted:
+                    self.bank_conflicts += 1
+                    if klass == 1:
+                        self.engines[number].waiting_bank = bank
+
+        for engine in self.engines:
+            if hidden[engine.number] is not None:
+                engine.hidden_run = min(TURN_AFTER, engine.hidden_run + 1)
+            else:
+                engine.hidden_run = 0
+
+    def serve_classes(self, bank, items, written):
+        orders = [[(self.class_pointers[klass][bank] + offset) % ENGINES for offset in range(ENGINES)]
+                  for klass in (0, 1)]
+        served = []
+        for index, (number, klass, pair, register) in enumerate(items):
+            if register is None or (written is not None and written == (bank, pair)):
+                continue
+            blocked = False
+            for other, (rival, rival_class, rival_pair, _) in enumerate(items):
+                if other == index or (rival_pair == pair and rival_pair is not None):
+                    continue
+                if rival_class < klass or (rival_class == klass and orders[klass].index(rival)
+                                           < orders[klass].index(number)):
+                    blocked = True
+                    break
+            if not blocked:
+                served.append((number, klass, register))
+        if served:
+            winner, klass, register = min(served, key=lambda entry: (entry[1],
+                                                                     orders[entry[1]].index(entry[0])))
+            self.class_pointers[klass][bank] = (winner + 1) % ENGINES
+        return [(number, register) for number, _, register in served]
+
+    # --------------------------------------------------------------
+    # Control-store writes
+    # --------------------------------------------------------------
+
+    # Decoder items carry their cycle, their order of acceptance and what they do. A write
+    # names its word and bank, a command has no bank.
+    def queue_item(self, item):
+        self.decoder.append(item)
+
+    def due_write(self, cycle):
+        for item in self.decoder:
+            if item["due"] == cycle and item.get("bank") is not None:
+                return item
+        return None
+
+    def apply_write(self, write):
+        self.decoder.remove(write)
+        write["apply"]()
+
+    # The write yields its bank for this cycle, and it and every beat accepted after it
+    # move one cycle later. The decoder is not ready in the next cycle.
+    def hold_decoder(self, write, cycle):
+        for item in self.decoder:
+            if item["order"] >= write["order"]:
+                item["due"] += 1
+        self.yield_cycle = cycle
+        self.yields += 1
+        self.held_cycles.add(cycle + 1)
+
+    def cfg_ready(self, cycle):
+        return cycle not in self.held_cycles
+
+    def apply_commands(self, cycle):
+        due = [item for item in self.decoder if item["due"] == cycle and item.get("bank") is None]
+        for item in sorted(due, key=lambda entry: entry["order"]):
+            self.decoder.remove(item)
+            item["apply"]()
 
     # Engines granted by one bank in this cycle, by the bank policy of the table above.
     # The read of the previous cycle can serve one engine besides the bank's own grant.
@@ -313,6 +495,10 @@ class Scheduler:
 
     def land(self, cycle):
         for number, register in self.landings.pop(cycle, []):
+            self.engines[number].in_flight -= 1
+            landed = self.engines[number].landed
+            self.engines[number].landed = {cycle: landed.get(cycle, 0) + 1,
+                                           (cycle, register["thread"]): True}
             thread = self.engines[number].threads[register["thread"]]
             if register["generation"] != thread.generation or thread.parked:
                 continue
@@ -322,31 +508,98 @@ class Scheduler:
     # A request stays in the engine's register until granted, even after its thread has
     # flushed, because a presented request is never withdrawn. Its pair is dropped on landing.
     def select_refill(self, engine, cycle):
+        if self.thread0_refill:
+            self.select_refill_classes(engine, cycle)
+            return
         if engine.fill_register is not None:
             return
-        chosen = None
-        for offset in range(THREADS):
-            thread = engine.threads[(engine.fill_pointer + offset) % THREADS]
-            if not thread.parked and thread.redirect:
-                chosen = thread
-                break
-        if chosen is None:
-            for offset in range(THREADS):
-                thread = engine.threads[(engine.fill_pointer + offset) % THREADS]
-                if not thread.parked and len(thread.buffer) + thread.pending + 2 <= engine.depth:
-                    chosen = thread
-                    break
+        chosen = self.choose_refill(engine, range(THREADS))
         if chosen is None:
             return
-        word = chosen.next_fetch
+        engine.fill_register = self.refill_request(chosen, cycle)
+        engine.fill_pointer = (chosen.number + 1) % THREADS
+
+    # In RTL timing the pop of this cycle frees no place while a local store is in RF or
+    # EX, because the RTL offers the pop to the refill only when no such store can hold it.
+    def wants_pair(self, engine, thread):
+        held = len(thread.buffer) + thread.pending
+        if (self.rtl_timing and engine.popped == (self.cycle, thread.number)
+                and any(1 <= self.cycle - when <= 2 for when in engine.local_store_cycles)):
+            held += 1
+        return not thread.parked and not thread.stopping and (thread.redirect
+                                                              or held + 2 <= engine.depth)
+
+    # In RTL timing a first pair is not chosen twice in a row while another pair is wanted.
+    def choose_refill(self, engine, numbers):
+        order = [engine.threads[(engine.fill_pointer + offset) % THREADS] for offset in range(THREADS)]
+        first = plain = None
+        for thread in order:
+            if thread.number not in numbers or thread.parked or thread.stopping:
+                continue
+            if thread.redirect:
+                first = first or thread
+            elif plain is None and self.wants_pair(engine, thread):
+                plain = thread
+            if first is not None and (plain is not None or not self.rtl_timing):
+                break
+        if first is not None and not (self.rtl_timing and engine.first_last and plain is not None):
+            engine.first_last = True
+            return first
+        engine.first_last = False
+        return plain
+
+    def refill_request(self, thread, cycle):
+        word = thread.next_fetch
         pair = word >> 1
         words = [word] if word & 1 else [word, (word + 1) % STORE_WORDS]
-        chosen.pending += len(words)
-        chosen.next_fetch = (2 * pair + 2) % STORE_WORDS
-        chosen.redirect = False
-        engine.fill_register = {"thread": chosen.number, "pair": pair, "words": words,
-                                "generation": chosen.generation, "valid": cycle + 1}
+        thread.pending += len(words)
+        thread.next_fetch = (2 * pair + 2) % STORE_WORDS
+        thread.redirect = False
+        return {"thread": thread.number, "pair": pair, "words": words,
+                "generation": thread.generation, "valid": cycle + 1}
+
+    # Thread 0's register loads whenever a place is free. The register of threads 1 to 7
+    # leaves the last place to thread 0 while thread 0 wants a pair.
+    def select_refill_classes(self, engine, cycle):
+        if self.rtl_timing:
+            self.select_refill_rtl(engine, cycle)
+            return
+        zero = engine.threads[0]
+        places = (engine.in_flight + (engine.fill_register is not None)
+                  + (engine.zero_register is not None))
+        if engine.zero_register is None and places < REFILL_PLACES and self.wants_pair(engine, zero):
+            engine.zero_register = self.refill_request(zero, cycle)
+            places += 1
+            if engine.zero_granted == cycle and engine.hidden_run >= TURN_AFTER:
+                engine.turn_cycle = cycle + 1
+        if engine.fill_register is not None or places >= REFILL_PLACES:
+            return
+        if self.wants_pair(engine, zero) and places + 1 >= REFILL_PLACES:
+            return
+        chosen = self.choose_refill(engine, range(1, THREADS))
+        if chosen is None:
+            return
+        engine.fill_register = self.refill_request(chosen, cycle)
         engine.fill_pointer = (chosen.number + 1) % THREADS
+
+    # The RTL counts the places at the start of the cycle, so a pair that lands in it
+    # still holds its place, and both registers decide on that one count.
+    def select_refill_rtl(self, engine, cycle):
+        zero = engine.threads[0]
+        wants = self.wants_pair(engine, zero)
+        places = (engine.in_flight + engine.landed.get(cycle, 0) + (engine.fill_register is not None)
+                  + (engine.zero_register is not None))
+        if (engine.zero_register is None and wants and places < REFILL_PLACES
+                and engine.zero_flush_cycle != cycle):
+            engine.zero_register = self.refill_request(zero, cycle)
+            if engine.zero_granted == cycle and engine.hidden_run >= TURN_AFTER:
+                engine.turn_cycle = cycle + 1
+        if engine.fill_register is not None or places >= REFILL_PLACES - (1 if wants else 0):
+            return
+        chosen = self.choose_refill(engine, range(1, THREADS))
+        if chosen is not None:
+            engine.fill_register = self.refill_request(chosen, cycle)
+            engine.fill_pointer = (chosen.number + 1) % THREADS
 
     # --------------------------------------------------------------
     # Issue
@@ -356,6 +609,8 @@ class Scheduler:
     # thread-0 priority, thread 0 wins every other pick in which it is ready, and the round
     # robin turns over threads 1 to 7 from the place where thread 0 interrupted it.
     def pick(self, engine, cycle):
+        if self.thread0_priority and self.rtl_timing:
+            return self.pick_rtl(engine, cycle)
         current, swapped, issued_last = engine.current, engine.swapped, engine.issued_last
         if self.thread0_priority:
             own_swap = current == 0 and swapped and issued_last
@@ -366,6 +621,9 @@ class Scheduler:
                 engine.rotation = (current, swapped)
             if engine.threads[0].ready(cycle) and not own_swap:
                 return engine.threads[0]
+        return self.round_robin(engine, cycle, current, swapped, issued_last)
+
+    def round_robin(self, engine, cycle, current, swapped, issued_last):
         thread = engine.threads[current]
         if not swapped and thread.ready(cycle) and not (self.thread0_priority and current == 0):
             return thread
@@ -378,6 +636,35 @@ class Scheduler:
             if engine.threads[number].ready(cycle):
                 return engine.threads[number]
         return None
+
+    # In RTL timing the round-robin candidate goes on as the RTL's does while thread 0
+    # holds the pick. It stays on its thread while that thread stays ready, and otherwise
+    # passes to the next ready thread after it, so a swap just before thread 0 took the
+    # pick is forgotten. A candidate that is not ready issues nothing when thread 0 leaves.
+    def pick_rtl(self, engine, cycle):
+        zero = engine.threads[0]
+        if engine.current == 0:
+            own_swap = engine.swapped and engine.issued_last
+            thread, valid = self.follow_rotation(engine, cycle)
+        else:
+            own_swap = False
+            chosen = self.round_robin(engine, cycle, engine.current, engine.swapped,
+                                      engine.issued_last)
+            thread, valid = (chosen.number, True) if chosen else (engine.current, False)
+        engine.rotation = (thread, valid)
+        if zero.ready(cycle) and not own_swap:
+            return zero
+        return engine.threads[thread] if valid else None
+
+    def follow_rotation(self, engine, cycle):
+        thread, valid = getattr(engine, "rotation", (0, False))
+        if valid and engine.threads[thread].ready(cycle):
+            return thread, True
+        for offset in range(1, THREADS):
+            number = (thread + offset) % THREADS
+            if number and engine.threads[number].ready(cycle):
+                return number, True
+        return thread, thread != 0 and engine.threads[thread].ready(cycle)
 
     def park(self, engine, thread):
         thread.parked = True
@@ -403,6 +690,7 @@ class Scheduler:
             return
 
         thread.buffer.popleft()
+        engine.popped = (cycle, thread.number)
         outcome = self.workload.issue(engine.number, thread.number, word)
         engine.issued += 1
         thread.issued += 1
@@ -420,10 +708,17 @@ class Scheduler:
             engine.slots[thread.number] = cycle + SLOT_DELAY
         elif outcome.kind == KIND_TRANSFER:
             thread.waiting = "resolve"
-            self.resolutions.setdefault(cycle + RESOLVE_DELAY, []).append(
+            delay = RESOLVE_DELAY + (self.transfer_cycles - 6 if outcome.taken else 0)
+            # the RTL flushes thread 0's request a cycle before the buffer takes the target
+            if self.thread0_refill and self.rtl_timing and outcome.taken and thread.number == 0:
+                self.withdrawals.setdefault(cycle + RESOLVE_DELAY, []).append(engine.number)
+            self.resolutions.setdefault(cycle + delay, []).append(
                 (engine.number, thread.number, outcome))
         elif outcome.kind in (KIND_SYSTEM, KIND_ILLEGAL):
-            self.park(engine, thread)
+            if self.rtl_timing:
+                self.parking.append((engine, thread))
+            else:
+                self.park(engine, thread)
 
     def resolve(self, cycle):
         for number, index, outcome in self.resolutions.pop(cycle, []):
@@ -436,21 +731,54 @@ class Scheduler:
                 self.park(engine, thread)
             elif outcome.taken:
                 thread.flush(outcome.target)
+                if self.thread0_refill and index == 0 and not self.rtl_timing:
+                    engine.zero_register = None
+        for number in self.withdrawals.pop(cycle, []):
+            engine = self.engines[number]
+            engine.zero_register = None
+            engine.zero_flush_cycle = cycle
 
     # --------------------------------------------------------------
     # Cycle loop
     # --------------------------------------------------------------
 
+    # In RTL timing a start parks a running thread first, and the start is applied in a
+    # later cycle once the thread waits for nothing and has no pair requested or in
+    # flight, as the RTL completes a park only then. The thread issues nothing meanwhile.
     def start(self, engine, thread, word):
         state = self.engines[engine].threads[thread]
+        if self.rtl_timing and not state.parked and not state.stopping:
+            state.stopping = True
+            self.held_starts.append((engine, thread, word))
+            return
+        if self.rtl_timing and (self.pairs_owed(self.engines[engine], thread)
+                                or (state.stopping and state.waiting is not None)):
+            self.held_starts.append((engine, thread, word))
+            return
+        state.stopping = False
         state.parked = False
         state.waiting = None
         state.flush(word)
 
+    # A pair holds its place in the return queue until the cycle after it lands.
+    def pairs_owed(self, engine, thread):
+        if engine.landed.get((self.cycle - 1, thread)):
+            return True
+        registers = (engine.fill_register, engine.zero_register)
+        if any(register is not None and register["thread"] == thread for register in registers):
+            return True
+        return any(number == engine.number and register["thread"] == thread
+                   for landings in self.landings.values() for number, register in landings)
+
     def step(self):
         cycle = self.cycle
+        held, self.held_starts = self.held_starts, []
+        for engine, thread, word in held:
+            self.start(engine, thread, word)
         for engine, thread, word in self.starts.pop(cycle, []):
             self.start(engine, thread, word)
+        if self.decoder:
+            self.apply_commands(cycle)
         self.port(cycle)
         self.deliver(cycle)
         self.merge(cycle)
@@ -462,10 +790,16 @@ class Scheduler:
         for engine in self.engines:
             self.load_request_register(engine, cycle)
             self.select_refill(engine, cycle)
+
+        # in RTL timing a thread that parks itself can still load a pair in that cycle
+        for engine, thread in self.parking:
+            self.park(engine, thread)
+        self.parking = []
         self.cycle += 1
 
     def busy(self):
-        if self.responses or self.landings or self.resolutions or self.port_register or self.starts:
+        if (self.responses or self.landings or self.resolutions or self.port_register or self.starts
+                or self.decoder or self.held_starts):
             return True
         return any(not thread.parked for engine in self.engines for thread in engine.threads)
 
@@ -490,8 +824,9 @@ WARMUP   = 2000
 GATE_IPC = 0.92
 
 
-def measure(workload, depth, warmup=WARMUP, cycles=20000, start_cycle=None, bank_policy=BANK_POLICY):
-    scheduler = Scheduler(workload, depth, start_cycle=start_cycle, bank_policy=bank_policy)
+def measure(workload, depth, warmup=WARMUP, cycles=20000, start_cycle=None, bank_policy=BANK_POLICY,
+            **options):
+    scheduler = Scheduler(workload, depth, start_cycle=start_cycle, bank_policy=bank_policy, **options)
     scheduler.run(warmup)
     before = scheduler.issued()
     scheduler.run(cycles)

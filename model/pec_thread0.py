@@ -13,6 +13,16 @@ from pec_sched import (CLOCK_MHZ, ENGINES, THREADS, WARMUP, Scheduler, StraightL
 
 DEPTH = 6
 
+# rule     design
+# off      closed, round robin alone
+# pick     thread-0 ECO, thread 0 picked when ready
+# refill   both ECOs, thread 0's refill pairs ahead of other refills as well
+RULES = {
+    "off":    dict(thread0_priority=False, thread0_refill=False),
+    "pick":   dict(thread0_priority=True, thread0_refill=False),
+    "refill": dict(thread0_priority=True, thread0_refill=True),
+}
+
 
 # Thread 0 runs one workload, threads 1 to 7 another
 class Split:
@@ -52,8 +62,8 @@ class WaitScheduler(Scheduler):
         return chosen
 
 
-def measure(workload, priority, start_cycle=None, cycles=20000):
-    scheduler = WaitScheduler(workload, DEPTH, start_cycle=start_cycle, thread0_priority=priority)
+def measure(workload, rule, start_cycle=None, cycles=20000):
+    scheduler = WaitScheduler(workload, DEPTH, start_cycle=start_cycle, **RULES[rule])
     scheduler.run(WARMUP)
     before = scheduler.issued()
     first_before = sum(engine.threads[0].issued for engine in scheduler.engines)
@@ -82,30 +92,30 @@ def cases(cycles, seeds):
 
 def rows(cycles, seeds):
     for name, setup, runs in cases(cycles, seeds):
-        for priority in (False, True):
+        for rule in RULES:
             results = []
             for seed in range(runs):
                 if setup is None:
                     workload, start_cycle = SyntheticLoop(), random_phases(seed)
                 else:
                     workload, start_cycle = setup()
-                results.append(measure(workload, priority, start_cycle, cycles))
+                results.append(measure(workload, rule, start_cycle, cycles))
             rates = [sum(result[0][engine] for result in results) / runs for engine in range(ENGINES)]
             share = sum(result[1] for result in results) / runs
             others = max(result[2] for result in results)
             own = max(result[3] for result in results)
-            yield name, priority, rates, share, others, own
+            yield name, rule, rates, share, others, own
 
 
 def main():
     cycles = int(sys.argv[1]) if len(sys.argv) > 1 else 20000
     seeds = int(sys.argv[2]) if len(sys.argv) > 2 else 8
-    print(f"{'case':<30} {'rule':<4} {'IPC engine 0 to 3':<27} {'mean':>6} {'MIPS':>5} "
+    print(f"{'case':<30} {'rule':<6} {'IPC engine 0 to 3':<27} {'mean':>6} {'MIPS':>5} "
           f"{'t0 share':>8} {'wait 1-7':>8} {'wait t0':>7}")
-    for name, priority, rates, share, others, own in rows(cycles, seeds):
+    for name, rule, rates, share, others, own in rows(cycles, seeds):
         mean = sum(rates) / len(rates)
         engines = " ".join(f"{rate:.3f}" for rate in rates)
-        print(f"{name:<30} {'on' if priority else 'off':<4} {engines:<27} {mean:>6.3f} "
+        print(f"{name:<30} {rule:<6} {engines:<27} {mean:>6.3f} "
               f"{mean * ENGINES * CLOCK_MHZ:>5.0f} {share:>8.3f} {others:>8} {own:>7}")
     print(f"depth {DEPTH}, {cycles} cycles measured after {WARMUP} cycles of warm-up, "
           f"waits in cycles while ready and not picked")

@@ -9,6 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import pec_asm
+import pec_bench
 import pec_model
 import pec_sched
 from pec_model import Cluster, Request, beats_load, beats_park, beats_start
@@ -897,6 +898,207 @@ def test_sched_thread0_others_keep_round_robin():
     turns = [thread for index, thread in enumerate(others) if index == 0 or others[index - 1] != thread]
     assert len(turns) > 200
     assert all(later == earlier % 7 + 1 for earlier, later in zip(turns, turns[1:])), turns
+
+
+# ------------------------------------------------------------------
+# Refill priority of thread 0
+# ------------------------------------------------------------------
+
+def refill_scheduler():
+    return pec_sched.Scheduler(pec_sched.StraightLine(), 6, thread0_priority=True, thread0_refill=True)
+
+
+def fill0(scheduler, engine, pair, cycle=0):
+    scheduler.engines[engine].zero_register = {"thread": 0, "pair": pair, "words": [2 * pair],
+                                               "generation": 0, "valid": cycle}
+
+
+def fill1(scheduler, engine, pair, cycle=0):
+    scheduler.engines[engine].fill_register = {"thread": 1, "pair": pair, "words": [2 * pair],
+                                               "generation": 0, "valid": cycle}
+
+
+def write_item(scheduler, word, due, order=0):
+    done = []
+    scheduler.queue_item({"due": due, "order": order, "bank": (word >> 1) % pec_sched.BANKS,
+                          "pair": word >> 1, "apply": lambda: done.append(word)})
+    return done
+
+
+# Pairs 5, 9 and 13 lie in bank 1. Thread 0 of every engine goes first, and the thread-0
+# requests take turns in a rotation of their own.
+def test_sched_refill0_thread0_first_at_the_bank():
+    scheduler = refill_scheduler()
+    fill1(scheduler, 0, 5)
+    fill0(scheduler, 1, 9)
+    fill1(scheduler, 2, 9)
+    fill0(scheduler, 3, 13)
+    for cycle, expected in ((0, [1]), (1, [3]), (2, [0]), (3, [2])):
+        scheduler.arbitrate_banks(cycle)
+        assert granted(scheduler, cycle) == expected, (cycle, granted(scheduler, cycle))
+
+    # a request of threads 1 to 7 for the pair of thread 0 shares its read when no request
+    # of its class for another row is ahead of it
+    for pointer, expected in ((2, [1, 2]), (0, [1])):
+        scheduler = refill_scheduler()
+        scheduler.class_pointers[1][1] = pointer
+        fill1(scheduler, 0, 5)
+        fill0(scheduler, 1, 9)
+        fill1(scheduler, 2, 9)
+        scheduler.arbitrate_banks(0)
+        assert granted(scheduler) == expected, (pointer, granted(scheduler))
+
+
+# A request of threads 1 to 7 that a bank refused keeps its place while its engine shows
+# thread 0, so a request behind it in the rotation waits.
+def test_sched_refill0_hidden_request_keeps_its_place():
+    scheduler = refill_scheduler()
+    fill1(scheduler, 0, 5)
+    fill0(scheduler, 1, 9)
+    scheduler.arbitrate_banks(0)
+    assert granted(scheduler) == [1]
+    assert scheduler.engines[0].waiting_bank == 1
+    fill0(scheduler, 0, 6, cycle=1)
+    fill1(scheduler, 2, 13, cycle=1)
+    scheduler.arbitrate_banks(1)
+    assert granted(scheduler, 1) == [0]
+    assert scheduler.engines[2].fill_register is not None
+    scheduler.arbitrate_banks(2)
+    assert granted(scheduler, 2) == [0]
+
+
+# A write yields its bank to thread 0 once, never twice in a row and never to a request
+# of the row that it writes. Without the ECO the write always takes its bank.
+def test_sched_refill0_write_yields_once():
+    scheduler = refill_scheduler()
+    done = write_item(scheduler, 26, due=0)
+    fill0(scheduler, 0, 5)
+    scheduler.arbitrate_banks(0)
+    assert granted(scheduler) == [0] and not done
+    assert not scheduler.cfg_ready(1)
+    fill0(scheduler, 1, 9, cycle=1)
+    scheduler.arbitrate_banks(1)
+    assert granted(scheduler, 1) == [] and done == [26]
+    assert scheduler.cfg_ready(2)
+
+    scheduler = refill_scheduler()
+    done = write_item(scheduler, 10, due=0)
+    fill0(scheduler, 0, 5)
+    scheduler.arbitrate_banks(0)
+    assert granted(scheduler) == [] and done == [10]
+
+    scheduler = pec_sched.Scheduler(pec_sched.StraightLine(), 6, thread0_priority=True)
+    done = write_item(scheduler, 26, due=0)
+    fill(scheduler, 0, 5)
+    scheduler.arbitrate_banks(0)
+    assert granted(scheduler) == [] and done == [26]
+
+
+# Threads 1 to 7 take a turn after three cycles hidden, when thread 0's register is
+# granted and reloads. Both registers and the pairs in flight share four places.
+def test_sched_refill0_turn_and_places():
+    for rtl_timing in (False, True):
+        for hidden_run, turn in ((2, None), (3, 5)):
+            scheduler = pec_sched.Scheduler(pec_sched.StraightLine(), 6, thread0_priority=True,
+                                            thread0_refill=True, rtl_timing=rtl_timing)
+            scheduler.start(0, 0, 0)
+            scheduler.start(0, 1, 100)
+            engine = scheduler.engines[0]
+            fill1(scheduler, 0, 51)
+            engine.hidden_run = hidden_run
+            engine.zero_granted = 4
+            scheduler.cycle = 4
+            scheduler.select_refill(engine, 4)
+            assert engine.zero_register is not None, (rtl_timing, hidden_run)
+            assert engine.turn_cycle == turn, (rtl_timing, hidden_run)
+    shown, hidden = scheduler.presented(engine, 5)
+    assert shown is engine.fill_register and hidden is None
+
+    # plan timing counts thread 0's new request, RTL timing decides both on one count
+    for rtl_timing, in_flight, loads in ((False, 2, (True, False)), (True, 2, (True, True)),
+                                         (True, 3, (True, False))):
+        scheduler = pec_sched.Scheduler(pec_sched.StraightLine(), 6, thread0_priority=True,
+                                        thread0_refill=True, rtl_timing=rtl_timing)
+        scheduler.start(0, 0, 0)
+        scheduler.start(0, 1, 100)
+        engine = scheduler.engines[0]
+        engine.in_flight = in_flight
+        scheduler.select_refill(engine, 0)
+        found = (engine.zero_register is not None, engine.fill_register is not None)
+        assert found == loads, (rtl_timing, in_flight, found)
+
+        # without a want of thread 0 the last place goes to threads 1 to 7
+        engine.zero_register = engine.fill_register = None
+        engine.in_flight = 3
+        engine.threads[0].pending = 6
+        scheduler.select_refill(engine, 1)
+        assert engine.zero_register is None and engine.fill_register is not None, rtl_timing
+
+
+# ------------------------------------------------------------------
+# RTL timing and the bench's cases
+# ------------------------------------------------------------------
+
+def scheduled_rtl(text, starts, rtl_timing, cycles=200):
+    cluster = Cluster()
+    cluster.load(0, pec_asm.assemble(text))
+    scheduler = pec_sched.Scheduler(pec_sched.Program(cluster), 6, trace=True, rtl_timing=rtl_timing)
+    for cycle in range(cycles):
+        for thread, word in starts.get(cycle, []):
+            cluster.start(0, thread, word)
+            scheduler.start(0, thread, word)
+        scheduler.step()
+    return scheduler.trace
+
+
+def test_sched_rtl_timing_takes_seven_cycles_a_transfer():
+    text = """
+        li  s0, 0x1000
+        lw  t0, 0(s0)
+        j   next
+        nop
+    next:
+        beq zero, zero, last
+        nop
+    last:
+        bne zero, zero, last
+        ecall
+    """
+    for rtl_timing, transfer in ((False, 6), (True, 7)):
+        trace = scheduled_rtl(text, {0: [(0, 0)]}, rtl_timing)
+        cycles = [entry[0] for entry in trace]
+        assert cycles[0] == 4
+        assert gaps(cycles)[2:] == [46, transfer, transfer, 3], (rtl_timing, gaps(cycles))
+
+
+# Thread 1 starts a cycle after thread 0. In RTL timing the engine's refill takes thread
+# 0's second pair between the two first pairs, so thread 0 runs on into it.
+def test_sched_rtl_timing_first_pairs_take_turns():
+    text = "\n".join(["    addi a0, a0, 1"] * 12) + "\nspin:\n    j    spin\n"
+    starts = {0: [(0, 0)], 1: [(1, 0)]}
+    for rtl_timing, expected in ((False, [0, 0, 1, 1]), (True, [0, 0, 0, 0])):
+        trace = scheduled_rtl(text, starts, rtl_timing, cycles=40)
+        threads = [entry[2] for entry in trace[:4]]
+        assert threads == expected, (rtl_timing, trace[:6])
+
+
+# Bench figures of the workload run (make sim on the closed RTL, make sim with the
+# thread-0 patch alone, make eco-sim with every patch), which the replay of the same case
+# file reproduces in RTL timing.
+BENCH_WORKLOAD = {
+    "closed": (511.1, 514.7, 512.3),
+    "pick":   (514.1, 513.3, 512.3),
+    "eco":    (510.5, 513.3, 512.3),
+}
+
+
+def test_bench_replay_matches_the_workload_run():
+    here = os.path.dirname(os.path.abspath(__file__))
+    case = os.path.join(here, "..", "tests", "cases", "workload.hex")
+    for design, expected in BENCH_WORKLOAD.items():
+        figures = pec_bench.replay(case, design, "rtl")
+        found = tuple(figures[f"mips_{name}"] for name in pec_bench.ORDER_NAMES)
+        assert found == expected, (design, found)
 
 
 # ------------------------------------------------------------------
