@@ -60,7 +60,11 @@
       "+test=errors",
       "+test=local_refill0",
       "+test=lone",
-      "+test=thread0"
+      "+test=thread0",
+      "+test=store_shared",
+      "+test=refill0_full",
+      "+test=refill0_edges",
+      "+test=refill0_withdraw"
     ]
   },
   "spec": "doc/plan.rst",

@@ -61,7 +61,11 @@
       "+test=errors",
       "+test=local",
       "+test=lone",
-      "+test=thread0"
+      "+test=thread0",
+      "+test=store_shared",
+      "+test=refill0_full",
+      "+test=refill0_edges",
+      "+test=refill0_withdraw"
     ]
   },
   "spec": "doc/plan.rst",

@@ -95,6 +95,12 @@ module pec_cluster_tb;
   localparam int          SHARED_WRITES     = 4;
   localparam int          SHARED_CHANGED    = 4;
 
+  // Writes of other rows against shared reads: the same stimulus, with both packets
+  // to other rows of the bank and the stores of the pair timed at the port
+  localparam logic [7:0]  OP_STORE_SHARED_SAMPLE = 8'h30;
+  localparam logic [7:0]  OP_STORE_SHARED_COVER  = 8'h31;
+  localparam int          STORE_SCAN_LIMIT       = 200;
+
   // One record a line, its type in bits 127:120. Script steps hold the code in 119:112
   // and arguments a, b, c in 111:96, 95:64 and 63:0. Expected requests hold the entry
   // kind, variant, tag, write, size, address and data in 119:112, 111:104, 100:96, 91,
@@ -245,6 +251,18 @@ module pec_cluster_tb;
   int          shared_during           = 0;
   int          shared_after            = 0;
   int          shared_points           = 0;
+
+  // Writes of other rows against shared reads. store_yields selects the rule of a write
+  // that yields its bank to refills of thread 0, which the frozen RTL does not have.
+  bit          store_yields            = 1'b0;
+  int          store_points            = 0;
+  int          store_shared_reads      = 0;
+  int          store_write_before      = 0;
+  int          store_write_after       = 0;
+  int          store_write_during      = 0;
+  int          store_yield_count       = 0;
+  int          store_yield_shared      = 0;
+  longint      store_longest_wait      = 0;
 
   // ----------------------------------------------------------------
   // Reporting
@@ -726,6 +744,8 @@ module pec_cluster_tb;
         end
         OP_SHARED_SAMPLE: shared_sample(int'(a[2:0]), longint'(b), c);
         OP_SHARED_COVER: shared_cover();
+        OP_STORE_SHARED_SAMPLE: store_shared_sample(int'(a[2:0]), longint'(b), c);
+        OP_STORE_SHARED_COVER: store_shared_cover();
         default: fail($sformatf("unknown script code %h at step %0d", code, step));
       endcase
     end
@@ -1127,6 +1147,173 @@ module pec_cluster_tb;
              shared_points, shared_before, shared_after, shared_during);
     if (shared_before == 0 || shared_after == 0 || shared_during == 0)
       fail("shared-read probe missed a write before, after or during a shared read");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Control-store writes of other rows against shared reads
+  // ----------------------------------------------------------------
+
+  // The stimulus of the probe above, with both packets to other rows of the pair's
+  // bank, so every engine must run the pair's own words whatever the writes do. A write
+  // accepted at edge k holds the bank in cycle k+1, or in the cycle after the write
+  // ahead of it in the decoder, and no refill of the bank is granted in that cycle. The
+  // engines that wait through it are granted together in the next free cycle. With
+  // store_yields set, a write finding a refill of thread 0 at its bank yields instead,
+  // unless it yielded in the cycle before. The waiting engines are then granted, and
+  // the write and every write behind it in the decoder move one cycle on (pec_cluster
+  // interface, section 6.3, rule 9). Each engine's store issues REFILL_LOOP cycles after its grant and
+  // reaches the port ISSUE_TO_PORT cycles later, and the port takes one store per edge
+  // in a free order, so the sorted store edges follow from the grants.
+  task automatic store_shared_sample(int thread, longint header, logic [63:0] requests);
+    longint accepted   [SHARED_WRITES];
+    longint slot       [SHARED_WRITES];
+    longint held       [SHARED_WRITES];
+    longint ready_at   [SHARED_ENGINES];
+    longint granted    [SHARED_ENGINES];
+    longint due        [$];
+    longint seen       [$];
+    longint first;
+    longint request;
+    int     tag;
+    int     next_write;
+    int     left;
+    int     waiting;
+    int     sharers;
+    bit     yielded;
+    bit     yield_now;
+    bit     write_now;
+    string  text;
+    if (header + SHARED_WRITES + 1 >= beat_cycle.size()) begin
+      fail($sformatf("store_shared: write beats from %0d not seen", header));
+      return;
+    end
+
+    // word beats of the two packets, each behind its header
+    for (int index = 0; index < SHARED_WRITES; index++)
+      accepted[index] = beat_cycle[header + 1 + index + index / 2];
+
+    first = accepted[0] + 1;
+    for (int engine = 0; engine < SHARED_ENGINES; engine++) begin
+      tag = engine * 8 + thread;
+      request = longint'(requests[16 * engine +: 16]);
+      if (request >= accept_cycle[tag].size() || !response_edge[tag].exists(request - 1)) begin
+        fail($sformatf("%s: store_shared request %0d not seen", thread_name(tag), request));
+        return;
+      end
+      ready_at[engine] = response_edge[tag][request - 1] + RESPONSE_TO_ISSUE + TAKEN_TO_ISSUE - REFILL_LOOP;
+      granted[engine] = -1;
+      seen.push_back(accept_cycle[tag][request]);
+      if (ready_at[engine] < first)
+        first = ready_at[engine];
+    end
+
+    // the bank cycle by cycle
+    next_write = 0;
+    left = SHARED_ENGINES;
+    yielded = 1'b0;
+    slot[0] = accepted[0] + 1;
+    for (longint at = first; left > 0 || next_write < SHARED_WRITES; at++) begin
+      if (at > first + STORE_SCAN_LIMIT) begin
+        fail("store_shared: grants not resolved");
+        return;
+      end
+      waiting = 0;
+      for (int engine = 0; engine < SHARED_ENGINES; engine++)
+        if (granted[engine] < 0 && ready_at[engine] <= at)
+          waiting++;
+      yield_now = 1'b0;
+      write_now = 1'b0;
+      if (next_write < SHARED_WRITES && slot[next_write] == at) begin
+        if (store_yields && waiting > 0 && !yielded) begin
+          yield_now = 1'b1;
+          slot[next_write]++;
+          store_yield_count++;
+          if (waiting >= 2)
+            store_yield_shared++;
+        end else begin
+          write_now = 1'b1;
+          held[next_write] = at;
+          if (waiting >= 2)
+            store_write_during++;
+          next_write++;
+          if (next_write < SHARED_WRITES)
+            slot[next_write] = accepted[next_write] + 1 > at + 1 ? accepted[next_write] + 1 : at + 1;
+        end
+      end
+      if (!write_now) begin
+        for (int engine = 0; engine < SHARED_ENGINES; engine++) begin
+          if (granted[engine] < 0 && ready_at[engine] <= at) begin
+            granted[engine] = at;
+            left--;
+          end
+        end
+      end
+      yielded = yield_now;
+    end
+
+    // stores at the port, one per edge from the earliest
+    for (int engine = 0; engine < SHARED_ENGINES; engine++) begin
+      due.push_back(granted[engine] + REFILL_LOOP + ISSUE_TO_PORT);
+      if (granted[engine] - ready_at[engine] > store_longest_wait)
+        store_longest_wait = granted[engine] - ready_at[engine];
+    end
+    due.sort();
+    seen.sort();
+    for (int index = 1; index < SHARED_ENGINES; index++)
+      if (due[index] <= due[index - 1])
+        due[index] = due[index - 1] + 1;
+    text = "";
+    for (int engine = 0; engine < SHARED_ENGINES; engine++)
+      text = {text, $sformatf(" engine %0d ready %0d granted %0d,", engine, ready_at[engine], granted[engine])};
+    for (int index = 0; index < SHARED_ENGINES; index++) begin
+      if (seen[index] != due[index]) begin
+        fail($sformatf("store_shared: store %0d of the pair at edge %0d, expected %0d, writes at %0d %0d %0d %0d,%s",
+                       index, seen[index], due[index], held[0], held[1], held[2], held[3], text));
+        break;
+      end
+    end
+
+    // cases met: reads shared by two or more engines with a write in the cycle before
+    // or after, and writes held while two or more engines waited
+    for (int engine = 0; engine < SHARED_ENGINES; engine++) begin
+      sharers = 0;
+      for (int other = 0; other < SHARED_ENGINES; other++)
+        if (granted[other] == granted[engine])
+          sharers++;
+      if (sharers < 2)
+        continue;
+      for (int other = 0; other < engine; other++)
+        if (granted[other] == granted[engine])
+          sharers = 0;
+      if (sharers == 0)
+        continue;
+      store_shared_reads++;
+      for (int index = 0; index < SHARED_WRITES; index++) begin
+        if (held[index] == granted[engine] - 1)
+          store_write_before++;
+        if (held[index] == granted[engine] + 1)
+          store_write_after++;
+      end
+    end
+    store_points++;
+  endtask
+
+  task automatic store_shared_cover();
+    $display("NOTE %0d store_shared samples, writes %s", store_points,
+             store_yields ? "yield to thread 0" : "hold their bank");
+    $display("FIGURE store_shared_reads %0d", store_shared_reads);
+    $display("FIGURE store_write_before %0d", store_write_before);
+    $display("FIGURE store_write_after %0d", store_write_after);
+    $display("FIGURE store_write_during %0d", store_write_during);
+    $display("FIGURE store_yields %0d", store_yield_count);
+    $display("FIGURE store_yields_shared %0d", store_yield_shared);
+    $display("FIGURE store_longest_wait %0d", store_longest_wait);
+    if (store_shared_reads == 0 || store_write_before == 0 || store_write_after == 0)
+      fail("store_shared: no shared read met a write in the cycle before or after it");
+    if (!store_yields && store_write_during == 0)
+      fail("store_shared: no write held its bank while two or more engines waited");
+    if (store_yields && store_yield_shared == 0)
+      fail("store_shared: no write yielded to a read shared by two or more engines");
   endtask
 
   // ----------------------------------------------------------------

@@ -27,7 +27,7 @@ ECO_SIM_DIR     ?= build/eco_sim
 ECO_BENCH_PATCH ?= eco/bench_thread0.patch eco/bench_refill0.patch
 ECO_BENCH_CASES_bench_thread0 = thread0 thread0_busy local
 ECO_BENCH_CASES_bench_refill0 = refill0_starve refill0_pairs refill0_held refill0_skid refill0_config refill0_reset \
-                                local_refill0
+                                local_refill0 refill0_full refill0_edges refill0_withdraw
 ECO_BENCH_CASES  = $(foreach patch,$(ECO_BENCH_PATCH),$(ECO_BENCH_CASES_$(basename $(notdir $(patch)))))
 ECO_SIM_TESTS    = $(SIM_TESTS) thread0 thread0_busy $(ECO_BENCH_CASES_bench_refill0)
 

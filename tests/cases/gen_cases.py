@@ -1606,6 +1606,97 @@ def shared_writes(case, machine):
 
 
 # ------------------------------------------------------------------
+# store_shared: control-store writes of other rows against shared reads
+# ------------------------------------------------------------------
+
+# Thread 0 of every engine jumps to one pair after the response to its held load, the
+# responses one cycle apart, while two packets rewrite two other rows of the pair's
+# bank. No thread runs from those rows while they are written. After each sample
+# threads 1 and 2 of one engine run the rewritten rows, which must hold the new words.
+OP_STORE_SHARED_SAMPLE = 0x30
+OP_STORE_SHARED_COVER = 0x31
+STORE_STUBS = 100
+STORE_COMMON = 113
+STORE_PAIR = 160
+STORE_ROWS = (168, 176)
+STORE_CHECKERS = 200
+STORE_MARK = 0x100
+STORE_FIRST = 0x200
+
+
+def gen_store_shared():
+    case = Case("store_shared", watchdog=20000)
+    tags = [tag_of(engine, 0) for engine in range(4)]
+    entry, end = stubs(case, STORE_STUBS, STORE_COMMON * 4, tags, None)
+    if end > STORE_COMMON:
+        raise RuntimeError("store_shared: stubs overlap the common code")
+    case.load(STORE_COMMON, f"    lw   t0, 0(s0)\n    j    {STORE_PAIR * 4}\n")
+    case.load(STORE_PAIR, f"    sw   x0, {STORE_MARK}(s0)\n    ecall\n")
+    banks = {(word // 2) % 4 for word in (STORE_PAIR,) + STORE_ROWS}
+    rows = {word // 8 for word in (STORE_PAIR,) + STORE_ROWS}
+    if len(banks) != 1 or len(rows) != 1 + len(STORE_ROWS):
+        raise RuntimeError("store_shared: the rewritten pairs must be other rows of the pair's bank")
+
+    def row_words(sample, row):
+        offset = STORE_FIRST + 8 * sample + 4 * row
+        return assemble(f"    sw   x0, {offset}(s0)\n    ecall\n", STORE_ROWS[row])
+
+    for row, word in enumerate(STORE_ROWS):
+        case.load(word, f"    sw   x0, {STORE_FIRST - 8 + 4 * row}(s0)\n    ecall\n")
+    checkers = {}
+    word = STORE_CHECKERS
+    for engine in range(4):
+        for row, target in enumerate(STORE_ROWS):
+            tag = tag_of(engine, 1 + row)
+            _, size = case.load(word, stub(tag, target * 4))
+            checkers[tag] = word
+            word += size
+
+    case.op(OP_WAIT_CONFIG)
+    sample = 0
+    for order in (tags, tags[::-1]):
+        for shift in SHARED_SWEEP:
+            beats = []
+            for tag in tags:
+                case.hold(tag, True)
+                beats += beats_start(*key_of(tag), entry[tag])
+            case.beats(beats)
+            for tag in tags:
+                case.op(OP_WAIT_OWED, a=tag)
+            case.wait(20)
+            for position, tag in enumerate(order):
+                case.hold(tag, False, SHARED_RELEASE + position)
+            for _ in range(SHARED_RELEASE + shift):
+                case.beats([FILLER_BEAT])
+            header = beats_sent(case)
+            for row, word in enumerate(STORE_ROWS):
+                case.beats(beats_load(word, row_words(sample, row)))
+            stores = 0
+            for engine, tag in enumerate(tags):
+                index = request_index(case, tag)
+                case.streams[tag].append((ENTRY_REQUEST, 0, Request(0, 2, data_base(tag), 0)))
+                case.streams[tag].append((ENTRY_REQUEST, 0, Request(1, 2, data_base(tag) + STORE_MARK, 0)))
+                stores |= (index + 1) << (16 * engine)
+            case.wait_sync()
+            case.op(OP_STORE_SHARED_SAMPLE, a=0, b=header, c=stores)
+
+            # the rewritten rows, run once the packets are done
+            engine = sample % 4
+            beats = []
+            for row in range(len(STORE_ROWS)):
+                tag = tag_of(engine, 1 + row)
+                beats += beats_start(*key_of(tag), checkers[tag])
+                offset = STORE_FIRST + 8 * sample + 4 * row
+                case.streams[tag].append((ENTRY_REQUEST, 0, Request(1, 2, data_base(tag) + offset, 0)))
+            case.beats(beats)
+            case.wait_sync()
+            sample += 1
+    case.op(OP_STORE_SHARED_COVER)
+    case.quiet(60)
+    case.write()
+
+
+# ------------------------------------------------------------------
 # errors: conditions that park a thread
 # ------------------------------------------------------------------
 
@@ -2286,6 +2377,7 @@ GENERATORS = {
     "config":       gen_config,
     "errors":       gen_errors,
     "local":        gen_local,
+    "store_shared": gen_store_shared,
 }
 
 
