@@ -7,7 +7,7 @@ VERILATOR ?= verilator
 POPPY     ?= poppy
 PYTHON    ?= python3
 
-SIM_TESTS  ?= isa workload idle swap backpressure reset commands config errors local lone
+SIM_TESTS  ?= isa workload idle swap backpressure reset commands config errors local lone store_shared
 SIM_PERIOD ?= 7.5
 SIM_SEED   ?= 1
 SIM_DIR    ?= build/bench
