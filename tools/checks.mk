@@ -37,6 +37,12 @@ CHECK_SIM = $(POPPY) sim --seed 1 --timescale 1ns/1ps --threads $(THREADS) --bui
 # layout tool session, ended by the script
 CHECK_PNR = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
 
+# The engine's port times are read under its sign-off constraints as the
+# sign-off command reads them, in OpenROAD: laypnr's copy of the SDC's
+# mean-arrival helper takes another reference register (0.226 ns earlier
+# on the ECO'd engine of release 1.2), so its budgets would not be sign-off's.
+CHECK_OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
+
 # ------------------------------------------------------------------
 # xcheck: unknown outputs after reset
 # ------------------------------------------------------------------
@@ -90,6 +96,8 @@ FLAT_CLUSTER_OUT ?= build/signoff/pec_cluster
 FLAT_MODES       ?= func shift
 FLAT_CORNERS     ?= slow fast
 FLAT_SDC         ?= constraints/pec_cluster.sdc
+FLAT_ENGINE_SDC  ?= constraints/pec_engine_assembly.sdc constraints/pec_engine_shares.sdc
+FLAT_ASSEMBLY    ?= closed
 FLAT_DIR          = $(CHECK_DIR)/flat_timing
 
 FLAT_LAYOUT_STAGES = floorplan global place cts route final
@@ -171,10 +179,20 @@ flat-timing: flat-timing-inputs
 	      cluster_spef=$(call check_spef,$(FLAT_DIR)/inputs/pec_cluster.status); \
 	      clocks=$(FLAT_CLOCKS); \
 	    fi; \
+	    times=$(FLAT_DIR)/$${mode}_$$corner.times; \
+	    if [ "$(FLAT_STAGE)" = signoff ]; then \
+	      FLAT_MODE=$$mode FLAT_LIBS="$$libs" FLAT_ENGINE_DB=$(FLAT_ENGINE_OUT)/layout/final.odb FLAT_ENGINE_SPEF=$$engine_spef \
+	      FLAT_ENGINE_SDC="$(FLAT_ENGINE_SDC)" ENGINE_ASSEMBLY=$(FLAT_ASSEMBLY) PORT_TIMES=$$times \
+	      $(CHECK_OPENROAD) -log $(FLAT_DIR)/$${mode}_$$corner.times.log checks/engine_port_times.tcl > /dev/null 2>&1 \
+	        || { grep -E '^(Error|port-times)' $(FLAT_DIR)/$${mode}_$$corner.times.log | head -5; rm -f $$times; }; \
+	    else \
+	      echo "none all flow-layout" > $$times; \
+	    fi; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CLOCKS=$$clocks FLAT_LIBS="$$libs" FLAT_SDC=$(FLAT_SDC) \
 	    FLAT_ENGINE_NETLIST=$$engine_netlist FLAT_CLUSTER_NETLIST=$$cluster_netlist \
-	    FLAT_ENGINE_SPEF=$$engine_spef FLAT_CLUSTER_SPEF=$$cluster_spef \
+	    FLAT_ENGINE_SPEF=$$engine_spef FLAT_CLUSTER_SPEF=$$cluster_spef PORT_TIMES=$$times \
 	    FLAT_RESULT=$(FLAT_DIR)/$${mode}_$$corner.result FLAT_PATHS=$(FLAT_DIR)/$${mode}_$$corner.paths \
+	    FLAT_BUDGETS=$(FLAT_DIR)/$${mode}_$$corner.budgets \
 	    $(CHECK_PNR) -log $(FLAT_DIR)/$${mode}_$$corner.log checks/flat_timing.tcl > /dev/null 2>&1 \
 	      || { grep -E '^(Error|flat-timing)' $(FLAT_DIR)/$${mode}_$$corner.log | head -5; }; \
 	  done; \
