@@ -172,11 +172,142 @@ report_checks -path_delay max -format full_clock_expanded -digits 3 >> $path_fil
 report_checks -path_delay min -format full_clock_expanded -digits 3 >> $path_file
 
 # ------------------------------------------------------------------
+# Port budgets of every engine
+# ------------------------------------------------------------------
+
+# Each engine port is held to the time that the engine's own constraints
+# gave it in the engine's session (PORT_TIMES): an input must reach the
+# engine's loads no later (setup) and no earlier (hold) than there, and
+# the top must require an output no earlier (setup) and no later (hold)
+# than the engine's constraints did. Both sessions count from their own
+# mean register clock arrival.
+proc flat_pin { name } {
+  set pins [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $name]]
+  if { [llength $pins] != 1 || [get_full_name $pins] ne $name } {
+    error "flat-timing: no pin $name in the assembly"
+  }
+  return $pins
+}
+
+proc timed { value } {
+  return [expr { $value ne "" && abs($value) < 1e6 }]
+}
+
+proc pin_time { pin kind } {
+  set times {}
+  foreach edge { rise fall } {
+    switch $kind {
+      in_max  { set arrival [get_property $pin arrival_max_$edge]; set slack 0 }
+      in_min  { set arrival [get_property $pin arrival_min_$edge]; set slack 0 }
+      out_max { set arrival [get_property $pin arrival_max_$edge]; set slack [get_property $pin slack_max_$edge] }
+      out_min { set arrival [get_property $pin arrival_min_$edge]; set slack [expr { -[get_property $pin slack_min_$edge] }] }
+    }
+    if { [timed $arrival] && [timed $slack] } { lappend times [expr { $arrival + $slack }] }
+  }
+  if { [llength $times] == 0 } {
+    return ""
+  }
+  return [expr { $kind in {in_max out_min} ? [tcl::mathfunc::max {*}$times] : [tcl::mathfunc::min {*}$times] }]
+}
+
+set times_file [need_file [setting PORT_TIMES]]
+set budget_file [setting FLAT_BUDGETS]
+set stream [open $times_file]
+set times [split [string trim [read $stream]] "\n"]
+close $stream
+set budget_lines {}
+set compared 0
+set failing 0
+set not_compared {}
+set worst_budget(max) 1e9
+set worst_budget(min) 1e9
+
+# Budgets are judged on the signed-off levels only, whose engine sign-off
+# constraints give the port times.
+if { [regexp {^none all (\S+)$} [lindex $times 0] -> reason] } {
+  set failing -1
+  set engines_budgeted {}
+  lappend not_compared "every port ($reason)"
+} elseif { ![regexp {^mean (\S+) registers \d+ mode (\S+)$} [lindex $times 0] -> engine_mean times_mode] || $times_mode ne $mode } {
+  error "flat-timing: $times_file has no mean clock arrival of mode $mode"
+} else {
+  set engines_budgeted $engines
+}
+
+foreach engine $engines_budgeted {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if { [string first "$engine/" [get_full_name $pin]] == 0 } {
+      set value [get_property $pin arrival_max_rise]
+      if { [timed $value] } { lappend arrivals $value }
+    }
+  }
+  if { [llength $arrivals] == 0 } {
+    error "flat-timing: no timed register clock pin in $engine"
+  }
+  set offset [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $engine_mean }]
+
+  foreach line [lrange $times 1 end] {
+    set fields [split $line " "]
+    if { [lindex $fields 0] eq "none" } {
+      if { [llength $fields] != 3 } {
+        error "flat-timing: unparsed line in $times_file: $line"
+      }
+      lappend not_compared "[lindex $fields 1] ([lindex $fields 2])"
+      continue
+    }
+    if { [llength $fields] != 5 || [lindex $fields 0] ni {in out} || [lindex $fields 2] ni {max min} } {
+      error "flat-timing: unparsed line in $times_file: $line"
+    }
+    lassign $fields direction port check pin engine_time
+    set kind ${direction}_$check
+    set own [expr { $engine_time + $offset }]
+    set object [flat_pin $engine/$pin]
+    set flat [pin_time $object $kind]
+    if { $flat eq "" } {
+      # an input that the top ties carries no timing
+      if { $direction eq "in" && [sta::pin_sim_logic_value $object] in {0 1} } {
+        lappend not_compared "$engine/$port (tied in the assembly)"
+        continue
+      }
+      error "flat-timing: $engine/$pin is timed in the engine alone but not in the assembly ($kind)"
+    }
+    switch $kind {
+      in_max  { set margin [expr { $own - $flat }] }
+      in_min  { set margin [expr { $flat - $own }] }
+      out_max { set margin [expr { $flat - $own }] }
+      out_min { set margin [expr { $own - $flat }] }
+    }
+    incr compared
+    if { $margin < $worst_budget($check) } {
+      set worst_budget($check) $margin
+    }
+    if { $margin < 0 } {
+      incr failing
+    }
+    lappend budget_lines [list $margin [format "%8.3f  %-3s %-3s %-28s %-12s engine %8.3f assembly %8.3f  %s" \
+      $margin $direction $check $port $engine $own $flat $pin]]
+  }
+}
+if { $compared == 0 && $failing >= 0 } {
+  error "flat-timing: no engine port was compared with its budget"
+}
+
+set stream [open $budget_file w]
+puts $stream "mode $mode, corner $corner: engine ports against the engine's constraints (margin ns, times from the cluster's clock source)"
+puts $stream "compared $compared, beyond budget $failing, not compared: [lsort -unique $not_compared]"
+foreach entry [lsort -real -index 0 $budget_lines] {
+  puts $stream [lindex $entry 1]
+}
+close $stream
+
+# ------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------
 
-set line [format "flat %-5s %-4s setup_wns %8.3f setup_tns %10.3f hold_wns %8.3f hold_tns %10.3f crossing_setup %8.3f crossing_hold %8.3f unannotated %d" \
-            $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $crossing_setup $crossing_hold $unannotated]
+set line [format "flat %-5s %-4s setup_wns %8.3f setup_tns %10.3f hold_wns %8.3f hold_tns %10.3f crossing_setup %8.3f crossing_hold %8.3f unannotated %d budget_setup %8.3f budget_hold %8.3f budget_failing %d" \
+            $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $crossing_setup $crossing_hold $unannotated \
+            $worst_budget(max) $worst_budget(min) $failing]
 puts $line
 set stream [open $result_file w]
 puts $stream $line

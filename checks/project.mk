@@ -116,7 +116,7 @@ own-checks-eco:
 	$(SUBMAKE) scan-sim CHECK_DIR=$(ECO_CHECK_DIR) \
 	  SCAN_ENGINE_NETLIST=build/pec_engine_eco2/eco/pec_engine.v \
 	  SCAN_CLUSTER_NETLIST=build/pec_cluster_eco/final/pec_cluster.v     || status=1; \
-	$(SUBMAKE) flat-timing CHECK_DIR=$(ECO_CHECK_DIR) \
+	$(SUBMAKE) flat-timing CHECK_DIR=$(ECO_CHECK_DIR) FLAT_ASSEMBLY=eco \
 	  FLAT_ENGINE_OUT=build/signoff/pec_engine_eco FLAT_CLUSTER_OUT=build/signoff/pec_cluster_eco || status=1; \
 	$(SUBMAKE) idle-power CHECK_DIR=$(ECO_CHECK_DIR) POWER_BENCH=build/eco_bench/tb/pec_cluster_tb.sv \
 	  FLAT_ENGINE_OUT=build/signoff/pec_engine_eco FLAT_CLUSTER_OUT=build/signoff/pec_cluster_eco || status=1; \
