@@ -3,18 +3,8 @@
 # ECO share: modes, port budgets, macros, scan, structure and power
 # ------------------------------------------------------------------
 
-# ------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------
-
-# one SDC, which takes its mode from SIGNOFF_MODE
-[[mode]]
-name = "func"
-sdc  = ["constraints/pec_engine.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/pec_engine.sdc"]
+# Modes stand in each configuration, with the constraints of the
+# engine's assembly.
 
 # ------------------------------------------------------------------
 # Corners

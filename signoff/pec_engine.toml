@@ -9,3 +9,19 @@ design  = "designs/pec_engine.json"
 synth = "build/pec_engine/synth/pec_engine.v"
 def   = "build/pec_engine/final/pec_engine.def"
 gds   = "build/pec_engine/final/pec_engine.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+# the engine's constraints with the loads and request output shares of the
+# closed cluster; the SDC takes its mode from SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc  = ["constraints/pec_engine_assembly.sdc", "constraints/pec_engine_shares.sdc"]
+vars = { ENGINE_ASSEMBLY = "closed" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pec_engine_assembly.sdc", "constraints/pec_engine_shares.sdc"]
+vars = { ENGINE_ASSEMBLY = "closed" }

@@ -18,6 +18,22 @@ def   = "build/pec_engine_eco2/eco/pec_engine.def"
 gds   = "build/pec_engine_eco2/eco/pec_engine.gds"
 
 # ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+# the engine's constraints with the loads and request output shares of the
+# hand-off cluster; the SDC takes its mode from SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc  = ["constraints/pec_engine_assembly.sdc", "constraints/pec_engine_shares.sdc"]
+vars = { ENGINE_ASSEMBLY = "eco" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pec_engine_assembly.sdc", "constraints/pec_engine_shares.sdc"]
+vars = { ENGINE_ASSEMBLY = "eco" }
+
+# ------------------------------------------------------------------
 # Targets of the ECO
 # ------------------------------------------------------------------
 

@@ -19,6 +19,19 @@ def   = "build/pec_engine_eco/eco/pec_engine.def"
 gds   = "build/pec_engine_eco/eco/pec_engine.gds"
 
 # ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+# the flow's constraints: no cluster holds the engine of ECO 1 alone
+[[mode]]
+name = "func"
+sdc  = ["constraints/pec_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pec_engine.sdc"]
+
+# ------------------------------------------------------------------
 # Targets of the ECO
 # ------------------------------------------------------------------
 
