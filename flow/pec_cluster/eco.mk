@@ -280,7 +280,7 @@ $(CLUSTER_ECO_BUILD)/final/scan_netlist.v: $(CLUSTER_ECO_BUILD)/synth/$(CLUSTER)
 	@grep -h '^eco scan netlist' $(@D)/scan_map.log $(@D)/scan_netlist.log
 
 CLUSTER_ECO_INPUTS = $(CLUSTER_ECO_BASE_DB) $(CLUSTER_ECO_BUILD)/final/scan_netlist.v $(CLUSTER_ECO_SPEFS) \
-                     $(CLUSTER_FLOW_DIR)/eco.tcl flow/eco/procs.tcl $(PNR_ECO_UPDATE) $(PNR_ECO_REPAIR) $(CLUSTER_SDC) $(FLOW_COMMON) \
+                     $(CLUSTER_FLOW_DIR)/eco.tcl flow/eco/procs.tcl flow/eco/signoff_rc.tcl $(PNR_ECO_UPDATE) $(PNR_ECO_REPAIR) $(CLUSTER_SDC) $(FLOW_COMMON) \
                      $(CLUSTER_FLOW_DIR)/setup.tcl $(CLUSTER_FLOW_DIR)/scan.tcl $(CLUSTER_FLOW_DIR)/report.tcl \
                      $(CLUSTER_ECO_SLOW_LIBS) $(CLUSTER_ECO_FAST_LIBS) $(CLUSTER_ECO_LEFS) $(RC_FILE)
 
@@ -290,7 +290,7 @@ $(CLUSTER_ECO_BUILD)/final/inputs.sum: $(CLUSTER_ECO_BUILD)/final/scan_netlist.v
 	@for file in $(CLUSTER_ECO_SPEFS); do test -r $$file || { \
 	  echo "cluster-eco: parasitics $$file are missing; run sign-off of the cluster, or set"; \
 	  echo "cluster-eco: CLUSTER_ECO_PARASITICS=$(CLUSTER_BUILD)/final/$(CLUSTER).spef for a trial on its own extraction"; exit 1; }; done
-	$(call stamp,$(CLUSTER_ECO_INPUTS),$(CLUSTER_ECO_SPEF_SOURCE) $(THREADS))
+	$(call stamp,$(CLUSTER_ECO_INPUTS),$(CLUSTER_ECO_SPEF_SOURCE) $(THREADS) $(ECO_RC_SCALES))
 
 $(CLUSTER_ECO_BUILD)/final/$(CLUSTER).odb: $(CLUSTER_ECO_BUILD)/final/inputs.sum
 	@rm -f $@
@@ -445,3 +445,60 @@ $(ECO_UNITS_DIR)/bench.done: $(ECO_UNITS_DIR)/inputs.sum
 eco-sim-units: $(ECO_RTL_DIR)/rtl.done $(ECO_UNITS_DIR)/bench.done
 	$(MAKE) sim-units SIM_DIR=$(ECO_UNITS_DIR) SIM_RTL_FILES="$(sort $(wildcard $(ECO_RTL_DIR)/rtl/*.sv))" \
 	  SIM_UNIT_BENCH=$(ECO_UNITS_BENCH)
+
+# ------------------------------------------------------------------
+# Stage timing against sign-off's
+# ------------------------------------------------------------------
+
+# Each ECO'd level's database timed three ways in mode func: on the
+# stage's extraction at nominal RC, on the same extraction at sign-off's
+# corner scales, and on sign-off's own parasitics. The table compares the
+# worst endpoints of sign-off with the stage's figures for them.
+ECO_RC_DIR ?= build/eco_rc_table
+ECO_RC_SOURCES = nominal signoff_rc signoff
+
+.PHONY: eco-rc-table
+eco-rc-table:
+	@test -f $(ECO2_BUILD)/eco/$(DESIGN).odb -a -f $(CLUSTER_ECO_BUILD)/final/$(CLUSTER).odb \
+	  || { echo "eco-rc-table: FAIL, an ECO'd database is missing"; exit 1; }
+	@rm -rf $(ECO_RC_DIR); mkdir -p $(ECO_RC_DIR)
+	@for source in $(ECO_RC_SOURCES); do \
+	  ECO_LEVEL=pec_engine ECO_DB=$(ECO2_BUILD)/eco/$(DESIGN).odb RC_SOURCE=$$source \
+	  FLOW_BUILD=$(ECO_RC_DIR)/pec_engine SLACK_FILE=$(ECO_RC_DIR)/pec_engine.$$source.txt \
+	  ECO_SPEFS="slow build/signoff/pec_engine_eco/parasitics/slow_1p08V_125C.spef fast build/signoff/pec_engine_eco/parasitics/fast_1p32V_m40C.spef" \
+	  $(PNR_RUN) -log $(ECO_RC_DIR)/pec_engine.$$source.log flow/eco/endpoint_slacks.tcl > /dev/null 2>&1 & \
+	  $(CLUSTER_ECO_ENV) FLOW_BUILD=$(ECO_RC_DIR)/pec_cluster ECO_LEVEL=pec_cluster RC_SOURCE=$$source \
+	  ECO_DB=$(CLUSTER_ECO_BUILD)/final/$(CLUSTER).odb SLACK_FILE=$(ECO_RC_DIR)/pec_cluster.$$source.txt \
+	  ECO_SPEFS="slow build/signoff/pec_cluster_eco/parasitics/slow_1p08V_125C.spef fast build/signoff/pec_cluster_eco/parasitics/fast_1p32V_m40C.spef" \
+	  $(PNR_RUN) -log $(ECO_RC_DIR)/pec_cluster.$$source.log flow/eco/endpoint_slacks.tcl > /dev/null 2>&1 & \
+	done; wait
+	@$(PYTHON) flow/eco/rc_table.py $(ECO_RC_DIR) 100
+
+# ------------------------------------------------------------------
+# The refill paths of both tops
+# ------------------------------------------------------------------
+
+# The worst path from an engine's request pins to a bank's address and to
+# an engine's fill_req_ready, split into cells, wires and clock, on each
+# top's sign-off netlist and parasitics with its engine views.
+ECO_PATHS_DIR ?= build/eco_paths
+ECO_PATHS_ENDS = address u_engine_*/fill_req_valid|u_engine_*/fill_req_addr*|u_engine_*/fill_req_thread* \
+                 u_control_store.g_bank\[*\].u_bank.u_macro/A_ADDR* \
+                 grant u_engine_*/fill_req_valid|u_engine_*/fill_req_addr*|u_engine_*/fill_req_thread* \
+                 u_engine_*/fill_req_ready
+
+.PHONY: eco-paths
+eco-paths:
+	@mkdir -p $(ECO_PATHS_DIR)
+	@for level in closed eco; do \
+	  case $$level in \
+	    closed) libs="$(CLUSTER_SLOW_LIBS)"; out=build/signoff/pec_cluster ;; \
+	    eco)    libs="$(CLUSTER_ECO_SLOW_LIBS)"; out=build/signoff/pec_cluster_eco ;; \
+	  esac; \
+	  test -f $$out/layout/final.odb || { echo "eco-paths: FAIL, no sign-off layout in $$out"; exit 1; }; \
+	  PATH_LIBS="$$libs" PATH_DB=$$out/layout/final.odb PATH_SPEF=$$out/parasitics/slow_1p08V_125C.spef \
+	  PATH_SDC=$(CLUSTER_SDC) PATH_REPORT=$(ECO_PATHS_DIR)/$$level.txt PATH_ENDS='$(ECO_PATHS_ENDS)' \
+	  $(CHECK_PNR) -log $(ECO_PATHS_DIR)/$$level.log flow/eco/path_wires.tcl > /dev/null 2>&1 \
+	    || { tail -5 $(ECO_PATHS_DIR)/$$level.log; exit 1; }; \
+	  grep -E '^(path|cells)' $(ECO_PATHS_DIR)/$$level.txt; \
+	done

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. eco procs.tcl]
+source [file join [file dirname [info script]] .. eco signoff_rc.tcl]
 
 # The ECO'd top is the hand-off database of its own build folder, which
 # the views and checks read as the final stage.
@@ -438,11 +439,150 @@ proc release_loaded_nets { margin } {
   return $released
 }
 
-# On the same routed top the first run read -0.368 ns on its own
-# extraction where sign-off read -0.591 ns, and a run with the engine's
-# port registers +0.176 ns where sign-off read -0.011 ns, so the rounds
-# on extracted wires keep 0.35 ns in hand.
-set extraction_setup_margin 0.35
+# The rounds time each corner on the stage's extraction at sign-off's
+# scales. On release 1.1's ECO'd top that read sign-off's 100 worst
+# setup endpoints at most 0.032 ns optimistic (make eco-rc-table, record
+# X4), so the rounds repair until 0.14 ns: 0.04 ns for that step and
+# 0.10 ns kept at sign-off.
+set extraction_setup_margin 0.14
+
+# ------------------------------------------------------------------
+# Spare hold delays
+# ------------------------------------------------------------------
+
+# The closed top's hold repair put delay cells on the nets into the
+# banks' address pins, which every source of the address shares, the
+# engines' refill requests among them. With the top's clock skew fixed
+# they hold far more than hold needs (A_ADDR[0] of bank 2 read +0.708 ns
+# of hold at the fast corner with 1.41 ns of delay cells at the slow
+# one, record X4). A delay cell on a path within 1 ns of missing setup
+# goes where every hold path through it keeps 0.15 ns at both corners
+# without its delay: the repair's hold margin and 0.05 ns for the new
+# wires. Cells are taken worst setup first, with timing updated after
+# each.
+proc remove_spare_hold_delays { setup_limit keep } {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    # port cells stay, held as the flow holds them
+    if { ![string match sg13g2_dlygate* [[$inst getMaster] getName]] || [$inst isDoNotTouch] } {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/X] slack_max]
+    if { $slack ne "" && abs($slack) < 1e6 && $slack < $setup_limit } {
+      lappend candidates [list $slack [$inst getName]]
+    }
+  }
+  set removed {}
+  foreach entry [lsort -real -index 0 $candidates] {
+    set name [lindex $entry 1]
+    set spare 1
+    foreach corner { fast slow } {
+      set paths [find_timing_paths -through [get_pins $name/X] -path_delay min -corner $corner]
+      if { [llength $paths] == 0 } {
+        set spare 0
+        break
+      }
+      set path [lindex $paths 0]
+      set arrivals {}
+      foreach point [get_property $path points] {
+        dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+      }
+      if { ![dict exists $arrivals $name/A] || ![dict exists $arrivals $name/X] } {
+        set spare 0
+        break
+      }
+      set delay [expr { [dict get $arrivals $name/X] - [dict get $arrivals $name/A] }]
+      if { [get_property $path slack] - $delay < $keep } {
+        set spare 0
+        break
+      }
+    }
+    if { !$spare } {
+      continue
+    }
+    set inst   [$block findInst $name]
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if { [llength [$output getBTerms]] > 0 } {
+      continue
+    }
+    touch $input
+    foreach iterm [$output getITerms] {
+      if { [$iterm getInst] ne $inst } {
+        set load [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        $iterm disconnect
+        [$load findITerm $pin] connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    lappend removed $name
+  }
+  return $removed
+}
+
+# ------------------------------------------------------------------
+# Clock leaves that took new registers
+# ------------------------------------------------------------------
+
+# Sign-off holds every register clock pin to 150 ps of slew at the typical
+# corner, about 0.23 ns at the slow one. A leaf that the stage hung new
+# registers on, some of them 90 um from its buffer, read 237 ps at the
+# typical corner in one run. Each such leaf whose slowest sink passes
+# 0.20 ns at the slow corner on the extracted wires takes the next size of
+# its buffer.
+proc size_loaded_clock_leaves { limit apply } {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set sized {}
+  foreach name [dict keys $::touched] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [driver_of $net]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set bigger ""
+    if { [is_repeater $master] && [regexp {^(.*_)([0-9]+)$} $master -> base size] } {
+      foreach drive { 2 4 8 16 } {
+        if { $bigger eq "" && $drive > $size && [$db findMaster $base$drive] ne "NULL" } {
+          set bigger $base$drive
+        }
+      }
+    }
+    if { $bigger eq "" } {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+        if { $slew ne "" && $slew > $worst } {
+          set worst $slew
+        }
+      }
+    }
+    if { $worst > $limit && !$apply } {
+      lappend sized [$inst getName]
+    } elseif { $worst > $limit } {
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      touch_cell $inst
+      $inst swapMaster [$db findMaster $bigger]
+      $inst setDoNotTouch $kept
+      lappend sized [$inst getName]
+      say [format "clock: leaf %s, slowest sink %.3f ns, its buffer %s %s -> %s" $name $worst [$inst getName] $master $bigger]
+    }
+  }
+  return $sized
+}
+set clock_sized {}
 
 # ------------------------------------------------------------------
 # Repair on extracted wires
@@ -456,19 +596,23 @@ set extraction_setup_margin 0.35
 # rest held, then the touched nets are routed again.
 for { set round 1 } { $round <= 6 } { incr round } {
   detailed_route -output_drc [file join $reports drc.rpt] -verbose 1
-  restore_cut_resistance
-  extract_parasitics -ext_model_file $extraction_rules
-  set spef [file join $reports repair_round.spef]
-  write_spef $spef
-  read_spef $spef
+  read_signoff_rc_parasitics $stage $extraction_rules
   set extracted [timing_figures]
   print_figures "round $round, extracted:" $extracted
   set loaded [llength [loaded_old_nets $eco_electrical_margin [lmap net [[ord::get_db_block] getNets] { $net getName }]]]
   say "round $round: $loaded nets of old single-drive cells over their limit less the margin"
-  if { [dict get $extracted setup_slow] >= $extraction_setup_margin && [dict get $extracted hold_fast] >= 0 && $loaded == 0 } {
+  set slow_leaves [llength [size_loaded_clock_leaves 0.20 0]]
+  say "round $round: $slow_leaves clock leaves with new registers over 0.20 ns of slew"
+  if { $round > 1 && [dict get $extracted setup_slow] >= $extraction_setup_margin && [dict get $extracted hold_fast] >= 0
+       && $loaded == 0 && $slow_leaves == 0 } {
     break
   }
   global_route -start_incremental
+  if { $round == 1 } {
+    set spare_delays [remove_spare_hold_delays 1.0 [expr { $hold_margin + 0.05 }]]
+    say "round 1: [llength $spare_delays] spare hold delay cells taken out: [join $spare_delays { }]"
+  }
+  lappend clock_sized {*}[size_loaded_clock_leaves 0.20 1]
   hold_old_cells 1
   lock_old_cells 1
   set released [release_failing_paths $extraction_setup_margin]
@@ -532,11 +676,7 @@ set counts [write_changes [file join $reports eco_changes.txt] [eco_setting ECO_
 # Extracted timing, as the final stage reports it
 # ------------------------------------------------------------------
 
-set spef [file join $reports $design.spef]
-restore_cut_resistance
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $spef
-read_spef $spef
+read_signoff_rc_parasitics $stage $extraction_rules
 write_cluster_reports $stage
 set after [timing_figures]
 print_figures "before, $spef_source parasitics:" $before
@@ -544,7 +684,7 @@ print_figures "after, extracted:" $after
 
 set channel [open [file join $reports timing_eco.txt] w]
 puts $channel "# timing before and after the ECO; written by flow/pec_cluster/eco.tcl"
-puts $channel "# before: closed top on $spef_source parasitics; after: ECO'd top on its extraction"
+puts $channel "# before: closed top on $spef_source parasitics; after: ECO'd top on its extraction at sign-off's corner scales"
 foreach { label figures } [list before $before edits_groute $edited repair_groute $repaired after $after] {
   dict with figures {
     puts $channel [format "%-14s setup_slow %+.3f tns_slow %.3f function %+.3f hold_slow %+.3f hold_fast %+.3f" \
@@ -554,6 +694,8 @@ foreach { label figures } [list before $before edits_groute $edited repair_grout
 puts $channel "update_nets $update_nets"
 puts $channel "update_added [llength $added]"
 puts $channel "update_removed [llength $removed]"
+puts $channel "spare_hold_delays [llength $spare_delays] [join $spare_delays { }]"
+puts $channel "clock_leaves_sized [llength $clock_sized] [join $clock_sized { }]"
 puts $channel "changes [join $counts { }]"
 puts $channel "segment_lengths $chain_lengths"
 puts $channel "run_time_s [expr { [clock seconds] - $started }]"

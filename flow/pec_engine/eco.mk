@@ -24,7 +24,8 @@ ECO_BUILD    ?= build/pec_engine_eco
 ECO_RTL_DIR  ?= build/eco
 # applied in this order: the thread pick, then the refill requests of the
 # engine and of the top, each against the copy that the one before left
-ECO_PATCH    ?= eco/engine_thread0.patch eco/engine_refill0.patch eco/cluster_refill0.patch
+ECO_PATCH    ?= eco/engine_thread0.patch eco/engine_refill0.patch eco/cluster_refill0.patch \
+                eco/cluster_rsp_thread.patch
 
 # the first ECO's copy, with the thread pick alone
 ECO1_RTL_DIR ?= build/eco1

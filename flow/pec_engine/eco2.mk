@@ -35,7 +35,13 @@ ECO2_SPEFS       = $(if $(ECO2_PARASITICS),$(ECO2_PARASITICS),$(ECO2_SPEF_slow) 
 ECO2_SPEF_SOURCE = $(if $(ECO2_PARASITICS),flow,signoff)
 ECO2_SPEF_PAIRS  = $(if $(ECO2_PARASITICS),slow $(ECO2_PARASITICS) fast $(ECO2_PARASITICS),slow $(ECO2_SPEF_slow) fast $(ECO2_SPEF_fast))
 
-ECO2_SCRIPTS = $(FLOW_DIR)/eco2.tcl flow/eco/procs.tcl flow/eco/scan_netlist.tcl $(PNR_ECO_UPDATE) $(PNR_ECO_REPAIR)
+# Capacitance scales of sign-off's parasitics by corner (the *C_UNIT
+# line of each SPEF it writes), which the ECO stages' extracted rounds
+# apply to their own extraction.
+ECO_RC_SCALES = slow 1.12 fast 0.88
+export ECO_RC_SCALES
+
+ECO2_SCRIPTS = $(FLOW_DIR)/eco2.tcl flow/eco/procs.tcl flow/eco/signoff_rc.tcl flow/eco/scan_netlist.tcl $(PNR_ECO_UPDATE) $(PNR_ECO_REPAIR)
 
 # ------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -72,8 +78,15 @@ $(ECO2_BUILD)/eco/scan_netlist.v: $(ECO2_BUILD)/synth/$(DESIGN).v $(ECO2_BASE_DB
 	  || { tail -20 $(@D)/scan_netlist.log; exit 1; }
 	@grep -h '^eco scan netlist' $(@D)/scan_map.log $(@D)/scan_netlist.log
 
+# The stage reads the engine's constraints with the loads of the hand-off
+# cluster and every port budget counted from the slow corner's mean clock
+# arrival, as sign-off counts it (pec_engine_assembly.sdc). The request
+# outputs' shares, which follow the top, are sign-off's alone.
+ECO2_SDC      = constraints/pec_engine_assembly.sdc
+ECO2_ASSEMBLY = eco
+
 ECO2_INPUTS = $(ECO2_BASE_DB) $(ECO2_BASE)/eco_changes.txt $(ECO2_BUILD)/eco/scan_netlist.v $(ECO2_SPEFS) \
-              $(ECO2_SCRIPTS) $(ENGINE_SDC) $(FLOW_COMMON) $(FLOW_DIR)/setup.tcl \
+              $(ECO2_SCRIPTS) $(ENGINE_SDC) $(ECO2_SDC) $(FLOW_COMMON) $(FLOW_DIR)/setup.tcl \
               $(SLOW_LIBS) $(FAST_LIBS) $(KIT_LEFS) $(RC_FILE)
 
 # A check that cannot run fails: without the first ECO's parasitics the
@@ -82,11 +95,12 @@ $(ECO2_BUILD)/eco/inputs.sum: $(ECO2_BUILD)/eco/scan_netlist.v FORCE
 	@for file in $(ECO2_SPEFS); do test -r $$file || { \
 	  echo "eco2: parasitics $$file are missing; run sign-off of the first ECO (pec_engine_eco1), or set"; \
 	  echo "eco2: ECO2_PARASITICS=$(ECO2_BASE)/$(DESIGN).spef for a trial on that stage's own extraction"; exit 1; }; done
-	$(call stamp,$(ECO2_INPUTS),$(ECO2_SPEF_SOURCE) $(THREADS))
+	$(call stamp,$(ECO2_INPUTS),$(ECO2_SPEF_SOURCE) $(THREADS) $(ECO_RC_SCALES) $(ECO2_ASSEMBLY))
 
 $(ECO2_BUILD)/eco/$(DESIGN).odb: $(ECO2_BUILD)/eco/inputs.sum
 	@rm -f $@
-	FLOW_BUILD=$(ECO2_BUILD) ECO_BASE_DB=$(ECO2_BASE_DB) ECO_SCAN_NETLIST=$(ECO2_BUILD)/eco/scan_netlist.v \
+	FLOW_BUILD=$(ECO2_BUILD) FLOW_SDC=$(ECO2_SDC) ENGINE_ASSEMBLY=$(ECO2_ASSEMBLY) \
+	ECO_BASE_DB=$(ECO2_BASE_DB) ECO_SCAN_NETLIST=$(ECO2_BUILD)/eco/scan_netlist.v \
 	ECO_PREVIOUS_CHANGES=$(ECO2_BASE)/eco_changes.txt \
 	ECO_SPEFS="$(ECO2_SPEF_PAIRS)" ECO_SPEF_SOURCE=$(ECO2_SPEF_SOURCE) \
 	$(PNR_RUN) -log $(ECO2_BUILD)/eco/eco.log $(FLOW_DIR)/eco2.tcl > /dev/null 2>&1 \

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. eco procs.tcl]
+source [file join [file dirname [info script]] .. eco signoff_rc.tcl]
 
 set stage eco
 set eco_label eco
@@ -236,6 +237,7 @@ foreach { from to } $eco_mend_path {
     }
   }
 }
+
 say "mend: [llength $mend_moved] cells moved, [llength $mend_resized] resized"
 
 # ------------------------------------------------------------------
@@ -243,6 +245,40 @@ say "mend: [llength $mend_moved] cells moved, [llength $mend_resized] resized"
 # ------------------------------------------------------------------
 
 update_from_netlist [eco_setting ECO_SCAN_NETLIST] $mend_moved $mend_resized
+
+set port_resized {}
+# The refill request pins drive the loads of the hand-off cluster's
+# budgets (up to 0.32 pF on fill_req_addr), which its port buffers pass
+# with over 0.5 ns of slew. By the mend's slew limit each takes the next
+# size, after the update, which rebuilds port buffers in their old size.
+foreach port [get_ports {fill_req_valid fill_req_addr* fill_req_thread*}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "" } {
+    error "eco: no driver on the net of [get_full_name $port]"
+  }
+  set inst   [$driver getInst]
+  set name   [$inst getName]
+  set master [[$inst getMaster] getName]
+  set slew   [get_property [get_pins $name/[[$driver getMTerm] getName]] slew_max]
+  set bigger [next_size $master]
+  if { $slew > $eco_mend_max_slew && $bigger ne "" } {
+    # the flow keeps port buffers from repair; only the size changes here
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    touch_cell $inst
+    $inst swapMaster [$db findMaster $bigger]
+    $inst setDoNotTouch $kept
+    lappend port_resized $name
+    say [format "update: port buffer %s %s -> %s, output slew %.3f ns" $name $master $bigger $slew]
+  }
+}
+say "update: [llength $port_resized] port buffers of the request sized up"
 
 # ------------------------------------------------------------------
 # Placement and scan
@@ -352,15 +388,16 @@ global_route -end_incremental
 # Repair on extracted wires
 # ------------------------------------------------------------------
 
-# Sign-off read the port registers' paths from the pick up to 0.05 ns
-# below the stage's extraction, so up to four rounds repair on the
-# extracted wires until 0.1 ns is in hand: new logic, its nets and the
-# old gates of paths that miss, the rest held, then the touched nets are
-# routed again.
-set extraction_setup_margin 0.1
+# Up to four rounds repair on the extracted wires at sign-off's corner
+# scales: new logic, its nets and the old gates of paths that miss, the
+# rest held, then the touched nets are routed again. On release 1.1's
+# ECO'd engine these wires read sign-off's 100 worst setup endpoints no
+# more optimistic than sign-off (make eco-rc-table, record X4), so the
+# rounds keep only the 0.10 ns wanted at sign-off.
+set extraction_setup_margin 0.10
 for { set round 1 } { $round <= 4 } { incr round } {
   detailed_route -output_drc [file join $reports drc.rpt] -verbose 1
-  read_extracted_parasitics $stage $extraction_rules
+  read_signoff_rc_parasitics $stage $extraction_rules
   set extracted [timing_figures]
   print_figures "round $round, extracted:" $extracted
   if { [dict get $extracted setup_slow] >= $extraction_setup_margin && [dict get $extracted hold_fast] >= 0 } {
@@ -403,7 +440,7 @@ set counts [write_changes [file join $reports eco_changes.txt] [eco_setting ECO_
 # Extracted timing, as the final stage reports it
 # ------------------------------------------------------------------
 
-read_extracted_parasitics $stage $extraction_rules
+read_signoff_rc_parasitics $stage $extraction_rules
 write_stage_reports $stage
 set after [timing_figures]
 print_figures "before, $spef_source parasitics:" $before
@@ -411,7 +448,7 @@ print_figures "after, extracted:" $after
 
 set channel [open [file join $reports timing_eco.txt] w]
 puts $channel "# timing before and after the ECO; written by flow/pec_engine/eco2.tcl"
-puts $channel "# before: start database on $spef_source parasitics; after: ECO database on its extraction"
+puts $channel "# before: start database on $spef_source parasitics; after: ECO database on its extraction at sign-off's corner scales"
 foreach { label figures } [list before $before edits_groute $edited repair_groute $repaired after $after] {
   dict with figures {
     puts $channel [format "%-14s setup_slow %+.3f tns_slow %.3f hold_slow %+.3f hold_fast %+.3f swap %+.3f mend %+.3f" \
@@ -425,6 +462,7 @@ puts $channel "changes [join $counts { }]"
 puts $channel "update_removed [llength $removed]"
 puts $channel "mend_moved [join $mend_moved { }]"
 puts $channel "mend_resized [join $mend_resized { }]"
+puts $channel "port_resized [join $port_resized { }]"
 puts $channel "chain_lengths $chain_lengths"
 puts $channel "run_time_s [expr { [clock seconds] - $started }]"
 close $channel
