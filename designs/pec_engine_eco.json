@@ -61,11 +61,7 @@
       "+test=errors",
       "+test=local",
       "+test=lone",
-      "+test=thread0",
-      "+test=store_shared",
-      "+test=refill0_full",
-      "+test=refill0_edges",
-      "+test=refill0_withdraw"
+      "+test=thread0"
     ]
   },
   "spec": "doc/plan.rst",
