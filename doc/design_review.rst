@@ -399,16 +399,17 @@ The findings are listed below.
        shared read, although *pec_cluster interface*, section 8, promises that
        every engine of a shared read gets the words of that read
      - minor
-     - Open. A ``config`` phase in which two engines adjacent in a bank's
-       rotation ask for the same pair in the same cycle. Responses come one
-       per cycle, so the two engines are released one edge apart, and the
-       earlier one can be held a cycle by a third engine's request for another
-       row of the bank or by the write itself. A load packet rewrites a word
-       of the pair, swept from two edges before the shared transfer to two
-       after, as the ``lone`` probe does for one engine. Both engines must
-       fetch the old word for writes accepted up to one edge before the
-       transfer and the new word for later ones, and always the same word
-     - Needed, missing. Crossbar check only, not kept
+     - Closed in release 1.2. The run ``store_shared`` has thread 0 of all
+       four engines jump to one pair X, their responses one edge apart, while
+       two one-pair packets rewrite two other rows of X's bank, swept over 12
+       offsets in both release orders (24 samples). Every engine must run X's
+       words, and its stores must come at the grant plus the refill loop and
+       the issue to the port, one store per edge. No thread runs from the
+       rewritten rows while they are written. On the RTL 16 shared reads meet
+       12 writes held during a wait; on the patched RTL 12 shared reads meet
+       32 writes that yield, 10 of them to a shared read (*Engine ECO
+       patches*, section 7.6)
+     - ``store_shared`` in ``make sim`` and ``make eco-sim``
    * - R3-3
      - *pec_cluster specification*, section 7.2, says that each engine ahead
        in the rotation that asks for another pair adds at most one cycle and
@@ -446,13 +447,17 @@ The findings are listed below.
        and 1.885 ns) were made with engine views that have since been rebuilt,
        so they no longer apply
      - minor
-     - Open. Lay out the changed top and record the arrival at each
-       ``fill_req_ready`` pin in flat timing against 4.5 ns. Hold at the fast
-       corner also needs the layout, because ``granted_bank`` and
-       ``granted_thread`` now capture ``fill_req_addr[1:0]`` and
-       ``fill_req_thread`` straight from the engine pins
-     - Needed, not run. ``make flat-timing`` and the engine port budgets at
-       sign-off
+     - Closed in release 1.2 by a split re-derived from the layouts. The
+       top's part of the grant is 3.46 ns in the closed top and 3.78 ns in
+       release 1.1's hand-off top at sign-off (record X4, section 1), so
+       neither top meets the 1.875 ns; the engine's sign-off of each
+       assembly now carries the loads and shares that its top needs
+       (*pec_cluster integration notes*, section 4.2), and ``make
+       flat-timing`` holds every engine port of the assembly to them. Hold
+       at the fast corner, ``granted_bank`` among it, passes at the top's
+       sign-off and in flat timing; ``granted_thread`` is taken out (R3-7)
+     - ``make flat-timing``, port budgets, on both assemblies (record X4,
+       section 4)
    * - R3-5
      - The pointer moves only past the winner, so an engine granted with the
        winner keeps its place and can be granted again in the next cycle while
@@ -495,10 +500,11 @@ The findings are listed below.
        place of the arbiters' thread registers. They are 24 of the 125 ungated
        flops, and at idle they cost clock power only
      - note
-     - Open, for a later change with its own reason. Tie ``fill_rsp_thread``
-       and remove the 24 flops. The idle power is to be measured again with
-       the changed top
-     - Idle-power check, not run
+     - Closed in release 1.2. ``cluster_rsp_thread.patch`` takes the 24
+       flops out and ties the engines' ``fill_rsp_thread`` inputs low, in the
+       top's ECO (*Engine ECO patches*, section 6.1)
+     - ``make cluster-eco-equivalence`` against the patched top, ``make
+       idle-power`` on the ECO'd cluster (record R5)
 
 
 Review of the refill ECO
@@ -644,3 +650,14 @@ k-induction and ``make eco-sim`` shows with unchanged figures, so no rule
 of the interface and no case of this review changes, and no new review
 was made. The pins come about 0.85 ns earlier, and the ECO'd cluster
 meets setup at sign-off (record X3).
+
+Release 1.2 keeps the grant's cycles and the refill rules. Its ECOs take
+spare hold delays off the banks' shared address nets, size up the
+engine's request port buffers and take out the top's 24 unread thread
+flops (R3-7), and the split of the refill port between the levels is
+re-derived from the layouts (record X4). No rule of the interface and no
+case of this review changes, so no new review was made. Five of the six
+mutants that survived release 1.1's draw on the ECO'd cluster are caught
+by new bench runs; the sixth, an enable of engine 2's root clock gate held
+open after reset, changes no port in any run and is listed as open
+(*Engine ECO patches*, section 7.6).

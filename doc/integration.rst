@@ -12,7 +12,8 @@ and its derivations in *pec_cluster specification*.
 These notes describe the design that is handed over: the cluster after the
 thread-0 priority ECO and the refill ECO (section 8), with the one ECO'd engine
 in all four places and the top changed by the refill ECO. The ECOs change no
-port, outline or budget of either level.
+port or outline of either level. The engine's sign-off budgets of its request
+outputs follow the top of each assembly (section 4.2).
 
 
 1. Clock
@@ -29,8 +30,8 @@ views of the cluster, which are written from the parasitics of the cluster's
 sign-off run (section 5). The top's tree stands beside its registers, and
 the four engine pins hang on one trunk at the middle of the die, whose delay
 all four share (records K2 and K3). ``make clock-tree`` reports the tree's figures,
-and those of the release run are given in the README and in ``runs/``
-record R2.
+and those of release 1.2's recorded runs are given in the README and in
+``runs/`` record R5.
 
 Every timing figure of the project, from synthesis to sign-off, the views
 and the own checks, uses the standard-cell Liberty of the kit in
@@ -277,10 +278,12 @@ beside the pins.
 --------------
 
 Every engine port has a budget in the engine's constraints
-(``constraints/pec_engine.sdc``), which the engine's sign-off configuration
-carries as port limits and hands over with the engine. The sign-off
-configuration of the ECO'd engine uses the same constraints and shares. The figures of this
-section are derived from these files, not from a run, as follows.
+(``constraints/pec_engine.sdc``), which the flow closes the engine against
+and which the engine's sign-off configurations carry as port limits. The
+engine's sign-off of each assembly adds the loads and shares that its top
+needs on the request outputs (section 4.2.1). The figures of this section
+up to 4.2.1 are derived from the flow's constraints, not from a run, as
+follows.
 
 - The constraints set each port's input or output delay as a fraction of the
   period, so the figures follow the mode: 7.5 ns in ``func``, 40 ns in
@@ -371,12 +374,9 @@ single rows:
   computed from the engines' request registers: the engine's 35% to its port
   and 25% for bank select, row compare, round robin and the wires back give
   the same 4.5 ns. The engine keeps 2.775 ns after the uncertainty for the
-  load enable of its request register. After the refill ECO the top's part
-  takes 3.6 to 3.9 ns, and the engine drives the request pins from port
-  registers about 1.0 ns after its registers' clock (*Engine ECO patches*,
-  section 6.4), so the split no longer describes the ECO'd cluster; the
-  engine's constraints keep the 35%, which it meets by far, and the ECO'd
-  cluster's sign-off and flat timing judge the whole path (record X3).
+  load enable of its request register. In the layouts the top takes more
+  than its side after the request outputs, so sign-off re-derives those
+  shares for each assembly (section 4.2.1).
 - The strobes open the engine's root gate, whose clock arrives earlier than
   the engine's registers by the latency of the engine's tree. The top needs
   at most 1.6 ns for them, and the engine's 4.5 ns leave about 3.3 ns after
@@ -421,6 +421,60 @@ strobes and 6.0 and 1.5 ns for ``rst_n``. The points below differ.
   wires. The RTL drives ``fill_rsp_thread`` and the three strobes from
   registers.
 
+4.2.1 Request outputs of each assembly
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request outputs feed the top's grant logic, which returns
+``fill_req_ready`` to every engine in the same cycle, and the banks'
+address multiplexers. In the layouts the top's part of the refill grant,
+from a request pin to ``fill_req_ready``, is 3.46 ns in the closed cluster
+and about 4 ns in the hand-off cluster (record X4), against the 1.875 ns
+above; the class, rotation and store-yield terms of thread 0 (*pec_cluster
+interface*, section 6.3, rules 8 and 9) take the difference. Without a
+register on the top's side, which would add a cycle to the refill loop,
+the engine must give the top that time, and it can: its port registers
+(or, closed, its request registers) reach the pins about 1 ns after its
+clock.
+
+The engine's sign-off therefore reads the flow's constraints with the
+figures of its assembly (``constraints/pec_engine_assembly.sdc`` and
+``constraints/pec_engine_shares.sdc``, ``ENGINE_ASSEMBLY`` closed for
+``pec_engine`` and eco for ``pec_engine_eco``). Each load is the largest
+that the top's sign-off parasitics give a pin of the group, rounded up.
+Each share sits between what the top needs, from the assembly's
+requirement at the engine's driver in ``make flat-timing``, and what the
+engine meets at sign-off, so that both sides keep a margin. The ready
+input and every other port keep the flow's shares, which both tops meet.
+The table below gives the figures with the engine's sign-off slack on the
+group and the top's margin from the port budget check (section 4.4), at
+the slow corner in mode ``func``.
+
+========  ===================  ========  ==================  ==============  ============
+Assembly  Ports                Load      Top's share         Engine's slack  Top's margin
+========  ===================  ========  ==================  ==============  ============
+closed    ``fill_req_valid``   0.100 pF  76% (5.700 ns)      +0.347 ns       +0.081 ns
+closed    ``fill_req_addr``    0.200 pF  78% (5.850 ns)      +0.475 ns       +0.127 ns
+closed    ``fill_req_thread``  0.030 pF  65% (4.875 ns)      +1.412 ns       +3.613 ns
+closed    ``mem_req_valid``    0.120 pF  76% (5.700 ns)      +0.576 ns       +0.203 ns
+closed    ``fill_req_ready``   --        60% (4.500 ns), in  +0.300 ns       +0.511 ns
+hand-off  ``fill_req_valid``   0.150 pF  84.5% (6.338 ns)    +0.076 ns       +0.092 ns
+hand-off  ``fill_req_addr``    0.320 pF  84.5% (6.338 ns)    +0.009 ns       +0.001 ns
+hand-off  ``fill_req_thread``  0.070 pF  84.5% (6.338 ns)    +0.154 ns       +0.125 ns
+hand-off  ``mem_req_valid``    0.120 pF  80% (6.000 ns)      +0.250 ns       +0.105 ns
+hand-off  ``fill_req_ready``   --        60% (4.500 ns), in  +0.049 ns       +0.070 ns
+========  ===================  ========  ==================  ==============  ============
+
+In the hand-off cluster ``scan_out`` must also hold 0.10 ns after the
+engine's mean clock arrival (a minimum output delay of -0.10 ns): in mode
+``shift`` the top's hold requirement on ``scan_out[5]`` of ``u_engine_3``,
+the start of the top's scan segment, came 0.034 ns after the engine's
+(record X4). The other ports of the closed table in section
+4.2 keep their figures in both assemblies. On ``fill_req_addr`` the two
+sides keep only 0.010 ns between them: flat timing gives the same paths
+about 0.19 ns of slack (record X4), but a budget cannot share the two
+levels' common clock path, and the engine is held to the largest load of
+any of its four places.
+
 4.3 Clock latency of the engine views
 -------------------------------------
 
@@ -432,8 +486,9 @@ behind the pin. ``make view-check`` compares every port's arcs and the clock
 pin's latency of the views with the engine's own timing on its extracted
 wires, within 20 ps (*Own checks*, section 5). Beside each view, the view session
 writes the mean arrival of the engine's registers at that corner
-(``pec_engine_CORNER.latency``). On the engines of the release (record R2)
-these are listed below, with the 5% late derate of the constraints.
+(``pec_engine_CORNER.latency``). On the engines of release 1.0.1 (record R2),
+whose ECO'd engine had the thread-0 priority ECO alone, these are listed
+below, with the 5% late derate of the constraints.
 
 ==========  ================  ================  ================  ================
 Corner      Engine            Earliest          Mean              Latest
@@ -532,8 +587,18 @@ final netlist of the ECO'd engine's sign-off run four times under the final
 netlist of the sign-off run of the cluster with the ECO'd engine, reads the
 parasitics of both runs, and times modes ``func`` and ``shift`` at the slow and
 the fast corner with the cluster's constraints. The port delays then count
-from the mean clock arrival of all registers, the engines' included. The
-figure of the release run is given in the README and in ``runs/`` record R2.
+from the mean clock arrival of all registers, the engines' included.
+
+The same check holds every port of each of the four engines to the engine's
+sign-off constraints of the assembly (section 4.2). It times the engine alone
+under those constraints and compares each port's time in the assembly with
+that of the engine alone, offset by the difference of the two mean register
+clock arrivals. For an input this is the arrival at the port's loads, and for
+an output the required time at its driver, late (setup) and early (hold). Any
+port beyond its budget fails the check. The clock port and the ports tied in
+the assembly are not compared, and the scan ports are compared in mode
+``shift`` only. The figures of release 1.2's recorded runs are given in the
+README and in ``runs/`` record R5.
 
 
 5. Hand-off views
@@ -614,8 +679,8 @@ For the ECO'd design, ``make idle-power`` simulates the bench's ``idle`` and
 ``workload`` runs, with the ECO's bench patch, on the final netlists of the
 ECO'd engine's sign-off run and of the sign-off run of the cluster with the
 ECO'd engine, and takes the power at the typical corner with the parasitics of
-those runs (*Own checks*, section 4). The figure of the release run is given in
-the README and in ``runs/`` record R2.
+those runs (*Own checks*, section 4). The figure of release 1.2's recorded
+runs is given in the README and in ``runs/`` record R5.
 
 
 8. Thread-0 priority ECO
@@ -653,22 +718,28 @@ and no port of either, in the steps below.
    ECO, and that one database again serves all four instances.
 2. The top's change is a patch of the crossbar, the bank arbiters, the
    configuration decoder and the cluster's wiring, applied to a copy of the
-   RTL as well. It is applied to the closed cluster's routed database, beside
-   the arbiters and beside the decoder at the west pins. The outline, pins,
-   macro placement and the engines' placement are kept.
+   RTL as well, and a second patch that takes the crossbar's thread registers
+   out. It is applied to the closed cluster's routed database, beside the
+   arbiters and beside the decoder at the west pins. The outline, pins, macro
+   placement and the engines' placement are kept.
 3. The new top cells are the class decode and second rotation of each
    arbiter, a waiting bit and bank per engine for a request hidden behind its
    thread 0, the write-yield logic with a row compare per engine, the
    decoder's hold, its one-bit yield register, its skid register of 34 bits
    and two clock gates (skid register, word address and count), which join
-   the top's clock tree.
-4. Flat timing with extracted parasitics is rerun across both levels. The new
-   paths are the engine's output multiplexer on ``fill_req_*`` and the hold
-   from the engines' request registers to the banks' write enables and to the
-   decoder (*pec_cluster specification*, sections 8.1 and 8.4).
+   the top's clock tree. The 24 flops of ``granted_thread`` and
+   ``fill_rsp_thread`` in the crossbar are taken out, because they served
+   only the engines' ``fill_rsp_thread`` input, which no engine reads. That
+   input is tied to 0 at the top.
+4. Flat timing with extracted parasitics is rerun across both levels, with
+   every engine port held to the engine's sign-off constraints (section 4.4).
+   The new paths are the engine's logic in front of its port registers on
+   ``fill_req_*`` and the hold from the engines' request registers to the
+   banks' write enables and to the decoder (*pec_cluster specification*, sections 8.1 and 8.4).
 5. The sign-off configurations of both ECOs name the changed cells in their
    ``[frozen]`` tables, and the cluster gets a configuration of its own for
-   its ECO, with the same limits.
+   its ECO, with the same limits. The ECO'd engine is signed off with the
+   engine's constraints of the hand-off assembly (section 4.2).
 
 
 9. What is not signed off
@@ -678,19 +749,20 @@ Sign-off judges each level on its own. The points below lie outside what it
 judges, by the sign-off configurations, the constraints and the records read
 for these notes, and some of them are covered by the project's own checks
 instead (*Own checks*). Whether each sign-off run of the released design
-passed is stated in the README and in ``runs/`` record R2.
+passed is stated in the README and in ``runs/`` record R5.
 
 - Flat timing. Sign-off times the top by the engine's Liberty views as given,
   so the top's slack leaves out the paths inside the engines, and it does not
   time both levels flat. Flat timing of the ECO'd design is the project's own
-  check (section 4.4).
+  check (section 4.4), which also holds every engine port to the engine's
+  sign-off constraints.
 - The engine's views against its layout. Sign-off does not hold a block's
   Liberty views against its layout. ``make view-check`` holds the ECO'd
   engine's views against the ECO'd engine timed on its sign-off parasitics, at
   the slow and the fast corner, within 20 ps. It does not compare pin
   capacitances, the clock pin's pulse-width and period checks, mode ``shift``
   or paths from inputs straight to outputs (*Own checks*, section 5). Its
-  result on the ECO'd engine belongs to the release run, record R2.
+  result on the ECO'd engine belongs to the recorded runs, record R5.
 - The cluster's views. Sign-off does not hold them against the layout either.
   They are written from the parasitics of the cluster's sign-off run at each
   corner, with the engines by their views, in the flow's mode only, and with
@@ -709,23 +781,29 @@ passed is stated in the README and in ``runs/`` record R2.
   views hold the 3.75 ns bound of ``rst_n`` as a plain setup arc at its
   synchronizer, and pin capacitances and mode ``shift`` are not compared.
 - The budgets' match. Sign-off does not judge whether the budgets of the two
-  levels match. The engine's sign-off holds the engine to its shares
-  (section 4.2), but the top's side is not checked as such. The cluster's sign-off
-  times each path across the boundary whole, through the engine's views, and
-  flat timing times it through the engine's wires, so a top path that takes
+  levels match. The engine's sign-off holds the engine to the budgets of its
+  assembly (section 4.2), and the cluster's sign-off times each path across
+  the boundary whole, through the engine's views, so a top path that takes
   more than its side passes both where the engine's part of the path is
-  shorter than its share. The ECO'd cluster's refill grant is such a path:
-  the top takes 3.6 to 3.9 ns of it against its 25%, and the engine's port
-  registers leave the top that room (section 4.2, *Engine ECO patches*,
-  section 6.4).
+  shorter than its share. For the engine ports the match is the project's own
+  check inside ``make flat-timing`` (section 4.4, *Own checks*, section 3).
+  On release 1.1's hand-off cluster with that release's engine constraints it
+  failed on 60 port times, the worst at -1.579 ns on ``fill_req_thread[0]`` of
+  ``u_engine_3``, and on the closed cluster with the flow's constraints on 30
+  port times, the worst at -0.708 ns (record X4). With the constraints of
+  section 4.2.1 it passes on both, with a worst margin of +0.001 ns (setup,
+  ``fill_req_addr``) and +0.018 ns (hold) on the hand-off cluster and
+  +0.081 ns and +0.025 ns on the closed cluster (record R5).
 - Clock balance between the levels. The thread-0 priority ECO leaves the
   top's clock tree as the cluster's flow built it, balanced against the mean
   register latency of the closed engine's views. The refill ECO adds two
   clock gates to that tree, for the decoder's skid register and for its word
   address and count, each with the registers behind it, and leaves the rest of
   the tree as built (the ``[frozen]`` table of the cluster's ECO
-  configuration). The new gates' clocks arrive ahead of the registers behind
-  them. The top's sign-off counts the clock latency and skew of its own
+  configuration), except that the ECO stage sizes up the buffer of every clock
+  leaf that took new registers and whose slowest sink passes 0.20 ns of slew
+  at the slow corner. The new gates' clocks arrive ahead of the registers
+  behind them. The top's sign-off counts the clock latency and skew of its own
   registers only, so how the ECO'd engine's registers stand against the top's,
   the new gates among them, is seen in flat timing alone.
 - Idle power. The 15% limit is the project's own check, ``make idle-power``
@@ -742,16 +820,29 @@ passed is stated in the README and in ``runs/`` record R2.
   in neither (section 4.2). Shifting a pattern through every chain is the
   project's own check, ``make scan-sim`` (*pec_cluster specification*,
   section 12), run on the ECO'd engine's netlist within the cluster's.
-- The ECO's function. The bench's ``thread0`` run times thread 0 at the ports
-  with one engine running at a time, and passes. The ``thread0_busy`` run
-  times it while threads 1 to 7 of all four engines refill. With the thread-0
-  patch alone it fails with ``thread0_missed`` 137, 53 of 168 loads late,
+- The ECOs' function. The bench's ``thread0`` run times thread 0 at the ports
+  with one engine running at a time. The ``thread0_busy`` run times it while
+  threads 1 to 7 of all four engines refill. Both pass with
+  ``thread0_missed`` 0 on the patched RTL and on the ECO'd netlists (``make
+  eco-netlist-sim``, *Own checks*, section 8). With the thread-0 patch alone,
+  as in release 1.0.1, ``thread0_busy`` fails with 137, 53 of 168 loads late,
   because thread 0's pairs came late behind the other threads' refills, bank
   grants to other engines and configuration writes (*Engine ECO patches*,
-  section 5.3). With the refill patches it passes with 0 (*Engine ECO
-  patches*, section 6), and so do the other 12 runs. The refill ECO exists as
-  RTL patches only: neither ECO'd database, its netlist's equivalence nor its
-  timing includes it. The event "last buffered instruction" of *pec_cluster
-  interface*, section 6.3, is timed by neither run. Neither run makes the
-  register of threads 1 to 7 take a turn (rule 5), so the delay that a turn
-  gives thread 0's next pair is not timed at the ports either.
+  section 5.3). ``make eco-sim`` passes all 24 runs on the patched RTL
+  (*Engine ECO patches*, section 7). Both ECO'd databases include the refill
+  ECO, and ``make eco2-equivalence`` and ``make cluster-eco-equivalence``
+  check their netlists against the patched RTL. The event "last buffered
+  instruction" of *pec_cluster interface*, section 6.3, is timed by neither
+  thread-0 run. Neither makes the register of threads 1 to 7 take a turn
+  (rule 5), so the delay that a turn gives thread 0's next pair is not timed
+  at the ports by them either. The wait of threads 1 to 7 at a bank that
+  other engines' thread 0 keep busy has no bound in cycles (*pec_cluster
+  interface*, section 6.3).
+- Mutant 15. Of the mutants that survived the sign-off mutation check of
+  release 1.1's ECO'd cluster, the bench runs of release 1.2 catch all but
+  mutant 15, which inverts the root clock gate's enable term ``!rst_n`` in
+  engine 2, so the gate stays open after reset. On-change traces
+  of the cluster ports and of engine 2's refill and memory request ports were
+  identical with and without it in all 24 runs, because every register behind
+  the gate loads only on its own enables. It changes clock activity only, and
+  no proof was made for it (*Engine ECO patches*, section 7.6).

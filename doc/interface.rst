@@ -568,7 +568,11 @@ hidden behind its engine's thread 0, at most 12 in a row each time. How many
 thread-0 requests fall into that wait depends on thread 0's code, as its
 share of the pick does. A thread 0 that keeps jumping between pairs of one
 bank in four engines can hold that bank for most cycles, so firmware keeps
-thread 0's loops short and its jumps few, as for the pick.
+thread 0's loops short and its jumps few, as for the pick. No bound in
+cycles is therefore given for threads 1 to 7 at a bank that thread 0 of
+other engines keeps busy: rule 8 grants thread 0 in every cycle in which it
+asks, so the wait follows thread 0's code. The crossbar's unit bench saw a
+wait of 1,011 cycles in its random phase (``crossbar_longest_wait``).
 
 A control-store write waits at most one cycle, because it yields at most once
 in a row. A beat accepted at edge *k* writes its word at edge *k*\+2 to

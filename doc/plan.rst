@@ -147,14 +147,14 @@ Scan                ``scan_en``, ``scan_in``,        test access
                     ``scan_out``
 ==================  ===============================  =====================================
 
-Valid and data outputs of a level leave registers, with two exceptions. The
+Valid and data outputs of a level leave registers, with one exception. The
 top's ``fill_rsp_data`` leaves the return multiplexer behind the read-data
-registers, and with the refill ECO the engine's ``fill_req_*`` leave a
-multiplexer between its two request registers, whose select is decoded from
-two register outputs (section 6.7). A ``ready`` input is never registered by
-its receiver. It drives the load enable of the sender's output register in
-the same cycle, so a transfer happens on the edge where valid and ready are
-both high.
+registers. With the refill ECO the engine's ``fill_req_*`` leave port
+registers that hold, in every cycle, what the multiplexer between its two
+request registers shows (section 6.7, *Engine ECO patches*, section 6.4). A
+``ready`` input is never registered by its receiver. It drives the load enable
+of the sender's output register in the same cycle, so a transfer happens on
+the edge where valid and ready are both high.
 
 
 6. Engine
@@ -580,7 +580,10 @@ a request of a higher class, or of its class and ahead in that class's
 rotation. The class terms come from registers and a three-input decode, so
 they are ready before the row compares, and the grant path gains one gate.
 Each class's rotation moves only when that class wins, so grants to thread 0
-do not reorder threads 1 to 7 of the engines.
+do not reorder threads 1 to 7 of the engines. The ECO also takes out the
+crossbar's 24 flops of ``granted_thread`` and ``fill_rsp_thread``, which
+served only the engines' ``fill_rsp_thread`` input that no engine reads
+(section 6.7), and ties that input to 0 at the top.
 
 An engine presents its request of threads 1 to 7 only in cycles in which its
 thread-0 register is empty and in its turns (section 6.7), so that request
@@ -754,14 +757,14 @@ flow adds by hold repair.
 The refill ECO makes one exception. A write yields its bank in the cycle in
 which a request of thread 0 asks for it, so each control-store bank's write
 enable (``A_WEN``) is decoded in that cycle from the engines' request
-registers, through the crossbar's class decode and row compare and the hold
-of the write (section 7.2). The same decode drives ``cfg_ready``'s register
-and the enables of the decoder's clock gates. These are registered boundary
-paths, so the engine takes 2.625 ns to its port and the top 4.875 ns
-(section 8.4). The write-enable setup is 0.45 to 0.97 ns at the slow corner,
-which leaves the top 4.875 - 0.225 - 0.97 = 3.68 ns. The address has a
-negative setup but passes the row select, and the hold reaches the clock-gate
-enables, whose clocks arrive ahead of the flops behind them.
+registers, through the crossbar's class decode and row compare and the hold of
+the write (section 7.2). The same decode drives ``cfg_ready``'s register and
+the enables of the decoder's clock gates. These are registered boundary paths,
+which the flow's constraints split as 2.625 ns for the engine to its port and
+4.875 ns for the top (section 8.4). The write-enable setup is 0.45 to 0.97 ns
+at the slow corner, which leaves the top 4.875 - 0.225 - 0.97 = 3.68 ns. The
+address has a negative setup but passes the row select, and the hold reaches
+the clock-gate enables, whose clocks arrive ahead of the flops behind them.
 
 A timing run of the synthesized ECO'd top (``sta`` with the cluster's
 constraints, ideal clocks and no wires, the slow and fast cell and SRAM
@@ -860,15 +863,20 @@ The grant budgets are derived as follows.
   engine's 35% to its port and 25% for bank select, row compare, round robin
   and the wires back give the same 4.5 ns.
 
-The refill ECO keeps these budgets. In the engine, ``fill_req_*`` pass one
-multiplexer after the two request registers within the engine's 2.625 ns, and
-``fill_req_ready`` gains one AND before the load enable of the register of
+The flow's engine constraints keep these budgets with the refill ECO. In the
+engine, ``fill_req_*`` leave port registers that take what the multiplexer
+after the two request registers will show (*Engine ECO patches*, section 6.4),
+and ``fill_req_ready`` gains one AND before the load enable of the register of
 threads 1 to 7 within the engine's 3.0 ns. In the top, the class decode runs
 beside the row compare, and the hold of a write is a registered boundary path
 from the engines' request registers to the bank's write enable, to
 ``cfg_ready`` and to the decoder's clock-gate enables, within the top's
 4.875 ns (section 8.1). The select of the engine's multiplexer is an AND of
-thread 0's valid bit and the inverted turn bit, both registers.
+thread 0's valid bit and the inverted turn bit, both registers. The top's paths
+behind the request outputs (the grant, the bank address and the memory merge)
+take more than the top side of the table, in the closed top as well, so the
+engine's sign-off constraints of each assembly give the request outputs the
+shares that its top takes (*pec_cluster integration notes*, section 4.2).
 
 The strobes reach the root gate, whose clock arrives earlier than the engine's
 flops by the latency of the engine's tree. The top needs at most 1.6 ns for
@@ -1099,11 +1107,14 @@ Run               Covers
                   entry of the return queue; the port edges of a store after a branch not
                   taken (t+10) and after a taken jump decided in the cycle after a swap
                   (t+14)
+``store_shared``  two one-pair packets rewrite two rows of a bank while thread 0 of all four
+                  engines shares a read of a third pair of that bank, over 12 offsets in
+                  both release orders, and every engine must run the third pair's words
 ================  ==========================================================================
 
-The testbench patch of the engine ECO adds a ``thread0`` run, which times
-thread 0's issue against the thread-0 priority rule (*Engine ECO patches*,
-section 5).
+The testbench patches of the ECOs add the ``thread0`` and ``thread0_busy``
+runs, which time thread 0's issue against the thread-0 priority rule, and
+the runs of the refill rules (*Engine ECO patches*, sections 5 and 7).
 
 Scripts of the project cover what sign-off does not measure, as listed
 below.
@@ -1113,7 +1124,8 @@ Check                  Method
 =====================  ==================================================================
 Scan shift             ``make scan-sim`` shifts a pattern through every chain, engines idle
 Four-state run         ``make xcheck`` (no control output unknown after reset)
-Flat timing            ``make flat-timing``, both levels with extracted parasitics
+Flat timing            ``make flat-timing``, both levels with extracted parasitics, every
+                       engine port against the engine's sign-off constraints
 Idle power             idle activity against the workload's full-load power, 15% at most
 Floorplan check        placed design and flow settings against utilization, keep-outs, pin
                        sides, macro orientation, chains and routing layers
