@@ -19,9 +19,10 @@ kept.
 ``make eco-paths`` splits the worst path from an engine's request pins to
 a bank's address and to an engine's ``fill_req_ready`` on each top's
 sign-off netlist and parasitics, with its engine views, at the slow
-corner. The figures below are from release 1.1's ECO'd top and from the
+corner. The figures below are from release 1.1's ECO'd top, from the
 closed top (``build/signoff/pec_cluster``, unchanged since release
-1.0.1). Time counts from the clock edge at the cluster's clock port; the
+1.0.1) and, after the fixes of section 2, from release 1.2's hand-off
+top. Time counts from the clock edge at the cluster's clock port; the
 cells' delay starts at the engine pin, whose arrival holds the engine's
 clock latency and its own path to the pin.
 
@@ -33,6 +34,8 @@ closed, to a bank address   3.732 ns     9.611 ns    17     5.825  0.055   2,836
 1.1, to a bank address      3.348 ns     10.012 ns   25     6.538  0.126   3,775 um  +0.099
 closed, to a ready pin      3.385 ns     6.842 ns    10     3.399  0.058   1,362 um  +0.878
 1.1, to a ready pin         3.507 ns     7.285 ns    17     3.566  0.212   3,991 um  +0.221
+1.2, to a bank address      3.305 ns     9.590 ns    24     6.200  0.085   2,157 um  +0.473
+1.2, to a ready pin         3.358 ns     7.328 ns    13     3.833  0.137   2,644 um  +0.202
 ==========================  ===========  ==========  =====  =====  ======  ========  ======
 
 The top's part of the grant, from a request pin to ``fill_req_ready``,
@@ -56,7 +59,9 @@ inverter), which every source of the address shares, the engines' request
 pins among them; the closed top's path has 1.01 ns of them. The closed
 top's hold repair put them in before its clock skew was fixed (record
 K3). On release 1.1's top at the fast corner that pin kept +0.708 ns of
-hold with them, about 0.53 ns more than hold needs.
+hold with them, about 0.53 ns more than hold needs. In release 1.2 the
+address path keeps +0.473 ns; the grant to a ready pin, 3.97 ns of the top
+in 13 cells, is the worst path of the hand-off top at +0.202 ns.
 
 2. Fixes
 ========

@@ -498,7 +498,7 @@ eco-paths:
 	  test -f $$out/layout/final.odb || { echo "eco-paths: FAIL, no sign-off layout in $$out"; exit 1; }; \
 	  PATH_LIBS="$$libs" PATH_DB=$$out/layout/final.odb PATH_SPEF=$$out/parasitics/slow_1p08V_125C.spef \
 	  PATH_SDC=$(CLUSTER_SDC) PATH_REPORT=$(ECO_PATHS_DIR)/$$level.txt PATH_ENDS='$(ECO_PATHS_ENDS)' \
-	  $(CHECK_PNR) -log $(ECO_PATHS_DIR)/$$level.log flow/eco/path_wires.tcl > /dev/null 2>&1 \
+	  $(CHECK_OPENROAD) -log $(ECO_PATHS_DIR)/$$level.log flow/eco/path_wires.tcl > /dev/null 2>&1 \
 	    || { tail -5 $(ECO_PATHS_DIR)/$$level.log; exit 1; }; \
 	  grep -E '^(path|cells)' $(ECO_PATHS_DIR)/$$level.txt; \
 	done
