@@ -58,6 +58,10 @@ X3          pec_engine   eco        +0.119    0.000     +0.063     --        0  
 X3-S        pec_engine   sign-off   +0.019    0.000     +0.056     --        0      367,409
 C16         pec_cluster  eco        +0.335    0.000     +0.034     --        0      94,926
 C16-S       pec_cluster  sign-off   +0.099    0.000     +0.111     --        --     94,926
+X4          pec_engine   eco        +0.003    0.000     +0.057     --        0      369,174
+X4-S        pec_engine   sign-off   +0.009    0.000     +0.056     --        0      369,174
+C17         pec_cluster  eco        +0.156    0.000     +0.010     --        0      92,104
+C17-S       pec_cluster  sign-off   +0.202    0.000     +0.111     --        0      92,104
 ==========  ===========  =========  ========  ========  =========  ========  =====  ==========
 
 Runs up to detailed routing give the flow's own timing (estimated parasitics
@@ -90,7 +94,11 @@ in the recorded runs of record R3; C15-S had not ended its DRC when the
 table was written, and its hold is the worst of its timing tables. X3 and
 C16 are the same stages with the engine's refill port registers (record
 X3), and X3-S and C16-S their sign-off runs in the working build (record
-R4); C16-S is the run of the slack, electrical and clocks checks.
+R4); C16-S is the run of the slack, electrical and clocks checks. X4 and
+C17 are the stages of release 1.2 (record X4), timed on their extraction
+at sign-off's corner scales and, for the engine, with the hand-off
+cluster's budgets, and X4-S and C17-S their recorded sign-off runs
+(record R5).
 
 Area is the placed standard-cell area of the level's own logic, without
 macros. The cluster's area leaves out the four engines.
@@ -129,4 +137,6 @@ X2         *Refill ECO on the routed engine and top*
 R3         *Release 1.1*
 X3         *Port registers for the refill request*
 R4         *Release 1.1, the clean checkout*
+X4         *The refill grant's budgets and the ECO stages' wires*
+R5         *Release 1.2, the recorded runs*
 =========  ======================================================

@@ -21,7 +21,7 @@ pec_cluster,exceptions,5
 pec_cluster,hold_slack_ns,0.100333
 pec_cluster,max_delays_ns,3.75
 pec_cluster,period_ns,7.5
-pec_cluster,power_mw,169.882
+pec_cluster,power_mw,169.765
 pec_cluster,setup_slack_ns,0.474953
 pec_cluster,synth_cells,2437
 pec_cluster,timed_endpoints,4699
@@ -46,7 +46,7 @@ pec_cluster_eco,bench_thread0_missed_engine2,0
 pec_cluster_eco,bench_thread0_missed_engine3,0
 pec_cluster_eco,bench_workload_end_ns,67672.5
 pec_cluster_eco,bench_workload_start_ns,7672.5
-pec_cluster_eco,cell_area_um2,94925.8
+pec_cluster_eco,cell_area_um2,92104.4
 pec_cluster_eco,core_area_um2,1.04601e+06
 pec_cluster_eco,die_area_um2,5.48296e+06
 pec_cluster_eco,excepted_endpoints,2
@@ -54,11 +54,11 @@ pec_cluster_eco,exceptions,5
 pec_cluster_eco,hold_slack_ns,0.111196
 pec_cluster_eco,max_delays_ns,3.75
 pec_cluster_eco,period_ns,7.5
-pec_cluster_eco,power_mw,171.522
-pec_cluster_eco,setup_slack_ns,0.098781
-pec_cluster_eco,synth_cells,3217
-pec_cluster_eco,timed_endpoints,4971
-pec_cluster_eco,wire_length_um,1.35726e+06
+pec_cluster_eco,power_mw,171.546
+pec_cluster_eco,setup_slack_ns,0.201555
+pec_cluster_eco,synth_cells,3163
+pec_cluster_eco,timed_endpoints,4875
+pec_cluster_eco,wire_length_um,1.31895e+06
 pec_engine,bench_idle_end_ns,24067.5
 pec_engine,bench_idle_start_ns,1567.5
 pec_engine,bench_lone_ipc,1
@@ -80,7 +80,7 @@ pec_engine,excepted_endpoints,0
 pec_engine,exceptions,2
 pec_engine,hold_slack_ns,0.056552
 pec_engine,period_ns,7.5
-pec_engine,power_mw,37.1559
+pec_engine,power_mw,37.1265
 pec_engine,setup_slack_ns,0.204319
 pec_engine,synth_cells,12861
 pec_engine,timed_endpoints,15054
@@ -104,18 +104,18 @@ pec_engine_eco,bench_thread0_missed_engine2,0
 pec_engine_eco,bench_thread0_missed_engine3,0
 pec_engine_eco,bench_workload_end_ns,67672.5
 pec_engine_eco,bench_workload_start_ns,7672.5
-pec_engine_eco,cell_area_um2,367409
+pec_engine_eco,cell_area_um2,369174
 pec_engine_eco,core_area_um2,1.05855e+06
 pec_engine_eco,die_area_um2,1.07621e+06
 pec_engine_eco,excepted_endpoints,0
 pec_engine_eco,exceptions,2
-pec_engine_eco,hold_slack_ns,0.05566
+pec_engine_eco,hold_slack_ns,0.055659
 pec_engine_eco,period_ns,7.5
-pec_engine_eco,power_mw,37.3579
-pec_engine_eco,setup_slack_ns,0.018685
+pec_engine_eco,power_mw,37.4539
+pec_engine_eco,setup_slack_ns,0.009073
 pec_engine_eco,synth_cells,13218
 pec_engine_eco,timed_endpoints,15222
-pec_engine_eco,wire_length_um,1.16331e+06
+pec_engine_eco,wire_length_um,1.16675e+06
 pec_engine_eco1,bench_idle_end_ns,24067.5
 pec_engine_eco1,bench_idle_start_ns,1567.5
 pec_engine_eco1,bench_lone_ipc,1
