@@ -7,166 +7,148 @@ hardware threads with a zero-cycle thread swap, stand around a shared top. The
 top holds the 8 KB control store in four banks, a refill crossbar that shares
 one bank read among engines asking for the same pair, the merge of external
 memory references onto the chip's memory port and the decoder of in-band
-configuration packets. The design holds 16 SRAMs. Release 1.1 is the cluster
+configuration packets. The design holds 16 SRAMs. Release 1.2 is the cluster
 with two late ECOs: the thread-0 priority of the pick (ECO 1) and thread 0's
 refill pairs ahead of other refills (ECO 2), taken as ECOs on the routed
-engine, in all four places, and on the closed cluster's routed top.
+engine, in all four places, and on the closed cluster's routed top, with
+the refill port between the two levels budgeted from the layouts.
 
 ![pec_cluster layout: four mirrored engines around the spine](doc/images/pec_cluster.png)
 
 The picture is drawn by `make pictures` from the GDS of the cluster after
-both ECOs (Metal1 to Metal5; the supply straps on TopMetal1 and TopMetal2
-are hidden). The yellow blocks are the SRAMs: three in each engine (two
-register-file SRAMs and the local memory) and the four control-store banks in
-the spine.
+both ECOs of release 1.2 (Metal1 to Metal5; the supply straps on TopMetal1
+and TopMetal2 are hidden). The yellow blocks are the SRAMs: three in each
+engine (two register-file SRAMs and the local memory) and the four
+control-store banks in the spine.
 
-## Release 1.1
+## Release 1.2
 
-The release commit is `10d7739`, which holds the sign-off figures of all
-five configurations in `runs/signoff.csv`. A clean clone of that commit
-with an empty build folder ran `make signoff SIGNOFF_FLAGS=--release
-ECO_NETLIST_JOBS=10` from 19:59 UTC on 2026-12-21 (record R4; the variable
-runs ten netlist bench runs at a time where the default is eight). Every configuration ended **SIGNOFF
-PASS** at the release bars, and each sign-off's `record` check found its
-figures equal to the committed ones:
+Release 1.2 is commit `418e8d4`, which holds the sign-off figures of all
+five configurations in `runs/signoff.csv`. They come from the recorded
+sign-off runs in the working build (record R5), on the layouts of the same
+commit:
 
-| configuration | what it signs off | verdict of the release run |
+| configuration | what it signs off | verdict of the recorded run |
 |---|---|---|
-| `pec_engine` | the engine, closed | **SIGNOFF PASS**, 30 checks |
-| `pec_cluster` | the cluster with four closed engines | **SIGNOFF PASS**, 31 checks |
-| `pec_engine_eco1` | the engine after ECO 1 alone | **SIGNOFF PASS**, 31 checks |
-| `pec_engine_eco` | the engine after both ECOs, the hand-off engine | **SIGNOFF PASS**, 31 checks |
-| `pec_cluster_eco` | the top after ECO 2 with the ECO'd engine in all four places, the hand-off cluster | **SIGNOFF PASS**, 32 checks |
+| `pec_engine` | the engine, closed | **SIGNOFF PASS**, 29 checks |
+| `pec_cluster` | the cluster with four closed engines | **SIGNOFF PASS**, 30 checks |
+| `pec_engine_eco1` | the engine after ECO 1 alone | **SIGNOFF PASS**, 30 checks |
+| `pec_engine_eco` | the engine after both ECOs, the hand-off engine | **SIGNOFF PASS**, 30 checks |
+| `pec_cluster_eco` | the top after ECO 2 with the ECO'd engine in all four places, the hand-off cluster | **SIGNOFF PASS**, 31 checks |
 
-The run then passed every own check of both designs and ended with
-`signoff: every step passed` (exit 0) after 154 minutes. On the closed
-design: both view checks, the four-state run, scan shift through all 8
-chains, flat timing, idle power, and `make clock-tree` wrote the tree's
-figures. On the ECO'd design: equivalence of both ECO'd engines and of the
-ECO'd top with their patched RTL, the floorplan and frozen-table checks of
-all three ECO stages, `make eco-sim` (20 of 20), `make eco-netlist-sim`
-(128 runs on the ECO'd netlists from eight start states each, `thread0`
-and `thread0_busy` among them), `make eco-sim-units`, the port register
-proof and its failing copy, both view checks, the four-state run, scan
-shift, flat timing and idle power. Every figure below is from that run.
+`record` is not applicable in a recording run. Every own check of both
+designs was run on the same layouts in the working build and passed
+(record R5, section 2): on the closed design both view checks, the
+four-state run, scan shift through all 8 chains, flat timing with the
+engine port budgets, idle power and `make clock-tree`; on the ECO'd design
+equivalence of the three ECO stages' netlists with their patched RTL, their
+floorplan and frozen-table checks, `make eco-sim` (24 of 24), `make
+eco-netlist-sim` (176 runs on the ECO'd netlists), `make eco-sim-units`,
+the port register proof and its failing copy, both view checks, the
+four-state run, scan shift, flat timing with the engine port budgets and
+idle power. **A clean checkout of the release commit has not been
+run at the release bars** (`make signoff SIGNOFF_FLAGS=--release`, 154
+minutes for release 1.1); until it is, release 1.2 stands on the recorded
+runs alone. Release 1.1 (`10d7739`, record R4) is the last release with a
+clean-checkout run.
 
 ## Targets and results
 
 Sign-off timing is in mode `func` with 5% OCV, 225 ps (setup) and 50 ps
-(hold) of uncertainty, on the kit's Liberty (revision 0.1.4). All figures are
-from the release run of record R4 (sign-off and the own checks), unless a
-row names another run; they equal those of the recorded runs in
-`runs/signoff.csv`.
+(hold) of uncertainty, on the kit's Liberty (revision 0.1.4). The figures
+are from the recorded runs and own checks of record R5, unless a row
+names another run.
 
 | target (customer requirement) | limit | measured | check |
 |---|---|---|---|
-| clock, setup at slow 1.08 V 125 C | 7.5 ns | engine +0.204 ns, cluster +0.475 ns, flat +0.439 ns; ECO'd engine +0.019 ns (ECO 1 alone +0.028 ns); ECO'd cluster +0.099 ns, flat +0.021 ns (+0.098 ns across the engine's edge) | sign-off, `make flat-timing` |
+| clock, setup at slow 1.08 V 125 C | 7.5 ns | engine +0.204 ns, cluster +0.475 ns, flat +0.439 ns; ECO'd engine +0.009 ns (ECO 1 alone +0.028 ns); ECO'd cluster +0.202 ns, flat +0.111 ns (+0.189 ns across the engine's edge) | sign-off, `make flat-timing` |
 | hold at the fast and slow corners | 50 ps uncertainty | engine +0.057 ns, cluster +0.100 ns, flat +0.056 ns (fast); ECO'd engine +0.056 ns, ECO'd cluster +0.111 ns, flat +0.056 ns (fast) | sign-off, `make flat-timing` |
+| engine port budgets in the assembly | every port within the engine's sign-off constraints | closed: worst +0.081 ns setup, +0.025 ns hold; hand-off: +0.001 ns setup (`fill_req_addr`), +0.018 ns hold | `make flat-timing` |
 | scan shift, mode shift | 40 ns | engine +8.76 ns, cluster +16.93 ns setup; all 8 chains shift clean, closed and ECO'd | sign-off, `make scan-sim` |
 | I/O delays | memory 3.0 ns, configuration 3.75 ns | from the mean clock arrival; sdc check passes at every level | sign-off |
 | throughput, bench workload, lowest start order | at least 480 MIPS | 511.1 MIPS (engine order 511.1, thread order 514.7, random phase 512.3); ECO'd 510.5 (510.5, 513.3, 512.3) | bench run `workload` |
 | one ready thread per engine | 1 instruction per cycle per engine | 1.000, closed and ECO'd | bench run `lone` |
 | refill loop without contention | 6 cycles or fewer | 3 cycles (`FIGURE refill_loop_cycles`) | bench run `lone` |
 | thread-0 priority (ECO 1) | thread 0 never ready and not picked | `thread0_missed` 0, one engine at a time and with all four busy (137 in release 1.0.1) | ECO bench runs `thread0`, `thread0_busy`, on RTL and netlists |
-| swap path slack after routing | 0.5 ns kept for the ECO | +2.049 ns after ECO 2 on the stage's extraction (+1.843 ns before, on sign-off's parasitics) | `make eco2` |
+| swap path slack after routing | 0.5 ns kept for the ECO | +1.807 ns after ECO 2 on the stage's extraction at sign-off's scales (+1.843 ns before, on sign-off's parasitics) | `make eco2` |
 | engine outline | die at most 1,076,300 um2 | 1271.04 x 846.72 um, 1,076,215 um2 | sign-off |
 | cluster outline | die at most 5,483,500 um2 | 2571.84 x 2131.92 um, 5,482,957 um2 | sign-off |
 | engines 2x2, mirrored, channel | 40 um at most | R0, MY, MX, R180; 20.16 um | `make cluster-check-floorplan` |
 | layers | Metal1-Metal5 signals, TopMetal1 engine grid, TopMetal2 top | as required; routing check passes | sign-off |
-| static IR drop | 1.5% per level | engine 0.067%, cluster 0.062%; ECO'd engine 0.067%, ECO'd cluster 0.077% | sign-off |
-| idle standard-cell power | at most 15% of full load | 2.8% (1.674 mW idle, 59.105 mW workload); ECO'd 3.0% (1.838 mW, 62.132 mW) | `make idle-power` |
-| size | about 80,000 cells and 16 SRAMs as placed | 76,509 placed (4 x 17,877 + 5,001); ECO'd 82,408 (4 x 19,017 + 6,340); 16 SRAMs | sign-off |
-| DRC and LVS, the kit's whole deck | clean | clean in all five configurations, the kit's extra rules included (the ECO'd cluster's DRC took 1,136 s) | sign-off |
+| static IR drop | 1.5% per level | engine 0.067%, cluster 0.062%; ECO'd engine 0.067%, ECO'd cluster 0.099% | sign-off |
+| idle standard-cell power | at most 15% of full load | 2.8% (1.674 mW idle, 59.105 mW workload); ECO'd 2.8% (1.752 mW, 62.224 mW; 1.838 mW in release 1.1, before the top's 24 unread thread flops went) | `make idle-power` |
+| size | about 80,000 cells and 16 SRAMs as placed | 76,509 placed (4 x 17,877 + 5,001); ECO'd 82,657 (4 x 19,099 + 6,261); 16 SRAMs | sign-off |
+| DRC and LVS, the kit's whole deck | clean | clean in all five configurations, the kit's extra rules included (the ECO'd cluster's DRC took 917 s) | sign-off |
 | antenna | kit rules | clean at every level | sign-off, record A1 |
-| mutants | 85% of 30, 70% of 20 | engine 97%, 95%; cluster 93%, 100%; ECO'd engine 97%, 95%; ECO'd cluster 87%, 90% | sign-off |
+| mutants | 85% of 30, 70% of 20 | engine 97%, 95%; cluster 93%, 100%; ECO'd engine 97%, 95%; ECO'd cluster 87%, 90% (the bench of release 1.1; the new runs catch five of the six survivors, *Engine ECO patches*, section 7.6) | sign-off |
 | line and branch coverage | -- | 100%, 100% | sign-off |
-| power, bench workload, typical corner | -- | engine 37.2 mW, cluster 169.9 mW; ECO'd engine 37.4 mW, ECO'd cluster 171.5 mW | sign-off |
+| power, bench workload, typical corner | -- | engine 37.1 mW, cluster 169.8 mW; ECO'd engine 37.5 mW, ECO'd cluster 171.5 mW | sign-off |
 
-The top's clock tree (`make clock-tree`, sign-off's parasitics of the closed
-cluster; record K3 gives the figures of release 1.0.1 beside them):
-
-| figure | slow | typical | fast |
-|---|---|---|---|
-| tree buffers and inverters, clock gates | 155, 12 | 155, 12 | 155, 12 |
-| tree wire, routed | 23.9 mm | 23.9 mm | 23.9 mm |
-| worst register slew | 92 ps | 60 ps | 40 ps |
-| top's insertion delay, least / mean / greatest | 2.401 / 2.474 / 2.522 ns | 1.490 / 1.535 / 1.558 ns | 0.988 / 1.017 / 1.043 ns |
-| top's skew | 0.121 ns | 0.068 ns | 0.055 ns |
-| arrival at the four engine pins | 0.859 to 0.869 ns | 0.538 to 0.544 ns | 0.359 to 0.363 ns |
-| latency shared by the engine pins | 0.714 ns | 0.444 ns | 0.295 ns |
-| engines' mean register arrival minus the top's | +0.040 ns | +0.068 ns | +0.067 ns |
+The top's clock tree of the closed cluster, whose layout is unchanged
+since release 1.0.1, is given by `make clock-tree` (record K3): 0.121 ns of
+skew at the slow corner, 0.068 ns typical and 0.055 ns fast, 92 ps of
+worst register slew at the slow corner.
 
 ## Closed and open
 
 Closed in this release (records in `runs/`):
 
-- ECO 2, thread 0's refill pairs ahead of other refills. The rules are in
-  *pec_cluster interface*, section 6.3, rules 5 to 9, with the bounds that
-  follow under contention; a review of the changed plan found six faults,
-  each fixed and covered by a directed run (*pec_cluster design review*).
-  On the patched RTL `make eco-sim` passes all 20 runs, `thread0_busy`
-  included (`thread0_missed` 0, 137 in release 1.0.1), and `make
-  eco-sim-units` passes the crossbar's unit bench on the patched rules.
-  `make eco-netlist-sim` passed all 128 runs on the ECO'd netlists of
-  the release, `thread0`, `thread0_busy` and the refill runs from eight
-  start states each (record R4).
-- The ECO'd cluster meets timing: the engine drives its refill request
-  pins from 14 port registers that hold, cycle for cycle, the request
-  that the multiplexer after both request registers shows, which `make
-  eco-port-proof` proves by k-induction (*Engine ECO patches*, section
-  6.4). The pins come about 0.85 ns earlier, and the top's ECO holds the
-  slews of the nets it may change, keeps 0.35 ns in its extracted rounds,
-  moves new registers near the clock's mean and lets go old nets that its
-  wires load. Setup went from -0.549 to +0.099 ns at sign-off, flat
-  timing of both levels from -0.550 to +0.021 ns (record X3).
-- The engine's ECO 2 is taken on ECO 1's routed database by the layout
-  tool's netlist update (`make eco2`): 604 cells added (149 from the
-  update, 455 by the stage's repair, scan hop buffers and clock leaves),
-  19 removed, 19 unchanged cells moved and 5 resized, against the
-  update's own difference of 206 gates and 29 registers; ECO 1 added
-  1,090 cells. The stage mends ECO 1's slowest path at its cause, and the
-  engine signs off at +0.019 ns (records X2 and X3).
-- The top's clock skew is 0.121 ns at the slow corner (0.901 ns in
-  1.0.1): the clock gates stay beside their registers, and the engines'
-  trunk allowance and the memory-input hold offset are derived in
-  *pec_cluster integration notes*, section 4.3 (record K3).
-- Each ECO has a configuration of its own: `pec_engine_eco1` (ECO 1
-  alone) and `pec_engine_eco` (both), and `pec_cluster_eco` has a real
-  `[frozen]` table of the top ECO's removed and moved cells.
-- The kit's extra DRC rules ran clean on the tops in the release run
-  (`pec_cluster` and `pec_cluster_eco`, the engines as black boxes). The
-  release runs of the engines leave them out by the sign-off command's
-  rule for a release of over 10,000 cells; they last ran on the engines
-  in the recorded runs of the working build, on GDS written from the same
-  DEF as the release run's: 862 KLayout rules, clean, in `pec_engine` on
-  the closed engine, whose DEF is unchanged since release 1.0.1 (record
-  R3, section 5), in `pec_engine_eco1` (record R3) and in `pec_engine_eco`
-  (record R4).
+- The refill port between the levels is budgeted from the layouts. The
+  top's part of the refill grant takes 3.46 ns in the closed top and about
+  4 ns in the hand-off top (record X4, section 1), against the 1.875 ns
+  that the plan gave it; the class, rotation and store-yield terms of
+  thread 0 are the logic that the interface's rules ask for. Each engine
+  sign-off now carries the loads and shares that its top needs on the
+  request outputs (`constraints/pec_engine_assembly.sdc`,
+  `constraints/pec_engine_shares.sdc`, *pec_cluster integration notes*,
+  section 4.2.1), and `make flat-timing` holds every engine port of both
+  assemblies to them. It failed on release 1.1's hand-off cluster (60 port
+  times, worst -1.579 ns) and passes on release 1.2's.
+- The ECOs of the refill grant: the top stage takes 45 spare hold delay
+  cells off the banks' shared address nets (1.70 ns of them on the worst
+  address path of release 1.1), the engine stage sizes up the ten
+  `fill_req_addr` port buffers for the hand-off top's 0.32 pF, and the top
+  stage sizes up clock leaves that new registers slowed.
+- Both ECO stages time their extracted rounds at sign-off's corner scales
+  (slow 1.12, fast 0.88 on the capacitance); `make eco-rc-table` derived
+  what they keep from sign-off's 100 worst endpoints (record X4, section
+  5). In stages of several corners the engine's budgets count from the
+  slow corner's mean clock arrival, as sign-off counts them.
+- Design review R3-2 (`store_shared`), R3-4 (the port budget check) and
+  R3-7 (the top's 24 unread thread flops taken out, `cluster_rsp_thread.patch`)
+  are closed. The reference model models ECO 2 and reproduces every bench
+  figure of the three designs (*pec_cluster reference model*, section 6).
+- Five of release 1.1's six surviving mutants of the ECO'd cluster are
+  caught by new ECO bench runs (`refill0_edges`, `refill0_withdraw`;
+  *Engine ECO patches*, section 7.6).
 
 Open and weak points:
 
-- The ECO'd cluster's setup slack is +0.099 ns at sign-off, and the
-  ECO'd engine's +0.019 ns; the top's part of the refill grant still takes
-  3.6 to 3.9 ns where *pec_cluster integration notes* budgeted 1.875 ns,
-  which the engine's port registers now pay for.
-- The ECO'd cluster's mutant draw is caught at 26 of 30 (bar 26) and its
-  control draw at 18 of 20. Six survivors are left: two in ECO 1's early
-  free of a swap slot, one in the refill alternation of threads 1 to 7
-  and one clock-gate enable in the draw of all, and in the control draw
-  a stuck count bit of the turn and the flush term of thread 0's next
-  valid bit in the port registers. The bench does not see that last one,
-  since a request that the top grants after its withdrawal returns a pair
-  that the engine drops; `make eco-port-proof-bad` is that mutant and the
-  proof fails on it.
-- The top's ECO adds 1,581 cells (1,020 from the netlist update, 561 by
-  repair) and removes 242.
-- Threads 1 to 7 have no bound at a bank that the thread 0 of other engines
-  keeps busy, which the interface allows; the unit bench saw 1,011 cycles
-  in its random phase. The reference model does not model ECO 2.
-- The flow's own extraction is at nominal RC, while sign-off's slow corner
-  takes 1.12 times the capacitance, so the flow's figures are optimistic;
-  the top's paths read up to 0.35 ns slower at sign-off, which its ECO
-  keeps in hand. The views use sign-off's parasitics.
+- The clean-checkout run of the release commit at the release bars has not
+  been made (section Release 1.2).
+- The refill port's split is thin: on `fill_req_addr` the ECO'd engine
+  keeps +0.009 ns at its sign-off and the hand-off top +0.001 ns of its
+  side. Flat timing gives the same loop about 0.19 ns; a budget cannot
+  share the levels' common clock path and holds the engine to the largest
+  load of its four places.
+- The top's part of the grant is not back within 1.875 ns; that would take a
+  register on the top's side and a fourth cycle of the refill loop.
+- The sign-off command takes at most 12 bench runs, which release 1.1's runs
+  fill, so the four new runs are not in the ECO'd configurations' bench and
+  sign-off's mutant figure does not count them. Merging them into an
+  existing case, as `local_refill0` holds `refill0_skid`, is open.
+- Mutant 15 of release 1.1's ECO'd draw (engine 2's root clock gate held
+  open after reset) changes no port in any run; its traces were identical
+  with and without it, and no proof was made.
+- Threads 1 to 7 have no bound in cycles at a bank that other engines'
+  thread 0 keeps busy; the interface says why (section 6.3), and the unit
+  bench saw 1,011 cycles.
+- ECO 1's stage keeps its nominal extraction, so that the database that
+  ECO 2 starts from and `pec_engine_eco1` signs off stays as it is.
+- The flow's stage sessions of several corners time an output's reference
+  register on its early clock where sign-off takes the late one (0.14 ns on
+  the ECO'd engine); the engine stage gives the request outputs a share
+  that allows for it.
 
 ## Documents
 
@@ -201,9 +183,10 @@ SG13G2 PDK in `$PDK_ROOT`.
 | `make eco-views`, `make cluster-eco` | the ECO'd engine's views, then ECO 2 on the closed top |
 | `make eco-sim`, `make eco-sim-units`, `make eco-netlist-sim` | the ECO bench on the patched RTL, the crossbar's unit bench on the patched RTL, and the ECO bench on the ECO'd netlists |
 | `make eco-port-proof`, `make eco-port-proof-bad` | the proof of the engine's refill port registers, and the same proof seen to fail on a copy without a flush term |
+| `make eco-rc-table`, `make eco-paths` | both ECO'd levels timed on the stages' wires against sign-off's, and the refill paths of both tops split into cells and wires (record X4) |
 | `make signoff` | every level to GDS with both ECOs, the sign-off command on all five configurations, the hand-off views and the own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make views` | hand-off views of both designs into `build/views` |
-| `make view-check`, `make cluster-view-check`, `make xcheck`, `make scan-sim`, `make flat-timing`, `make idle-power`, `make clock-tree` | the project's own checks and the top tree's figures |
+| `make view-check`, `make cluster-view-check`, `make xcheck`, `make scan-sim`, `make flat-timing`, `make idle-power`, `make clock-tree` | the project's own checks (flat timing with every engine port held to the engine's sign-off constraints) and the top tree's figures |
 
 `build/` holds every result and is never committed. Open sign-off items stand
 in `signoff/pending`, the recorded sign-off figures in `runs/signoff.csv`, and
