@@ -48,50 +48,7 @@ set_propagated_clock [all_clocks]
 # Pin times
 # ------------------------------------------------------------------
 
-# A transition that no path reaches reads as infinite.
-proc timed { value } {
-  return [expr { $value ne "" && abs($value) < 1e6 }]
-}
-
-proc latest_arrival { pin } {
-  set times {}
-  foreach edge { rise fall } {
-    set value [get_property $pin arrival_max_$edge]
-    if { [timed $value] } { lappend times $value }
-  }
-  return [expr { [llength $times] ? [tcl::mathfunc::max {*}$times] : "" }]
-}
-
-proc earliest_arrival { pin } {
-  set times {}
-  foreach edge { rise fall } {
-    set value [get_property $pin arrival_min_$edge]
-    if { [timed $value] } { lappend times $value }
-  }
-  return [expr { [llength $times] ? [tcl::mathfunc::min {*}$times] : "" }]
-}
-
-# Required times of a driver: setup, the earliest over both edges, and
-# hold, the latest.
-proc setup_required { pin } {
-  set times {}
-  foreach edge { rise fall } {
-    set arrival [get_property $pin arrival_max_$edge]
-    set slack   [get_property $pin slack_max_$edge]
-    if { [timed $arrival] && [timed $slack] } { lappend times [expr { $arrival + $slack }] }
-  }
-  return [expr { [llength $times] ? [tcl::mathfunc::min {*}$times] : "" }]
-}
-
-proc hold_required { pin } {
-  set times {}
-  foreach edge { rise fall } {
-    set arrival [get_property $pin arrival_min_$edge]
-    set slack   [get_property $pin slack_min_$edge]
-    if { [timed $arrival] && [timed $slack] } { lappend times [expr { $arrival - $slack }] }
-  }
-  return [expr { [llength $times] ? [tcl::mathfunc::max {*}$times] : "" }]
-}
+source [file join [file dirname [info script]] port_times.tcl]
 
 # ------------------------------------------------------------------
 # Mean register clock arrival
@@ -152,13 +109,13 @@ foreach object [get_ports *] {
     }
     set pin_direction [$iterm getIoType]
     if { $direction eq "input" && $pin_direction eq "INPUT" } {
-      set late  [latest_arrival $pin]
-      set early [earliest_arrival $pin]
+      set late  [pin_time $pin in_max]
+      set early [pin_time $pin in_min]
       if { $late ne "" }  { lappend lines [format "in %s max %s %.4f" $port $name $late] }
       if { $early ne "" } { lappend lines [format "in %s min %s %.4f" $port $name $early] }
     } elseif { $direction eq "output" && $pin_direction eq "OUTPUT" } {
-      set late  [setup_required $pin]
-      set early [hold_required $pin]
+      set late  [pin_time $pin out_max]
+      set early [pin_time $pin out_min]
       if { $late ne "" }  { lappend lines [format "out %s max %s %.4f" $port $name $late] }
       if { $early ne "" } { lappend lines [format "out %s min %s %.4f" $port $name $early] }
     }

@@ -189,26 +189,7 @@ proc flat_pin { name } {
   return $pins
 }
 
-proc timed { value } {
-  return [expr { $value ne "" && abs($value) < 1e6 }]
-}
-
-proc pin_time { pin kind } {
-  set times {}
-  foreach edge { rise fall } {
-    switch $kind {
-      in_max  { set arrival [get_property $pin arrival_max_$edge]; set slack 0 }
-      in_min  { set arrival [get_property $pin arrival_min_$edge]; set slack 0 }
-      out_max { set arrival [get_property $pin arrival_max_$edge]; set slack [get_property $pin slack_max_$edge] }
-      out_min { set arrival [get_property $pin arrival_min_$edge]; set slack [expr { -[get_property $pin slack_min_$edge] }] }
-    }
-    if { [timed $arrival] && [timed $slack] } { lappend times [expr { $arrival + $slack }] }
-  }
-  if { [llength $times] == 0 } {
-    return ""
-  }
-  return [expr { $kind in {in_max out_min} ? [tcl::mathfunc::max {*}$times] : [tcl::mathfunc::min {*}$times] }]
-}
+source [file join [file dirname [info script]] port_times.tcl]
 
 set times_file [need_file [setting PORT_TIMES]]
 set budget_file [setting FLAT_BUDGETS]
