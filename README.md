@@ -28,13 +28,13 @@ five configurations in `runs/signoff.csv`. They come from the recorded
 sign-off runs in the working build (record R5), on the layouts of the same
 commit:
 
-| configuration | what it signs off | verdict of the recorded run |
-|---|---|---|
-| `pec_engine` | the engine, closed | **SIGNOFF PASS**, 29 checks |
-| `pec_cluster` | the cluster with four closed engines | **SIGNOFF PASS**, 30 checks |
-| `pec_engine_eco1` | the engine after ECO 1 alone | **SIGNOFF PASS**, 30 checks |
-| `pec_engine_eco` | the engine after both ECOs, the hand-off engine | **SIGNOFF PASS**, 30 checks |
-| `pec_cluster_eco` | the top after ECO 2 with the ECO'd engine in all four places, the hand-off cluster | **SIGNOFF PASS**, 31 checks |
+| configuration | what it signs off | recorded run | clean checkout, release bars |
+|---|---|---|---|
+| `pec_engine` | the engine, closed | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks |
+| `pec_cluster` | the cluster with four closed engines | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks |
+| `pec_engine_eco1` | the engine after ECO 1 alone | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks |
+| `pec_engine_eco` | the engine after both ECOs, the hand-off engine | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks |
+| `pec_cluster_eco` | the top after ECO 2 with the ECO'd engine in all four places, the hand-off cluster | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 32 checks |
 
 `record` is not applicable in a recording run. Every own check of both
 designs was run on the same layouts in the working build and passed
@@ -46,11 +46,9 @@ floorplan and frozen-table checks, `make eco-sim` (24 of 24), `make
 eco-netlist-sim` (176 runs on the ECO'd netlists), `make eco-sim-units`,
 the port register proof and its failing copy, both view checks, the
 four-state run, scan shift, flat timing with the engine port budgets and
-idle power. **A clean checkout of the release commit has not been
-run at the release bars** (`make signoff SIGNOFF_FLAGS=--release`, 154
-minutes for release 1.1); until it is, release 1.2 stands on the recorded
-runs alone. Release 1.1 (`10d7739`, record R4) is the last release with a
-clean-checkout run.
+idle power.
+
+A clean clone of commit `8ff7f22`, which holds those figures, ran `make signoff SIGNOFF_FLAGS=--release ECO_NETLIST_JOBS=12` with an empty build folder from 04:03 UTC on 2026-12-22 (record R5, section 4). Every configuration ended **SIGNOFF PASS** at the release bars, and each sign-off's `record` check found its figures equal to the committed ones. The DEFs of both engines and of the ECO'd top in that run are byte for byte those of the working build. Its own checks had not ended when this README was written, so the own-check figures below are those of the working build on the same layouts, and the release record's own-check part is still to be taken from a clean run.
 
 ## Targets and results
 
@@ -124,8 +122,8 @@ Closed in this release (records in `runs/`):
 
 Open and weak points:
 
-- The clean-checkout run of the release commit at the release bars has not
-  been made (section Release 1.2).
+- The own checks of the clean-checkout run had not ended when this README
+  was written; their figures here are the working build's on the same layouts.
 - The refill port's split is thin: on `fill_req_addr` the ECO'd engine
   keeps +0.009 ns at its sign-off and the hand-off top +0.001 ns of its
   side. Flat timing gives the same loop about 0.19 ns; a budget cannot
