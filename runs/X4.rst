@@ -87,7 +87,7 @@ what is left.
   slew at the typical corner there (150 ps allowed). The rounds now size
   up the buffer of every leaf that took new registers and whose slowest
   sink passes 0.20 ns at the slow corner, and stop only when none is
-  left.
+  left. No leaf needed it in the committed run.
 
 The top's part of the grant stays at about 4 ns: the class and rotation
 terms of thread 0 and the store-yield term are the logic that rule 8 and

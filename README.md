@@ -106,7 +106,9 @@ Closed in this release (records in `runs/`):
   cells off the banks' shared address nets (1.70 ns of them on the worst
   address path of release 1.1), the engine stage sizes up the ten
   `fill_req_addr` port buffers for the hand-off top's 0.32 pF, and the top
-  stage sizes up clock leaves that new registers slowed.
+  stage sizes up clock leaves that new registers slow past 0.20 ns (one
+  run broke sign-off's clock slew limit so; none needed it in the
+  committed run).
 - Both ECO stages time their extracted rounds at sign-off's corner scales
   (slow 1.12, fast 0.88 on the capacitance); `make eco-rc-table` derived
   what they keep from sign-off's 100 worst endpoints (record X4, section
