@@ -11,6 +11,7 @@ SIM_TESTS  ?= isa workload idle swap backpressure reset commands config errors l
 SIM_PERIOD ?= 7.5
 SIM_SEED   ?= 1
 SIM_DIR    ?= build/bench
+SIM_TOP    ?= pec_cluster_tb
 TEST       ?= isa
 
 # ------------------------------------------------------------------
@@ -47,13 +48,13 @@ $(SIM_DIR):
 # ------------------------------------------------------------------
 
 SIM_VERILATOR_DIR = $(SIM_DIR)/verilator
-SIM_VERILATOR_BIN = $(SIM_VERILATOR_DIR)/pec_cluster_tb
+SIM_VERILATOR_BIN = $(SIM_VERILATOR_DIR)/$(SIM_TOP)
 
-SIM_VERILATOR_FLAGS = --binary --timing -j $(THREADS) --top-module pec_cluster_tb \
+SIM_VERILATOR_FLAGS = --binary --timing -j $(THREADS) --top-module $(SIM_TOP) \
   --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN
 
 $(SIM_VERILATOR_BIN): $(SIM_FILE_LIST) $(SIM_BENCH_FILES) $(SIM_RTL_FILES)
-	$(VERILATOR) $(SIM_VERILATOR_FLAGS) -Mdir $(SIM_VERILATOR_DIR) -o pec_cluster_tb \
+	$(VERILATOR) $(SIM_VERILATOR_FLAGS) -Mdir $(SIM_VERILATOR_DIR) -o $(SIM_TOP) \
 	  -f $(SIM_FILE_LIST) > $(SIM_DIR)/verilator_build.log 2>&1 \
 	  || (tail -40 $(SIM_DIR)/verilator_build.log; exit 1)
 
