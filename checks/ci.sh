@@ -55,6 +55,10 @@ step crossbar-unit make sim-units SIM_DIR=build/ci/units
 step crossbar-unit-eco make eco-sim-units
 step port-proof       make eco-port-proof
 step port-proof-bad   make eco-port-proof-bad
+step gate-idle        make gate-idle
+step gate-idle-bad    make gate-idle-bad
+step gate-idle-eco    make eco-gate-idle
+step gate-idle-eco-bad make eco-gate-idle-bad
 
 step cluster-function signoff_step "$OUT/cluster-function" signoff/pec_cluster.toml \
   --only "${CI_CLUSTER_CHECKS:-lock,design,bench,coverage,mutants}" --out "$OUT/signoff-cluster-function" -j 8

@@ -32,6 +32,49 @@ ci:
 	checks/ci.sh
 
 # ------------------------------------------------------------------
+# Root clock gates in the idle run
+# ------------------------------------------------------------------
+
+# The idle run with the engines' gated clocks counted (tb/pec_gate_tb.sv):
+# every engine's root gate must stay closed in the idle window. gate-idle
+# runs it on the frozen RTL; gate-idle-bad on a copy whose root gate
+# enable has its reset term inverted (mutant 14 of record M3, mutant 15
+# of release 1.1's ECO'd draw), and passes only when that run fails on
+# the count and on nothing else; eco-gate-idle and eco-gate-idle-bad
+# (flow/pec_cluster/eco.mk) do the same on the patched RTL and bench.
+GATE_DIR        = build/gate_idle
+GATE_BENCH     ?= tb/pec_cluster_tb.sv tb/pec_gate_tb.sv
+GATE_TERM       = assign gate_enable = !rst_n ||
+GATE_TERM_BAD   = assign gate_enable = rst_n ||
+# the sources that the bad copy is made from, and its folder
+GATE_BAD_FROM  ?= rtl
+GATE_BAD_DIR   ?= $(GATE_DIR)/bad
+
+.PHONY: gate-idle gate-idle-bad
+gate-idle:
+	@$(MAKE) --no-print-directory sim SIM_DIR=$(GATE_DIR)/rtl SIM_TOP=pec_gate_tb \
+	  SIM_BENCH_FILES="$(GATE_BENCH)" SIM_TESTS=idle
+
+gate-idle-bad:
+	@rm -rf $(GATE_BAD_DIR); mkdir -p $(GATE_BAD_DIR)/rtl
+	@cp $(GATE_BAD_FROM)/*.sv $(GATE_BAD_DIR)/rtl/
+	@[ "$$(grep -c -F '$(GATE_TERM)' $(GATE_BAD_DIR)/rtl/pec_engine.sv)" = 1 ] \
+	  || { echo "gate-idle-bad: FAIL, the root gate's enable is not written as '$(GATE_TERM)'"; exit 1; }
+	@sed -i 's/$(GATE_TERM)/$(GATE_TERM_BAD)/' $(GATE_BAD_DIR)/rtl/pec_engine.sv
+	@diff $(GATE_BAD_FROM)/pec_engine.sv $(GATE_BAD_DIR)/rtl/pec_engine.sv | sed 's/^/gate-idle-bad: /'; true
+	@if $(MAKE) --no-print-directory sim SIM_DIR=$(GATE_BAD_DIR) SIM_TOP=pec_gate_tb \
+	     SIM_RTL_FILES="$(patsubst $(GATE_BAD_FROM)/%,$(GATE_BAD_DIR)/rtl/%,$(sort $(wildcard $(GATE_BAD_FROM)/*.sv)))" \
+	     SIM_BENCH_FILES="$(GATE_BENCH)" SIM_TESTS=idle; then \
+	  echo "gate-idle-bad: FAIL, the idle run passed with the gate held open"; exit 1; fi
+	@log=$(GATE_BAD_DIR)/idle.log; \
+	others=$$(grep -E '^ERROR|%Error|^BENCH FAIL' $$log | grep -v '^ERROR gate: engine [0-3].s root clock rose'); \
+	gates=$$(grep -c "^ERROR gate: engine [0-3].s root clock rose" $$log); \
+	if [ -n "$$others" ] || [ "$$gates" != 4 ] || [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" != "BENCH PASS" ]; then \
+	  echo "gate-idle-bad: FAIL, the run should fail on the four gate counts alone ($$gates, others: $$others)"; exit 1; fi; \
+	echo "gate-idle-bad: passed, the idle run on $(GATE_BAD_FROM) with the term inverted failed on all four root clock counts:"; \
+	grep "^ERROR gate" $$log | sed 's/^/gate-idle-bad:   /'
+
+# ------------------------------------------------------------------
 # Sign-off of every level
 # ------------------------------------------------------------------
 
@@ -85,7 +128,7 @@ own-checks:
 	@status=0; \
 	$(SUBMAKE) view-check VIEW_CHECK_WIRES=signoff                          || status=1; \
 	$(SUBMAKE) cluster-view-check                                           || status=1; \
-	for check in xcheck scan-sim flat-timing idle-power clock-tree; do \
+	for check in xcheck scan-sim flat-timing idle-power clock-tree gate-idle gate-idle-bad; do \
 	  $(SUBMAKE) $$check                                                  || status=1; \
 	done; \
 	exit $$status
@@ -98,7 +141,8 @@ own-checks-eco:
 	@status=0; \
 	for check in eco-equivalence eco2-equivalence cluster-eco-equivalence \
 	             eco-check-floorplan eco2-check-floorplan cluster-eco-check-floorplan \
-	             eco-frozen-check eco2-frozen-check cluster-eco-frozen-check eco-sim eco-netlist-sim; do \
+	             eco-frozen-check eco2-frozen-check cluster-eco-frozen-check eco-sim eco-netlist-sim \
+	             eco-gate-idle eco-gate-idle-bad; do \
 	  $(SUBMAKE) $$check                                                  || status=1; \
 	done; \
 	$(SUBMAKE) eco-sim-units                                              || status=1; \

@@ -11,6 +11,7 @@
 # target                       reads                                   writes
 # eco-bench                    tb/, tests/, eco/bench_*.patch           build/eco_bench
 # eco-sim                      patched RTL and bench                    build/eco_sim
+# eco-gate-idle(-bad)          patched RTL and bench                    build/gate_idle/eco(-bad)
 # eco-netlist-sim              ECO'd netlists, patched top and bench    build/eco_netlist_sim
 # eco-views                    second engine ECO's database             $(ECO_VIEWS_DIR)
 # cluster-eco-synth            patched copy of the top's modules        $(CLUSTER_ECO_BUILD)/synth
@@ -82,6 +83,19 @@ eco-bench: $(ECO_BENCH_DIR)/bench.done
 eco-sim: $(ECO_RTL_DIR)/rtl.done $(ECO_BENCH_DIR)/bench.done
 	$(MAKE) sim SIM_DIR=$(ECO_SIM_DIR) SIM_RTL_FILES="$(sort $(wildcard $(ECO_RTL_DIR)/rtl/*.sv))" \
 	  SIM_BENCH_FILES=$(ECO_BENCH_DIR)/tb/pec_cluster_tb.sv SIM_TESTS="$(ECO_SIM_TESTS)"
+
+# the idle run with the engines' root clocks counted (checks/project.mk,
+# gate-idle) on the patched RTL and bench
+.PHONY: eco-gate-idle
+eco-gate-idle: $(ECO_RTL_DIR)/rtl.done $(ECO_BENCH_DIR)/bench.done
+	@$(MAKE) --no-print-directory sim SIM_DIR=$(GATE_DIR)/eco SIM_TOP=pec_gate_tb \
+	  SIM_RTL_FILES="$(sort $(wildcard $(ECO_RTL_DIR)/rtl/*.sv))" \
+	  SIM_BENCH_FILES="$(ECO_BENCH_DIR)/tb/pec_cluster_tb.sv tb/pec_gate_tb.sv" SIM_TESTS=idle
+
+.PHONY: eco-gate-idle-bad
+eco-gate-idle-bad: $(ECO_RTL_DIR)/rtl.done $(ECO_BENCH_DIR)/bench.done
+	@$(MAKE) --no-print-directory gate-idle-bad GATE_BAD_FROM=$(ECO_RTL_DIR)/rtl GATE_BAD_DIR=$(GATE_DIR)/eco-bad \
+	  GATE_BENCH="$(ECO_BENCH_DIR)/tb/pec_cluster_tb.sv tb/pec_gate_tb.sv"
 
 # ------------------------------------------------------------------
 # Bench runs on the ECO'd netlists
