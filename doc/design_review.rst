@@ -658,6 +658,10 @@ flops (R3-7), and the split of the refill port between the levels is
 re-derived from the layouts (record X4). No rule of the interface and no
 case of this review changes, so no new review was made. Five of the six
 mutants that survived release 1.1's draw on the ECO'd cluster are caught
-by new bench runs; the sixth, an enable of engine 2's root clock gate held
-open after reset, changes no port in any run and is listed as open
-(*Engine ECO patches*, section 7.6).
+by new bench runs when applied by hand. With those runs in the sign-off run
+``local_refill0``, sign-off's own draw catches four of them; mutant 94 as
+sign-off draws it (the flush term for ``fill_req_ready`` high only) still
+survives, with no test that sees it and no proof. The sixth, an enable of
+engine 2's root clock gate held open after reset, changes no port in any
+run; the root gate check ``make eco-gate-idle`` sees it (*Engine ECO
+patches*, sections 7.6 and 7.7).

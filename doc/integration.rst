@@ -838,11 +838,18 @@ passed is stated in the README and in ``runs/`` record R5.
   at the ports by them either. The wait of threads 1 to 7 at a bank that
   other engines' thread 0 keep busy has no bound in cycles (*pec_cluster
   interface*, section 6.3).
-- Mutant 15. Of the mutants that survived the sign-off mutation check of
-  release 1.1's ECO'd cluster, the bench runs of release 1.2 catch all but
-  mutant 15, which inverts the root clock gate's enable term ``!rst_n`` in
-  engine 2, so the gate stays open after reset. On-change traces
+- Mutants 15 and 94. Sign-off's mutation check of the ECO'd cluster
+  counts the runs of release 1.2 since ``local_refill0`` holds them, and
+  catches 29 of 30 and 19 of 20 (*Engine ECO patches*, section 7.7). Two
+  survive. Mutant 15 inverts the root clock gate's enable term ``!rst_n``
+  in engine 2, so the gate stays open after reset. On-change traces
   of the cluster ports and of engine 2's refill and memory request ports were
   identical with and without it in all 24 runs, because every register behind
-  the gate loads only on its own enables. It changes clock activity only, and
-  no proof was made for it (*Engine ECO patches*, section 7.6).
+  the gate loads only on its own enables. It changes clock activity only;
+  ``make gate-idle`` and ``make eco-gate-idle`` count each engine's gated
+  clock in the idle run and fail with it (*Own checks*, section 9), but
+  they are not in sign-off's bench, so sign-off's figure still counts it.
+  Mutant 94 sticks the flush term of thread 0's next valid bit at 1 for
+  ``fill_req_ready`` high only, which matters only when thread 0 is flushed
+  in a turn of threads 1 to 7. No run and no probed variant brought the two
+  together, and no proof was made that they cannot meet.

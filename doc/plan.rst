@@ -487,7 +487,10 @@ inverted term holds the gate open, and the engine runs ungated. The gate is
 meant to close only in cycles in which no thread runs, nothing is in flight
 and no engine register changes, so the ungated engine makes the same requests
 at the same edges. Only its idle power rises, and the testbench does not
-measure power.
+measure power. The idle run with each engine's gated clock counted
+(``make gate-idle``, *Own checks*, section 9) sees it: every root gate must
+stay closed in the idle window, and with the term inverted each engine's
+clock rises in every cycle of it.
 
 
 7. Top

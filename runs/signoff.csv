@@ -26,6 +26,8 @@ pec_cluster,setup_slack_ns,0.474953
 pec_cluster,synth_cells,2437
 pec_cluster,timed_endpoints,4699
 pec_cluster,wire_length_um,1.15803e+06
+pec_cluster_eco,bench_edge_checks,88
+pec_cluster_eco,bench_edge_missed,0
 pec_cluster_eco,bench_idle_end_ns,24067.5
 pec_cluster_eco,bench_idle_start_ns,1567.5
 pec_cluster_eco,bench_lone_ipc,1

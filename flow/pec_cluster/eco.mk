@@ -110,7 +110,8 @@ ECO_NETLIST_ENGINE  ?= $(ECO2_BUILD)/eco/pec_engine.v
 ECO_NETLIST_CLUSTER ?= $(CLUSTER_ECO_BUILD)/final/$(CLUSTER).v
 ECO_NETLIST_SETS    ?= rtl-top netlist-top
 # local_refill0 repeats the local run (ten minutes a run on netlists)
-# ahead of refill0_skid's samples, which the list holds on their own.
+# ahead of the samples of refill0_skid and refill0_edges and the rounds of
+# refill0_withdraw, which the list holds on their own.
 ECO_NETLIST_TESTS   ?= thread0 thread0_busy $(filter-out local_refill0,$(ECO_BENCH_CASES_bench_refill0))
 ECO_NETLIST_STARTS  ?= ones zeros random1 random2 random3 random4 random5 random6
 # Runs are single-threaded and repeat exactly at any count, so they do
