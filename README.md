@@ -23,39 +23,40 @@ control-store banks in the spine.
 
 ## Release 1.2
 
-Release 1.2 is commit `418e8d4`, which holds the sign-off figures of all
-five configurations in `runs/signoff.csv`. They come from the recorded
-sign-off runs in the working build (record R5), on the layouts of the same
-commit:
+Release 1.2 is commit `16fc768`, which holds the sign-off figures of all
+five configurations in `runs/signoff.csv`. A clean clone of that commit
+ran `make signoff SIGNOFF_FLAGS=--release ECO_NETLIST_JOBS=12` with an
+empty build folder from 06:10 to 08:34 UTC on 2026-12-22 (record R6), and
+`make` ended with `signoff: every step passed`. The figures below come
+from that run; they equal those of the recorded runs in the working build
+(records R5 and R6), and the DEFs of all five layouts equal the working
+build's.
 
-| configuration | what it signs off | recorded run | clean checkout, release bars |
-|---|---|---|---|
-| `pec_engine` | the engine, closed | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks |
-| `pec_cluster` | the cluster with four closed engines | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks |
-| `pec_engine_eco1` | the engine after ECO 1 alone | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks |
-| `pec_engine_eco` | the engine after both ECOs, the hand-off engine | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 checks |
-| `pec_cluster_eco` | the top after ECO 2 with the ECO'd engine in all four places, the hand-off cluster | **SIGNOFF PASS**, 31 checks | **SIGNOFF PASS**, 32 checks |
+| configuration | what it signs off | clean checkout, release bars |
+|---|---|---|
+| `pec_engine` | the engine, closed | **SIGNOFF PASS**, 30 checks, `record` passed |
+| `pec_cluster` | the cluster with four closed engines | **SIGNOFF PASS**, 31 checks, `record` passed |
+| `pec_engine_eco1` | the engine after ECO 1 alone | **SIGNOFF PASS**, 31 checks, `record` passed |
+| `pec_engine_eco` | the engine after both ECOs, the hand-off engine | **SIGNOFF PASS**, 31 checks, `record` passed |
+| `pec_cluster_eco` | the top after ECO 2 with the ECO'd engine in all four places, the hand-off cluster | **SIGNOFF PASS**, 32 checks, `record` passed |
 
-`record` is not applicable in a recording run. Every own check of both
-designs was run on the same layouts in the working build and passed
-(record R5, section 2): on the closed design both view checks, the
-four-state run, scan shift through all 8 chains, flat timing with the
-engine port budgets, idle power and `make clock-tree`; on the ECO'd design
-equivalence of the three ECO stages' netlists with their patched RTL, their
-floorplan and frozen-table checks, `make eco-sim` (24 of 24), `make
-eco-netlist-sim` (176 runs on the ECO'd netlists), `make eco-sim-units`,
+Every own check of both designs passed in the same clean run (record R6,
+section 2): on the closed design both view checks, the four-state run,
+scan shift through all 8 chains, flat timing with the engine port budgets,
+idle power, `make clock-tree` and the root gate check with its failing
+copy; on the ECO'd design equivalence of the three ECO stages' netlists
+with their patched RTL, their floorplan and frozen-table checks, `make
+eco-sim` (24 of 24), `make eco-netlist-sim` (176 runs on the ECO'd
+netlists), the root gate check and its failing copy, `make eco-sim-units`,
 the port register proof and its failing copy, both view checks, the
 four-state run, scan shift, flat timing with the engine port budgets and
 idle power.
-
-A clean clone of commit `8ff7f22`, which holds those figures, ran `make signoff SIGNOFF_FLAGS=--release ECO_NETLIST_JOBS=12` with an empty build folder from 04:03 UTC on 2026-12-22 (record R5, section 4). Every configuration ended **SIGNOFF PASS** at the release bars, and each sign-off's `record` check found its figures equal to the committed ones. The DEFs of both engines and of the ECO'd top in that run are byte for byte those of the working build. Its own checks had not ended when this README was written, so the own-check figures below are those of the working build on the same layouts, and the release record's own-check part is still to be taken from a clean run.
 
 ## Targets and results
 
 Sign-off timing is in mode `func` with 5% OCV, 225 ps (setup) and 50 ps
 (hold) of uncertainty, on the kit's Liberty (revision 0.1.4). The figures
-are from the recorded runs and own checks of record R5, unless a row
-names another run.
+are from the clean checkout of record R6, unless a row names another run.
 
 | target (customer requirement) | limit | measured | check |
 |---|---|---|---|
@@ -78,7 +79,7 @@ names another run.
 | size | about 80,000 cells and 16 SRAMs as placed | 76,509 placed (4 x 17,877 + 5,001); ECO'd 82,657 (4 x 19,099 + 6,261); 16 SRAMs | sign-off |
 | DRC and LVS, the kit's whole deck | clean | clean in all five configurations, the kit's extra rules included (the ECO'd cluster's DRC took 917 s) | sign-off |
 | antenna | kit rules | clean at every level | sign-off, record A1 |
-| mutants | 85% of 30, 70% of 20 | engine 97%, 95%; cluster 93%, 100%; ECO'd engine 97%, 95%; ECO'd cluster 87%, 90% (the bench of release 1.1; the new runs catch five of the six survivors, *Engine ECO patches*, section 7.6) | sign-off |
+| mutants | 85% of 30, 70% of 20 | engine 97%, 95%; cluster 93%, 100%; ECO'd engine 97%, 95%; ECO'd cluster 97%, 95% (87%, 90% before `local_refill0` held the edge and withdraw runs; survivors 15 and 94, *Engine ECO patches*, section 7.7) | sign-off; `make gate-idle`, `make eco-gate-idle` for mutant 15 |
 | line and branch coverage | -- | 100%, 100% | sign-off |
 | power, bench workload, typical corner | -- | engine 37.1 mW, cluster 169.8 mW; ECO'd engine 37.5 mW, ECO'd cluster 171.5 mW | sign-off |
 
@@ -118,14 +119,20 @@ Closed in this release (records in `runs/`):
   R3-7 (the top's 24 unread thread flops taken out, `cluster_rsp_thread.patch`)
   are closed. The reference model models ECO 2 and reproduces every bench
   figure of the three designs (*pec_cluster reference model*, section 6).
-- Five of release 1.1's six surviving mutants of the ECO'd cluster are
-  caught by new ECO bench runs (`refill0_edges`, `refill0_withdraw`;
-  *Engine ECO patches*, section 7.6).
+- Release 1.1's surviving mutants of the ECO'd cluster: the sign-off run
+  `local_refill0` now also holds the samples of `refill0_edges` and the
+  rounds of `refill0_withdraw`, and sign-off's draw catches 29 of 30 and
+  19 of 20 (mutants 2, 23, 26 and 106 by `local_refill0`; *Engine ECO
+  patches*, section 7.7). Mutant 15 (engine 2's root clock gate held open
+  after reset) changes no port; the root gate check `make gate-idle` /
+  `make eco-gate-idle` counts each engine's gated clock in the idle run and
+  fails when the gate's reset term is inverted, as its failing copies
+  `gate-idle-bad` / `eco-gate-idle-bad` show (*Own checks*, section 9).
+- A clean checkout of the release commit ran every sign-off and every own
+  check (record R6).
 
 Open and weak points:
 
-- The own checks of the clean-checkout run had not ended when this README
-  was written; their figures here are the working build's on the same layouts.
 - The refill port's split is thin: on `fill_req_addr` the ECO'd engine
   keeps +0.009 ns at its sign-off and the hand-off top +0.001 ns of its
   side. Flat timing gives the same loop about 0.19 ns; a budget cannot
@@ -133,13 +140,16 @@ Open and weak points:
   load of its four places.
 - The top's part of the grant is not back within 1.875 ns; that would take a
   register on the top's side and a fourth cycle of the refill loop.
-- The sign-off command takes at most 12 bench runs, which release 1.1's runs
-  fill, so the four new runs are not in the ECO'd configurations' bench and
-  sign-off's mutant figure does not count them. Merging them into an
-  existing case, as `local_refill0` holds `refill0_skid`, is open.
-- Mutant 15 of release 1.1's ECO'd draw (engine 2's root clock gate held
-  open after reset) changes no port in any run; its traces were identical
-  with and without it, and no proof was made.
+- Mutant 94 of the ECO'd cluster's draw (the flush term of thread 0's
+  next valid bit stuck for `fill_req_ready` high, which matters only when
+  thread 0 is flushed in a turn of threads 1 to 7) survives: no run and no
+  probed variant brought a flush into a turn cycle, and no proof was made
+  that the two cannot meet (*Engine ECO patches*, section 7.7).
+- Mutant 15 is seen only by the project's root gate check, which reads the
+  gated clocks by hierarchical name and cannot run in sign-off's bench, so
+  sign-off's figure still counts it as a survivor. The check covers the
+  idle run after reset only, not the gate closing again after threads have
+  run and parked.
 - Threads 1 to 7 have no bound in cycles at a bank that other engines'
   thread 0 keeps busy; the interface says why (section 6.3), and the unit
   bench saw 1,011 cycles.
@@ -182,6 +192,7 @@ SG13G2 PDK in `$PDK_ROOT`.
 | `make eco`, `make eco2` | ECO 1 on the closed engine, then ECO 2 on ECO 1's engine |
 | `make eco-views`, `make cluster-eco` | the ECO'd engine's views, then ECO 2 on the closed top |
 | `make eco-sim`, `make eco-sim-units`, `make eco-netlist-sim` | the ECO bench on the patched RTL, the crossbar's unit bench on the patched RTL, and the ECO bench on the ECO'd netlists |
+| `make gate-idle`, `make gate-idle-bad`, `make eco-gate-idle`, `make eco-gate-idle-bad` | the idle run with every engine's gated clock counted on the frozen and patched RTL, and the same seen to fail on copies whose root gate enable has its reset term inverted |
 | `make eco-port-proof`, `make eco-port-proof-bad` | the proof of the engine's refill port registers, and the same proof seen to fail on a copy without a flush term |
 | `make eco-rc-table`, `make eco-paths` | both ECO'd levels timed on the stages' wires against sign-off's, and the refill paths of both tops split into cells and wires (record X4) |
 | `make signoff` | every level to GDS with both ECOs, the sign-off command on all five configurations, the hand-off views and the own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
