@@ -59,6 +59,8 @@ step gate-idle        make gate-idle
 step gate-idle-bad    make gate-idle-bad
 step gate-idle-eco    make eco-gate-idle
 step gate-idle-eco-bad make eco-gate-idle-bad
+step bench-eco        make eco-sim
+step request-before   make eco-request-before
 
 step cluster-function signoff_step "$OUT/cluster-function" signoff/pec_cluster.toml \
   --only "${CI_CLUSTER_CHECKS:-lock,design,bench,coverage,mutants}" --out "$OUT/signoff-cluster-function" -j 8

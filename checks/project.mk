@@ -142,7 +142,7 @@ own-checks-eco:
 	for check in eco-equivalence eco2-equivalence cluster-eco-equivalence \
 	             eco-check-floorplan eco2-check-floorplan cluster-eco-check-floorplan \
 	             eco-frozen-check eco2-frozen-check cluster-eco-frozen-check eco-sim eco-netlist-sim \
-	             eco-gate-idle eco-gate-idle-bad; do \
+	             eco-request-before eco-gate-idle eco-gate-idle-bad; do \
 	  $(SUBMAKE) $$check                                                  || status=1; \
 	done; \
 	$(SUBMAKE) eco-sim-units                                              || status=1; \

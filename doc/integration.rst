@@ -741,6 +741,17 @@ and no port of either, in the steps below.
    its ECO, with the same limits. The ECO'd engine is signed off with the
    engine's constraints of the hand-off assembly (section 4.2).
 
+A third change, the request-path repair, serves an engine's waiting
+external requests by round robin and takes a response only for a tag
+whose request has transferred at the memory port (*pec_cluster
+interface*, sections 3.4 and 8). Its two patches apply after the refill
+patches to the same copy of the RTL, and the refill ECO's stages of both
+levels take them with the refill changes, so the hand-off databases hold
+all three changes. The engine's change is the pick of its request slots.
+The top's change is a register of the port transfer and its tag and one
+outstanding bit per tag beside the response register, which gate the
+response register's capture. No port of either level changes.
+
 
 9. What is not signed off
 =========================

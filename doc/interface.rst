@@ -134,7 +134,9 @@ load the data is extracted and written as usual, and the thread then parks. For
 a store the thread parks. ``mem_rsp_rdata`` is ignored for stores.
 
 Responses can return in any order across threads. A response whose tag has no
-request outstanding is dropped.
+request outstanding is dropped. A request is outstanding from its transfer until
+its response is sampled, so a response sampled at or before the edge at which
+its request transfers is dropped.
 
 3.5 Misaligned external accesses
 --------------------------------
@@ -676,8 +678,10 @@ requests meet on one address or resource.
    * - Local and external access to one numeric address
      - Separate spaces, no interaction (section 4.3).
    * - External references of different threads
-     - The merge takes engines by round robin. The order on the memory port
-       is free across engines and threads.
+     - Each engine serves its threads' waiting requests by round robin, so a
+       waiting request leaves its engine after at most seven other requests of
+       that engine. The merge takes engines by round robin. The order on the
+       memory port is free across engines and threads.
    * - External references of one thread
      - Program order, at most one outstanding.
    * - Responses

@@ -435,12 +435,23 @@ External requests wait in one request slot per thread. A slot cannot overflow
 because a thread has at most one reference outstanding, so back-pressure on the
 memory port never stalls the pipeline. A request from EX goes straight to the
 request output register when that register is free and no slot waits.
-Otherwise waiting slots go out lowest thread first.
+Otherwise the waiting slots are served by round robin, starting after the
+thread that last entered the output register, so a waiting request leaves after
+at most seven other requests of its engine.
 
 The slot keeps the address bits [1:0] and the load type, from which the engine
-extracts and extends the returned lane. The engine keeps one owed bit per
-thread, set when the request leaves the engine, and drops a response that no
-thread is owed.
+extracts and extends the returned lane. A response is taken only for a request
+that has transferred at the memory port. The top registers each transfer at
+the port with its tag and keeps one outstanding bit per tag, so a response
+sampled after its request's transfer edge finds the tag outstanding until it
+is taken, and the response register drops every other response. The engine
+keeps one owed bit per thread, set when the request leaves the engine, and
+drops a response that no thread is owed.
+
+The frozen RTL, which the closed configurations sign off, picks the lowest
+waiting thread first and has no outstanding bits in the top. The request-path
+patches of *Engine ECO patches*, section 9, bring both rules into the hand-off
+design.
 
 6.9 Thread control
 ------------------

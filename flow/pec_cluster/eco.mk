@@ -25,12 +25,13 @@ ECO_SIM_DIR     ?= build/eco_sim
 
 # applied in this order, each to the copy that the one before left, with
 # the case files that each patch carries
-ECO_BENCH_PATCH ?= eco/bench_thread0.patch eco/bench_refill0.patch
+ECO_BENCH_PATCH ?= eco/bench_thread0.patch eco/bench_refill0.patch eco/bench_request.patch
 ECO_BENCH_CASES_bench_thread0 = thread0 thread0_busy local
 ECO_BENCH_CASES_bench_refill0 = refill0_starve refill0_pairs refill0_held refill0_skid refill0_config refill0_reset \
                                 local_refill0 refill0_full refill0_edges refill0_withdraw
+ECO_BENCH_CASES_bench_request = request_turns stray_response
 ECO_BENCH_CASES  = $(foreach patch,$(ECO_BENCH_PATCH),$(ECO_BENCH_CASES_$(basename $(notdir $(patch)))))
-ECO_SIM_TESTS    = $(SIM_TESTS) thread0 thread0_busy $(ECO_BENCH_CASES_bench_refill0)
+ECO_SIM_TESTS    = $(SIM_TESTS) thread0 thread0_busy $(ECO_BENCH_CASES_bench_refill0) $(ECO_BENCH_CASES_bench_request)
 
 # ------------------------------------------------------------------
 # Patched bench
@@ -84,6 +85,31 @@ eco-sim: $(ECO_RTL_DIR)/rtl.done $(ECO_BENCH_DIR)/bench.done
 	$(MAKE) sim SIM_DIR=$(ECO_SIM_DIR) SIM_RTL_FILES="$(sort $(wildcard $(ECO_RTL_DIR)/rtl/*.sv))" \
 	  SIM_BENCH_FILES=$(ECO_BENCH_DIR)/tb/pec_cluster_tb.sv SIM_TESTS="$(ECO_SIM_TESTS)"
 
+# The copy with every patch but the two of the request path holds the
+# request slots' lowest-first pick and takes stray responses. Each
+# request-path run must fail on it, on the fault that it was written for.
+ECO_REQUEST_PATCH  = eco/engine_request_round_robin.patch eco/cluster_rsp_outstanding.patch
+ECO_REQUEST_BEFORE ?= build/eco_request_before
+$(eval $(call patched_rtl,$(ECO_REQUEST_BEFORE),$(filter-out $(ECO_REQUEST_PATCH),$(ECO_PATCH))))
+
+.PHONY: eco-request-before
+eco-request-before: $(ECO_REQUEST_BEFORE)/rtl.done $(ECO_BENCH_DIR)/bench.done
+	@if $(MAKE) --no-print-directory sim SIM_DIR=$(ECO_REQUEST_BEFORE)/sim \
+	     SIM_RTL_FILES="$(sort $(wildcard $(ECO_REQUEST_BEFORE)/rtl/*.sv))" \
+	     SIM_BENCH_FILES=$(ECO_BENCH_DIR)/tb/pec_cluster_tb.sv SIM_TESTS="$(ECO_BENCH_CASES_bench_request)"; then \
+	  echo "eco-request-before: FAIL, the request-path runs passed without the repair"; exit 1; fi
+	@status=0; \
+	for entry in "request_turns:made no transfer" "stray_response:was taken"; do \
+	  name=$${entry%%:*}; message=$${entry#*:}; log=$(ECO_REQUEST_BEFORE)/sim/$$name.log; \
+	  if [ ! -s $$log ] || grep '%Error' $$log | grep -qv 'errors in run' || [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" != "BENCH FAIL" ] \
+	     || ! grep -q "^ERROR .*$$message" $$log; then \
+	    echo "eco-request-before: FAIL, $$name did not fail on its fault ('$$message')"; status=1; \
+	  else \
+	    echo "eco-request-before: $$name failed as it must: $$(grep -c "^ERROR .*$$message" $$log) times '$$message'"; \
+	  fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "eco-request-before: passed, both runs fail on the design before the repair"
+
 # the idle run with the engines' root clocks counted (checks/project.mk,
 # gate-idle) on the patched RTL and bench
 .PHONY: eco-gate-idle
@@ -112,7 +138,8 @@ ECO_NETLIST_SETS    ?= rtl-top netlist-top
 # local_refill0 repeats the local run (ten minutes a run on netlists)
 # ahead of the samples of refill0_skid and refill0_edges and the rounds of
 # refill0_withdraw, which the list holds on their own.
-ECO_NETLIST_TESTS   ?= thread0 thread0_busy $(filter-out local_refill0,$(ECO_BENCH_CASES_bench_refill0))
+ECO_NETLIST_TESTS   ?= thread0 thread0_busy $(filter-out local_refill0,$(ECO_BENCH_CASES_bench_refill0)) \
+                       $(ECO_BENCH_CASES_bench_request)
 ECO_NETLIST_STARTS  ?= ones zeros random1 random2 random3 random4 random5 random6
 # Runs are single-threaded and repeat exactly at any count, so they do
 # not follow the layout's pinned THREADS.

@@ -22,10 +22,12 @@
 
 ECO_BUILD    ?= build/pec_engine_eco
 ECO_RTL_DIR  ?= build/eco
-# applied in this order: the thread pick, then the refill requests of the
-# engine and of the top, each against the copy that the one before left
+# applied in this order: the thread pick, the refill requests of the
+# engine and of the top, then the request slots' round robin and the
+# top's outstanding tags, each against the copy that the one before left
 ECO_PATCH    ?= eco/engine_thread0.patch eco/engine_refill0.patch eco/cluster_refill0.patch \
-                eco/cluster_rsp_thread.patch
+                eco/cluster_rsp_thread.patch eco/engine_request_round_robin.patch \
+                eco/cluster_rsp_outstanding.patch
 
 # the first ECO's copy, with the thread pick alone
 ECO1_RTL_DIR ?= build/eco1
