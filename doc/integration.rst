@@ -86,7 +86,8 @@ below follow from *pec_cluster interface*, sections 2.1, 6.2, 7 and 9.
    cluster takes one beat per cycle (*pec_cluster interface*, sections 2.1
    and 9). With the refill ECO of section 8 it is also low for one cycle
    after each write that yields its bank, at most every other cycle, so the
-   host must hold a beat until ``cfg_ready`` is high.
+   host must hold a beat until ``cfg_ready`` is high. At power-up the host
+   holds ``cfg_valid`` low as *pec_cluster interface*, section 9, requires.
 2. A beat transfers on the rising edge at which ``cfg_valid`` and
    ``cfg_ready`` are both high. ``cfg_data`` is sampled only at a transfer.
    Bit 33 is the first-beat flag, bit 32 the last-beat flag and bits [31:0]
@@ -191,11 +192,13 @@ and 9, and *pec_cluster specification*, sections 7.3, 7.5 and 8.3.
 8. At reset entry, a request presented before edge A+2 transfers at A+2 if
    ``mem_req_ready`` is high. A request still waiting for ``mem_req_ready`` at
    A+2 is withdrawn without a transfer and never presented again, and the
-   controller must accept this (*pec_cluster interface*, section 9).
+   controller must accept this. At power-up the controller holds
+   ``mem_req_ready`` low as that section requires (*pec_cluster interface*,
+   section 9).
 9. Responses sampled at edge A or later reach no thread that runs after reset.
    Responses sampled up to and including B+68 are dropped, and from B+69 on
-   they are taken. Every response owed for a request that transferred at or
-   before A+2 must be presented no later than B+68 (B+4 plus
+   they are taken under rule 7. Every response owed for a request that
+   transferred at or before A+2 must be presented no later than B+68 (B+4 plus
    ``RESPONSE_DRAIN``), or the memory controller must be reset together with
    the cluster (*pec_cluster interface*, section 9, and *pec_cluster
    specification*, section 7.5).

@@ -313,7 +313,8 @@ park pending, held *b*     park pending, held *a*     park pending              
 =========================  =========================  =========================  ==========================
 
 ECALL, EBREAK, an illegal instruction, a misaligned taken target and an error
-status move a running thread to park pending.
+status move a running thread to park pending. An error status to a thread that
+holds a start keeps the start; only a park command clears it.
 
 A commanded park stops issue in the cycle after the engine receives it.
 Instructions issued before that complete, so which instruction of the thread is
@@ -790,14 +791,21 @@ Port                Behaviour
                     thread started after reset makes an external reference.
                     ``mem_req_ready`` is ignored while ``mem_req_valid`` is low
 ``mem_rsp_*``       A response sampled at edge A or later reaches no thread that runs
-                    after reset. Responses sampled up to and including B+68 are dropped,
-                    and from B+69 on they are taken
+                    after reset. A response sampled at edges A to A+3 still writes its
+                    load's data into the register; none sampled later writes anything.
+                    Responses sampled up to and including B+68 are dropped, and from
+                    B+69 on they are taken as section 3.4 states
 ``cfg_*``           Every beat transferred at A+2 or earlier takes effect: its word is
                     written to the control store, or its command reaches the engine
                     before the engine reset parks the thread. With the refill ECO no
                     write yields its bank in a cycle that ends at A+2 or later, so
                     this holds as well. ``cfg_ready`` is low from A+2 to B+68
 ``scan_*``          not used in operation, ``scan_en`` low
+power-up            ``mem_req_valid``, the request fields and ``cfg_ready`` are cleared
+                    only through the synchronized reset. At power-up these outputs are
+                    undefined up to edge A+2, so the memory controller holds
+                    ``mem_req_ready`` low and the host holds ``cfg_valid`` low up to and
+                    including edge A+2
 ==================  =====================================================================
 
 After reset every thread is parked with no held start, the prefetch buffers are

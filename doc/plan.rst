@@ -1072,7 +1072,9 @@ at least 0.92 per engine (490 MIPS). Its results are given in *pec_cluster
 reference model*.
 
 The customer requirement also asks for four instructions per cycle from the
-cluster with one ready thread per engine. A lone thread in straight-line code
+cluster with one ready thread per engine. This holds without bank contention;
+each cycle in which a bank grants another engine's pair can cost the lone
+thread one issue cycle. A lone thread in straight-line code
 requests a pair in the issue cycle that frees two entries, and the first
 instruction of that pair can issue four cycles later. With a depth of *D* the
 thread holds *D* - 2 instructions for the three cycles in between, so it issues

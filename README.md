@@ -66,7 +66,7 @@ are from the clean checkout of record R6, unless a row names another run.
 | scan shift, mode shift | 40 ns | engine +8.76 ns, cluster +16.93 ns setup; all 8 chains shift clean, closed and ECO'd | sign-off, `make scan-sim` |
 | I/O delays | memory 3.0 ns, configuration 3.75 ns | from the mean clock arrival; sdc check passes at every level | sign-off |
 | throughput, bench workload, lowest start order | at least 480 MIPS | 511.1 MIPS (engine order 511.1, thread order 514.7, random phase 512.3); ECO'd 510.5 (510.5, 513.3, 512.3) | bench run `workload` |
-| one ready thread per engine | 1 instruction per cycle per engine | 1.000, closed and ECO'd | bench run `lone` |
+| one ready thread per engine, without bank contention | 1 instruction per cycle per engine | 1.000, closed and ECO'd | bench run `lone` |
 | refill loop without contention | 6 cycles or fewer | 3 cycles (`FIGURE refill_loop_cycles`) | bench run `lone` |
 | thread-0 priority (ECO 1) | thread 0 never ready and not picked | `thread0_missed` 0, one engine at a time and with all four busy (137 in release 1.0.1) | ECO bench runs `thread0`, `thread0_busy`, on RTL and netlists |
 | swap path slack after routing | 0.5 ns kept for the ECO | +1.807 ns after ECO 2 on the stage's extraction at sign-off's scales (+1.843 ns before, on sign-off's parasitics) | `make eco2` |
