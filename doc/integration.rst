@@ -751,9 +751,10 @@ interface*, sections 3.4 and 8). Its two patches apply after the refill
 patches to the same copy of the RTL, and the refill ECO's stages of both
 levels take them with the refill changes, so the hand-off databases hold
 all three changes. The engine's change is the pick of its request slots.
-The top's change is a register of the port transfer and its tag and one
-outstanding bit per tag beside the response register, which gate the
-response register's capture. No port of either level changes.
+The top's change is a register of the request register's valid bit and
+tag, from which it sees each transfer without sampling ``mem_req_ready``,
+and one outstanding bit per tag beside the response register, which gate
+the response register's capture. No port of either level changes.
 
 
 9. What is not signed off

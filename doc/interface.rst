@@ -792,7 +792,9 @@ Port                Behaviour
                     ``mem_req_ready`` is ignored while ``mem_req_valid`` is low
 ``mem_rsp_*``       A response sampled at edge A or later reaches no thread that runs
                     after reset. A response sampled at edges A to A+3 still writes its
-                    load's data into the register; none sampled later writes anything.
+                    load's data into the register, unless its request transferred at
+                    A+2, which the top does not count as outstanding; none sampled
+                    later writes anything.
                     Responses sampled up to and including B+68 are dropped, and from
                     B+69 on they are taken as section 3.4 states
 ``cfg_*``           Every beat transferred at A+2 or earlier takes effect: its word is

@@ -441,10 +441,13 @@ at most seven other requests of its engine.
 
 The slot keeps the address bits [1:0] and the load type, from which the engine
 extracts and extends the returned lane. A response is taken only for a request
-that has transferred at the memory port. The top registers each transfer at
-the port with its tag and keeps one outstanding bit per tag, so a response
-sampled after its request's transfer edge finds the tag outstanding until it
-is taken, and the response register drops every other response. The engine
+that has transferred at the memory port. The top keeps one outstanding bit per
+tag. It registers the request register's valid bit and tag at each edge, and a
+request counts as transferred at an edge after which the register no longer
+shows it, because a tag is not presented again before its response. A
+response sampled after that edge finds the tag outstanding until it is taken,
+and the response register drops every other response. The edge at which the
+port reset clears the request register counts as no transfer. The engine
 keeps one owed bit per thread, set when the request leaves the engine, and
 drops a response that no thread is owed.
 
