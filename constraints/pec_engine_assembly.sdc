@@ -110,6 +110,20 @@ set_output_delay {*}$outside -max $lockup_ns     [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0            [get_ports scan_out*]
 
 # ------------------------------------------------------------------
+# Memory ready by assembly
+# ------------------------------------------------------------------
+
+# The closed top brings mem_req_ready to the engines' pins 0.74 ns
+# ahead of the plan's 0.60 share, so the hand-off engine takes the
+# ready at 0.55 of the period, which its request slots' round robin
+# needs behind the ready.
+set ready_shares {
+    closed 0.60
+    eco    0.55
+}
+set_input_delay {*}$outside -max [expr {[dict get $ready_shares $assembly] * $period}] [get_ports mem_req_ready]
+
+# ------------------------------------------------------------------
 # Request outputs in a session of several corners
 # ------------------------------------------------------------------
 

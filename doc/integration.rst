@@ -446,8 +446,12 @@ figures of its assembly (``constraints/pec_engine_assembly.sdc`` and
 that the top's sign-off parasitics give a pin of the group, rounded up.
 Each share sits between what the top needs, from the assembly's
 requirement at the engine's driver in ``make flat-timing``, and what the
-engine meets at sign-off, so that both sides keep a margin. The ready
-input and every other port keep the flow's shares, which both tops meet.
+engine meets at sign-off, so that both sides keep a margin. In the closed
+cluster ``mem_req_ready`` reaches the engines' pins 0.74 ns ahead of its
+60% at the slow corner (record R7), so the hand-off engine takes it at 55%, which the round
+robin of its request slots needs behind the ready (*Engine ECO patches*,
+section 9). ``fill_req_ready`` and every other port keep the flow's
+shares, which both tops meet.
 The table below gives the figures with the engine's sign-off slack on the
 group and the top's margin from the port budget check (section 4.4), at
 the slow corner in mode ``func``.

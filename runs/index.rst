@@ -140,4 +140,5 @@ R4         *Release 1.1, the clean checkout*
 X4         *The refill grant's budgets and the ECO stages' wires*
 R5         *Release 1.2, the recorded runs*
 R6         *Release 1.2, the edge runs in sign-off and the clean checkout*
+X5         *Request-path repair on the routed engine and top*
 =========  ======================================================

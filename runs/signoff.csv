@@ -48,19 +48,19 @@ pec_cluster_eco,bench_thread0_missed_engine2,0
 pec_cluster_eco,bench_thread0_missed_engine3,0
 pec_cluster_eco,bench_workload_end_ns,67672.5
 pec_cluster_eco,bench_workload_start_ns,7672.5
-pec_cluster_eco,cell_area_um2,92104.4
+pec_cluster_eco,cell_area_um2,98373.1
 pec_cluster_eco,core_area_um2,1.04601e+06
 pec_cluster_eco,die_area_um2,5.48296e+06
 pec_cluster_eco,excepted_endpoints,2
 pec_cluster_eco,exceptions,5
-pec_cluster_eco,hold_slack_ns,0.111196
+pec_cluster_eco,hold_slack_ns,0.078744
 pec_cluster_eco,max_delays_ns,3.75
 pec_cluster_eco,period_ns,7.5
-pec_cluster_eco,power_mw,171.546
-pec_cluster_eco,setup_slack_ns,0.201555
-pec_cluster_eco,synth_cells,3163
-pec_cluster_eco,timed_endpoints,4875
-pec_cluster_eco,wire_length_um,1.31895e+06
+pec_cluster_eco,power_mw,172.562
+pec_cluster_eco,setup_slack_ns,0.156149
+pec_cluster_eco,synth_cells,3406
+pec_cluster_eco,timed_endpoints,5093
+pec_cluster_eco,wire_length_um,1.41505e+06
 pec_engine,bench_idle_end_ns,24067.5
 pec_engine,bench_idle_start_ns,1567.5
 pec_engine,bench_lone_ipc,1
@@ -106,18 +106,18 @@ pec_engine_eco,bench_thread0_missed_engine2,0
 pec_engine_eco,bench_thread0_missed_engine3,0
 pec_engine_eco,bench_workload_end_ns,67672.5
 pec_engine_eco,bench_workload_start_ns,7672.5
-pec_engine_eco,cell_area_um2,369174
+pec_engine_eco,cell_area_um2,370236
 pec_engine_eco,core_area_um2,1.05855e+06
 pec_engine_eco,die_area_um2,1.07621e+06
 pec_engine_eco,excepted_endpoints,0
 pec_engine_eco,exceptions,2
-pec_engine_eco,hold_slack_ns,0.055659
+pec_engine_eco,hold_slack_ns,0.055594
 pec_engine_eco,period_ns,7.5
-pec_engine_eco,power_mw,37.4539
-pec_engine_eco,setup_slack_ns,0.009073
-pec_engine_eco,synth_cells,13218
+pec_engine_eco,power_mw,37.4525
+pec_engine_eco,setup_slack_ns,0.011227
+pec_engine_eco,synth_cells,13200
 pec_engine_eco,timed_endpoints,15222
-pec_engine_eco,wire_length_um,1.16675e+06
+pec_engine_eco,wire_length_um,1.17293e+06
 pec_engine_eco1,bench_idle_end_ns,24067.5
 pec_engine_eco1,bench_idle_start_ns,1567.5
 pec_engine_eco1,bench_lone_ipc,1

@@ -33,14 +33,16 @@ lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p3
 
 # The engine takes at most 35% of the period on a registered boundary
 # path. Ports that meet logic on both sides in one cycle have their own
-# shares, derived in the SDC.
+# shares, derived in the SDC. The share of mem_req_ready differs by
+# assembly, so each configuration names it, and with it the entry for
+# every other port, which must follow the named ones.
 
 [[timing.port]]
 name   = ["clk"]
 driver = "sg13g2_buf_8"
 
 [[timing.port]]
-name      = ["fill_req_ready", "mem_req_ready"]
+name      = ["fill_req_ready"]
 input_pct = [0.0, 60.0]
 
 [[timing.port]]
@@ -55,12 +57,6 @@ input_pct = [0.0, 20.0]
 name       = ["scan_out"]
 output_pct = [0.0, 25.0]
 
-[[timing.port]]
-name       = ["*"]
-input_pct  = [0.0, 65.0]
-output_pct = [0.0, 65.0]
-driver     = "sg13g2_buf_4"
-load_ff    = 10.0
 
 # ------------------------------------------------------------------
 # Macros

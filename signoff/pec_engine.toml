@@ -25,3 +25,19 @@ vars = { ENGINE_ASSEMBLY = "closed" }
 name = "shift"
 sdc  = ["constraints/pec_engine_assembly.sdc", "constraints/pec_engine_shares.sdc"]
 vars = { ENGINE_ASSEMBLY = "closed" }
+
+# ------------------------------------------------------------------
+# Port budgets of this assembly
+# ------------------------------------------------------------------
+
+# mem_req_ready at the closed cluster's share
+[[timing.port]]
+name      = ["mem_req_ready"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+driver     = "sg13g2_buf_4"
+load_ff    = 10.0

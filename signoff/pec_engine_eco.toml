@@ -41,3 +41,19 @@ vars = { ENGINE_ASSEMBLY = "eco" }
 [[goal]]
 figure = "bench_thread0_missed"
 max    = 0
+
+# ------------------------------------------------------------------
+# Port budgets of this assembly
+# ------------------------------------------------------------------
+
+# mem_req_ready at the hand-off cluster's share (*pec_cluster integration notes*, section 4.2.1)
+[[timing.port]]
+name      = ["mem_req_ready"]
+input_pct = [0.0, 55.0]
+
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+driver     = "sg13g2_buf_4"
+load_ff    = 10.0

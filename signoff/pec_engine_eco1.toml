@@ -39,3 +39,19 @@ sdc  = ["constraints/pec_engine.sdc"]
 [[goal]]
 figure = "bench_thread0_missed"
 max    = 0
+
+# ------------------------------------------------------------------
+# Port budgets of this assembly
+# ------------------------------------------------------------------
+
+# mem_req_ready at the closed cluster's share
+[[timing.port]]
+name      = ["mem_req_ready"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+driver     = "sg13g2_buf_4"
+load_ff    = 10.0

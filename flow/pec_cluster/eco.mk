@@ -378,9 +378,9 @@ cluster-eco-check-floorplan:
 # exceptions are the cells that the top ECO removed, moved or resized.
 CLUSTER_ECO_FROZEN = signoff/$(CLUSTER)_eco.frozen.toml
 CLUSTER_ECO_FROZEN_ARGS = --changes $(CLUSTER_ECO_BUILD)/final/eco_changes.txt --start $(CLUSTER_ECO_BASE_DEF) \
-                          --name $(CLUSTER)_eco --what "top's refill ECO" --target cluster-eco-frozen \
+                          --name $(CLUSTER)_eco --what "top's refill and request-path ECO" --target cluster-eco-frozen \
                           --source $(CLUSTER_ECO_BUILD)/final/eco_changes.txt \
-                          --reason "refill ECO on the closed cluster's top: outline, pins, engines, SRAMs and unchanged cells stay"
+                          --reason "refill and request-path ECO on the closed cluster's top: outline, pins, engines, SRAMs and unchanged cells stay"
 
 .PHONY: cluster-eco-frozen cluster-eco-frozen-check
 cluster-eco-frozen: $(CLUSTER_ECO_BUILD)/final/$(CLUSTER).odb

@@ -226,7 +226,25 @@ proc retap_new_gates { names limit } {
 # run put the decoder's skid_valid 0.502 ns early (record X3). A new
 # register more than 0.25 ns off the top's mean moves to the register
 # leaf of its polarity with room whose arrival lies nearest the mean,
-# the nearest one winning on a tie of 5 ps for each 10 um.
+# the nearest one winning on a tie of 5 ps for each 10 um. Only
+# registers on port paths move, since sign-off's window holds only them;
+# a move across the die loads the others with a long clock wire (a run
+# moved one 1.09 mm, and sign-off read 187 ps of slew at its clock pin at
+# the typical corner).
+proc on_port_path { name } {
+  foreach pin [get_fanin -to [get_pins $name/D] -startpoints_only -flat] {
+    if { [get_ports -quiet [get_full_name $pin]] ne "" } {
+      return 1
+    }
+  }
+  foreach pin [get_fanout -from [get_pins $name/Q] -endpoints_only -flat] {
+    if { [get_ports -quiet [get_full_name $pin]] ne "" } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc retap_new_registers { names limit } {
   set block [ord::get_db_block]
   set top_clock_pins {}
@@ -244,6 +262,11 @@ proc retap_new_registers { names limit } {
     }
     set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
     if { abs($arrival - $top_mean) <= 0.25 } {
+      continue
+    }
+    if { ![on_port_path $name] } {
+      say [format "clock: register %s, %+.3f ns from the top's mean, stays on its leaf, no port path" \
+             $name [expr { $arrival - $top_mean }]]
       continue
     }
     set clock_pin [$inst findITerm CLK]

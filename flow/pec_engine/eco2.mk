@@ -144,9 +144,9 @@ eco2-check-floorplan:
 # exceptions are the cells that the second ECO removed, moved or resized.
 ECO2_FROZEN = signoff/pec_engine_eco.frozen.toml
 ECO2_FROZEN_ARGS = --changes $(ECO2_BUILD)/eco/eco_changes.txt --start $(ECO2_BASE)/$(DESIGN).def \
-                   --name pec_engine_eco --what "engine's refill ECO" --target eco2-frozen \
+                   --name pec_engine_eco --what "engine's refill and request-path ECO" --target eco2-frozen \
                    --source $(ECO2_BUILD)/eco/eco_changes.txt \
-                   --reason "refill ECO on the thread-0 ECO's engine: outline, pins, macros and unchanged cells stay"
+                   --reason "refill and request-path ECO on the thread-0 ECO's engine: outline, pins, macros and unchanged cells stay"
 
 .PHONY: eco2-frozen eco2-frozen-check
 eco2-frozen: $(ECO2_BUILD)/eco/$(DESIGN).odb
