@@ -454,22 +454,25 @@ section 9). ``fill_req_ready`` and every other port keep the flow's
 shares, which both tops meet.
 The table below gives the figures with the engine's sign-off slack on the
 group and the top's margin from the port budget check (section 4.4), at
-the slow corner in mode ``func``.
+the slow corner in mode ``func``. The hand-off figures are release 1.3's
+(record R7); there the engine's sign-off reports its worst path,
+``fill_req_addr``, and every other group lies above it.
 
-========  ===================  ========  ==================  ==============  ============
-Assembly  Ports                Load      Top's share         Engine's slack  Top's margin
-========  ===================  ========  ==================  ==============  ============
-closed    ``fill_req_valid``   0.100 pF  76% (5.700 ns)      +0.347 ns       +0.081 ns
-closed    ``fill_req_addr``    0.200 pF  78% (5.850 ns)      +0.475 ns       +0.127 ns
-closed    ``fill_req_thread``  0.030 pF  65% (4.875 ns)      +1.412 ns       +3.613 ns
-closed    ``mem_req_valid``    0.120 pF  76% (5.700 ns)      +0.576 ns       +0.203 ns
-closed    ``fill_req_ready``   --        60% (4.500 ns), in  +0.300 ns       +0.511 ns
-hand-off  ``fill_req_valid``   0.150 pF  84.5% (6.338 ns)    +0.076 ns       +0.092 ns
-hand-off  ``fill_req_addr``    0.320 pF  84.5% (6.338 ns)    +0.009 ns       +0.001 ns
-hand-off  ``fill_req_thread``  0.070 pF  84.5% (6.338 ns)    +0.154 ns       +0.125 ns
-hand-off  ``mem_req_valid``    0.120 pF  80% (6.000 ns)      +0.250 ns       +0.105 ns
-hand-off  ``fill_req_ready``   --        60% (4.500 ns), in  +0.049 ns       +0.070 ns
-========  ===================  ========  ==================  ==============  ============
+========  ===================  ========  ==================  ==================  ============
+Assembly  Ports                Load      Top's share         Engine's slack      Top's margin
+========  ===================  ========  ==================  ==================  ============
+closed    ``fill_req_valid``   0.100 pF  76% (5.700 ns)      +0.347 ns           +0.081 ns
+closed    ``fill_req_addr``    0.200 pF  78% (5.850 ns)      +0.475 ns           +0.127 ns
+closed    ``fill_req_thread``  0.030 pF  65% (4.875 ns)      +1.412 ns           +3.613 ns
+closed    ``mem_req_valid``    0.120 pF  76% (5.700 ns)      +0.576 ns           +0.203 ns
+closed    ``fill_req_ready``   --        60% (4.500 ns), in  +0.300 ns           +0.511 ns
+hand-off  ``fill_req_valid``   0.150 pF  84.5% (6.338 ns)    at least +0.011 ns  +0.242 ns
+hand-off  ``fill_req_addr``    0.320 pF  84.5% (6.338 ns)    +0.011 ns           +0.099 ns
+hand-off  ``fill_req_thread``  0.070 pF  84.5% (6.338 ns)    at least +0.011 ns  +0.038 ns
+hand-off  ``mem_req_valid``    0.120 pF  80% (6.000 ns)      at least +0.011 ns  +0.126 ns
+hand-off  ``fill_req_ready``   --        60% (4.500 ns), in  at least +0.011 ns  +0.092 ns
+hand-off  ``mem_req_ready``    --        55% (4.125 ns), in  at least +0.011 ns  +0.207 ns
+========  ===================  ========  ==================  ==================  ============
 
 In the hand-off cluster ``scan_out`` must also hold 0.10 ns after the
 engine's mean clock arrival (a minimum output delay of -0.10 ns): in mode
@@ -477,10 +480,9 @@ engine's mean clock arrival (a minimum output delay of -0.10 ns): in mode
 the start of the top's scan segment, came 0.034 ns after the engine's
 (record X4). The other ports of the closed table in section
 4.2 keep their figures in both assemblies. On ``fill_req_addr`` the two
-sides keep only 0.010 ns between them: flat timing gives the same paths
-about 0.19 ns of slack (record X4), but a budget cannot share the two
-levels' common clock path, and the engine is held to the largest load of
-any of its four places.
+sides keep 0.110 ns between them, and on ``fill_req_thread`` the top keeps
+0.038 ns: a budget cannot share the two levels' common clock path, and
+the engine is held to the largest load of any of its four places.
 
 4.3 Clock latency of the engine views
 -------------------------------------

@@ -62,6 +62,10 @@ X4          pec_engine   eco        +0.003    0.000     +0.057     --        0  
 X4-S        pec_engine   sign-off   +0.009    0.000     +0.056     --        0      369,174
 C17         pec_cluster  eco        +0.156    0.000     +0.010     --        0      92,104
 C17-S       pec_cluster  sign-off   +0.202    0.000     +0.111     --        0      92,104
+X5          pec_engine   eco        +0.005    0.000     +0.057     --        0      370,236
+X5-S        pec_engine   sign-off   +0.011    0.000     +0.056     --        0      370,236
+C18         pec_cluster  eco        +0.166    0.000     -0.024     --        0      98,373
+C18-S       pec_cluster  sign-off   +0.156    0.000     +0.079     --        0      98,373
 ==========  ===========  =========  ========  ========  =========  ========  =====  ==========
 
 Runs up to detailed routing give the flow's own timing (estimated parasitics
@@ -98,7 +102,10 @@ R4); C16-S is the run of the slack, electrical and clocks checks. X4 and
 C17 are the stages of release 1.2 (record X4), timed on their extraction
 at sign-off's corner scales and, for the engine, with the hand-off
 cluster's budgets, and X4-S and C17-S their recorded sign-off runs
-(record R5).
+(record R5). X5 and C18 are the same stages with the request-path repair
+(record X5), and X5-S and C18-S their recorded sign-off runs; the hold
+miss of C18's own extraction at the fast corner (-0.024 ns, on a store
+path into a bank) reads +0.079 ns at sign-off (record R7).
 
 Area is the placed standard-cell area of the level's own logic, without
 macros. The cluster's area leaves out the four engines.
@@ -141,4 +148,5 @@ X4         *The refill grant's budgets and the ECO stages' wires*
 R5         *Release 1.2, the recorded runs*
 R6         *Release 1.2, the edge runs in sign-off and the clean checkout*
 X5         *Request-path repair on the routed engine and top*
+R7         *Release 1.3, the clean checkout*
 =========  ======================================================
